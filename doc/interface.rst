@@ -103,11 +103,11 @@ together:
 
 .. code-block:: text
 
-   time (ns)        0    1    2    3    4    5    6
-   core_clk         _/~\_/~\_/~\_/~\_/~\_/~\_/~\_
-   SoC AXI clock    _/~~~~\____/~~~~\____/~~~~\__
-   axi_clk_en       ~~~~\____/~~~~\____/~~~~\____
-   axi_clk          _/~\_______/~\_______/~\_____
+   time (ns)        0   1   2   3   4   5   6
+   core_clk         /~\_/~\_/~\_/~\_/~\_/~\_/~\_
+   SoC AXI clock    /~~~\___/~~~\___/~~~\___/~~~
+   axi_clk_en       ~\___/~~~\___/~~~\___/~~~\__
+   axi_clk          /~\_____/~\_____/~\_____/~\_
 
 ``axi_clk`` is high for 0.5 ns in each 2 ns period. The AXI4-Lite inputs are
 sampled, and its outputs launched, on rising edges of ``axi_clk``, which
@@ -263,8 +263,12 @@ their link. Children of a node are stored at consecutive indices.
      - must be 0
 
 Rotation entries, in jobs and nodes, must be the entries of a rotation matrix
-rounded to the nearest 1/1024. The test is proved conservative for such
-inputs only.
+rounded to the nearest 1/1024. The test is conservative for the boxes that the
+given words describe, with their 12-bit rotations taken as exact: the engine's
+own rounding never turns touching boxes into separate ones. The rounding of
+the rotations by the producer is not covered, so the producer must pad each
+box for it (a link box by at least ``(|n[0]| + |n[1]| + |n[2]|)/2048 + 1``
+units for a link-frame center n, an environment box by its own rounding).
 
 Tree depths
 -----------
@@ -288,13 +292,14 @@ A tree load is an exclusive period. When ``tree_valid`` is seen with a beat
 that carries ``first``, the dispatcher stops accepting new poses. It still
 accepts the remaining beats of a pose whose first beat it has accepted, so the
 pose can end. When every accepted pose has its last beat and every thread has
-reported, ``tree_ready`` rises. The tree-valid bit is cleared by the first beat
+reported, ``tree_ready`` rises and the first beat is transferred. The tree-valid bit is cleared by the first beat
 and set when the last beat's writes have completed, and only then does
 ``job_ready`` rise again. Gaps in ``tree_valid`` during a load do not end it.
 Each pose is tested against the tree that was complete when it was accepted.
 
 Tree beats that arrive with no load in progress and without ``first`` are
-accepted and discarded. A beat with ``first`` during a load restarts the load.
+accepted and discarded, so ``tree_ready`` is high while no load is pending
+and the stream offers such a beat. A beat with ``first`` during a load restarts the load.
 
 Result stream
 -------------
@@ -392,7 +397,7 @@ control registers revert to their reset values.
      - ``STATUS``
      - RO
      - 0
-     - [0] tree valid, [1] tree load in progress, [2] poses in flight,
+     - [0] tree valid, [1] tree load in progress, [2] any pose in flight,
        [3] droop stall active, [7:4] poses in flight (0 to 8)
    * - 0x00C
      - ``SENSOR_CFG``

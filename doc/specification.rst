@@ -10,6 +10,38 @@ lanes (``cde_lane``, instances ``u_lane_0`` to ``u_lane_3``) and one node store
 (``droop_thermal_sensor``, instance ``u_sensor``) is a black box in the top.
 What is seen at the ports and registers is given in the interface document.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAM macros
+   * - top
+     - ``cde_top``
+     - 1
+     - 12,000 of its own
+     - none
+   * - lane
+     - ``cde_lane``
+     - ``u_lane_0`` to ``u_lane_3``
+     - 22,000
+     - two ``fakeram7_64x256``, one ``fakeram7_256x32``
+   * - node store
+     - ``cde_node_store``
+     - ``u_node_store``
+     - 20,000
+     - eight ``fakeram_256x128``
+   * - sensor
+     - ``droop_thermal_sensor``
+     - ``u_sensor``
+     - black box
+     -
+
+The SRAMs have typical Liberty views only, so every timing figure that rests
+on them is an estimate.
+
 Operation
 ---------
 
@@ -22,6 +54,11 @@ Otherwise the larger box is descended: its children are tested one by one
 against the other box. A thread whose walk ends without a collision reports
 clear. A pose's result is a collision if any of its threads reported one, and
 a collision ends the pose's other threads early.
+
+Trees have up to eight children a node, stored at consecutive indices. With
+two children a node, about half of all tests would run to the last group of
+the column schedule, and the engine could not pass about 0.59 tests a cycle
+at 12 columns.
 
 Arithmetic
 ----------
@@ -91,14 +128,6 @@ Column schedule
    after its last group. A phase may only start when the phase before it has
    left the columns, so a lane keeps two pairs in flight.
 
-Margin
-   The margin covers the rounding of the transform (1/2048 a rotation entry,
-   1/2 a unit a coordinate) and of R and T. With the errors bounded as
-   ``|R - R*| <= 2^-9`` and ``|T - T*| <= L1/2048 + 2``, every right-hand side
-   is at most ``M`` units below its exact value and every left-hand side at
-   most ``M`` units above it, so a pair reported separate is separate in
-   exact arithmetic. The reference model checks this with exact rationals.
-
 Descent
    For an overlapping pair, with ``size = SA`` or ``SB``: the link box is
    descended if it is not a leaf and either the environment box is a leaf or
@@ -106,12 +135,447 @@ Descent
    tested in index order. The environment root is node 0, and each thread
    starts with the pair (link root of its job beat, environment node 0).
 
+Word widths
+~~~~~~~~~~~
+
+The widths follow from the input formats (rotation entries of at most 1024 in
+magnitude, 16-bit signed centers and translations, 16-bit unsigned half
+extents) by plain worst-case bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Width
+   * - ``W``, ``R``
+     - a sum of three products of rotation entries is at most 1.004 in
+       magnitude, so ``sat12`` never acts on valid inputs
+     - 12 bits
+   * - ``w``
+     - ``|t| + 3 * 2^15 <= 2^17``
+     - 19 bits
+   * - ``D``
+     - a 16-bit center less a 19-bit world center
+     - 20 bits
+   * - ``T``
+     - ``3 * 2^11 * 2^19 / 2^10 = 3 * 2^20``
+     - 23 bits
+   * - column operands
+     - one 12-bit rotation entry and one of ``B``, ``D``, ``T``, ``a`` or
+       ``e``, of which ``T`` is the widest
+     - 12 x 24 bits
+   * - products and sides
+     - a 12 x 24 product has 36 bits, and the largest side (face of B) is at
+       most ``3 * 2^22 * 2^11 < 2^35``
+     - 36 bits
+
+Rounding margin
+~~~~~~~~~~~~~~~
+
+The margin covers the rounding of the transform (1/2048 a rotation entry,
+1/2 a unit a coordinate) and of R and T. The reference values are the same
+quantities computed in exact rational arithmetic from the given inputs:
+``W* = P N``, ``w* = t + P n``, ``D* = b - w*``, ``R* = W*^T B`` and
+``T* = W*^T D*``, with rotation entries taken as r/1024. The bounds below are
+in real units (a rotation entry 1.0, a length 1).
+
+1. Transform. ``rnd`` is off by at most half a step, so
+   ``|W - W*| <= 2^-11`` in every entry and ``|w - w*| <= 1/2``, hence
+   ``|D - D*| <= 1/2`` in every coordinate.
+
+2. R. The error of ``R[i][j]`` is its own rounding plus the propagated error
+   of column i of W, weighted by column j of B:
+   ``|R - R*| <= 2^-11 + 2^-11 * sum_k |B[k][j]|``. A column of a rotation
+   rounded to 1/1024 has ``sum_k |B[k][j]| <= sqrt(3) + 3 * 2^-11``, so
+   ``|R - R*| <= 2^-11 * 2.74 < 2^-9``.
+
+3. T. ``|T - T*| <= 1/2 + 2^-11 * L1 + 1/2 * sum_k |W*[k][i]|``. The last sum
+   is at most 1.75, which gives ``|T - T*| <= L1/2048 + 1.38 < L1/2048 + 2``.
+
+4. Sizes of R and T. A column of R has ``sum_i |R[i][j]| <= 1.75``, and
+   ``sum_i |T*[i]| <= 1.75 * (L1 + 1.5)`` because every row and column of
+   ``W*`` has an L1 norm of at most 1.75 (``sqrt(3)`` and the input
+   rounding).
+
+5. Floors. Each of the two shifts in ``M`` loses less than 1, so
+   ``M > (2*L1 + SA + SB)/512 + L1/1024 + 6``.
+
+For each axis, the error of the left-hand side plus the error of the
+right-hand side (without ``MS``) must not exceed ``M``. Then a left-hand side
+that exceeds its right-hand side by more than ``M`` exceeds it in exact
+arithmetic too, so a pair reported separate is separate in exact arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Left-hand side error
+     - Right-hand side error
+     - Sum, at most
+   * - face of A
+     - ``L1/2048 + 2``
+     - ``SB/512``
+     - ``L1/2048 + SB/512 + 2``
+   * - face of B
+     - ``1.75 * (L1/2048 + 2) + 1.75 * (L1 + 1.5)/512``
+     - ``SA/512``
+     - ``8.75*L1/2048 + SA/512 + 3.6``
+   * - cross
+     - as face of B (two terms of T and R instead of three)
+     - ``(SA + SB)/512``
+     - ``8.75*L1/2048 + (SA + SB)/512 + 3.6``
+
+Every sum is below the lower bound of ``M`` in step 5, which is
+``10*L1/2048 + (SA + SB)/512 + 6``. The term ``2*L1/512`` of ``M`` covers the
+error of R times T, ``L1/1024`` covers the error of T times a column of R,
+``(SA + SB)/512`` covers the error of R times the half extents, and the
+constant covers the half-unit roundings and the floors.
+
+The pre-test is separate in exact arithmetic as well. The extent of box A
+along world axis k is ``sum_i a[i] * |W*[k][i]| <= 1.0017 * SA``, that of box B
+is at most ``SB``, and the margin exceeds the 1/2 error of ``D`` plus
+``0.0017 * SA``.
+
+The reference model checks this with exact rationals on random, touching and
+near-touching pairs. Note that the proof takes the 12-bit rotations as given.
+The rounding of the producer's own rotations to 1/1024 is outside the margin.
+
+Lane
+----
+
+A lane (``cde_lane``) runs eight threads. Its units are the thread table, the
+issue scheduler, the link-tree store, the traversal stack, the node fetch
+ports, the transform unit, the separating-axis unit with ``MULT_COLUMNS``
+columns, and the descent logic. ``MULT_COLUMNS`` is set in the lane's RTL
+default (12, range 9 to 16) and is never overridden from the top.
+
+Thread table
+   One entry a thread slot holds its state, pose-table entry (tag),
+   generation bit, the current pair (link node and environment node), the
+   world box of the current link node, the box of the current environment
+   node, and the stack depth. A slot is started by ``disp_valid`` with the
+   job beat's pose and link root, and becomes free when its report has left.
+
+Issue
+   The scheduler picks, among the threads that are ready, the next one for
+   each of the link-tree store, the node fetch port and the separating-axis
+   unit. The droop stall blocks every new issue. A thread
+   whose pose-table entry is set in ``kill`` issues nothing more.
+
+Threads
+   A thread has at most one node fetch or one pair test outstanding. A killed
+   thread stops issuing, waits for its outstanding fetch or test, and only
+   then reports, with the killed flag. Its slot is free only after that
+   report, so a stale return can never meet a reused slot. The generation bit
+   of each return is checked all the same, and a return whose generation
+   does not match its thread is dropped.
+
+Link-tree store
+   Two ``fakeram7_64x256`` macros hold the 128 link nodes, one node a word.
+   A word holds the 224 node bits and eight parity bits at [231:224]. Parity
+   bit g is the even parity of node bits [28g +: 28]. The lane computes the
+   parity when it writes a load beat from its return port and applies the
+   ``INJECT`` flips carried in that beat. A read with a parity error ends the
+   thread with collision and the link parity flag.
+
+Traversal stack
+   One ``fakeram7_256x32`` holds 32 entries for each of the eight threads,
+   the thread number selecting the upper address bits. An entry holds the
+   tree that was descended, the next child, the last child and the index of
+   the other node of the pair, which uses 31 of the 32 bits. The
+   stack rules and the overflow case are in the interface document.
+
+Node fetch
+   A request carries the node index, the thread number and the thread's
+   generation bit. The lane starts with 4 credits, spends one a request and
+   gets one back on ``req_credit`` for each grant. A return is matched to its
+   thread by the thread field and the generation bit.
+
+Transform unit
+   About six multipliers of its own make the 36 products of the world
+   transform when a thread moves to a new link node, after a link descent or
+   when it resumes a link node from its stack. The world box is kept in the
+   thread table, so the transform never takes a column slot.
+
+Separating-axis unit
+   ``MULT_COLUMNS`` signed 12 x 24 multipliers with 36-bit products follow
+   the column schedule. Two pairs are in flight, so that the multiplier
+   pipeline's latency leaves no idle slot. The pre-test runs ahead of the
+   columns and a pair that it separates takes no slot.
+
+Descent logic
+   Applies the descent rule of the Arithmetic section, pushes the stack entry
+   and selects the next pair. A descent into an environment node starts a
+   node fetch, and a descent into a link node starts a link-tree read and a
+   transform.
+
+Node store
+----------
+
+The node store (``cde_node_store``) holds the 1,024 environment nodes and
+serves the four lanes' fetches.
+
+Banks
+   Four banks, bank = node index bits [1:0] and row = bits [9:2]. A bank is
+   two ``fakeram_256x128`` side by side, word bits [127:0] in the first and
+   [255:128] in the second. A stored word holds the 224 data bits and nine
+   SEC-DED check bits at [232:224].
+
+Request queues and credits
+   Each lane has a request queue of 4 entries, bypassed when empty, so a
+   fetch without conflict keeps its cycle count. A lane's credit loop is four
+   cycles long: the request leaves the lane's register at edge 0, is granted
+   in the cycle before edge 2, the credit is registered at the node store at
+   edge 2 and at the lane at edge 3, and it can be spent on a request
+   registered at edge 4. Four credits therefore let a lane send a request
+   every cycle, and a queue of 4 entries holds every request that a lane can
+   have in flight, so no request is ever dropped.
+
+Arbiter
+   Each bank arbitrates round robin among the lanes' queue heads and grants
+   at most one request a cycle, and each lane's queue is served in order.
+   Because a lane's queue head names one bank, a lane gets at most one grant
+   a cycle.
+
+SEC-DED
+   A Hamming code over the 224 data bits with an overall parity bit (nine
+   check bits) corrects one error and detects two. The corrector of each
+   bank pulses ``ecc_corrected`` or ``ecc_uncorrectable`` for each read with
+   such an error, and the return carries the uncorrectable flag.
+
+Crossbar
+   A 4x4 crossbar of 256-bit returns routes each bank's corrected word to the
+   lane that was granted. The pipeline has a fixed latency and each lane has
+   at most one grant a cycle, so the crossbar never has two returns for one
+   lane in a cycle.
+
+Load path
+   Tree-load beats enter on ``load_valid`` and ``load_data``. An environment
+   node is encoded with its check bits, the ``INJECT`` flips are applied, and
+   the word is written to its bank. A link node is broadcast on all four
+   return ports with the load flag, its index and the ``INJECT`` fields, and
+   each lane writes its own link-tree store. ``load_busy`` stays high while a
+   load write is still in the pipeline. Loads and fetches never meet, because
+   a load runs only while no thread is active.
+
+Return word
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - [223:0]
+        - node word (corrected)
+      * - [226:224]
+        - thread
+      * - [227]
+        - generation
+      * - [228]
+        - uncorrectable
+      * - [229]
+        - load: a link-tree node for the lane to store
+      * - [236:230]
+        - link node index (load)
+      * - [244:237], [245]
+        - bit A of ``INJECT`` and its flip enable (load)
+      * - [253:246], [254]
+        - bit B of ``INJECT`` and its flip enable (load)
+      * - [255]
+        - 0
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``cde_dispatch``
+     - ``core_clk``
+     - Turns job beats into threads, keeps the pose table (8 entries, each
+       with a killed bit) and owns the tree-load exclusive period and the
+       tree-valid bit.
+   * - ``cde_result``
+     - ``core_clk``
+     - Forms one result word a pose when its entry completes and drives the
+       result port.
+   * - ``cde_exit_combine``
+     - ``core_clk``
+     - Compares the pose tags of the lanes' collision reports and ORs them in
+       one cycle, then broadcasts the kill vector over the pose-table entries.
+   * - ``cde_droop``
+     - ``core_clk``
+     - Samples ``DROOP`` and drives the lanes' stall while ``CTRL[0]`` is set.
+   * - ``cde_sensor_if``
+     - ``core_clk``
+     - Drives ``CFG`` and ``EN`` and captures ``TEMP`` with ``TVALID``. It is
+       placed beside the sensor.
+   * - ``cde_regs``
+     - ``axi_clk``
+     - AXI4-Lite slave and register file. Core-domain status is read through
+       synchronous shadows, so the AXI port depends only on ``axi_rst_n``.
+   * - ``cde_passthrough``
+     - ``fabric_clk``
+     - The two 552-bit pipeline stages, without reset.
+
+An entry of the pose table is freed only after the pose's last beat has
+arrived and every thread dispatched for it has reported. Later beats of a
+killed pose are consumed without dispatch. The kill vector can carry several
+poses in one cycle.
+
+The tree-load exclusive period, its start, its end and the tree-valid bit
+are specified once, in the interface document (section Tree load against
+jobs).
+
+Fixed-cycle paths
+-----------------
+
+Every partition port is registered next to its pin, and no station is added
+at the top on these paths. Early exit and droop fan out from the die center,
+so all four lanes see them in the same cycle.
+
+Node fetch
+   A fetch without a bank conflict takes 6 cycles from the lane's request
+   register to the lane's return register, one less than the bound of 7:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Edge
+        - Register
+        - Work before it
+      * - 0
+        - lane request register
+        -
+      * - 1
+        - node store request register
+        - top wire
+      * - 2
+        - SRAM address and enable (inside the macro)
+        - queue bypass and bank arbitration
+      * - 3
+        - read data register
+        - SRAM clock to output (218 ps, typical view)
+      * - 4
+        - corrected data register
+        - SEC-DED check and correct
+      * - 5
+        - node store return register
+        - crossbar
+      * - 6
+        - lane return register
+        - top wire
+
+Early exit
+   .. list-table::
+      :header-rows: 1
+
+      * - Edge
+        - Register
+        - Work before it
+      * - 0
+        - lane report register
+        -
+      * - 1
+        - the top's combine input register
+        - top wire
+      * - 2
+        - kill register
+        - pose-tag compare and four-way OR (one cycle)
+      * - 3
+        - lane kill register
+        - top wire
+
+   The lane issues nothing for a killed thread from the cycle after edge 3,
+   which is within the bound of 4.
+
+Droop
+   .. list-table::
+      :header-rows: 1
+
+      * - Edge
+        - Register
+        - Work before it
+      * - 0
+        - sensor output
+        -
+      * - 1
+        - ``DROOP`` sampled at the top
+        - sensor clock to output (150 ps)
+      * - 2
+        - lane stall register
+        - top wire
+
+   No lane issues from the cycle after edge 2, which is within the bound of
+   4.
+
+Throughput
+----------
+
+The reference model runs the bench scene (a 7-link arm among about 1,000
+environment nodes, from the committed generator) through the column schedule
+and counts, for every pair test, the group at which it ends: none for a
+pre-test exit, 4 for a face of A, 5 to 10 for a face of B or a cross axis,
+and 10 for a full test at 12 columns. A lane issues one group a cycle, so the
+four lanes decide ``4 / g`` tests a cycle when ``g`` is the mean number of
+groups a test. The goal of 0.8 tests a cycle therefore needs ``g <= 5`` at
+12 columns.
+
+The estimate assumes that the columns are the only limit: eight threads a
+lane hide the fetch latency, bank conflicts cost no column slots, the
+transform unit keeps up with link descents, and the dispatcher keeps the
+lanes evenly loaded. The testbench's workload run measures the real figure
+through the ``PAIR_TESTS`` and ``CYCLES`` counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Model estimate
+     - Workload run
+     - Goal
+   * - node-pair tests a cycle, 12 columns
+     - to be filled from the model's throughput run
+     - to be filled from the workload run
+     - 0.8 (``pair_tests_per_kcycle_at_12_columns`` at least 800)
+   * - mean groups a test
+     - to be filled from the model's throughput run
+     -
+     - at most 5
+
+If the model's figure falls short of 0.8, the axis order or the pre-test is
+changed in the model and measured again. The goal is never relaxed.
+
 Partitions
 ----------
 
 Every partition port is registered next to its pin, inputs and outputs alike.
 Each gets 650 ps of outside delay, which leaves 320 ps inside after the
-uncertainty.
+uncertainty. The same budgets hold for all four lane placements, because the
+lanes are placed alike (R0) with their pins on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a path across the top
+     - Budget
+   * - sending partition, register to pin
+     - at most 320 ps
+   * - top wire between the pins, SS with OCV
+     - at most 300 ps
+   * - receiving partition, pin to register setup
+     - at most 320 ps
+   * - clock uncertainty
+     - 30 ps
+   * - left for OCV and the skew between the partitions' trees
+     - at least 30 ps by the budgets
+
+Because the port registers sit at the pins, the real inside paths are far
+shorter than 320 ps, and the margin left on a real path is larger. The flat
+timing script reports it, with the skew between the partitions' trees.
 
 Lane ports
    .. list-table::
@@ -232,82 +696,396 @@ Node store ports
         - 4, 4
         - one pulse a bank for each read with such an error
 
-Return word
-   .. list-table::
-      :header-rows: 1
+Floorplan
+---------
 
-      * - Bits
-        - Field
-      * - [223:0]
-        - node word (corrected)
-      * - [226:224]
-        - thread
-      * - [227]
-        - generation
-      * - [228]
-        - uncorrectable
-      * - [229]
-        - load: a link-tree node for the lane to store
-      * - [236:230]
-        - link node index (load)
-      * - [244:237], [245]
-        - bit A of ``INJECT`` and its flip enable (load)
-      * - [253:246], [254]
-        - bit B of ``INJECT`` and its flip enable (load)
-      * - [255]
-        - 0
+Utilization is counted as standard cells, tap cells and macros over the core
+area, as the flow and sign-off count it. The block sizes below are derived
+from the first cell estimates, and the floorplan script recomputes them from
+the synthesized areas.
 
-Node fetch
-   A fetch without a bank conflict takes 6 cycles from the lane's request
-   register to the lane's return register:
+.. list-table::
+   :header-rows: 1
 
-   .. list-table::
-      :header-rows: 1
+   * - Block
+     - Macro area
+     - Cell area (estimate)
+     - Utilization
+     - Core area
+     - Size (W x H)
+     - Aspect
+   * - lane
+     - 2 x 33.25 x 46.8 + 8.36 x 42.0 = 3,463 um2
+     - 3,300 um2
+     - 52%
+     - 13,000 um2
+     - 117 x 111 um
+     - 1.05 (limit 2)
+   * - node store
+     - 8 x 16.72 x 84.0 = 11,236 um2
+     - 2,760 um2
+     - 50%
+     - 28,000 um2
+     - 205 x 137 um
+     - 1.50 (limit 1.5)
+   * - top
+     -
+     -
+     -
+     -
+     - 246 x 393 um
+     - 1.60, taller than wide
 
-      * - Edge
-        - Register
-        - Work before it
-      * - 0
-        - lane request register
-        -
-      * - 1
-        - node store request register
-        - top wire
-      * - 2
-        - SRAM address and enable (inside the macro)
-        - queue bypass and bank arbitration
-      * - 3
-        - read data register
-        - SRAM clock to output
-      * - 4
-        - corrected data register
-        - SEC-DED check and correct
-      * - 5
-        - node store return register
-        - crossbar
-      * - 6
-        - lane return register
-        - top wire
+The cell areas include scan insertion and repair. The top's width is two
+lanes and the 12 um spine (2 x 117 + 12 = 246 um). Its height is two lane
+rows, the center channel, the south channel and the node store
+(2 x 111 + 24 + 10 + 137 = 393 um), which gives 393 / 246 = 1.60.
 
-   Each lane has a request queue of 4 entries in the node store, bypassed when
-   empty, and starts with 4 credits. The bank is node index bits [1:0] and the
-   row bits [9:2]. Each bank arbitrates round robin among the lanes' queue
-   heads and grants at most one request a cycle, and each lane's queue is
-   served in order.
+.. code-block:: text
 
-Early exit
-   Lane report register (edge 0), the top's combine input register (1), kill
-   register after the one-cycle combine (2), lane kill register (3). The
-   lane issues nothing for a killed thread from the cycle after edge 3.
+                        north: fabric_in, fabric_clk
+      +------------------+-----+------------------+  y = 393
+      | u_lane_0         |     | u_lane_1         |
+      | SRAMs on north   |spine| SRAMs on north   |
+      | pins on south    |12 um| pins on south    |
+      +------------------+-----+------------------+  y = 282
+      | sensor_if   [SENSOR]  : pass-through      |
+      | droop       keep-out  : stage 1           |
+      | exit combine          :   center 24 um    |
+      +------------------+-----+------------------+  y = 258
+      | u_lane_2         |     | u_lane_3         |
+      | SRAMs on north   |spine| SRAMs on north   |
+      | pins on south    |     | pins on south    |
+      +------------------+-----+------------------+  y = 147
+      | south channel 10 um, pass-through stage 2 |
+      +------+------------------------------------+  y = 137
+      | top  | u_node_store 205 x 137             |
+      | logic| pins on north, SRAMs on south      |
+      +------+------------------------------------+  y = 0
+      x = 0  41                                 x = 246
+                        south: fabric_out
+   west: job, tree load, AXI, clocks, resets, test      east: result
 
-Droop
-   ``DROOP`` sampled at the top (edge 1), lane stall register (2), no issue on
-   any lane from the cycle after.
+In the center channel the colon marks the east edge of the sensor's keep-out.
 
-Threads
-   A thread has at most one node fetch or one pair test outstanding. A killed
-   thread stops issuing, waits for its outstanding fetch or test, and only
-   then reports, with the killed flag. Its slot is free only after that
-   report, so a stale return can never meet a reused slot. The generation bit
-   of each return is checked all the same, and a return whose generation
-   does not match its thread is dropped.
+Lanes
+   All four lanes are placed R0 with their pins on the south edge, so one set
+   of budgets holds for every placement. The two ``fakeram7_64x256`` and the
+   ``fakeram7_256x32`` sit in a row along the north edge (74.9 um of macro
+   width and a pin channel west of each, because their pins are on the west
+   edge on M4). The cells fill the 64 um below them.
+
+Node store
+   The eight ``fakeram_256x128`` sit in one row along the south edge
+   (8 x 16.72 = 133.8 um, about 9 um of pin channel west of each) and take
+   84 of its 137 um height. The pins are on the north edge, facing the south
+   channel and the lanes.
+
+Macros
+   Macros are placed R0 or MY only, so that their pins stay on a vertical
+   edge.
+
+Channels
+   The spine between the lane columns and the south channel are plain
+   channels of 12 um and 10 um. The center channel is 24 um tall, exactly the
+   sensor's 16 um and its 4 um placement keep-out on each side. The top's
+   dispatcher, result and register logic sit in the 41 x 137 um region west
+   of the node store, next to the west pins.
+
+Routing between partitions
+   Node returns to lanes 2 and 3 go straight up from the node store through
+   the south channel. Returns to lanes 0 and 1 run on M7 over lanes 2 and 3
+   and drop into the center channel. The pass-through runs on M7 east of the
+   sensor's keep-out: north edge to stage 1 in the center channel, stage 1
+   to stage 2 in the south channel, stage 2 over the node store to the south
+   edge. M7 is vertical at a 64 nm pitch, so the 552 bits take 35 um of
+   tracks at full use.
+
+Sensor
+~~~~~~
+
+The sensor (24 x 16 um, pins on its west edge on M4) is placed in the center
+channel with its center within 30 um of the four lanes' centroid, the
+thermal hot spot (x = 123 um, y = 270 um for the sizes above). Its pins face
+west, where ``cde_sensor_if`` and ``cde_droop`` sit just outside the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Extent
+     - Contents allowed
+   * - placement
+     - 4 um around the sensor
+     - no cells
+   * - routing and power
+     - 2 um around the sensor, every layer
+     - the sensor's own pin routes only
+
+The top's VDD and VSS grid has a hole over the sensor and its 2 um margin, on
+every layer from the M1 and M2 rails to the M8 and M9 mesh. The sensor's VSS
+pin gets a route of its own from outside that window, and VDDA reaches its
+pin on straps of its own. The keep-out check runs on the routed top.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power
+   * - lane, node store
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins as M6 stripes
+   * - top
+     - M1 to M7
+     - M1 and M2 rails and M5 and M6 straps in its own regions, M7 stitches
+       to the partitions' M6 stripes, M8 and M9 mesh
+
+VDD and VSS are fed from bumps assumed on a 40 um grid, each a 16 um pad on
+M9 with several feed points into the mesh. VDDA comes from two dedicated
+bumps next to the sensor and runs on its own M9 and M8 straps to the sensor's
+supply pin. It is never joined to VDD. VSS is shared.
+
+The static IR-drop limit of 2% is shared out between the levels, because
+their drops add: 1.4% at the top and 0.6% in each partition. The top's 1.4%
+also binds VDDA. At the sensor's 2 mA, 1.4% of 0.7 V (9.8 mV) allows at most
+4.9 ohm from the VDDA bumps to the sensor's pin. The top's IR run includes
+the hole over the sensor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power for IR (estimate)
+     - Per block
+   * - ``fakeram_256x128``
+     - 5 mW
+     - 40 mW a node store
+   * - ``fakeram7_64x256``
+     - 4 mW
+     - 8 mW a lane
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 1.5 mW a lane
+
+SLVT cells are at most 35% of the cells at every level.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Domain
+   * - ``core_clk``
+     - port
+     - 1.0 ns
+     - lanes, node store, dispatcher, result, exit combine, droop, sensor
+       interface
+   * - ``axi_clk``
+     - generated at the output of ``u_axi_clock_gate`` from ``core_clk``,
+       ``-edges {1 2 5}``
+     - 2.0 ns, high 0.5 ns
+     - ``cde_regs``
+   * - ``fabric_clk``
+     - port
+     - 1.0 ns
+     - ``cde_passthrough``
+
+``u_axi_clock_gate`` sits at the root of the core tree, so both domains share
+one trunk and CRPR applies to every path between them. Its enable is the port
+``axi_clk_en``, which goes straight into the gate's latch with only buffers
+between. A register ahead of the gate would shift the AXI edges by a core
+cycle against the SoC's own AXI clock. The phase that the SoC must give
+``axi_clk_en`` is drawn in the interface document (section The AXI clock).
+Paths between ``core_clk`` and ``axi_clk`` are single-cycle on the 1 ns
+between adjacent edges. ``fabric_clk`` is asynchronous to both, and no logic
+crosses between it and the other two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en = 0``, ``scan_mode = 0``
+     - as above
+   * - ``shift``
+     - ``scan_en = 1``, ``scan_mode = 1``
+     - 10 ns on every clock port from the tester. Every clock gate passes
+       every edge, so ``axi_clk`` follows ``core_clk``.
+
+Both modes use 30 ps of setup and 10 ps of hold uncertainty. Timing is closed
+at SS (0.63 V, 100 C) and, for hold, also at FF, each with 5% OCV. Port delays
+are counted from the mean clock arrival at the port registers.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low at the port.
+Each passes a two-flop synchronizer (``cde_reset_sync``) on its own clock, and
+every register resets synchronously, because the kit's scan flops have no
+asynchronous reset. Each partition receives the synchronized core reset on
+``rst_n`` from a register in the top and registers it once at its boundary.
+In ``scan_mode`` the synchronizers are bypassed. The port behavior of each
+reset is given in the interface document (section Resets).
+
+Every ``cde_clock_gate`` is held open while its domain is in reset, so that
+gated registers see the reset. The exception is ``u_axi_clock_gate``. It
+makes the AXI clock itself, and held open it would clock the AXI domain at
+1 GHz in reset and release it on an edge that the SoC's AXI clock does not
+have.
+
+Core reset alone
+   The dispatcher, pose table, lanes, node store pipelines, request queues,
+   credits, result port, counters, droop stall and sensor interface return to
+   their reset states. The tree-valid bit is cleared, so the SRAM contents
+   are kept but never used until a complete load. After the reset, job and
+   tree beats are discarded until one with the first-beat flag arrives. The
+   AXI domain keeps running and reads the core-domain status at its reset
+   values.
+
+AXI reset alone
+   ``cde_regs`` and the control registers return to their reset values. The
+   core domain keeps running and follows the new control values.
+
+The minimum length is the time from the assertion at the port until the
+farthest register of the domain has taken the reset. The port reset is then
+still asserted when the first register sees it, so every register of the
+domain is in reset together before any leaves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n``
+     - Core cycles
+   * - first and second synchronizer stages
+     - 2
+   * - the top's port registers, and the register that drives each
+       partition's ``rst_n``
+     - 1
+   * - partition boundary register
+     - 1
+   * - one cycle of reset at every pipeline register behind it
+     - 1
+   * - margin (an assertion that the first stage misses or resolves late,
+       and two spare)
+     - 3
+   * - minimum length
+     - 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_rst_n``
+     - AXI cycles
+   * - first and second synchronizer stages
+     - 2
+   * - register file and slave outputs
+     - 1
+   * - margin (an assertion that the first stage misses or resolves late)
+     - 1
+   * - minimum length
+     - 4, which is 8 core cycles with ``axi_clk_en`` running
+
+The ports stop accepting within 3 cycles of the assertion: two synchronizer
+stages and the port register.
+
+Scan
+----
+
+Every register sits on a scan chain, and the chains shift on the rising edge
+of their own clock. A chain never mixes clock domains, so no lockup latches
+are used. A chain never ends on a synchronizer's first stage, so that the
+first stage drives the second stage alone. Chains hold at most about 1,500
+flip-flops. Clock gates are ASAP7 ``ICGx*`` cells behind ``cde_clock_gate``,
+with the test enable driven by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Chains
+     - ``scan_in`` bits at the top
+   * - lane i
+     - 6
+     - [6i+5:6i]
+   * - node store
+     - 4
+     - [27:24]
+   * - top, core domain
+     - 2
+     - [29:28]
+   * - top, AXI domain
+     - 1
+     - [30]
+   * - top, fabric domain
+     - 1
+     - [31]
+
+The fabric chain holds the 1,104 pass-through flip-flops.
+
+Verification
+------------
+
+The reference model (Python) is bit-exact with the Arithmetic section and the
+interface's word formats. Its exact check (``model/exact_check.py``) proves
+the rounding margin on random, touching and near-touching pairs, and its
+throughput estimate (``model/throughput.py``) gives the figure of the
+Throughput section.
+
+The self-checking top-level testbench runs on Verilator, reads generated
+vectors from ``tests/cases/`` and compares every result word with the model.
+It reads its figures through the AXI4-Lite counters and drives AXI from an
+SoC clock of its own, with ``axi_clk_en`` in the phase that the interface
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - sustained bench scene, ``FIGURE pair_tests_per_kcycle`` and
+       ``FIGURE mult_columns``, activity for power
+   * - ``+test=free``
+     - collision-free poses that walk whole trees, near-touching pairs
+   * - ``+test=conflicts``
+     - lanes on one bank in back-to-back cycles, queues and credits
+   * - ``+test=early_exit``
+     - kills with fetches held by bank conflicts, later beats of a killed
+       pose, the next pose dispatched at once
+   * - ``+test=tree_load``
+     - loads under saturated jobs, gaps in ``tree_valid``, a job before the
+       first load
+   * - ``+test=deep``
+     - deepest legal trees, stack overflow on a degenerate tree
+   * - ``+test=errors``
+     - ``INJECT`` on environment and link nodes, error flags and counters
+   * - ``+test=droop``
+     - ``DROOP`` events, stall bound, ``CTRL[0]``
+   * - ``+test=axi``
+     - every register, unmapped addresses, read and write in one cycle
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic and mid-load, access in the first
+       cycle after
+   * - ``+test=axi_reset``
+     - AXI reset alone in mid-traffic and in each cycle of a transfer
+   * - ``+test=reset_min``
+     - both resets at their minimum lengths, alone and together, from a
+       random start state
+
+RTL assertions check the fixed-cycle bounds, at most one return a lane a
+cycle, queue and credit bounds, and the one-cycle combine. Sign-off runs the
+testbench on RTL and netlists, coverage and mutants, and the gate-level runs
+start from random and all-ones states. The project's own scripts cover a scan shift through
+every chain, a four-state Icarus run in which no control output is unknown
+after reset, flat timing across both levels, and the floorplan, keep-out and
+IR targets that sign-off does not measure.
