@@ -1,0 +1,54 @@
+module cde_store_request_queue (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        in_valid,
+  input  logic [13:0] in_request,
+  input  logic        grant,
+  output logic        head_valid,
+  output logic [13:0] head_request
+);
+
+  logic [3:0][13:0] entry;
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [2:0]       count;
+  logic             empty;
+  logic             push;
+  logic             pop;
+
+  // bypass when empty
+  assign empty = count == 3'd0;
+  assign head_valid = empty ? in_valid : 1'b1;
+  assign head_request = empty ? in_request : entry[read_pointer];
+
+  assign push = in_valid && !(empty && grant);
+  assign pop = grant && !empty;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= in_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+`ifndef SYNTHESIS
+  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count == 3'd4));
+  grant_without_request: assert property (@(posedge clk) disable iff (!reset_n) !(grant && !head_valid));
+`endif
+
+endmodule
