@@ -115,8 +115,13 @@ Pair test
           a[i+2]*|R[i+1][j]| + e[j+1]*|R[i][j+2]| + e[j+2]*|R[i][j+1]| + MS``
         - 6 each
 
-   A pre-test without multipliers comes first: the pair is separated if
-   ``|D[k]| > SA + SB + M`` for some k. Such a pair uses no column slot.
+   A pre-test without multipliers comes first. It bounds the extent of each
+   box along world axis k by its half extents times its rotation entries
+   rounded up to quarters, ``q(r) = (|r| + 255) >> 8`` (0 to 4 for legal
+   entries), and the pair is separated if
+   ``4*|D[k]| > sum_i a[i]*q(W[k][i]) + sum_j e[j]*q(B[k][j]) + 4*M`` for
+   some k. It needs only shifts and adds, and a pair that it separates uses no
+   column slot.
 
 Column schedule
    The 117 products of a pair are issued to the ``MULT_COLUMNS`` multiplier
@@ -232,10 +237,12 @@ error of R times T, ``L1/1024`` covers the error of T times a column of R,
 ``(SA + SB)/512`` covers the error of R times the half extents, and the
 constant covers the half-unit roundings and the floors.
 
-The pre-test is separate in exact arithmetic as well. The extent of box A
-along world axis k is ``sum_i a[i] * |W*[k][i]| <= 1.0017 * SA``, that of box B
-is at most ``SB``, and the margin exceeds the 1/2 error of ``D`` plus
-``0.0017 * SA``.
+The pre-test is safe in exact arithmetic as well. Because ``q(r)/4`` is at
+least ``|r|/1024``, the extent of box A along world axis k,
+``sum_i a[i] * |W*[k][i]|``, is at most ``sum_i a[i]*q(W[k][i])/4`` plus the
+transform's rounding of ``W`` (``SA/2048``), that of box B is at most
+``sum_j e[j]*q(B[k][j])/4``, and ``M`` exceeds the 1/2 error of ``D`` plus
+``SA/2048``.
 
 The reference model checks this with exact rationals on random, touching and
 near-touching pairs. Note that the proof takes the 12-bit rotations as given.
@@ -515,39 +522,76 @@ Droop
 Throughput
 ----------
 
-The reference model runs the bench scene (a 7-link arm among about 1,000
-environment nodes, from the committed generator) through the column schedule
-and counts, for every pair test, the group at which it ends: none for a
-pre-test exit, 4 for a face of A, 5 to 10 for a face of B or a cross axis,
-and 10 for a full test at 12 columns. A lane issues one group a cycle, so the
-four lanes decide ``4 / g`` tests a cycle when ``g`` is the mean number of
-groups a test. The goal of 0.8 tests a cycle therefore needs ``g <= 5`` at
-12 columns.
+The reference model runs the bench scene (a 7-link arm among 973
+environment nodes, 103 link nodes, 32 poses of which 16 collide, from the
+committed generator) through a cycle-level model of the four lanes
+(``model/throughput.py``). Each lane has eight threads, and a thread has one
+fetch or one test outstanding. A fetch takes 6 cycles plus its wait for a
+bank (bank = node index bits [1:0], one grant a bank a cycle, 4 credits a
+lane). A new link node costs a link-tree read and 6 cycles on the transform
+unit. Every pair spends one cycle in the pre-test, and the others go through
+the column schedule with two pairs in flight and one group a cycle. The
+scene's jobs are played four times back to back.
 
-The estimate assumes that the columns are the only limit: eight threads a
-lane hide the fetch latency, bank conflicts cost no column slots, the
-transform unit keeps up with link descents, and the dispatcher keeps the
-lanes evenly loaded. The testbench's workload run measures the real figure
-through the ``PAIR_TESTS`` and ``CYCLES`` counters.
+Two separating-axis pipelines are modelled. The shortest one that the
+schedule allows starts the next phase of a pair 3 cycles after the last group
+of the phase before it and knows the verdict 2 cycles after the last group.
+The lane's pipeline knows R and T 5 cycles after a group issues and a verdict
+6 cycles after, starts phase 3 only once the faces of A have been decided,
+and keeps issuing the groups of phase 3 until the verdict is known.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Model estimate
-     - Workload run
-     - Goal
-   * - node-pair tests a cycle, 12 columns
-     - to be filled from the model's throughput run
-     - to be filled from the workload run
-     - 0.8 (``pair_tests_per_kcycle_at_12_columns`` at least 800)
-   * - mean groups a test
-     - to be filled from the model's throughput run
-     -
-     - at most 5
+   * - Pipeline, pairs in flight, pre-test
+     - 9 columns
+     - 12 columns
+     - 16 columns
+   * - shortest, 2, as specified
+     - 0.77
+     - 0.90
+     - 0.94
+   * - lane, 2, as specified
+     - 0.52
+     - 0.58
+     - 0.60
+   * - lane, 3, as specified
+     - 0.69
+     - 0.78
+     - 0.82
+   * - lane, 4, as specified
+     - 0.74
+     - 0.91
+     - 0.96
+   * - lane, 2, quarter-step pre-test
+     - 1.15
+     - 1.32
+     - 1.40
 
-If the model's figure falls short of 0.8, the axis order or the pre-test is
-changed in the model and measured again. The goal is never relaxed.
+Figures are node-pair tests a cycle across the four lanes. At 12 columns the
+tests end as follows with the specified pre-test: 30.8% in the pre-test,
+45.2% on a face of A (group 4), 6.7% on a face of B, 0.2% on a cross axis and
+17.0% after the full test. That is 3.89 groups a test, which alone would
+allow 1.03 tests a cycle. With the lane's pipeline a pair holds its slot for
+about 13 cycles to a face-of-A exit and 25 cycles to a full test, so two pair
+slots, not the columns, set the rate.
+
+The quarter-step pre-test bounds the world extent of each box along world
+axis k by its half extents times its rotation entries rounded up to quarters,
+``q(r) = (|r| + 255) >> 8``, and separates the pair if
+``4*|D[k]| > sum_i a[i]*q(W[k][i]) + sum_j e[j]*q(B[k][j]) + 4*M`` for some k.
+It needs only shifts and adds (q is 0 to 4), is never weaker than the
+specified pre-test, and passes the exact check. It moves the pre-test share
+to 79.7% and the mean to 1.91 groups a test.
+
+The first separating-axis unit, with two pairs in flight and the pre-test
+of the first draft (``|D[k]| > SA + SB + M``), gave 0.58 tests a cycle in
+this model, short of the goal of 0.8. Following the plan's rule for that
+case, the pre-test was changed to the quarter-step form, which is the
+specification's pre-test above, and the estimate rose to 1.32. The
+testbench's workload run measures the real figure through the
+``PAIR_TESTS`` and ``CYCLES`` counters, and the results table in the
+README gives it.
 
 Partitions
 ----------
