@@ -128,10 +128,13 @@ Column schedule
    columns in groups, one group of one pair a cycle. Phase 1 holds R and T
    (36 products), phase 2 the face axes of A (9), and phase 3 the face axes of
    B followed by the cross axes (72), each phase starting a new group. At 12
-   columns this gives groups 1 to 3, 4, and 5 to 10. A pair ends after the
+   columns this gives groups 1 to 3, 4, and 5 to 10. An element of R or T
+   (3 products) and an axis (3 products in phase 2, 6 in phase 3) is never
+   split between groups, so a group holds ``floor(MULT_COLUMNS/3)`` elements
+   or axes of phase 1 and 2 and ``floor(MULT_COLUMNS/6)`` axes of phase 3. A pair ends after the
    group in which its first separating axis (in the order above) completes, or
    after its last group. A phase may only start when the phase before it has
-   left the columns, so a lane keeps two pairs in flight.
+   left the multiplier pipeline, so a lane keeps several pairs in flight (four, see Lane).
 
 Descent
    For an overlapping pair, with ``size = SA`` or ``SB``: the link box is
@@ -307,8 +310,11 @@ Transform unit
 
 Separating-axis unit
    ``MULT_COLUMNS`` signed 12 x 24 multipliers with 36-bit products follow
-   the column schedule. Two pairs are in flight, so that the multiplier
-   pipeline's latency leaves no idle slot. The pre-test runs ahead of the
+   the column schedule. Four pairs are in flight (``PAIR_SLOTS``), because a
+   phase can start only when the results of the phase before it have left the
+   multiplier and adder pipeline (5 cycles for R and T, 6 for a verdict): with
+   two, one lane reached 0.14 tests a cycle on the bench scene, with four
+   0.21. The pre-test runs ahead of the
    columns and a pair that it separates takes no slot.
 
 Descent logic
