@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+
+# placement and routing grid (um)
+SITE = 0.054
+ROW = 0.27
+GRID_X = 0.432
+GRID_Y = 2.16
+BLOCK_Y = 2 * ROW
+
+# targets
+UTILIZATION = {"cde_lane": 0.52, "cde_node_store": 0.50}
+GROWTH = 1.20
+LANE_RATIO_MAX = 2.0
+NODE_STORE_RATIO_MAX = 1.5
+TOP_RATIO = 1.6
+
+# margins and channels (um)
+BLOCK_MARGIN = 0.54
+TOP_MARGIN = 2.16
+SPINE = 11.664
+SOUTH_CHANNEL = 9.72
+SENSOR_SIZE = (24.0, 16.0)
+SENSOR_HALO = 4.0
+PIN_CHANNEL = 14.04
+TAP_AREA = 0.108 * ROW
+TAP_DISTANCE = 25.0
+
+LANE_ESTIMATE = (117.072, 111.24)
+LEVELS = ("cde_lane", "cde_node_store", "cde_top")
+PARTITION_MACROS = ("cde_lane", "cde_node_store", "droop_thermal_sensor")
+
+
+def up(value, step):
+    return round(math.ceil(round(value / step, 6)) * step, 4)
+
+
+def down(value, step):
+    return round(math.floor(round(value / step, 6)) * step, 4)
+
+
+def find_lef(name, extra):
+    candidates = [path for path in extra if os.path.basename(path) == name + ".lef"]
+    candidates += glob.glob(os.path.join(ROOT, "views", name, name + ".lef"))
+    candidates += glob.glob(os.path.join(ROOT, "build", name, "results", "**", name + ".lef"), recursive=True)
+    candidates += glob.glob(os.path.join(PLATFORM, "lef", name + ".lef"))
+    return candidates[0] if candidates else None
+
+
+def lef_size(path, name):
+    text = open(path).read()
+    match = re.search(r"MACRO\s+" + re.escape(name) + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if not match:
+        sys.exit(f"outline: no SIZE for {name} in {path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def liberty_area(name):
+    for path in glob.glob(os.path.join(ROOT, "views", name, "*.lib")) + [os.path.join(PLATFORM, "lib", "NLDM", name + ".lib")]:
+        if os.path.exists(path):
+            match = re.search(r"cell\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\).*?\barea\s*:\s*([\d.]+)", open(path).read(), re.S)
+            if match:
+                return float(match.group(1))
+    return None
+
+
+def read_stat(path):
+    # total area of the top module, and instance counts of every cell type below it
+    text = open(path).read()
+    sections = {}
+    type_area = {}
+    module = None
+    for line in text.splitlines():
+        header = re.match(r"\s*===\s*(.+?)\s*===", line)
+        if header:
+            module = header.group(1).lstrip("\\")
+            sections.setdefault(module, {})
+            continue
+        row = re.match(r"\s+(\d+)\s+([-\d.E+]+\s+)?(\S+)\s*$", line)
+        if module and row and not row.group(3).startswith("$") and row.group(3) not in ("cells", "wires", "ports", "submodules"):
+            cell = row.group(3)
+            sections[module][cell] = sections[module].get(cell, 0) + int(row.group(1))
+            if module != "design hierarchy" and row.group(2) and row.group(2).strip() != "-":
+                type_area[cell] = float(row.group(2)) / int(row.group(1))
+    totals = re.findall(r"Chip area for (?:top )?module '\\?([^']+)':\s*([\d.]+)", text)
+    if not totals:
+        sys.exit(f"outline: no chip area in {path}")
+    area = float(totals[-1][1])
+
+    # a hierarchical report counts every cell below the top in its last section
+    counts = sections.get("design hierarchy") or sections.get(totals[-1][0], {})
+    counts = {cell: count for cell, count in counts.items() if cell not in sections}
+    return area, counts, type_area
+
+
+def find_stat(name, given):
+    if name in given:
+        return given[name]
+    found = glob.glob(os.path.join(ROOT, "build", name, "reports", "**", "synth_stat.txt"), recursive=True)
+    return max(found, key=os.path.getmtime) if found else None
+
+
+def level_areas(name, stat_path, lefs):
+    if not stat_path or not os.path.exists(stat_path):
+        sys.exit(f"outline: no synthesis statistics for {name} (looked for build/{name}/reports/**/synth_stat.txt)")
+    total, counts, type_area = read_stat(stat_path)
+    macros = {}
+    cells = total
+    for cell, count in counts.items():
+        lef = find_lef(cell, lefs)
+        if not lef and cell not in PARTITION_MACROS:
+            continue
+        size = lef_size(lef, cell) if lef else None
+        lib = liberty_area(cell)
+        if lib is None:
+            lib = type_area.get(cell, 0.0)
+        cells -= count * lib
+        macros[cell] = {"count": count, "size": size, "lef": lef}
+    return {"stat": stat_path, "synth_area": total, "cell_area": cells, "macros": macros}
+
+
+def tap_area(width, height):
+    return (height / ROW) * (width / TAP_DISTANCE + 2) * TAP_AREA
+
+
+def core_need(areas, width, height, utilization):
+    macro = sum(m["count"] * m["size"][0] * m["size"][1] for m in areas["macros"].values())
+    return (GROWTH * areas["cell_area"] + macro + tap_area(width, height)) / utilization
+
+
+def node_store_outline(areas):
+    macros = areas["macros"].get("fakeram_256x128")
+    if not macros:
+        sys.exit("outline: the node store has no fakeram_256x128")
+    width, height = macros["size"]
+    pairs = math.ceil(macros["count"] / 2)
+    core_w = up(pairs * 2 * width + (pairs + 1) * PIN_CHANNEL + 2 * BLOCK_MARGIN, GRID_X) - 2 * BLOCK_MARGIN
+    core_h = height
+    for _ in range(8):
+        core_h = core_need(areas, core_w, core_h, UTILIZATION["cde_node_store"]) / core_w
+    core_h = max(core_h, core_w / NODE_STORE_RATIO_MAX, height + 8 * ROW)
+    return up(core_w + 2 * BLOCK_MARGIN, GRID_X), up(core_h + 2 * BLOCK_MARGIN, BLOCK_Y)
+
+
+def lane_outline(areas, node_store_h):
+    # solve the lane width that makes the top exactly TOP_RATIO tall, given the lane's core area
+    macro_w = sum(m["count"] * m["size"][0] for m in areas["macros"].values())
+    macro_h = max(m["size"][1] for m in areas["macros"].values())
+    center = SENSOR_SIZE[1] + 2 * SENSOR_HALO
+
+    def top_gap(die_w):
+        core_w = die_w - 2 * BLOCK_MARGIN
+        core_h = core_need(areas, core_w, core_w, UTILIZATION["cde_lane"]) / core_w
+        die_h = core_h + 2 * BLOCK_MARGIN
+        top_w = 2 * die_w + SPINE + 2 * TOP_MARGIN
+        top_h = 2 * die_h + center + SOUTH_CHANNEL + node_store_h + 2 * TOP_MARGIN
+        return TOP_RATIO * top_w - top_h
+
+    low, high = macro_w + 2 * PIN_CHANNEL, 400.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if top_gap(middle) < 0:
+            low = middle
+        else:
+            high = middle
+    die_w = up(high, GRID_X)
+    core_w = die_w - 2 * BLOCK_MARGIN
+    core_h = core_need(areas, core_w, core_w, UTILIZATION["cde_lane"]) / core_w
+    core_h = max(core_h, macro_h + 20 * ROW, core_w / LANE_RATIO_MAX)
+    return die_w, up(core_h + 2 * BLOCK_MARGIN, BLOCK_Y)
+
+
+def lane_columns(lane_w, store_w):
+    # west edges of lanes 2 and 3 in the node store's own coordinates
+    width = 2 * lane_w + SPINE + 2 * TOP_MARGIN
+    store_x = width - TOP_MARGIN - store_w
+    return [round(TOP_MARGIN - store_x, 4), round(TOP_MARGIN + lane_w + SPINE - store_x, 4)]
+
+
+def partition_size(name, derived, lefs):
+    lef = find_lef(name, lefs)
+    if lef and "build/" + name in lef.replace(os.sep, "/"):
+        return lef_size(lef, name), lef
+    return derived, None
+
+
+def top_floorplan(lane, node_store, top_areas):
+    lane_w, lane_h = lane
+    store_w, store_h = node_store
+    width = round(2 * lane_w + SPINE + 2 * TOP_MARGIN, 4)
+    x0 = TOP_MARGIN
+    y0 = TOP_MARGIN
+    x_east = round(x0 + lane_w + SPINE, 4)
+    store_x = round(width - TOP_MARGIN - store_w, 4)
+    y_lower = up(y0 + store_h + SOUTH_CHANNEL, GRID_Y)
+    y_upper = down(up(TOP_RATIO * width, GRID_Y) - TOP_MARGIN - lane_h, GRID_Y)
+    if y_upper - y_lower - lane_h < SENSOR_SIZE[1] + 2 * SENSOR_HALO:
+        y_upper = up(y_lower + lane_h + SENSOR_SIZE[1] + 2 * SENSOR_HALO, GRID_Y)
+    height = up(y_upper + lane_h + TOP_MARGIN, GRID_Y)
+    center = round(y_upper - y_lower - lane_h, 4)
+    south = round(y_lower - y0 - store_h, 4)
+    spine = SPINE
+    blocks = {
+        "u_lane_0": {"master": "cde_lane", "origin": [x0, y_upper], "orient": "R0"},
+        "u_lane_1": {"master": "cde_lane", "origin": [x_east, y_upper], "orient": "R0"},
+        "u_lane_2": {"master": "cde_lane", "origin": [x0, y_lower], "orient": "R0"},
+        "u_lane_3": {"master": "cde_lane", "origin": [x_east, y_lower], "orient": "R0"},
+        "u_node_store": {"master": "cde_node_store", "origin": [store_x, y0], "orient": "R0"},
+    }
+    centroid = (width / 2, y_lower + lane_h + center / 2)
+    sensor = [down(centroid[0] - SENSOR_SIZE[0] / 2, GRID_X), down(centroid[1] - SENSOR_SIZE[1] / 2, GRID_Y)]
+    regions = {
+        "top_logic": [x0, y0, store_x, y0 + store_h],
+        "south_channel": [x0, y0 + store_h, width - TOP_MARGIN, y_lower],
+        "center_channel": [x0, y_lower + lane_h, width - TOP_MARGIN, y_upper],
+        "spine_lower": [x0 + lane_w, y_lower, x_east, y_lower + lane_h],
+        "spine_upper": [x0 + lane_w, y_upper, x_east, y_upper + lane_h],
+    }
+    own = sum((r[2] - r[0]) * (r[3] - r[1]) for r in regions.values())
+    own -= (SENSOR_SIZE[0] + 2 * SENSOR_HALO) * (SENSOR_SIZE[1] + 2 * SENSOR_HALO)
+    plan = {
+        "die": [0.0, 0.0, width, height],
+        "core": [TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, height - TOP_MARGIN],
+        "ratio": height / width,
+        "channels": {"spine": spine, "center": center, "south": south},
+        "blocks": blocks,
+        "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": 2.0},
+        "lanes_centroid": list(centroid),
+        "regions": regions,
+        "own_area": own,
+    }
+    if top_areas:
+        plan["own_utilization"] = GROWTH * top_areas["cell_area"] / own
+        plan["synth_area"] = top_areas["synth_area"]
+        plan["cell_area"] = top_areas["cell_area"]
+    return plan
+
+
+def block_plan(name, areas, die):
+    width, height = die
+    core = [BLOCK_MARGIN, BLOCK_MARGIN, width - BLOCK_MARGIN, height - BLOCK_MARGIN]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro = sum(m["count"] * m["size"][0] * m["size"][1] for m in areas["macros"].values())
+    expected = (GROWTH * areas["cell_area"] + macro + tap_area(core[2] - core[0], core[3] - core[1])) / core_area
+    return {
+        "die": [0.0, 0.0, width, height],
+        "core": core,
+        "ratio": max(width, height) / min(width, height),
+        "synth_area": areas["synth_area"],
+        "cell_area": areas["cell_area"],
+        "macro_area": macro,
+        "growth": GROWTH,
+        "utilization_target": UTILIZATION[name],
+        "utilization_expected": expected,
+        "pin_channel": PIN_CHANNEL,
+        "macros": {k: {"count": v["count"], "size": v["size"]} for k, v in areas["macros"].items()},
+    }
+
+
+def write_outputs(name, plan, out):
+    os.makedirs(out, exist_ok=True)
+    die = " ".join(f"{v:.3f}" for v in plan["die"])
+    core = " ".join(f"{v:.3f}" for v in plan["core"])
+    with open(os.path.join(out, "outline.mk"), "w") as handle:
+        handle.write("# generated by flow/floorplan/outline.py\n")
+        handle.write(f"export DIE_AREA = {die}\n")
+        handle.write(f"export CORE_AREA = {core}\n")
+        handle.write(f"export FLOORPLAN_PLAN = {os.path.abspath(os.path.join(out, 'outline.json'))}\n")
+    with open(os.path.join(out, "outline.json"), "w") as handle:
+        json.dump(dict(plan, level=name, generator="flow/floorplan/outline.py"), handle, indent=1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="derive the outlines from the synthesized areas")
+    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("--stat", action="append", default=[], metavar="DESIGN=PATH")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    stats = dict(item.split("=", 1) for item in args.stat)
+
+    store_areas = level_areas("cde_node_store", find_stat("cde_node_store", stats), args.lef)
+    store_die = node_store_outline(store_areas)
+    if args.level == "cde_node_store":
+        plan = block_plan("cde_node_store", store_areas, store_die)
+        lane_stat = find_stat("cde_lane", stats)
+        if lane_stat:
+            lane_die = lane_outline(level_areas("cde_lane", lane_stat, args.lef), store_die[1])
+        else:
+            lane_die = LANE_ESTIMATE
+            print(f"outline: no lane statistics, node store pins follow the estimated lane of {lane_die[0]} x {lane_die[1]} um", file=sys.stderr)
+        plan["lane_die"] = list(lane_die)
+        plan["lane_columns"] = lane_columns(lane_die[0], store_die[0])
+    else:
+        lane_areas = level_areas("cde_lane", find_stat("cde_lane", stats), args.lef)
+        lane_die = lane_outline(lane_areas, store_die[1])
+        if args.level == "cde_lane":
+            plan = block_plan("cde_lane", lane_areas, lane_die)
+        else:
+            lane_die, lane_lef = partition_size("cde_lane", lane_die, args.lef)
+            store_die, store_lef = partition_size("cde_node_store", store_die, args.lef)
+            top_areas = level_areas("cde_top", find_stat("cde_top", stats), args.lef)
+            plan = top_floorplan(lane_die, store_die, top_areas)
+            plan["partition_lefs"] = {"cde_lane": lane_lef, "cde_node_store": store_lef}
+            plan["partition_sizes"] = {"cde_lane": list(lane_die), "cde_node_store": list(store_die)}
+
+    write_outputs(args.level, plan, args.out)
+    width, height = plan["die"][2], plan["die"][3]
+    line = f"{args.level}: die {width:.3f} x {height:.3f} um, ratio {plan['ratio']:.3f}"
+    if "utilization_expected" in plan:
+        line += f", expected utilization {100 * plan['utilization_expected']:.1f}% at growth {GROWTH:.2f}"
+    if "own_utilization" in plan:
+        line += f", own regions {plan['own_area']:.0f} um2 at {100 * plan['own_utilization']:.1f}%"
+    print(line)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,386 @@
+import argparse
+import json
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+
+PIN_DEPTH = 0.192
+LANE_PIN_PITCH = 0.192
+STORE_PIN_PITCH = 0.096
+TOP_PIN_PITCH = 0.144
+FABRIC_PIN_PITCH = 0.128
+EDGE_CLEARANCE = 2.0
+HOLD_STRIP = 4.0
+SENSOR_HALO = 4.0
+SENSOR_KEEPOUT = 2.0
+ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+# rows under a hard blockage would still get taps and end caps, which then fail the placement check
+ROW_PROC = """proc remove_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west [expr {($x1 - $x) / $width}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $width
+    }
+    set east_x [expr {$x + (($x2 - $x + $width - 1) / $width) * $width}]
+    set east [expr {$sites - ($east_x - $x) / $width}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east $width
+    }
+  }
+}
+"""
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def bus_key(name):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, 0)
+
+
+class Floorplan:
+    def __init__(self, odb_path, plan):
+        self.tech = Tech()
+        self.design = Design(self.tech)
+        self.design.readDb(odb_path)
+        self.block = self.design.getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.plan = plan
+        self.macro_lines = []
+        self.pin_lines = []
+        self.tracks = self.read_tracks()
+        self.ports = {}
+        for bterm in self.block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            base, index = bus_key(bterm.getName())
+            self.ports.setdefault(base, []).append((index, bterm.getName()))
+        for base in self.ports:
+            self.ports[base].sort()
+
+    def read_tracks(self):
+        tracks = {}
+        for grid in self.block.getTrackGrids():
+            layer = grid.getTechLayer().getName()
+            xs = grid.getGridX()
+            ys = grid.getGridY()
+            tracks[layer] = {
+                "x": (xs[0] / self.dbu, (xs[1] - xs[0]) / self.dbu) if len(xs) > 1 else None,
+                "y": (ys[0] / self.dbu, (ys[1] - ys[0]) / self.dbu) if len(ys) > 1 else None,
+            }
+        if tracks:
+            return tracks
+        # a synthesized database has no tracks yet, so take the platform's own track script
+        with open(os.path.join(PLATFORM, "openRoad", "make_tracks.tcl")) as handle:
+            for line in handle:
+                match = re.match(r"make_tracks\s+(\S+)\s+-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)\s+-y_offset\s+(\S+)\s+-y_pitch\s+(\S+)", line)
+                if match and match.group(1) not in tracks:
+                    layer, xo, xp, yo, yp = match.groups()
+                    tracks[layer] = {"x": (float(xo), float(xp)), "y": (float(yo), float(yp))}
+        return tracks
+
+    def snap(self, layer, axis, value):
+        offset, pitch = self.tracks[layer][axis]
+        steps = round((value - offset) / pitch)
+        return round(offset + steps * pitch, 4)
+
+    def names(self, *bases):
+        found = []
+        for base in bases:
+            if base not in self.ports:
+                sys.exit(f"place: port {base} not found in {self.block.getName()}")
+            found += [name for _, name in self.ports[base]]
+        return found
+
+    def lane_fields(self, bases, lane, widths):
+        found = []
+        for base in bases:
+            width = widths[base]
+            found += [name for index, name in self.ports[base] if lane * width <= index < (lane + 1) * width]
+        return found
+
+    def site(self, value):
+        core = self.plan["core"]
+        return round(core[0] + round((value - core[0]) / 0.054) * 0.054, 4)
+
+    def macros(self):
+        return sorted((inst for inst in self.block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: natural(inst.getName()))
+
+    def place(self, inst, x, y, orient):
+        self.macro_lines.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact")
+
+    def blockage(self, box, soft=False):
+        x1, y1, x2, y2 = (round(v * self.dbu) for v in box)
+        self.macro_lines.append(f"set blockage [odb::dbBlockage_create $block {x1} {y1} {x2} {y2}]")
+        if soft:
+            self.macro_lines.append("$blockage setSoft")
+
+    def remove_rows(self, box):
+        x1, y1, x2, y2 = (round(v * self.dbu) for v in box)
+        if not any(line.startswith("proc remove_rows") for line in self.macro_lines):
+            self.macro_lines.insert(0, ROW_PROC)
+        self.macro_lines.append(f"remove_rows {x1} {y1} {x2} {y2}")
+
+    def obstruction(self, layer, box):
+        x1, y1, x2, y2 = (round(v * self.dbu) for v in box)
+        self.macro_lines.append(f"odb::dbObstruction_create $block [$tech findLayer {layer}] {x1} {y1} {x2} {y2}")
+
+    def pin_row(self, names, edge, layer, start, pitch, die):
+        # place pins in a row along one edge, starting at `start` and stepping by `pitch`
+        width, height = die[2], die[3]
+        vertical = edge in ("N", "S")
+        size = f"{{0.024 {PIN_DEPTH}}}" if vertical else f"{{{PIN_DEPTH} 0.024}}"
+        if layer in ("M6", "M7"):
+            size = f"{{0.032 {PIN_DEPTH}}}" if vertical else f"{{{PIN_DEPTH} 0.032}}"
+        position = start
+        for name in names:
+            if vertical:
+                x = self.snap(layer, "x", position)
+                y = 0.0 if edge == "S" else height
+                location = (x, y + (PIN_DEPTH / 2 if edge == "S" else -PIN_DEPTH / 2))
+            else:
+                y = self.snap(layer, "y", position)
+                x = 0.0 if edge == "W" else width
+                location = (x + (PIN_DEPTH / 2 if edge == "W" else -PIN_DEPTH / 2), y)
+            self.pin_lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {size}")
+            position += pitch
+        return position
+
+    def write(self, out):
+        os.makedirs(out, exist_ok=True)
+        with open(os.path.join(out, "macro_place.tcl"), "w") as handle:
+            handle.write("# generated by flow/floorplan/place.py\n")
+            handle.write("set block [ord::get_db_block]\nset tech [[ord::get_db] getTech]\n\n")
+            handle.write("\n".join(self.macro_lines) + "\n")
+        with open(os.path.join(out, "pins.tcl"), "w") as handle:
+            handle.write("# generated by flow/floorplan/place.py\n")
+            handle.write("\n".join(self.pin_lines) + "\n")
+
+
+def hold_strips(floor, macro_box, pins_east, core):
+    # a soft blockage beside an SRAM's pin edge keeps global placement out, so hold buffers find room there
+    x1, y1, x2, y2 = macro_box
+    if pins_east:
+        strip = [x2, y1, min(x2 + HOLD_STRIP, core[2]), y2]
+    else:
+        strip = [max(x1 - HOLD_STRIP, core[0]), y1, x1, y2]
+    floor.blockage(strip, soft=True)
+
+
+def pair_macros(floor, macros):
+    # group the SRAMs of one bank by the address net they share, else by their hierarchy
+    groups = {}
+    for inst in macros:
+        key = None
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName().startswith("addr_in") and iterm.getNet():
+                key = iterm.getNet().getName()
+                break
+        groups.setdefault(key, []).append(inst)
+    if None in groups or any(len(group) != 2 for group in groups.values()):
+        groups = {}
+        for inst in macros:
+            parts = re.split(r"[./]", inst.getName())
+            groups.setdefault(".".join(parts[:-2]) or inst.getName(), []).append(inst)
+    if any(len(group) != 2 for group in groups.values()):
+        groups = {index: macros[2 * index:2 * index + 2] for index in range((len(macros) + 1) // 2)}
+    pairs = sorted(groups.values(), key=lambda group: natural(group[0].getName()))
+    return [sorted(pair, key=lambda inst: natural(inst.getName())) for pair in pairs]
+
+
+def lane_pin_groups(floor):
+    west = floor.names("scan_en", "scan_mode", "scan_in", "scan_out", "rst_n")
+    west += floor.names("disp_valid", "disp_thread", "disp_tag", "disp_root", "disp_pose")
+    west += floor.names("kill", "stall")
+    west += floor.names("report_valid", "report_thread", "report_tag", "report_status", "test_count")
+    clock = floor.names("core_clk")
+    east = floor.names("req_valid", "req_node", "req_thread", "req_gen", "req_credit", "ret_valid", "ret_data")
+    return west, clock, east
+
+
+def lane_node_span(lane_width):
+    # west end of the lane's node request and return group, which the node store lines up with
+    count = 1 + 10 + 3 + 1 + 1 + 1 + 256
+    return lane_width - EDGE_CLEARANCE - count * LANE_PIN_PITCH
+
+
+def place_lane(floor):
+    die = floor.plan["die"]
+    core = floor.plan["core"]
+    srams = [inst for inst in floor.macros() if inst.getMaster().getName() == "fakeram7_64x256"]
+    stacks = [inst for inst in floor.macros() if inst.getMaster().getName() == "fakeram7_256x32"]
+    if len(srams) != 2 or len(stacks) != 1:
+        sys.exit(f"place: lane needs two fakeram7_64x256 and one fakeram7_256x32, found {len(srams)} and {len(stacks)}")
+    store_w = srams[0].getMaster().getWidth() / floor.dbu
+    store_h = srams[0].getMaster().getHeight() / floor.dbu
+    stack_w = stacks[0].getMaster().getWidth() / floor.dbu
+    stack_h = stacks[0].getMaster().getHeight() / floor.dbu
+
+    # link-tree store back to back in the north west, stack flush with the north east corner
+    channel = (core[2] - core[0] - 2 * store_w - stack_w) / 2
+    x_west = floor.site(core[0] + channel)
+    y_store = int((core[3] - store_h) / 0.048) * 0.048
+    floor.place(srams[0], x_west, y_store, "R0")
+    floor.place(srams[1], x_west + store_w, y_store, "MY")
+    x_stack = core[2] - stack_w
+    y_stack = int((core[3] - stack_h) / 0.048) * 0.048
+    floor.place(stacks[0], x_stack, y_stack, "R0")
+    hold_strips(floor, [x_west, y_store, x_west + store_w, y_store + store_h], False, core)
+    hold_strips(floor, [x_west + store_w, y_store, x_west + 2 * store_w, y_store + store_h], True, core)
+    hold_strips(floor, [x_stack, y_stack, x_stack + stack_w, y_stack + stack_h], False, core)
+
+    west, clock, east = lane_pin_groups(floor)
+    position = floor.pin_row(west, "S", "M5", EDGE_CLEARANCE, LANE_PIN_PITCH, die)
+    east_start = lane_node_span(die[2])
+    floor.pin_row(clock, "S", "M5", (position + east_start) / 2, LANE_PIN_PITCH, die)
+    floor.pin_row(east, "S", "M5", east_start, LANE_PIN_PITCH, die)
+
+
+def place_node_store(floor):
+    die = floor.plan["die"]
+    core = floor.plan["core"]
+    macros = [inst for inst in floor.macros() if inst.getMaster().getName() == "fakeram_256x128"]
+    if len(macros) != 8:
+        sys.exit(f"place: node store needs eight fakeram_256x128, found {len(macros)}")
+    width = macros[0].getMaster().getWidth() / floor.dbu
+    height = macros[0].getMaster().getHeight() / floor.dbu
+
+    # one bank a pair, back to back, pins facing the channels between pairs
+    pairs = pair_macros(floor, macros)
+    channel = (core[2] - core[0] - len(pairs) * 2 * width) / (len(pairs) + 1)
+    y = round(-(-core[1] // 0.048) * 0.048, 4)
+    for index, (west_macro, east_macro) in enumerate(pairs):
+        x = floor.site(core[0] + channel + index * (2 * width + channel))
+        floor.place(west_macro, x, y, "R0")
+        floor.place(east_macro, x + width, y, "MY")
+        hold_strips(floor, [x, y, x + width, y + height], False, core)
+        hold_strips(floor, [x + width, y, x + 2 * width, y + height], True, core)
+
+    # lane ports on the north edge under each lane's own group, the lane behind it interleaved
+    widths = {"req_valid": 1, "req_node": 10, "req_thread": 3, "req_gen": 1, "req_credit": 1, "ret_valid": 1, "ret_data": 256}
+    order = ["req_valid", "req_node", "req_thread", "req_gen", "req_credit", "ret_valid", "ret_data"]
+    neighbours = floor.plan.get("lane_columns")
+    if not neighbours:
+        sys.exit("place: the node store plan has no lane columns (run outline.py with the lane's statistics)")
+    for near, far, column in ((2, 0, neighbours[0]), (3, 1, neighbours[1])):
+        start = column + lane_node_span(floor.plan["lane_die"][0])
+        floor.pin_row(floor.lane_fields(order, near, widths), "N", "M5", start, 2 * STORE_PIN_PITCH, die)
+        floor.pin_row(floor.lane_fields(order, far, widths), "N", "M5", start + STORE_PIN_PITCH, 2 * STORE_PIN_PITCH, die)
+
+    # load, control and test from the top logic on the west
+    west = floor.names("core_clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out")
+    west += floor.names("load_valid", "load_busy", "inject", "ecc_corrected", "ecc_uncorrectable", "load_data")
+    start = core[3] - EDGE_CLEARANCE - len(west) * STORE_PIN_PITCH
+    if start < y + height + EDGE_CLEARANCE:
+        sys.exit("place: node store west pins do not fit above the SRAM row")
+    floor.pin_row(west, "W", "M4", start, STORE_PIN_PITCH, die)
+
+
+def place_top(floor):
+    die = floor.plan["die"]
+    plan = floor.plan
+    for name, block in plan["blocks"].items():
+        inst = floor.block.findInst(name)
+        if not inst:
+            sys.exit(f"place: block {name} not found")
+        floor.place(inst, block["origin"][0], block["origin"][1], block["orient"])
+
+    sensors = [inst for inst in floor.block.getInsts() if inst.getMaster().getName() == "droop_thermal_sensor"]
+    if len(sensors) != 1:
+        sys.exit("place: the top needs exactly one droop_thermal_sensor")
+    sensor = sensors[0]
+    sx, sy = plan["sensor"]["origin"]
+    sw = sensor.getMaster().getWidth() / floor.dbu
+    sh = sensor.getMaster().getHeight() / floor.dbu
+    floor.place(sensor, sx, sy, "R0")
+
+    # sensor keep-outs
+    halo = [sx - SENSOR_HALO, sy - SENSOR_HALO, sx + sw + SENSOR_HALO, sy + sh + SENSOR_HALO]
+    floor.blockage(halo)
+    floor.remove_rows(halo)
+    pin_depth = 0.0
+    pin_layers = set()
+    for mterm in sensor.getMaster().getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                pin_depth = max(pin_depth, box.xMax() / floor.dbu)
+                pin_layers.add(box.getTechLayer().getName())
+    window = [sx - SENSOR_KEEPOUT, sy - SENSOR_KEEPOUT, sx + sw + SENSOR_KEEPOUT, sy + sh + SENSOR_KEEPOUT]
+    for layer in ROUTING_LAYERS:
+        if layer in pin_layers:
+            # leave the pin layer open west of the pins so that only the sensor's own routes enter
+            floor.obstruction(layer, [sx + pin_depth, window[1], window[2], window[3]])
+            floor.obstruction(layer, [window[0], window[1], sx + pin_depth, sy])
+            floor.obstruction(layer, [window[0], sy + sh, sx + pin_depth, window[3]])
+        elif layer not in ("M8", "M9"):
+            floor.obstruction(layer, window)
+
+    # plain spine between the lane columns
+    for region in ("spine_lower", "spine_upper"):
+        floor.blockage(plan["regions"][region])
+        floor.remove_rows(plan["regions"][region])
+
+    # west: job nearest the lanes, then control, clocks and resets, tree load, test
+    logic = plan["regions"]["top_logic"]
+    west = floor.names("job_valid", "job_ready", "job_data")
+    west += floor.names("s_axi_awvalid", "s_axi_awready", "s_axi_awaddr", "s_axi_wvalid", "s_axi_wready", "s_axi_wdata",
+                        "s_axi_wstrb", "s_axi_bvalid", "s_axi_bready", "s_axi_bresp", "s_axi_arvalid", "s_axi_arready",
+                        "s_axi_araddr", "s_axi_rvalid", "s_axi_rready", "s_axi_rdata", "s_axi_rresp")
+    west += floor.names("core_clk", "axi_clk_en", "core_rst_n", "axi_rst_n")
+    west += floor.names("tree_valid", "tree_ready", "tree_data")
+    west += floor.names("scan_en", "scan_mode", "scan_in", "scan_out")
+    top = plan["regions"]["south_channel"][3]
+    start = top - EDGE_CLEARANCE - len(west) * TOP_PIN_PITCH
+    if start < logic[1]:
+        sys.exit("place: west pins do not fit beside the top logic")
+    floor.pin_row(list(reversed(west)), "W", "M4", start, TOP_PIN_PITCH, die)
+
+    # east: result at the south channel
+    south = plan["regions"]["south_channel"]
+    east = floor.names("result_valid", "result_ready", "result_data")
+    floor.pin_row(east, "E", "M4", (south[1] + south[3]) / 2 - len(east) * TOP_PIN_PITCH / 2, TOP_PIN_PITCH, die)
+
+    # pass-through column on M7, east of the sensor keep-out
+    fabric_x = window[2] + SENSOR_HALO
+    floor.pin_row(floor.names("fabric_clk", "fabric_in"), "N", "M7", fabric_x, FABRIC_PIN_PITCH, die)
+    floor.pin_row(floor.names("fabric_out"), "S", "M7", fabric_x + FABRIC_PIN_PITCH, FABRIC_PIN_PITCH, die)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="macro, blockage and pin placement by query")
+    parser.add_argument("level", choices=("cde_lane", "cde_node_store", "cde_top"))
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    with open(args.plan) as handle:
+        plan = json.load(handle)
+    floor = Floorplan(args.odb, plan)
+    {"cde_lane": place_lane, "cde_node_store": place_node_store, "cde_top": place_top}[args.level](floor)
+    floor.write(args.out)
+    print(f"place: {args.level}: {len(floor.macro_lines)} floorplan commands, {len(floor.pin_lines)} pins")
+
+
+main()
