@@ -1,0 +1,510 @@
+module cde_top (
+  input  logic           core_clk,
+  input  logic           axi_clk_en,
+  input  logic           fabric_clk,
+  input  logic           core_rst_n,
+  input  logic           axi_rst_n,
+
+  // reserved and link-number bits of the streams are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic           job_valid,
+  output logic           job_ready,
+  input  logic [255:0]   job_data,
+
+  input  logic           tree_valid,
+  output logic           tree_ready,
+  input  logic [255:0]   tree_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic           result_valid,
+  input  logic           result_ready,
+  output logic [31:0]    result_data,
+
+  input  logic           s_axi_awvalid,
+  output logic           s_axi_awready,
+  input  logic [11:0]    s_axi_awaddr,
+  input  logic           s_axi_wvalid,
+  output logic           s_axi_wready,
+  input  logic [31:0]    s_axi_wdata,
+  input  logic [3:0]     s_axi_wstrb,
+  output logic           s_axi_bvalid,
+  input  logic           s_axi_bready,
+  output logic [1:0]     s_axi_bresp,
+  input  logic           s_axi_arvalid,
+  output logic           s_axi_arready,
+  input  logic [11:0]    s_axi_araddr,
+  output logic           s_axi_rvalid,
+  input  logic           s_axi_rready,
+  output logic [31:0]    s_axi_rdata,
+  output logic [1:0]     s_axi_rresp,
+
+  input  logic [551:0]   fabric_in,
+  output logic [551:0]   fabric_out,
+
+  input  logic           scan_en,
+  input  logic           scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [cde_pkg::SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [cde_pkg::SCAN_CHAINS-1:0] scan_out
+);
+
+  import cde_pkg::*;
+
+  logic core_reset_n;
+  logic axi_clk;
+  logic axi_reset_n;
+
+  // clocks and resets
+  cde_reset_sync u_core_reset_sync (
+    .clk         (core_clk),
+    .rst_async_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (core_reset_n)
+  );
+
+  cde_clock_gate u_axi_clock_gate (
+    .clk_in      (core_clk),
+    .enable      (axi_clk_en),
+    .hold_open   (1'b0),
+    .test_enable (scan_en),
+    .clk_out     (axi_clk)
+  );
+
+  cde_reset_sync u_axi_reset_sync (
+    .clk         (axi_clk),
+    .rst_async_n (axi_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (axi_reset_n)
+  );
+
+  // job and tree streams
+  logic         head_valid;
+  logic [172:0] head_beat;
+  logic         head_pop;
+  logic         queue_idle;
+  logic         admit;
+  logic         capacity;
+  logic         threads_idle;
+  logic         pose_open;
+  logic         drained;
+  logic         tree_loaded;
+  logic         hold_jobs;
+  logic         finish_only;
+  logic         load_valid;
+  logic [255:0] load_data;
+  logic         load_busy;
+
+  cde_job_queue u_job_queue (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .job_valid   (job_valid),
+    .job_ready   (job_ready),
+    .job_beat    ({job_data[175:167], job_data[163:0]}),
+    .admit       (admit),
+    .finish_only (finish_only),
+    .head_valid  (head_valid),
+    .head_beat   (head_beat),
+    .head_pop    (head_pop),
+    .idle        (queue_idle)
+  );
+
+  cde_tree_load u_tree_load (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .tree_valid  (tree_valid),
+    .tree_ready  (tree_ready),
+    .tree_beat   (tree_data[236:0]),
+    .drained     (drained),
+    .load_busy   (load_busy),
+    .load_valid  (load_valid),
+    .load_data   (load_data),
+    .tree_loaded (tree_loaded),
+    .hold_jobs   (hold_jobs),
+    .finish_only (finish_only)
+  );
+
+  assign admit = capacity && !hold_jobs;
+  assign drained = queue_idle && !pose_open && threads_idle;
+
+  // dispatcher and early exit
+  logic [3:0]       lane_report_valid;
+  logic [3:0][2:0]  lane_report_thread;
+  logic [3:0][2:0]  lane_report_tag;
+  logic [3:0][4:0]  lane_report_status;
+  logic [3:0]       report_valid;
+  logic [3:0][2:0]  report_thread;
+  logic [3:0][2:0]  report_tag;
+  logic [3:0][4:0]  report_status;
+  logic [7:0]       kill;
+  logic [7:0]       entry_free;
+
+  logic [3:0]       disp_valid;
+  logic [2:0]       disp_thread;
+  logic [2:0]       disp_tag;
+  logic [6:0]       disp_root;
+  logic [155:0]     disp_pose;
+
+  logic             result_push;
+  logic [31:0]      result_word;
+  logic             result_space;
+  logic             result_sent;
+  logic             result_collision;
+  logic [3:0]       poses_in_flight;
+
+  cde_dispatch u_dispatch (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .head_valid      (head_valid),
+    .head_beat       (head_beat),
+    .head_pop        (head_pop),
+    .tree_loaded     (tree_loaded),
+    .report_valid    (report_valid),
+    .report_thread   (report_thread),
+    .report_tag      (report_tag),
+    .report_status   (report_status),
+    .kill            (kill),
+    .entry_free      (entry_free),
+    .disp_valid      (disp_valid),
+    .disp_thread     (disp_thread),
+    .disp_tag        (disp_tag),
+    .disp_root       (disp_root),
+    .disp_pose       (disp_pose),
+    .result_push     (result_push),
+    .result_word     (result_word),
+    .result_space    (result_space),
+    .poses_in_flight (poses_in_flight),
+    .capacity        (capacity),
+    .threads_idle    (threads_idle),
+    .pose_open       (pose_open)
+  );
+
+  cde_exit_combine u_exit_combine (
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .lane_report_valid  (lane_report_valid),
+    .lane_report_thread (lane_report_thread),
+    .lane_report_tag    (lane_report_tag),
+    .lane_report_status (lane_report_status),
+    .entry_free         (entry_free),
+    .report_valid       (report_valid),
+    .report_thread      (report_thread),
+    .report_tag         (report_tag),
+    .report_status      (report_status),
+    .kill               (kill)
+  );
+
+  cde_result u_result (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .push           (result_push),
+    .push_word      (result_word),
+    .space          (result_space),
+    .result_valid   (result_valid),
+    .result_ready   (result_ready),
+    .result_data    (result_data),
+    .sent           (result_sent),
+    .sent_collision (result_collision)
+  );
+
+  // sensor and droop response
+  logic [1:0]  control;
+  logic [8:0]  sensor_config;
+  logic [28:0] inject;
+  logic        counter_clear;
+  logic        stall;
+  logic        droop_rise;
+  logic [7:0]  sensor_cfg;
+  logic        sensor_en;
+  logic        sensor_droop;
+  logic [9:0]  sensor_temp;
+  logic        sensor_tvalid;
+  logic [9:0]  temperature;
+  logic        temperature_captured;
+
+  droop_thermal_sensor u_sensor (
+    .CLK    (core_clk),
+    .EN     (sensor_en),
+    .CFG    (sensor_cfg),
+    .DROOP  (sensor_droop),
+    .TEMP   (sensor_temp),
+    .TVALID (sensor_tvalid)
+  );
+
+  cde_sensor_if u_sensor_if (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .sensor_config        (sensor_config),
+    .sensor_cfg           (sensor_cfg),
+    .sensor_en            (sensor_en),
+    .sensor_temp          (sensor_temp),
+    .sensor_tvalid        (sensor_tvalid),
+    .temperature          (temperature),
+    .temperature_captured (temperature_captured)
+  );
+
+  cde_droop u_droop (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .droop           (sensor_droop),
+    .response_enable (control[0]),
+    .stall           (stall),
+    .droop_rise      (droop_rise)
+  );
+
+  // counters and registers
+  logic [3:0][1:0] lane_test_count;
+  logic [3:0]      ecc_corrected;
+  logic [3:0]      ecc_uncorrectable;
+  logic [8:0][32:0] counts;
+  logic [7:0]      status;
+
+  cde_counters u_counters (
+    .clk                     (core_clk),
+    .rst_n                   (core_reset_n),
+    .count_enable            (control[1]),
+    .clear_request           (counter_clear),
+    .lane_test_count         (lane_test_count),
+    .report_valid            (report_valid),
+    .report_status           (report_status),
+    .ecc_corrected           (ecc_corrected),
+    .ecc_uncorrectable       (ecc_uncorrectable),
+    .droop_rise              (droop_rise),
+    .result_sent             (result_sent),
+    .result_collision        (result_collision),
+    .counts                  (counts)
+  );
+
+  assign status = {poses_in_flight, stall, poses_in_flight != 4'd0, hold_jobs, tree_loaded};
+
+  cde_regs u_regs (
+    .clk                     (axi_clk),
+    .rst_n                   (axi_reset_n),
+    .scan_en                 (scan_en),
+    .s_axi_awvalid           (s_axi_awvalid),
+    .s_axi_awready           (s_axi_awready),
+    .s_axi_awaddr            (s_axi_awaddr),
+    .s_axi_wvalid            (s_axi_wvalid),
+    .s_axi_wready            (s_axi_wready),
+    .s_axi_wdata             (s_axi_wdata),
+    .s_axi_wstrb             (s_axi_wstrb),
+    .s_axi_bvalid            (s_axi_bvalid),
+    .s_axi_bready            (s_axi_bready),
+    .s_axi_bresp             (s_axi_bresp),
+    .s_axi_arvalid           (s_axi_arvalid),
+    .s_axi_arready           (s_axi_arready),
+    .s_axi_araddr            (s_axi_araddr),
+    .s_axi_rvalid            (s_axi_rvalid),
+    .s_axi_rready            (s_axi_rready),
+    .s_axi_rdata             (s_axi_rdata),
+    .s_axi_rresp             (s_axi_rresp),
+    .status                  (status),
+    .temperature             (temperature),
+    .temperature_captured    (temperature_captured),
+    .counts                  (counts),
+    .control                 (control),
+    .sensor_config           (sensor_config),
+    .inject                  (inject),
+    .counter_clear           (counter_clear)
+  );
+
+  // lanes and node store, wired with no register between them
+  logic [3:0]       req_valid;
+  logic [3:0][9:0]  req_node;
+  logic [3:0][2:0]  req_thread;
+  logic [3:0]       req_gen;
+  logic [3:0]       req_credit;
+  logic [3:0]       ret_valid;
+  logic [3:0][255:0] ret_data;
+
+  cde_lane u_lane_0 (
+    .core_clk      (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[5:0]),
+    .scan_out      (scan_out[5:0]),
+    .disp_valid    (disp_valid[0]),
+    .disp_thread   (disp_thread),
+    .disp_tag      (disp_tag),
+    .disp_root     (disp_root),
+    .disp_pose     (disp_pose),
+    .report_valid  (lane_report_valid[0]),
+    .report_thread (lane_report_thread[0]),
+    .report_tag    (lane_report_tag[0]),
+    .report_status (lane_report_status[0]),
+    .kill          (kill),
+    .stall         (stall),
+    .req_valid     (req_valid[0]),
+    .req_node      (req_node[0]),
+    .req_thread    (req_thread[0]),
+    .req_gen       (req_gen[0]),
+    .req_credit    (req_credit[0]),
+    .ret_valid     (ret_valid[0]),
+    .ret_data      (ret_data[0]),
+    .test_count    (lane_test_count[0])
+  );
+
+  cde_lane u_lane_1 (
+    .core_clk      (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[11:6]),
+    .scan_out      (scan_out[11:6]),
+    .disp_valid    (disp_valid[1]),
+    .disp_thread   (disp_thread),
+    .disp_tag      (disp_tag),
+    .disp_root     (disp_root),
+    .disp_pose     (disp_pose),
+    .report_valid  (lane_report_valid[1]),
+    .report_thread (lane_report_thread[1]),
+    .report_tag    (lane_report_tag[1]),
+    .report_status (lane_report_status[1]),
+    .kill          (kill),
+    .stall         (stall),
+    .req_valid     (req_valid[1]),
+    .req_node      (req_node[1]),
+    .req_thread    (req_thread[1]),
+    .req_gen       (req_gen[1]),
+    .req_credit    (req_credit[1]),
+    .ret_valid     (ret_valid[1]),
+    .ret_data      (ret_data[1]),
+    .test_count    (lane_test_count[1])
+  );
+
+  cde_lane u_lane_2 (
+    .core_clk      (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[17:12]),
+    .scan_out      (scan_out[17:12]),
+    .disp_valid    (disp_valid[2]),
+    .disp_thread   (disp_thread),
+    .disp_tag      (disp_tag),
+    .disp_root     (disp_root),
+    .disp_pose     (disp_pose),
+    .report_valid  (lane_report_valid[2]),
+    .report_thread (lane_report_thread[2]),
+    .report_tag    (lane_report_tag[2]),
+    .report_status (lane_report_status[2]),
+    .kill          (kill),
+    .stall         (stall),
+    .req_valid     (req_valid[2]),
+    .req_node      (req_node[2]),
+    .req_thread    (req_thread[2]),
+    .req_gen       (req_gen[2]),
+    .req_credit    (req_credit[2]),
+    .ret_valid     (ret_valid[2]),
+    .ret_data      (ret_data[2]),
+    .test_count    (lane_test_count[2])
+  );
+
+  cde_lane u_lane_3 (
+    .core_clk      (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in[23:18]),
+    .scan_out      (scan_out[23:18]),
+    .disp_valid    (disp_valid[3]),
+    .disp_thread   (disp_thread),
+    .disp_tag      (disp_tag),
+    .disp_root     (disp_root),
+    .disp_pose     (disp_pose),
+    .report_valid  (lane_report_valid[3]),
+    .report_thread (lane_report_thread[3]),
+    .report_tag    (lane_report_tag[3]),
+    .report_status (lane_report_status[3]),
+    .kill          (kill),
+    .stall         (stall),
+    .req_valid     (req_valid[3]),
+    .req_node      (req_node[3]),
+    .req_thread    (req_thread[3]),
+    .req_gen       (req_gen[3]),
+    .req_credit    (req_credit[3]),
+    .ret_valid     (ret_valid[3]),
+    .ret_data      (ret_data[3]),
+    .test_count    (lane_test_count[3])
+  );
+
+  cde_node_store u_node_store (
+    .core_clk          (core_clk),
+    .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in[27:24]),
+    .scan_out          (scan_out[27:24]),
+    .req_valid         (req_valid),
+    .req_node          (req_node),
+    .req_thread        (req_thread),
+    .req_gen           (req_gen),
+    .req_credit        (req_credit),
+    .ret_valid         (ret_valid),
+    .ret_data          (ret_data),
+    .load_valid        (load_valid),
+    .load_data         (load_data),
+    .load_busy         (load_busy),
+    .inject            (inject),
+    .ecc_corrected     (ecc_corrected),
+    .ecc_uncorrectable (ecc_uncorrectable)
+  );
+
+  // the top's own chains are stitched by the flow
+  assign scan_out[31:28] = 4'd0;
+
+  // pass-through, stage 1 in the center channel and stage 2 in the south channel
+  logic [551:0] fabric_middle;
+
+  cde_passthrough u_pass_stage1 (
+    .clk      (fabric_clk),
+    .data_in  (fabric_in),
+    .data_out (fabric_middle)
+  );
+
+  cde_passthrough u_pass_stage2 (
+    .clk      (fabric_clk),
+    .data_in  (fabric_middle),
+    .data_out (fabric_out)
+  );
+
+  // Fixed-cycle checks from the partition pins. A collision report at a lane
+  // pin shows in the kill to the lanes two cycles later, and a sampled DROOP
+  // is on the lanes' stall one cycle after the pin.
+  logic [7:0] pin_hit;
+  logic [7:0] pin_hit_q;
+  logic [7:0] pin_hit_2q;
+  logic       pin_droop_q;
+
+  always_comb begin
+    pin_hit = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_report_valid[lane] && lane_report_status[lane][0]) begin
+        pin_hit[lane_report_tag[lane]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      pin_hit_q <= '0;
+      pin_hit_2q <= '0;
+      pin_droop_q <= 1'b0;
+    end else begin
+      pin_hit_q <= pin_hit;
+      pin_hit_2q <= pin_hit_q;
+      pin_droop_q <= sensor_droop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n) begin
+      early_exit_in_two_cycles: assert ((kill & pin_hit_2q) == pin_hit_2q);
+      droop_in_one_cycle: assert (stall == (pin_droop_q && control[0]));
+    end
+  end
+
+endmodule
