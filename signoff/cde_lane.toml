@@ -1,0 +1,35 @@
+include = "signoff/cde_lane.limits.toml"
+design = "designs/cde_lane.json"
+
+[files]
+synth = "build/cde_lane/results/asap7/cde_lane/base/1_2_yosys.v"
+odb = "build/cde_lane/results/asap7/cde_lane/base/6_final.odb"
+gds = "build/cde_lane/results/asap7/cde_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/cde_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/cde_lane.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after synthesis and the chains are stitched in placement"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "droop_thermal_sensor"
+model = ["tb/droop_thermal_sensor_model.sv"]

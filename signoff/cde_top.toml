@@ -1,0 +1,56 @@
+include = "signoff/cde_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cde_top/results/asap7/cde_top/base/1_2_yosys.v"
+odb = "build/cde_top/results/asap7/cde_top/base/6_final.odb"
+gds = "build/cde_top/results/asap7/cde_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/cde_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/cde_top.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "droop_thermal_sensor"
+lef = "views/droop_thermal_sensor/droop_thermal_sensor.lef"
+lib = { slow = "views/droop_thermal_sensor/droop_thermal_sensor_SS.lib", typical = "views/droop_thermal_sensor/droop_thermal_sensor_TT.lib", fast = "views/droop_thermal_sensor/droop_thermal_sensor_FF.lib" }
+model = ["tb/droop_thermal_sensor_model.sv"]
+
+[[macro]]
+name = "cde_lane"
+lef = "build/cde_lane/cde_lane.lef"
+gds = "build/cde_lane/results/asap7/cde_lane/base/6_final.gds"
+lib = { slow = "build/cde_lane/cde_lane_slow.lib", fast = "build/cde_lane/cde_lane_fast.lib", typical = "build/cde_lane/cde_lane_typical.lib" }
+
+[[macro]]
+name = "cde_node_store"
+lef = "build/cde_node_store/cde_node_store.lef"
+gds = "build/cde_node_store/results/asap7/cde_node_store/base/6_final.gds"
+lib = { slow = "build/cde_node_store/cde_node_store_slow.lib", fast = "build/cde_node_store/cde_node_store_fast.lib", typical = "build/cde_node_store/cde_node_store_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after synthesis and the chains are stitched in placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into a two-flop synchronizer on its own clock"

@@ -1,0 +1,1747 @@
+`timescale 1ns/1ps
+
+module cde_tb;
+
+  // register map
+  localparam logic [11:0] ID_ADDR                = 12'h000;
+  localparam logic [11:0] CTRL_ADDR              = 12'h004;
+  localparam logic [11:0] STATUS_ADDR            = 12'h008;
+  localparam logic [11:0] SENSOR_CFG_ADDR        = 12'h00C;
+  localparam logic [11:0] TEMP_ADDR              = 12'h010;
+  localparam logic [11:0] PAIR_TESTS_ADDR        = 12'h014;
+  localparam logic [11:0] CYCLES_ADDR            = 12'h018;
+  localparam logic [11:0] POSES_ADDR             = 12'h01C;
+  localparam logic [11:0] COLLISIONS_ADDR        = 12'h020;
+  localparam logic [11:0] ECC_CORRECTED_ADDR     = 12'h024;
+  localparam logic [11:0] ECC_UNCORRECTABLE_ADDR = 12'h028;
+  localparam logic [11:0] PARITY_ERRORS_ADDR     = 12'h02C;
+  localparam logic [11:0] STACK_OVERFLOWS_ADDR   = 12'h030;
+  localparam logic [11:0] DROOP_EVENTS_ADDR      = 12'h034;
+  localparam logic [11:0] COUNTER_CLEAR_ADDR     = 12'h038;
+  localparam logic [11:0] INJECT_ADDR            = 12'h040;
+  localparam logic [11:0] SCRATCH_ADDR           = 12'h044;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // job beat fields
+  localparam int JOB_ID_LSB   = 156;
+  localparam int JOB_ROOT_LSB = 167;
+  localparam int JOB_FIRST    = 174;
+  localparam int JOB_LAST     = 175;
+
+  // tree beat fields
+  localparam int TREE_INDEX_LSB = 224;
+  localparam int TREE_LINK      = 234;
+  localparam int TREE_FIRST     = 235;
+  localparam int TREE_LAST      = 236;
+
+  // result word flags
+  localparam int COLLISION     = 8;
+  localparam int ERROR         = 9;
+  localparam int NO_TREE       = 10;
+  localparam int UNCORRECTABLE = 11;
+  localparam int LINK_PARITY   = 12;
+  localparam int OVERFLOW      = 13;
+
+  localparam int TREE_LIMIT = 8192;
+  localparam int JOB_LIMIT  = 65536;
+  localparam int POSE_LIMIT = 16384;
+
+  // a pose that may meet any tree
+  localparam int ANY_TREE = -1;
+
+  typedef struct {
+    logic [255:0] beats [8];
+    int           count;
+    logic [31:0]  expected;
+    logic [31:0]  mask;
+    int           tree;
+    bit           discard;
+    string        label;
+  } pose_t;
+
+  typedef struct {
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          complete;
+    string       label;
+  } flight_t;
+
+  typedef struct {
+    logic [255:0] data;
+    int           tree;
+  } tree_beat_t;
+
+  typedef struct {
+    int          ticket;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+  } axi_request_t;
+
+  typedef struct {
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          lost;
+    realtime     accepted;
+  } axi_answer_t;
+
+  // run options
+  string  test_name = "workload";
+  string  cases_dir = "tests/cases";
+  real    period_ns = 1.0;
+  bit     phase_inverted = 1'b0;
+  int     seed = 1;
+  longint cycle_limit = 400000;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic soc_axi_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic axi_clk_en = 1'b1;
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // design ports
+  logic         job_valid = 1'b0;
+  logic         job_ready;
+  logic [255:0] job_data = '0;
+  logic         tree_valid = 1'b0;
+  logic         tree_ready;
+  logic [255:0] tree_data = '0;
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  logic [31:0]  result_data;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic [551:0] fabric_in = '0;
+  logic [551:0] fabric_out;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  cde_top dut (
+    .core_clk      (core_clk),
+    .axi_clk_en    (axi_clk_en),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_data      (job_data),
+    .tree_valid    (tree_valid),
+    .tree_ready    (tree_ready),
+    .tree_data     (tree_data),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .fabric_in     (fabric_in),
+    .fabric_out    (fabric_out),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clock generation
+  // the SoC axi clock is made on its own and rises with every other core_clk edge, as in the SoC's clock controller
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", cycle_limit));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    phase_inverted = $test$plusargs("axi_phase_inverted");
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(period_ns / 2.0) soc_axi_clk = 1'b1;
+        #(period_ns) soc_axi_clk = 1'b0;
+        #(period_ns / 2.0);
+      end
+      begin
+        #(period_ns * 0.37);
+        forever #(period_ns / 2.0) fabric_clk = ~fabric_clk;
+      end
+    join_none
+  end
+
+  // axi clock enable
+  // high in the core cycle before each SoC clock rising edge, and launched like a flip-flop output after the core edge.
+  // with +axi_phase_inverted the axi run fails (rvalid with no read outstanding), which was checked once to show
+  // that the bench depends on the phase.
+  always @(soc_axi_clk) begin
+    axi_clk_en <= #(period_ns * 0.05) (phase_inverted ? soc_axi_clk : ~soc_axi_clk);
+  end
+
+  // inputs are sampled just before the edge, and outputs change a little after it
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  clocking core_cb @(posedge core_clk);
+    default input #1step;
+    input  job_ready, tree_ready, result_valid, result_data;
+  endclocking
+
+  clocking soc_cb @(posedge soc_axi_clk);
+    default input #1step;
+    input  s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp;
+    input  s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp;
+  endclocking
+
+  clocking fabric_cb @(posedge fabric_clk);
+    default input #1step;
+    input  fabric_out;
+  endclocking
+
+  // verdict
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("ERROR at %0t: %s", $realtime, message);
+    if (error_count == 30) begin
+      $display("BENCH FAIL: %0d errors in test %s, stopping", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(string message);
+    fail(message);
+    $display("BENCH FAIL: test %s stopped", test_name);
+    $finish;
+  endfunction
+
+  // own generator, so that a seed gives the same run on every simulator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return (limit <= 1) ? 0 : int'(random_word() % limit);
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // cycle counts
+  longint core_cycle = 0;
+  longint soc_cycle = 0;
+  bit     judge = 1'b0;
+
+  always @(core_cb) begin
+    core_cycle++;
+    if (core_cycle > cycle_limit)
+      fatal($sformatf("watchdog: %0d core cycles", core_cycle));
+  end
+
+  always @(soc_cb) begin
+    soc_cycle++;
+  end
+
+  // scenes
+  string        scene_name [2];
+  logic [255:0] scene_tree [2][$];
+  logic [255:0] scene_jobs [2][$];
+  logic [31:0]  scene_expect [2][$];
+  int           scene_first [2][$];
+  int           scene_count [2][$];
+  int           scene_free [2][$];
+  int           scene_colliding [2][$];
+  longint       scene_meta [2][5];
+
+  logic [255:0] file_words [JOB_LIMIT];
+  logic [31:0]  file_results [POSE_LIMIT];
+  logic [63:0]  file_meta [5];
+
+  task automatic load_scene(input int slot, input string name);
+    string folder;
+    int start;
+    folder = {cases_dir, "/", name};
+    scene_name[slot] = name;
+    foreach (file_meta[i])
+      file_meta[i] = '1;
+    $readmemh({folder, "/meta.hex"}, file_meta);
+    foreach (file_meta[i])
+      scene_meta[slot][i] = longint'(file_meta[i]);
+    if (file_meta[0] == '1 || file_meta[4] == '1)
+      fatal($sformatf("scene %s: meta.hex is missing or short", folder));
+    if (scene_meta[slot][0] < 2 || scene_meta[slot][0] > TREE_LIMIT || scene_meta[slot][1] > JOB_LIMIT
+        || scene_meta[slot][2] > POSE_LIMIT || scene_meta[slot][2] == 0)
+      fatal($sformatf("scene %s: sizes out of range", folder));
+
+    scene_tree[slot].delete();
+    $readmemh({folder, "/tree.hex"}, file_words, 0, int'(scene_meta[slot][0]) - 1);
+    for (int i = 0; i < scene_meta[slot][0]; i++)
+      scene_tree[slot].push_back(file_words[i]);
+
+    scene_jobs[slot].delete();
+    $readmemh({folder, "/jobs.hex"}, file_words, 0, int'(scene_meta[slot][1]) - 1);
+    for (int i = 0; i < scene_meta[slot][1]; i++)
+      scene_jobs[slot].push_back(file_words[i]);
+
+    scene_expect[slot].delete();
+    $readmemh({folder, "/expect.hex"}, file_results, 0, int'(scene_meta[slot][2]) - 1);
+    for (int i = 0; i < scene_meta[slot][2]; i++)
+      scene_expect[slot].push_back(file_results[i]);
+
+    // split the job stream into poses
+    scene_first[slot].delete();
+    scene_count[slot].delete();
+    start = -1;
+    foreach (scene_jobs[slot][i]) begin
+      if (scene_jobs[slot][i][JOB_FIRST]) begin
+        if (start >= 0)
+          fatal($sformatf("scene %s: job beat %0d starts a pose inside another", folder, i));
+        start = i;
+      end
+      if (start < 0)
+        fatal($sformatf("scene %s: job beat %0d is outside a pose", folder, i));
+      if (scene_jobs[slot][i][JOB_LAST]) begin
+        if (i - start + 1 > 8)
+          fatal($sformatf("scene %s: pose at beat %0d has over 8 beats", folder, start));
+        scene_first[slot].push_back(start);
+        scene_count[slot].push_back(i - start + 1);
+        start = -1;
+      end
+    end
+    if (scene_first[slot].size() != scene_meta[slot][2])
+      fatal($sformatf("scene %s: %0d poses in jobs.hex, %0d in meta.hex", folder, scene_first[slot].size(), scene_meta[slot][2]));
+    if (!scene_tree[slot][0][TREE_FIRST] || !scene_tree[slot][scene_tree[slot].size() - 1][TREE_LAST])
+      fatal($sformatf("scene %s: tree.hex lacks its first or last flag", folder));
+
+    scene_free[slot].delete();
+    scene_colliding[slot].delete();
+    foreach (scene_first[slot][k]) begin
+      if (scene_expect[slot][k][7:0] != scene_jobs[slot][scene_first[slot][k]][JOB_ID_LSB +: 8])
+        fatal($sformatf("scene %s: expect.hex line %0d is not for pose id %0d", folder, k,
+                        scene_jobs[slot][scene_first[slot][k]][JOB_ID_LSB +: 8]));
+      if (scene_expect[slot][k][19:16] != 4'(scene_count[slot][k]))
+        fatal($sformatf("scene %s: expect.hex line %0d has the wrong link count", folder, k));
+      if (scene_expect[slot][k][COLLISION])
+        scene_colliding[slot].push_back(k);
+      else
+        scene_free[slot].push_back(k);
+    end
+    $display("scene %s: %0d tree beats, %0d job beats, %0d poses, %0d with collision", name,
+             scene_meta[slot][0], scene_meta[slot][1], scene_meta[slot][2], scene_colliding[slot].size());
+  endtask
+
+  function automatic logic [31:0] result_word(int count, bit collision, bit no_tree = 0, bit uncorrectable = 0,
+                                              bit parity = 0, bit overflow = 0);
+    logic [31:0] word;
+    word = '0;
+    word[19:16] = 4'(count);
+    word[COLLISION] = collision | no_tree | uncorrectable | parity | overflow;
+    word[ERROR] = no_tree | uncorrectable | parity | overflow;
+    word[NO_TREE] = no_tree;
+    word[UNCORRECTABLE] = uncorrectable;
+    word[LINK_PARITY] = parity;
+    word[OVERFLOW] = overflow;
+    return word;
+  endfunction
+
+  function automatic pose_t scene_pose(int slot, int index, int tree);
+    pose_t pose;
+    pose.count = scene_count[slot][index];
+    for (int b = 0; b < pose.count; b++)
+      pose.beats[b] = scene_jobs[slot][scene_first[slot][index] + b];
+    pose.expected = scene_expect[slot][index];
+    pose.mask = '1;
+    pose.tree = tree;
+    pose.discard = 1'b0;
+    pose.label = $sformatf("%s pose %0d", scene_name[slot], index);
+    return pose;
+  endfunction
+
+  // a pose made of chosen beats, with its flags set again
+  function automatic pose_t build_pose(logic [255:0] beats [$], logic [31:0] expected, int tree, string label);
+    pose_t pose;
+    pose.count = beats.size();
+    foreach (beats[b]) begin
+      pose.beats[b] = beats[b];
+      pose.beats[b][JOB_FIRST] = (b == 0);
+      pose.beats[b][JOB_LAST] = (b == beats.size() - 1);
+    end
+    pose.expected = expected;
+    pose.expected[19:16] = 4'(pose.count);
+    pose.mask = '1;
+    pose.tree = tree;
+    pose.discard = 1'b0;
+    pose.label = label;
+    return pose;
+  endfunction
+
+  function automatic logic [255:0] scene_beat(int slot, int index, int beat);
+    return scene_jobs[slot][scene_first[slot][index] + beat];
+  endfunction
+
+  // core side state
+  pose_t        job_queue [$];
+  pose_t        job_pose;
+  int           job_beat = 0;
+  bit           job_busy = 1'b0;
+  bit           job_presenting = 1'b0;
+  bit           job_enable = 1'b0;
+  bit           job_hold = 1'b0;
+  int           job_gap_percent = 0;
+  bit           idle_garbage = 1'b0;
+  logic [7:0]   next_pose_id = 8'd0;
+  longint       poses_accepted = 0;
+  flight_t      in_flight [int];
+
+  tree_beat_t   tree_queue [$];
+  tree_beat_t   tree_current;
+  bit           tree_presenting = 1'b0;
+  bit           tree_enable = 1'b0;
+  int           tree_gap_percent = 0;
+  bit           tree_load_active = 1'b0;
+  int           tree_loading = 0;
+  int           current_tree = 0;
+  longint       tree_beats_accepted = 0;
+
+  int           result_ready_percent = 0;
+  bit           result_ready_now = 1'b0;
+  longint       results_received = 0;
+
+  // job driver
+  always @(core_cb) begin
+    if (job_presenting && core_cb.job_ready)
+      job_beat_accepted();
+
+    if (!job_enable) begin
+      job_busy = 1'b0;
+      job_presenting = 1'b0;
+    end else if (!job_presenting) begin
+      if (!job_busy && !job_hold && job_queue.size() != 0)
+        job_start_pose();
+      if (job_busy && !random_percent(job_gap_percent))
+        job_presenting = 1'b1;
+    end
+
+    job_valid <= #(DRIVE_DELAY) job_presenting;
+    if (job_presenting)
+      job_data <= #(DRIVE_DELAY) job_pose.beats[job_beat];
+    else if (idle_garbage)
+      job_data <= #(DRIVE_DELAY) {8{random_word()}};
+  end
+
+  function automatic void job_start_pose();
+    job_pose = job_queue.pop_front();
+    for (int tries = 0; tries < 256 && in_flight.exists(int'(next_pose_id)); tries++)
+      next_pose_id++;
+    for (int b = 0; b < job_pose.count; b++)
+      job_pose.beats[b][JOB_ID_LSB +: 8] = next_pose_id;
+    job_pose.expected[7:0] = next_pose_id;
+    next_pose_id++;
+    job_beat = 0;
+    job_busy = 1'b1;
+  endfunction
+
+  function automatic void job_beat_accepted();
+    int id;
+    id = int'(job_pose.expected[7:0]);
+    if (job_beat == 0) begin
+      poses_accepted++;
+      if (!job_pose.discard) begin
+        if (job_pose.tree != ANY_TREE && job_pose.tree != current_tree)
+          fail($sformatf("%s accepted with tree %0d complete, expected tree %0d", job_pose.label, current_tree, job_pose.tree));
+        if (in_flight.exists(id))
+          fail($sformatf("pose id %0d reused while in flight", id));
+        in_flight[id] = '{expected: job_pose.expected, mask: job_pose.mask, complete: 1'b0, label: job_pose.label};
+      end
+    end
+    if (job_beat == job_pose.count - 1) begin
+      if (!job_pose.discard && in_flight.exists(id))
+        in_flight[id].complete = 1'b1;
+      job_busy = 1'b0;
+    end
+    job_beat++;
+    job_presenting = 1'b0;
+  endfunction
+
+  // tree driver
+  always @(core_cb) begin
+    if (tree_presenting && core_cb.tree_ready) begin
+      tree_beats_accepted++;
+      if (tree_current.data[TREE_FIRST]) begin
+        tree_load_active = 1'b1;
+        tree_loading = tree_current.tree;
+        current_tree = 0;
+      end
+      if (tree_current.data[TREE_LAST] && tree_load_active) begin
+        tree_load_active = 1'b0;
+        current_tree = tree_loading;
+      end
+      tree_presenting = 1'b0;
+    end
+
+    if (!tree_enable) begin
+      tree_presenting = 1'b0;
+    end else if (!tree_presenting && tree_queue.size() != 0 && !random_percent(tree_gap_percent)) begin
+      tree_current = tree_queue.pop_front();
+      tree_presenting = 1'b1;
+    end
+
+    tree_valid <= #(DRIVE_DELAY) tree_presenting;
+    if (tree_presenting)
+      tree_data <= #(DRIVE_DELAY) tree_current.data;
+    else if (idle_garbage)
+      tree_data <= #(DRIVE_DELAY) {8{random_word()}};
+  end
+
+  // result monitor
+  always @(core_cb) begin
+    if (result_ready_now && core_cb.result_valid && judge)
+      check_result(core_cb.result_data);
+    result_ready_now = random_percent(result_ready_percent);
+    result_ready <= #(DRIVE_DELAY) result_ready_now;
+  end
+
+  function automatic void check_result(logic [31:0] word);
+    int id;
+    flight_t flight;
+    id = int'(word[7:0]);
+    if (word[31:20] != 0 || word[15:14] != 0)
+      fail($sformatf("result %08h has reserved bits set", word));
+    if (word[ERROR] != |word[OVERFLOW:NO_TREE])
+      fail($sformatf("result %08h: error flag does not match bits 10 to 13", word));
+    if (word[ERROR] && !word[COLLISION])
+      fail($sformatf("result %08h: error without collision", word));
+    if (!in_flight.exists(id)) begin
+      fail($sformatf("result %08h for pose id %0d, which is not in flight", word, id));
+      return;
+    end
+    flight = in_flight[id];
+    if (!flight.complete)
+      fail($sformatf("result %08h for %s before its last beat was accepted", word, flight.label));
+    if ((word & flight.mask) != (flight.expected & flight.mask))
+      fail($sformatf("%s: result %08h, expected %08h", flight.label, word, flight.expected));
+    in_flight.delete(id);
+    results_received++;
+  endfunction
+
+  // core reset monitor
+  int core_reset_edges = 0;
+  int core_release_edges = 100;
+
+  always @(core_cb) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      if (core_release_edges < 100)
+        core_release_edges++;
+    end
+    if ((!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_release_edges <= 3)) begin
+      if (core_cb.job_ready || core_cb.tree_ready || core_cb.result_valid)
+        fail($sformatf("core reset: job_ready %b tree_ready %b result_valid %b, expected all low",
+                       core_cb.job_ready, core_cb.tree_ready, core_cb.result_valid));
+    end
+  end
+
+  task automatic core_reset_assert();
+    @(core_cb);
+    job_enable = 1'b0;
+    tree_enable = 1'b0;
+    job_hold = 1'b0;
+    job_queue.delete();
+    tree_queue.delete();
+    core_rst_n <= #(DRIVE_DELAY) 1'b0;
+
+    // results may still leave for three cycles
+    repeat (4) @(core_cb);
+    in_flight.delete();
+    current_tree = 0;
+    tree_load_active = 1'b0;
+  endtask
+
+  // drivers may present from the cycle before the release
+  task automatic core_reset_release();
+    job_enable = 1'b1;
+    tree_enable = 1'b1;
+    @(core_cb);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    repeat (cycles - 5) @(core_cb);
+    core_reset_release();
+  endtask
+
+  // fabric pass-through check
+  logic [551:0] fabric_sent [3];
+  int           fabric_cycles = 0;
+
+  always @(fabric_cb) begin
+    logic [551:0] value;
+    if (fabric_cycles >= 4 && fabric_cb.fabric_out != fabric_sent[2])
+      fail($sformatf("fabric_out differs from fabric_in of two cycles before (bits %0d)",
+                     $countones(fabric_cb.fabric_out ^ fabric_sent[2])));
+    for (int i = 0; i < 18; i++)
+      value[32 * i +: 32] = random_word();
+    value[551:544] = 8'(random_word());
+    fabric_sent[2] = fabric_sent[1];
+    fabric_sent[1] = fabric_sent[0];
+    fabric_sent[0] = value;
+    fabric_in <= #(DRIVE_DELAY) value;
+    fabric_cycles++;
+  end
+
+  // axi side state
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  axi_answer_t  write_answers [int];
+  axi_answer_t  read_answers [int];
+  int           axi_ticket = 0;
+  bit           axi_enable = 1'b0;
+  int           axi_backpressure_percent = 0;
+  longint       address_handshakes = 0;
+  longint       data_handshakes = 0;
+  longint       response_handshakes = 0;
+  longint       read_handshakes = 0;
+  longint       read_responses = 0;
+
+  // write master
+  initial begin
+    forever begin
+      @(soc_cb);
+      if (axi_enable && write_requests.size() != 0)
+        axi_write_transfer(write_requests.pop_front());
+    end
+  end
+
+  task automatic axi_write_transfer(input axi_request_t request);
+    axi_answer_t answer;
+    bit address_done;
+    bit data_done;
+    bit ready_on;
+    bit seen;
+    logic [1:0] held;
+    int delay;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    ready_on = 1'b0;
+    seen = 1'b0;
+    held = 2'b00;
+    waited = 0;
+    answer = '{resp: 2'b11, data: '0, lost: 1'b0, accepted: 0.0};
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_awaddr <= #(DRIVE_DELAY) request.addr;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wdata <= #(DRIVE_DELAY) request.data;
+    s_axi_wstrb <= #(DRIVE_DELAY) request.strb;
+
+    // address and data
+    while (!(address_done && data_done) && !answer.lost) begin
+      @(soc_cb);
+      if (!axi_enable) begin
+        answer.lost = 1'b1;
+      end else begin
+        if (!address_done && soc_cb.s_axi_awready) begin
+          address_done = 1'b1;
+          s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+        end
+        if (!data_done && soc_cb.s_axi_wready) begin
+          data_done = 1'b1;
+          s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+        end
+        if (++waited > 64) begin
+          fail($sformatf("axi write to %03h: address or data not accepted", request.addr));
+          answer.lost = 1'b1;
+        end
+      end
+    end
+    answer.accepted = $realtime;
+
+    // response, with bready held back for a while when asked
+    delay = random_percent(axi_backpressure_percent) ? 1 + random_below(4) : 0;
+    waited = 0;
+    while (!answer.lost) begin
+      if (delay == 0 && !ready_on) begin
+        s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+        ready_on = 1'b1;
+      end
+      @(soc_cb);
+      if (!axi_enable) begin
+        answer.lost = 1'b1;
+      end else if (ready_on && soc_cb.s_axi_bvalid) begin
+        answer.resp = soc_cb.s_axi_bresp;
+        if (seen && soc_cb.s_axi_bresp != held)
+          fail($sformatf("axi write to %03h: bresp changed while bvalid waited", request.addr));
+        s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+        break;
+      end else if (soc_cb.s_axi_bvalid) begin
+        if (seen && soc_cb.s_axi_bresp != held)
+          fail($sformatf("axi write to %03h: bresp changed while bvalid waited", request.addr));
+        seen = 1'b1;
+        held = soc_cb.s_axi_bresp;
+        if (delay > 0)
+          delay--;
+      end else if (seen) begin
+        fail($sformatf("axi write to %03h: bvalid fell before bready", request.addr));
+      end
+      if (++waited > 64) begin
+        fail($sformatf("axi write to %03h: no response", request.addr));
+        answer.lost = 1'b1;
+      end
+    end
+
+    if (answer.lost) begin
+      s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+      s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+      s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    end
+    write_answers[request.ticket] = answer;
+  endtask
+
+  // read master
+  initial begin
+    forever begin
+      @(soc_cb);
+      if (axi_enable && read_requests.size() != 0)
+        axi_read_transfer(read_requests.pop_front());
+    end
+  end
+
+  task automatic axi_read_transfer(input axi_request_t request);
+    axi_answer_t answer;
+    bit ready_on;
+    bit seen;
+    logic [33:0] held;
+    int delay;
+    int waited;
+    ready_on = 1'b0;
+    seen = 1'b0;
+    held = '0;
+    waited = 0;
+    answer = '{resp: 2'b11, data: '0, lost: 1'b0, accepted: 0.0};
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_araddr <= #(DRIVE_DELAY) request.addr;
+
+    // address
+    while (!answer.lost) begin
+      @(soc_cb);
+      if (!axi_enable) begin
+        answer.lost = 1'b1;
+      end else if (soc_cb.s_axi_arready) begin
+        s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+        break;
+      end else if (++waited > 64) begin
+        fail($sformatf("axi read of %03h: address not accepted", request.addr));
+        answer.lost = 1'b1;
+      end
+    end
+    answer.accepted = $realtime;
+
+    // data, with rready held back for a while when asked
+    delay = random_percent(axi_backpressure_percent) ? 1 + random_below(4) : 0;
+    waited = 0;
+    while (!answer.lost) begin
+      if (delay == 0 && !ready_on) begin
+        s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+        ready_on = 1'b1;
+      end
+      @(soc_cb);
+      if (!axi_enable) begin
+        answer.lost = 1'b1;
+      end else if (ready_on && soc_cb.s_axi_rvalid) begin
+        answer.resp = soc_cb.s_axi_rresp;
+        answer.data = soc_cb.s_axi_rdata;
+        if (seen && {soc_cb.s_axi_rresp, soc_cb.s_axi_rdata} != held)
+          fail($sformatf("axi read of %03h: rdata or rresp changed while rvalid waited", request.addr));
+        s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+        break;
+      end else if (soc_cb.s_axi_rvalid) begin
+        if (seen && {soc_cb.s_axi_rresp, soc_cb.s_axi_rdata} != held)
+          fail($sformatf("axi read of %03h: rdata or rresp changed while rvalid waited", request.addr));
+        seen = 1'b1;
+        held = {soc_cb.s_axi_rresp, soc_cb.s_axi_rdata};
+        if (delay > 0)
+          delay--;
+      end else if (seen) begin
+        fail($sformatf("axi read of %03h: rvalid fell before rready", request.addr));
+      end
+      if (++waited > 64) begin
+        fail($sformatf("axi read of %03h: no response", request.addr));
+        answer.lost = 1'b1;
+      end
+    end
+
+    if (answer.lost) begin
+      s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+      s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    end
+    read_answers[request.ticket] = answer;
+  endtask
+
+  // axi monitor
+  // the bench's own valid and ready signals are read straight, because they change only after the clock edge
+  int axi_reset_edges = 0;
+  int axi_release_edges = 100;
+
+  always @(soc_cb) begin
+    if (!axi_rst_n) begin
+      axi_reset_edges++;
+      axi_release_edges = 0;
+      address_handshakes = 0;
+      data_handshakes = 0;
+      response_handshakes = 0;
+      read_handshakes = 0;
+      read_responses = 0;
+    end else begin
+      axi_reset_edges = 0;
+      if (axi_release_edges < 100)
+        axi_release_edges++;
+      if (judge && soc_cb.s_axi_rvalid && read_handshakes == read_responses)
+        fail("rvalid with no read outstanding");
+      if (judge && soc_cb.s_axi_bvalid && (address_handshakes <= response_handshakes || data_handshakes <= response_handshakes))
+        fail("bvalid with no write outstanding");
+      address_handshakes += longint'(s_axi_awvalid && soc_cb.s_axi_awready);
+      data_handshakes += longint'(s_axi_wvalid && soc_cb.s_axi_wready);
+      response_handshakes += longint'(s_axi_bready && soc_cb.s_axi_bvalid);
+      read_handshakes += longint'(s_axi_arvalid && soc_cb.s_axi_arready);
+      read_responses += longint'(s_axi_rready && soc_cb.s_axi_rvalid);
+    end
+    if ((!axi_rst_n && axi_reset_edges >= 4) || (axi_rst_n && axi_release_edges <= 3)) begin
+      if (soc_cb.s_axi_awready || soc_cb.s_axi_wready || soc_cb.s_axi_arready || soc_cb.s_axi_bvalid || soc_cb.s_axi_rvalid)
+        fail($sformatf("axi reset: awready %b wready %b arready %b bvalid %b rvalid %b, expected all low",
+                       soc_cb.s_axi_awready, soc_cb.s_axi_wready, soc_cb.s_axi_arready, soc_cb.s_axi_bvalid,
+                       soc_cb.s_axi_rvalid));
+    end
+  end
+
+  task automatic axi_reset_assert();
+    @(soc_cb);
+    axi_enable = 1'b0;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b0;
+    @(soc_cb);
+    write_requests.delete();
+    read_requests.delete();
+  endtask
+
+  // masters may present from the cycle before the release
+  task automatic axi_reset_release();
+    axi_enable = 1'b1;
+    @(soc_cb);
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+  endtask
+
+  task automatic axi_reset_pulse(input int axi_cycles);
+    axi_reset_assert();
+    repeat (axi_cycles - 2) @(soc_cb);
+    axi_reset_release();
+  endtask
+
+  // register access
+  function automatic int post_read(input logic [11:0] addr);
+    read_requests.push_back('{ticket: axi_ticket, addr: addr, data: '0, strb: '0});
+    return axi_ticket++;
+  endfunction
+
+  function automatic int post_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    write_requests.push_back('{ticket: axi_ticket, addr: addr, data: data, strb: strb});
+    return axi_ticket++;
+  endfunction
+
+  task automatic collect_read(input int ticket, output axi_answer_t answer);
+    while (!read_answers.exists(ticket))
+      @(soc_cb);
+    answer = read_answers[ticket];
+    read_answers.delete(ticket);
+  endtask
+
+  task automatic collect_write(input int ticket, output axi_answer_t answer);
+    while (!write_answers.exists(ticket))
+      @(soc_cb);
+    answer = write_answers[ticket];
+    write_answers.delete(ticket);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] resp = OKAY);
+    axi_answer_t answer;
+    collect_read(post_read(addr), answer);
+    if (answer.lost)
+      fail($sformatf("axi read of %03h was lost", addr));
+    else if (answer.resp != resp)
+      fail($sformatf("axi read of %03h: rresp %0d, expected %0d", addr, answer.resp, resp));
+    data = answer.data;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input logic [1:0] resp = OKAY);
+    axi_answer_t answer;
+    collect_write(post_write(addr, data, strb), answer);
+    if (answer.lost)
+      fail($sformatf("axi write to %03h was lost", addr));
+    else if (answer.resp != resp)
+      fail($sformatf("axi write to %03h: bresp %0d, expected %0d", addr, answer.resp, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1,
+                            input string name = "");
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %s (%03h) reads %08h, expected %08h under mask %08h", name, addr, data, expected, mask));
+  endtask
+
+  // test steps
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(core_cb);
+  endtask
+
+  task automatic wait_drained(input string what, input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (job_queue.size() != 0 || job_busy || in_flight.size() != 0) begin
+      @(core_cb);
+      if (++waited > limit)
+        fatal($sformatf("%s: no progress, %0d poses in flight, %0d queued", what, in_flight.size(), job_queue.size()));
+    end
+  endtask
+
+  task automatic wait_in_flight(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (in_flight.size() < count) begin
+      @(core_cb);
+      if (++waited > 20000)
+        fatal($sformatf("%s: never %0d poses in flight", what, count));
+    end
+  endtask
+
+  task automatic push_tree(input int slot, input int tree, input int first = 0, input int count = -1);
+    int last;
+    last = (count < 0) ? scene_tree[slot].size() : first + count;
+    for (int i = first; i < last; i++)
+      tree_queue.push_back('{data: scene_tree[slot][i], tree: tree});
+  endtask
+
+  task automatic load_tree(input int slot, input int tree);
+    int waited;
+    push_tree(slot, tree);
+    waited = 0;
+    while (tree_queue.size() != 0 || tree_presenting || current_tree != tree) begin
+      @(core_cb);
+      if (++waited > 100000)
+        fatal($sformatf("tree %0d load of scene %s did not finish", tree, scene_name[slot]));
+    end
+  endtask
+
+  task automatic push_scene(input int slot, input int tree, input int first = 0, input int count = -1);
+    int last;
+    last = (count < 0) ? scene_first[slot].size() : first + count;
+    for (int k = first; k < last; k++)
+      job_queue.push_back(scene_pose(slot, k % scene_first[slot].size(), tree));
+  endtask
+
+  function automatic pose_t no_tree_pose(int slot, int index, int beats);
+    logic [255:0] chosen [$];
+    for (int b = 0; b < beats; b++)
+      chosen.push_back(scene_beat(slot, index, b % scene_count[slot][index]));
+    return build_pose(chosen, result_word(beats, 1'b0, .no_tree(1'b1)), 0, $sformatf("no-tree pose of %0d beats", beats));
+  endfunction
+
+  task automatic clear_counters();
+    reg_write(COUNTER_CLEAR_ADDR, 32'h1);
+  endtask
+
+  task automatic start_engine();
+    reg_write(CTRL_ADDR, 32'h3);
+  endtask
+
+  task automatic count_beats(input int slot, output longint beats);
+    beats = 0;
+    foreach (scene_count[slot][k])
+      beats += scene_count[slot][k];
+  endtask
+
+  // workload: bench scene at full rate
+  // the scene is sent several times over, so that the fill and drain of one pass do not dominate the figure
+  localparam int WORKLOAD_ROUNDS = 4;
+
+  task automatic test_workload();
+    logic [31:0] cycles;
+    logic [31:0] tests;
+    logic [31:0] poses;
+    logic [31:0] collisions;
+    logic [31:0] id;
+    load_scene(0, "bench");
+    start_engine();
+    load_tree(0, 1);
+    clear_counters();
+    result_ready_percent = 95;
+    repeat (WORKLOAD_ROUNDS)
+      push_scene(0, 1);
+    wait_drained("workload");
+
+    reg_read(CYCLES_ADDR, cycles);
+    reg_read(PAIR_TESTS_ADDR, tests);
+    reg_read(POSES_ADDR, poses);
+    reg_read(COLLISIONS_ADDR, collisions);
+    reg_read(ID_ADDR, id);
+    if (poses != WORKLOAD_ROUNDS * scene_meta[0][2])
+      fail($sformatf("POSES reads %0d, %0d poses were sent", poses, WORKLOAD_ROUNDS * scene_meta[0][2]));
+    if (collisions != WORKLOAD_ROUNDS * scene_meta[0][4])
+      fail($sformatf("COLLISIONS reads %0d, expected %0d", collisions, WORKLOAD_ROUNDS * scene_meta[0][4]));
+    if (tests < WORKLOAD_ROUNDS * scene_meta[0][3])
+      fail($sformatf("PAIR_TESTS reads %0d, below the %0d of the collision-free poses", tests,
+                     WORKLOAD_ROUNDS * scene_meta[0][3]));
+    if (cycles == 0)
+      fatal("CYCLES reads 0");
+    $display("FIGURE pair_tests_per_kcycle %0d", longint'(tests) * 1000 / longint'(cycles));
+    $display("FIGURE mult_columns %0d", id[7:0]);
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // free scene with back-pressure and gaps
+  task automatic test_free();
+    logic [31:0] tests;
+    load_scene(0, "free");
+    start_engine();
+    tree_gap_percent = 20;
+    idle_garbage = 1'b1;
+    load_tree(0, 1);
+    clear_counters();
+    job_gap_percent = 35;
+    result_ready_percent = 55;
+    push_scene(0, 1);
+    wait_drained("free");
+
+    reg_read(PAIR_TESTS_ADDR, tests);
+    if (tests != scene_meta[0][3])
+      fail($sformatf("PAIR_TESTS reads %0d, expected %0d", tests, scene_meta[0][3]));
+    reg_expect(POSES_ADDR, 32'(scene_meta[0][2]), '1, "POSES");
+    reg_expect(COLLISIONS_ADDR, 32'(scene_meta[0][4]), '1, "COLLISIONS");
+  endtask
+
+  // core reset alone
+  task automatic test_core_reset();
+    pose_t stray;
+    logic [255:0] beat;
+    load_scene(0, "free");
+    start_engine();
+    reg_write(SCRATCH_ADDR, 32'h5A5A_0001);
+    load_tree(0, 1);
+    result_ready_percent = 90;
+
+    // poses in flight, then a long reset with axi traffic inside it
+    push_scene(0, 1, 0, 40);
+    wait_in_flight(5, "core reset in traffic");
+    fork
+      core_reset_pulse(80);
+      begin
+        wait_core(8);
+        reg_expect(POSES_ADDR, 32'h0, '1, "POSES in core reset");
+        reg_expect(STATUS_ADDR, 32'h0, 32'h0000_00FF, "STATUS in core reset");
+        reg_expect(SCRATCH_ADDR, 32'h5A5A_0001, '1, "SCRATCH in core reset");
+        reg_write(SCRATCH_ADDR, 32'h5A5A_0002);
+        reg_expect(SCRATCH_ADDR, 32'h5A5A_0002, '1, "SCRATCH in core reset");
+
+        // a beat without first, then a one-beat pose, both waiting as the reset ends
+        beat = scene_beat(0, 0, 0);
+        beat[JOB_FIRST] = 1'b0;
+        beat[JOB_LAST] = 1'b0;
+        stray = build_pose('{beat}, '0, ANY_TREE, "beat without first after core reset");
+        stray.beats[0][JOB_FIRST] = 1'b0;
+        stray.beats[0][JOB_LAST] = 1'b0;
+        stray.discard = 1'b1;
+        job_queue.push_back(stray);
+        job_queue.push_back(no_tree_pose(0, 1, 1));
+      end
+    join
+    wait_drained("first pose after core reset");
+    reg_expect(POSES_ADDR, 32'h1, '1, "POSES after core reset");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0003, "STATUS after core reset");
+    reg_expect(CTRL_ADDR, 32'h3, 32'h3, "CTRL after core reset");
+
+    // reload and run
+    load_tree(0, 1);
+    push_scene(0, 1, 0, 16);
+    wait_drained("poses after core reset");
+
+    // reset in the middle of a tree load
+    tree_gap_percent = 30;
+    push_tree(0, 2);
+    while (tree_beats_accepted < 2 || tree_queue.size() > scene_tree[0].size() / 2)
+      @(core_cb);
+    core_reset_pulse(12);
+    tree_gap_percent = 0;
+    job_queue.push_back(no_tree_pose(0, 2, 2));
+    wait_drained("pose after a load cut by core reset");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h0000_0001, "STATUS tree valid after a cut load");
+    load_tree(0, 3);
+    push_scene(0, 3, 16, 16);
+    wait_drained("poses after reload");
+  endtask
+
+  // axi reset alone
+  task automatic test_axi_reset();
+    axi_answer_t answer;
+    int cut_read;
+    int first_read [4];
+    longint previous;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    load_scene(0, "free");
+    start_engine();
+    reg_write(SCRATCH_ADDR, 32'hC0DE_1234);
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_00A5);
+    reg_write(INJECT_ADDR, 32'h0000_0155);
+    load_tree(0, 1);
+    job_gap_percent = 10;
+    result_ready_percent = 80;
+    repeat (2)
+      push_scene(0, 1);
+    wait_in_flight(4, "axi reset in traffic");
+    while (results_received < 2)
+      @(core_cb);
+
+    // a read cut by the reset, then reads waiting as it ends
+    cut_read = post_read(SCRATCH_ADDR);
+    repeat (2) @(soc_cb);
+    previous = results_received;
+    axi_reset_assert();
+    repeat (60) @(soc_cb);
+    first_read[0] = post_read(CTRL_ADDR);
+    first_read[1] = post_read(SCRATCH_ADDR);
+    first_read[2] = post_read(SENSOR_CFG_ADDR);
+    first_read[3] = post_read(INJECT_ADDR);
+    axi_reset_release();
+    if (results_received == previous)
+      fail("no result left the engine during the axi reset");
+
+    collect_read(cut_read, answer);
+    if (!answer.lost && (answer.resp != OKAY || answer.data != 32'hC0DE_1234))
+      fail($sformatf("read cut by axi reset returned %08h resp %0d", answer.data, answer.resp));
+    collect_read(first_read[0], answer);
+    if (answer.lost || answer.resp != OKAY || answer.data[1:0] != 2'b01)
+      fail($sformatf("CTRL after axi reset: lost %b resp %0d data %08h, expected 1", answer.lost, answer.resp, answer.data));
+    collect_read(first_read[1], answer);
+    if (answer.lost || answer.resp != OKAY || answer.data != 32'h0)
+      fail($sformatf("SCRATCH after axi reset: lost %b data %08h", answer.lost, answer.data));
+    collect_read(first_read[2], answer);
+    if (answer.lost || answer.data[8:0] != 9'h0)
+      fail($sformatf("SENSOR_CFG after axi reset: lost %b data %08h", answer.lost, answer.data));
+    collect_read(first_read[3], answer);
+    if (answer.lost || answer.data[28:0] != 29'h0)
+      fail($sformatf("INJECT after axi reset: lost %b data %08h", answer.lost, answer.data));
+
+    // counters stop with CTRL[1] back at 0
+    reg_read(POSES_ADDR, first_value);
+    wait_core(100);
+    reg_read(POSES_ADDR, second_value);
+    if (first_value != second_value)
+      fail($sformatf("POSES moved from %0d to %0d with CTRL[1] reset", first_value, second_value));
+    if (in_flight.size() == 0 && job_queue.size() == 0)
+      fail("traffic ended before the counter check, the check proves nothing");
+    start_engine();
+    wait_drained("axi reset");
+  endtask
+
+  // reset at minimum length, alone and together, from random points
+  task automatic settle_after_core_reset(input int slot, input int tree, input int first);
+    job_queue.push_back(no_tree_pose(slot, first % scene_first[slot].size(), 1));
+    wait_drained("no-tree pose after reset");
+    load_tree(slot, tree);
+    push_scene(slot, tree, first, 4);
+    wait_drained("poses after reset");
+  endtask
+
+  task automatic test_reset_min();
+    axi_answer_t answer;
+    int ticket;
+    int tree;
+    logic [31:0] previous;
+    tree = 1;
+    load_scene(0, "free");
+    load_scene(1, "small");
+    start_engine();
+    load_tree(0, tree);
+    result_ready_percent = 85;
+    job_gap_percent = 10;
+
+    // from a random point in traffic
+    for (int kind = 0; kind < 3; kind++) begin
+      push_scene(0, tree, random_below(scene_first[0].size()), 24);
+      wait_core(random_below(300));
+      if (kind == 1) begin
+        axi_reset_pulse(4);
+        reg_expect(CTRL_ADDR, 32'h1, 32'h3, "CTRL after minimum axi reset");
+        start_engine();
+        wait_drained("traffic across minimum axi reset");
+      end else begin
+        fork
+          core_reset_pulse(8);
+          if (kind == 2)
+            axi_reset_pulse(4);
+        join
+        if (kind == 2) begin
+          reg_expect(CTRL_ADDR, 32'h1, 32'h3, "CTRL after both resets");
+          start_engine();
+        end
+        tree++;
+        settle_after_core_reset(0, tree, kind * 8);
+      end
+    end
+
+    // sweep each reset across an axi read of a core-domain register, on the small scene
+    load_tree(1, ++tree);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        push_scene(1, tree, offset, 3);
+        wait_drained("poses before the sweep reset");
+        reg_read(POSES_ADDR, previous);
+        @(soc_cb);
+        ticket = post_read(POSES_ADDR);
+        wait_core(offset);
+        fork
+          if (kind != 1)
+            core_reset_pulse(8);
+          if (kind != 0)
+            axi_reset_pulse(4);
+        join
+        collect_read(ticket, answer);
+        if (kind == 0 && answer.lost)
+          fail($sformatf("read across core reset at offset %0d was lost", offset));
+        if (!answer.lost && (answer.resp != OKAY || (answer.data != previous && answer.data != 0)))
+          fail($sformatf("read across reset (kind %0d, offset %0d) returned %08h resp %0d, expected %08h or 0",
+                         kind, offset, answer.data, answer.resp, previous));
+        if (kind != 0) begin
+          reg_expect(SCRATCH_ADDR, 32'h0, '1, "SCRATCH after axi reset");
+          start_engine();
+        end
+        reg_write(SCRATCH_ADDR, 32'(offset + 1));
+        reg_expect(SCRATCH_ADDR, 32'(offset + 1), '1, "SCRATCH");
+        if (kind != 1)
+          settle_after_core_reset(1, ++tree, offset);
+      end
+    end
+  endtask
+
+  // bank conflicts: all lanes on the same nodes
+  task automatic test_conflicts();
+    logic [255:0] beats [$];
+    int index;
+    load_scene(0, "bench");
+    start_engine();
+    load_tree(0, 1);
+    result_ready_percent = 100;
+
+    // eight beats of one link
+    for (int n = 0; n < 12 && scene_free[0].size() != 0; n++) begin
+      index = scene_free[0][random_below(scene_free[0].size())];
+      beats.delete();
+      for (int b = 0; b < 8; b++)
+        beats.push_back(scene_beat(0, index, n % scene_count[0][index]));
+      job_queue.push_back(build_pose(beats, result_word(8, 1'b0), 1, $sformatf("eight copies of a beat of pose %0d", index)));
+    end
+
+    // identical poses back to back
+    for (int n = 0; n < 12; n++) begin
+      if (n % 2 == 0 && scene_colliding[0].size() != 0)
+        index = scene_colliding[0][random_below(scene_colliding[0].size())];
+      else
+        index = scene_free[0][random_below(scene_free[0].size())];
+      repeat (4)
+        job_queue.push_back(scene_pose(0, index, 1));
+    end
+    wait_drained("conflicts");
+  endtask
+
+  // tree loads against jobs
+  task automatic test_tree_load();
+    logic [255:0] stray;
+    int waited;
+    load_scene(0, "bench");
+    load_scene(1, "free");
+    start_engine();
+    result_ready_percent = 90;
+
+    // a job before the first load
+    job_queue.push_back(no_tree_pose(0, 0, 3));
+    wait_drained("job before the first load");
+
+    // first load with gaps, then a stray beat that must be dropped
+    tree_gap_percent = 25;
+    load_tree(0, 1);
+    stray = scene_tree[0][0];
+    stray[TREE_FIRST] = 1'b0;
+    stray[TREE_LAST] = 1'b0;
+    stray[47:0] = {16'sd30000, 16'sd30000, 16'sd30000};
+    tree_queue.push_back('{data: stray, tree: 1});
+    while (tree_queue.size() != 0 || tree_presenting)
+      @(core_cb);
+
+    // second tree requested in the middle of a seven-beat pose
+    push_scene(0, 1, 0, 60);
+    waited = 0;
+    while (!(job_busy && job_pose.count >= 7 && job_beat == 3 && poses_accepted >= 12)) begin
+      @(core_cb);
+      if (++waited > 50000)
+        fatal("no seven-beat pose to place the load in");
+    end
+    job_hold = 1'b1;
+    job_queue.delete();
+    tree_gap_percent = 30;
+
+    // the load is restarted once half way
+    push_tree(1, 2, 0, scene_tree[1].size() / 2);
+    push_tree(1, 2);
+    waited = 0;
+    while (current_tree != 2) begin
+      @(core_cb);
+      if (++waited > 100000)
+        fatal("second tree load did not finish");
+    end
+    job_hold = 1'b0;
+    push_scene(1, 2);
+    wait_drained("poses on the second tree");
+  endtask
+
+  // early exit with later links still queued
+  task automatic test_early_exit();
+    logic [255:0] beats [$];
+    int index;
+    int filler;
+    int made;
+    logic [31:0] collisions;
+    load_scene(0, "bench");
+    start_engine();
+    load_tree(0, 1);
+    clear_counters();
+    result_ready_percent = 95;
+    made = 0;
+    if (scene_colliding[0].size() == 0)
+      fatal("bench scene has no colliding pose");
+
+    for (int n = 0; n < 24; n++) begin
+      index = scene_colliding[0][n % scene_colliding[0].size()];
+      beats.delete();
+      for (int b = 0; b < scene_count[0][index]; b++)
+        beats.push_back(scene_beat(0, index, b));
+      while (beats.size() < 8 && scene_free[0].size() != 0) begin
+        filler = scene_free[0][random_below(scene_free[0].size())];
+        beats.push_back(scene_beat(0, filler, random_below(scene_count[0][filler])));
+      end
+      job_queue.push_back(build_pose(beats, result_word(8, 1'b1), 1, $sformatf("pose %0d padded to eight beats", index)));
+      made++;
+      if (n % 3 == 0) begin
+        job_queue.push_back(scene_pose(0, index, 1));
+        made++;
+      end
+      if (scene_free[0].size() != 0)
+        job_queue.push_back(scene_pose(0, scene_free[0][random_below(scene_free[0].size())], 1));
+    end
+    wait_drained("early exit");
+    reg_read(COLLISIONS_ADDR, collisions);
+    if (collisions != made)
+      fail($sformatf("COLLISIONS reads %0d, expected %0d", collisions, made));
+  endtask
+
+  // deep trees overflow the stack
+  task automatic test_deep();
+    logic [31:0] overflows;
+    int flagged;
+    load_scene(0, "deep");
+    start_engine();
+    load_tree(0, 1);
+    clear_counters();
+    result_ready_percent = 90;
+    push_scene(0, 1);
+    wait_drained("deep");
+    flagged = 0;
+    foreach (scene_expect[0][k])
+      flagged += int'(scene_expect[0][k][OVERFLOW]);
+    if (flagged == 0)
+      fail("deep scene has no overflowing pose");
+    reg_read(STACK_OVERFLOWS_ADDR, overflows);
+    if (overflows < flagged)
+      fail($sformatf("STACK_OVERFLOWS reads %0d, %0d poses overflowed", overflows, flagged));
+  endtask
+
+  // injected node errors
+  function automatic logic [31:0] inject_word(int index, bit link, int bit_a, bit flip_a, int bit_b = 0, bit flip_b = 0);
+    logic [31:0] word;
+    word = '0;
+    word[9:0] = 10'(index);
+    word[10] = link;
+    word[18:11] = 8'(bit_a);
+    word[26:19] = 8'(bit_b);
+    word[27] = flip_a;
+    word[28] = flip_b;
+    return word;
+  endfunction
+
+  task automatic test_errors();
+    logic [31:0] count;
+    logic [6:0] root;
+    longint beats;
+    int with_root;
+    int poses_with_root;
+    pose_t pose;
+    bit has_root;
+    load_scene(0, "free");
+    start_engine();
+    result_ready_percent = 90;
+    count_beats(0, beats);
+
+    // one flipped data bit of the environment root is corrected
+    reg_write(INJECT_ADDR, inject_word(0, 1'b0, 37, 1'b1));
+    load_tree(0, 11);
+    clear_counters();
+    push_scene(0, 11);
+    wait_drained("single-bit flip");
+    reg_read(ECC_CORRECTED_ADDR, count);
+    if (count < beats)
+      fail($sformatf("ECC_CORRECTED reads %0d after %0d threads read the flipped root", count, beats));
+    reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a single flip");
+
+    // a bit above the stored word has no effect
+    reg_write(INJECT_ADDR, inject_word(0, 1'b0, 245, 1'b1));
+    load_tree(0, 12);
+    clear_counters();
+    push_scene(0, 12, 0, 16);
+    wait_drained("flip above the stored word");
+    reg_expect(ECC_CORRECTED_ADDR, 32'h0, '1, "ECC_CORRECTED after an unstored flip");
+
+    // a data bit and a check bit of the root: every pose reads it
+    reg_write(INJECT_ADDR, inject_word(0, 1'b0, 5, 1'b1, 229, 1'b1));
+    load_tree(0, 13);
+    clear_counters();
+    for (int k = 0; k < scene_first[0].size(); k++) begin
+      pose = scene_pose(0, k, 13);
+      pose.expected = result_word(pose.count, 1'b1, .uncorrectable(1'b1));
+      job_queue.push_back(pose);
+    end
+    wait_drained("double-bit flip");
+    reg_read(ECC_UNCORRECTABLE_ADDR, count);
+    if (count < scene_first[0].size())
+      fail($sformatf("ECC_UNCORRECTABLE reads %0d after %0d poses", count, scene_first[0].size()));
+
+    // a flipped bit in the root of one link tree
+    root = scene_beat(0, 0, 0)[JOB_ROOT_LSB +: 7];
+    reg_write(INJECT_ADDR, inject_word(int'(root), 1'b1, 100, 1'b1));
+    load_tree(0, 14);
+    clear_counters();
+    with_root = 0;
+    poses_with_root = 0;
+    for (int k = 0; k < scene_first[0].size(); k++) begin
+      pose = scene_pose(0, k, 14);
+      has_root = 1'b0;
+      for (int b = 0; b < pose.count; b++) begin
+        if (pose.beats[b][JOB_ROOT_LSB +: 7] == root) begin
+          has_root = 1'b1;
+          with_root++;
+        end
+      end
+      if (has_root) begin
+        poses_with_root++;
+        if (!pose.expected[COLLISION])
+          pose.expected = result_word(pose.count, 1'b1, .parity(1'b1));
+        else
+          pose.mask = 32'hFFFF_C1FF;
+      end
+      job_queue.push_back(pose);
+    end
+    wait_drained("link parity");
+    reg_read(PARITY_ERRORS_ADDR, count);
+    if (count < poses_with_root || count > with_root)
+      fail($sformatf("PARITY_ERRORS reads %0d, expected %0d to %0d", count, poses_with_root, with_root));
+    reg_write(INJECT_ADDR, 32'h0);
+  endtask
+
+  // droop stall and temperature capture
+  task automatic test_droop();
+    logic [31:0] status;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] tests;
+    int rounds;
+    load_scene(0, "free");
+    start_engine();
+    load_tree(0, 1);
+    reg_expect(TEMP_ADDR, 32'h0, 32'h0001_03FF, "TEMP before the sensor is enabled");
+    clear_counters();
+    result_ready_percent = 100;
+    rounds = 3;
+    repeat (rounds)
+      push_scene(0, 1);
+    wait_in_flight(4, "droop");
+
+    // stall with the response enabled
+    cde_tb_pkg::droop = 1'b1;
+    wait_core(30);
+    reg_read(STATUS_ADDR, status);
+    if (!status[3])
+      fail($sformatf("STATUS %08h during droop, expected bit 3 set", status));
+    reg_read(PAIR_TESTS_ADDR, first_value);
+    wait_core(60);
+    reg_read(PAIR_TESTS_ADDR, second_value);
+    if (first_value != second_value)
+      fail($sformatf("PAIR_TESTS moved from %0d to %0d during droop", first_value, second_value));
+    if (in_flight.size() == 0)
+      fail("no pose in flight during droop, the check proves nothing");
+    cde_tb_pkg::droop = 1'b0;
+
+    // short pulses
+    repeat (2) begin
+      wait_core(40);
+      cde_tb_pkg::droop = 1'b1;
+      wait_core(12);
+      cde_tb_pkg::droop = 1'b0;
+    end
+    wait_core(20);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h8, "STATUS after droop");
+
+    // no effect with the response disabled
+    reg_write(CTRL_ADDR, 32'h2);
+    cde_tb_pkg::droop = 1'b1;
+    wait_core(30);
+    reg_read(STATUS_ADDR, status);
+    if (status[3])
+      fail($sformatf("STATUS %08h during droop with CTRL[0] clear, expected bit 3 clear", status));
+    reg_read(PAIR_TESTS_ADDR, first_value);
+    wait_core(60);
+    reg_read(PAIR_TESTS_ADDR, second_value);
+    if (first_value == second_value)
+      fail("PAIR_TESTS stood still during droop with CTRL[0] clear");
+    cde_tb_pkg::droop = 1'b0;
+    start_engine();
+    wait_drained("droop");
+    reg_read(PAIR_TESTS_ADDR, tests);
+    if (tests != rounds * scene_meta[0][3])
+      fail($sformatf("PAIR_TESTS reads %0d, expected %0d", tests, rounds * scene_meta[0][3]));
+    reg_expect(DROOP_EVENTS_ADDR, 32'd4, '1, "DROOP_EVENTS");
+
+    // temperature capture
+    cde_tb_pkg::temperature = 10'h2C3;
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_015A);
+    wait_core(80);
+    reg_expect(TEMP_ADDR, 32'h0001_0000 | 32'(10'h2C3 ^ 10'h05A), 32'h0001_03FF, "TEMP");
+    cde_tb_pkg::temperature = 10'h0F1;
+    wait_core(80);
+    reg_expect(TEMP_ADDR, 32'h0001_0000 | 32'(10'h0F1 ^ 10'h05A), 32'h0001_03FF, "TEMP");
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_003C);
+    cde_tb_pkg::temperature = 10'h111;
+    wait_core(80);
+    reg_expect(TEMP_ADDR, 32'h0001_0000 | 32'(10'h0F1 ^ 10'h05A), 32'h0001_03FF, "TEMP with the sensor disabled");
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_013C);
+    wait_core(80);
+    reg_expect(TEMP_ADDR, 32'h0001_0000 | 32'(10'h111 ^ 10'h03C), 32'h0001_03FF, "TEMP");
+  endtask
+
+  // register map on the SoC clock
+  task automatic test_axi();
+    logic [31:0] scratch;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0] strb;
+    logic [31:0] cycles;
+    logic [11:0] unmapped [6];
+    axi_answer_t write_answer;
+    axi_answer_t read_answer;
+    int write_ticket;
+    int read_ticket;
+
+    // reset values
+    reg_read(ID_ADDR, data);
+    if (data[31:8] != 24'hCDE1_01 || data[7:0] < 9 || data[7:0] > 16)
+      fail($sformatf("ID reads %08h", data));
+    reg_expect(CTRL_ADDR, 32'h1, 32'h3, "CTRL");
+    reg_expect(STATUS_ADDR, 32'h0, 32'hFF, "STATUS");
+    reg_expect(SENSOR_CFG_ADDR, 32'h0, 32'h1FF, "SENSOR_CFG");
+    reg_expect(TEMP_ADDR, 32'h0, 32'h0001_03FF, "TEMP");
+    for (logic [11:0] addr = PAIR_TESTS_ADDR; addr <= DROOP_EVENTS_ADDR; addr += 4)
+      reg_expect(addr, 32'h0, '1, $sformatf("counter %03h", addr));
+    reg_expect(INJECT_ADDR, 32'h0, 32'h1FFF_FFFF, "INJECT");
+    reg_expect(SCRATCH_ADDR, 32'h0, '1, "SCRATCH");
+
+    // scratch with byte strobes and back-pressure
+    axi_backpressure_percent = 60;
+    scratch = 32'h0;
+    for (int n = 0; n < 40; n++) begin
+      value = random_word();
+      strb = (n < 4) ? 4'(1 << n) : 4'(random_word());
+      reg_write(SCRATCH_ADDR | 12'(random_below(4)), value, strb);
+      for (int b = 0; b < 4; b++)
+        if (strb[b])
+          scratch[8 * b +: 8] = value[8 * b +: 8];
+      reg_expect(SCRATCH_ADDR | 12'(random_below(4)), scratch, '1, "SCRATCH");
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h03C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, SLVERR);
+      if (data != 0)
+        fail($sformatf("unmapped %03h reads %08h, expected 0", unmapped[i], data));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    reg_expect(SCRATCH_ADDR, scratch, '1, "SCRATCH after unmapped writes");
+
+    // a read and a write of one register in the same cycle
+    for (int n = 0; n < 8; n++) begin
+      value = random_word();
+      @(soc_cb);
+      write_ticket = post_write(SCRATCH_ADDR, value);
+      read_ticket = post_read(SCRATCH_ADDR);
+      collect_write(write_ticket, write_answer);
+      collect_read(read_ticket, read_answer);
+      if (read_answer.accepted <= write_answer.accepted && read_answer.data != scratch)
+        fail($sformatf("read beside a write returned %08h, expected the old %08h", read_answer.data, scratch));
+      if (read_answer.accepted > write_answer.accepted && read_answer.data != value)
+        fail($sformatf("read after a write returned %08h, expected %08h", read_answer.data, value));
+      scratch = value;
+      reg_expect(SCRATCH_ADDR, scratch, '1, "SCRATCH");
+    end
+    axi_backpressure_percent = 0;
+
+    // control fields
+    reg_write(CTRL_ADDR, 32'hFFFF_FFFF);
+    reg_expect(CTRL_ADDR, 32'h3, 32'h3, "CTRL");
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_0081);
+    reg_expect(SENSOR_CFG_ADDR, 32'h0000_0081, 32'h1FF, "SENSOR_CFG");
+    reg_write(SENSOR_CFG_ADDR, 32'h0);
+    reg_write(INJECT_ADDR, 32'h07FF_FFFF);
+    reg_expect(INJECT_ADDR, 32'h07FF_FFFF, 32'h1FFF_FFFF, "INJECT");
+    reg_write(INJECT_ADDR, 32'h0);
+
+    // counters run, clear and stop
+    wait_core(400);
+    reg_read(CYCLES_ADDR, cycles);
+    if (cycles < 300)
+      fail($sformatf("CYCLES reads %0d after 400 cycles with CTRL[1] set", cycles));
+    reg_write(COUNTER_CLEAR_ADDR, 32'h0);
+    reg_read(CYCLES_ADDR, data);
+    if (data < cycles)
+      fail("writing 0 to COUNTER_CLEAR cleared the counters");
+    clear_counters();
+    reg_read(CYCLES_ADDR, cycles);
+    if (cycles > 40)
+      fail($sformatf("CYCLES reads %0d just after COUNTER_CLEAR", cycles));
+    reg_write(CTRL_ADDR, 32'h1);
+    reg_read(CYCLES_ADDR, cycles);
+    wait_core(100);
+    reg_expect(CYCLES_ADDR, cycles, '1, "CYCLES with CTRL[1] clear");
+
+    // status of a load and of poses held by the result port
+    load_scene(0, "free");
+    start_engine();
+    tree_gap_percent = 90;
+    push_tree(0, 1);
+    while (tree_beats_accepted < 2)
+      @(core_cb);
+    reg_expect(STATUS_ADDR, 32'h2, 32'h3, "STATUS during a load");
+    tree_gap_percent = 0;
+    while (tree_queue.size() != 0 || tree_presenting || current_tree != 1)
+      @(core_cb);
+    wait_core(20);
+    reg_expect(STATUS_ADDR, 32'h1, 32'h7, "STATUS after a load");
+    result_ready_percent = 0;
+    push_scene(0, 1, 0, 4);
+    while (job_queue.size() != 0 || job_busy)
+      @(core_cb);
+    wait_core(200);
+    reg_read(STATUS_ADDR, data);
+    if (!data[2] || data[7:4] == 0 || data[7:4] > 4)
+      fail($sformatf("STATUS %08h with four poses held, expected bit 2 and a count of 1 to 4", data));
+    result_ready_percent = 100;
+    wait_drained("axi status poses");
+    wait_core(20);
+    reg_expect(STATUS_ADDR, 32'h1, 32'hFF, "STATUS when idle");
+  endtask
+
+  // run
+  initial begin
+    wait (period_ns > 0.0);
+    random_state ^= longint'(seed) * 64'hD1B5_4A32_D192_ED03;
+    void'(random_word());
+
+    // both resets from the start, longer than their minimum
+    repeat (16) @(core_cb);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+    @(soc_cb);
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+    job_enable = 1'b1;
+    tree_enable = 1'b1;
+    axi_enable = 1'b1;
+    repeat (6) @(core_cb);
+    judge = 1'b1;
+    result_ready_percent = 100;
+
+    case (test_name)
+      "workload":    test_workload();
+      "free":        test_free();
+      "core_reset":  test_core_reset();
+      "axi_reset":   test_axi_reset();
+      "reset_min":   test_reset_min();
+      "conflicts":   test_conflicts();
+      "tree_load":   test_tree_load();
+      "early_exit":  test_early_exit();
+      "deep":        test_deep();
+      "errors":      test_errors();
+      "droop":       test_droop();
+      "axi":         test_axi();
+      default:       fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_core(20);
+    if (in_flight.size() != 0 || job_queue.size() != 0)
+      fail($sformatf("%0d poses still in flight at the end", in_flight.size()));
+    $display("test %s: %0d poses answered in %0d core cycles", test_name, results_received, core_cycle);
+    if (test_name != "workload")
+      $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  end
+
+endmodule
