@@ -1,24 +1,52 @@
 module cde_lane_pretest #(
   parameter int THREADS = 8
 ) (
-  input  logic                     clk,
-  input  logic                     reset,
+  input  logic                      clk,
+  input  logic                      reset,
 
-  input  logic                     issue_valid,
-  input  logic [2:0]               issue_thread,
+  input  logic                      issue_valid,
+  input  logic [2:0]                issue_thread,
 
-  input  logic [THREADS-1:0][56:0] link_center,
-  input  logic [THREADS-1:0][47:0] link_half,
-  input  logic [THREADS-1:0][47:0] env_center,
-  input  logic [THREADS-1:0][47:0] env_half,
+  input  logic [THREADS-1:0][107:0] link_rotation,
+  input  logic [THREADS-1:0][56:0]  link_center,
+  input  logic [THREADS-1:0][47:0]  link_half,
+  input  logic [THREADS-1:0][107:0] env_rotation,
+  input  logic [THREADS-1:0][47:0]  env_center,
+  input  logic [THREADS-1:0][47:0]  env_half,
 
-  output logic                     result_valid,
-  output logic [2:0]               result_thread,
-  output logic                     result_separated,
-  output logic                     result_larger,
-  output logic [59:0]              result_distance,
-  output logic [13:0]              result_margin
+  output logic                      result_valid,
+  output logic [2:0]                result_thread,
+  output logic                      result_separated,
+  output logic                      result_larger,
+  output logic [59:0]               result_distance,
+  output logic [13:0]               result_margin
 );
+
+  // rotation entry rounded up to quarters, 0 to 8 over all 12-bit values
+  function automatic logic [3:0] quarter(input logic signed [11:0] entry);
+    logic [11:0] magnitude;
+    magnitude = entry[11] ? 12'(-entry) : 12'(entry);
+    return 4'((13'(magnitude) + 13'd255) >> 8);
+  endfunction
+
+  // half extent times a quarter count, as a select of a, 2a, 3a, 4a and 8a
+  function automatic logic [19:0] scaled(input logic [15:0] half, input logic [17:0] triple, input logic [3:0] count);
+    logic [19:0] low;
+    logic [19:0] high;
+    case (count[1:0])
+      2'd0: low = '0;
+      2'd1: low = 20'(half);
+      2'd2: low = 20'({half, 1'b0});
+      default: low = 20'(triple);
+    endcase
+    if (count[3])
+      high = 20'({half, 3'b000});
+    else if (count[2])
+      high = 20'({half, 2'b00});
+    else
+      high = '0;
+    return low + high;
+  endfunction
 
   logic [4:0]         valid;
   logic [2:0]         thread [5];
@@ -37,33 +65,59 @@ module cde_lane_pretest #(
       thread[n] <= thread[n-1];
   end
 
-  // center distance and size sums
+  // thread operands
+  logic [107:0]       link_rotation_sel;
   logic [56:0]        link_center_sel;
   logic [47:0]        link_half_sel;
+  logic [107:0]       env_rotation_sel;
   logic [47:0]        env_center_sel;
   logic [47:0]        env_half_sel;
+
+  assign link_rotation_sel = link_rotation[thread[0]];
+  assign link_center_sel = link_center[thread[0]];
+  assign link_half_sel = link_half[thread[0]];
+  assign env_rotation_sel = env_rotation[thread[0]];
+  assign env_center_sel = env_center[thread[0]];
+  assign env_half_sel = env_half[thread[0]];
+
+  // center distance, size sums and quarter counts
   logic signed [19:0] distance [3];
   logic [17:0]        link_size;
   logic [17:0]        env_size;
-
-  assign link_center_sel = link_center[thread[0]];
-  assign link_half_sel = link_half[thread[0]];
-  assign env_center_sel = env_center[thread[0]];
-  assign env_half_sel = env_half[thread[0]];
+  logic [3:0]         link_quarter [3][3];
+  logic [3:0]         env_quarter [3][3];
+  logic [15:0]        link_extent [3];
+  logic [15:0]        env_extent [3];
+  logic [17:0]        link_triple [3];
+  logic [17:0]        env_triple [3];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++)
       distance[k] <= 20'($signed(env_center_sel[16*k +: 16])) - 20'($signed(link_center_sel[19*k +: 19]));
     link_size <= 18'(link_half_sel[15:0]) + 18'(link_half_sel[31:16]) + 18'(link_half_sel[47:32]);
     env_size <= 18'(env_half_sel[15:0]) + 18'(env_half_sel[31:16]) + 18'(env_half_sel[47:32]);
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        link_quarter[k][i] <= quarter(link_rotation_sel[12*(3*k+i) +: 12]);
+        env_quarter[k][i] <= quarter(env_rotation_sel[12*(3*k+i) +: 12]);
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      link_extent[i] <= link_half_sel[16*i +: 16];
+      env_extent[i] <= env_half_sel[16*i +: 16];
+      link_triple[i] <= 18'(link_half_sel[16*i +: 16]) + 18'({link_half_sel[16*i +: 16], 1'b0});
+      env_triple[i] <= 18'(env_half_sel[16*i +: 16]) + 18'({env_half_sel[16*i +: 16], 1'b0});
+    end
   end
 
-  // distance norm
+  // distance norm and box reach along each world axis
   logic [19:0]        distance_abs [3];
   logic signed [19:0] distance_hold [3];
   logic [20:0]        norm;
   logic [18:0]        size_sum;
   logic               larger;
+  logic [21:0]        link_reach [3];
+  logic [21:0]        env_reach [3];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
@@ -75,31 +129,38 @@ module cde_lane_pretest #(
             21'(distance[2][19] ? 20'(-distance[2]) : 20'(distance[2]));
     size_sum <= 19'(link_size) + 19'(env_size);
     larger <= link_size > env_size;
+    for (int k = 0; k < 3; k++) begin
+      link_reach[k] <= 22'(scaled(link_extent[0], link_triple[0], link_quarter[k][0])) +
+                       22'(scaled(link_extent[1], link_triple[1], link_quarter[k][1])) +
+                       22'(scaled(link_extent[2], link_triple[2], link_quarter[k][2]));
+      env_reach[k] <= 22'(scaled(env_extent[0], env_triple[0], env_quarter[k][0])) +
+                      22'(scaled(env_extent[1], env_triple[1], env_quarter[k][1])) +
+                      22'(scaled(env_extent[2], env_triple[2], env_quarter[k][2]));
+    end
   end
 
-  // margin
-  logic [19:0]        distance_abs_2 [3];
+  // margin, and the distance beyond both reaches
   logic signed [19:0] distance_hold_2 [3];
-  logic [18:0]        size_sum_2;
   logic               larger_2;
   logic [13:0]        margin;
+  logic signed [24:0] clearance [3];
 
   always_ff @(posedge clk) begin
-    distance_abs_2 <= distance_abs;
     distance_hold_2 <= distance_hold;
-    size_sum_2 <= size_sum;
     larger_2 <= larger;
     margin <= 14'((23'({norm, 1'b0}) + 23'(size_sum)) >> 9) + 14'(norm >> 10) + 14'd8;
+    for (int k = 0; k < 3; k++)
+      clearance[k] <= 25'({distance_abs[k], 2'b00}) - 25'(link_reach[k]) - 25'(env_reach[k]);
   end
 
-  // separation without multipliers
-  logic [19:0]        threshold;
+  // separated on some world axis
+  logic signed [24:0] margin_scaled;
 
-  assign threshold = 20'(size_sum_2) + 20'(margin);
+  assign margin_scaled = 25'({margin, 2'b00});
 
   always_ff @(posedge clk) begin
-    result_separated <= (distance_abs_2[0] > threshold) || (distance_abs_2[1] > threshold) ||
-                        (distance_abs_2[2] > threshold);
+    result_separated <= (clearance[0] > margin_scaled) || (clearance[1] > margin_scaled) ||
+                        (clearance[2] > margin_scaled);
     result_larger <= larger_2;
     result_margin <= margin;
     for (int k = 0; k < 3; k++)

@@ -1,7 +1,7 @@
 package cde_pkg;
 
   // multiplier columns of each lane's separating-axis unit
-  localparam int MULT_COLUMNS = 12;
+  localparam int MULT_COLUMNS = 9;
 
   localparam int LANES = 4;
   localparam int THREADS = 8;
