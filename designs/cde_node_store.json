@@ -49,28 +49,26 @@
       "rtl/cde_sram_64x256.sv",
       "rtl/cde_top.sv",
       "rtl/cde_tree_load.sv",
-      "tb/cde_tb_pkg.sv",
-      "tb/droop_thermal_sensor_model.sv",
       "tb/cde_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=free",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=reset_min",
-      "+test=conflicts",
-      "+test=tree_load",
-      "+test=early_exit",
+      "+test=reset_min +seed=3",
+      "+test=conflicts +seed=2",
+      "+test=tree_load +seed=4",
+      "+test=early_exit +seed=5",
       "+test=deep",
       "+test=errors",
       "+test=droop",
-      "+test=axi"
+      "+test=axi +seed=6"
     ],
     "instance": "dut.u_node_store"
   },

@@ -32,4 +32,4 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "droop_thermal_sensor"
-model = ["tb/droop_thermal_sensor_model.sv"]
+model = ["tb/cde_tb_pkg.sv", "tb/droop_thermal_sensor_model.sv"]

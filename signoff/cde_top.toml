@@ -29,7 +29,7 @@ name = "fakeram_256x128"
 name = "droop_thermal_sensor"
 lef = "views/droop_thermal_sensor/droop_thermal_sensor.lef"
 lib = { slow = "views/droop_thermal_sensor/droop_thermal_sensor_SS.lib", typical = "views/droop_thermal_sensor/droop_thermal_sensor_TT.lib", fast = "views/droop_thermal_sensor/droop_thermal_sensor_FF.lib" }
-model = ["tb/droop_thermal_sensor_model.sv"]
+model = ["tb/cde_tb_pkg.sv", "tb/droop_thermal_sensor_model.sv"]
 
 [[macro]]
 name = "cde_lane"

@@ -425,6 +425,7 @@ module cde_tb;
   bit           job_presenting = 1'b0;
   bit           job_enable = 1'b0;
   bit           job_hold = 1'b0;
+  bit           job_pause = 1'b0;
   int           job_gap_percent = 0;
   bit           idle_garbage = 1'b0;
   logic [7:0]   next_pose_id = 8'd0;
@@ -456,7 +457,7 @@ module cde_tb;
     end else if (!job_presenting) begin
       if (!job_busy && !job_hold && job_queue.size() != 0)
         job_start_pose();
-      if (job_busy && !random_percent(job_gap_percent))
+      if (job_busy && !job_pause && !random_percent(job_gap_percent))
         job_presenting = 1'b1;
     end
 
@@ -575,7 +576,7 @@ module cde_tb;
       if (core_release_edges < 100)
         core_release_edges++;
     end
-    if ((!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_release_edges <= 3)) begin
+    if ((!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_release_edges <= (scan_mode ? 1 : 3))) begin
       if (core_cb.job_ready || core_cb.tree_ready || core_cb.result_valid)
         fail($sformatf("core reset: job_ready %b tree_ready %b result_valid %b, expected all low",
                        core_cb.job_ready, core_cb.tree_ready, core_cb.result_valid));
@@ -1011,16 +1012,24 @@ module cde_tb;
     logic [31:0] poses;
     logic [31:0] collisions;
     logic [31:0] id;
+    longint clear_start;
+    longint clear_end;
+    longint read_start;
     load_scene(0, "bench");
     start_engine();
     load_tree(0, 1);
+    clear_start = core_cycle;
     clear_counters();
+    clear_end = core_cycle;
     result_ready_percent = 95;
     repeat (WORKLOAD_ROUNDS)
       push_scene(0, 1);
     wait_drained("workload");
 
+    read_start = core_cycle;
     reg_read(CYCLES_ADDR, cycles);
+    if (cycles < read_start - clear_end || cycles > core_cycle - clear_start)
+      fail($sformatf("CYCLES reads %0d, expected %0d to %0d", cycles, read_start - clear_end, core_cycle - clear_start));
     reg_read(PAIR_TESTS_ADDR, tests);
     reg_read(POSES_ADDR, poses);
     reg_read(COLLISIONS_ADDR, collisions);
@@ -1058,6 +1067,10 @@ module cde_tb;
       fail($sformatf("PAIR_TESTS reads %0d, expected %0d", tests, scene_meta[0][3]));
     reg_expect(POSES_ADDR, 32'(scene_meta[0][2]), '1, "POSES");
     reg_expect(COLLISIONS_ADDR, 32'(scene_meta[0][4]), '1, "COLLISIONS");
+    reg_expect(ECC_CORRECTED_ADDR, 32'h0, '1, "ECC_CORRECTED on a clean tree");
+    reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE on a clean tree");
+    reg_expect(PARITY_ERRORS_ADDR, 32'h0, '1, "PARITY_ERRORS on a clean tree");
+    reg_expect(STACK_OVERFLOWS_ADDR, 32'h0, '1, "STACK_OVERFLOWS on a clean tree");
   endtask
 
   // core reset alone
@@ -1118,6 +1131,17 @@ module cde_tb;
     load_tree(0, 3);
     push_scene(0, 3, 16, 16);
     wait_drained("poses after reload");
+
+    // in test mode the reset port acts without its synchronizer
+    scan_mode = 1'b1;
+    wait_core(4);
+    core_reset_assert();
+    repeat (4) @(core_cb);
+    core_reset_release();
+    job_queue.push_back(no_tree_pose(0, 3, 2));
+    wait_drained("pose after a core reset in test mode");
+    scan_mode = 1'b0;
+    wait_core(4);
   endtask
 
   // axi reset alone
@@ -1147,14 +1171,16 @@ module cde_tb;
     repeat (2) @(soc_cb);
     previous = results_received;
     axi_reset_assert();
-    repeat (60) @(soc_cb);
+    for (int n = 0; n < 2000 && results_received < previous + 2; n++)
+      @(soc_cb);
+    repeat (20) @(soc_cb);
     first_read[0] = post_read(CTRL_ADDR);
     first_read[1] = post_read(SCRATCH_ADDR);
     first_read[2] = post_read(SENSOR_CFG_ADDR);
     first_read[3] = post_read(INJECT_ADDR);
     axi_reset_release();
-    if (results_received == previous)
-      fail("no result left the engine during the axi reset");
+    if (results_received < previous + 2)
+      fail("no results left the engine during the axi reset");
 
     collect_read(cut_read, answer);
     if (!answer.lost && (answer.resp != OKAY || answer.data != 32'hC0DE_1234))
@@ -1298,6 +1324,7 @@ module cde_tb;
   task automatic test_tree_load();
     logic [255:0] stray;
     int waited;
+    longint accepted;
     load_scene(0, "bench");
     load_scene(1, "free");
     start_engine();
@@ -1327,11 +1354,19 @@ module cde_tb;
         fatal("no seven-beat pose to place the load in");
     end
     job_hold = 1'b1;
+    job_pause = 1'b1;
     job_queue.delete();
     tree_gap_percent = 30;
 
-    // the load is restarted once half way
+    // the rest of the open pose is held back, and no tree beat may be taken until it has arrived
     push_tree(1, 2, 0, scene_tree[1].size() / 2);
+    accepted = tree_beats_accepted;
+    wait_core(400);
+    if (tree_beats_accepted != accepted)
+      fail("tree beats were accepted while a pose was still open");
+    job_pause = 1'b0;
+
+    // the load is restarted once half way
     push_tree(1, 2);
     waited = 0;
     while (current_tree != 2) begin
@@ -1426,6 +1461,8 @@ module cde_tb;
     int poses_with_root;
     pose_t pose;
     bit has_root;
+    logic [255:0] root_word;
+    int child;
     load_scene(0, "free");
     start_engine();
     result_ready_percent = 90;
@@ -1441,6 +1478,29 @@ module cde_tb;
     if (count < beats)
       fail($sformatf("ECC_CORRECTED reads %0d after %0d threads read the flipped root", count, beats));
     reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a single flip");
+
+    // single flips in a child of the root in each other bank, at different bit positions
+    root_word = '0;
+    foreach (scene_tree[0][i])
+      if (!scene_tree[0][i][TREE_LINK] && scene_tree[0][i][TREE_INDEX_LSB +: 10] == 0)
+        root_word = scene_tree[0][i];
+    for (int bank = 1; bank < 4; bank++) begin
+      child = -1;
+      for (int c = 0; c < root_word[217:214]; c++)
+        if ((int'(root_word[213:204]) + c) % 4 == bank)
+          child = int'(root_word[213:204]) + c;
+      if (child < 0)
+        continue;
+      reg_write(INJECT_ADDR, inject_word(child, 1'b0, 61 * bank + 2 * bank * bank, 1'b1));
+      load_tree(0, 20 + bank);
+      clear_counters();
+      push_scene(0, 20 + bank, 4 * bank, 8);
+      wait_drained("single-bit flip in a child of the root");
+      reg_read(ECC_CORRECTED_ADDR, count);
+      if (count == 0)
+        fail($sformatf("ECC_CORRECTED reads 0 after poses that read node %0d with a flipped bit", child));
+      reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a single flip");
+    end
 
     // a bit above the stored word has no effect
     reg_write(INJECT_ADDR, inject_word(0, 1'b0, 245, 1'b1));
