@@ -425,9 +425,12 @@ module cde_lane #(
   logic [9:0]                push_next;
   logic [9:0]                push_other;
 
+  // the kill register is kept out of the stack request to keep it off the
+  // SRAM inputs. A killed thread may still take one stack access, which
+  // touches only its own entries.
   always_comb begin
     for (int t = 0; t < THREADS; t++)
-      stack_request[t] = (state[t] == PUSH || (state[t] == POP && depth[t] != 6'd0)) && !killed[t];
+      stack_request[t] = state[t] == PUSH || (state[t] == POP && depth[t] != 6'd0);
   end
 
   assign stack_thread = first_one(stack_request);

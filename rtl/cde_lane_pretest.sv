@@ -29,43 +29,46 @@ module cde_lane_pretest #(
     return 4'((13'(magnitude) + 13'd255) >> 8);
   endfunction
 
-  // half extent times a quarter count, as a select of a, 2a, 3a, 4a and 8a
-  function automatic logic [19:0] scaled(input logic [15:0] half, input logic [17:0] triple, input logic [3:0] count);
-    logic [19:0] low;
-    logic [19:0] high;
+  // half extent times a quarter count, as a low part (0, a, 2a or 3a) and a
+  // high part (0, 4a or 8a)
+  function automatic logic [19:0] low_part(input logic [15:0] half, input logic [17:0] triple, input logic [3:0] count);
     case (count[1:0])
-      2'd0: low = '0;
-      2'd1: low = 20'(half);
-      2'd2: low = 20'({half, 1'b0});
-      default: low = 20'(triple);
+      2'd0: return '0;
+      2'd1: return 20'(half);
+      2'd2: return 20'({half, 1'b0});
+      default: return 20'(triple);
     endcase
-    if (count[3])
-      high = 20'({half, 3'b000});
-    else if (count[2])
-      high = 20'({half, 2'b00});
-    else
-      high = '0;
-    return low + high;
   endfunction
 
-  logic [4:0]         valid;
-  logic [2:0]         thread [5];
+  function automatic logic [19:0] high_part(input logic [15:0] half, input logic [3:0] count);
+    if (count[3])
+      return 20'({half, 3'b000});
+    else if (count[2])
+      return 20'({half, 2'b00});
+    else
+      return '0;
+  endfunction
+
+  localparam int STAGES = 7;
+
+  logic [STAGES-1:0]  valid;
+  logic [2:0]         thread [STAGES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], issue_valid};
+      valid <= {valid[STAGES-2:0], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     thread[0] <= issue_thread;
-    for (int n = 1; n < 5; n++)
+    for (int n = 1; n < STAGES; n++)
       thread[n] <= thread[n-1];
   end
 
-  // thread operands
+  // thread operands, registered to keep the 8:1 select off the arithmetic
   logic [107:0]       link_rotation_sel;
   logic [56:0]        link_center_sel;
   logic [47:0]        link_half_sel;
@@ -73,12 +76,14 @@ module cde_lane_pretest #(
   logic [47:0]        env_center_sel;
   logic [47:0]        env_half_sel;
 
-  assign link_rotation_sel = link_rotation[thread[0]];
-  assign link_center_sel = link_center[thread[0]];
-  assign link_half_sel = link_half[thread[0]];
-  assign env_rotation_sel = env_rotation[thread[0]];
-  assign env_center_sel = env_center[thread[0]];
-  assign env_half_sel = env_half[thread[0]];
+  always_ff @(posedge clk) begin
+    link_rotation_sel <= link_rotation[thread[0]];
+    link_center_sel <= link_center[thread[0]];
+    link_half_sel <= link_half[thread[0]];
+    env_rotation_sel <= env_rotation[thread[0]];
+    env_center_sel <= env_center[thread[0]];
+    env_half_sel <= env_half[thread[0]];
+  end
 
   // center distance, size sums and quarter counts
   logic signed [19:0] distance [3];
@@ -110,47 +115,72 @@ module cde_lane_pretest #(
     end
   end
 
-  // distance norm and box reach along each world axis
+  // distance magnitudes, size sum, and the reaches as low and high parts
   logic [19:0]        distance_abs [3];
   logic signed [19:0] distance_hold [3];
-  logic [20:0]        norm;
   logic [18:0]        size_sum;
   logic               larger;
-  logic [21:0]        link_reach [3];
-  logic [21:0]        env_reach [3];
+  logic [21:0]        link_low [3];
+  logic [21:0]        link_high [3];
+  logic [21:0]        env_low [3];
+  logic [21:0]        env_high [3];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       distance_abs[k] <= distance[k][19] ? 20'(-distance[k]) : 20'(distance[k]);
       distance_hold[k] <= distance[k];
     end
-    norm <= 21'(distance[0][19] ? 20'(-distance[0]) : 20'(distance[0])) +
-            21'(distance[1][19] ? 20'(-distance[1]) : 20'(distance[1])) +
-            21'(distance[2][19] ? 20'(-distance[2]) : 20'(distance[2]));
     size_sum <= 19'(link_size) + 19'(env_size);
     larger <= link_size > env_size;
     for (int k = 0; k < 3; k++) begin
-      link_reach[k] <= 22'(scaled(link_extent[0], link_triple[0], link_quarter[k][0])) +
-                       22'(scaled(link_extent[1], link_triple[1], link_quarter[k][1])) +
-                       22'(scaled(link_extent[2], link_triple[2], link_quarter[k][2]));
-      env_reach[k] <= 22'(scaled(env_extent[0], env_triple[0], env_quarter[k][0])) +
-                      22'(scaled(env_extent[1], env_triple[1], env_quarter[k][1])) +
-                      22'(scaled(env_extent[2], env_triple[2], env_quarter[k][2]));
+      link_low[k] <= 22'(low_part(link_extent[0], link_triple[0], link_quarter[k][0])) +
+                     22'(low_part(link_extent[1], link_triple[1], link_quarter[k][1])) +
+                     22'(low_part(link_extent[2], link_triple[2], link_quarter[k][2]));
+      link_high[k] <= 22'(high_part(link_extent[0], link_quarter[k][0])) +
+                      22'(high_part(link_extent[1], link_quarter[k][1])) +
+                      22'(high_part(link_extent[2], link_quarter[k][2]));
+      env_low[k] <= 22'(low_part(env_extent[0], env_triple[0], env_quarter[k][0])) +
+                    22'(low_part(env_extent[1], env_triple[1], env_quarter[k][1])) +
+                    22'(low_part(env_extent[2], env_triple[2], env_quarter[k][2]));
+      env_high[k] <= 22'(high_part(env_extent[0], env_quarter[k][0])) +
+                     22'(high_part(env_extent[1], env_quarter[k][1])) +
+                     22'(high_part(env_extent[2], env_quarter[k][2]));
+    end
+  end
+
+  // distance norm and box reach along each world axis
+  logic [19:0]        distance_abs_2 [3];
+  logic signed [19:0] distance_hold_2 [3];
+  logic [20:0]        norm;
+  logic [18:0]        size_sum_2;
+  logic               larger_2;
+  logic [21:0]        link_reach [3];
+  logic [21:0]        env_reach [3];
+
+  always_ff @(posedge clk) begin
+    distance_abs_2 <= distance_abs;
+    distance_hold_2 <= distance_hold;
+    norm <= 21'(distance_abs[0]) + 21'(distance_abs[1]) + 21'(distance_abs[2]);
+    size_sum_2 <= size_sum;
+    larger_2 <= larger;
+    for (int k = 0; k < 3; k++) begin
+      link_reach[k] <= link_low[k] + link_high[k];
+      env_reach[k] <= env_low[k] + env_high[k];
     end
   end
 
   // margin, and the distance beyond both reaches
-  logic signed [19:0] distance_hold_2 [3];
-  logic               larger_2;
+  logic signed [19:0] distance_hold_3 [3];
+  logic               larger_3;
   logic [13:0]        margin;
   logic signed [24:0] clearance [3];
 
   always_ff @(posedge clk) begin
-    distance_hold_2 <= distance_hold;
-    larger_2 <= larger;
-    margin <= 14'((23'({norm, 1'b0}) + 23'(size_sum)) >> 9) + 14'(norm >> 10) + 14'd8;
+    distance_hold_3 <= distance_hold_2;
+    larger_3 <= larger_2;
+    margin <= 14'((23'({norm, 1'b0}) + 23'(size_sum_2)) >> 9) + 14'(norm >> 10) + 14'd8;
     for (int k = 0; k < 3; k++)
-      clearance[k] <= 25'({distance_abs[k], 2'b00}) - 25'(link_reach[k]) - 25'(env_reach[k]);
+      clearance[k] <= 25'({distance_abs_2[k], 2'b00}) - 25'(link_reach[k]) - 25'(env_reach[k]);
   end
 
   // separated on some world axis
@@ -161,13 +191,13 @@ module cde_lane_pretest #(
   always_ff @(posedge clk) begin
     result_separated <= (clearance[0] > margin_scaled) || (clearance[1] > margin_scaled) ||
                         (clearance[2] > margin_scaled);
-    result_larger <= larger_2;
+    result_larger <= larger_3;
     result_margin <= margin;
     for (int k = 0; k < 3; k++)
-      result_distance[20*k +: 20] <= distance_hold_2[k];
+      result_distance[20*k +: 20] <= distance_hold_3[k];
   end
 
-  assign result_valid = valid[4];
-  assign result_thread = thread[4];
+  assign result_valid = valid[STAGES-1];
+  assign result_thread = thread[STAGES-1];
 
 endmodule

@@ -41,6 +41,7 @@ module cde_lane_sat #(
   localparam int PRODUCT_WIDTH = 36;
   localparam int SUM_WIDTH = 38;
   localparam int SIDE_WIDTH = 41;
+  localparam int STAGES = 8;
 
   typedef struct packed {
     logic                  valid;
@@ -74,7 +75,7 @@ module cde_lane_sat #(
   logic [GROUP_BITS-1:0]         slot_elements [PAIR_SLOTS];
   logic [GROUP_BITS-1:0]         slot_faces [PAIR_SLOTS];
 
-  tag_t                          tag [6];
+  tag_t                          tag [STAGES];
 
   // allocation
   logic                          alloc_hit;
@@ -117,8 +118,10 @@ module cde_lane_sat #(
     issue_group = slot_next[issue_slot];
   end
 
-  // operand select
-  logic [2:0]                    issue_thread;
+  // operand select, one cycle after the issue decision
+  logic [2:0]                    operand_thread;
+  logic [SLOT_BITS-1:0]          operand_slot;
+  logic [GROUP_BITS-1:0]         operand_group;
   logic [107:0]                  issue_link_rotation;
   logic [107:0]                  issue_env_rotation;
   logic [47:0]                   issue_link_half;
@@ -127,11 +130,16 @@ module cde_lane_sat #(
   logic signed [23:0]            other_operand [COLUMNS];
   logic signed [PRODUCT_WIDTH-1:0] product [COLUMNS];
 
-  assign issue_thread = slot_thread[issue_slot];
-  assign issue_link_rotation = link_rotation[issue_thread];
-  assign issue_env_rotation = env_rotation[issue_thread];
-  assign issue_link_half = link_half[issue_thread];
-  assign issue_env_half = env_half[issue_thread];
+  always_ff @(posedge clk) begin
+    operand_thread <= slot_thread[issue_slot];
+  end
+
+  assign operand_slot = tag[0].slot;
+  assign operand_group = tag[0].group;
+  assign issue_link_rotation = link_rotation[operand_thread];
+  assign issue_env_rotation = env_rotation[operand_thread];
+  assign issue_link_half = link_half[operand_thread];
+  assign issue_env_half = env_half[operand_thread];
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -139,23 +147,23 @@ module cde_lane_sat #(
       other_operand[c] = '0;
 
       // relative rotation and offset, three products an element
-      if (issue_group < GROUP_BITS'(FIRST_FACE)) begin
+      if (operand_group < GROUP_BITS'(FIRST_FACE)) begin
         for (int q = 0; q < 12; q++) begin
-          if (c / 3 < TRIPLES && 32'(issue_group) * TRIPLES + c / 3 == q) begin
+          if (c / 3 < TRIPLES && 32'(operand_group) * TRIPLES + c / 3 == q) begin
             rot_operand[c] = entry(issue_link_rotation, c % 3, (q < 9) ? q / 3 : q - 9);
             if (q < 9)
               other_operand[c] = 24'(entry(issue_env_rotation, c % 3, q % 3));
             else
-              other_operand[c] = 24'(slot_distance[issue_slot][c % 3]);
+              other_operand[c] = 24'(slot_distance[operand_slot][c % 3]);
           end
         end
       end
 
       // face axes of the link box
-      else if (issue_group < GROUP_BITS'(FIRST_AXIS)) begin
+      else if (operand_group < GROUP_BITS'(FIRST_AXIS)) begin
         for (int x = 0; x < 3; x++) begin
-          if (c / 3 < TRIPLES && (32'(issue_group) - FIRST_FACE) * TRIPLES + c / 3 == x) begin
-            rot_operand[c] = slot_rotation[issue_slot][3*x + c % 3];
+          if (c / 3 < TRIPLES && (32'(operand_group) - FIRST_FACE) * TRIPLES + c / 3 == x) begin
+            rot_operand[c] = slot_rotation[operand_slot][3*x + c % 3];
             other_operand[c] = 24'({8'd0, half(issue_env_half, c % 3)});
           end
         end
@@ -164,39 +172,39 @@ module cde_lane_sat #(
       // face axes of the environment box, then the cross axes
       else begin
         for (int x = 0; x < 12; x++) begin
-          if (c / 6 < AXIS_LANES && (32'(issue_group) - FIRST_AXIS) * AXIS_LANES + c / 6 == x) begin
+          if (c / 6 < AXIS_LANES && (32'(operand_group) - FIRST_AXIS) * AXIS_LANES + c / 6 == x) begin
             if (x < 3) begin
               if (c % 6 < 3) begin
-                rot_operand[c] = slot_rotation[issue_slot][3*(c % 6) + x];
-                other_operand[c] = 24'(slot_offset[issue_slot][c % 6]);
+                rot_operand[c] = slot_rotation[operand_slot][3*(c % 6) + x];
+                other_operand[c] = 24'(slot_offset[operand_slot][c % 6]);
               end else begin
-                rot_operand[c] = slot_rotation[issue_slot][3*(c % 6 - 3) + x];
+                rot_operand[c] = slot_rotation[operand_slot][3*(c % 6 - 3) + x];
                 other_operand[c] = 24'({8'd0, half(issue_link_half, c % 6 - 3)});
               end
             end else begin
               case (c % 6)
                 0: begin
-                  rot_operand[c] = slot_rotation[issue_slot][3*(((x-3)/3 + 1) % 3) + (x-3) % 3];
-                  other_operand[c] = 24'(slot_offset[issue_slot][((x-3)/3 + 2) % 3]);
+                  rot_operand[c] = slot_rotation[operand_slot][3*(((x-3)/3 + 1) % 3) + (x-3) % 3];
+                  other_operand[c] = 24'(slot_offset[operand_slot][((x-3)/3 + 2) % 3]);
                 end
                 1: begin
-                  rot_operand[c] = slot_rotation[issue_slot][3*(((x-3)/3 + 2) % 3) + (x-3) % 3];
-                  other_operand[c] = -24'(slot_offset[issue_slot][((x-3)/3 + 1) % 3]);
+                  rot_operand[c] = slot_rotation[operand_slot][3*(((x-3)/3 + 2) % 3) + (x-3) % 3];
+                  other_operand[c] = -24'(slot_offset[operand_slot][((x-3)/3 + 1) % 3]);
                 end
                 2: begin
-                  rot_operand[c] = slot_rotation[issue_slot][3*(((x-3)/3 + 2) % 3) + (x-3) % 3];
+                  rot_operand[c] = slot_rotation[operand_slot][3*(((x-3)/3 + 2) % 3) + (x-3) % 3];
                   other_operand[c] = 24'({8'd0, half(issue_link_half, ((x-3)/3 + 1) % 3)});
                 end
                 3: begin
-                  rot_operand[c] = slot_rotation[issue_slot][3*(((x-3)/3 + 1) % 3) + (x-3) % 3];
+                  rot_operand[c] = slot_rotation[operand_slot][3*(((x-3)/3 + 1) % 3) + (x-3) % 3];
                   other_operand[c] = 24'({8'd0, half(issue_link_half, ((x-3)/3 + 2) % 3)});
                 end
                 4: begin
-                  rot_operand[c] = slot_rotation[issue_slot][3*((x-3)/3) + ((x-3) % 3 + 2) % 3];
+                  rot_operand[c] = slot_rotation[operand_slot][3*((x-3)/3) + ((x-3) % 3 + 2) % 3];
                   other_operand[c] = 24'({8'd0, half(issue_env_half, ((x-3) % 3 + 1) % 3)});
                 end
                 default: begin
-                  rot_operand[c] = slot_rotation[issue_slot][3*((x-3)/3) + ((x-3) % 3 + 1) % 3];
+                  rot_operand[c] = slot_rotation[operand_slot][3*((x-3)/3) + ((x-3) % 3 + 1) % 3];
                   other_operand[c] = 24'({8'd0, half(issue_env_half, ((x-3) % 3 + 2) % 3)});
                 end
               endcase
@@ -220,43 +228,49 @@ module cde_lane_sat #(
     );
   end
 
-  // tag pipeline
+  // tag pipeline: issue, operands, partial products, product, triple rows,
+  // triple sums, sides, separation
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int n = 0; n < 6; n++)
+      for (int n = 0; n < STAGES; n++)
         tag[n] <= '0;
     end else begin
       tag[0].valid <= issue_valid;
       tag[0].slot <= issue_slot;
       tag[0].epoch <= slot_epoch[issue_slot];
       tag[0].group <= issue_group;
-      for (int n = 1; n < 6; n++)
+      for (int n = 1; n < STAGES; n++)
         tag[n] <= tag[n-1];
     end
   end
 
-  // triple sums, one adder a triple: a magnitude is formed as the inverted
-  // product plus a carry-in, so the three negations share the adder
-  logic signed [SUM_WIDTH-1:0]   triple_sum [TRIPLES];
-  logic [PRODUCT_WIDTH-1:0]      extra [AXIS_LANES];
+  // triple stage flags, decoded a cycle early
   logic                          sum_element;
   logic                          sum_face;
   logic [TRIPLES-1:0]            sum_cross;
 
-  assign sum_element = tag[2].group < GROUP_BITS'(FIRST_FACE);
-  assign sum_face = !sum_element && tag[2].group < GROUP_BITS'(FIRST_AXIS);
-
-  always_comb begin
+  always_ff @(posedge clk) begin
+    sum_element <= tag[2].group < GROUP_BITS'(FIRST_FACE);
+    sum_face <= tag[2].group >= GROUP_BITS'(FIRST_FACE) && tag[2].group < GROUP_BITS'(FIRST_AXIS);
     for (int q = 0; q < TRIPLES; q++)
-      sum_cross[q] = !sum_element && !sum_face && q % 2 == 0 &&
-                     (32'(tag[2].group) - FIRST_AXIS) * AXIS_LANES + q / 2 >= 3;
+      sum_cross[q] <= tag[2].group >= GROUP_BITS'(FIRST_AXIS) && q % 2 == 0 &&
+                      (32'(tag[2].group) - FIRST_AXIS) * AXIS_LANES + q / 2 >= 3;
   end
+
+  // triple sums in carry-save form: a magnitude is the inverted product plus
+  // a carry-in, so the three negations and the rounding constant share one row
+  logic [SUM_WIDTH-1:0]          triple_row_sum [TRIPLES];
+  logic [SUM_WIDTH-1:0]          triple_row_carry [TRIPLES];
+  logic [PRODUCT_WIDTH-1:0]      extra [AXIS_LANES];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < TRIPLES; q++) begin
-      logic                           absolute;
-      logic signed [SUM_WIDTH-1:0]    term [3];
-      logic [1:0]                     carry;
+      logic                     absolute;
+      logic [SUM_WIDTH-1:0]     term [3];
+      logic [SUM_WIDTH-1:0]     constant;
+      logic [SUM_WIDTH-1:0]     partial_sum;
+      logic [SUM_WIDTH-1:0]     partial_carry;
+      logic [1:0]               carry;
       absolute = sum_face || (!sum_element && q % 2 == 1);
       carry = '0;
       for (int k = 0; k < 3; k++) begin
@@ -267,65 +281,107 @@ module cde_lane_sat #(
       end
       if (sum_cross[q])
         term[2] = '0;
-      triple_sum[q] <= term[0] + term[1] + term[2] + SUM_WIDTH'(carry) + (sum_element ? SUM_WIDTH'(512) : '0);
+      constant = SUM_WIDTH'(carry) | (sum_element ? SUM_WIDTH'(512) : '0);
+      partial_sum = term[0] ^ term[1] ^ term[2];
+      partial_carry = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+      triple_row_sum[q] <= partial_sum ^ partial_carry ^ constant;
+      triple_row_carry[q] <= ((partial_sum & partial_carry) | (partial_sum & constant) | (partial_carry & constant)) << 1;
     end
     for (int l = 0; l < AXIS_LANES; l++)
       extra[l] <= sum_cross[2*l] ? magnitude(product[6*l+2]) : '0;
   end
 
-  // element results and axis sides
+  logic signed [SUM_WIDTH-1:0]   triple_sum [TRIPLES];
+  logic [PRODUCT_WIDTH-1:0]      extra_hold [AXIS_LANES];
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < TRIPLES; q++)
+      triple_sum[q] <= triple_row_sum[q] + triple_row_carry[q];
+    extra_hold <= extra;
+  end
+
+  // side operands, selected a cycle ahead of the sums
   logic [2:0]                    side_thread;
   logic [47:0]                   side_link_half;
   logic [47:0]                   side_env_half;
-  logic [23:0]                   side_margin;
+  logic                          side_face;
+  logic                          side_axis;
+  logic [13:0]                   side_margin;
+  logic [TRIPLES-1:0]            side_valid;
+  logic [TRIPLES-1:0]            side_use_offset;
+  logic [TRIPLES-1:0]            side_use_next;
+  logic [TRIPLES-1:0]            side_use_extra;
+  logic [22:0]                   side_offset [TRIPLES];
+  logic [15:0]                   side_half [TRIPLES];
+
+  assign side_thread = slot_thread[tag[4].slot];
+  assign side_link_half = link_half[side_thread];
+  assign side_env_half = env_half[side_thread];
+  assign side_face = tag[4].group >= GROUP_BITS'(FIRST_FACE) && tag[4].group < GROUP_BITS'(FIRST_AXIS);
+  assign side_axis = tag[4].group >= GROUP_BITS'(FIRST_AXIS);
+
+  always_ff @(posedge clk) begin
+    side_margin <= slot_margin[tag[4].slot];
+    for (int q = 0; q < TRIPLES; q++) begin
+      side_valid[q] <= 1'b0;
+      side_use_offset[q] <= 1'b0;
+      side_use_next[q] <= 1'b0;
+      side_use_extra[q] <= 1'b0;
+      side_offset[q] <= '0;
+      side_half[q] <= '0;
+      if (side_face) begin
+        for (int x = 0; x < 3; x++) begin
+          if ((32'(tag[4].group) - FIRST_FACE) * TRIPLES + q == x) begin
+            side_valid[q] <= 1'b1;
+            side_use_offset[q] <= 1'b1;
+            side_offset[q] <= 23'(magnitude(PRODUCT_WIDTH'(slot_offset[tag[4].slot][x])));
+            side_half[q] <= half(side_link_half, x);
+          end
+        end
+      end else if (side_axis && q % 2 == 0 && q / 2 < AXIS_LANES) begin
+        side_valid[q] <= 1'b1;
+        side_use_next[q] <= 1'b1;
+        side_use_extra[q] <= 1'b1;
+        for (int x = 0; x < 3; x++) begin
+          if ((32'(tag[4].group) - FIRST_AXIS) * AXIS_LANES + q / 2 == x) begin
+            side_use_extra[q] <= 1'b0;
+            side_half[q] <= half(side_env_half, x);
+          end
+        end
+      end
+    end
+  end
+
+  // element results and axis sides
   logic [SIDE_WIDTH-1:0]         lhs [TRIPLES];
   logic [SIDE_WIDTH-1:0]         rhs [TRIPLES];
   logic [TRIPLES-1:0]            lane_valid;
   logic                          element_live;
-  logic                          side_face;
-  logic                          side_axis;
   logic signed [11:0]            rotation_value [TRIPLES];
   logic signed [22:0]            offset_value [TRIPLES];
 
-  assign side_thread = slot_thread[tag[3].slot];
-  assign side_link_half = link_half[side_thread];
-  assign side_env_half = env_half[side_thread];
-  assign side_margin = {slot_margin[tag[3].slot], 10'd0};
-  assign element_live = tag[3].valid && slot_valid[tag[3].slot] && slot_epoch[tag[3].slot] == tag[3].epoch &&
-                        tag[3].group < GROUP_BITS'(FIRST_FACE);
-  assign side_face = tag[3].group >= GROUP_BITS'(FIRST_FACE) && tag[3].group < GROUP_BITS'(FIRST_AXIS);
-  assign side_axis = tag[3].group >= GROUP_BITS'(FIRST_AXIS);
+  assign element_live = tag[5].valid && slot_valid[tag[5].slot] && slot_epoch[tag[5].slot] == tag[5].epoch &&
+                        tag[5].group < GROUP_BITS'(FIRST_FACE);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < TRIPLES; q++) begin
-      logic                        valid;
       logic [SIDE_WIDTH-1:0]       left;
       logic [SIDE_WIDTH-1:0]       base;
       logic [SIDE_WIDTH-1:0]       addend;
-      valid = 1'b0;
-      left = SIDE_WIDTH'(triple_sum[q][SUM_WIDTH-1] ? SUM_WIDTH'(-triple_sum[q]) : triple_sum[q]);
+      if (side_use_offset[q])
+        left = SIDE_WIDTH'({side_offset[q], 10'd0});
+      else
+        left = SIDE_WIDTH'(triple_sum[q][SUM_WIDTH-1] ? SUM_WIDTH'(-triple_sum[q]) : triple_sum[q]);
       base = SIDE_WIDTH'(triple_sum[q]);
-      addend = '0;
-      if (side_face) begin
-        for (int x = 0; x < 3; x++) begin
-          if ((32'(tag[3].group) - FIRST_FACE) * TRIPLES + q == x) begin
-            valid = 1'b1;
-            left = SIDE_WIDTH'({magnitude(PRODUCT_WIDTH'(slot_offset[tag[3].slot][x])), 10'd0});
-            addend = SIDE_WIDTH'({half(side_link_half, x), 10'd0});
-          end
-        end
-      end else if (side_axis && q % 2 == 0 && q / 2 < AXIS_LANES) begin
-        valid = 1'b1;
-        base = SIDE_WIDTH'(triple_sum[q+1]);
-        addend = SIDE_WIDTH'(extra[q/2]);
-        for (int x = 0; x < 3; x++) begin
-          if ((32'(tag[3].group) - FIRST_AXIS) * AXIS_LANES + q / 2 == x)
-            addend = SIDE_WIDTH'({half(side_env_half, x), 10'd0});
-        end
-      end
-      lane_valid[q] <= valid;
+      if (side_use_next[q] && q + 1 < TRIPLES)
+        base = SIDE_WIDTH'(triple_sum[(q + 1) % TRIPLES]);
+      if (side_use_extra[q])
+        addend = SIDE_WIDTH'(extra_hold[(q / 2) % AXIS_LANES]);
+      else
+        addend = SIDE_WIDTH'({side_half[q], 10'd0});
+      lane_valid[q] <= side_valid[q];
       lhs[q] <= left;
-      rhs[q] <= base + addend + SIDE_WIDTH'(side_margin);
+      rhs[q] <= base + addend + SIDE_WIDTH'({side_margin, 10'd0});
     end
   end
 
@@ -350,16 +406,18 @@ module cde_lane_sat #(
   end
 
   // decision
+  localparam int LAST = STAGES - 1;
+
   logic                          result_live;
   logic                          result_separated;
 
-  assign result_live = tag[5].valid && slot_valid[tag[5].slot] && slot_epoch[tag[5].slot] == tag[5].epoch &&
-                       tag[5].group >= GROUP_BITS'(FIRST_FACE);
+  assign result_live = tag[LAST].valid && slot_valid[tag[LAST].slot] && slot_epoch[tag[LAST].slot] == tag[LAST].epoch &&
+                       tag[LAST].group >= GROUP_BITS'(FIRST_FACE);
   assign result_separated = |separated;
-  assign decide_valid = result_live && (result_separated || tag[5].group == GROUP_BITS'(GROUPS - 1));
-  assign decide_thread = slot_thread[tag[5].slot];
+  assign decide_valid = result_live && (result_separated || tag[LAST].group == GROUP_BITS'(GROUPS - 1));
+  assign decide_thread = slot_thread[tag[LAST].slot];
   assign decide_separated = result_separated;
-  assign decide_larger = slot_larger[tag[5].slot];
+  assign decide_larger = slot_larger[tag[LAST].slot];
 
   for (genvar s = 0; s < PAIR_SLOTS; s++) begin : g_busy
     assign busy_valid[s] = slot_valid[s];
@@ -377,7 +435,7 @@ module cde_lane_sat #(
         slot_epoch[alloc_slot] <= !slot_epoch[alloc_slot];
       end
       if (decide_valid)
-        slot_valid[tag[5].slot] <= 1'b0;
+        slot_valid[tag[LAST].slot] <= 1'b0;
     end
   end
 
@@ -400,10 +458,10 @@ module cde_lane_sat #(
       end else begin
         if (issue_valid && issue_slot == SLOT_BITS'(s))
           slot_next[s] <= slot_next[s] + 1'b1;
-        if (element_live && tag[3].slot == SLOT_BITS'(s))
+        if (element_live && tag[5].slot == SLOT_BITS'(s))
           slot_elements[s] <= slot_elements[s] + 1'b1;
-        if (result_live && !result_separated && tag[5].slot == SLOT_BITS'(s) &&
-            tag[5].group < GROUP_BITS'(FIRST_AXIS))
+        if (result_live && !result_separated && tag[LAST].slot == SLOT_BITS'(s) &&
+            tag[LAST].group < GROUP_BITS'(FIRST_AXIS))
           slot_faces[s] <= slot_faces[s] + 1'b1;
       end
     end
@@ -414,11 +472,11 @@ module cde_lane_sat #(
     if (element_live) begin
       for (int q = 0; q < TRIPLES; q++) begin
         for (int e = 0; e < 12; e++) begin
-          if (32'(tag[3].group) * TRIPLES + q == e) begin
+          if (32'(tag[5].group) * TRIPLES + q == e) begin
             if (e < 9)
-              slot_rotation[tag[3].slot][e] <= rotation_value[q];
+              slot_rotation[tag[5].slot][e] <= rotation_value[q];
             else
-              slot_offset[tag[3].slot][e-9] <= offset_value[q];
+              slot_offset[tag[5].slot][e-9] <= offset_value[q];
           end
         end
       end

@@ -162,10 +162,19 @@ module cde_lane_transform #(
     end
   end
 
-  assign slice_write = tag_sum.valid;
-  assign slice_thread = tag_sum.thread;
-  assign slice_index = tag_sum.count;
-  assign slice_data = {element[1], element[0]};
-  assign slice_error = tag_sum.error;
+  // the write port is registered because it fans out to all 48 slice banks
+  always_ff @(posedge clk) begin
+    if (reset)
+      slice_write <= 1'b0;
+    else
+      slice_write <= tag_sum.valid;
+  end
+
+  always_ff @(posedge clk) begin
+    slice_thread <= tag_sum.thread;
+    slice_index <= tag_sum.count;
+    slice_data <= {element[1], element[0]};
+    slice_error <= tag_sum.error;
+  end
 
 endmodule
