@@ -134,7 +134,7 @@ Column schedule
    or axes of phase 1 and 2 and ``floor(MULT_COLUMNS/6)`` axes of phase 3. A pair ends after the
    group in which its first separating axis (in the order above) completes, or
    after its last group. A phase may only start when the phase before it has
-   left the multiplier pipeline, so a lane keeps several pairs in flight (four, see Lane).
+   left the multiplier pipeline, so a lane keeps several pairs in flight (two, see Lane).
 
 Descent
    For an overlapping pair, with ``size = SA`` or ``SB``: the link box is
@@ -310,11 +310,14 @@ Transform unit
 
 Separating-axis unit
    ``MULT_COLUMNS`` signed 12 x 24 multipliers with 36-bit products follow
-   the column schedule. Four pairs are in flight (``PAIR_SLOTS``), because a
-   phase can start only when the results of the phase before it have left the
-   multiplier and adder pipeline (5 cycles for R and T, 6 for a verdict): with
-   two, one lane reached 0.14 tests a cycle on the bench scene, with four
-   0.21. The pre-test runs ahead of the
+   the column schedule. Two pairs are in flight (``PAIR_SLOTS``). A phase can
+   start only when the results of the phase before it have left the
+   multiplier and adder pipeline (7 cycles for R and T, 8 for a verdict), so
+   two slots leave the columns idle in many cycles. With the quarter-step
+   pre-test most pairs never reach the columns, and the workload run gave
+   846 tests per 1,000 cycles at 9 columns with two slots, 955 with three
+   and 985 with four. Two slots keep the lane 2,700 cells smaller than
+   four. The pre-test runs ahead of the
    columns and a pair that it separates takes no slot.
 
 Descent logic

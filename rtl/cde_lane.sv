@@ -38,7 +38,7 @@ module cde_lane #(
   localparam int THREADS = cde_pkg::THREADS;
   localparam int STACK_DEPTH = 32;
   localparam int CREDITS = 4;
-  localparam int PAIR_SLOTS = 4;
+  localparam int PAIR_SLOTS = 2;
 
   localparam logic [4:0] STATUS_COLLISION = 5'b00001;
   localparam logic [4:0] STATUS_UNCORRECTABLE = 5'b00011;
