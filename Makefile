@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+NUM_CORES ?= 4
+LEVELS := cde_node_store cde_lane cde_top
+BUILD := $(CURDIR)/build
+VIEW_SOURCE ?= 6_final
+PYTHON ?= python3
+
+# the platform resets DONT_USE_CELLS in its own config, so the list goes on the
+# command line; DFFHQx4 and DFFLQx4 are barred because they have no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	$(2)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+
+SHARED_RTL := rtl/cde_pkg.sv rtl/cde_clock_gate.sv $(wildcard rtl/cde_sram_*.sv)
+cde_node_store_RTL := $(SHARED_RTL) rtl/cde_node_store.sv $(wildcard rtl/cde_store_*.sv)
+cde_lane_RTL := $(SHARED_RTL) $(wildcard rtl/cde_lane*.sv)
+cde_top_RTL := $(wildcard rtl/*.sv) $(wildcard views/droop_thermal_sensor/*)
+
+cde_node_store_OUTLINE_STATS := cde_node_store
+cde_lane_OUTLINE_STATS := cde_node_store cde_lane
+cde_top_OUTLINE_STATS := cde_node_store cde_lane cde_top
+
+.PHONY: all
+all: cde_node_store-place cde_lane-place cde_top-yosys
+
+# per level: synthesis, outline, floorplan with scan swap, macros and pins, placement
+define level_rules
+
+$(call results,$(1))/1_2_yosys.v: $$($(1)_RTL) flow/$(1)/config.mk flow/common.mk flow/sdc/$(1).sdc
+	$$(call orfs,$(1),clean_synth)
+	$$(call orfs,$(1),$$@)
+
+$(call results,$(1))/1_synth.odb: $(call results,$(1))/1_2_yosys.v
+	$$(call orfs,$(1),synth)
+
+.PHONY: $(1)-synth
+$(1)-synth: $(call results,$(1))/1_synth.odb
+	@$(MAKE) --no-print-directory cells SUMMARY=$(1)
+
+$(BUILD)/$(1)/outline.mk: $(foreach level,$($(1)_OUTLINE_STATS),$(call results,$(level))/1_synth.odb) flow/floorplan/outline.py
+	$(PYTHON) flow/floorplan/outline.py $(1) \
+		$(foreach level,$($(1)_OUTLINE_STATS),--stat $(level)=$(call reports,$(level))/synth_stat.txt) \
+		$(foreach lef,$(wildcard $(call results,cde_lane)/cde_lane.lef $(call results,cde_node_store)/cde_node_store.lef),--lef $(lef)) \
+		--out $(BUILD)/$(1)
+
+$(call results,$(1))/2_1_floorplan.odb: $(call results,$(1))/1_synth.odb $(BUILD)/$(1)/outline.mk flow/scripts/scan_swap.tcl flow/scripts/check_sdc.tcl
+	$$(call orfs,$(1),do-2_1_floorplan)
+
+$(BUILD)/$(1)/macro_place.tcl: $(call results,$(1))/2_1_floorplan.odb flow/floorplan/place.py
+	openroad -python -exit flow/floorplan/place.py $(1) \
+		--odb $(call results,$(1))/2_1_floorplan.odb \
+		--plan $(BUILD)/$(1)/outline.json \
+		--out $(BUILD)/$(1)
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-views
+$(1)-floorplan: $(BUILD)/$(1)/macro_place.tcl
+	$$(call orfs,$(1),floorplan)
+
+$(1)-place: $(1)-floorplan
+	$$(call orfs,$(1),place)
+
+$(1)-cts: $(1)-place
+	$$(call orfs,$(1),cts)
+
+$(1)-route: $(1)-cts
+	$$(call orfs,$(1),route)
+
+$(1)-finish: $(1)-route
+	$$(call orfs,$(1),finish)
+
+# block views for the top, from the database named by VIEW_SOURCE
+$(1)-views:
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=slow)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=fast)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the top reads the partitions as black boxes until their abstracts exist
+.PHONY: cde_top-yosys
+cde_top-yosys: $(call results,cde_top)/1_2_yosys.v
+
+# lane through global placement, with the flow's own checks
+.PHONY: ci-flow
+ci-flow: cde_lane-floorplan
+	$(call orfs,cde_lane,3_3_place_gp)
+	$(call orfs,cde_lane,run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl CI_DATABASE=3_3_place_gp.odb)
+
+SUMMARY ?= $(LEVELS)
+
+.PHONY: cells
+cells:
+	@for level in $(SUMMARY); do \
+		stat=$(call reports,$$level)/synth_stat.txt; \
+		test -f $$stat || continue; \
+		awk -v level=$$level ' \
+			/=== design hierarchy ===/ { total = 0; slvt = 0 } \
+			$$NF == "cells" && $$1 ~ /^[0-9]+$$/ { total = $$1 } \
+			$$NF ~ /_SL$$/ && $$1 ~ /^[0-9]+$$/ { slvt += $$1 } \
+			END { printf "%s: %d cells after synthesis, %.1f%% SLVT\n", level, total, 100 * slvt / total }' $$stat; \
+	done

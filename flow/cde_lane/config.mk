@@ -1,0 +1,24 @@
+export DESIGN_NAME = cde_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  cde_pkg.sv \
+  cde_clock_gate.sv \
+  cde_sram_64x256.sv \
+  cde_sram_256x32.sv \
+  cde_lane_multiplier.sv \
+  cde_lane_bank.sv \
+  cde_lane_pretest.sv \
+  cde_lane_transform.sv \
+  cde_lane_sat.sv \
+  cde_lane_link_store.sv \
+  cde_lane.sv)
+
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+export PLACE_DENSITY = 0.60
+export MAX_ROUTING_LAYER = M6

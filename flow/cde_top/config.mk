@@ -1,0 +1,30 @@
+export DESIGN_NAME = cde_top
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cde_pkg.sv \
+  $(filter-out %/cde_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+# partitions: hardened blocks, read through the views of their own runs
+PARTITIONS = cde_lane cde_node_store
+partition_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
+PARTITION_LEFS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block).lef)
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+
+# keeping hierarchy needs a cost for every black box, which the partitions lack
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/strip_block_parameters.tcl
+
+# sensor: a black box with its own views
+SENSOR = $(PROJECT_DIR)/views/droop_thermal_sensor/droop_thermal_sensor
+
+export MACRO_LIBS = $(SENSOR)_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SENSOR)_SS.lib \
+  $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SENSOR)_FF.lib \
+  $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
+# the partitions' SRAMs are named in their RTL, which synthesis parses for the ports
+export ADDITIONAL_LIBS = $(SENSOR)_SS.lib $(foreach sram,fakeram7_64x256 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))
+
+export PLACE_DENSITY = 0.60
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,48 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export LEVEL_BUILD = $(PROJECT_DIR)/build/$(DESIGN_NAME)
+
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# the constraint file serves every mode, so later stages read it by this name
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/$(DESIGN_NAME).sdc
+export CDE_SDC = $(SDC_FILE)
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
+# floorplan
+-include $(LEVEL_BUILD)/outline.mk
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/check_sdc.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/macro_place.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn/$(DESIGN_NAME).tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_BUILD)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,129 @@
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1000
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+create_clock -name fabric_clk -period $period [get_ports fabric_clk]
+
+# the AXI clock is core_clk through the gate u_axi_clock_gate: every other
+# core edge in use, every edge while the tester shifts
+set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_axi_clock_gate*]
+if {$mode eq "shift"} {
+  create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 3} [get_pins -of_objects $axi_gate -filter "direction == output"]
+} else {
+  create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# test mode
+if {$mode eq "func"} {
+  # functional mode: scan shift disabled
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode: reset synchronizers and clock gates in normal operation
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "shift"} {
+  # shift mode: every flop shifts
+  set_case_analysis 1 [get_ports scan_en]
+  # shift mode: the tester owns reset and clocks
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# drivers and loads; block views are written without drivers
+if {![info exists ::env(CDE_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach sram {fakeram7_64x256 fakeram7_256x32 fakeram_256x128} {
+  # the SRAMs have a typical view only; they are seen here only when the partitions are read flat
+  set sram_cells [get_lib_cells -quiet */$sram]
+  if {[llength $sram_cells]} {
+    set_timing_derate -cell_delay -early 0.90 $sram_cells
+    set_timing_derate -cell_delay -late 1.10 $sram_cells
+  }
+}
+
+# job input and tree load
+set core [at_mean_arrival core_clk]
+set stream_inputs [get_ports {job_valid job_data[*] tree_valid tree_data[*]}]
+set_input_delay {*}$core -max 450 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 450 [get_ports {job_ready tree_ready}]
+set_output_delay {*}$core -min 0 [get_ports {job_ready tree_ready}]
+
+# result
+set_output_delay {*}$core -max 400 [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {result_valid result_data[*]}]
+set_input_delay {*}$core -max 400 [get_ports result_ready]
+set_input_delay {*}$core -min 0 [get_ports result_ready]
+
+# AXI clock enable: the gate sits at the root of the tree and is clocked well
+# before the registers' mean arrival, so the SoC gets 400 ps rather than 450
+set_input_delay {*}$core -max 400 [get_ports axi_clk_en]
+set_input_delay {*}$core -min 0 [get_ports axi_clk_en]
+
+# AXI4-Lite
+set axi [at_mean_arrival axi_clk]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi -max 1000 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 1000 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# pass-through
+set fabric [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric -max 500 [get_ports {fabric_in[*]}]
+set_input_delay {*}$fabric -min 0 [get_ports {fabric_in[*]}]
+set_output_delay {*}$fabric -max 500 [get_ports {fabric_out[*]}]
+set_output_delay {*}$fabric -min 0 [get_ports {fabric_out[*]}]
+
+# scan chains: 0 to 29 on core_clk, 30 on axi_clk, 31 on fabric_clk, half a period each way
+set scan_budget [expr {$period / 2}]
+set core_chains {}
+for {set chain 0} {$chain < 30} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]"
+}
+set_input_delay {*}$core -max $scan_budget [get_ports $core_chains]
+set_input_delay {*}$core -min 0 [get_ports $core_chains]
+set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[30]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[30]}]
+set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[31]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[31]}]
+set core_chains [string map {scan_in scan_out} $core_chains]
+set_output_delay {*}$core -max $scan_budget [get_ports $core_chains]
+set_output_delay {*}$core -min 0 [get_ports $core_chains]
+set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[30]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[30]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[31]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[31]}]
+
+# scan controls are held in both modes and change only at test speed; the
+# flow leaves them free for hold repair of the shift paths and gives them the
+# whole cycle to fan out
+set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+
+# resets: asynchronous at the pins, each into a two-flop synchronizer (and
+# straight to the registers through the bypass in scan_mode), so they are
+# bounded to one core period from the pin instead of a budget on a clock
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports {core_rst_n axi_rst_n}]
+# the synchronizer's first stage samples an asynchronous edge, so it has no hold to meet
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
