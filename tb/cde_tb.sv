@@ -1358,10 +1358,17 @@ module cde_tb;
     job_queue.delete();
     tree_gap_percent = 30;
 
-    // the rest of the open pose is held back, and no tree beat may be taken until it has arrived
+    // the rest of the open pose is held back, and no tree beat may be taken until it has arrived, even after
+    // every other pose and every thread of the open one has finished
     push_tree(1, 2, 0, scene_tree[1].size() / 2);
     accepted = tree_beats_accepted;
-    wait_core(400);
+    waited = 0;
+    while (in_flight.size() > 1 || waited < 400) begin
+      @(core_cb);
+      if (++waited > 50000)
+        fatal("poses ahead of the open one did not finish");
+    end
+    wait_core(1000);
     if (tree_beats_accepted != accepted)
       fail("tree beats were accepted while a pose was still open");
     job_pause = 1'b0;
@@ -1457,6 +1464,7 @@ module cde_tb;
     logic [31:0] count;
     logic [6:0] root;
     longint beats;
+    longint small_beats;
     int with_root;
     int poses_with_root;
     pose_t pose;
@@ -1464,6 +1472,7 @@ module cde_tb;
     logic [255:0] root_word;
     int child;
     load_scene(0, "free");
+    load_scene(1, "small");
     start_engine();
     result_ready_percent = 90;
     count_beats(0, beats);
@@ -1501,6 +1510,18 @@ module cde_tb;
         fail($sformatf("ECC_CORRECTED reads 0 after poses that read node %0d with a flipped bit", child));
       reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a single flip");
     end
+
+    // bit B alone, on the last check bit of the root
+    reg_write(INJECT_ADDR, inject_word(0, 1'b0, 0, 1'b0, 232, 1'b1));
+    load_tree(1, 15);
+    clear_counters();
+    push_scene(1, 15);
+    wait_drained("check bit flipped through bit B");
+    reg_read(ECC_CORRECTED_ADDR, count);
+    count_beats(1, small_beats);
+    if (count < small_beats)
+      fail($sformatf("ECC_CORRECTED reads %0d after %0d threads read the root with bit 232 flipped", count, small_beats));
+    reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a check-bit flip");
 
     // a bit above the stored word has no effect
     reg_write(INJECT_ADDR, inject_word(0, 1'b0, 245, 1'b1));
@@ -1553,6 +1574,36 @@ module cde_tb;
     reg_read(PARITY_ERRORS_ADDR, count);
     if (count < poses_with_root || count > with_root)
       fail($sformatf("PARITY_ERRORS reads %0d, expected %0d to %0d", count, poses_with_root, with_root));
+
+    // bit B alone on a link root, each pose four times over so that every lane reads the root
+    reg_write(INJECT_ADDR, inject_word(0, 1'b1, 0, 1'b0, 100, 1'b1));
+    load_tree(1, 16);
+    clear_counters();
+    for (int k = 0; k < scene_first[1].size(); k++) begin
+      pose = scene_pose(1, k, 16);
+      if (!pose.expected[COLLISION])
+        pose.expected = result_word(pose.count, 1'b1, .parity(1'b1));
+      else
+        pose.mask = 32'hFFFF_C1FF;
+      repeat (4)
+        job_queue.push_back(pose);
+    end
+    wait_drained("link parity through bit B");
+    reg_read(PARITY_ERRORS_ADDR, count);
+    if (count < 4 * scene_first[1].size())
+      fail($sformatf("PARITY_ERRORS reads %0d after %0d poses on a link root flipped through bit B", count,
+                     4 * scene_first[1].size()));
+
+    // data bit 223 has the last SEC-DED position (232), on node 3 of the small tree, which is in bank 3
+    reg_write(INJECT_ADDR, inject_word(3, 1'b0, 223, 1'b1));
+    load_tree(1, 17);
+    clear_counters();
+    push_scene(1, 17);
+    wait_drained("flip at the last SEC-DED position");
+    reg_read(ECC_CORRECTED_ADDR, count);
+    if (count == 0)
+      fail("ECC_CORRECTED reads 0 after poses that read node 3 with bit 223 flipped");
+    reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a flip at the last position");
     reg_write(INJECT_ADDR, 32'h0);
   endtask
 
@@ -1569,7 +1620,7 @@ module cde_tb;
     reg_expect(TEMP_ADDR, 32'h0, 32'h0001_03FF, "TEMP before the sensor is enabled");
     clear_counters();
     result_ready_percent = 100;
-    rounds = 3;
+    rounds = 2;
     repeat (rounds)
       push_scene(0, 1);
     wait_in_flight(4, "droop");
@@ -1634,6 +1685,74 @@ module cde_tb;
     reg_write(SENSOR_CFG_ADDR, 32'h0000_013C);
     wait_core(80);
     reg_expect(TEMP_ADDR, 32'h0001_0000 | 32'(10'h111 ^ 10'h03C), 32'h0001_03FF, "TEMP");
+
+    test_slots();
+  endtask
+
+  // every thread slot of every lane
+  // droop holds issue while the dispatcher fills all 32 slots in a fixed order, so that pose p takes slot p
+  // of each lane, and the colliding beat of each round lands on one lane in every slot
+  localparam int SLOT_ROUND_POSES = 8;
+
+  function automatic bit same_tree(int first, int second);
+    if (scene_tree[first].size() != scene_tree[second].size())
+      return 1'b0;
+    foreach (scene_tree[first][i])
+      if (scene_tree[first][i] != scene_tree[second][i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic held_rounds(input int slot, input int tree);
+    logic [31:0] tests;
+    logic [31:0] status;
+    longint free_tests;
+    bit colliding;
+    free_tests = 0;
+    for (int first = 0; first + SLOT_ROUND_POSES <= scene_first[slot].size(); first += SLOT_ROUND_POSES) begin
+      colliding = 1'b0;
+      for (int k = first; k < first + SLOT_ROUND_POSES; k++)
+        colliding |= scene_expect[slot][k][COLLISION];
+      cde_tb_pkg::droop = 1'b1;
+      wait_core(8);
+      clear_counters();
+      push_scene(slot, tree, first, SLOT_ROUND_POSES);
+      while (job_queue.size() != 0 || job_busy)
+        @(core_cb);
+      wait_core(8);
+      reg_read(STATUS_ADDR, status);
+      if (status[7:4] != SLOT_ROUND_POSES || !status[3])
+        fail($sformatf("STATUS %08h with %s poses from %0d held by droop, expected %0d poses and the stall",
+                       status, scene_name[slot], first, SLOT_ROUND_POSES));
+      cde_tb_pkg::droop = 1'b0;
+      wait_drained("held round");
+      if (!colliding) begin
+        reg_read(PAIR_TESTS_ADDR, tests);
+        free_tests += tests;
+      end
+    end
+    if (free_tests != scene_meta[slot][3])
+      fail($sformatf("PAIR_TESTS of the free %s rounds add up to %0d, expected %0d", scene_name[slot], free_tests,
+                     scene_meta[slot][3]));
+  endtask
+
+  task automatic test_slots();
+    int tree;
+    load_scene(1, "slots");
+    tree = current_tree;
+    if (!same_tree(0, 1)) begin
+      tree = current_tree + 1;
+      load_tree(1, tree);
+    end
+    start_engine();
+    result_ready_percent = 100;
+    job_gap_percent = 0;
+    held_rounds(1, tree);
+
+    // rotated boxes at the edge of contact
+    load_scene(1, "probe");
+    load_tree(1, ++tree);
+    held_rounds(1, tree);
   endtask
 
   // register map on the SoC clock

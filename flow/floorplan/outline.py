@@ -19,6 +19,10 @@ BLOCK_Y = 2 * ROW
 
 # targets
 UTILIZATION = {"cde_lane": 0.52, "cde_node_store": 0.50}
+# cell area from synthesis to placement: scan swap, buffering and repair.
+# The node store grew 19% at its first placement and the lane 2%, because
+# the lane's flops were already sized for speed by synthesis.
+GROWTH_BY_LEVEL = {"cde_lane": 1.08, "cde_node_store": 1.20, "cde_top": 1.20}
 GROWTH = 1.20
 LANE_RATIO_MAX = 2.0
 NODE_STORE_RATIO_MAX = 1.5
@@ -280,6 +284,7 @@ def write_outputs(name, plan, out):
 
 
 def main():
+    global GROWTH
     parser = argparse.ArgumentParser(description="derive the outlines from the synthesized areas")
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--stat", action="append", default=[], metavar="DESIGN=PATH")

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes the bench, free, deep and small scenes for the testbench."""
+"""Writes the bench, free, slots, deep, small and probe scenes for the testbench."""
 
 import argparse
+import math
 import random
 import sys
 from fractions import Fraction
@@ -318,6 +319,48 @@ def scene_bench(out):
         free_jobs += pose_beats(pose_id, list(enumerate(arm_pose(tangents))), roots)
     write_scene(out, "free", tree_beats, [model.pack_job(beat) for beat in free_jobs])
 
+    scene_slots(out, tree_beats, link_nodes, roots, env_nodes, free + colliding)
+
+
+# every thread slot of every lane, filled while issue is held
+
+SLOT_ROUNDS = 4
+SLOT_POSES = 8
+SLOT_BEATS = 4
+
+
+def scene_slots(out, tree_beats, link_nodes, roots, env_nodes, candidates):
+    """Rounds of eight four-beat poses. In round r every pose has its one colliding link at beat r, so that
+    each lane's eight slots each take a colliding thread once. A last round has no collision, for an exact
+    pair-test count."""
+    links = {index: node for index, node in enumerate(link_nodes)}
+    envs = {index: node for index, node in enumerate(env_nodes)}
+    hits = []
+    misses = []
+    for _, tangents in candidates:
+        for link, (rotation, translation) in enumerate(arm_pose(tangents)):
+            thread = model.traverse(rotation, translation, roots[link], links, envs)
+            entry = (len(thread.tests), link, rotation, translation)
+            (hits if thread.collision else misses).append(entry)
+    hits.sort(key=lambda entry: -entry[0])
+    misses.sort(key=lambda entry: -entry[0])
+    rng = random.Random(23)
+    long_misses = misses[:len(misses) // 2]
+
+    jobs = []
+    pose_id = 0
+    for round_number in range(SLOT_ROUNDS + 1):
+        for _ in range(SLOT_POSES):
+            chosen = rng.sample(long_misses, SLOT_BEATS)
+            if round_number < SLOT_ROUNDS:
+                chosen[round_number] = hits[rng.randrange(len(hits) // 2)]
+            count = len(chosen)
+            for number, (_, link, rotation, translation) in enumerate(chosen):
+                jobs.append(model.JobBeat(rotation, translation, pose_id, link, roots[link],
+                                          number == 0, number == count - 1))
+            pose_id += 1
+    write_scene(out, "slots", tree_beats, [model.pack_job(beat) for beat in jobs])
+
 
 # degenerate environment for stack overflow
 
@@ -382,14 +425,117 @@ def scene_small(out):
     return write_scene(out, "small", tree_beats, [model.pack_job(beat) for beat in jobs])
 
 
+# near-touching pairs on rotated boxes in every bank
+
+PROBE_ROUNDS = 4
+
+
+def random_rotation(rng):
+    while True:
+        q = tuple(rng.randint(-1000, 1000) for _ in range(4))
+        if sum(value * value for value in q) > 10000:
+            return model.rotation_from_quaternion(q)
+
+
+def probe_trees(rng):
+    """An environment of 8 groups of 8 leaves, and link trees with turned frames, one with N[2][2] < 0 in every
+    node."""
+    groups = []
+    for group in range(8):
+        middle = (rng.randint(-3000, 3000), rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        leaves = []
+        for _ in range(8):
+            center = [middle[k] + rng.randint(-400, 400) for k in range(3)]
+            half = [rng.randint(20, 160) for _ in range(3)]
+            leaves.append(Box(center, half, random_rotation(rng)))
+        parent = enclosing_box(leaves)
+        parent.children = leaves
+        groups.append(parent)
+    root = enclosing_box(groups)
+    root.children = groups
+    env_nodes = flatten(root)
+
+    link_nodes = []
+    roots = []
+    for number in range(4):
+        if number == 0:
+            rotations = [model.rotation_from_quaternion(turn("x", 1732)) for _ in range(3)]
+        else:
+            rotations = [random_rotation(rng) for _ in range(3)]
+        leaves = [Box((40 * k - 40, rng.randint(-10, 10), rng.randint(-10, 10)),
+                      (rng.randint(30, 60), rng.randint(10, 40), rng.randint(5, 25)), rotations[k])
+                  for k in range(3)]
+        link_root = enclosing_box(leaves)
+        if number == 0:
+            # a box turned about its x axis encloses the same one when its y and z extents cover both
+            reach = math.isqrt(link_root.half_extent[1] ** 2 + link_root.half_extent[2] ** 2) + 1
+            link_root = Box(link_root.center, [link_root.half_extent[0], reach, reach], rotations[0])
+        link_root.children = leaves
+        roots.append(len(link_nodes))
+        link_nodes += flatten(link_root, len(link_nodes))
+    return env_nodes, link_nodes, roots
+
+
+def probe_beat(rng, env_nodes, link_nodes, roots, want_collision):
+    """A link placed by bisection at the edge of a random leaf, just inside or just outside."""
+    links = {index: node for index, node in enumerate(link_nodes)}
+    envs = {index: node for index, node in enumerate(env_nodes)}
+    leaves = [node for node in env_nodes if node.leaf]
+    while True:
+        link = rng.randrange(len(roots))
+        target = rng.choice(leaves)
+        rotation = random_rotation(rng)
+        direction = [rng.randint(-1000, 1000) for _ in range(3)]
+        norm = max(1, max(abs(value) for value in direction))
+
+        def place(distance):
+            return [target.center[k] + direction[k] * distance // norm for k in range(3)]
+
+        def hit(distance):
+            thread = model.traverse(rotation, place(distance), roots[link], links, envs)
+            return thread.collision
+
+        near, far = 0, 1200
+        if not hit(near) or hit(far):
+            continue
+        while far - near > 1:
+            middle = (near + far) // 2
+            if hit(middle):
+                near = middle
+            else:
+                far = middle
+        distance = near if want_collision else far
+        return link, rotation, place(distance)
+
+
+def scene_probe(out):
+    rng = random.Random(31)
+    env_nodes, link_nodes, roots = probe_trees(rng)
+    jobs = []
+    pose_id = 0
+    for round_number in range(PROBE_ROUNDS):
+        for _ in range(SLOT_POSES):
+            beats = []
+            colliding = round_number % 2 == 0
+            for number in range(SLOT_BEATS):
+                want = colliding and number == (round_number // 2 + pose_id) % SLOT_BEATS
+                beats.append(probe_beat(rng, env_nodes, link_nodes, roots, want))
+            for number, (link, rotation, translation) in enumerate(beats):
+                jobs.append(model.JobBeat(rotation, translation, pose_id, link, roots[link],
+                                          number == 0, number == len(beats) - 1))
+            pose_id += 1
+    tree_beats = load_beats(link_nodes, env_nodes)
+    return write_scene(out, "probe", tree_beats, [model.pack_job(beat) for beat in jobs])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=HERE)
-    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small"],
-                        help="bench (also writes free), deep, small")
+    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small", "probe"],
+                        help="bench (also writes free and slots), deep, small, probe")
     args = parser.parse_args()
     for scene in args.scenes:
-        {"bench": scene_bench, "deep": scene_deep, "small": scene_small}[scene](args.out)
+        {"bench": scene_bench, "deep": scene_deep, "small": scene_small, "probe": scene_probe}[scene](args.out)
     return 0
 
 
