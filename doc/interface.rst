@@ -84,7 +84,7 @@ from flip-flops and an input is sampled into a flip-flop before any logic.
      - Scan shift enable and test mode. Both are 0 in functional use.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32, 32
+     - 40, 40
      -
      - Scan chains (see Test).
 
@@ -493,10 +493,10 @@ Test
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset ports act
 directly, and every clock gate passes the clock while ``scan_en`` is high.
-There are 32 scan chains, each in one clock domain, of at most about 1,500
-flip-flops: six for each lane (``scan_in[6i+5:6i]`` for lane i), four for the
-node store (``scan_in[27:24]``), and four for the top's own registers
-(``scan_in[29:28]`` core domain, ``scan_in[30]`` AXI domain, ``scan_in[31]``
+There are 40 scan chains, each in one clock domain, of at most about 1,500
+flip-flops: eight for each lane (``scan_in[8i+7:8i]`` for lane i), four for the
+node store (``scan_in[35:32]``), and four for the top's own registers
+(``scan_in[37:36]`` core domain, ``scan_in[38]`` AXI domain, ``scan_in[39]``
 fabric domain). The chains shift on the rising edge of the clock of their
 domain, which in ``shift`` mode is a 100 MHz clock from the tester on each
 clock port. ``scan_out`` is the inverted or true value of the chain's last

@@ -644,7 +644,7 @@ Lane ports
         - clock, synchronized core reset
       * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
         - in/out
-        - 1, 1, 6, 6
+        - 1, 1, 8, 8
         - test
       * - ``disp_valid``
         - in
@@ -1068,20 +1068,20 @@ with the test enable driven by ``scan_en``.
      - Chains
      - ``scan_in`` bits at the top
    * - lane i
-     - 6
-     - [6i+5:6i]
+     - 8
+     - [8i+7:8i]
    * - node store
      - 4
-     - [27:24]
+     - [35:32]
    * - top, core domain
      - 2
-     - [29:28]
+     - [37:36]
    * - top, AXI domain
      - 1
-     - [30]
+     - [38]
    * - top, fabric domain
      - 1
-     - [31]
+     - [39]
 
 The fabric chain holds the 1,104 pass-through flip-flops.
 

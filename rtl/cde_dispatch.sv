@@ -392,8 +392,17 @@ module cde_dispatch (
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       no_stale_kill_at_lane: assert (!(lane_disp_valid_q && lane_kill_q[lane_disp_tag_q]
                                        && lane_kill_epoch_q[lane_disp_tag_q] != lane_disp_epoch_q));
       entry_free_on_allocate: assert (!allocate || !entry_valid_q[new_entry]);
@@ -412,5 +421,6 @@ module cde_dispatch (
       end
     end
   end
+`endif
 
 endmodule

@@ -55,11 +55,21 @@ module cde_exit_combine (
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // an entry with a report in the combine register cannot be complete
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       free_without_report: assert ((hit & entry_free) == '0);
     end
   end
+`endif
 
 endmodule

@@ -123,11 +123,21 @@ module cde_job_queue (
 
   assign idle = !push && count_q == 2'd0 && !job_ready && !open_q;
 
+`ifndef SYNTHESIS
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       pop_with_beat: assert (!head_pop || head_valid);
       push_with_room: assert (!push || count_q != 2'(DEPTH) || head_pop);
     end
   end
+`endif
 
 endmodule

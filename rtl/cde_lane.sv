@@ -6,8 +6,8 @@ module cde_lane #(
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [5:0]   scan_in,
-  output logic [5:0]   scan_out,
+  input  logic [cde_pkg::LANE_SCAN_CHAINS-1:0] scan_in,
+  output logic [cde_pkg::LANE_SCAN_CHAINS-1:0] scan_out,
 
   input  logic         disp_valid,
   input  logic [2:0]   disp_thread,
@@ -725,8 +725,17 @@ module cde_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset && reset_seen) begin
       assert (credits <= 3'(CREDITS))
         else $error("credits above %0d", CREDITS);
       assert (!(credits == 3'(CREDITS) && req_credit_q && !fetch_issue))
@@ -758,5 +767,6 @@ module cde_lane #(
       end
     end
   end
+`endif
 
 endmodule

@@ -5,9 +5,9 @@ module cde_node_store (
   // chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic          scan_mode,
-  input  logic [3:0]    scan_in,
+  input  logic [cde_pkg::STORE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]    scan_out,
+  output logic [cde_pkg::STORE_SCAN_CHAINS-1:0] scan_out,
   input  logic [3:0]    req_valid,
   input  logic [39:0]   req_node,
   input  logic [11:0]   req_thread,
@@ -26,7 +26,7 @@ module cde_node_store (
   output logic [3:0]    ecc_uncorrectable
 );
 
-  assign scan_out = 4'd0;
+  assign scan_out = '0;
 
   // boundary reset
   logic reset_n;
@@ -193,7 +193,15 @@ module cde_node_store (
   end
 
 `ifndef SYNTHESIS
-  fetch_during_load: assert property (@(posedge core_clk) disable iff (!reset_n) !((load_valid_q || load_stage_busy) && head_valid != 4'd0));
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  fetch_during_load: assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen) !((load_valid_q || load_stage_busy) && head_valid != 4'd0));
 `endif
 
 endmodule

@@ -7,7 +7,7 @@ package cde_pkg;
   localparam int THREADS = 8;
   localparam int POSE_ENTRIES = 8;
 
-  localparam int LANE_SCAN_CHAINS = 6;
+  localparam int LANE_SCAN_CHAINS = 8;
   localparam int STORE_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + STORE_SCAN_CHAINS + TOP_SCAN_CHAINS;

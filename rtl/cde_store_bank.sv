@@ -174,7 +174,15 @@ module cde_store_bank (
   end
 
 `ifndef SYNTHESIS
-  read_during_write: assert property (@(posedge clk) disable iff (!reset_n) !(read && write));
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  read_during_write: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(read && write));
 `endif
 
 endmodule

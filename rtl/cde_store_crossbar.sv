@@ -56,7 +56,15 @@ module cde_store_crossbar (
     assign ret_data[lane] = data_q;
 
 `ifndef SYNTHESIS
-    one_return_per_lane: assert property (@(posedge clk) disable iff (!reset_n) $onehot0({link_valid, select}));
+    // assertions wait for a seen reset, because flops can start at any value
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        reset_seen <= 1'b1;
+    end
+
+    one_return_per_lane: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) $onehot0({link_valid, select}));
 `endif
   end
 

@@ -47,8 +47,16 @@ module cde_store_request_queue (
   end
 
 `ifndef SYNTHESIS
-  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count == 3'd4));
-  grant_without_request: assert property (@(posedge clk) disable iff (!reset_n) !(grant && !head_valid));
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(push && !pop && count == 3'd4));
+  grant_without_request: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(grant && !head_valid));
 `endif
 
 endmodule

@@ -51,6 +51,10 @@ module cde_top (
 
   import cde_pkg::*;
 
+  // scan chain bases, after the lanes
+  localparam int STORE_SCAN_BASE = LANES * LANE_SCAN_CHAINS;
+  localparam int TOP_SCAN_BASE = STORE_SCAN_BASE + STORE_SCAN_CHAINS;
+
   logic core_reset_n;
   logic axi_clk;
   logic axi_reset_n;
@@ -324,8 +328,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[5:0]),
-    .scan_out      (scan_out[5:0]),
+    .scan_in       (scan_in[0*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[0*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[0]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -352,8 +356,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[11:6]),
-    .scan_out      (scan_out[11:6]),
+    .scan_in       (scan_in[1*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[1*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[1]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -380,8 +384,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[17:12]),
-    .scan_out      (scan_out[17:12]),
+    .scan_in       (scan_in[2*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[2*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[2]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -408,8 +412,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[23:18]),
-    .scan_out      (scan_out[23:18]),
+    .scan_in       (scan_in[3*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[3*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[3]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -436,8 +440,8 @@ module cde_top (
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           (scan_in[27:24]),
-    .scan_out          (scan_out[27:24]),
+    .scan_in           (scan_in[STORE_SCAN_BASE+:STORE_SCAN_CHAINS]),
+    .scan_out          (scan_out[STORE_SCAN_BASE+:STORE_SCAN_CHAINS]),
     .req_valid         (req_valid),
     .req_node          (req_node),
     .req_thread        (req_thread),
@@ -454,7 +458,7 @@ module cde_top (
   );
 
   // the top's own chains are stitched by the flow
-  assign scan_out[31:28] = 4'd0;
+  assign scan_out[TOP_SCAN_BASE+:TOP_SCAN_CHAINS] = '0;
 
   // pass-through, stage 1 in the center channel and stage 2 in the south channel
   logic [551:0] fabric_middle;
@@ -500,11 +504,21 @@ module cde_top (
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions wait for a seen reset, because flops can start at any value
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_reset_n) begin
+    if (!core_reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n && reset_seen) begin
       early_exit_in_two_cycles: assert ((kill & pin_hit_2q) == pin_hit_2q);
       droop_in_one_cycle: assert (stall == (pin_droop_q && control[0]));
     end
   end
+`endif
 
 endmodule

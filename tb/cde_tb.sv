@@ -134,8 +134,8 @@ module cde_tb;
   logic [551:0] fabric_out;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
 
   cde_top dut (
     .core_clk      (core_clk),

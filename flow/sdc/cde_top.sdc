@@ -28,16 +28,18 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # test mode
-if {$mode eq "func"} {
-  # functional mode: scan shift disabled
-  set_case_analysis 0 [get_ports scan_en]
-  # functional mode: reset synchronizers and clock gates in normal operation
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
   # shift mode: every flop shifts
   set_case_analysis 1 [get_ports scan_en]
   # shift mode: the tester owns reset and clocks
   set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # functional mode and the flow: reset synchronizers in use, so no pin reaches the registers' resets at 1 GHz
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+  # functional mode: scan shift disabled
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads; block views are written without drivers
@@ -93,31 +95,34 @@ set_input_delay {*}$fabric -min 0 [get_ports {fabric_in[*]}]
 set_output_delay {*}$fabric -max 500 [get_ports {fabric_out[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {fabric_out[*]}]
 
-# scan chains: 0 to 29 on core_clk, 30 on axi_clk, 31 on fabric_clk, half a period each way
+# scan chains: 0 to 37 on core_clk, 38 on axi_clk, 39 on fabric_clk, half a period each way
 set scan_budget [expr {$period / 2}]
 set core_chains {}
-for {set chain 0} {$chain < 30} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_chains "scan_in\[$chain\]"
 }
 set_input_delay {*}$core -max $scan_budget [get_ports $core_chains]
 set_input_delay {*}$core -min 0 [get_ports $core_chains]
-set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[30]}]
-set_input_delay {*}$axi -min 0 [get_ports {scan_in[30]}]
-set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[31]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[31]}]
+set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[38]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[38]}]
+set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[39]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]
 set core_chains [string map {scan_in scan_out} $core_chains]
 set_output_delay {*}$core -max $scan_budget [get_ports $core_chains]
 set_output_delay {*}$core -min 0 [get_ports $core_chains]
-set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[30]}]
-set_output_delay {*}$axi -min 0 [get_ports {scan_out[30]}]
-set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[31]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[31]}]
+set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[38]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[38]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[39]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
 
-# scan controls are held in both modes and change only at test speed; the
-# flow leaves them free for hold repair of the shift paths and gives them the
-# whole cycle to fan out
+# scan_en is held in both modes and changes only at test speed; the flow
+# leaves it free for hold repair of the shift paths
 set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+if {$mode eq "flow"} {
+  # scan_en settles within a shift cycle, so the flow does not size its tree for one core cycle
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # resets: asynchronous at the pins, each into a two-flop synchronizer (and
 # straight to the registers through the bypass in scan_mode), so they are
