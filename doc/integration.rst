@@ -105,7 +105,7 @@ two ``fabric_clk`` cycles after that reset.
 Test
 ----
 
-The 40 scan chains appear as ``scan_in[39:0]`` and ``scan_out[31:0]``, with
+The 40 scan chains appear as ``scan_in[39:0]`` and ``scan_out[39:0]``, with
 ``scan_en`` and ``scan_mode``. In ``shift`` the tester drives ``core_clk`` and
 ``fabric_clk`` at 100 MHz, and ``scan_in[39]`` is the fabric chain, which
 shifts on ``fabric_clk``. ``scan_mode`` bypasses the reset synchronizers, so
