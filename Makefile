@@ -5,6 +5,7 @@ NUM_CORES ?= 4
 LEVELS := cde_node_store cde_lane cde_top
 BUILD := $(CURDIR)/build
 VIEW_SOURCE ?= 6_final
+DATABASE ?= 3_place.odb
 PYTHON ?= python3
 
 # the platform resets DONT_USE_CELLS in its own config, so the list goes on the
@@ -62,7 +63,7 @@ $(BUILD)/$(1)/macro_place.tcl: $(call results,$(1))/2_1_floorplan.odb flow/floor
 		--plan $(BUILD)/$(1)/outline.json \
 		--out $(BUILD)/$(1)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-views
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views
 $(1)-floorplan: $(BUILD)/$(1)/macro_place.tcl
 	$$(call orfs,$(1),floorplan)
 
@@ -77,6 +78,10 @@ $(1)-route: $(1)-cts
 
 $(1)-finish: $(1)-route
 	$$(call orfs,$(1),finish)
+
+# slack and area of a stage's database, with the constraints as committed
+$(1)-timing:
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl DATABASE=$$(DATABASE))
 
 # block views for the top, from the database named by VIEW_SOURCE
 $(1)-views:
@@ -110,3 +115,8 @@ cells:
 			$$NF ~ /_SL$$/ && $$1 ~ /^[0-9]+$$/ { slvt += $$1 } \
 			END { printf "%s: %d cells after synthesis, %.1f%% SLVT\n", level, total, 100 * slvt / total }' $$stat; \
 	done
+
+# the CI test command
+.PHONY: test
+test:
+	bash scripts/ci_test.sh

@@ -14,7 +14,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# the constraint file serves every mode, so later stages read it by this name
+# SDC_FILE is gone by the clock tree stage, so the hooks read the constraints under a name of their own
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/$(DESIGN_NAME).sdc
 export CDE_SDC = $(SDC_FILE)
 
@@ -41,6 +41,7 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
+# hold inside a partition reads a few ps worse when it is timed flat with the top
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 

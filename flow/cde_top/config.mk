@@ -17,11 +17,11 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/strip_block_paramete
 # sensor: a black box with its own views
 SENSOR = $(PROJECT_DIR)/views/droop_thermal_sensor/droop_thermal_sensor
 
-export MACRO_LIBS = $(SENSOR)_SS.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SENSOR)_SS.lib \
   $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SENSOR)_FF.lib \
   $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
+
 # the partitions' SRAMs are named in their RTL, which synthesis parses for the ports
 export ADDITIONAL_LIBS = $(SENSOR)_SS.lib $(foreach sram,fakeram7_64x256 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))

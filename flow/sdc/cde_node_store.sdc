@@ -17,16 +17,18 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # test mode
-if {$mode eq "func"} {
-  # functional mode: scan shift disabled
-  set_case_analysis 0 [get_ports scan_en]
-  # functional mode: reset synchronizers and clock gates in normal operation
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
   # shift mode: every flop shifts
   set_case_analysis 1 [get_ports scan_en]
   # shift mode: the tester owns reset and clocks
   set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # functional mode and the flow: reset synchronizers in use, so no pin reaches the registers' resets at 1 GHz
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+  # functional mode: scan shift disabled
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads; block views are written without drivers
@@ -49,8 +51,11 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 650 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# scan controls are held in both modes and change only at test speed; the
-# flow leaves them free for hold repair of the shift paths and gives them the
-# whole cycle to fan out
+# scan_en is held in both modes and changes only at test speed; the flow
+# leaves it free for hold repair of the shift paths
 set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+if {$mode eq "flow"} {
+  # scan_en settles within a shift cycle, so the flow does not size its tree for one core cycle
+  set_max_delay 10000 -from [get_ports scan_en]
+}
