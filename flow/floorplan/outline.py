@@ -20,9 +20,10 @@ BLOCK_Y = 2 * ROW
 # targets
 UTILIZATION = {"cde_lane": 0.52, "cde_node_store": 0.50}
 # cell area from synthesis to placement: scan swap, buffering and repair.
-# The node store grew 19% at its first placement and the lane 2%, because
-# the lane's flops were already sized for speed by synthesis.
-GROWTH_BY_LEVEL = {"cde_lane": 1.08, "cde_node_store": 1.20, "cde_top": 1.20}
+# The node store grew 19% at its first placement and the lane about 2%
+# (47.4% placed when sized at 1.08), because synthesis had already sized
+# the lane's logic for speed.
+GROWTH_BY_LEVEL = {"cde_lane": 1.06, "cde_node_store": 1.20, "cde_top": 1.20}
 GROWTH = 1.20
 LANE_RATIO_MAX = 2.0
 NODE_STORE_RATIO_MAX = 1.5
@@ -129,7 +130,7 @@ def level_areas(name, stat_path, lefs):
             lib = type_area.get(cell, 0.0)
         cells -= count * lib
         macros[cell] = {"count": count, "size": size, "lef": lef}
-    return {"stat": stat_path, "synth_area": total, "cell_area": cells, "macros": macros}
+    return {"level": name, "stat": stat_path, "synth_area": total, "cell_area": cells, "macros": macros}
 
 
 def tap_area(width, height):
@@ -138,7 +139,7 @@ def tap_area(width, height):
 
 def core_need(areas, width, height, utilization):
     macro = sum(m["count"] * m["size"][0] * m["size"][1] for m in areas["macros"].values())
-    return (GROWTH * areas["cell_area"] + macro + tap_area(width, height)) / utilization
+    return (GROWTH_BY_LEVEL[areas["level"]] * areas["cell_area"] + macro + tap_area(width, height)) / utilization
 
 
 def node_store_outline(areas):
@@ -254,7 +255,7 @@ def block_plan(name, areas, die):
     core = [BLOCK_MARGIN, BLOCK_MARGIN, width - BLOCK_MARGIN, height - BLOCK_MARGIN]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro = sum(m["count"] * m["size"][0] * m["size"][1] for m in areas["macros"].values())
-    expected = (GROWTH * areas["cell_area"] + macro + tap_area(core[2] - core[0], core[3] - core[1])) / core_area
+    expected = (GROWTH_BY_LEVEL[name] * areas["cell_area"] + macro + tap_area(core[2] - core[0], core[3] - core[1])) / core_area
     return {
         "die": [0.0, 0.0, width, height],
         "core": core,
@@ -262,7 +263,7 @@ def block_plan(name, areas, die):
         "synth_area": areas["synth_area"],
         "cell_area": areas["cell_area"],
         "macro_area": macro,
-        "growth": GROWTH,
+        "growth": GROWTH_BY_LEVEL[name],
         "utilization_target": UTILIZATION[name],
         "utilization_expected": expected,
         "pin_channel": PIN_CHANNEL,
@@ -284,7 +285,6 @@ def write_outputs(name, plan, out):
 
 
 def main():
-    global GROWTH
     parser = argparse.ArgumentParser(description="derive the outlines from the synthesized areas")
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--stat", action="append", default=[], metavar="DESIGN=PATH")
@@ -322,7 +322,7 @@ def main():
     width, height = plan["die"][2], plan["die"][3]
     line = f"{args.level}: die {width:.3f} x {height:.3f} um, ratio {plan['ratio']:.3f}"
     if "utilization_expected" in plan:
-        line += f", expected utilization {100 * plan['utilization_expected']:.1f}% at growth {GROWTH:.2f}"
+        line += f", expected utilization {100 * plan['utilization_expected']:.1f}% at growth {plan['growth']:.2f}"
     if "own_utilization" in plan:
         line += f", own regions {plan['own_area']:.0f} um2 at {100 * plan['own_utilization']:.1f}%"
     print(line)

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the SS corner
+(0.63 V, 100 C) with 5% derates and 30 ps uncertainty unless the record says
+otherwise; timing before the clock tree uses ideal clocks and placement
+parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area or cells
+   * - model throughput, first pre-test (throughput-pretest.rst)
+     - cb7ca82
+     - model
+     - 0.58 tests a cycle
+     -
+     -
+     -
+     -
+     -
+   * - lane first synthesis (lane-size.rst)
+     - 1492d99
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 61,563 cells
+   * - lane timing at synthesis (lane-timing.rst)
+     - 226f346
+     - synthesis
+     - -68.8 to +126.0
+     - -3,341 to 0
+     -
+     -
+     -
+     - 73,407 cells
+   * - node store (node-store-placement.rst)
+     - b5b34ba
+     - clock tree
+     - -3.2
+     - -3.2
+     - +15.0
+     -
+     -
+     - 20,732 cells, 51%

@@ -1,9 +1,9 @@
 # bidasoa-cde
 
 An OBB-tree collision detection engine for a motion-planning SoC, in ASAP7 at a
-1.0 GHz core clock. For each pose of a robot arm (one 256-bit job beat per
+1.0 GHz core clock. For each pose of a robot arm (one 256-bit job beat a
 link), the engine walks the link's box tree against a 1,024-node environment
-tree with a conservative fixed-point separating-axis test and returns one
+tree with a conservative fixed-point separating-axis test, and returns one
 32-bit result word: collision or free, with error flags. The top level
 `cde_top` holds the dispatcher, result port, early-exit combine, droop stall,
 AXI4-Lite registers, sensor interface and a 552-bit pass-through, over two
@@ -11,35 +11,51 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![layout](runs/layout.png)
+![placed lane](runs/cde_lane-placed.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), the review of the plan
 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
+Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-Not signed off. The RTL, the reference model and the testbench are complete
-at full size; the levels are being taken through placement. The table gives
-each target against the latest measured figure, with the commit and run that
-produced it (runs are described in `runs/`).
+**Not signed off.** The RTL, the reference model and the testbench are
+complete at full size. The lane and node store have been placed (and taken
+through the clock tree); the top's placement is being closed. No level has
+been routed, so no whole `signoff run` exists yet. Open items stand in
+`signoff/pending`.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | see below | | |
-| Throughput, node-pair tests per 1,000 cycles at 12 columns | at least 800 | | | |
+| Testbench on RTL, every level | 12 runs pass | 12 of 12 at top, lane and node store | 377e268, `signoff run --only lock,design,bench` | closed |
+| Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | 601815f, bench workload run | closed |
+| Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | cb7ca82, `model/exact_check.py` | closed |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 25 / 17, lane 24 / 15, node store 27 / 15 | 783f266, `signoff --only mutants` | open (top, lane) |
+| Lane cells at first synthesis | about 22,000; at most 66,000 logic cells (1.5 x locked 44,000) | 75,771 cells, 70,453 logic (9 columns) | 377e268, flow synthesis | open |
+| Node store cells | about 20,000 | 20,732 | b5b34ba, flow synthesis | closed |
+| Top's own cells | about 12,000 | 9,815 | b5b34ba, flow synthesis | closed |
+| `MULT_COLUMNS` | 9 to 16, nearest 22,000 lane cells | 9 | df4cb7c | closed |
+| Node store placed WNS at SS | at least -50 ps | +52.6 ps (placement), -3.2 ps after the clock tree | b5b34ba, flow | closed at placement |
+| Lane placed WNS at SS | at least -50 ps | see runs/ | flow | being re-run with 8 scan chains |
+| Top placed WNS at SS | at least -50 ps | -837 ps at the first placement | flow | open |
+| Node store utilization | 50% | 49.4% placed, 51% after the tree | b5b34ba, `scripts/check_floorplan.py` | closed |
+| Lane utilization | 52% | see runs/ | flow | open |
+| SLVT share | at most 35% | lane 22.2%, node store 0%, top 13.4% at synthesis | flow synthesis | closed at synthesis |
+| Scan chains | at most about 1,500 flops | lane 8 chains of about 1,300, node store 4 of 955 | 377e268 | not stitched |
+| Routing, DRC, LVS, IR drop, sign-off timing | the locked limits | not run | | open |
 
 ## Using it
 
-Tools: the machine's `signoff` command (the project's sign-off: only its
-`SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5 and Python 3 with
-pytest.
+Tools: the machine's `signoff` command is the project's sign-off, and only its
+`SIGNOFF PASS` counts as signed off. Also needed: OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5,
+KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: model tests, sign-off of lock, design, bench and mutants at every level, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
-| `make` | synthesis and placement of every level |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts (takes hours) |
+| `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,mutants` at every level, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
+| `make` | synthesis and placement of the lane and node store, synthesis of the top |
+| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-views` | one level through placement, the clock tree, or its timing views |
 
-`build/` holds every result. Nothing under it is committed.
+`build/` holds every result, and nothing under it is committed.
