@@ -184,6 +184,33 @@ planned does not exist yet.
        ``axi_clk_en`` must keep running during an AXI reset.
      - * ``+test=axi_reset``
        * ``+test=reset_min``
+   * - A1
+     - With the lane's first pipeline and the first pre-test
+       (``|D[k]| > SA + SB + M``), the model's cycle-level estimate gave 0.58
+       tests a cycle at 12 columns, short of 0.8, because the pipeline's
+       depth and not the columns set the rate.
+     - high
+     - The pre-test bounds each box's world extent with its rotation entries
+       rounded up to quarters. Pre-test exits rose from 31% to 80%.
+     - * ``model/throughput.py``
+       * ``model/exact_check.py`` (the new pre-test)
+       * ``+test=workload`` (846 at 9 columns, 1,128 scaled to 12)
+   * - A2
+     - The first lane synthesized to 61,563 cells against the estimate of
+       22,000, and with retiming its logic came over the size bar of 1.5
+       times the locked 44,000.
+     - medium
+     - Radix-4 Booth columns, ``MULT_COLUMNS`` = 9 (the nearest of 9 to 16),
+       two pairs in flight. The lane still needs about three times the
+       estimate, for the 117 products a pair, the transform unit and eight
+       threads' boxes. Open.
+     - * flow synthesis cell count (``runs/lane-size.rst``)
+   * - A3
+     - With six scan chains a lane, the lane's 10,751 flip-flops gave 1,792
+       a chain, over the limit of about 1,500.
+     - low
+     - Eight chains a lane, 40 at the top.
+     - * ``scripts/check_floorplan.py`` (scan chains)
 
 The first review also found these consistent: the outlines and utilization
 arithmetic, the macro footprints and pin counts against their LEF views, the
