@@ -33,3 +33,11 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "droop_thermal_sensor"
 model = ["tb/cde_tb_pkg.sv", "tb/droop_thermal_sensor_model.sv"]
+
+# partition budget: 650 ps of outside delay on every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

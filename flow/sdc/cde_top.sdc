@@ -60,6 +60,11 @@ foreach sram {fakeram7_64x256 fakeram7_256x32 fakeram_256x128} {
   }
 }
 
+# the sensor's views carry the same figures at every corner, so it is
+# derated as a typical-only view
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */droop_thermal_sensor]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */droop_thermal_sensor]
+
 # job input and tree load
 set core [at_mean_arrival core_clk]
 set stream_inputs [get_ports {job_valid job_data[*] tree_valid tree_data[*]}]
