@@ -54,3 +54,12 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - 20,732 cells, 51%
+   * - lane with eight scan chains (lane-placement.rst)
+     - 40d2461
+     - placement
+     - +72.4
+     - 0
+     -
+     -
+     -
+     - 75,771 cells at synthesis, 52.0%

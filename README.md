@@ -32,17 +32,18 @@ been routed, so no whole `signoff run` exists yet. Open items stand in
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | 601815f, bench workload run | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | cb7ca82, `model/exact_check.py` | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 25 / 17, lane 24 / 15, node store 27 / 15 | 783f266, `signoff --only mutants` | open (top, lane) |
-| Lane cells at first synthesis | about 22,000; at most 66,000 logic cells (1.5 x locked 44,000) | 75,771 cells, 70,453 logic (9 columns) | 377e268, flow synthesis | open |
+| Lane cells at synthesis | about 22,000; at most 66,000 logic cells (1.5 x locked 44,000) | 75,771 cells, 70,453 logic (9 columns) | 377e268, flow synthesis | open |
 | Node store cells | about 20,000 | 20,732 | b5b34ba, flow synthesis | closed |
 | Top's own cells | about 12,000 | 9,815 | b5b34ba, flow synthesis | closed |
 | `MULT_COLUMNS` | 9 to 16, nearest 22,000 lane cells | 9 | df4cb7c | closed |
 | Node store placed WNS at SS | at least -50 ps | +52.6 ps (placement), -3.2 ps after the clock tree | b5b34ba, flow | closed at placement |
-| Lane placed WNS at SS | at least -50 ps | see runs/ | flow | being re-run with 8 scan chains |
+| Lane placed WNS at SS | at least -50 ps | +72.4 ps, TNS 0 (ideal clocks, placement parasitics) | 40d2461, flow placement | closed at placement |
 | Top placed WNS at SS | at least -50 ps | -837 ps at the first placement | flow | open |
-| Node store utilization | 50% | 49.4% placed, 51% after the tree | b5b34ba, `scripts/check_floorplan.py` | closed |
-| Lane utilization | 52% | see runs/ | flow | open |
+| Node store utilization | 50% | 49.4% placed, 51% after the tree, outline 205.2 x 146.9 um (ratio 1.40) | b5b34ba, `scripts/check_floorplan.py` | closed |
+| Lane utilization | 52% | 52.0% placed, outline 156.8 x 171.2 um (ratio 1.09) | 40d2461, `scripts/check_floorplan.py` | closed at placement |
 | SLVT share | at most 35% | lane 22.2%, node store 0%, top 13.4% at synthesis | flow synthesis | closed at synthesis |
 | Scan chains | at most about 1,500 flops | lane 8 chains of about 1,300, node store 4 of 955 | 377e268 | not stitched |
+| `signoff run --early` (constraints, exceptions, taps) | pass at every level | PASS at top, lane (placed) and node store | 40d2461 and later, CI | closed |
 | Routing, DRC, LVS, IR drop, sign-off timing | the locked limits | not run | | open |
 
 ## Using it
