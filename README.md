@@ -46,6 +46,22 @@ been routed, so no whole `signoff run` exists yet. Open items stand in
 | `signoff run --early` (constraints, exceptions, taps) | pass at every level | PASS at top, lane (placed) and node store | 40d2461 and later, CI | closed |
 | Routing, DRC, LVS, IR drop, sign-off timing | the locked limits | not run | | open |
 
+## Cell counts
+
+Synthesized by the flow (ASAP7, LVT/RVT/SLVT at SS, buffers included),
+against the sheet's estimates. The lane is far over its estimate: at 9
+columns the separating-axis unit, the quarter-step pre-test, the transform
+unit and eight threads' boxes need it, and nothing was padded or cut
+(`runs/lane-size.rst`).
+
+| Level | Sheet | Synthesized | Placed |
+|---|---|---|---|
+| lane (each of 4) | 22,000 | 75,771 | 76,770 |
+| node store | 20,000 | 20,732 | 27,653 |
+| top, own logic | 12,000 | 9,815 | not yet placed cleanly |
+| unique | 54,000 | 106,318 | |
+| all placed | about 120,000 | | about 344,000 with the top's own |
+
 ## Using it
 
 Tools: the machine's `signoff` command is the project's sign-off, and only its
