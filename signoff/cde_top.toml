@@ -33,15 +33,15 @@ model = ["tb/cde_tb_pkg.sv", "tb/droop_thermal_sensor_model.sv"]
 
 [[macro]]
 name = "cde_lane"
-lef = "build/cde_lane/cde_lane.lef"
+lef = "build/cde_lane/results/asap7/cde_lane/base/cde_lane.lef"
 gds = "build/cde_lane/results/asap7/cde_lane/base/6_final.gds"
-lib = { slow = "build/cde_lane/cde_lane_slow.lib", fast = "build/cde_lane/cde_lane_fast.lib", typical = "build/cde_lane/cde_lane_typical.lib" }
+lib = { slow = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_slow.lib", fast = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_fast.lib", typical = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_typical.lib" }
 
 [[macro]]
 name = "cde_node_store"
-lef = "build/cde_node_store/cde_node_store.lef"
+lef = "build/cde_node_store/results/asap7/cde_node_store/base/cde_node_store.lef"
 gds = "build/cde_node_store/results/asap7/cde_node_store/base/6_final.gds"
-lib = { slow = "build/cde_node_store/cde_node_store_slow.lib", fast = "build/cde_node_store/cde_node_store_fast.lib", typical = "build/cde_node_store/cde_node_store_typical.lib" }
+lib = { slow = "build/cde_node_store/results/asap7/cde_node_store/base/cde_node_store_slow.lib", fast = "build/cde_node_store/results/asap7/cde_node_store/base/cde_node_store_fast.lib", typical = "build/cde_node_store/results/asap7/cde_node_store/base/cde_node_store_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
