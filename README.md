@@ -37,7 +37,7 @@ been routed, so no whole `signoff run` exists yet. Open items stand in
 | Top's own cells | about 12,000 | 9,815 | b5b34ba, flow synthesis | closed |
 | `MULT_COLUMNS` | 9 to 16, nearest 22,000 lane cells | 9 | df4cb7c | closed |
 | Node store placed WNS at SS | at least -50 ps | +52.6 ps (placement), -3.2 ps after the clock tree | b5b34ba, flow | closed at placement |
-| Lane placed WNS at SS | at least -50 ps | +72.4 ps, TNS 0 (ideal clocks, placement parasitics) | 40d2461, flow placement | closed at placement |
+| Lane placed WNS at SS | at least -50 ps | +72.4 ps, TNS 0 (ideal clocks, placement parasitics); +16.4 ps after the clock tree | 40d2461, flow placement and CTS | closed at placement |
 | Top placed WNS at SS | at least -50 ps | -837 ps at the first placement | flow | open |
 | Node store utilization | 50% | 49.4% placed, 51% after the tree, outline 205.2 x 146.9 um (ratio 1.40) | b5b34ba, `scripts/check_floorplan.py` | closed |
 | Lane utilization | 52% | 52.0% placed, outline 156.8 x 171.2 um (ratio 1.09) | 40d2461, `scripts/check_floorplan.py` | closed at placement |
