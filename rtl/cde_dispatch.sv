@@ -12,6 +12,7 @@ module cde_dispatch (
   input  logic [3:0][2:0] report_thread,
   input  logic [3:0][2:0] report_tag,
   input  logic [3:0][4:0] report_status,
+  input  logic [3:0][7:0] report_entry,
   input  logic [7:0]      kill,
   output logic [7:0]      entry_free,
 
@@ -86,6 +87,8 @@ module cde_dispatch (
   logic [7:0][2:0] report_errors;
   logic [7:0][5:0] remaining;
   logic [7:0][5:0] remaining_plus_one;
+  logic [7:0][LANES:0][5:0] less;
+  logic [7:0][LANES:0][5:0] less_plus_one;
 
   assign beat_pose = head_beat[155:0];
   assign beat_pose_id = head_beat[163:156];
@@ -184,7 +187,7 @@ module cde_dispatch (
     report_errors = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int entry = 0; entry < POSE_ENTRIES; entry++) begin
-        if (report_valid[lane] && report_tag[lane] == 3'(entry)) begin
+        if (report_entry[lane][entry]) begin
           report_count[entry] = report_count[entry] + 3'd1;
           report_errors[entry] = report_errors[entry] | report_status[lane][3:1];
         end
@@ -192,12 +195,16 @@ module cde_dispatch (
     end
   end
 
-  // The count is worked out both ways ahead of the dispatch decision,
-  // which arrives late.
+  // Every count that the reports can take is subtracted from the register
+  // ahead of time, so the reports and the late dispatch decision only select.
   always_comb begin
     for (int entry = 0; entry < POSE_ENTRIES; entry++) begin
-      remaining[entry] = entry_outstanding_q[entry] - 6'(report_count[entry]);
-      remaining_plus_one[entry] = entry_outstanding_q[entry] + 6'd1 - 6'(report_count[entry]);
+      for (int count = 0; count <= LANES; count++) begin
+        less[entry][count] = entry_outstanding_q[entry] - 6'(count);
+        less_plus_one[entry][count] = entry_outstanding_q[entry] + 6'd1 - 6'(count);
+      end
+      remaining[entry] = less[entry][report_count[entry]];
+      remaining_plus_one[entry] = less_plus_one[entry][report_count[entry]];
     end
   end
 

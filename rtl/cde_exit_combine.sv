@@ -13,6 +13,7 @@ module cde_exit_combine (
   output logic [3:0][2:0] report_thread,
   output logic [3:0][2:0] report_tag,
   output logic [3:0][4:0] report_status,
+  output logic [3:0][7:0] report_entry,
 
   output logic [7:0]      kill
 );
@@ -32,6 +33,18 @@ module cde_exit_combine (
     report_thread <= lane_report_thread;
     report_tag <= lane_report_tag;
     report_status <= lane_report_status;
+  end
+
+  // The dispatcher counts reports by entry, so the tags are decoded ahead of
+  // the register to keep the decode off its pose-table update.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_entry <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        report_entry[lane] <= lane_report_valid[lane] ? 8'(1) << lane_report_tag[lane] : 8'd0;
+      end
+    end
   end
 
   // tag compare and four-way or

@@ -141,6 +141,7 @@ module cde_top (
   logic [3:0][2:0]  report_thread;
   logic [3:0][2:0]  report_tag;
   logic [3:0][4:0]  report_status;
+  logic [3:0][7:0]  report_entry;
   logic [7:0]       kill;
   logic [7:0]       entry_free;
 
@@ -169,6 +170,7 @@ module cde_top (
     .report_thread   (report_thread),
     .report_tag      (report_tag),
     .report_status   (report_status),
+    .report_entry    (report_entry),
     .kill            (kill),
     .entry_free      (entry_free),
     .disp_valid      (disp_valid),
@@ -197,6 +199,7 @@ module cde_top (
     .report_thread      (report_thread),
     .report_tag         (report_tag),
     .report_status      (report_status),
+    .report_entry       (report_entry),
     .kill               (kill)
   );
 
@@ -212,6 +215,14 @@ module cde_top (
     .sent           (result_sent),
     .sent_collision (result_collision)
   );
+
+  // The sensor units sit at the die center, far from the synchronizer, so
+  // they take the reset a cycle late from a copy beside them.
+  (* keep *) logic core_reset_center_q;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_center_q <= core_reset_n;
+  end
 
   // sensor and droop response
   logic [1:0]  control;
@@ -239,7 +250,7 @@ module cde_top (
 
   cde_sensor_if u_sensor_if (
     .clk                  (core_clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (core_reset_center_q),
     .sensor_config        (sensor_config),
     .sensor_cfg           (sensor_cfg),
     .sensor_en            (sensor_en),
@@ -251,7 +262,7 @@ module cde_top (
 
   cde_droop u_droop (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (core_reset_center_q),
     .droop           (sensor_droop),
     .response_enable (control[0]),
     .stall           (stall),
@@ -496,10 +507,16 @@ module cde_top (
     if (!core_reset_n) begin
       pin_hit_q <= '0;
       pin_hit_2q <= '0;
-      pin_droop_q <= 1'b0;
     end else begin
       pin_hit_q <= pin_hit;
       pin_hit_2q <= pin_hit_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_center_q) begin
+      pin_droop_q <= 1'b0;
+    end else begin
       pin_droop_q <= sensor_droop;
     end
   end
@@ -516,7 +533,7 @@ module cde_top (
   always_ff @(posedge core_clk) begin
     if (core_reset_n && reset_seen) begin
       early_exit_in_two_cycles: assert ((kill & pin_hit_2q) == pin_hit_2q);
-      droop_in_one_cycle: assert (stall == (pin_droop_q && control[0]));
+      droop_in_one_cycle: assert (!core_reset_center_q || stall == (pin_droop_q && control[0]));
     end
   end
 `endif

@@ -63,3 +63,12 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - 75,771 cells at synthesis, 52.0%
+   * - top placement (cde_top-placement.rst)
+     - after b5b34ba
+     - placement
+     - +91.4
+     - 0
+     - -12.1
+     -
+     -
+     - 7.4% of the top's own regions

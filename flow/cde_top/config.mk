@@ -28,3 +28,9 @@ export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))
 
 export PLACE_DENSITY = 0.60
 export MAX_ROUTING_LAYER = M7
+export POST_TAPCELL_TCL = $(LEVEL_BUILD)/flop_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_port_buffers.tcl
+
+# repair_design buffers the long pass-through and result wires at their
+# placement estimate, and some of those buffers land over the partitions
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 200}
