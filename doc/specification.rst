@@ -789,6 +789,16 @@ the synthesized areas.
      - 246 x 393 um
      - 1.60, taller than wide
 
+The synthesized design replaced the first estimates. The lane synthesized
+to 12,956 um2 (9,493 um2 of cells), and its cells grew about 6% to
+placement. The outline script (``flow/floorplan/outline.py``) therefore
+sizes the lane at 156.8 x 171.2 um (52.0% placed, ratio 1.09), the node
+store at 205.2 x 146.9 um (49.4% placed, ratio 1.40), and the top at
+329.6 x 531.4 um (ratio 1.61). The table and figure below keep the planned
+estimates for the arithmetic, and the placed sizes are those of the flow.
+The flow keeps the rows 2 um clear of every block, so the south channel
+has only about 6.5 um of rows.
+
 The cell areas include scan insertion and repair. The top's width is two
 lanes and the 12 um spine (2 x 117 + 12 = 246 um). Its height is two lane
 rows, the center channel, the south channel and the node store

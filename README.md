@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![placed lane](runs/cde_lane-placed.png)
+![placed top, with the four lanes, the node store (south east), the top logic (south west) and the sensor in the centre channel](runs/cde_top-placed.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`),
 the ports and registers (`doc/interface.rst`), the review of the plan
@@ -21,9 +21,11 @@ Runs that decided something are recorded in `runs/`.
 ## Status
 
 **Not signed off.** The RTL, the reference model and the testbench are
-complete at full size. The lane and node store have been placed (and taken
-through the clock tree); the top's placement is being closed. No level has
-been routed, so no whole `signoff run` exists yet. Open items stand in
+complete at full size. Every level has been placed at full size with its
+setup timing closed at SS (ideal clocks, placement parasitics), and the lane
+and node store have been taken through the clock tree. No level has been
+routed, so no whole `signoff run` exists yet, and the top's global routing
+is congested in its channels. Open items stand in
 `signoff/pending`.
 
 | Target | Limit | Measured | Commit, run | State |
@@ -38,7 +40,7 @@ been routed, so no whole `signoff run` exists yet. Open items stand in
 | `MULT_COLUMNS` | 9 to 16, nearest 22,000 lane cells | 9 | df4cb7c | closed |
 | Node store placed WNS at SS | at least -50 ps | +52.6 ps (placement), -3.2 ps after the clock tree | b5b34ba, flow | closed at placement |
 | Lane placed WNS at SS | at least -50 ps | +72.4 ps, TNS 0 (ideal clocks, placement parasitics); +16.4 ps after the clock tree | 40d2461, flow placement and CTS | closed at placement |
-| Top placed WNS at SS | at least -50 ps | -837 ps at the first placement | flow | open |
+| Top placed WNS at SS | at least -50 ps | +91.4 ps, TNS 0 (-836.7 ps at the first placement) | b962d7b, flow placement (`runs/cde_top-placement.rst`) | closed at placement |
 | Node store utilization | 50% | 49.4% placed, 51% after the tree, outline 205.2 x 146.9 um (ratio 1.40) | b5b34ba, `scripts/check_floorplan.py` | closed |
 | Lane utilization | 52% | 52.0% placed, outline 156.8 x 171.2 um (ratio 1.09) | 40d2461, `scripts/check_floorplan.py` | closed at placement |
 | SLVT share | at most 35% | lane 22.2%, node store 0%, top 13.4% at synthesis | flow synthesis | closed at synthesis |
@@ -58,7 +60,7 @@ unit and eight threads' boxes need it, and nothing was padded or cut
 |---|---|---|---|
 | lane (each of 4) | 22,000 | 75,771 | 76,770 |
 | node store | 20,000 | 20,732 | 27,653 |
-| top, own logic | 12,000 | 9,815 | not yet placed cleanly |
+| top, own logic | 12,000 | 9,815 | placed on a 329.6 x 531.4 um outline (1.61:1) |
 | unique | 54,000 | 106,318 | |
 | all placed | about 120,000 | | about 344,000 with the top's own |
 
