@@ -13,9 +13,8 @@ sensor.
 
 ![placed top, with the four lanes, the node store (south east), the top logic (south west) and the sensor in the centre channel](runs/cde_top-placed.png)
 
-The design is described in `doc/`: the specification (`doc/specification.rst`),
-the ports and registers (`doc/interface.rst`), the review of the plan
-(`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
+The design is described in `doc/`, in four documents: the Specification, the
+Interface (ports and registers), the Design review and the Integration notes.
 Runs that decided something are recorded in `runs/`.
 
 ## Status
