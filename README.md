@@ -29,10 +29,10 @@ is congested in its channels. Open items stand in
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, every level | 12 runs pass | 12 of 12 at top, lane and node store | 377e268, `signoff run --only lock,design,bench` | closed |
+| Testbench on RTL, every level | 12 runs pass | 12 of 12 at top, lane and node store | b962d7b (top), 377e268 (lane, node store), `signoff run --only lock,design,bench` | closed |
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | 601815f, bench workload run | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | cb7ca82, `model/exact_check.py` | closed |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 25 / 17, lane 24 / 15, node store 27 / 15 | 783f266, `signoff --only mutants` | open (top, lane) |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 24 / 17 (b962d7b), lane 24 / 15, node store 27 / 15 (783f266) | `signoff --only mutants` | open (top, lane) |
 | Lane cells at synthesis | about 22,000; at most 66,000 logic cells (1.5 x locked 44,000) | 75,771 cells, 70,453 logic (9 columns) | 377e268, flow synthesis | open |
 | Node store cells | about 20,000 | 20,732 | b5b34ba, flow synthesis | closed |
 | Top's own cells | about 12,000 | 9,815 | b5b34ba, flow synthesis | closed |
@@ -62,6 +62,14 @@ unit and eight threads' boxes need it, and nothing was padded or cut
 | top, own logic | 12,000 | 9,815 | placed on a 329.6 x 531.4 um outline (1.61:1) |
 | unique | 54,000 | 106,318 | |
 | all placed | about 120,000 | | about 344,000 with the top's own |
+
+## CI
+
+`.ci/run` calls `make test` and took 19 minutes on a clean clone of commit
+40d2461 (12 passed, 0 failed): the model tests and exact check, the three
+levels' lock, design, bench and mutants, the lane through global placement
+with its constraint, macro and supply checks, `signoff run --early` at every
+level and the floorplan check.
 
 ## Using it
 
