@@ -87,6 +87,7 @@ $(1)-timing:
 $(1)-views:
 	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=slow)
 	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=fast)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=typical)
 
 endef
 
