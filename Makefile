@@ -27,7 +27,7 @@ cde_node_store_RTL := $(SHARED_RTL) rtl/cde_node_store.sv $(wildcard rtl/cde_sto
 cde_lane_RTL := $(SHARED_RTL) $(wildcard rtl/cde_lane*.sv)
 cde_top_RTL := $(wildcard rtl/*.sv) $(wildcard views/droop_thermal_sensor/*)
 
-cde_node_store_OUTLINE_STATS := cde_node_store
+cde_node_store_OUTLINE_STATS := cde_node_store cde_lane
 cde_lane_OUTLINE_STATS := cde_node_store cde_lane
 cde_top_OUTLINE_STATS := cde_node_store cde_lane cde_top
 
@@ -92,6 +92,66 @@ $(1)-views:
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# hand-off views of each level: GDS, abstract, timing views, netlist, parasitics, constraints
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff $(foreach level,$(LEVELS),$(level)-handoff)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+
+$(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
+	mkdir -p $(HANDOFF)/$*
+	cp $(call results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call results,$*)/$*.lef $(HANDOFF)/$*/$*.lef
+	cp $(foreach corner,slow fast typical,$(call results,$*)/$*_$(corner).lib) $(HANDOFF)/$*/
+	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(call results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp $(call results,$*)/6_final.sdc $(HANDOFF)/$*/$*.sdc
+	cp flow/sdc/$*.sdc $(HANDOFF)/$*/$*.modes.sdc
+
+# every level from the checkout to GDS, the sign-off runs and the own scripts
+SIGNOFF_OUT := $(BUILD)/signoff-run
+
+.PHONY: signoff
+signoff:
+	$(MAKE) cde_node_store-finish cde_lane-finish
+	$(MAKE) cde_node_store-handoff cde_lane-handoff
+	$(MAKE) cde_top-finish
+	$(MAKE) cde_top-handoff
+	status=0; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# the project's own checks: targets that sign-off does not measure, scan
+# shift through every chain, the four-state run and flat timing
+TARGET_LEVELS ?= $(LEVELS)
+
+.PHONY: targets scan-sim four-state flat-timing flat-timing-test own-checks
+targets:
+	bash scripts/targets/run.sh $(TARGET_LEVELS)
+
+scan-sim:
+	@status=0; for level in $(LEVELS); do \
+		$(PYTHON) scripts/scan_shift_sim.py $$level --out $(BUILD)/scan_sim || status=1; \
+	done; exit $$status
+
+four-state:
+	$(PYTHON) scripts/four_state_sim.py --out $(BUILD)/four_state
+
+flat-timing:
+	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_timing.sh
+
+flat-timing-test:
+	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_timing.sh test
+
+own-checks:
+	@status=0; \
+	for check in targets scan-sim four-state flat-timing flat-timing-test; do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
+	done; exit $$status
 
 # the top reads the partitions as black boxes until their abstracts exist
 .PHONY: cde_top-yosys

@@ -792,85 +792,95 @@ the synthesized areas.
 The synthesized design replaced the first estimates. The lane synthesized
 to 12,956 um2 (9,493 um2 of cells), and its cells grew about 6% to
 placement. The outline script (``flow/floorplan/outline.py``) therefore
-sizes the lane at 156.8 x 171.2 um (52.0% placed, ratio 1.09), the node
-store at 205.2 x 146.9 um (49.4% placed, ratio 1.40), and the top at
-329.6 x 531.4 um (ratio 1.61). The table and figure below keep the planned
-estimates for the arithmetic, and the placed sizes are those of the flow.
-The flow keeps the rows 2 um clear of every block, so the south channel
-has only about 6.5 um of rows.
+sizes the lane at 151.6 x 177.1 um (ratio 1.17), the node store at
+205.2 x 146.9 um (ratio 1.40), and the top at 337.4 x 542.2 um (ratio
+1.61). The table keeps the planned estimates for the arithmetic, and the
+placed sizes are those of the flow. The flow keeps the rows 2 um clear of
+every block, so the south channel has only about 6.5 um of rows.
 
 The cell areas include scan insertion and repair. The top's width is two
-lanes and the 12 um spine (2 x 117 + 12 = 246 um). Its height is two lane
-rows, the center channel, the south channel and the node store
-(2 x 111 + 24 + 10 + 137 = 393 um), which gives 393 / 246 = 1.60.
+lanes and the 30 um pass-through column between them. Its height is two
+lane rows, the center channel, the south channel and the node store, and
+the lane outline is solved so that the top comes out 1.6 times as tall as
+it is wide.
 
 .. code-block:: text
 
-                        north: fabric_in, fabric_clk
-      +------------------+-----+------------------+  y = 393
-      | u_lane_0         |     | u_lane_1         |
-      | SRAMs on north   |spine| SRAMs on north   |
-      | pins on south    |12 um| pins on south    |
-      +------------------+-----+------------------+  y = 282
-      | sensor_if   [SENSOR]  : pass-through      |
-      | droop       keep-out  : stage 1           |
-      | exit combine          :   center 24 um    |
-      +------------------+-----+------------------+  y = 258
-      | u_lane_2         |     | u_lane_3         |
-      | SRAMs on north   |spine| SRAMs on north   |
-      | pins on south    |     | pins on south    |
-      +------------------+-----+------------------+  y = 147
-      | south channel 10 um, pass-through stage 2 |
-      +------+------------------------------------+  y = 137
-      | top  | u_node_store 205 x 137             |
-      | logic| pins on north, SRAMs on south      |
-      +------+------------------------------------+  y = 0
-      x = 0  41                                 x = 246
-                        south: fabric_out
+                  north: fabric_in, fabric_clk (M3, M7)
+      +--------------------+------+--------------------+  y = 542
+      | u_lane_0 (MY)      | pass | u_lane_1 (R0)      |
+      | SRAMs on north     | stage| SRAMs on north     |
+      | ctrl pins   node   |  1   |   node   ctrl pins |
+      +--------------------+      +--------------------+  y = 363
+      | sensor_if, droop   |      |[SENSOR] keep-out   |
+      +--------------------+      +--------------------+  y = 337
+      | u_lane_2 (MY)      | pass | u_lane_3 (R0)      |
+      | ctrl pins   node   | stage|   node   ctrl pins |
+      |                    |  2   |                    |
+      +--------------------+------+--------------------+  y = 160
+      | south channel 10.8 um                          |
+      +------+----------------------------------+------+  y = 149
+      | top  |      u_node_store 205 x 147      | east |
+      | logic|  lane 2/0 pins    lane 3/1 pins  | logic|
+      +------+----------------------------------+------+  y = 0
+      x = 0  66                                 271    337
+                  south: fabric_out (M7, over the node store)
    west: job, tree load, AXI, clocks, resets, test      east: result
 
-In the center channel the colon marks the east edge of the sensor's keep-out.
-
 Lanes
-   All four lanes are placed R0 with their pins on the south edge, so one set
-   of budgets holds for every placement. The two ``fakeram7_64x256`` and the
-   ``fakeram7_256x32`` sit in a row along the north edge (74.9 um of macro
-   width and a pin channel west of each, because their pins are on the west
-   edge on M4). The cells fill the 64 um below them.
+   Every lane has its pins on the south edge: the node request and return
+   group 30.1 um from the west edge, the clock, and the control group at
+   the east end. Lanes 1 and 3 are placed R0 and lanes 0 and 2 MY, so that
+   every node group faces the pass-through column and every control group
+   faces an outer edge. The pin order is the same for all four, so one set
+   of budgets holds for every placement. The two ``fakeram7_64x256`` and
+   the ``fakeram7_256x32`` sit in a row along the north edge, with a pin
+   channel beside each, because their pins are on one vertical edge on M4.
 
 Node store
-   The eight ``fakeram_256x128`` sit in one row along the south edge
-   (8 x 16.72 = 133.8 um, about 9 um of pin channel west of each) and take
-   84 of its 137 um height. The pins are on the north edge, facing the south
-   channel and the lanes.
+   The eight ``fakeram_256x128`` sit in one row along the south edge, with a
+   pin channel beside each pair. The node store is centered under the
+   pass-through column. Its lane pins are on the north edge directly under
+   the pins of lanes 2 and 3, and the pins of lanes 0 and 1 are interleaved
+   with them at half the pitch, so that every return runs straight north.
+   The load, control and test pins are on the west edge, facing the top
+   logic.
 
 Macros
    Macros are placed R0 or MY only, so that their pins stay on a vertical
    edge.
 
-Channels
-   The spine between the lane columns and the south channel are plain
-   channels of 12 um and 10 um. The center channel is 24 um tall, exactly the
-   sensor's 16 um and its 4 um placement keep-out on each side. The top's
-   dispatcher, result and register logic sit in the 41 x 137 um region west
-   of the node store, next to the west pins.
+Channels and regions
+   The south channel (10.8 um) is the only plain channel. The pass-through
+   column between the lane pairs holds the two pass-through stages and
+   the repeaters of the wire between them. The center channel is 25.9 um
+   tall, the sensor's 16 um and its 4 um placement keep-out on each side.
+   The dispatcher, register and load logic sit in the 64 x 147 um region
+   west of the node store, next to the west pins, and the east stage of the
+   result word in the region east of it, beside the result pins.
 
 Routing between partitions
-   Node returns to lanes 2 and 3 go straight up from the node store through
-   the south channel. Returns to lanes 0 and 1 run on M7 over lanes 2 and 3
-   and drop into the center channel. The pass-through runs on M7 east of the
-   sensor's keep-out: north edge to stage 1 in the center channel, stage 1
-   to stage 2 in the south channel, stage 2 over the node store to the south
-   edge. M7 is vertical at a 64 nm pitch, so the 552 bits take 35 um of
-   tracks at full use.
+   The top routes on M1 to M7, and only M7 (vertical) crosses a partition,
+   so every horizontal run between partitions is made in a channel. Node
+   returns to lanes 2 and 3 go straight up from the node store through the
+   south channel. Returns to lanes 0 and 1 run on M7 over lanes 2 and 3 and
+   drop into the center channel. The sensor and its keep-out fill the
+   center channel east of the pass-through column, so the node group starts
+   30.1 um from a lane's inner edge, clear of the keep-out, on every lane.
+   The control groups of lanes 0 and 2 lie over the top logic. Those of
+   lanes 1 and 3 reach it through the south channel. The pass-through enters
+   on the north edge over the column, runs its length between the stages,
+   and leaves on M7 over the middle of the node store, where no other top
+   wire crosses. Its pins take only tracks that no supply strap covers.
 
 Sensor
 ~~~~~~
 
 The sensor (24 x 16 um, pins on its west edge on M4) is placed in the center
-channel with its center within 30 um of the four lanes' centroid, the
-thermal hot spot (x = 123 um, y = 270 um for the sizes above). Its pins face
-west, where ``cde_sensor_if`` and ``cde_droop`` sit just outside the keep-out.
+channel with its center 29 um east of the four lanes' centroid, the thermal
+hot spot (the limit is 30 um). Its pins face west, toward the pass-through
+column, where ``cde_sensor_if`` and ``cde_droop`` sit just outside the
+keep-out.
 
 .. list-table::
    :header-rows: 1

@@ -35,13 +35,15 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn/$(DESIGN_NAME).tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_BUILD)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 # hold inside a partition reads a few ps worse when it is timed flat with the top
 export HOLD_SLACK_MARGIN = 15
@@ -49,3 +51,6 @@ export TNS_END_PERCENT = 100
 
 # routing
 export MIN_ROUTING_LAYER = M2
+
+# finishing: the kit's SRAMs and the sensor come as abstracts only
+export GDS_ALLOW_EMPTY = (fakeram.*|droop_thermal_sensor)

@@ -29,8 +29,8 @@ module cde_store_bank (
   always_comb begin
     grant_lane = last_lane;
     for (int offset = 4; offset >= 1; offset--) begin
-      if (request[2'(int'(last_lane) + offset)]) begin
-        grant_lane = 2'(int'(last_lane) + offset);
+      if (request[2'(unsigned'(int'(last_lane) + offset))]) begin
+        grant_lane = 2'(unsigned'(int'(last_lane) + offset));
       end
     end
   end

@@ -34,7 +34,7 @@ run exact_check python3 model/exact_check.py --cases 4000 --contacts 1000
 
 # sources at every level: lock, design description, bench, then mutants
 for level in cde_top cde_lane cde_node_store; do
-  (signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 \
+  (signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 \
      --out "$out/signoff-$level" > "$out/signoff-$level.log" 2>&1
    echo $? > "$out/signoff-$level.status") &
 done
@@ -56,6 +56,9 @@ for level in cde_top cde_lane cde_node_store; do
     passed=$((passed + 1))
   fi
 done
+
+# the project's own checks, each on its bad inputs and small good cases
+run own_checks python3 -m pytest -q -p no:cacheprovider tests
 
 # constraints and taps before routing
 lane_db=build/cde_lane/results/asap7/cde_lane/base/3_3_place_gp.odb

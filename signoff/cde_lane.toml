@@ -41,3 +41,13 @@ input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "cde_lane"
+text = ["if (pop_valid && pop_thread == 3'(t)) begin"]
+reason = "a thread enters POP_BUSY by its own stack read, and pop_valid with that thread number follows in the very next cycle, so the state never waits for it"
+
+[[coverage.exclude]]
+module = "cde_lane"
+text = ["default: begin"]
+reason = "the thread state is a 4-bit register written only with the eleven named codes and reset to IDLE, so no input reaches the other five codes"

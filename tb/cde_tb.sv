@@ -1753,6 +1753,11 @@ module cde_tb;
     load_scene(1, "probe");
     load_tree(1, ++tree);
     held_rounds(1, tree);
+
+    // pairs that one low bit of a stored world box, or one step of margin, moves across the edge
+    load_scene(1, "edge");
+    load_tree(1, ++tree);
+    held_rounds(1, tree);
   endtask
 
   // register map on the SoC clock
@@ -1767,6 +1772,7 @@ module cde_tb;
     axi_answer_t read_answer;
     int write_ticket;
     int read_ticket;
+    longint accepted;
 
     // reset values
     reg_read(ID_ADDR, data);
@@ -1831,6 +1837,24 @@ module cde_tb;
     reg_expect(INJECT_ADDR, 32'h07FF_FFFF, 32'h1FFF_FFFF, "INJECT");
     reg_write(INJECT_ADDR, 32'h0);
 
+    // one byte at a time, and a mapped register that is only written
+    reg_write(CTRL_ADDR, 32'h0, 4'hE);
+    reg_expect(CTRL_ADDR, 32'h3, 32'h3, "CTRL after a write without byte 0");
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_01FF, 4'h1);
+    reg_expect(SENSOR_CFG_ADDR, 32'h0000_00FF, 32'h1FF, "SENSOR_CFG after a write of byte 0");
+    reg_write(SENSOR_CFG_ADDR, 32'h0000_0100, 4'h2);
+    reg_expect(SENSOR_CFG_ADDR, 32'h0000_01FF, 32'h1FF, "SENSOR_CFG after a write of byte 1");
+    reg_write(SENSOR_CFG_ADDR, 32'h0);
+    value = 32'h0;
+    for (int b = 0; b < 4; b++) begin
+      data = 32'h1D5A_3C96 ^ (32'h0101_0101 << b);
+      reg_write(INJECT_ADDR, data, 4'(1 << b));
+      value[8 * b +: 8] = data[8 * b +: 8];
+      reg_expect(INJECT_ADDR, value, 32'h1FFF_FFFF, $sformatf("INJECT after a write of byte %0d", b));
+    end
+    reg_write(INJECT_ADDR, 32'h0);
+    reg_expect(COUNTER_CLEAR_ADDR, 32'h0, '1, "COUNTER_CLEAR");
+
     // counters run, clear and stop
     wait_core(400);
     reg_read(CYCLES_ADDR, cycles);
@@ -1862,16 +1886,21 @@ module cde_tb;
       @(core_cb);
     wait_core(20);
     reg_expect(STATUS_ADDR, 32'h1, 32'h7, "STATUS after a load");
+
+    // more poses than the result port and the pose table hold together, so both fill before the port drains
+    // with gaps
     result_ready_percent = 0;
-    push_scene(0, 1, 0, 4);
-    while (job_queue.size() != 0 || job_busy)
-      @(core_cb);
-    wait_core(200);
+    accepted = poses_accepted;
+    push_scene(0, 1, 0, 14);
+    wait_core(6000);
     reg_read(STATUS_ADDR, data);
-    if (!data[2] || data[7:4] == 0 || data[7:4] > 4)
-      fail($sformatf("STATUS %08h with four poses held, expected bit 2 and a count of 1 to 4", data));
+    if (!data[2] || data[7:4] != 8)
+      fail($sformatf("STATUS %08h with 14 poses sent and no result taken, expected bit 2 and 8 poses", data));
+    if (poses_accepted - accepted >= 14)
+      fail("every pose was accepted with result_ready low, the port was never full");
+    result_ready_percent = 30;
+    wait_drained("poses held by the result port", 20000);
     result_ready_percent = 100;
-    wait_drained("axi status poses");
     wait_core(20);
     reg_expect(STATUS_ADDR, 32'h1, 32'hFF, "STATUS when idle");
   endtask

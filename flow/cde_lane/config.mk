@@ -22,3 +22,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 
 export PLACE_DENSITY = 0.60
 export MAX_ROUTING_LAYER = M6
+
+# scan: every flop is on core_clk
+export SCAN_CHAINS = core_clk:0-7

@@ -22,3 +22,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 export PLACE_DENSITY = 0.50
 export MAX_ROUTING_LAYER = M6
+
+# scan: every flop is on core_clk
+export SCAN_CHAINS = core_clk:0-3

@@ -34,3 +34,15 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_port_buffers.tcl
 # repair_design buffers the long pass-through and result wires at their
 # placement estimate, and some of those buffers land over the partitions
 export DETAIL_PLACEMENT_ARGS = -max_displacement {200 200}
+
+# scan: the partitions' chains take 0 to 35; the AXI gate's output is a clock of its own
+export SCAN_CHAINS = core_clk:36-37 *u_axi_clock_gate*:38 fabric_clk:39
+
+# routing
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_fastroute.tcl
+# FastRoute leaves M7 over the partitions unused and sends the nets between
+# them round through the channels; CUGR routes them straight over on M7
+export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -verbose
+
+# the sensor's window in the grid, its own supply straps and the bump feed points
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn/cde_top_post_pdn.tcl

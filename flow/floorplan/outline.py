@@ -17,6 +17,15 @@ GRID_X = 0.432
 GRID_Y = 2.16
 BLOCK_Y = 2 * ROW
 
+
+def up(value, step):
+    return round(math.ceil(round(value / step, 6)) * step, 4)
+
+
+def down(value, step):
+    return round(math.floor(round(value / step, 6)) * step, 4)
+
+
 # targets
 UTILIZATION = {"cde_lane": 0.52, "cde_node_store": 0.50}
 # cell area from synthesis to placement: scan swap, buffering and repair.
@@ -32,10 +41,18 @@ TOP_RATIO = 1.6
 # margins and channels (um)
 BLOCK_MARGIN = 0.54
 TOP_MARGIN = 2.16
-SPINE = 11.664
-SOUTH_CHANNEL = 9.72
 SENSOR_SIZE = (24.0, 16.0)
 SENSOR_HALO = 4.0
+SENSOR_KEEPOUT = 2.0
+# The sensor sits east of the pass-through column, its center 29 um from the
+# lanes' centroid (the limit is 30), so the column between the lane pairs can
+# be as wide as the sensor's routing keep-out allows.
+SENSOR_OFFSET = 29.0
+SPINE = down(2 * (SENSOR_OFFSET - SENSOR_SIZE[0] / 2 - SENSOR_KEEPOUT), GRID_X)
+SOUTH_CHANNEL = 9.72
+SOUTH_CHANNEL_MAX = 12.0
+# node pins start east of the sensor keep-out on the lane beside it
+NODE_PIN_OFFSET = round(SENSOR_OFFSET + SENSOR_SIZE[0] / 2 + SENSOR_KEEPOUT - SPINE / 2 + 2.0, 3)
 PIN_CHANNEL = 14.04
 TAP_AREA = 0.108 * ROW
 TAP_DISTANCE = 25.0
@@ -43,14 +60,6 @@ TAP_DISTANCE = 25.0
 LANE_ESTIMATE = (117.072, 111.24)
 LEVELS = ("cde_lane", "cde_node_store", "cde_top")
 PARTITION_MACROS = ("cde_lane", "cde_node_store", "droop_thermal_sensor")
-
-
-def up(value, step):
-    return round(math.ceil(round(value / step, 6)) * step, 4)
-
-
-def down(value, step):
-    return round(math.floor(round(value / step, 6)) * step, 4)
 
 
 def find_lef(name, extra):
@@ -184,11 +193,24 @@ def lane_outline(areas, node_store_h):
     return die_w, up(core_h + 2 * BLOCK_MARGIN, BLOCK_Y)
 
 
+def top_columns(lane_w, store_w):
+    # west edges of the lane columns, and the node store centered under the pass-through column
+    x_west = TOP_MARGIN
+    x_east = round(TOP_MARGIN + lane_w + SPINE, 4)
+    middle = TOP_MARGIN + lane_w + SPINE / 2
+    store_x = down(middle - store_w / 2, GRID_X)
+    return x_west, x_east, store_x
+
+
 def lane_columns(lane_w, store_w):
-    # west edges of lanes 2 and 3 in the node store's own coordinates
-    width = 2 * lane_w + SPINE + 2 * TOP_MARGIN
-    store_x = width - TOP_MARGIN - store_w
-    return [round(TOP_MARGIN - store_x, 4), round(TOP_MARGIN + lane_w + SPINE - store_x, 4)]
+    # Lanes 0 and 2 are mirrored so that every lane's node pins face the
+    # pass-through column. The node store places its pins under each lane's
+    # own, in its own coordinates.
+    x_west, x_east, store_x = top_columns(lane_w, store_w)
+    return {
+        "west": {"x": round(x_west - store_x, 4), "mirrored": True, "lanes": [2, 0]},
+        "east": {"x": round(x_east - store_x, 4), "mirrored": False, "lanes": [3, 1]},
+    }
 
 
 def partition_size(name, derived, lefs):
@@ -202,29 +224,29 @@ def top_floorplan(lane, node_store, top_areas):
     lane_w, lane_h = lane
     store_w, store_h = node_store
     width = round(2 * lane_w + SPINE + 2 * TOP_MARGIN, 4)
-    x0 = TOP_MARGIN
+    x0, x_east, store_x = top_columns(lane_w, store_w)
     y0 = TOP_MARGIN
-    x_east = round(x0 + lane_w + SPINE, 4)
-    store_x = round(width - TOP_MARGIN - store_w, 4)
-    y_lower = up(y0 + store_h + SOUTH_CHANNEL, GRID_Y)
+    y_lower = down(y0 + store_h + SOUTH_CHANNEL_MAX, GRID_Y)
+    if y_lower - y0 - store_h < SOUTH_CHANNEL:
+        sys.exit(f"outline: the south channel comes out at {y_lower - y0 - store_h:.2f} um")
     y_upper = down(up(TOP_RATIO * width, GRID_Y) - TOP_MARGIN - lane_h, GRID_Y)
     if y_upper - y_lower - lane_h < SENSOR_SIZE[1] + 2 * SENSOR_HALO:
         y_upper = up(y_lower + lane_h + SENSOR_SIZE[1] + 2 * SENSOR_HALO, GRID_Y)
     height = up(y_upper + lane_h + TOP_MARGIN, GRID_Y)
     center = round(y_upper - y_lower - lane_h, 4)
     south = round(y_lower - y0 - store_h, 4)
-    spine = SPINE
     blocks = {
-        "u_lane_0": {"master": "cde_lane", "origin": [x0, y_upper], "orient": "R0"},
+        "u_lane_0": {"master": "cde_lane", "origin": [x0, y_upper], "orient": "MY"},
         "u_lane_1": {"master": "cde_lane", "origin": [x_east, y_upper], "orient": "R0"},
-        "u_lane_2": {"master": "cde_lane", "origin": [x0, y_lower], "orient": "R0"},
+        "u_lane_2": {"master": "cde_lane", "origin": [x0, y_lower], "orient": "MY"},
         "u_lane_3": {"master": "cde_lane", "origin": [x_east, y_lower], "orient": "R0"},
         "u_node_store": {"master": "cde_node_store", "origin": [store_x, y0], "orient": "R0"},
     }
-    centroid = (width / 2, y_lower + lane_h + center / 2)
-    sensor = [down(centroid[0] - SENSOR_SIZE[0] / 2, GRID_X), down(centroid[1] - SENSOR_SIZE[1] / 2, GRID_Y)]
+    centroid = (x0 + lane_w + SPINE / 2, y_lower + lane_h + center / 2)
+    sensor = [down(centroid[0] + SENSOR_OFFSET - SENSOR_SIZE[0] / 2, SITE), down(centroid[1] - SENSOR_SIZE[1] / 2, ROW)]
     regions = {
         "top_logic": [x0, y0, store_x, y0 + store_h],
+        "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],
         "south_channel": [x0, y0 + store_h, width - TOP_MARGIN, y_lower],
         "center_channel": [x0, y_lower + lane_h, width - TOP_MARGIN, y_upper],
         "spine_lower": [x0 + lane_w, y_lower, x_east, y_lower + lane_h],
@@ -236,9 +258,11 @@ def top_floorplan(lane, node_store, top_areas):
         "die": [0.0, 0.0, width, height],
         "core": [TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, height - TOP_MARGIN],
         "ratio": height / width,
-        "channels": {"spine": spine, "center": center, "south": south},
+        "channels": {"spine": SPINE, "center": center, "south": south},
+        "node_pin_offset": NODE_PIN_OFFSET,
+        "plain_channels": ["south_channel"],
         "blocks": blocks,
-        "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": 2.0},
+        "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": SENSOR_KEEPOUT},
         "lanes_centroid": list(centroid),
         "regions": regions,
         "own_area": own,
@@ -305,11 +329,13 @@ def main():
             print(f"outline: no lane statistics, node store pins follow the estimated lane of {lane_die[0]} x {lane_die[1]} um", file=sys.stderr)
         plan["lane_die"] = list(lane_die)
         plan["lane_columns"] = lane_columns(lane_die[0], store_die[0])
+        plan["node_pin_offset"] = NODE_PIN_OFFSET
     else:
         lane_areas = level_areas("cde_lane", find_stat("cde_lane", stats), args.lef)
         lane_die = lane_outline(lane_areas, store_die[1])
         if args.level == "cde_lane":
             plan = block_plan("cde_lane", lane_areas, lane_die)
+            plan["node_pin_offset"] = NODE_PIN_OFFSET
         else:
             lane_die, lane_lef = partition_size("cde_lane", lane_die, args.lef)
             store_die, store_lef = partition_size("cde_node_store", store_die, args.lef)

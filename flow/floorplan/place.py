@@ -13,13 +13,11 @@ PIN_DEPTH = 0.192
 LANE_PIN_PITCH = 0.192
 STORE_PIN_PITCH = 0.096
 TOP_PIN_PITCH = 0.144
-FABRIC_PIN_PITCH = 0.128
 EDGE_CLEARANCE = 2.0
 HOLD_STRIP = 4.0
 SENSOR_HALO = 4.0
 SENSOR_KEEPOUT = 2.0
 ROW_HEIGHT = 0.27
-STAGE_ROWS = 14
 ROW_HALO = 2.16
 FLOP_PITCH = 1.728
 PORT_BUFFER_STRIP = 4.0
@@ -110,6 +108,77 @@ GRID_PROC = """proc place_grid {x0 y0 pitch rows names} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+  }
+}
+"""
+
+
+# Pins on free tracks: every track of the given layers between x1 and x2
+# that no supply strap covers (with a spacing's margin), taken in x order.
+FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set tracks {}
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set width [$layer getWidth]
+    set spacing [$layer getSpacing]
+    set straps {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+            lappend straps [list [$wire xMin] [$wire xMax]]
+          }
+        }
+      }
+    }
+    set step [expr {[lsearch {M3} $layer_name] >= 0 ? 2 : 1}]
+    set index 0
+    foreach x [$grid getGridX] {
+      if {$x < $x1 || $x > $x2} {
+        continue
+      }
+      if {[incr index] % $step} {
+        continue
+      }
+      set free 1
+      foreach strap $straps {
+        if {$x + $width / 2 + $spacing > [lindex $strap 0] && $x - $width / 2 - $spacing < [lindex $strap 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend tracks [list $x $layer_name $width]
+      }
+    }
+  }
+  set tracks [lsort -integer -index 0 $tracks]
+  if {[llength $tracks] < [llength $names]} {
+    error "free_track_pins: [llength $tracks] free tracks for [llength $names] pins on the $edge edge"
+  }
+  # spread evenly over the free tracks, so that pin order follows the flops below
+  set chosen {}
+  set count [llength $names]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend chosen [lindex $tracks [expr {$count > 1 ? round($index * ([llength $tracks] - 1.0) / ($count - 1)) : 0}]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [expr {round(0.192 * $dbu)}]
+  foreach name $names track $chosen {
+    lassign $track x layer_name width
+    if {$edge eq "N"} {
+      set y [expr {[$die yMax] - $depth / 2}]
+    } else {
+      set y [expr {[$die yMin] + $depth / 2}]
+    }
+    place_pin -pin_name $name -layer $layer_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -pin_size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]]
   }
 }
 """
@@ -232,7 +301,10 @@ class Floorplan:
         if layer in ("M6", "M7"):
             size = f"{{0.032 {PIN_DEPTH}}}" if vertical else f"{{{PIN_DEPTH} 0.032}}"
         position = start
+        span = width if vertical else height
         for name in names:
+            if not EDGE_CLEARANCE / 2 <= position <= span - EDGE_CLEARANCE / 2:
+                sys.exit(f"place: pin {name} at {position:.3f} lies outside the {edge} edge of {self.block.getName()}")
             if vertical:
                 x = self.snap(layer, "x", position)
                 y = 0.0 if edge == "S" else height
@@ -244,6 +316,18 @@ class Floorplan:
             self.pin_lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {size}")
             position += pitch
         return position
+
+    def free_track_pins(self, names, edge, layers, x1, x2):
+        if not any(line.startswith("proc free_track_pins") for line in self.pin_lines):
+            self.pin_lines.insert(0, FREE_TRACK_PROC)
+        quoted = " ".join("{" + name + "}" for name in names)
+        self.pin_lines.append(f"free_track_pins {{{quoted}}} {edge} {{{' '.join(layers)}}} {round(x1 * self.dbu)} {round(x2 * self.dbu)}")
+
+    def pin_list(self, names, edge, layer, positions, die):
+        if len(names) != len(positions):
+            sys.exit("place: pin list and positions differ in length")
+        for name, position in zip(names, positions):
+            self.pin_row([name], edge, layer, position, 0.0, die)
 
     def write(self, out):
         os.makedirs(out, exist_ok=True)
@@ -301,10 +385,13 @@ def lane_pin_groups(floor):
     return west, clock, east
 
 
-def lane_node_span(lane_width):
-    # west end of the lane's node request and return group, which the node store lines up with
-    count = 1 + 10 + 3 + 1 + 1 + 1 + 256
-    return lane_width - EDGE_CLEARANCE - count * LANE_PIN_PITCH
+NODE_FIELDS = ["req_valid", "req_node", "req_thread", "req_gen", "req_credit", "ret_valid", "ret_data"]
+NODE_WIDTHS = {"req_valid": 1, "req_node": 10, "req_thread": 3, "req_gen": 1, "req_credit": 1, "ret_valid": 1, "ret_data": 256}
+
+
+def lane_node_x(offset, count):
+    # node pins of a lane from its west edge (unmirrored), in port order
+    return [offset + index * LANE_PIN_PITCH for index in range(count)]
 
 
 def place_lane(floor):
@@ -332,11 +419,18 @@ def place_lane(floor):
     hold_strips(floor, [x_west + store_w, y_store, x_west + 2 * store_w, y_store + store_h], True, core)
     hold_strips(floor, [x_stack, y_stack, x_stack + stack_w, y_stack + stack_h], False, core)
 
-    west, clock, east = lane_pin_groups(floor)
-    position = floor.pin_row(west, "S", "M5", EDGE_CLEARANCE, LANE_PIN_PITCH, die)
-    east_start = lane_node_span(die[2])
-    floor.pin_row(clock, "S", "M5", (position + east_start) / 2, LANE_PIN_PITCH, die)
-    floor.pin_row(east, "S", "M5", east_start, LANE_PIN_PITCH, die)
+    # node group toward the pass-through column (the west edge here, since
+    # lanes 0 and 2 are mirrored at the top), control at the far end
+    control, clock, node = lane_pin_groups(floor)
+    offset = floor.plan.get("node_pin_offset")
+    if offset is None:
+        sys.exit("place: the lane plan has no node pin offset")
+    node_end = floor.pin_row(node, "S", "M5", offset, LANE_PIN_PITCH, die)
+    control_start = die[2] - EDGE_CLEARANCE - len(control) * LANE_PIN_PITCH
+    if control_start < node_end + 2 * EDGE_CLEARANCE:
+        sys.exit("place: lane control pins overlap the node group")
+    floor.pin_row(clock, "S", "M5", (node_end + control_start) / 2, LANE_PIN_PITCH, die)
+    floor.pin_row(control, "S", "M5", control_start, LANE_PIN_PITCH, die)
 
 
 def place_node_store(floor):
@@ -359,16 +453,20 @@ def place_node_store(floor):
         hold_strips(floor, [x, y, x + width, y + height], False, core)
         hold_strips(floor, [x + width, y, x + 2 * width, y + height], True, core)
 
-    # lane ports on the north edge under each lane's own group, the lane behind it interleaved
-    widths = {"req_valid": 1, "req_node": 10, "req_thread": 3, "req_gen": 1, "req_credit": 1, "ret_valid": 1, "ret_data": 256}
-    order = ["req_valid", "req_node", "req_thread", "req_gen", "req_credit", "ret_valid", "ret_data"]
-    neighbours = floor.plan.get("lane_columns")
-    if not neighbours:
+    # lane ports on the north edge under each lane's own pins, the lane behind it interleaved
+    columns = floor.plan.get("lane_columns")
+    offset = floor.plan.get("node_pin_offset")
+    if not columns or offset is None:
         sys.exit("place: the node store plan has no lane columns (run outline.py with the lane's statistics)")
-    for near, far, column in ((2, 0, neighbours[0]), (3, 1, neighbours[1])):
-        start = column + lane_node_span(floor.plan["lane_die"][0])
-        floor.pin_row(floor.lane_fields(order, near, widths), "N", "M5", start, 2 * STORE_PIN_PITCH, die)
-        floor.pin_row(floor.lane_fields(order, far, widths), "N", "M5", start + STORE_PIN_PITCH, 2 * STORE_PIN_PITCH, die)
+    lane_w = floor.plan["lane_die"][0]
+    for side in ("west", "east"):
+        column = columns[side]
+        near, far = column["lanes"]
+        count = len(floor.lane_fields(NODE_FIELDS, near, NODE_WIDTHS))
+        xs = [lane_w - x if column["mirrored"] else x for x in lane_node_x(offset, count)]
+        xs = [column["x"] + x for x in xs]
+        floor.pin_list(floor.lane_fields(NODE_FIELDS, near, NODE_WIDTHS), "N", "M5", xs, die)
+        floor.pin_list(floor.lane_fields(NODE_FIELDS, far, NODE_WIDTHS), "N", "M5", [x + STORE_PIN_PITCH for x in xs], die)
 
     # load, control and test from the top logic on the west
     west = floor.names("core_clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out")
@@ -420,11 +518,6 @@ def place_top(floor):
         elif layer not in ("M8", "M9"):
             floor.obstruction(layer, window)
 
-    # plain spine between the lane columns
-    for region in ("spine_lower", "spine_upper"):
-        floor.blockage(plan["regions"][region])
-        floor.remove_rows(plan["regions"][region])
-
     # west: job nearest the lanes, then control, clocks and resets, tree load, test
     logic = plan["regions"]["top_logic"]
     west = floor.names("job_valid", "job_ready", "job_data")
@@ -440,40 +533,49 @@ def place_top(floor):
         sys.exit("place: west pins do not fit beside the top logic")
     floor.pin_row(list(reversed(west)), "W", "M4", start, TOP_PIN_PITCH, die)
 
-    # east: result at the south channel
+    # east: result beside the east logic region
     south = plan["regions"]["south_channel"]
+    east_logic = plan["regions"]["east_logic"]
     east = floor.names("result_valid", "result_ready", "result_data")
-    floor.pin_row(east, "E", "M4", (south[1] + south[3]) / 2 - len(east) * TOP_PIN_PITCH / 2, TOP_PIN_PITCH, die)
+    result_y = (east_logic[1] + east_logic[3]) / 2
+    floor.pin_row(east, "E", "M4", result_y - len(east) * TOP_PIN_PITCH / 2, TOP_PIN_PITCH, die)
 
-    # pass-through column on M7, east of the sensor keep-out
-    fabric_x = window[2] + SENSOR_HALO
-    floor.pin_row(floor.names("fabric_clk", "fabric_in"), "N", "M7", fabric_x, FABRIC_PIN_PITCH, die)
-    floor.pin_row(floor.names("fabric_out"), "S", "M7", fabric_x + FABRIC_PIN_PITCH, FABRIC_PIN_PITCH, die)
+    # Pass-through band: the inner strip of lanes 0 and 2, where a mirrored
+    # lane has no pins, and the column between the lane pairs, up to the
+    # sensor's keep-out. Only M7 crosses a partition, so the bits run straight
+    # on M7 from the north pins to stage 1 in the center channel, on to stage 2
+    # in the south channel, and over the middle of the node store to the south
+    # pins. The pins take only tracks that no supply strap covers (found when
+    # they are placed, after the grid is built).
+    lower = plan["regions"]["spine_lower"]
+    band = [lower[0] - plan["node_pin_offset"] + 1.0, min(lower[2], window[0]) - 0.1]
+    floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M7"], band[0], band[1])
+    floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], band[0], band[1])
 
-    # Pass-through stages in their pin column, each flop under its own pins.
-    # The flow keeps rows 2 um clear of every block, so the stages start one
-    # row halo inside their channels. Stage 1 takes the south rows of the
-    # center channel and stage 2 the north rows of the south channel, which
-    # leaves the rest of each channel to the port buffers.
-    rows = STAGE_ROWS
-    pitch = rows * FABRIC_PIN_PITCH
-    column = floor.site(fabric_x + FABRIC_PIN_PITCH - pitch / 2)
+    # each stage a block of flops in bit order across the band, held in place
+    stage1 = floor.matching("u_pass_stage1.*")
+    stage2 = floor.matching("u_pass_stage2.*")
+    columns = int((band[1] - band[0]) // FLOP_PITCH)
+    # one spare row, so that taps in the rows never push a flop past the band
+    rows = -(-max(len(stage1), len(stage2)) // columns) + 1
+    x = floor.site(band[0])
     center = plan["regions"]["center_channel"]
-    floor.grid(floor.matching("u_pass_stage1.*"), column, center[1] + ROW_HALO, pitch, rows)
-    floor.grid(floor.matching("u_pass_stage2.*"), column, south[3] - ROW_HALO - rows * ROW_HEIGHT, pitch, rows)
+    floor.grid(stage1, x, center[1] + ROW_HALO, FLOP_PITCH, rows)
+    floor.grid(stage2, x, south[3] - ROW_HALO - rows * ROW_HEIGHT, FLOP_PITCH, rows)
 
     # Result registers beside the east pins, with a strip for the port
     # buffers. The west stage of the result word sits at the top logic's
-    # corner, so the word crosses the south channel register to register.
+    # north east corner, so the word crosses the south channel register to
+    # register.
     result = floor.matching("u_result.*")
     west_stage = [inst for inst in result if "_west_q" in inst.getName()]
     east_stage = [inst for inst in result if inst not in west_stage]
-    result_rows = round((south[3] - south[1] - 2 * ROW_HALO) / ROW_HEIGHT)
+    result_rows = 16
     core = plan["core"]
     width = ((len(east_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
-    floor.grid(east_stage, floor.site(core[2] - PORT_BUFFER_STRIP - width), south[1] + ROW_HALO, FLOP_PITCH, result_rows)
+    floor.grid(east_stage, floor.site(core[2] - PORT_BUFFER_STRIP - width), result_y - result_rows * ROW_HEIGHT / 2, FLOP_PITCH, result_rows)
     width = ((len(west_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
-    floor.grid(west_stage, floor.site(logic[2] - ROW_HALO - width), south[1] + ROW_HALO, FLOP_PITCH, result_rows)
+    floor.grid(west_stage, floor.site(logic[2] - ROW_HALO - width), logic[3] - ROW_HALO - (result_rows + 1) * ROW_HEIGHT, FLOP_PITCH, result_rows)
 
 
 def main():

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the bench, free, slots, deep, small and probe scenes for the testbench."""
+"""Writes the bench, free, slots, deep, small, probe and edge scenes for the testbench."""
 
 import argparse
 import math
@@ -528,14 +528,340 @@ def scene_probe(out):
     return write_scene(out, "probe", tree_beats, [model.pack_job(beat) for beat in jobs])
 
 
+# pairs on the edge of contact, where one low bit of the stored world box or
+# one step of margin decides the verdict
+
+EDGE_BITS = 4
+EDGE_TRIES = 4000
+EDGE_SPACING = 4000
+
+
+def flipped_transform(original, row, column, bit):
+    """The world transform with one bit inverted: W[row][column] for column 0 to 2, w[row] for column 3."""
+    def transform(pose_rotation, pose_translation, link_node):
+        box = original(pose_rotation, pose_translation, link_node)
+        W = [list(values) for values in box.W]
+        w = list(box.w)
+        if column < 3:
+            W[row][column] ^= 1 << bit
+        else:
+            w[row] ^= 1 << bit
+        return model.WorldBox(W, w, box.a)
+    return transform
+
+
+def stepped_margin(original, step, cleared_axis=None):
+    """The margin moved by a whole step, or with bit 4 of one distance magnitude cleared."""
+    def margin(a, e, D):
+        if cleared_axis is None:
+            return original(a, e, D) + step
+        D = list(D)
+        D[cleared_axis] = abs(D[cleared_axis]) & ~16
+        return original(a, e, D)
+    return margin
+
+
+def collides_with(name, replacement, action):
+    original = getattr(model, name)
+    setattr(model, name, replacement)
+    try:
+        return action()
+    finally:
+        setattr(model, name, original)
+
+
+class EdgeTrees:
+    """The environment is a root over four holders of one leaf each, and every link shape is a root with one
+    child, so that each walk descends both trees through a single child."""
+
+    def __init__(self, rng):
+        leaves = [
+            Box((-EDGE_SPACING, -EDGE_SPACING, 0), [rng.randint(60, 200) for _ in range(3)], random_rotation(rng)),
+            Box((EDGE_SPACING, -EDGE_SPACING, 0), [rng.randint(60, 200) for _ in range(3)], random_rotation(rng)),
+            Box((-EDGE_SPACING, EDGE_SPACING, 0), (30, 30, 30)),
+            Box((EDGE_SPACING, EDGE_SPACING, 0), (300, 300, 300)),
+        ]
+        root = Box((0, 0, 0), (5 * EDGE_SPACING, 5 * EDGE_SPACING, 5 * EDGE_SPACING))
+        for leaf in leaves:
+            holder = Box(leaf.center, [half + 300 for half in leaf.half_extent], leaf.rotation)
+            holder.children = [leaf]
+            root.children.append(holder)
+        self.env_nodes = flatten(root)
+        self.envs = dict(enumerate(self.env_nodes))
+        self.leaves = [node for node in self.env_nodes if node.leaf]
+        self.link_nodes = []
+        self.links = {}
+
+    def add_link(self, half_extent, rotation=model.IDENTITY):
+        leaf = Box((0, 0, 0), half_extent, rotation)
+        shape = Box((0, 0, 0), [half + 8 for half in half_extent], rotation)
+        shape.children = [leaf]
+        root = len(self.link_nodes)
+        self.link_nodes += flatten(shape, root)
+        self.links = dict(enumerate(self.link_nodes))
+        return root
+
+    def drop_link(self):
+        del self.link_nodes[-2:]
+        self.links = dict(enumerate(self.link_nodes))
+
+    def collides(self, pair):
+        rotation, translation, root = pair
+        return model.traverse(rotation, translation, root, self.links, self.envs).collision
+
+    def edge(self, rng, rotation, root, leaf):
+        """The last colliding and the first separated placement along a random direction from the leaf."""
+        direction = [rng.randint(-1000, 1000) for _ in range(3)]
+        norm = max(1, max(abs(value) for value in direction))
+
+        def pair(distance):
+            return rotation, [leaf.center[k] + direction[k] * distance // norm for k in range(3)], root
+
+        near, far = 0, 1500
+        if not self.collides(pair(near)) or self.collides(pair(far)):
+            return None
+        while far - near > 1:
+            middle = (near + far) // 2
+            if self.collides(pair(middle)):
+                near = middle
+            else:
+                far = middle
+        return pair(near), pair(far)
+
+
+def world_bit(pair, row, column, bit):
+    rotation, translation, _ = pair
+    value = rotation[row][column] if column < 3 else translation[row]
+    return (value >> bit) & 1
+
+
+def flips_bit(trees, pair, target):
+    row, column, bit, value = target
+    if world_bit(pair, row, column, bit) != value:
+        return False
+    flipped = collides_with("transform", flipped_transform(model.transform, row, column, bit),
+                            lambda: trees.collides(pair))
+    return flipped != trees.collides(pair)
+
+
+def bit_pairs(rng, trees):
+    """Separated pairs that together touch when any low bit of W or w is inverted from either value."""
+    targets = [(row, column, bit, value) for row in range(3) for column in range(4)
+               for bit in range(EDGE_BITS) for value in (0, 1)]
+    pairs = []
+    while targets:
+        row, column, bit, value = targets[0]
+        found = None
+        for _ in range(EDGE_TRIES):
+            rotation = random_rotation(rng)
+            if column < 3 and (rotation[row][column] >> bit) & 1 != value:
+                continue
+            root = trees.add_link([rng.randint(20, 200) for _ in range(3)])
+            edges = trees.edge(rng, rotation, root, trees.leaves[rng.randrange(2)])
+            if edges and flips_bit(trees, edges[1], targets[0]):
+                found = edges[1]
+                break
+            trees.drop_link()
+        if not found:
+            raise RuntimeError(f"no edge pair for W or w bit {targets[0]}")
+        pairs.append(found)
+        targets = [target for target in targets if not flips_bit(trees, found, target)]
+    return pairs
+
+
+def margin_pairs(rng, trees):
+    """A pair that one step less margin separates, with bit 4 set in every distance magnitude so that clearing
+    it drops the margin by a step, and a pair that one step more margin keeps in contact."""
+    pairs = []
+    for step in (-1, 1):
+        for _ in range(50 * EDGE_TRIES):
+            root = trees.add_link([rng.randint(20, 200) for _ in range(3)])
+            leaf = trees.leaves[rng.randrange(2)]
+            edges = trees.edge(rng, random_rotation(rng), root, leaf)
+            if edges:
+                pair = edges[0] if step < 0 else edges[1]
+                distance = [leaf.center[k] - pair[1][k] for k in range(3)]
+                if step < 0:
+                    changes = [stepped_margin(model.margin, 0, axis) for axis in range(3)]
+                    wanted = all(abs(value) & 16 for value in distance)
+                else:
+                    changes = [stepped_margin(model.margin, 1)]
+                    wanted = True
+                if wanted and all(collides_with("margin", change, lambda: trees.collides(pair)) != trees.collides(pair)
+                                  for change in changes):
+                    pairs.append(pair)
+                    break
+            trees.drop_link()
+        else:
+            raise RuntimeError(f"no margin pair for step {step}")
+    return pairs
+
+
+def reach_pairs(trees):
+    """Touching pairs inside the reach of one long box along each world axis, link box first."""
+    small, large = trees.leaves[2], trees.leaves[3]
+    pairs = []
+    for axis in range(3):
+        root = trees.add_link([400 if k == axis else 25 for k in range(3)])
+        pairs.append((model.IDENTITY, [small.center[k] - (300 if k == axis else 0) for k in range(3)], root))
+    root = trees.add_link([25, 25, 25])
+    for axis in range(3):
+        pairs.append((model.IDENTITY, [large.center[k] - (280 if k == axis else 0) for k in range(3)], root))
+    return pairs
+
+
+def without_axis(original, axis):
+    """The pair test with one of the 15 axes never separating."""
+    def axis_values(world_box, env_node, margin_scale=1, pretest="quarter"):
+        separated, sides = original(world_box, env_node, margin_scale, pretest)
+        sides = list(sides)
+        sides[axis] = (0, sides[axis][1])
+        return separated, sides
+    return axis_values
+
+
+def axis_pairs(rng, trees):
+    """For each of the 15 axes, a separated pair that this axis alone separates."""
+    pairs = {}
+    for _ in range(EDGE_TRIES):
+        root = trees.add_link([rng.randint(20, 300) for _ in range(3)])
+        leaf = trees.leaves[rng.randrange(2)]
+        edges = trees.edge(rng, random_rotation(rng), root, leaf)
+        axes = []
+        if edges:
+            rotation, translation, _ = edges[1]
+            separated, sides = model.axis_values(model.transform(rotation, translation, trees.links[root + 1]), leaf)
+            axes = [axis for axis, (left, right) in enumerate(sides) if left > right and not separated]
+        if len(axes) == 1 and axes[0] not in pairs and collides_with(
+                "axis_values", without_axis(model.axis_values, axes[0]), lambda: trees.collides(edges[1])):
+            pairs[axes[0]] = edges[1]
+            if len(pairs) == len(model.AXIS_NAMES):
+                return [pairs[axis] for axis in sorted(pairs)]
+        else:
+            trees.drop_link()
+    raise RuntimeError(f"pairs for only {len(pairs)} of the 15 axes")
+
+
+def world_separated(world_box, env_node, axis):
+    """The pre-test's inequality along one world axis."""
+    W, w, a = world_box
+    B, b, e = env_node.rotation, env_node.center, env_node.half_extent
+    D = [b[k] - w[k] for k in range(3)]
+    reach = (sum(a[i] * model.quarter(W[axis][i]) for i in range(3))
+             + sum(e[j] * model.quarter(B[axis][j]) for j in range(3)))
+    return 4 * abs(D[axis]) > reach + 4 * model.margin(a, e, D)
+
+
+def without_world_axis(original, axis):
+    """The pair test with the pre-test blind along one world axis."""
+    def axis_values(world_box, env_node, margin_scale=1, pretest="quarter"):
+        _, sides = original(world_box, env_node, margin_scale, pretest)
+        return any(world_separated(world_box, env_node, k) for k in range(3) if k != axis), sides
+    return axis_values
+
+
+def pretest_pairs(trees):
+    """With a zero rotation the multiplier columns see no extent and separate nothing, so these pairs, one
+    along each world axis, are separated by the pre-test alone."""
+    small = trees.leaves[2]
+    root = trees.add_link([40, 40, 40])
+    zero = [[0, 0, 0], [0, 0, 0], [0, 0, 0]]
+    pairs = []
+    for axis in range(3):
+        pair = (zero, [small.center[k] - (200 if k == axis else 0) for k in range(3)], root)
+        if trees.collides(pair) or not collides_with("axis_values", without_world_axis(model.axis_values, axis),
+                                                     lambda: trees.collides(pair)):
+            raise RuntimeError(f"the pre-test does not decide the pair along axis {axis}")
+        pairs.append(pair)
+    return pairs
+
+
+def range_pairs(rng, trees):
+    """Entries beyond a rotation's range, which the arithmetic still defines: for each entry of W, a touching
+    pair that the pre-test would separate if that entry's quarter count of 8 were lost, and a transform that
+    saturates W both ways."""
+    small = trees.leaves[2]
+    original = model.quarter
+
+    def quarter_lost(entry):
+        count = original(entry)
+        return 0 if count == 8 else count
+
+    pairs = []
+    for row in range(3):
+        for column in range(3):
+            root = trees.add_link([500 if k == column else 10 for k in range(3)])
+            rotation = [[2000 if (r, c) == (row, column) else 0 for c in range(3)] for r in range(3)]
+            found = None
+            for distance in range(600, 0, -5):
+                pair = (rotation, [small.center[k] - (distance if k == row else 0) for k in range(3)], root)
+                if trees.collides(pair):
+                    found = pair
+                    break
+            if not found or collides_with("quarter", quarter_lost, lambda: trees.collides(found)):
+                raise RuntimeError(f"no pair for a quarter count of 8 in W[{row}][{column}]")
+            pairs.append(found)
+
+    stretch = [[2000, 0, 0], [0, -2000, 0], [0, 0, 2000]]
+    root = trees.add_link([40, 30, 20], stretch)
+    for _ in range(EDGE_TRIES):
+        edges = trees.edge(rng, [[2000, 0, 0], [0, 2000, 0], [0, 0, -2000]], root, small)
+        if edges:
+            return pairs + list(edges)
+    raise RuntimeError("no edge for the saturating transform")
+
+
+def scene_edge(out):
+    """Rounds of eight four-beat poses that fill every thread slot. A bit pair depends on one slot's
+    registers, so it takes all 32 slots of a round. The other pairs depend only on a lane's shared units.
+    Separated ones go four to a group of four poses, each on another lane in every pose. A touching pair
+    would still collide on the other lanes, so it goes at one beat of a pose, beside links far outside the
+    environment, and takes each lane in turn over four poses."""
+    rng = random.Random(43)
+    trees = EdgeTrees(rng)
+    bits = bit_pairs(rng, trees)
+    pairs = (margin_pairs(rng, trees) + reach_pairs(trees) + pretest_pairs(trees) + axis_pairs(rng, trees)
+             + range_pairs(rng, trees))
+    outside = (model.IDENTITY, [30000, 30000, 30000], trees.add_link([20, 20, 20]))
+    separated = [pair for pair in pairs if not trees.collides(pair)]
+    separated += separated[:-len(separated) % (2 * SLOT_BEATS)]
+    touching = [pair for pair in pairs if trees.collides(pair)]
+    touching += touching[:len(touching) % 2]
+
+    rounds = [[[pair] * SLOT_BEATS] * SLOT_POSES for pair in bits]
+    for first in range(0, len(separated), 2 * SLOT_BEATS):
+        group = separated[first:first + 2 * SLOT_BEATS]
+        rounds.append([[group[SLOT_BEATS * (pose // SLOT_BEATS) + (beat + pose) % SLOT_BEATS]
+                        for beat in range(SLOT_BEATS)] for pose in range(SLOT_POSES)])
+    for first in range(0, len(touching), 2):
+        poses = []
+        for pose in range(SLOT_POSES):
+            beat = pose % SLOT_BEATS
+            pair = touching[first + pose // SLOT_BEATS]
+            poses.append([outside] * beat + [pair] + [outside] * (SLOT_BEATS - 1 - beat))
+        rounds.append(poses)
+
+    jobs = []
+    pose_id = 0
+    for poses in rounds:
+        for beats in poses:
+            for number, (rotation, translation, root) in enumerate(beats):
+                jobs.append(model.JobBeat(rotation, translation, pose_id, number, root,
+                                          number == 0, number == SLOT_BEATS - 1))
+            pose_id = (pose_id + 1) % 256
+    tree_beats = load_beats(trees.link_nodes, trees.env_nodes)
+    return write_scene(out, "edge", tree_beats, [model.pack_job(beat) for beat in jobs])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=HERE)
-    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small", "probe"],
-                        help="bench (also writes free and slots), deep, small, probe")
+    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small", "probe", "edge"],
+                        help="bench (also writes free and slots), deep, small, probe, edge")
     args = parser.parse_args()
     for scene in args.scenes:
-        {"bench": scene_bench, "deep": scene_deep, "small": scene_small, "probe": scene_probe}[scene](args.out)
+        {"bench": scene_bench, "deep": scene_deep, "small": scene_small, "probe": scene_probe,
+         "edge": scene_edge}[scene](args.out)
     return 0
 
 

@@ -1,0 +1,167 @@
+# Chains are stitched by location after global placement, one clock domain
+# a chain. SCAN_CHAINS maps each clock root to its chain indices, for example
+# "core_clk:0-7"; a root is a clock port or a clock gate whose output is a
+# clock of its own (the AXI gate). A synchronizer's first stage goes at the
+# head of its chain, where scan_in drives it, so that no chain runs through it.
+proc scan_clock_root {iterm roots} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    foreach root $roots {
+      if {[string match $root [$inst getName]]} {
+        return $root
+      }
+    }
+    set clock_input ""
+    foreach pin {CLK A} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL"} {
+        set clock_input $candidate
+        break
+      }
+    }
+    if {$clock_input eq ""} {
+      return ""
+    }
+    set net [$clock_input getNet]
+  }
+  return ""
+}
+
+proc scan_serpentine {flops stripes} {
+  # vertical stripes of equal count, each walked row band by row band from the south
+  set by_x [lsort -real -index 1 $flops]
+  set count [llength $by_x]
+  set chains {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set first [expr {($stripe * $count) / $stripes}]
+    set last [expr {(($stripe + 1) * $count) / $stripes - 1}]
+    set members [lsort -real -index 2 [lrange $by_x $first $last]]
+    set band_size [expr {max(1, int(sqrt([llength $members])))}]
+    set order {}
+    set band 0
+    for {set index 0} {$index < [llength $members]} {incr index $band_size} {
+      set row [lsort -real -index 1 [lrange $members $index [expr {$index + $band_size - 1}]]]
+      if {$band % 2} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      incr band
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+set block [ord::get_db_block]
+if {![info exists ::env(SCAN_CHAINS)]} {
+  error "scan_stitch: SCAN_CHAINS is not set for [$block getName]"
+}
+set roots {}
+set chain_plan [dict create]
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] root range
+  lassign [split $range -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  lappend roots $root
+  set indices {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend indices $index
+  }
+  dict set chain_plan $root $indices
+}
+
+# scan flops by clock root
+set domains [dict create]
+set heads [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [scan_clock_root [$inst findITerm CLK] $roots]
+  if {![dict exists $chain_plan $root]} {
+    error "scan_stitch: [$inst getName] is clocked from '$root', which SCAN_CHAINS does not name"
+  }
+  lassign [$inst getLocation] x y
+  if {[string match *reset_sync*stage1* [$inst getName]]} {
+    dict lappend heads $root [list $inst $x $y]
+  } else {
+    dict lappend domains $root [list $inst $x $y]
+  }
+}
+
+# stitch, with a record of every chain for the shift simulation
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set longest 0
+dict for {root indices} $chain_plan {
+  if {![dict exists $domains $root]} {
+    error "scan_stitch: no scan flop is clocked from $root"
+  }
+  set chains [scan_serpentine [dict get $domains $root] [llength $indices]]
+  if {[dict exists $heads $root]} {
+    set chains [lreplace $chains 0 0 [concat [dict get $heads $root] [lindex $chains 0]]]
+  }
+  foreach index $indices order $chains {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan_stitch: chain $index has no scan_in or scan_out port"
+    }
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $previous
+    }
+    foreach item $order {
+      set inst [lindex $item 0]
+      set shift_in [$inst findITerm SI]
+      $shift_in disconnect
+      $shift_in connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        [$inst findITerm QN] connect $previous
+      }
+      puts $record "$index [$inst getName]"
+    }
+
+    # the RTL ties scan_out low until now
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    $scan_out connect $previous
+    set longest [expr {max($longest, [llength $order])}]
+    puts "scan_stitch: chain $index on $root, [llength $order] flops"
+  }
+}
+close $record
+puts "scan_stitch: longest chain $longest flops"

@@ -1,0 +1,1 @@
+set_clock_uncertainty -setup 2000 [all_clocks]
