@@ -110,7 +110,7 @@ $(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
 	cp flow/sdc/$*.sdc $(HANDOFF)/$*/$*.modes.sdc
 
 # every level from the checkout to GDS, the sign-off runs and the own scripts
-SIGNOFF_OUT := $(BUILD)/signoff-run
+SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff
 signoff:

@@ -1143,9 +1143,11 @@ gives.
    * - ``+test=errors``
      - ``INJECT`` on environment and link nodes, error flags and counters
    * - ``+test=droop``
-     - ``DROOP`` events, stall bound, ``CTRL[0]``
+     - ``DROOP`` events, stall bound, ``CTRL[0]``, then the edge scene: pairs
+       one step from contact in each world-box bit, each axis and the margin
    * - ``+test=axi``
-     - every register, unmapped addresses, read and write in one cycle
+     - every register, byte strobes, unmapped addresses, read and write in
+       one cycle, the result port and pose table full under back-pressure
    * - ``+test=core_reset``
      - core reset alone in mid-traffic and mid-load, access in the first
        cycle after
@@ -1161,4 +1163,4 @@ testbench on RTL and netlists, coverage and mutants, and the gate-level runs
 start from random and all-ones states. The project's own scripts cover a scan shift through
 every chain, a four-state Icarus run in which no control output is unknown
 after reset, flat timing across both levels, and the floorplan, keep-out and
-IR targets that sign-off does not measure.
+IR targets that sign-off does not measure (``make own-checks``).

@@ -72,3 +72,30 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - 7.4% of the top's own regions
+   * - node store, first full pass (first-full-pass.rst)
+     - 5bcb6f8
+     - GDS, whole sign-off (FAIL)
+     - -1
+     - -1
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 28,919 cells, 50.9%
+   * - lane, first full pass (first-full-pass.rst)
+     - 5bcb6f8
+     - GDS, whole sign-off (FAIL)
+     - -12.8
+     - -29.8
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 88,864 cells, 56.5%
+   * - top, first full pass (first-full-pass.rst)
+     - this commit
+     - detailed routing started
+     - -496.9 (after the tree)
+     - -8,932
+     - +3.5
+     - 57,765 (CUGR)
+     - 17,031 (first iteration, 30%)
+     - 337.4 x 542.2 um

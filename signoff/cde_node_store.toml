@@ -41,3 +41,8 @@ input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "load_data[235]", "load_data[236]", "load_data[237]", "load_data[238]", "load_data[239]", "load_data[240]", "load_data[241]", "load_data[242]", "load_data[243]", "load_data[244]", "load_data[245]", "load_data[246]", "load_data[247]", "load_data[248]", "load_data[249]", "load_data[250]", "load_data[251]", "load_data[252]", "load_data[253]", "load_data[254]", "load_data[255]"]
+reason = "load beats carry the first and last flags in bits 235 and 236 for the top's load control and reserved bits above them, and the node store's boundary reset register needs no scan bypass, so the node store reads none of these"

@@ -46,3 +46,15 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -verbose
 
 # the sensor's window in the grid, its own supply straps and the bump feed points
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn/cde_top_post_pdn.tcl
+
+# finishing: the partitions' own GDS
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/6_final.gds)
+
+# clock tree: the tree builder's latency balancing read the AXI clock's
+# gated branches wrongly and delayed them by up to 1 ns (hold -1,167 ps at
+# u_regs), so it is left off; the partitions' latency is not yet balanced
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -no_insertion_delay
+export CLOCK_ROOT_GATES = *u_axi_clock_gate*
+# repair after global routing buffers long wires over the partitions, where
+# the legalizer finds no row (DPL-0036); timing is repaired after the tree
+export SKIP_INCREMENTAL_REPAIR = 1

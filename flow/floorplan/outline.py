@@ -193,9 +193,14 @@ def lane_outline(areas, node_store_h):
     return die_w, up(core_h + 2 * BLOCK_MARGIN, BLOCK_Y)
 
 
-def top_columns(lane_w, store_w):
+def top_columns(lane_w, store_w, on_track=True):
     # west edges of the lane columns, and the node store centered under the pass-through column
+    # A mirrored lane's M5 pins stay on the top's M5 tracks (offset 0.012,
+    # pitch 0.048) only if its origin plus its width is an odd multiple of
+    # 0.024; otherwise the clock pin, with its wide rule, has no access point.
     x_west = TOP_MARGIN
+    if on_track and round((x_west + lane_w) / 0.024) % 2 == 0:
+        x_west = round(x_west + 0.024, 4)
     x_east = round(TOP_MARGIN + lane_w + SPINE, 4)
     middle = TOP_MARGIN + lane_w + SPINE / 2
     store_x = down(middle - store_w / 2, GRID_X)
@@ -206,7 +211,8 @@ def lane_columns(lane_w, store_w):
     # Lanes 0 and 2 are mirrored so that every lane's node pins face the
     # pass-through column. The node store places its pins under each lane's
     # own, in its own coordinates.
-    x_west, x_east, store_x = top_columns(lane_w, store_w)
+    # the node store's pins follow the lanes' unshifted columns (the shift is 24 nm)
+    x_west, x_east, store_x = top_columns(lane_w, store_w, on_track=False)
     return {
         "west": {"x": round(x_west - store_x, 4), "mirrored": True, "lanes": [2, 0]},
         "east": {"x": round(x_east - store_x, 4), "mirrored": False, "lanes": [3, 1]},
@@ -242,15 +248,15 @@ def top_floorplan(lane, node_store, top_areas):
         "u_lane_3": {"master": "cde_lane", "origin": [x_east, y_lower], "orient": "R0"},
         "u_node_store": {"master": "cde_node_store", "origin": [store_x, y0], "orient": "R0"},
     }
-    centroid = (x0 + lane_w + SPINE / 2, y_lower + lane_h + center / 2)
+    centroid = (x_east - SPINE / 2, y_lower + lane_h + center / 2)
     sensor = [down(centroid[0] + SENSOR_OFFSET - SENSOR_SIZE[0] / 2, SITE), down(centroid[1] - SENSOR_SIZE[1] / 2, ROW)]
     regions = {
-        "top_logic": [x0, y0, store_x, y0 + store_h],
+        "top_logic": [TOP_MARGIN, y0, store_x, y0 + store_h],
         "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],
-        "south_channel": [x0, y0 + store_h, width - TOP_MARGIN, y_lower],
-        "center_channel": [x0, y_lower + lane_h, width - TOP_MARGIN, y_upper],
-        "spine_lower": [x0 + lane_w, y_lower, x_east, y_lower + lane_h],
-        "spine_upper": [x0 + lane_w, y_upper, x_east, y_upper + lane_h],
+        "south_channel": [TOP_MARGIN, y0 + store_h, width - TOP_MARGIN, y_lower],
+        "center_channel": [TOP_MARGIN, y_lower + lane_h, width - TOP_MARGIN, y_upper],
+        "spine_lower": [x_east - SPINE, y_lower, x_east, y_lower + lane_h],
+        "spine_upper": [x_east - SPINE, y_upper, x_east, y_upper + lane_h],
     }
     own = sum((r[2] - r[0]) * (r[3] - r[1]) for r in regions.values())
     own -= (SENSOR_SIZE[0] + 2 * SENSOR_HALO) * (SENSOR_SIZE[1] + 2 * SENSOR_HALO)

@@ -58,6 +58,45 @@ foreach entry $::sram_clocks {
   puts "post_cts: $inst_name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its nearest register"
 }
 
+# A clock gate named in CLOCK_ROOT_GATES (the AXI gate at the top) is fed
+# straight from the clock port. Hung on a leaf of the register tree, its own
+# branch would come on top of that tree's latency.
+if {[info exists ::env(CLOCK_ROOT_GATES)]} {
+  foreach pattern $::env(CLOCK_ROOT_GATES) {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      set path {}
+      for {set depth 0} {$depth < 64 && ![llength [$net getBTerms]]} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        lappend path [$driver getName]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      if {![llength [$net getBTerms]]} {
+        error "post_cts: no clock port above [$inst getName]: $path"
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      puts "post_cts: [$inst getName] moved from behind [llength $path] tree buffers to the root net [$net getName]"
+    }
+  }
+}
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(CDE_SDC)
@@ -68,7 +107,7 @@ estimate_parasitics -placement
 # platform bars every xp cell, the delay cell among them; it is freed for
 # hold repair alone, where one takes the place of two or three buffers.
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 global_connect
 check_placement -verbose

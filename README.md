@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![placed top, with the four lanes, the node store (south east), the top logic (south west) and the sensor in the centre channel](runs/cde_top-placed.png)
+![top after the clock tree: four lanes, the node store (south), the pass-through column between the lane pairs and the sensor east of it](runs/cde_top-cts.png)
 
 The design is described in `doc/`, in four documents: the Specification, the
 Interface (ports and registers), the Design review and the Integration notes.
@@ -19,55 +19,60 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-**Not signed off.** The RTL, the reference model and the testbench are
-complete at full size. Every level has been placed at full size with its
-setup timing closed at SS (ideal clocks, placement parasitics), and the lane
-and node store have been taken through the clock tree. No level has been
-routed, so no whole `signoff run` exists yet, and the top's global routing
-is congested in its channels. Open items stand in
-`signoff/pending`.
+**Not signed off.** RTL freeze is declared at this commit: after it, an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. The lane and the node store have been taken to GDS and each has
+had a whole `signoff run` (verdict FAIL on a few small misses, listed below).
+The top has been placed, its clock tree built and it has been globally
+routed; its detailed routing did not finish in this pass, so it has no GDS
+and no whole sign-off run. Open items stand in `signoff/pending`; the first
+full pass is recorded in `runs/first-full-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, every level | 12 runs pass | 12 of 12 at top, lane and node store | b962d7b (top), 377e268 (lane, node store), `signoff run --only lock,design,bench` | closed |
-| Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | 601815f, bench workload run | closed |
-| Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | cb7ca82, `model/exact_check.py` | closed |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 24 / 17 (b962d7b), lane 24 / 15, node store 27 / 15 (783f266) | `signoff --only mutants` | open (top, lane) |
-| Lane cells at synthesis | about 22,000; at most 66,000 logic cells (1.5 x locked 44,000) | 75,771 cells, 70,453 logic (9 columns) | 377e268, flow synthesis | open |
-| Node store cells | about 20,000 | 20,732 | b5b34ba, flow synthesis | closed |
-| Top's own cells | about 12,000 | 9,815 | b5b34ba, flow synthesis | closed |
-| `MULT_COLUMNS` | 9 to 16, nearest 22,000 lane cells | 9 | df4cb7c | closed |
-| Node store placed WNS at SS | at least -50 ps | +52.6 ps (placement), -3.2 ps after the clock tree | b5b34ba, flow | closed at placement |
-| Lane placed WNS at SS | at least -50 ps | +72.4 ps, TNS 0 (ideal clocks, placement parasitics); +16.4 ps after the clock tree | 40d2461, flow placement and CTS | closed at placement |
-| Top placed WNS at SS | at least -50 ps | +91.4 ps, TNS 0 (-836.7 ps at the first placement) | b962d7b, flow placement (`runs/cde_top-placement.rst`) | closed at placement |
-| Node store utilization | 50% | 49.4% placed, 51% after the tree, outline 205.2 x 146.9 um (ratio 1.40) | b5b34ba, `scripts/check_floorplan.py` | closed |
-| Lane utilization | 52% | 52.0% placed, outline 156.8 x 171.2 um (ratio 1.09) | 40d2461, `scripts/check_floorplan.py` | closed at placement |
-| SLVT share | at most 35% | lane 22.2%, node store 0%, top 13.4% at synthesis | flow synthesis | closed at synthesis |
-| Scan chains | at most about 1,500 flops | lane 8 chains of about 1,300, node store 4 of 955 | 377e268 | not stitched |
-| `signoff run --early` (constraints, exceptions, taps) | pass at every level | PASS at top, lane (placed) and node store | 40d2461 and later, CI | closed |
-| Routing, DRC, LVS, IR drop, sign-off timing | the locked limits | not run | | open |
+| Testbench on RTL, every level | 12 runs pass | 12 of 12 at every level | this commit, `signoff run` (whole, partitions; `--only bench` at top) | closed |
+| Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | bench workload run | closed |
+| Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
+| Coverage of lines and branches | 90% | top 99.85 / 99.79%, lane 100 / 100%, node store 100 / 100% | 5bcb6f8, `signoff --only coverage` | closed |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, lane 27 / 16, node store 27 / 15 | 5bcb6f8, `signoff --only mutants` | closed |
+| Node store, whole sign-off | SIGNOFF PASS | FAIL: setup -1 ps (one input), clock slew 67 ps at 6 pins (TT), data slew at 4 pins, 3 unbuffered scan ports, record | this commit, `signoff run signoff/cde_node_store.toml` | open |
+| Lane, whole sign-off | SIGNOFF PASS | FAIL: setup -12.8 ps (6 endpoints, `disp_pose` inputs), clock slew 105 ps at 7 pins (TT), data slew at 9 pins (FF), 2 unbuffered scan ports, 310 registers unproved or different in the RTL check, size (70,453 logic cells), record; DRC, LVS, IR 0.25%, hold +6.6 ps at FF clean | this commit, `signoff run signoff/cde_lane.toml` | open |
+| Top, whole sign-off | SIGNOFF PASS | not run: detailed routing unfinished | | open |
+| Top after the clock tree, SS, placement parasitics | setup and hold met | setup -496.9 ps (`scan_out` from chain ends in lanes 1 and 3), hold +3.5 ps | this commit, `make cde_top-timing DATABASE=4_cts.odb` | open |
+| Top global routing | no overflow | 57,765 (CUGR wire overflow) | this commit, flow | open |
+| Flat timing across levels | met, both modes, SS and FF | func, SS: setup -331.6 ps, hold -103.7 ps; top registers clock 200 to 400 ps ahead of the partitions' (top after the tree, placement parasitics; partitions final) | this commit, `make flat-timing` | open |
+| Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4 (final databases), top 40 of 40 (placed) | `scripts/scan_shift_sim.py` | closed for the partitions |
+| Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py` | closed |
+| Lane utilization | 52% | 56.5% (12,357 hold buffers on the scan paths) | `scripts/targets`, final database | open |
+| Node store utilization | 50% | 50.9% | `scripts/targets`, final database | closed |
+| Outlines | top 1.6:1 tall, lane at most 2:1, node store at most 1.5:1 | 337.4 x 542.2 um (1.607), 151.6 x 177.1 (1.17), 205.2 x 146.9 (1.40) | `scripts/targets` | closed |
+| Plain top channels | at most 12 um | south channel 10.8 um (the only plain channel) | `flow/floorplan/outline.py` | closed at placement |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 29.0 um east; cells and grid clear at placement; routed keep-out not checked | `scripts/targets` | open |
+| SLVT share | at most 35% | lane 15.0%, node store 0% (final); top 13.4% (synthesis) | `scripts/targets` | closed for the partitions |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | node store 0.29%, lane 0.25% alone; top not run | `signoff` ir check | open |
+| Cells against the sheet | lane 22,000, node store 20,000, top 12,000 | lane 88,864, node store 28,919 after routing; top 9,815 at synthesis | `scripts/targets` | open (lane) |
 
 ## Cell counts
 
-Synthesized by the flow (ASAP7, LVT/RVT/SLVT at SS, buffers included),
-against the sheet's estimates. The lane is far over its estimate: at 9
-columns the separating-axis unit, the quarter-step pre-test, the transform
-unit and eight threads' boxes need it, and nothing was padded or cut
-(`runs/lane-size.rst`).
+Synthesized by the flow (ASAP7, LVT/RVT/SLVT at SS, buffers included), and
+after routing, against the sheet's estimates. The lane is far over its
+estimate: at 9 columns the separating-axis unit, the quarter-step pre-test,
+the transform unit and eight threads' boxes need it, and nothing was padded
+or cut (`runs/lane-size.rst`). Scan hold buffers added 12,357 cells to it
+after stitching.
 
-| Level | Sheet | Synthesized | Placed |
+| Level | Sheet | Synthesized | After routing |
 |---|---|---|---|
-| lane (each of 4) | 22,000 | 75,771 | 76,770 |
-| node store | 20,000 | 20,732 | 27,653 |
-| top, own logic | 12,000 | 9,815 | placed on a 329.6 x 531.4 um outline (1.61:1) |
-| unique | 54,000 | 106,318 | |
-| all placed | about 120,000 | | about 344,000 with the top's own |
+| lane (each of 4) | 22,000 | 75,771 | 88,864 |
+| node store | 20,000 | 20,645 | 28,919 |
+| top, own logic | 12,000 | 9,815 | not routed |
+| unique | 54,000 | 106,231 | |
 
 ## CI
 
-`.ci/run` calls `make test` and took 19 minutes on a clean clone of commit
-40d2461 (12 passed, 0 failed): the model tests and exact check, the three
-levels' lock, design, bench and mutants, the lane through global placement
+`.ci/run` calls `make test`: the model tests and exact check, the three
+levels' lock, design, bench, coverage and mutants, the project's own checks
+on their good and bad inputs (`tests/`), the lane through global placement
 with its constraint, macro and supply checks, `signoff run --early` at every
 level and the floorplan check.
 
@@ -80,7 +85,10 @@ KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,mutants` at every level, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
+| `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,coverage,mutants` at every level, the own checks' tests, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
+| `make signoff` | every level from the checkout to GDS and hand-off views, a whole `signoff run` at every level, and `make own-checks` |
+| `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
+| `make own-checks` | `targets`, `scan-sim`, `four-state`, `flat-timing` and `flat-timing-test`, the project's own scripts on the built databases |
 | `make` | synthesis and placement of the lane and node store, synthesis of the top |
 | `make LEVEL-place`, `LEVEL-cts`, `LEVEL-views` | one level through placement, the clock tree, or its timing views |
 
