@@ -51,3 +51,8 @@ reason = "a thread enters POP_BUSY by its own stack read, and pop_valid with tha
 module = "cde_lane"
 text = ["default: begin"]
 reason = "the thread state is a 4-bit register written only with the eleven named codes and reset to IDLE, so no input reaches the other five codes"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "ret_data[255]"]
+reason = "bit 255 of the return word is always 0, and the lane's boundary reset register needs no scan bypass, so the lane reads neither"
