@@ -63,7 +63,9 @@ have next states that differ from the RTL, 69 more and 16 SRAM inputs are
 undecided, and 235 are unmatched. The bench passes on the final netlist
 from every start (gatesim), so the difference is not seen at the ports; it
 is the first thing to explain in the next pass. ``scan_mode`` and
-``ret_data[255]`` are unread.
+``ret_data[255]`` are unread, and are now listed with their reason; the
+structure check passes on both partitions with the lists (``--only
+structure`` on the final netlists).
 
 The lane's utilization came out at 56.5% because hold repair put 12,357
 buffers on the scan paths between neighbouring flops once the chains were
