@@ -20,6 +20,9 @@ orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	$(2)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+# the final database, after a scripted ECO where the level has one
+variant = $(or $(shell awk '$$1 == "$(1)" {print $$2}' flow/final_variants.txt),base)
+final = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
 SHARED_RTL := rtl/cde_pkg.sv rtl/cde_clock_gate.sv $(wildcard rtl/cde_sram_*.sv)
@@ -63,7 +66,7 @@ $(BUILD)/$(1)/macro_place.tcl: $(call results,$(1))/2_1_floorplan.odb flow/floor
 		--plan $(BUILD)/$(1)/outline.json \
 		--out $(BUILD)/$(1)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco
 $(1)-floorplan: $(BUILD)/$(1)/macro_place.tcl
 	$$(call orfs,$(1),floorplan)
 
@@ -85,9 +88,16 @@ $(1)-timing:
 
 # block views for the top, from the database named by VIEW_SOURCE
 $(1)-views:
-	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=slow)
-	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=fast)
-	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) CORNERS=typical)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) FLOW_VARIANT=$(call variant,$(1)) CORNERS=slow)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) FLOW_VARIANT=$(call variant,$(1)) CORNERS=fast)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl VIEW_SOURCE=$$(VIEW_SOURCE) FLOW_VARIANT=$(call variant,$(1)) CORNERS=typical)
+
+# Scripted ECO on a routed partition, written as the variant eco and timed
+# with the parasitics of the partition's last whole sign-off run
+$(1)-eco:
+	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='slow=$(BUILD)/signoff/$(1)/parasitics/SS.spef fast=$(BUILD)/signoff/$(1)/parasitics/FF.spef typical=$(BUILD)/signoff/$(1)/parasitics/TT.spef')
+	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco)
+	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco)
 
 endef
 
@@ -101,12 +111,12 @@ handoff: $(foreach level,$(LEVELS),$(level)-handoff)
 
 $(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
 	mkdir -p $(HANDOFF)/$*
-	cp $(call results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(call results,$*)/$*.lef $(HANDOFF)/$*/$*.lef
-	cp $(foreach corner,slow fast typical,$(call results,$*)/$*_$(corner).lib) $(HANDOFF)/$*/
-	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(call results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
-	cp $(call results,$*)/6_final.sdc $(HANDOFF)/$*/$*.sdc
+	cp $(call final,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call final,$*)/$*.lef $(HANDOFF)/$*/$*.lef
+	cp $(foreach corner,slow fast typical,$(call final,$*)/$*_$(corner).lib) $(HANDOFF)/$*/
+	cp $(call final,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(call final,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp $(call final,$*)/6_final.sdc $(HANDOFF)/$*/$*.sdc
 	cp flow/sdc/$*.sdc $(HANDOFF)/$*/$*.modes.sdc
 
 # every level from the checkout to GDS, the sign-off runs and the own scripts
@@ -115,6 +125,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff
 signoff:
 	$(MAKE) cde_node_store-finish cde_lane-finish
+	signoff run signoff/cde_node_store.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_node_store || true
+	$(MAKE) cde_node_store-eco
 	$(MAKE) cde_node_store-handoff cde_lane-handoff
 	$(MAKE) cde_top-finish
 	$(MAKE) cde_top-handoff

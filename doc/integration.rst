@@ -138,10 +138,11 @@ shared.
 Pass-through routing
 --------------------
 
-The 552 pass-through bits run on M7 from the north pins to stage 1 in the
-center channel, then to stage 2 in the south channel, and then over the node
-store to the south pins. The column lies east of the sensor's keep-out, and
-the block's ``fabric_in`` and ``fabric_out`` pins sit in line with it. The
+The 552 pass-through bits run on M7 from the north pins to both stages in
+the center channel, then over lane 2 and the node store to the south pins,
+through their port buffers in the south channel. The column lies between the
+inner node pins of lanes 0 and 2 and the west edge of the sensor's keep-out,
+and the block's ``fabric_in`` and ``fabric_out`` pins sit in line with it. The
 fabric's own routes must meet the 500 ps budgets outside the block.
 
 Sensor note

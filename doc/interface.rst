@@ -499,8 +499,9 @@ node store (``scan_in[35:32]``), and four for the top's own registers
 (``scan_in[37:36]`` core domain, ``scan_in[38]`` AXI domain, ``scan_in[39]``
 fabric domain). The chains shift on the rising edge of the clock of their
 domain, which in ``shift`` mode is a 100 MHz clock from the tester on each
-clock port. ``scan_out`` is the inverted or true value of the chain's last
-flip-flop, as the chain's polarity gives.
+clock port. While ``scan_en`` is high, ``scan_out`` is the inverted or true
+value of the chain's last flip-flop, as the chain's polarity gives. While
+``scan_en`` is low, every ``scan_out`` is 0 and ``scan_in`` is not read.
 
 Pass-through
 ------------

@@ -795,7 +795,10 @@ placement. The outline script (``flow/floorplan/outline.py``) therefore
 sizes the lane at 151.6 x 177.1 um (ratio 1.17), the node store at
 205.2 x 146.9 um (ratio 1.40), and the top at 337.4 x 542.2 um (ratio
 1.61). The table keeps the planned estimates for the arithmetic, and the
-placed sizes are those of the flow. The flow keeps the rows 2 um clear of
+placed sizes are those of the flow. From RTL freeze on, the two partition
+outlines are fixed at these sizes (``flow/floorplan/frozen_outlines.json``),
+so that a later synthesis of a partition leaves its abstract and the top's
+floorplan as they are. The flow keeps the rows 2 um clear of
 every block, so the south channel has only about 6.5 um of rows.
 
 The cell areas include scan insertion and repair. The top's width is two
@@ -809,14 +812,14 @@ it is wide.
                   north: fabric_in, fabric_clk (M3, M7)
       +--------------------+------+--------------------+  y = 542
       | u_lane_0 (MY)      | pass | u_lane_1 (R0)      |
-      | SRAMs on north     | stage| SRAMs on north     |
-      | ctrl pins   node   |  1   |   node   ctrl pins |
+      | SRAMs on north     |      | SRAMs on north     |
+      | ctrl pins   node   |      |   node   ctrl pins |
       +--------------------+      +--------------------+  y = 363
-      | sensor_if, droop   |      |[SENSOR] keep-out   |
+      | sensor_if, droop   |st 1+2|[SENSOR] keep-out   |
       +--------------------+      +--------------------+  y = 337
       | u_lane_2 (MY)      | pass | u_lane_3 (R0)      |
-      | ctrl pins   node   | stage|   node   ctrl pins |
-      |                    |  2   |                    |
+      | ctrl pins   node   |      |   node   ctrl pins |
+      |                    |      |                    |
       +--------------------+------+--------------------+  y = 160
       | south channel 10.8 um                          |
       +------+----------------------------------+------+  y = 149
@@ -851,9 +854,12 @@ Macros
    edge.
 
 Channels and regions
-   The south channel (10.8 um) is the only plain channel. The pass-through
-   column between the lane pairs holds the two pass-through stages and
-   the repeaters of the wire between them. The center channel is 25.9 um
+   The south channel (10.8 um) is the only plain channel. It holds the
+   port buffers of the south pass-through pins and the repeaters of the
+   wires that run along it. Both pass-through stages sit in the center
+   channel across the pass-through band, stage 2 above stage 1, because
+   the south channel's 6.5 um of rows could not take stage 2 with its
+   inverters and hold buffers. The center channel is 25.9 um
    tall, the sensor's 16 um and its 4 um placement keep-out on each side.
    The dispatcher, register and load logic sit in the 64 x 147 um region
    west of the node store, next to the west pins, and the east stage of the
@@ -869,9 +875,9 @@ Routing between partitions
    30.1 um from a lane's inner edge, clear of the keep-out, on every lane.
    The control groups of lanes 0 and 2 lie over the top logic. Those of
    lanes 1 and 3 reach it through the south channel. The pass-through enters
-   on the north edge over the column, runs its length between the stages,
-   and leaves on M7 over the middle of the node store, where no other top
-   wire crosses. Its pins take only tracks that no supply strap covers.
+   on the north edge over the column, and leaves the center channel on M7
+   over lane 2's inner strip and the middle of the node store, where no
+   other top wire crosses. Its pins take only tracks that no supply strap covers.
 
 Sensor
 ~~~~~~
@@ -971,8 +977,8 @@ Clocks and modes
      - 1.0 ns
      - ``cde_passthrough``
 
-``u_axi_clock_gate`` sits at the root of the core tree, so both domains share
-one trunk and CRPR applies to every path between them. Its enable is the port
+``u_axi_clock_gate`` hangs from the core tree, so both domains share its
+trunk and CRPR applies to every path between them. Its enable is the port
 ``axi_clk_en``, which goes straight into the gate's latch with only buffers
 between. A register ahead of the gate would shift the AXI edges by a core
 cycle against the SoC's own AXI clock. The phase that the SoC must give
@@ -980,6 +986,14 @@ cycle against the SoC's own AXI clock. The phase that the SoC must give
 Paths between ``core_clk`` and ``axi_clk`` are single-cycle on the 1 ns
 between adjacent edges. ``fabric_clk`` is asynchronous to both, and no logic
 crosses between it and the other two.
+
+The top's core tree is built without the tree builder's latency balancing.
+The partitions then hang from the nets between the clock port and the tree's
+root buffer, and each clock gate moves up the tree. Each partition and gate is
+padded with buffers until the mean arrival at its registers, at SS, is within
+20 ps of that at the top's ungated registers. A partition's internal latency
+is taken as the mean of the shortest and longest clock paths in its slow
+view. The root buffer is delayed as far as the latest partition needs.
 
 .. list-table::
    :header-rows: 1
@@ -1103,7 +1117,9 @@ with the test enable driven by ``scan_en``.
      - 1
      - [39]
 
-The fabric chain holds the 1,104 pass-through flip-flops.
+The fabric chain holds the 1,104 pass-through flip-flops. At the top, every
+``scan_in`` and ``scan_out`` is gated by ``scan_en``, so that no functional
+path runs between the pins and a chain end.
 
 Verification
 ------------

@@ -36,6 +36,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn/$(DESIGN_NAME).tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_BUILD)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
+# the chains are stitched after port buffering, so their ports get a buffer of their own
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
 

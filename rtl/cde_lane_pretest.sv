@@ -86,15 +86,15 @@ module cde_lane_pretest #(
   end
 
   // center distance, size sums and quarter counts
-  logic signed [19:0] distance [3];
+  logic [2:0][19:0]   distance;
   logic [17:0]        link_size;
   logic [17:0]        env_size;
   logic [3:0]         link_quarter [3][3];
   logic [3:0]         env_quarter [3][3];
-  logic [15:0]        link_extent [3];
-  logic [15:0]        env_extent [3];
-  logic [17:0]        link_triple [3];
-  logic [17:0]        env_triple [3];
+  logic [2:0][15:0]   link_extent;
+  logic [2:0][15:0]   env_extent;
+  logic [2:0][17:0]   link_triple;
+  logic [2:0][17:0]   env_triple;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++)
@@ -120,10 +120,10 @@ module cde_lane_pretest #(
   logic signed [19:0] distance_hold [3];
   logic [18:0]        size_sum;
   logic               larger;
-  logic [21:0]        link_low [3];
-  logic [21:0]        link_high [3];
-  logic [21:0]        env_low [3];
-  logic [21:0]        env_high [3];
+  logic [2:0][21:0]   link_low;
+  logic [2:0][21:0]   link_high;
+  logic [2:0][21:0]   env_low;
+  logic [2:0][21:0]   env_high;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
@@ -154,8 +154,8 @@ module cde_lane_pretest #(
   logic [20:0]        norm;
   logic [18:0]        size_sum_2;
   logic               larger_2;
-  logic [21:0]        link_reach [3];
-  logic [21:0]        env_reach [3];
+  logic [2:0][21:0]   link_reach;
+  logic [2:0][21:0]   env_reach;
 
   always_ff @(posedge clk) begin
     distance_abs_2 <= distance_abs;
@@ -173,7 +173,7 @@ module cde_lane_pretest #(
   logic signed [19:0] distance_hold_3 [3];
   logic               larger_3;
   logic [13:0]        margin;
-  logic signed [24:0] clearance [3];
+  logic [2:0][24:0]   clearance;
 
   always_ff @(posedge clk) begin
     distance_hold_3 <= distance_hold_2;
@@ -189,8 +189,8 @@ module cde_lane_pretest #(
   assign margin_scaled = 25'({margin, 2'b00});
 
   always_ff @(posedge clk) begin
-    result_separated <= (clearance[0] > margin_scaled) || (clearance[1] > margin_scaled) ||
-                        (clearance[2] > margin_scaled);
+    result_separated <= ($signed(clearance[0]) > margin_scaled) || ($signed(clearance[1]) > margin_scaled) ||
+                        ($signed(clearance[2]) > margin_scaled);
     result_larger <= larger_3;
     result_margin <= margin;
     for (int k = 0; k < 3; k++)

@@ -259,8 +259,8 @@ module cde_lane_sat #(
 
   // triple sums in carry-save form: a magnitude is the inverted product plus
   // a carry-in, so the three negations and the rounding constant share one row
-  logic [SUM_WIDTH-1:0]          triple_row_sum [TRIPLES];
-  logic [SUM_WIDTH-1:0]          triple_row_carry [TRIPLES];
+  logic [TRIPLES-1:0][SUM_WIDTH-1:0] triple_row_sum;
+  logic [TRIPLES-1:0][SUM_WIDTH-1:0] triple_row_carry;
   logic [PRODUCT_WIDTH-1:0]      extra [AXIS_LANES];
 
   always_ff @(posedge clk) begin
@@ -291,7 +291,7 @@ module cde_lane_sat #(
       extra[l] <= sum_cross[2*l] ? magnitude(product[6*l+2]) : '0;
   end
 
-  logic signed [SUM_WIDTH-1:0]   triple_sum [TRIPLES];
+  logic [TRIPLES-1:0][SUM_WIDTH-1:0] triple_sum;
   logic [PRODUCT_WIDTH-1:0]      extra_hold [AXIS_LANES];
 
   always_ff @(posedge clk) begin
@@ -353,8 +353,8 @@ module cde_lane_sat #(
   end
 
   // element results and axis sides
-  logic [SIDE_WIDTH-1:0]         lhs [TRIPLES];
-  logic [SIDE_WIDTH-1:0]         rhs [TRIPLES];
+  logic [TRIPLES-1:0][SIDE_WIDTH-1:0] lhs;
+  logic [TRIPLES-1:0][SIDE_WIDTH-1:0] rhs;
   logic [TRIPLES-1:0]            lane_valid;
   logic                          element_live;
   logic signed [11:0]            rotation_value [TRIPLES];
@@ -365,16 +365,20 @@ module cde_lane_sat #(
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < TRIPLES; q++) begin
+      logic signed [SUM_WIDTH-1:0] sum;
+      logic signed [SUM_WIDTH-1:0] next_sum;
       logic [SIDE_WIDTH-1:0]       left;
       logic [SIDE_WIDTH-1:0]       base;
       logic [SIDE_WIDTH-1:0]       addend;
+      sum = triple_sum[q];
+      next_sum = triple_sum[(q + 1) % TRIPLES];
       if (side_use_offset[q])
         left = SIDE_WIDTH'({side_offset[q], 10'd0});
       else
-        left = SIDE_WIDTH'(triple_sum[q][SUM_WIDTH-1] ? SUM_WIDTH'(-triple_sum[q]) : triple_sum[q]);
-      base = SIDE_WIDTH'(triple_sum[q]);
+        left = SIDE_WIDTH'(sum[SUM_WIDTH-1] ? SUM_WIDTH'(-sum) : sum);
+      base = SIDE_WIDTH'(sum);
       if (side_use_next[q] && q + 1 < TRIPLES)
-        base = SIDE_WIDTH'(triple_sum[(q + 1) % TRIPLES]);
+        base = SIDE_WIDTH'(next_sum);
       if (side_use_extra[q])
         addend = SIDE_WIDTH'(extra_hold[(q / 2) % AXIS_LANES]);
       else

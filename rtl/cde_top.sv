@@ -55,6 +55,8 @@ module cde_top (
   localparam int STORE_SCAN_BASE = LANES * LANE_SCAN_CHAINS;
   localparam int TOP_SCAN_BASE = STORE_SCAN_BASE + STORE_SCAN_CHAINS;
 
+  logic [TOP_SCAN_BASE-1:0] partition_scan_in;
+  logic [TOP_SCAN_BASE-1:0] partition_scan_out;
   logic core_reset_n;
   logic axi_clk;
   logic axi_reset_n;
@@ -339,8 +341,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[0*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
-    .scan_out      (scan_out[0*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_in       (partition_scan_in[0*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (partition_scan_out[0*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[0]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -367,8 +369,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[1*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
-    .scan_out      (scan_out[1*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_in       (partition_scan_in[1*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (partition_scan_out[1*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[1]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -395,8 +397,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[2*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
-    .scan_out      (scan_out[2*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_in       (partition_scan_in[2*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (partition_scan_out[2*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[2]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -423,8 +425,8 @@ module cde_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[3*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
-    .scan_out      (scan_out[3*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_in       (partition_scan_in[3*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
+    .scan_out      (partition_scan_out[3*LANE_SCAN_CHAINS+:LANE_SCAN_CHAINS]),
     .disp_valid    (disp_valid[3]),
     .disp_thread   (disp_thread),
     .disp_tag      (disp_tag),
@@ -451,8 +453,8 @@ module cde_top (
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
-    .scan_in           (scan_in[STORE_SCAN_BASE+:STORE_SCAN_CHAINS]),
-    .scan_out          (scan_out[STORE_SCAN_BASE+:STORE_SCAN_CHAINS]),
+    .scan_in           (partition_scan_in[STORE_SCAN_BASE+:STORE_SCAN_CHAINS]),
+    .scan_out          (partition_scan_out[STORE_SCAN_BASE+:STORE_SCAN_CHAINS]),
     .req_valid         (req_valid),
     .req_node          (req_node),
     .req_thread        (req_thread),
@@ -468,7 +470,12 @@ module cde_top (
     .ecc_uncorrectable (ecc_uncorrectable)
   );
 
-  // the top's own chains are stitched by the flow
+  // The partitions' scan inputs and outputs are gated by scan_en, so that no
+  // functional path runs between the pins and a chain end deep in a
+  // partition. The top's own chains are stitched by the flow, which gates
+  // their ends the same way.
+  assign partition_scan_in = scan_en ? scan_in[TOP_SCAN_BASE-1:0] : '0;
+  assign scan_out[TOP_SCAN_BASE-1:0] = scan_en ? partition_scan_out : '0;
   assign scan_out[TOP_SCAN_BASE+:TOP_SCAN_CHAINS] = '0;
 
   // pass-through, stage 1 in the center channel and stage 2 in the south channel

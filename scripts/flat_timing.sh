@@ -90,7 +90,8 @@ mkdir -p "$inputs"
 : > "$out/sources.txt"
 for level in $levels; do
   variable=FLAT_ODB_$level
-  odb=${!variable:-build/$level/results/asap7/$level/base/6_final.odb}
+  variant=$(awk -v level="$level" '$1 == level {print $2}' flow/final_variants.txt)
+  odb=${!variable:-build/$level/results/asap7/$level/${variant:-base}/6_final.odb}
   [ -f "$odb" ] || die "missing database $odb of $level"
   variable=FLAT_PARASITICS_$level
   level_parasitics=${!variable:-$parasitics}

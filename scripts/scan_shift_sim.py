@@ -43,8 +43,23 @@ class Failure(Exception):
     pass
 
 
-def results_dir(level):
-    return PROJECT / "build" / level / "results" / "asap7" / level / "base"
+def final_variant(level):
+    # the flow variant that holds a level's final database, after its ECO
+    for line in (PROJECT / "flow" / "final_variants.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and not line.startswith("#") and fields[0] == level:
+            return fields[1]
+    return "base"
+
+
+def results_dir(level, variant=None):
+    return PROJECT / "build" / level / "results" / "asap7" / level / (variant or final_variant(level))
+
+
+def chain_record(level, database):
+    # the chains are stitched in placement, so an ECO variant keeps the record in base
+    beside = database.parent / "scan_chains.txt"
+    return beside if beside.exists() else results_dir(level, "base") / "scan_chains.txt"
 
 
 def pick_database(level, odb):
@@ -330,7 +345,7 @@ def main():
             database = pick_database(args.level, args.odb)
             netlist = work / f"{args.level}.v"
             write_netlist(database, netlist, work)
-            record = Path(args.chains) if args.chains else database.parent / "scan_chains.txt"
+            record = Path(args.chains) if args.chains else chain_record(args.level, database)
             sources.append((args.level, netlist, record, database))
             for _, block, _ in PARTITIONS.get(args.level, []):
                 if any(source[0] == block for source in sources):
@@ -338,7 +353,7 @@ def main():
                 block_database = pick_database(block, None)
                 block_netlist = work / f"{block}.v"
                 write_netlist(block_database, block_netlist, work)
-                sources.append((block, block_netlist, block_database.parent / "scan_chains.txt", block_database))
+                sources.append((block, block_netlist, chain_record(block, block_database), block_database))
 
         for block, netlist, record, database in sources:
             print(f"{block}: {database or netlist}, chains from {record}")

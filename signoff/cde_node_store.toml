@@ -1,10 +1,14 @@
 include = "signoff/cde_node_store.limits.toml"
 design = "designs/cde_node_store.json"
 
+# the routed database after its scripted ECO; base is the one before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/cde_node_store/results/asap7/cde_node_store/base/1_2_yosys.v"
-odb = "build/cde_node_store/results/asap7/cde_node_store/base/6_final.odb"
-gds = "build/cde_node_store/results/asap7/cde_node_store/base/6_final.gds"
+odb = "build/cde_node_store/results/asap7/cde_node_store/$variant/6_final.odb"
+gds = "build/cde_node_store/results/asap7/cde_node_store/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

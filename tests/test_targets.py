@@ -155,8 +155,10 @@ def test_ir_fails_on_stale_report(tmp_path):
 def test_run_fails_without_databases(tmp_path):
     status, output = run(["bash", "scripts/targets/run.sh"], {"BUILD": str(tmp_path)})
     assert status == 1, output
+    variants = {"cde_node_store": "eco"}
     for level in ("cde_lane", "cde_node_store", "cde_top"):
-        assert f"FAIL {level}/layout: {tmp_path}/{level}/results/asap7/{level}/base/6_final.odb does not exist" in output, output
+        variant = variants.get(level, "base")
+        assert f"FAIL {level}/layout: {tmp_path}/{level}/results/asap7/{level}/{variant}/6_final.odb does not exist" in output, output
         assert f"FAIL {level}/netlist:" in output, output
     assert "FAIL ir/VDDA:" in output, output
     assert output.rstrip().endswith("targets: FAIL in cde_lane layout cde_node_store layout cde_top layout cells ir"), output

@@ -25,3 +25,14 @@ export MAX_ROUTING_LAYER = M6
 
 # scan: every flop is on core_clk
 export SCAN_CHAINS = core_clk:0-7
+
+# clock tree: registers more than 40 um from their leaf buffer get a buffer of their own
+export CLOCK_LEAF_REACH = 40
+export CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+
+# repair: room for the few input paths and slews that the first pass left a
+# picosecond or two over. Hold keeps 8 ps, above the 4 to 6 ps that flat
+# timing reads worse; at 15 ps most shift paths took two delay cells.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8

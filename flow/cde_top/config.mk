@@ -6,7 +6,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/cde_pkg.sv \
 
 # partitions: hardened blocks, read through the views of their own runs
 PARTITIONS = cde_lane cde_node_store
-partition_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
+partition_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/$(or $(shell awk '$$1 == "$(1)" {print $$2}' $(PROJECT_DIR)/flow/final_variants.txt),base)
 PARTITION_LEFS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block).lef)
 export SYNTH_BLACKBOXES = $(PARTITIONS)
 
@@ -37,6 +37,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {200 200}
 
 # scan: the partitions' chains take 0 to 35; the AXI gate's output is a clock of its own
 export SCAN_CHAINS = core_clk:36-37 *u_axi_clock_gate*:38 fabric_clk:39
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # routing
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_fastroute.tcl
@@ -52,9 +53,17 @@ export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(call partition_results,$
 
 # clock tree: the tree builder's latency balancing read the AXI clock's
 # gated branches wrongly and delayed them by up to 1 ns (hold -1,167 ps at
-# u_regs), so it is left off; the partitions' latency is not yet balanced
+# u_regs), so it is left off. After the tree, the partitions hang from the
+# root path and the clock gates move up the tree, each padded to the mean
+# arrival at the registers (flow/scripts/clock_balance.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -no_insertion_delay
-export CLOCK_ROOT_GATES = *u_axi_clock_gate*
+export CLOCK_BALANCE_PORT = core_clk
+export CLOCK_BALANCE_BLOCKS = $(PARTITIONS)
+export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_DELAY = BUFx4_ASAP7_75t_L
 # repair after global routing buffers long wires over the partitions, where
 # the legalizer finds no row (DPL-0036); timing is repaired after the tree
 export SKIP_INCREMENTAL_REPAIR = 1
+# hold: the shift paths between neighbouring flops need one delay cell at 8
+# ps of margin and two at 15, and the center channel has rows for one
+export HOLD_SLACK_MARGIN = 8

@@ -38,6 +38,8 @@ LANE_RATIO_MAX = 2.0
 NODE_STORE_RATIO_MAX = 1.5
 TOP_RATIO = 1.6
 
+FROZEN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "frozen_outlines.json")
+
 # margins and channels (um)
 BLOCK_MARGIN = 0.54
 TOP_MARGIN = 2.16
@@ -323,12 +325,20 @@ def main():
     args = parser.parse_args()
     stats = dict(item.split("=", 1) for item in args.stat)
 
+    # partition outlines are fixed from RTL freeze on; later synthesis only checks against them
+    frozen = {}
+    if os.path.exists(FROZEN):
+        with open(FROZEN) as handle:
+            frozen = {name: tuple(size) for name, size in json.load(handle).items()}
+
     store_areas = level_areas("cde_node_store", find_stat("cde_node_store", stats), args.lef)
-    store_die = node_store_outline(store_areas)
+    store_die = frozen.get("cde_node_store") or node_store_outline(store_areas)
     if args.level == "cde_node_store":
         plan = block_plan("cde_node_store", store_areas, store_die)
         lane_stat = find_stat("cde_lane", stats)
-        if lane_stat:
+        if "cde_lane" in frozen:
+            lane_die = frozen["cde_lane"]
+        elif lane_stat:
             lane_die = lane_outline(level_areas("cde_lane", lane_stat, args.lef), store_die[1])
         else:
             lane_die = LANE_ESTIMATE
@@ -338,7 +348,7 @@ def main():
         plan["node_pin_offset"] = NODE_PIN_OFFSET
     else:
         lane_areas = level_areas("cde_lane", find_stat("cde_lane", stats), args.lef)
-        lane_die = lane_outline(lane_areas, store_die[1])
+        lane_die = frozen.get("cde_lane") or lane_outline(lane_areas, store_die[1])
         if args.level == "cde_lane":
             plan = block_plan("cde_lane", lane_areas, lane_die)
             plan["node_pin_offset"] = NODE_PIN_OFFSET

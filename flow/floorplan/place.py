@@ -543,16 +543,19 @@ def place_top(floor):
     # Pass-through band: the inner strip of lanes 0 and 2, where a mirrored
     # lane has no pins, and the column between the lane pairs, up to the
     # sensor's keep-out. Only M7 crosses a partition, so the bits run straight
-    # on M7 from the north pins to stage 1 in the center channel, on to stage 2
-    # in the south channel, and over the middle of the node store to the south
-    # pins. The pins take only tracks that no supply strap covers (found when
-    # they are placed, after the grid is built).
+    # on M7 from the north pins to both stages in the center channel, and
+    # from there over lane 2 and the middle of the node store to the south
+    # pins, with their port buffers in the south channel. The pins take only
+    # tracks that no supply strap covers (found when they are placed, after
+    # the grid is built).
     lower = plan["regions"]["spine_lower"]
     band = [lower[0] - plan["node_pin_offset"] + 1.0, min(lower[2], window[0]) - 0.1]
     floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M7"], band[0], band[1])
     floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], band[0], band[1])
 
-    # each stage a block of flops in bit order across the band, held in place
+    # Each stage a block of flops in bit order across the band, held in
+    # place, stage 2 above stage 1. The south channel is left to the
+    # dispatch's wires to lanes 1 and 3 and the node returns to lanes 2 and 3.
     stage1 = floor.matching("u_pass_stage1.*")
     stage2 = floor.matching("u_pass_stage2.*")
     columns = int((band[1] - band[0]) // FLOP_PITCH)
@@ -561,7 +564,9 @@ def place_top(floor):
     x = floor.site(band[0])
     center = plan["regions"]["center_channel"]
     floor.grid(stage1, x, center[1] + ROW_HALO, FLOP_PITCH, rows)
-    floor.grid(stage2, x, south[3] - ROW_HALO - rows * ROW_HEIGHT, FLOP_PITCH, rows)
+    floor.grid(stage2, x, center[1] + ROW_HALO + rows * ROW_HEIGHT, FLOP_PITCH, rows)
+    if center[1] + ROW_HALO + 2 * rows * ROW_HEIGHT > center[3] - ROW_HALO:
+        sys.exit("place: the two pass-through stages do not fit in the center channel")
 
     # Result registers beside the east pins, with a strip for the port
     # buffers. The west stage of the result word sits at the top logic's

@@ -58,43 +58,70 @@ foreach entry $::sram_clocks {
   puts "post_cts: $inst_name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its nearest register"
 }
 
-# A clock gate named in CLOCK_ROOT_GATES (the AXI gate at the top) is fed
-# straight from the clock port. Hung on a leaf of the register tree, its own
-# branch would come on top of that tree's latency.
-if {[info exists ::env(CLOCK_ROOT_GATES)]} {
-  foreach pattern $::env(CLOCK_ROOT_GATES) {
-    foreach inst [$block getInsts] {
-      if {![string match $pattern [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+# A leaf whose registers lie far from its buffer has a slow edge at the far
+# ones: the tree builder clusters the few registers behind a small clock gate
+# loosely. Each far group gets a buffer of its own at its center.
+if {[info exists ::env(CLOCK_LEAF_REACH)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_LEAF_REACH) * $dbu}]
+  set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+  set split 0
+  foreach net [$block getNets] {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
-      set clock_pin [$inst findITerm CLK]
-      set net [$clock_pin getNet]
-      set path {}
-      for {set depth 0} {$depth < 64 && ![llength [$net getBTerms]]} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq ""} {
-          break
-        }
-        lappend path [$driver getName]
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-          break
-        }
-        set net [$input getNet]
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $iterm $x $y]
       }
-      if {![llength [$net getBTerms]]} {
-        error "post_cts: no clock port above [$inst getName]: $path"
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
       }
-      $clock_pin disconnect
-      $clock_pin connect $net
-      puts "post_cts: [$inst getName] moved from behind [llength $path] tree buffers to the root net [$net getName]"
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set name "clock_leaf_split_[incr split]"
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
     }
   }
+  puts "post_cts: $split far register groups split off their leaves"
 }
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
@@ -102,6 +129,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CDE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# at the top, blocks and clock gates are balanced against the registers, and
+# the constraints are read once more for the new mean arrival
+if {[info exists ::env(CLOCK_BALANCE_PORT)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_balance.tcl
+  read_sdc $::env(CDE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # The scan paths need hold delay between neighbours on one leaf. The
 # platform bars every xp cell, the delay cell among them; it is freed for

@@ -71,6 +71,33 @@ proc scan_serpentine {flops stripes} {
 }
 
 set block [ord::get_db_block]
+# A buffer beside a scan port: the ports were buffered before the chains
+# existed. It drives a new net from the given one and returns it, or drives
+# the net given as the last argument.
+proc scan_port_buffer {net name box {output ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no master $::env(SCAN_PORT_BUFFER)"
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block $name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 if {![info exists ::env(SCAN_CHAINS)]} {
   error "scan_stitch: SCAN_CHAINS is not set for [$block getName]"
 }
@@ -109,6 +136,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
+
 # stitch, with a record of every chain for the shift simulation
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set longest 0
@@ -131,6 +160,18 @@ dict for {root indices} $chain_plan {
       set previous [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $previous
     }
+    set loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set first [lindex $loads 0]
+    if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+      # the port's own buffer from port buffering
+      set previous [[[$first getInst] findITerm Y] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [[$first getInst] findITerm Y] connect $previous
+      }
+    } else {
+      set previous [scan_port_buffer $previous "scan_in_buffer_$index" [$scan_in getBBox]]
+    }
     foreach item $order {
       set inst [lindex $item 0]
       set shift_in [$inst findITerm SI]
@@ -144,21 +185,52 @@ dict for {root indices} $chain_plan {
       puts $record "$index [$inst getName]"
     }
 
-    # the RTL ties scan_out low until now
+    # the RTL ties scan_out low until now, through the port's buffer
     set old [$scan_out getNet]
     $scan_out disconnect
-    if {$old ne "NULL"} {
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      set driver ""
+      set others 0
       foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr others
         }
       }
-      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
+      if {$others} {
+        break
       }
+      set next "NULL"
+      if {$driver ne ""} {
+        set driver_master [[$driver getMaster] getName]
+        if {[string match BUF* $driver_master]} {
+          set next [[$driver findITerm A] getNet]
+        } elseif {![string match TIE* $driver_master]} {
+          break
+        }
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old
+      set old $next
     }
-    $scan_out connect $previous
+    # a gate held by scan_en keeps the chain's end off the pin in functional mode
+    if {[info exists ::env(SCAN_OUT_GATE)]} {
+      set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+      if {$gate_master eq "NULL"} {
+        error "scan_stitch: no master $::env(SCAN_OUT_GATE)"
+      }
+      set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+      $gate setLocation {*}[[lindex $order end 0] getLocation]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_enable
+      set previous [odb::dbNet_create $block "scan_out_gate_$index"]
+      [$gate findITerm Y] connect $previous
+    }
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $scan_out connect $port_net
+    scan_port_buffer $previous "scan_out_buffer_$index" [$scan_out getBBox] $port_net
     set longest [expr {max($longest, [llength $order])}]
     puts "scan_stitch: chain $index on $root, [llength $order] flops"
   }

@@ -100,8 +100,14 @@ set_input_delay {*}$fabric -min 0 [get_ports {fabric_in[*]}]
 set_output_delay {*}$fabric -max 500 [get_ports {fabric_out[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {fabric_out[*]}]
 
-# scan chains: 0 to 37 on core_clk, 38 on axi_clk, 39 on fabric_clk, half a period each way
+# scan chains: 0 to 37 on core_clk, 38 on axi_clk, 39 on fabric_clk, half a
+# period each way. The flow leaves scan_en free, so it would time the chains'
+# ends at the core period; they switch only in shift mode, so the flow gets
+# the budget of the 10 ns shift period.
 set scan_budget [expr {$period / 2}]
+if {$mode eq "flow"} {
+  set scan_budget [expr {$scan_budget - 9 * $period}]
+}
 set core_chains {}
 for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_chains "scan_in\[$chain\]"

@@ -27,8 +27,15 @@ step() {
 
 netlists=()
 databases=()
+# the flow variant that holds a level's final database, after its ECO
+final_results() {
+  local variant
+  variant=$(awk -v level="$1" '$1 == level {print $2}' flow/final_variants.txt)
+  echo "$build/$1/results/asap7/$1/${variant:-base}"
+}
+
 for level in cde_lane cde_node_store cde_top; do
-  databases+=(--database "$level=$build/$level/results/asap7/$level/base/6_final.odb")
+  databases+=(--database "$level=$(final_results "$level")/6_final.odb")
 done
 
 for level in "${levels[@]}"; do
@@ -36,7 +43,7 @@ for level in "${levels[@]}"; do
     cde_lane|cde_node_store|cde_top) ;;
     *) echo "FAIL $level: not a level of this design"; exit 1 ;;
   esac
-  results=$build/$level/results/asap7/$level/base
+  results=$(final_results "$level")
   netlists+=(--netlist "$level=$results/6_final.v")
   echo "== $level layout"
   if [ -f "$results/6_final.odb" ]; then

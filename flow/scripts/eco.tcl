@@ -1,0 +1,381 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc setting {name default} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc read_parasitics {} {
+  foreach entry $::env(ECO_SPEF) {
+    lassign [split $entry =] corner file
+    if {![file exists $file]} {
+      error "eco: no parasitics for corner $corner at $file"
+    }
+    read_spef -corner $corner $file
+  }
+}
+
+# worst of rise and fall at one corner, in the library's time unit
+proc pin_slew {pin corner} {
+  set scenes [list [sta::find_scene $corner]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set slew [$vertex slew_scenes_string $transition $scenes max 0 4]
+      if {![string is double -strict $slew]} {
+        error "eco: no slew at [get_full_name $pin] for corner $corner ($slew)"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# clock pins of registers, macros aside
+proc clock_sinks {} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  return $sinks
+}
+
+# sinks over the limit, grouped by the instance that drives their net
+proc slow_leaves {corner limit} {
+  set leaves [dict create]
+  foreach pin [dict values [clock_sinks]] {
+    set slew [pin_slew $pin $corner]
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco: [get_full_name $pin] at $slew ps has no single driving pin"
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+      dict set leaves $name $slew
+    }
+  }
+  return $leaves
+}
+
+proc worst_sink_slew {inst_name sinks corner} {
+  set worst 0.0
+  set output [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[dict exists $sinks [get_full_name $pin]]} {
+      set worst [expr {max($worst, [pin_slew $pin $corner])}]
+    }
+  }
+  return $worst
+}
+
+# ports in the patterns whose net meets logic without a buffer between
+proc unbuffered_ports {patterns} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set buffered 1
+      foreach iterm [$net getITerms] {
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        set is_buffer [expr {$cell ne "" && [get_property $cell is_buffer]}]
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && !$is_buffer} {
+          set buffered 0
+        }
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$is_buffer} {
+          set buffered 0
+        }
+      }
+      if {!$buffered} {
+        lappend ports [get_full_name $port]
+      }
+    }
+  }
+  return $ports
+}
+
+proc report_round {label} {
+  set corner [setting ECO_CLOCK_CORNER typical]
+  set leaves [slow_leaves $corner [setting ECO_CLOCK_LIMIT 60]]
+  puts "eco $label: setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
+    [dict size $leaves] clock leaves over at $corner ($leaves),\
+    unbuffered ports: [unbuffered_ports [setting ECO_PORTS {scan_in* scan_out*}]]"
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc inst_place {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc inst_pins {inst} {
+  set pins [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+# the routed database and the parasitics it was judged with
+set source_dir [file join [file dirname $::env(RESULTS_DIR)] [setting ECO_FROM base]]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $source_dir/6_final.odb
+log_cmd read_sdc $source_dir/6_final.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Without sign-off parasitics the flow's own extraction stands in, the same
+# for every corner, because the kit has one set of rules.
+if {![env_var_exists_and_non_empty ECO_SPEF]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco_source.spef
+  set ::env(ECO_SPEF) {}
+  foreach corner $::env(CORNERS) {
+    lappend ::env(ECO_SPEF) "$corner=$::env(OBJECTS_DIR)/eco_source.spef"
+  }
+}
+foreach corner $::env(CORNERS) {
+  if {[lsearch -glob $::env(ECO_SPEF) "$corner=*"] < 0} {
+    error "eco: ECO_SPEF names no parasitics for corner $corner"
+  }
+}
+read_parasitics
+report_round before
+
+# incremental routing
+remove_fillers
+log_cmd global_route -start_incremental
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# the resizer legalizes a new buffer through the placer, which crashes
+# (SIGFPE in pointOffMacro) until check_placement has built its grid
+check_placement
+
+set places [dict create]
+set connections [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [inst_place $inst]
+  dict set connections [$inst getName] [inst_pins $inst]
+}
+
+# clock leaves over the limit, resized to reach the target below it
+# A resized leaf is rerouted, and a macro's clock pin on it can then move by
+# far more than any estimate shows (an SRAM came 51 ps earlier). Leaves under
+# the limit are therefore left alone.
+set clock_corner [setting ECO_CLOCK_CORNER typical]
+set clock_limit [setting ECO_CLOCK_LIMIT 60]
+set clock_slew [setting ECO_CLOCK_SLEW 55]
+set ladder [setting ECO_CLOCK_BUFFERS {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+set sinks [clock_sinks]
+dict for {name slew} [slow_leaves $clock_corner $clock_limit] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
+    error "eco: $name ($master) drives registers at $slew ps and is no buffer to resize"
+  }
+  set candidates [lrange $ladder [expr {[lsearch -exact $ladder $master] + 1}] end]
+  set fixed 0
+  foreach candidate $candidates {
+    replace_cell $name $candidate
+    set worst [worst_sink_slew $name $sinks $clock_corner]
+    puts "eco: $name $master to $candidate, worst sink [format %.1f $worst] ps (was [format %.1f $slew])"
+    if {$worst <= $clock_slew} {
+      set fixed 1
+      break
+    }
+  }
+  if {!$fixed} {
+    error "eco: no buffer in {$ladder} brings the sinks of $name ($master) under $clock_slew ps"
+  }
+}
+
+# The edits below are timed with estimates from the global routes. Reading
+# the parasitics again keeps every net not yet touched at its extracted value.
+estimate_parasitics -global_routing
+read_parasitics
+
+# port buffers
+set port_buffer [setting ECO_PORT_BUFFER BUFx2_ASAP7_75t_R]
+foreach name [unbuffered_ports [setting ECO_PORTS {scan_in* scan_out*}]] {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name eco_port_buffer -net_name eco_port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
+      -buffer_name eco_port_buffer -net_name eco_port_net
+  }
+  puts "eco: buffered $name"
+}
+
+# slew and setup
+repair_design_helper
+log_cmd repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 5] \
+  -repair_tns 100 -skip_buffer_removal -verbose
+
+# hold, with the delay cell freed as in the tree stage
+set hold_cells [get_lib_cells -quiet [setting ECO_HOLD_CELLS */HB1xp67_ASAP7_75t_*]]
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
+log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
+if {[llength $hold_cells]} {
+  set_dont_use $hold_cells
+}
+
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [dict get $places $name] eq [inst_place $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_round placed
+
+# nets whose pins changed or moved
+set touched [dict create]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pins [inst_pins $inst]
+  if {![dict exists $places $name] || [dict get $places $name] ne [inst_place $inst]} {
+    lappend moved $inst
+    dict for {pin net} $pins {
+      dict set touched $net 1
+    }
+    continue
+  }
+  set before [dict get $connections $name]
+  dict for {pin net} $pins {
+    if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
+      dict set touched $net 1
+    }
+  }
+  dict for {pin net} $before {
+    if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+      dict set touched $net 1
+    }
+  }
+}
+
+# The edits above already leave most of these nets without wires, so the
+# count destroyed here can be small or nil.
+puts "eco: [llength $moved] cells new, resized or moved,\
+  [destroy_wires [dict keys $touched]] of [dict size $touched] touched nets unrouted"
+
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# detailed routing, with the stage's own options
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set route_args [concat \
+  [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] \
+  [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) : $additional_args}]]
+
+# A pin of an untouched net beside a moved cell can lose its access point
+# (DRT-1231). The nets of every cell within the halo of a moved one are then
+# unrouted too and the router runs once more.
+if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set halo [expr {round([setting ECO_ROUTE_HALO 2] * [$block getDbUnitsPerMicron])}]
+  set neighbours [dict create]
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
+          || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+        continue
+      }
+      dict for {pin net} [inst_pins $other] {
+        dict set neighbours $net 1
+      }
+    }
+  }
+  puts "eco: detailed routing stopped ($message), [destroy_wires [dict keys $neighbours]] nets beside moved cells unrouted"
+  log_cmd detailed_route {*}$route_args
+}
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set iteration 0
+  while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iteration
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+
+# fill and supplies
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
