@@ -54,5 +54,8 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = M2
 
+# finishing: no net may share an instance's name in the written netlist
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/unique_net_names.tcl
+
 # finishing: the kit's SRAMs and the sensor come as abstracts only
 export GDS_ALLOW_EMPTY = (fakeram.*|droop_thermal_sensor)

@@ -99,3 +99,30 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 57,765 (CUGR)
      - 17,031 (first iteration, 30%)
      - 337.4 x 542.2 um
+   * - node store ECO, whole run (second-pass.rst)
+     - 38e3cb9
+     - GDS, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +1.2 (FF)
+     -
+     - 0
+     - 28,919 cells
+   * - lane rebuilt on packed arrays (second-pass.rst)
+     - 38e3cb9
+     - GDS
+     - +9.8
+     -
+     - -26.8
+     -
+     - 0
+     - 86,774 cells, 55.2%
+   * - top, stages and shared wires in the center channel (second-pass.rst)
+     - this commit
+     - detailed routing, four passes
+     - -131 (after the tree)
+     -
+     - -249.6 (flow reading)
+     - 36,302
+     - 306
+     -

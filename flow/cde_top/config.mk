@@ -44,6 +44,11 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_fastroute.tcl
 # FastRoute leaves M7 over the partitions unused and sends the nets between
 # them round through the channels; CUGR routes them straight over on M7
 export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -verbose
+# Global routing still overflows in the south channel and the top logic's
+# north west corner, where each detailed routing pass takes about half an
+# hour. The router stops after its fourth pass, with the violations that
+# remain, until those channels are relieved.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # the sensor's window in the grid, its own supply straps and the bump feed points
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn/cde_top_post_pdn.tcl

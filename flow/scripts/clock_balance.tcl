@@ -349,7 +349,7 @@ proc balance_delay_root {} {
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $net
-    set pad_net [odb::dbNet_create $block $name]
+    set pad_net [odb::dbNet_create $block "${name}_net"]
     $pad_net setSigType CLOCK
     [$pad findITerm Y] connect $pad_net
     $input disconnect
@@ -491,7 +491,7 @@ foreach {phase passes} {block 4 root 1 gate 4 final 1} {
         $feed setLocation $x $y
         $feed setPlacementStatus PLACED
         [$feed findITerm A] connect $tap
-        set feed_net [odb::dbNet_create $block $name]
+        set feed_net [odb::dbNet_create $block "${name}_net"]
         $feed_net setSigType CLOCK
         [$feed findITerm Y] connect $feed_net
         $clock connect $feed_net
@@ -591,7 +591,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       $pad setLocation $x $y
       $pad setPlacementStatus PLACED
       [$pad findITerm A] connect $net
-      set pad_net [odb::dbNet_create $block $pad_name]
+      set pad_net [odb::dbNet_create $block "${pad_name}_net"]
       $pad_net setSigType CLOCK
       [$pad findITerm Y] connect $pad_net
       $clock disconnect

@@ -110,7 +110,7 @@ if {[info exists ::env(CLOCK_LEAF_REACH)]} {
       set buffer [odb::dbInst_create $block $leaf_master $name]
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
       $branch setSigType CLOCK
       foreach entry $group {
         set iterm [lindex $entry 0]

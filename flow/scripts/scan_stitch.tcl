@@ -87,7 +87,7 @@ proc scan_port_buffer {net name box {output ""}} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   if {$output eq ""} {
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_net"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $output
@@ -225,7 +225,7 @@ dict for {root indices} $chain_plan {
       $gate setPlacementStatus PLACED
       [$gate findITerm A] connect $previous
       [$gate findITerm B] connect $scan_enable
-      set previous [odb::dbNet_create $block "scan_out_gate_$index"]
+      set previous [odb::dbNet_create $block "scan_out_gate_${index}_net"]
       [$gate findITerm Y] connect $previous
     }
     set port_net [odb::dbNet_create $block "scan_out_port_$index"]
