@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``cde_top`` is a hard macro of about 246 x 393 um with its job, tree-load,
+``cde_top`` is a hard macro of 349.5 x 559.4 um with its job, tree-load,
 AXI4-Lite, clock, reset and test pins on the west edge, the result pins on
 the east edge, and the fabric pass-through entering north and leaving south.
 It uses every metal layer up to M9, so nothing of the SoC may route over it.

@@ -793,8 +793,8 @@ The synthesized design replaced the first estimates. The lane synthesized
 to 12,956 um2 (9,493 um2 of cells), and its cells grew about 6% to
 placement. The outline script (``flow/floorplan/outline.py``) therefore
 sizes the lane at 151.6 x 177.1 um (ratio 1.17), the node store at
-205.2 x 146.9 um (ratio 1.40), and the top at 337.4 x 542.2 um (ratio
-1.61). The table keeps the planned estimates for the arithmetic, and the
+205.2 x 146.9 um (ratio 1.40), and the top at 349.5 x 559.4 um (ratio
+1.60). The table keeps the planned estimates for the arithmetic, and the
 placed sizes are those of the flow. From RTL freeze on, the two partition
 outlines are fixed at these sizes (``flow/floorplan/frozen_outlines.json``),
 so that a later synthesis of a partition leaves its abstract and the top's
@@ -802,19 +802,22 @@ floorplan as they are. The flow keeps the rows 2 um clear of
 every block, so the south channel has only about 6.5 um of rows.
 
 The cell areas include scan insertion and repair. The top's width is two
-lanes and the 30 um pass-through column between them. Its height is two
-lane rows, the center channel, the south channel and the node store, and
-the lane outline is solved so that the top comes out 1.6 times as tall as
-it is wide.
+lanes, the 30 um pass-through column between them and a 6.05 um column at
+the west and east edges. Its height is two lane rows, the center channel,
+the south channel and the node store, and the center channel takes what
+the 1.6 ratio leaves. The edge columns are there for the center channel:
+without them it is 25.9 um tall, and every wire from west to east in it
+must pass the sensor's keep-out in about 3 um above or below it. With them
+it is 43.2 um tall.
 
 .. code-block:: text
 
                   north: fabric_in, fabric_clk (M3, M7)
-      +--------------------+------+--------------------+  y = 542
+      +--------------------+------+--------------------+  y = 559
       | u_lane_0 (MY)      | pass | u_lane_1 (R0)      |
       | SRAMs on north     |      | SRAMs on north     |
       | ctrl pins   node   |      |   node   ctrl pins |
-      +--------------------+      +--------------------+  y = 363
+      +--------------------+      +--------------------+  y = 380
       | sensor_if, droop   |st 1+2|[SENSOR] keep-out   |
       +--------------------+      +--------------------+  y = 337
       | u_lane_2 (MY)      | pass | u_lane_3 (R0)      |
@@ -826,7 +829,8 @@ it is wide.
       | top  |      u_node_store 205 x 147      | east |
       | logic|  lane 2/0 pins    lane 3/1 pins  | logic|
       +------+----------------------------------+------+  y = 0
-      x = 0  66                                 271    337
+      x = 0  72                                 277    349
+      (a 6.05 um column runs along the west and east edges beside the lanes)
                   south: fabric_out (M7, over the node store)
    west: job, tree load, AXI, clocks, resets, test      east: result
 
@@ -859,8 +863,9 @@ Channels and regions
    wires that run along it. Both pass-through stages sit in the center
    channel across the pass-through band, stage 2 above stage 1, because
    the south channel's 6.5 um of rows could not take stage 2 with its
-   inverters and hold buffers. The center channel is 25.9 um
-   tall, the sensor's 16 um and its 4 um placement keep-out on each side.
+   inverters and hold buffers. The center channel is 43.2 um
+   tall, which leaves about 11.6 um above and below the sensor's routing
+   keep-out.
    The dispatcher, register and load logic sit in the 64 x 147 um region
    west of the node store, next to the west pins, and the east stage of the
    result word in the region east of it, beside the result pins.
@@ -878,6 +883,24 @@ Routing between partitions
    on the north edge over the column, and leaves the center channel on M7
    over lane 2's inner strip and the middle of the node store, where no
    other top wire crosses. Its pins take only tracks that no supply strap covers.
+
+Repeaters between partitions
+   Repair places a long wire's repeaters on its straight path, and where
+   that path lies over a partition the legalizer moves them to the nearest
+   rows, up to 40 um aside, so that the wire runs out and back along a
+   channel. The top's wiring plan (``flow/scripts/cde_top_port_buffers.tcl``,
+   after the first repair) therefore places these repeaters itself. Each
+   node wire between the node store and lanes 0 and 1 gets a BUFx12f in the
+   south channel under the node store's pin and one in the center channel
+   under the lane's pin, and the M7 span between them (about 200 um) is
+   kept from later repair. The wires that the dispatcher and exit combine
+   share between lanes 1 and 3 leave their source for a buffer in the center
+   channel under lane 0's pin, run east along the center channel to a buffer
+   under lane 1's pin, and drop on M7 to lane 3. The fabric_out port
+   buffers sit in the south channel under their pins, and the chains that
+   repair built toward their first place are rebuilt from there. The SDC
+   sets the cells' 320 ps slew limit on the whole design, because the
+   partitions' timing views carry no pin limits.
 
 Sensor
 ~~~~~~

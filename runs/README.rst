@@ -126,3 +126,66 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 36,302
      - 306
      -
+   * - lane, whole run on the renamed netlist (third-pass.rst)
+     - this commit
+     - GDS, whole sign-off (OPEN)
+     - +9.8
+     - 0
+     - -4.3 (FF)
+     -
+     - 0
+     - 83,506 cells, 55.2%
+   * - lane ECO for hold (third-pass.rst)
+     - this commit
+     - stopped in detailed routing
+     -
+     -
+     - +6.0 (flow reading)
+     -
+     - 13,944 (third pass)
+     -
+   * - top, first whole run (third-pass.rst)
+     - database of ce2d207's flow
+     - GDS, whole sign-off (FAIL)
+     - -2,444
+     - -245,200
+     - -624.1
+     - 36,302
+     - 306 (router), 61 (deck)
+     - 22,702 cells
+   * - top, run a: slew limit, repair after the tree (third-pass.rst)
+     - this commit
+     - global routing
+     -
+     -
+     -
+     - 99,100
+     -
+     -
+   * - top, run b: port chains rebuilt, node wires anchored (third-pass.rst)
+     - this commit
+     - global routing
+     - -1,602
+     - -138,337
+     - -128.7 (flow reading)
+     - 16,523
+     -
+     -
+   * - top, run c: edge columns, 43.2 um center channel (third-pass.rst)
+     - this commit
+     - global routing
+     - -1,255
+     - -94,073
+     - -295.5 (flow reading)
+     - 12,230
+     -
+     - 349.5 x 559.4 um
+   * - top, runs d and e: every crossing anchored (third-pass.rst)
+     - not kept
+     - global routing
+     - -2,207 and -2,695
+     -
+     - -1,632 and -1,509
+     - 19,729 and 21,387
+     -
+     -

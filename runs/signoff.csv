@@ -1,4 +1,19 @@
 name,figure,value
+cde_lane,bench_cycles,38314
+cde_lane,bench_mult_columns,9
+cde_lane,bench_pair_tests_per_kcycle,846
+cde_lane,cell_area_um2,11074.8
+cde_lane,core_area_um2,26503.2
+cde_lane,die_area_um2,26857.1
+cde_lane,excepted_endpoints,0
+cde_lane,exceptions,4
+cde_lane,hold_slack_ns,-0.004298
+cde_lane,period_ns,1
+cde_lane,power_mw,43.0003
+cde_lane,setup_slack_ns,0.009839
+cde_lane,synth_cells,75209
+cde_lane,timed_endpoints,44264
+cde_lane,wire_length_um,460412
 cde_node_store,bench_cycles,38314
 cde_node_store,bench_mult_columns,9
 cde_node_store,bench_pair_tests_per_kcycle,846
@@ -14,3 +29,20 @@ cde_node_store,setup_slack_ns,0.010923
 cde_node_store,synth_cells,20637
 cde_node_store,timed_endpoints,19404
 cde_node_store,wire_length_um,415865
+cde_top,bench_cycles,38314
+cde_top,bench_mult_columns,9
+cde_top,bench_pair_tests_per_kcycle,846
+cde_top,cell_area_um2,3174.31
+cde_top,core_area_um2,179139
+cde_top,die_area_um2,182920
+cde_top,excepted_endpoints,1646
+cde_top,exceptions,6
+cde_top,hold_slack_ns,-0.624125
+cde_top,max_delays_ns,11
+cde_top,pair_tests_per_kcycle_at_12_columns,1128
+cde_top,period_ns,1
+cde_top,power_mw,95.6945
+cde_top,setup_slack_ns,-2.44368
+cde_top,synth_cells,10632
+cde_top,timed_endpoints,18318
+cde_top,wire_length_um,901256

@@ -1442,8 +1442,9 @@ module cde_tb;
       flagged += int'(scene_expect[0][k][OVERFLOW]);
     if (flagged == 0)
       fail("deep scene has no overflowing pose");
+    // every deep pose has one beat, so each overflow is one thread
     reg_read(STACK_OVERFLOWS_ADDR, overflows);
-    if (overflows < flagged)
+    if (overflows != flagged)
       fail($sformatf("STACK_OVERFLOWS reads %0d, %0d poses overflowed", overflows, flagged));
   endtask
 
@@ -1721,8 +1722,8 @@ module cde_tb;
         @(core_cb);
       wait_core(8);
       reg_read(STATUS_ADDR, status);
-      if (status[7:4] != SLOT_ROUND_POSES || !status[3])
-        fail($sformatf("STATUS %08h with %s poses from %0d held by droop, expected %0d poses and the stall",
+      if (status != {24'd0, 4'(SLOT_ROUND_POSES), 4'b1101})
+        fail($sformatf("STATUS %08h with %s poses from %0d held by droop, expected %0d poses, stall and tree valid",
                        status, scene_name[slot], first, SLOT_ROUND_POSES));
       cde_tb_pkg::droop = 1'b0;
       wait_drained("held round");
@@ -1756,6 +1757,16 @@ module cde_tb;
 
     // pairs that one low bit of a stored world box, or one step of margin, moves across the edge
     load_scene(1, "edge");
+    load_tree(1, ++tree);
+    held_rounds(1, tree);
+
+    // pairs one unit from the pre-test's edge, which the columns cannot separate
+    load_scene(1, "reach");
+    load_tree(1, ++tree);
+    held_rounds(1, tree);
+
+    // a thread killed in the columns decides as the thread below it ends its own pose
+    load_scene(1, "kills");
     load_tree(1, ++tree);
     held_rounds(1, tree);
   endtask

@@ -36,3 +36,7 @@ export CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
+
+# scripted ECO on the routed lane: hold inside the block reads a few ps worse
+# in flat timing than in the block's own run
+export ECO_HOLD_MARGIN = 6

@@ -66,6 +66,12 @@ export CLOCK_BALANCE_PORT = core_clk
 export CLOCK_BALANCE_BLOCKS = $(PARTITIONS)
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_DELAY = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_REACH = 50
+# Repair after the tree, with buffer removal off: it took out the center
+# channel repeaters of the wires shared by lanes 1 and 3, and nothing
+# repaired the slew of the wires that were left.
+export POST_CTS_REPAIR_DESIGN = 1
+export SKIP_BUFFER_REMOVAL = 1
 # repair after global routing buffers long wires over the partitions, where
 # the legalizer finds no row (DPL-0036); timing is repaired after the tree
 export SKIP_INCREMENTAL_REPAIR = 1

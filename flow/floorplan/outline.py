@@ -52,6 +52,11 @@ SENSOR_KEEPOUT = 2.0
 SENSOR_OFFSET = 29.0
 SPINE = down(2 * (SENSOR_OFFSET - SENSOR_SIZE[0] / 2 - SENSOR_KEEPOUT), GRID_X)
 SOUTH_CHANNEL = 9.72
+# Columns at the die's west and east edges widen the top, and with its ratio
+# fixed the center channel grows from 25.9 to 43.2 um. Every wire from west
+# to east in that channel passes the sensor's routing keep-out, which left
+# about 3 um above and below it at the narrower channel.
+SIDE_COLUMN = 14 * GRID_X
 SOUTH_CHANNEL_MAX = 12.0
 # node pins start east of the sensor keep-out on the lane beside it
 NODE_PIN_OFFSET = round(SENSOR_OFFSET + SENSOR_SIZE[0] / 2 + SENSOR_KEEPOUT - SPINE / 2 + 2.0, 3)
@@ -177,7 +182,7 @@ def lane_outline(areas, node_store_h):
         core_w = die_w - 2 * BLOCK_MARGIN
         core_h = core_need(areas, core_w, core_w, UTILIZATION["cde_lane"]) / core_w
         die_h = core_h + 2 * BLOCK_MARGIN
-        top_w = 2 * die_w + SPINE + 2 * TOP_MARGIN
+        top_w = 2 * die_w + SPINE + 2 * TOP_MARGIN + 2 * SIDE_COLUMN
         top_h = 2 * die_h + center + SOUTH_CHANNEL + node_store_h + 2 * TOP_MARGIN
         return TOP_RATIO * top_w - top_h
 
@@ -200,11 +205,11 @@ def top_columns(lane_w, store_w, on_track=True):
     # A mirrored lane's M5 pins stay on the top's M5 tracks (offset 0.012,
     # pitch 0.048) only if its origin plus its width is an odd multiple of
     # 0.024; otherwise the clock pin, with its wide rule, has no access point.
-    x_west = TOP_MARGIN
+    x_west = round(TOP_MARGIN + SIDE_COLUMN, 4)
     if on_track and round((x_west + lane_w) / 0.024) % 2 == 0:
         x_west = round(x_west + 0.024, 4)
-    x_east = round(TOP_MARGIN + lane_w + SPINE, 4)
-    middle = TOP_MARGIN + lane_w + SPINE / 2
+    x_east = round(TOP_MARGIN + SIDE_COLUMN + lane_w + SPINE, 4)
+    middle = TOP_MARGIN + SIDE_COLUMN + lane_w + SPINE / 2
     store_x = down(middle - store_w / 2, GRID_X)
     return x_west, x_east, store_x
 
@@ -231,7 +236,7 @@ def partition_size(name, derived, lefs):
 def top_floorplan(lane, node_store, top_areas):
     lane_w, lane_h = lane
     store_w, store_h = node_store
-    width = round(2 * lane_w + SPINE + 2 * TOP_MARGIN, 4)
+    width = round(2 * lane_w + SPINE + 2 * TOP_MARGIN + 2 * SIDE_COLUMN, 4)
     x0, x_east, store_x = top_columns(lane_w, store_w)
     y0 = TOP_MARGIN
     y_lower = down(y0 + store_h + SOUTH_CHANNEL_MAX, GRID_Y)

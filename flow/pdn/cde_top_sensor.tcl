@@ -77,7 +77,7 @@ if {$vss_tap == ""} {
   utl::error PDN 902 "no VSS M9 strap east of the sensor window"
 }
 
-# one M8 strap a supply pin, from the pin east to its M9 strap
+# one M8 strap a supply pin, from the pin to its M9 strap
 set cut [expr {round(0.228 * $dbu)}]
 dict set m9_span VDDA [list [expr {$bump_x - $strap_width / 2}] [expr {$bump_x + $strap_width / 2}]]
 dict set m9_span VSS $vss_tap
@@ -90,7 +90,10 @@ foreach net_name {VDDA VSS} {
   lassign [lindex $boxes [expr {[llength $boxes] / 2}]] pin_layer px1 py1 px2 py2
   set y [expr {($py1 + $py2) / 2}]
   lassign [dict get $m9_span $net_name] m9_x1 m9_x2
-  odb::dbSBox_create $swire [$tech findLayer M8] $px1 [expr {$y - $strap_width / 2}] $m9_x2 [expr {$y + $strap_width / 2}] STRIPE
+  # the M9 strap can lie on either side of the pin
+  set strap_x1 [expr {min($px1, $m9_x1)}]
+  set strap_x2 [expr {max($px2, $m9_x2)}]
+  odb::dbSBox_create $swire [$tech findLayer M8] $strap_x1 [expr {$y - $strap_width / 2}] $strap_x2 [expr {$y + $strap_width / 2}] STRIPE
   for {set x [expr {$px1 + $via_step / 2}]} {$x < $px2} {incr x $via_step} {
     drop_to_pin $swire $x $y $pin_layer
   }

@@ -403,6 +403,14 @@ proc balance_state {sink means target} {
 set wire_delay [dict create]
 set taps [dict create]
 set tolerance 25.0
+
+# A gate or leaf moved to a far net got a clock wire of 160 um through the
+# south channel, which routed at 1.3 ns of slew. Their taps are kept within
+# reach. A block's branch starts at a buffer of its own, so it is exempt.
+set reach inf
+if {[info exists ::env(CLOCK_BALANCE_REACH)]} {
+  set reach $::env(CLOCK_BALANCE_REACH)
+}
 set feed_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 foreach {phase passes} {block 4 root 1 gate 4 final 1} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -469,6 +477,9 @@ foreach {phase passes} {block 4 root 1 gate 4 final 1} {
         }
         lassign $location x y
         set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+        if {$kind ne "block" && $distance > $reach} {
+          continue
+        }
         # an early tap can be padded, a late one cannot
         set predicted [expr {$net_arrival + $per_micron * $distance + $latency - $target}]
         set cost [expr {$predicted > 0 ? 3 * $predicted : -$predicted}]

@@ -139,11 +139,17 @@ if {[info exists ::env(CLOCK_BALANCE_PORT)]} {
   estimate_parasitics -placement
 }
 
+# At the top the tree is rebuilt by hand, and nothing repairs slew after it
+# unless asked: global routing's repair is off there (see its config).
+if {[info exists ::env(POST_CTS_REPAIR_DESIGN)] && $::env(POST_CTS_REPAIR_DESIGN)} {
+  repair_design_helper
+}
+
 # The scan paths need hold delay between neighbours on one leaf. The
 # platform bars every xp cell, the delay cell among them; it is freed for
 # hold repair alone, where one takes the place of two or three buffers.
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 50
-detailed_placement
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
 global_connect
 check_placement -verbose

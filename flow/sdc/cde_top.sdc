@@ -48,6 +48,11 @@ if {![info exists ::env(CDE_NO_DRIVERS)]} {
 }
 set_load 10 [all_outputs]
 
+# The partitions' timing views carry no pin limits, so the wires into them
+# were left unbuffered (1.7 ns of slew at a lane's pose pin after the tree).
+# The cells' own limit is set for the whole design.
+set_max_transition 320 [current_design]
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

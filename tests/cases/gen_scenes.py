@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the bench, free, slots, deep, small, probe and edge scenes for the testbench."""
+"""Writes the bench, free, slots, deep, small, probe, edge, reach and kills scenes for the testbench."""
 
 import argparse
 import math
@@ -255,18 +255,26 @@ def write_hex(path, words, digits, notes=None):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_scene(out, name, tree_beats, job_words):
+def write_scene(out, name, tree_beats, job_words, round_poses=None):
+    """With round_poses, the pair tests are counted only over rounds of that many poses without a collision,
+    which is all that the bench can read from PAIR_TESTS when rounds mix free and colliding poses."""
     outcomes = model.run_jobs_detail(tree_beats, job_words)
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "tree.hex", tree_beats, 64)
     write_hex(folder / "jobs.hex", job_words, 64)
     write_hex(folder / "expect.hex", [outcome.word for outcome in outcomes], 8)
-    free_tests = sum(outcome.pair_tests for outcome in outcomes if outcome.pair_tests is not None)
+    if round_poses:
+        rounds = [outcomes[first:first + round_poses] for first in range(0, len(outcomes), round_poses)]
+        free_tests = sum(sum(outcome.pair_tests for outcome in poses) for poses in rounds
+                         if all(outcome.pair_tests is not None for outcome in poses))
+        note = "pair tests of rounds without collision"
+    else:
+        free_tests = sum(outcome.pair_tests for outcome in outcomes if outcome.pair_tests is not None)
+        note = "pair tests of free poses"
     collisions = sum(1 for outcome in outcomes if outcome.result.collision)
     meta = [len(tree_beats), len(job_words), len(outcomes), free_tests, collisions]
-    write_hex(folder / "meta.hex", meta, 8,
-              ["tree beats", "job beats", "poses", "pair tests of free poses", "poses with collision"])
+    write_hex(folder / "meta.hex", meta, 8, ["tree beats", "job beats", "poses", note, "poses with collision"])
     return outcomes
 
 
@@ -824,11 +832,18 @@ def scene_edge(out):
              + range_pairs(rng, trees))
     outside = (model.IDENTITY, [30000, 30000, 30000], trees.add_link([20, 20, 20]))
     separated = [pair for pair in pairs if not trees.collides(pair)]
-    separated += separated[:-len(separated) % (2 * SLOT_BEATS)]
     touching = [pair for pair in pairs if trees.collides(pair)]
-    touching += touching[:len(touching) % 2]
+    rounds = [[[pair] * SLOT_BEATS] * SLOT_POSES for pair in bits] + slot_rounds(separated, touching, outside)
+    tree_beats = load_beats(trees.link_nodes, trees.env_nodes)
+    return write_scene(out, "edge", tree_beats, round_jobs(rounds))
 
-    rounds = [[[pair] * SLOT_BEATS] * SLOT_POSES for pair in bits]
+
+def slot_rounds(separated, touching, outside):
+    """Separated pairs go eight to a round, each on every lane once. A touching pair goes at one beat of a
+    pose, beside links outside the environment, and takes each lane in turn over four poses."""
+    separated = separated + separated[:-len(separated) % (2 * SLOT_BEATS)]
+    touching = touching + touching[:len(touching) % 2]
+    rounds = []
     for first in range(0, len(separated), 2 * SLOT_BEATS):
         group = separated[first:first + 2 * SLOT_BEATS]
         rounds.append([[group[SLOT_BEATS * (pose // SLOT_BEATS) + (beat + pose) % SLOT_BEATS]
@@ -840,28 +855,245 @@ def scene_edge(out):
             pair = touching[first + pose // SLOT_BEATS]
             poses.append([outside] * beat + [pair] + [outside] * (SLOT_BEATS - 1 - beat))
         rounds.append(poses)
+    return rounds
 
+
+def round_jobs(rounds):
     jobs = []
     pose_id = 0
     for poses in rounds:
         for beats in poses:
             for number, (rotation, translation, root) in enumerate(beats):
                 jobs.append(model.JobBeat(rotation, translation, pose_id, number, root,
-                                          number == 0, number == SLOT_BEATS - 1))
+                                          number == 0, number == len(beats) - 1))
             pose_id = (pose_id + 1) % 256
-    tree_beats = load_beats(trees.link_nodes, trees.env_nodes)
-    return write_scene(out, "edge", tree_beats, [model.pack_job(beat) for beat in jobs])
+    return [model.pack_job(beat) for beat in jobs]
+
+
+# pairs one unit from the pre-test's edge, on links whose rotations are so small that the multiplier columns
+# separate nothing, so that the pre-test alone decides and one unit of reach or one quarter of a rotation
+# entry turns the verdict
+
+REACH_TRIES = 3000
+REACH_SEPARATED = 16
+REACH_TOUCHING = 8
+REACH_WIDTH = 22
+REACH_SPACING = 12000
+SMALL_ENTRIES = (0, 0, 0, 1, -1, 2, -3, 5, -8, 13, -21, 40, -64, 100, -127, 200, -255, 256, -257, 300, -512)
+
+
+def forced(value, bit, level, width):
+    """A value of the given width with one bit forced, read back signed if the width is 12."""
+    word = value & ((1 << width) - 1)
+    word = word | (1 << bit) if level else word & ~(1 << bit)
+    if width == 12 and word >> 11:
+        word -= 1 << 12
+    return word
+
+
+REACH_FAULTS = ([(kind, axis, bit, level) for kind in ("link_reach", "env_reach") for axis in range(3)
+                 for bit in range(REACH_WIDTH) for level in (0, 1)]
+                + [(kind, entry, bit, level) for kind in ("link_rotation", "env_rotation") for entry in range(9)
+                   for bit in range(12) for level in (0, 1)])
+
+
+def pretest_clearance(world_box, env_node):
+    """Per world axis: four times the distance, the link reach and the environment reach, and the margin."""
+    W, w, a = world_box
+    B, b, e = env_node.rotation, env_node.center, env_node.half_extent
+    D = [b[k] - w[k] for k in range(3)]
+    reaches = [(4 * abs(D[k]), sum(a[i] * model.quarter(W[k][i]) for i in range(3)),
+                sum(e[j] * model.quarter(B[k][j]) for j in range(3))) for k in range(3)]
+    return reaches, 4 * model.margin(a, e, D)
+
+
+def pretest_faults(world_box, env_node, faults):
+    """The faults, each one register bit of the pre-test forced, that turn the pre-test's verdict."""
+    reaches, margin = pretest_clearance(world_box, env_node)
+    clear = [distance - link - env - margin for distance, link, env in reaches]
+    separated = any(value > 0 for value in clear)
+    turned = set()
+    for fault in faults:
+        kind, index, bit, level = fault
+        moved = list(clear)
+        if kind == "link_reach":
+            moved[index] += reaches[index][1] - forced(reaches[index][1], bit, level, REACH_WIDTH)
+        elif kind == "env_reach":
+            moved[index] += reaches[index][2] - forced(reaches[index][2], bit, level, REACH_WIDTH)
+        else:
+            row, column = divmod(index, 3)
+            matrix, half = (world_box.W, world_box.a) if kind == "link_rotation" else (env_node.rotation,
+                                                                                          env_node.half_extent)
+            entry = matrix[row][column]
+            moved[row] -= half[column] * (model.quarter(forced(entry, bit, level, 12)) - model.quarter(entry))
+        if any(value > 0 for value in moved) != separated:
+            turned.add(fault)
+    return turned
+
+
+def reach_trees(rng):
+    """An environment root over six leaves, one on each half axis, whose reaches along every world axis take
+    all four values modulo 4, and one-node link trees."""
+    while True:
+        root = Box((0, 0, 0), (25000, 25000, 25000))
+        for axis in range(3):
+            for sign in (-1, 1):
+                center = [sign * REACH_SPACING if k == axis else 0 for k in range(3)]
+                rotation = model.IDENTITY if not root.children else random_rotation(rng)
+                root.children.append(Box(center, [rng.randint(15, 1500) for _ in range(3)], rotation))
+        residues = [{sum(leaf.half_extent[j] * model.quarter(leaf.rotation[k][j]) for j in range(3)) % 4
+                     for leaf in root.children} for k in range(3)]
+        if all(len(values) == 4 for values in residues):
+            break
+    env_nodes = flatten(root)
+    link_nodes = [model.Node([0, 0, 0], [rng.randint(10, 2000) for _ in range(3)], model.IDENTITY)
+                  for _ in range(6)]
+    link_nodes.append(model.Node([0, 0, 0], [20, 20, 20], model.IDENTITY))
+    return env_nodes, link_nodes
+
+
+def reach_candidates(rng, env_nodes, link_nodes):
+    """A small rotation, a link, an environment leaf and a world axis, and the pairs on both sides of the
+    pre-test's edge along that axis: the last in contact and the first separated."""
+    links = dict(enumerate(link_nodes))
+    envs = dict(enumerate(env_nodes))
+    leaves = [index for index, node in envs.items() if node.leaf]
+    rotation = [[rng.choice(SMALL_ENTRIES) for _ in range(3)] for _ in range(3)]
+    root = rng.randrange(len(link_nodes) - 1)
+    leaf = envs[rng.choice(leaves)]
+    axis = rng.randrange(3)
+    sign = rng.choice((-1, 1))
+
+    def pair(distance):
+        return rotation, [leaf.center[k] - (sign * distance if k == axis else 0) for k in range(3)], root
+
+    def separated(distance):
+        rotation, translation, _ = pair(distance)
+        reaches, margin = pretest_clearance(model.transform(rotation, translation, links[root]), leaf)
+        distance, link, env = reaches[axis]
+        return distance - link - env > margin
+
+    near, far = 0, 3 * REACH_SPACING // 4
+    if separated(near) or not separated(far):
+        return []
+    while far - near > 1:
+        middle = (near + far) // 2
+        if separated(middle):
+            far = middle
+        else:
+            near = middle
+    found = []
+    for distance, collision in ((near, True), (far, False)):
+        candidate = pair(distance)
+        world_box = model.transform(rotation, candidate[1], links[root])
+        _, sides = model.axis_values(world_box, leaf)
+        if any(left > right for left, right in sides):
+            continue
+        if model.traverse(*candidate, links, envs).collision != collision:
+            continue
+        found.append((candidate, collision, world_box, leaf))
+    return found
+
+
+def scene_reach(out):
+    """Pairs chosen greedily from random candidates so that together they show every reach bit and quarter
+    count of the pre-test that a pair in range can show, the two lowest reach bits first, with contact pairs
+    and separated pairs packed as in the edge scene."""
+    rng = random.Random(47)
+    env_nodes, link_nodes = reach_trees(rng)
+    pool = []
+    for _ in range(REACH_TRIES):
+        for pair, collision, world_box, leaf in reach_candidates(rng, env_nodes, link_nodes):
+            pool.append((pair, collision, pretest_faults(world_box, leaf, REACH_FAULTS)))
+
+    def weight(faults):
+        return sum(4 if kind.endswith("reach") and bit < 2 else 1 for kind, _, bit, _ in faults)
+
+    left = set(REACH_FAULTS)
+    chosen = {True: [], False: []}
+    for collision, budget in ((False, REACH_SEPARATED), (True, REACH_TOUCHING)):
+        while len(chosen[collision]) < budget:
+            pair, _, faults = max((entry for entry in pool if entry[1] == collision),
+                                  key=lambda entry: weight(entry[2] & left))
+            if not faults & left:
+                break
+            chosen[collision].append(pair)
+            left -= faults
+    missing = sorted(fault for fault in left if fault[0].endswith("reach") and fault[2] < 2)
+    if missing:
+        raise RuntimeError(f"no pre-test pair for the low reach bits {missing}")
+    outside = (model.IDENTITY, [30000, 30000, 30000], len(link_nodes) - 1)
+    tree_beats = load_beats(link_nodes, env_nodes)
+    rounds = slot_rounds(chosen[False], chosen[True], outside)
+    return write_scene(out, "reach", tree_beats, round_jobs(rounds))
+
+
+# a thread killed while its pair is in the columns decides in the cycle in which the thread below it, of
+# another pose, ends
+
+KILL_SPACING = 3000
+KILL_LEAVES = 8
+KILL_TRIES = 200000
+
+
+def kill_pair(rng, links, envs, leaf, axis):
+    """A link placed so that its walk tests every environment leaf and the given leaf is separated by the
+    given axis of the columns, or touches it when the axis is None."""
+    target = envs[1 + leaf]
+    for _ in range(KILL_TRIES):
+        rotation = random_rotation(rng) if rng.random() < 0.5 else model.IDENTITY
+        direction = [rng.randint(-1000, 1000) for _ in range(3)]
+        norm = max(1, max(abs(value) for value in direction))
+        distance = rng.randint(0, 900)
+        pair = (rotation, [target.center[k] + direction[k] * distance // norm for k in range(3)], 0)
+        thread = model.traverse(*pair, links, envs)
+        tested = [record for record in thread.tests if record.env == 1 + leaf]
+        if axis is None and thread.collision and tested:
+            return pair
+        if axis is not None and not thread.collision and tested and tested[0].axis == axis:
+            return pair
+    raise RuntimeError(f"no pair at leaf {leaf} for axis {axis}")
+
+
+def scene_kills(out):
+    """Rounds of eight poses that fill every thread slot. On every lane, thread 2 ends its pose clear with a
+    column exit at the last leaf, thread 3 is killed by thread 4 of its own eight-beat pose while its pair is
+    in the columns, and the other slots hold links outside the environment. A status write of the killed
+    thread that landed on thread 2 would then show as a killed report for a live pose. The exit axis of
+    thread 2 moves its end by one cycle a round, over a range that was found in simulation to include the
+    cycle of thread 3's decision."""
+    rng = random.Random(5)
+    root = Box((0, 0, 0), (20000, 20000, 20000))
+    for number in range(KILL_LEAVES):
+        root.children.append(Box((KILL_SPACING * number - 10500, 0, 0), [rng.randint(150, 400) for _ in range(3)],
+                                 random_rotation(rng)))
+    env_nodes = flatten(root)
+    link_nodes = [model.Node([0, 0, 0], [100, 60, 80], model.IDENTITY),
+                  model.Node([0, 0, 0], [20, 20, 20], model.IDENTITY)]
+    links = dict(enumerate(link_nodes))
+    envs = dict(enumerate(env_nodes))
+
+    outside = (model.IDENTITY, [30000, 30000, 30000], 1)
+    killed = kill_pair(rng, links, envs, 5, 12)
+    killer = kill_pair(rng, links, envs, 4, None)
+    rounds = []
+    for axis in range(3, 15):
+        ender = kill_pair(rng, links, envs, 7, axis)
+        poses = [[outside] * 4, [outside] * 4, [ender] * 4, [killed] * 4 + [killer] * 4]
+        rounds.append(poses + [[outside] * 3] * 4)
+    tree_beats = load_beats(link_nodes, env_nodes)
+    return write_scene(out, "kills", tree_beats, round_jobs(rounds), SLOT_POSES)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=HERE)
-    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small", "probe", "edge"],
-                        help="bench (also writes free and slots), deep, small, probe, edge")
+    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small", "probe", "edge", "reach", "kills"],
+                        help="bench (also writes free and slots), deep, small, probe, edge, reach, kills")
     args = parser.parse_args()
     for scene in args.scenes:
         {"bench": scene_bench, "deep": scene_deep, "small": scene_small, "probe": scene_probe,
-         "edge": scene_edge}[scene](args.out)
+         "edge": scene_edge, "reach": scene_reach, "kills": scene_kills}[scene](args.out)
     return 0
 
 

@@ -21,56 +21,66 @@ Runs that decided something are recorded in `runs/`.
 
 **Not signed off.** RTL freeze was declared at commit c13b3c3; the RTL
 changes after it (scan port gating at the top, packed arrays in the lane)
-name their reasons in their commit. The node store gives **SIGNOFF PASS**
-after its scripted ECO. The lane was rebuilt on the fixed RTL and routed
-clean, but its whole run could not read the final netlist (nets named like
-their buffers); the flow now renames them, and the run is to be repeated.
-The top is routed with 306 detailed routing violations left after a capped
-fourth pass; its GDS, whole sign-off run and flat timing are still to come.
+name their reasons in their commit. Every level now has a GDS and a whole
+`signoff run` on record in `runs/signoff.csv`:
+
+* node store: **SIGNOFF PASS** after its scripted ECO;
+* lane: **SIGNOFF OPEN**, 25 checks passed, with two items open (its size,
+  and hold -4.3 ps at FF on three shift paths);
+* top: **SIGNOFF FAIL** on the database routed in the second pass, for the
+  faults that `runs/third-pass.rst` traces (unrepeated wires into the
+  partitions, a far clock tap, the sensor's supply straps, routing stopped
+  after four passes). The flow has been changed for each, and the rebuilt
+  top has been judged at global routing so far (see the table).
+
 Open items stand in `signoff/pending`; the passes are recorded in
-`runs/first-full-pass.rst` and `runs/second-pass.rst`.
+`runs/first-full-pass.rst`, `runs/second-pass.rst` and `runs/third-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, every level | every run passes | all pass at every level | this commit, `signoff run --only bench` | closed |
+| Testbench on RTL, every level | every run passes | all pass at every level | this commit, `signoff run` of each level | closed |
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | bench workload run | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
-| Coverage of lines and branches | 90% | top 99.85 / 99.79%, lane 100 / 100%, node store 100 / 100% | 5bcb6f8 and the store run of this commit | closed |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, node store pass; lane 25 / 15 after the RTL fix | lane: `signoff run signoff/cde_lane.toml` of 38e3cb9 | open (lane) |
-| Node store, whole sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +10.9 ps SS, hold +1.2 ps FF, clock slew 59.3 ps TT, IR, DRC, LVS clean) | 38e3cb9, `signoff run signoff/cde_node_store.toml --record` on the ECO variant | closed |
-| Lane, whole sign-off | SIGNOFF PASS | rebuilt lane: setup +9.8 ps SS, hold -26.8 ps on one `scan_in` path; netlist checks could not read the netlist | 38e3cb9, `signoff run signoff/cde_lane.toml` | open |
-| Top, whole sign-off | SIGNOFF PASS | not run: routed with 306 violations, GDS pending | | open |
-| Top clock balance | partitions and gates at the registers' mean | every sink within 25 ps of the mean at SS; ungated registers 484 to 765 ps at FF | 38e3cb9, flow log 4_1_cts | open at FF |
-| Top global routing | no overflow | 36,302 (CUGR), from 57,765 | 38e3cb9 plus the center channel repeaters of this commit | open |
-| Flat timing across levels | met, both modes, SS and FF | first pass: setup -331.6 ps, hold -103.7 ps; not rerun | c13b3c3, `make flat-timing` | open |
-| Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (first pass) | `scripts/scan_shift_sim.py` | open for the rebuilt lane |
-| Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py` | closed |
-| Lane utilization | 52% | 55.2% (7,669 hold buffers) | `scripts/targets/layout.py`, rebuilt lane | open |
-| Node store utilization | 50% | 50.9% | `scripts/targets`, first pass | closed |
-| Outlines | top 1.6:1 tall, lane at most 2:1, node store at most 1.5:1 | 337.4 x 542.2 um (1.607), 151.6 x 177.1 (1.17), 205.2 x 146.9 (1.40), partitions frozen | `scripts/targets` | closed |
-| Plain top channels | at most 12 um | south channel 10.8 um | `flow/floorplan/outline.py` | closed at placement |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 29.0 um east; routed keep-out not checked | `scripts/targets` | open |
-| SLVT share | at most 35% | lane 15.0%, node store 0% (first pass); top 13.4% (synthesis) | `scripts/targets` | closed for the partitions |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | node store alone passes; top not run | `signoff` ir check | open |
-| Cells against the sheet | lane 22,000, node store 20,000, top 12,000 | lane 86,774, node store 28,919 after routing; top 9,815 at synthesis | `scripts/targets` | open (lane) |
+| Coverage of lines and branches | 90% | top 99.85 / 99.79%, lane 100 / 100%, node store 100 / 100% | whole runs of this commit | closed |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | lane 28 / 15, node store 27 / 15, top 28 / 18 | lane: whole run of this commit; node store and top: `--only mutants` with this commit's bench | closed |
+| Node store, whole sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +10.9 ps SS, hold +1.2 ps FF, clock slew 59.3 ps TT) | 38e3cb9, ECO variant, `--record` | closed |
+| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup +9.8 ps SS, hold -4.3 ps FF (3 endpoints), size open | this commit, `signoff run signoff/cde_lane.toml --record` | open |
+| Top, whole sign-off | SIGNOFF PASS | FAIL: setup -2.444 ns, hold -0.624 ns, 345 slew pins, VDDA cut off, 306 routing violations, 61 DRC markers | database of ce2d207's flow, `signoff run signoff/cde_top.toml --record` in this pass | open |
+| Top global routing | no overflow | 12,230 (CUGR), from 36,302; setup -1,255 ps at global routing | this commit, run c of `runs/third-pass.rst` | open |
+| Top clock balance | partitions and gates at the registers' mean | every sink within 25 ps of the mean at SS; not read at FF on the rebuilt top | this commit, flow log 4_1_cts | open at FF |
+| Flat timing across levels | met, both modes, SS and FF | setup -3,586.5 ps, hold -624.1 ps at SS (first top sign-off database) | `make flat-timing`, `runs/third-pass-flat-timing.txt` | open |
+| Scan shift through every chain | every chain shifts | lane 8 of 8 (rebuilt lane), node store 4 of 4, top 40 of 40 | `scripts/scan_shift_sim.py` | closed |
+| Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, this commit | closed |
+| Lane utilization | 52% +- 3 | 55.2% (7,669 hold buffers) | `scripts/targets`, rebuilt lane | open |
+| Node store utilization | 50% +- 3 | 50.9% | `scripts/targets` | closed |
+| Outlines | top 1.6:1 tall, lane at most 2:1, node store at most 1.5:1 | top 349.5 x 559.4 um (1.601) in the rebuilt flow, 337.4 x 542.2 (1.607) in the signed run; 151.6 x 177.1 (1.17), 205.2 x 146.9 (1.40), partitions frozen | `flow/floorplan/outline.py`, `scripts/targets` | closed |
+| Plain top channels | at most 12 um | south channel 10.8 um; the spine between the lane columns is 29.8 um | `scripts/targets` | open (spine) |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 28.9 um; no cell within 4 um, no foreign shape within 2 um (routed top) | `scripts/targets` | closed |
+| SLVT share | at most 35% | lane 15.6%, node store 0%, top 10.6% | `scripts/targets` | closed |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | VDD 2.05% (top 1.80 + lane 0.25), 2.12% with the node store; VDDA cut off | `scripts/targets` on the whole runs | open |
+| Cells against the sheet | lane 22,000, node store 20,000, top 12,000 | lane 83,506, node store 28,922, top 22,702 after routing | `scripts/targets` | open (lane, top) |
 
 The picture above is the top after the clock tree in the first pass.
 
 ## Cell counts
 
-Synthesized by the flow (ASAP7, LVT/RVT/SLVT at SS, buffers included), and
+Synthesized by the flow (ASAP7, LVT/RVT/SLVT at SS, buffers included) and
 after routing, against the sheet's estimates. The lane is far over its
 estimate: at 9 columns the separating-axis unit, the quarter-step pre-test,
 the transform unit and eight threads' boxes need it, and nothing was padded
-or cut (`runs/lane-size.rst`). Scan hold buffers added 12,357 cells to it
-after stitching.
+or cut (`runs/lane-size.rst`). Scan hold buffers added 7,669 cells to the
+rebuilt lane after stitching.
 
 | Level | Sheet | Synthesized | After routing |
 |---|---|---|---|
-| lane (each of 4) | 22,000 | 75,771 | 88,864 |
-| node store | 20,000 | 20,645 | 28,919 |
-| top, own logic | 12,000 | 9,815 | not routed |
-| unique | 54,000 | 106,231 | |
+| lane (each of 4) | 22,000 | 75,209 | 83,506 |
+| node store | 20,000 | 20,637 | 28,922 |
+| top, own logic | 12,000 | 10,632 | 22,702 |
+| unique | 54,000 | 106,478 | 135,130 |
+
+Synthesized counts are signoff's `synth_cells` (`runs/signoff.csv`), and
+after-routing counts those of `scripts/targets` (macros aside), both on the
+databases of the whole runs in the status table.
 
 ## CI
 
