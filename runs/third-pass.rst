@@ -142,9 +142,67 @@ partitions too, three lanes stayed deep on the tree and the root took 15
 delay stages; partitions are now exempt, since each hangs from a buffer of
 its own.
 
+Top: run c routed
+-----------------
+
+Run c was taken to GDS with the flow of this commit. Detailed routing,
+stopped after its fourth pass as before, went 8,521, 1,245, 896 and 272
+violations (second pass: 13,500, 2,115, 1,400 and 306). The picture
+``cde_top-routed.png`` is the flow's own routing image of this database,
+scaled down with ImageMagick's ``convert``. Every check but bench, coverage,
+mutants and drc was run on it first (``third-pass-top-rebuilt.txt``), and
+flat timing (``third-pass-flat-timing-rebuilt.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - First database
+     - Run c
+   * - structure, macros, grid, equiv, gatesim
+     - structure, macros and grid fail
+     - pass
+   * - setup, SS (signoff)
+     - -2.444 ns, 558 endpoints
+     - -1.618 ns, 268 endpoints
+   * - output setup, SS
+     - -1.276 ns
+     - -0.325 ns
+   * - hold, SS and FF
+     - -624 and -576 ps
+     - -40 and -126 ps
+   * - port skew, SS
+     - 536 ps
+     - 76 ps
+   * - pins over the slew limit, SS
+     - 345 (worst 3.10 ns)
+     - 445 (worst 5.15 ns)
+   * - pins over capacitance, SS
+     - 63
+     - 2
+   * - routing violations
+     - 306
+     - 272
+   * - LVS shorts
+     - 12
+     - 2
+   * - IR drop VDD / VSS / VDDA
+     - 1.80% / 9.53% / cut off
+     - 1.44% / 10.24% / 9.29%
+   * - flat timing setup, hold at SS
+     - -3,586.5 / -624.1 ps
+     - -1,618.4 / -40.3 ps
+
+The node returns to lanes 0 and 1, which missed by 944.9 ps, now meet with
+103.9 ps to spare. The worst setup paths left are the pass-through inputs
+(a north pin driving 117.8 fF to its first buffer) and the pose wires to
+lanes 1 and 3, which global routing still sends round in the center
+channel. The worst slews are on ``scan_mode`` into lanes 0 and 1, a wide net
+that the wiring plan leaves to repair. The sensor's VSS and VDDA now reach
+their grids but drop 10.2% and 9.3% over their single M8 straps.
+
 Not run
 -------
 
-The top at run c has not been through a whole sign-off run; see the status
-table in the README for how far it got. The lane ECO is unfinished. The
-total IR drop with the lane uses the lane's whole run of this pass.
+The deck ran on the first top database only, until the whole run of run c
+that follows this record. The lane ECO is unfinished.

@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![top after the clock tree: four lanes, the node store (south), the pass-through column between the lane pairs and the sensor east of it](runs/cde_top-cts.png)
+![top after routing: four lanes, the node store (south), the pass-through column between the lane pairs, the sensor east of it in the center channel, and the M7 crossings over the lanes](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in four documents: the Specification, the
 Interface (ports and registers), the Design review and the Integration notes.
@@ -30,8 +30,10 @@ name their reasons in their commit. Every level now has a GDS and a whole
 * top: **SIGNOFF FAIL** on the database routed in the second pass, for the
   faults that `runs/third-pass.rst` traces (unrepeated wires into the
   partitions, a far clock tap, the sensor's supply straps, routing stopped
-  after four passes). The flow has been changed for each, and the rebuilt
-  top has been judged at global routing so far (see the table).
+  after four passes). The flow has been changed for each. The rebuilt top
+  passes structure, grid, macros and gatesim, and its setup miss fell from
+  2.44 to 1.62 ns and its hold miss from 624 to 40 ps at SS; it still fails
+  slack, slew, IR drop at the sensor and routing.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst` and `runs/third-pass.rst`.
@@ -45,22 +47,23 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | lane 28 / 15, node store 27 / 15, top 28 / 18 | lane: whole run of this commit; node store and top: `--only mutants` with this commit's bench | closed |
 | Node store, whole sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +10.9 ps SS, hold +1.2 ps FF, clock slew 59.3 ps TT) | 38e3cb9, ECO variant, `--record` | closed |
 | Lane, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup +9.8 ps SS, hold -4.3 ps FF (3 endpoints), size open | this commit, `signoff run signoff/cde_lane.toml --record` | open |
-| Top, whole sign-off | SIGNOFF PASS | FAIL: setup -2.444 ns, hold -0.624 ns, 345 slew pins, VDDA cut off, 306 routing violations, 61 DRC markers | database of ce2d207's flow, `signoff run signoff/cde_top.toml --record` in this pass | open |
-| Top global routing | no overflow | 12,230 (CUGR), from 36,302; setup -1,255 ps at global routing | this commit, run c of `runs/third-pass.rst` | open |
+| Top, whole sign-off | SIGNOFF PASS | first database: FAIL, setup -2.444 ns, hold -0.624 ns, 345 slew pins, VDDA cut off, 306 routing violations, 61 DRC markers | database of ce2d207's flow, `signoff run signoff/cde_top.toml --record` in this pass | open |
+| Top, rebuilt, every check but bench, coverage, mutants and drc | SIGNOFF PASS | setup -1.618 ns, hold -0.126 ns (FF), 445 slew pins, port skew 76 ps, IR VSS 10.2% and VDDA 9.3% at the sensor, 272 routing violations, 2 LVS shorts | this commit, run c, `runs/third-pass-top-rebuilt.txt` | open |
+| Top global routing | no overflow | 12,230 (CUGR), from 36,302; detailed routing 272 violations after four passes | this commit, run c of `runs/third-pass.rst` | open |
 | Top clock balance | partitions and gates at the registers' mean | every sink within 25 ps of the mean at SS; not read at FF on the rebuilt top | this commit, flow log 4_1_cts | open at FF |
-| Flat timing across levels | met, both modes, SS and FF | setup -3,586.5 ps, hold -624.1 ps at SS (first top sign-off database) | `make flat-timing`, `runs/third-pass-flat-timing.txt` | open |
+| Flat timing across levels | met, both modes, SS and FF | rebuilt top: setup -1,618.4 ps, hold -40.3 ps at SS, -1,243.4 and -125.7 ps at FF (first database: -3,586.5 and -624.1 ps at SS) | this commit, `make flat-timing`, `runs/third-pass-flat-timing-rebuilt.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8 (rebuilt lane), node store 4 of 4, top 40 of 40 | `scripts/scan_shift_sim.py` | closed |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, this commit | closed |
 | Lane utilization | 52% +- 3 | 55.2% (7,669 hold buffers) | `scripts/targets`, rebuilt lane | open |
 | Node store utilization | 50% +- 3 | 50.9% | `scripts/targets` | closed |
 | Outlines | top 1.6:1 tall, lane at most 2:1, node store at most 1.5:1 | top 349.5 x 559.4 um (1.601) in the rebuilt flow, 337.4 x 542.2 (1.607) in the signed run; 151.6 x 177.1 (1.17), 205.2 x 146.9 (1.40), partitions frozen | `flow/floorplan/outline.py`, `scripts/targets` | closed |
 | Plain top channels | at most 12 um | south channel 10.8 um; the spine between the lane columns is 29.8 um | `scripts/targets` | open (spine) |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 28.9 um; no cell within 4 um, no foreign shape within 2 um (routed top) | `scripts/targets` | closed |
-| SLVT share | at most 35% | lane 15.6%, node store 0%, top 10.6% | `scripts/targets` | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | VDD 2.05% (top 1.80 + lane 0.25), 2.12% with the node store; VDDA cut off | `scripts/targets` on the whole runs | open |
-| Cells against the sheet | lane 22,000, node store 20,000, top 12,000 | lane 83,506, node store 28,922, top 22,702 after routing | `scripts/targets` | open (lane, top) |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 28.9 um; no cell within 4 um, no foreign shape within 2 um (rebuilt top, routed) | `scripts/targets`, this commit | closed |
+| SLVT share | at most 35% | lane 15.6%, node store 0%, top 8.7% (rebuilt) | `scripts/targets` | closed |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | rebuilt top: VDD 1.69% (top 1.44 + lane 0.25), 1.76% with the node store; VDDA 9.29% at the sensor (first database: VDD 2.05%, VDDA cut off) | signoff's ir check on each level | open (VDDA) |
+| Cells against the sheet | lane 22,000, node store 20,000, top 12,000 | lane 83,506, node store 28,922, top 22,651 after routing | `scripts/targets` | open (lane, top) |
 
-The picture above is the top after the clock tree in the first pass.
+The picture above is the rebuilt top after routing (the flow's routing image, scaled down).
 
 ## Cell counts
 
@@ -75,8 +78,8 @@ rebuilt lane after stitching.
 |---|---|---|---|
 | lane (each of 4) | 22,000 | 75,209 | 83,506 |
 | node store | 20,000 | 20,637 | 28,922 |
-| top, own logic | 12,000 | 10,632 | 22,702 |
-| unique | 54,000 | 106,478 | 135,130 |
+| top, own logic | 12,000 | 10,632 | 22,651 |
+| unique | 54,000 | 106,478 | 135,079 |
 
 Synthesized counts are signoff's `synth_cells` (`runs/signoff.csv`), and
 after-routing counts those of `scripts/targets` (macros aside), both on the
