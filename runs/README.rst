@@ -189,3 +189,12 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 19,729 and 21,387
      -
      -
+   * - top, run c routed, whole run (third-pass.rst)
+     - this commit
+     - GDS, whole sign-off (OPEN)
+     - -1,618
+     - -93,790
+     - -125.7 (FF)
+     - 12,230
+     - 272 (router), 45 (deck)
+     - 22,651 cells, 349.5 x 559.4 um

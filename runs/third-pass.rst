@@ -150,8 +150,8 @@ stopped after its fourth pass as before, went 8,521, 1,245, 896 and 272
 violations (second pass: 13,500, 2,115, 1,400 and 306). The picture
 ``cde_top-routed.png`` is the flow's own routing image of this database,
 scaled down with ImageMagick's ``convert``. Every check but bench, coverage,
-mutants and drc was run on it first (``third-pass-top-rebuilt.txt``), and
-flat timing (``third-pass-flat-timing-rebuilt.txt``):
+mutants and drc was run on it first, then its whole run, and flat timing
+(``third-pass-flat-timing-rebuilt.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,14 @@ channel. The worst slews are on ``scan_mode`` into lanes 0 and 1, a wide net
 that the wiring plan leaves to repair. The sensor's VSS and VDDA now reach
 their grids but drop 10.2% and 9.3% over their single M8 straps.
 
+Its whole run followed (``third-pass-top-rebuilt.txt``): SIGNOFF OPEN, 21
+checks passed, every failure on the pending list. The deck found 45 markers
+in five rules (38 M6 bends, 4 M4 bends, one V4, V5 and V6 spacing each), at
+the violations that detailed routing left. The VDD drop with the lane is
+1.69%, under the 2% target.
+
 Not run
 -------
 
-The deck ran on the first top database only, until the whole run of run c
-that follows this record. The lane ECO is unfinished.
+The lane ECO is unfinished. Detailed routing of the top has not been run
+past its fourth pass.

@@ -27,13 +27,13 @@ name their reasons in their commit. Every level now has a GDS and a whole
 * node store: **SIGNOFF PASS** after its scripted ECO;
 * lane: **SIGNOFF OPEN**, 25 checks passed, with two items open (its size,
   and hold -4.3 ps at FF on three shift paths);
-* top: **SIGNOFF FAIL** on the database routed in the second pass, for the
-  faults that `runs/third-pass.rst` traces (unrepeated wires into the
-  partitions, a far clock tap, the sensor's supply straps, routing stopped
-  after four passes). The flow has been changed for each. The rebuilt top
-  passes structure, grid, macros and gatesim, and its setup miss fell from
-  2.44 to 1.62 ns and its hold miss from 624 to 40 ps at SS; it still fails
-  slack, slew, IR drop at the sensor and routing.
+* top: **SIGNOFF OPEN**, 21 checks passed, on the top rebuilt with this
+  flow. The first whole run, on the database routed in the second pass,
+  failed for the faults that `runs/third-pass.rst` traces (unrepeated wires
+  into the partitions, a far clock tap, the sensor's supply straps, a stale
+  lane abstract), and the flow has been changed for each. The setup miss
+  fell from 2.44 to 1.62 ns and the hold miss from 624 to 40 ps at SS; slack,
+  slew, IR drop at the sensor, routing, DRC and LVS stay open.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst` and `runs/third-pass.rst`.
@@ -47,8 +47,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | lane 28 / 15, node store 27 / 15, top 28 / 18 | lane: whole run of this commit; node store and top: `--only mutants` with this commit's bench | closed |
 | Node store, whole sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +10.9 ps SS, hold +1.2 ps FF, clock slew 59.3 ps TT) | 38e3cb9, ECO variant, `--record` | closed |
 | Lane, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup +9.8 ps SS, hold -4.3 ps FF (3 endpoints), size open | this commit, `signoff run signoff/cde_lane.toml --record` | open |
-| Top, whole sign-off | SIGNOFF PASS | first database: FAIL, setup -2.444 ns, hold -0.624 ns, 345 slew pins, VDDA cut off, 306 routing violations, 61 DRC markers | database of ce2d207's flow, `signoff run signoff/cde_top.toml --record` in this pass | open |
-| Top, rebuilt, every check but bench, coverage, mutants and drc | SIGNOFF PASS | setup -1.618 ns, hold -0.126 ns (FF), 445 slew pins, port skew 76 ps, IR VSS 10.2% and VDDA 9.3% at the sensor, 272 routing violations, 2 LVS shorts | this commit, run c, `runs/third-pass-top-rebuilt.txt` | open |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed: setup -1.618 ns SS, hold -0.126 ns FF, 445 slew pins, port skew 76 ps, IR VSS 10.2% and VDDA 9.3% at the sensor, 272 routing violations, 45 DRC markers, 2 LVS shorts (first database: FAIL, setup -2.444 ns, hold -0.624 ns) | this commit, run c, `signoff run signoff/cde_top.toml --record`, `runs/third-pass-top-rebuilt.txt` | open |
 | Top global routing | no overflow | 12,230 (CUGR), from 36,302; detailed routing 272 violations after four passes | this commit, run c of `runs/third-pass.rst` | open |
 | Top clock balance | partitions and gates at the registers' mean | every sink within 25 ps of the mean at SS; not read at FF on the rebuilt top | this commit, flow log 4_1_cts | open at FF |
 | Flat timing across levels | met, both modes, SS and FF | rebuilt top: setup -1,618.4 ps, hold -40.3 ps at SS, -1,243.4 and -125.7 ps at FF (first database: -3,586.5 and -624.1 ps at SS) | this commit, `make flat-timing`, `runs/third-pass-flat-timing-rebuilt.txt` | open |
@@ -60,7 +59,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Plain top channels | at most 12 um | south channel 10.8 um; the spine between the lane columns is 29.8 um | `scripts/targets` | open (spine) |
 | Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 28.9 um; no cell within 4 um, no foreign shape within 2 um (rebuilt top, routed) | `scripts/targets`, this commit | closed |
 | SLVT share | at most 35% | lane 15.6%, node store 0%, top 8.7% (rebuilt) | `scripts/targets` | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | rebuilt top: VDD 1.69% (top 1.44 + lane 0.25), 1.76% with the node store; VDDA 9.29% at the sensor (first database: VDD 2.05%, VDDA cut off) | signoff's ir check on each level | open (VDDA) |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | rebuilt top: VDD 1.69% (top 1.44 + lane 0.25), 1.76% with the node store; VDDA 9.29% at the sensor (first database: VDD 2.05%, VDDA cut off) | `scripts/targets` on the whole runs of this commit | open (VDDA) |
 | Cells against the sheet | lane 22,000, node store 20,000, top 12,000 | lane 83,506, node store 28,922, top 22,651 after routing | `scripts/targets` | open (lane, top) |
 
 The picture above is the rebuilt top after routing (the flow's routing image, scaled down).
