@@ -103,21 +103,38 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# hand-off views of each level: GDS, abstract, timing views, netlist, parasitics, constraints
+# hand-off to chip integration: each level's GDS, abstract, timing views,
+# netlist, parasitics and constraints, the sensor's views, and a manifest
 HANDOFF := $(BUILD)/handoff
+SENSOR_VIEWS := $(addprefix views/droop_thermal_sensor/droop_thermal_sensor,.lef _SS.lib _TT.lib _FF.lib _stub.v)
 
 .PHONY: handoff $(foreach level,$(LEVELS),$(level)-handoff)
 handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+	rm -rf $(HANDOFF)/droop_thermal_sensor
+	mkdir -p $(HANDOFF)/droop_thermal_sensor
+	cp $(SENSOR_VIEWS) $(HANDOFF)/droop_thermal_sensor/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(foreach level,$(LEVELS),--level $(level)=$(call variant,$(level)))
 
+# The parasitics are those of the level's last whole sign-off run, so that
+# run must come after the final database is written. The flow's corners
+# slow, typical and fast are handed off as SS, TT and FF.
 $(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
+	rm -rf $(HANDOFF)/$* $(HANDOFF)/manifest.json
 	mkdir -p $(HANDOFF)/$*
 	cp $(call final,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
 	cp $(call final,$*)/$*.lef $(HANDOFF)/$*/$*.lef
-	cp $(foreach corner,slow fast typical,$(call final,$*)/$*_$(corner).lib) $(HANDOFF)/$*/
+	cp $(call final,$*)/$*_slow.lib $(HANDOFF)/$*/$*_SS.lib
+	cp $(call final,$*)/$*_typical.lib $(HANDOFF)/$*/$*_TT.lib
+	cp $(call final,$*)/$*_fast.lib $(HANDOFF)/$*/$*_FF.lib
 	cp $(call final,$*)/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(call final,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
-	cp $(call final,$*)/6_final.sdc $(HANDOFF)/$*/$*.sdc
-	cp flow/sdc/$*.sdc $(HANDOFF)/$*/$*.modes.sdc
+	@for corner in SS TT FF; do \
+		spef=$(SIGNOFF_OUT)/$*/parasitics/$$corner.spef; \
+		if [ ! -s $$spef ]; then echo "handoff: $$spef is missing; run signoff run signoff/$*.toml first"; exit 1; fi; \
+		if [ ! $$spef -nt $(call final,$*)/6_final.odb ]; then echo "handoff: $$spef is older than $(call final,$*)/6_final.odb"; exit 1; fi; \
+		echo cp $$spef $(HANDOFF)/$*/$*_$$corner.spef; \
+		cp $$spef $(HANDOFF)/$*/$*_$$corner.spef || exit 1; \
+	done
+	cp flow/sdc/$*.sdc $(HANDOFF)/$*/$*.sdc
 
 # every level from the checkout to GDS, the sign-off runs and the own scripts
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -127,13 +144,13 @@ signoff:
 	$(MAKE) cde_node_store-finish cde_lane-finish
 	signoff run signoff/cde_node_store.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_node_store || true
 	$(MAKE) cde_node_store-eco
-	$(MAKE) cde_node_store-handoff cde_lane-handoff
+	$(MAKE) cde_node_store-views cde_lane-views
 	$(MAKE) cde_top-finish
-	$(MAKE) cde_top-handoff
 	status=0; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

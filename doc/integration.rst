@@ -1,62 +1,132 @@
 Integration notes
 =================
 
-``cde_top`` is a hard macro of 349.5 x 559.4 um with its job, tree-load,
-AXI4-Lite, clock, reset and test pins on the west edge, the result pins on
-the east edge, and the fabric pass-through entering north and leaving south.
-It uses every metal layer up to M9, so nothing of the SoC may route over it.
-The ports and registers are given in the interface document, and the sizes,
-clocks and budgets are derived in the specification.
+``cde_top`` is a hard macro of 335.664 x 544.32 um (182,709 um2, height over
+width 1.622). Its job, tree-load, AXI4-Lite, clock, reset and test pins are on
+the west edge, the result pins on the east edge, and the 552-bit fabric
+pass-through enters on the north edge and leaves on the south edge. The block
+routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so the
+SoC can route nothing over it. The ports and registers are given in the
+interface document, and the sizes, clocks and budgets are derived in the
+specification.
 
-Hand-off views
---------------
+The floorplan described here is the one built by ``flow/floorplan/outline.py``
+and ``flow/floorplan/place.py`` for the final runs. Positions are those of the
+plan, and the hand-off LEF gives the final position of every pin.
 
-The Makefile builds every view from the signed-off databases. Liberty and SPEF
-are given at the SS and FF corners, and SDC for the ``func`` and ``shift``
-modes.
+Floorplan
+---------
+
+The four lanes stand in two columns with a plain channel (the spine) between
+them. Lanes 0 and 2 are mirrored, so that the west edge of the one lane
+abstract faces the spine in every placement. The node store sits under the
+lanes, with the top's own logic west and east of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``cde_top``
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+     - Size (um)
+   * - ``u_lane_0``
      - ``cde_lane``
+     - 10.392, 362.88
+     - MY
+     - 151.632 x 177.12
+   * - ``u_lane_1``
+     - ``cde_lane``
+     - 173.664, 362.88
+     - R0
+     - 151.632 x 177.12
+   * - ``u_lane_2``
+     - ``cde_lane``
+     - 10.392, 159.84
+     - MY
+     - 151.632 x 177.12
+   * - ``u_lane_3``
+     - ``cde_lane``
+     - 173.664, 159.84
+     - R0
+     - 151.632 x 177.12
+   * - ``u_node_store``
      - ``cde_node_store``
+     - 65.232, 2.16
+     - R0
+     - 205.2 x 146.88
+   * - ``u_sensor``
      - ``droop_thermal_sensor``
-   * - GDS
-     - yes
-     - yes
-     - yes
-     - no (black box)
-   * - LEF (abstract)
-     - yes
-     - yes
-     - yes
-     - yes
-   * - Liberty
-     - SS, FF
-     - SS, FF
-     - SS, FF
-     - SS, TT, FF
-   * - netlist
-     - yes
-     - yes
-     - yes
-     - stub
-   * - SPEF
-     - SS, FF
-     - SS, FF
-     - SS, FF
-     - none
-   * - SDC
-     - ``func``, ``shift``
-     - ``func``, ``shift`` (partition budgets)
-     - ``func``, ``shift`` (partition budgets)
-     - none
+     - 177.822, 341.82
+     - R0
+     - 24 x 16
 
-The GDS of ``cde_top`` contains both partitions, but not the sensor, which
-the SoC merges from the analog team's own layout. Figures that rest on the
-SRAMs' typical-only Liberty views are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Contents
+   * - spine
+     - 11.664 um wide, between the lane columns
+     - the four lanes' control pin groups and their wires (plain channel)
+   * - south channel
+     - 10.8 um tall, y = 149.04 to 159.84 um
+     - node returns to lanes 2 and 3, return repeaters, stage 2 of the
+       pass-through (plain channel)
+   * - center channel
+     - 25.92 um tall, y = 336.96 to 362.88 um
+     - the sensor, return repeaters to lanes 0 and 1, stage 1 of the
+       pass-through
+   * - north strip
+     - 3.78 um tall, y = 540.0 to 543.78 um
+     - the ``fabric_in`` port buffers
+   * - west and east columns
+     - 8.208 um wide, beside the lanes
+     - rows of the top
+   * - top logic
+     - x = 2.16 to 65.232 um, y = 2.16 to 149.04 um
+     - dispatcher, AXI4-Lite registers, tree load, west stage of the result
+   * - east logic
+     - x = 270.432 to 333.504 um, y = 2.16 to 149.04 um
+     - east stage of the result, ``fabric_out`` port buffers
+
+Node returns to lanes 0 and 1 run on M7 over lanes 2 and 3, with a BUFx12f
+in the south channel and one in the center channel on each wire. The
+pass-through runs on M7 in the band x = 272.432 to 323.296 um, over the outer
+part of lanes 1 and 3 and the east logic, where no node wire runs.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place (planned)
+   * - ``job_*``, ``s_axi_*``, ``core_clk``, ``axi_clk_en``, ``core_rst_n``,
+       ``axi_rst_n``, ``tree_*``, ``scan_*`` (708 pins)
+     - west
+     - M4
+     - 0.144 um pitch from y = 55.9 to 157.7 um, beside the top logic, the job
+       stream at the north end and the test ports at the south end
+   * - ``result_*`` (34 pins)
+     - east
+     - M4
+     - 0.144 um pitch, centered on y = 75.6 um, beside the east logic
+   * - ``fabric_clk``, ``fabric_in`` (553 pins)
+     - north
+     - M7
+     - free M7 tracks in x = 272.432 to 323.296 um
+   * - ``fabric_out`` (552 pins)
+     - south
+     - M7
+     - free M7 tracks in x = 272.432 to 323.296 um
+
+The pass-through pins take only M7 tracks that no supply strap covers. The
+fabric's own wires must meet the 500 ps budgets outside the block.
 
 Clocks
 ------
@@ -64,52 +134,103 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Frequency
-     - Requirement
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
    * - ``core_clk``
-     - 1.0 GHz
-     - from the SoC's core clock tree, 10 ns from the tester in ``shift``
-   * - ``axi_clk_en``
-     - every other core cycle
-     - high in the core cycle that ends at each rising edge of the SoC's AXI
-       clock, launched from a ``core_clk`` rising edge
+     - port
+     - 1.0 ns
+     - 10 ns from the tester
+   * - ``axi_clk``
+     - output of ``u_axi_clock_gate``, generated from ``core_clk`` with
+       edges 1, 2 and 5
+     - 2.0 ns, high for 0.5 ns
+     - follows ``core_clk`` (edges 1, 2 and 3)
    * - ``fabric_clk``
-     - 1.0 GHz
-     - the perception fabric's clock, asynchronous to ``core_clk``
+     - port
+     - 1.0 ns, asynchronous to the other two
+     - 10 ns from the tester
 
-The block makes its AXI clock from ``core_clk`` through ``u_axi_clock_gate``,
-so the AXI4-Lite ports are timed against the rising edges of ``core_clk``
-that the enable lets through. These must be the edges of the SoC's AXI clock.
-``axi_clk_en`` reaches the gate's latch with only buffers in between, and its
-setup and hold are checked at that latch. The waveform is in the interface
-document (section The AXI clock). ``axi_clk_en`` must keep running while
-``axi_rst_n`` is asserted.
+``axi_clk`` is the synchronous half-rate clock. The gate hangs from the core
+tree, so both domains share its trunk, and every path between them is timed
+on the 1 ns between adjacent edges. Its enable is the port ``axi_clk_en``,
+which reaches the gate's latch through buffers only. The SoC must drive it
+high in the core cycle that ends at each rising edge of its own AXI clock,
+as drawn in the interface document (section The AXI clock), and keep it
+running while ``axi_rst_n`` is asserted. No logic crosses between
+``fabric_clk`` and the other clocks. Both modes use 30 ps of setup and 10 ps
+of hold uncertainty.
 
-The port budgets are those of the specification's limits: job and tree load
-450 ps in, result 400 ps out, AXI4-Lite 1,000 ps each way, pass-through 500 ps
-each way, all with 0 ps minimum input delay.
+Top port budgets
+----------------
+
+Every delay counts from the mean clock arrival at the block's port registers,
+and every minimum delay is 0. Inputs are timed with a BUFx4_ASAP7_75t_R
+driver and outputs with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+   * - ``job_valid``, ``job_data``, ``tree_valid``, ``tree_data`` (in);
+       ``job_ready``, ``tree_ready`` (out)
+     - ``core_clk``
+     - 450 ps
+   * - ``result_valid``, ``result_data`` (out); ``result_ready`` (in)
+     - ``core_clk``
+     - 400 ps
+   * - ``axi_clk_en`` (in)
+     - ``core_clk``
+     - 400 ps
+   * - ``s_axi_*``, each way
+     - ``axi_clk``
+     - 1,000 ps
+   * - ``fabric_in`` (in), ``fabric_out`` (out)
+     - ``fabric_clk``
+     - 500 ps
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock (see Test)
+     - half the period, 5 ns in ``shift``
+   * - ``scan_en``, ``scan_mode``
+     - ``core_clk``
+     - 0 ps, held in each mode
+   * - ``core_rst_n``, ``axi_rst_n``
+     - asynchronous
+     - at most one core period from the pin to the synchronizer, no hold
+
+``axi_clk_en`` gets 400 ps rather than 450 ps because the gate is clocked at
+the root of the tree, well before the registers' mean arrival.
 
 Resets
 ------
 
-The minimum lengths of ``core_rst_n`` and ``axi_rst_n``, with the clocks
-running, are given in the interface document (section Resets). Either reset
-can be asserted alone. The AXI4-Lite slave keeps responding during a core
-reset.
+Both resets are active low and asynchronous at the pin, and each passes a
+two-flop synchronizer on its own clock. Either can be asserted alone, and the
+AXI4-Lite slave keeps responding during a core reset. The minimum lengths hold
+with the clocks running, and their derivation is in the specification
+(section Resets).
 
-The pass-through has no reset. The fabric's own reset must flush the two
-stages inside the block, so the fabric must hold its bus valid signals low for
-two ``fabric_clk`` cycles after that reset.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - Reset
+     - Minimum length
+     - Condition
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - ``core_clk`` running
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles (8 ``core_clk`` cycles)
+     - ``core_clk`` and ``axi_clk_en`` running
 
-The 40 scan chains appear as ``scan_in[39:0]`` and ``scan_out[39:0]``, with
-``scan_en`` and ``scan_mode``. In ``shift`` the tester drives ``core_clk`` and
-``fabric_clk`` at 100 MHz, and ``scan_in[39]`` is the fabric chain, which
-shifts on ``fabric_clk``. ``scan_mode`` bypasses the reset synchronizers, so
-the tester drives the resets directly.
+The streaming and AXI4-Lite ports stop accepting within 3 cycles of their
+clock after the assertion. In ``scan_mode`` the synchronizers are bypassed
+and the tester drives the resets directly. The pass-through has no reset, so
+the fabric must hold its bus valid signals low for two ``fabric_clk`` cycles
+after its own reset.
 
 Supplies and bumps
 ------------------
@@ -119,76 +240,379 @@ Supplies and bumps
 
    * - Supply
      - Feeds
-     - Bumps
-   * - ``VDD``
-     - all digital logic and SRAMs, 0.7 V
-     - on the 40 um grid over the block
+     - Bumps (assumed)
+   * - ``VDD``, 0.7 V
+     - all logic and SRAMs of every level
+     - the even sites of the 40 um grid
    * - ``VSS``
-     - all logic and the sensor
-     - on the 40 um grid over the block
-   * - ``VDDA``
-     - the sensor only, 0.7 V at 2 mA
-     - two dedicated bumps next to the sensor
+     - all logic, SRAMs and the sensor
+     - the odd sites of the 40 um grid
+   * - ``VDDA``, 0.7 V at 2 mA
+     - the sensor only
+     - two dedicated bumps in the column over the sensor
 
-The grid assumes bumps on a 40 um grid, each a 16 um pad on M9 that the
-block's M9 mesh reaches at several feed points. ``VDDA`` is never joined to
-``VDD`` inside the block, and the SoC must not join them either. ``VSS`` is
-shared.
+The grid assumes bump sites at x = 20 + 40i and y = 20 + 40j um (8 columns,
+14 rows), each a 16 um pad on M9. A site is ``VDD`` where i + j is even and
+``VSS`` where it is odd. ``VDDA`` takes the two sites of the bump column over
+the sensor nearest its center, at (180, 340) and (180, 380) um for the
+planned sensor place, which leaves 55 sites each for ``VDD`` and ``VSS``. The
+SoC's bump map must provide these sites, or the top's IR run must be repeated
+with its own.
 
-Pass-through routing
+``VDD`` and ``VSS`` reach the partitions through M7 stitches onto their M6
+supply stripes. ``VDDA`` runs from a 12 um M9 strap over its two bumps, which
+is the block's ``VDDA`` pin, on M8 straps to a local M7 and M6 grid over the
+sensor's M5 pin. ``VDD`` and ``VSS`` are cut from that column on M8 and M9.
+``VDDA`` is never joined to ``VDD`` inside the block, and the SoC must not
+join them either. The sensor's ``VSS`` pin has a local grid of its own and
+joins the ``VSS`` mesh through M8 straps east of the keep-out.
+
+The IR-drop limit of 2% is shared between the levels because their drops
+add: 1.4% at the top, which also binds ``VDDA``, and 0.6% in each partition.
+At 2 mA, 1.4% of 0.7 V (9.8 mV) allows at most 4.9 ohm from the ``VDDA``
+bumps to the sensor's pin. The sign-off configuration of the top names no
+power sources, so its IR run feeds each net over the block's pins on M9,
+which for ``VDD`` and ``VSS`` are every strap of the M9 mesh and for ``VDDA``
+the strap in the bump column. The feed points under each assumed pad are
+written by the grid script to ``power_sources.toml`` in the top's results
+for a run at the bumps. The sign-off figures on ``VDD`` and ``VSS`` are
+therefore lower than those at discrete bumps.
+
+Layers and keep-outs
 --------------------
 
-The 552 pass-through bits run on M7 from the north pins to both stages in
-the center channel, then over lane 2 and the node store to the south pins,
-through their port buffers in the south channel. The column lies between the
-inner node pins of lanes 0 and 2 and the west edge of the sensor's keep-out,
-and the block's ``fabric_in`` and ``fabric_out`` pins sit in line with it. The
-fabric's own routes must meet the 500 ps budgets outside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power
+   * - ``cde_lane``, ``cde_node_store``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins as M6 stripes
+   * - ``cde_top``
+     - M1 to M7, and only M7 over a partition
+     - M1 and M2 rails and M5 and M6 straps in its own regions, M7 straps
+       that stitch to the partitions' M6 stripes, M8 and M9 mesh
+
+The partitions' abstracts block every layer that they use, so the top's
+wires cross a partition on M7 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Extent
+     - Allowed inside
+   * - sensor placement halo
+     - 4 um around the sensor (173.822 to 205.822 um by 337.82 to 361.82 um)
+     - no cells and no rows
+   * - sensor routing keep-out
+     - 2 um around the sensor, on every layer from M1 to M9
+     - the sensor's own pin routes: signals on M4 from the west, the
+       ``VDDA`` straps and the sensor's own ``VSS`` route
+
+On M1 to M7 the routing keep-out is an obstruction, which on M4 is open west
+of the sensor's pins so that only its own routes enter. On M8 and M9 every
+``VDD`` and ``VSS`` shape is cut from the window. The SoC must draw nothing
+over the window either.
+
+Test
+----
+
+The block has full scan with 40 chains on ``scan_in[39:0]`` and
+``scan_out[39:0]``, with ``scan_en`` and ``scan_mode``. Each chain lies in one
+clock domain and shifts on the rising edge of its clock, which in ``shift`` is
+a 100 MHz clock from the tester on each clock port. While ``scan_en`` is low,
+every ``scan_out`` is 0 and ``scan_in`` is not read. The ``SCAN_CHAINS``
+setting of each level's flow configuration assigns the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - ``scan_in`` bits
+     - Clock
+     - Setting
+   * - lane i (``u_lane_0`` to ``u_lane_3``)
+     - [8i+7:8i]
+     - ``core_clk``
+     - ``core_clk:0-7``
+   * - ``u_node_store``
+     - [35:32]
+     - ``core_clk``
+     - ``core_clk:0-3``
+   * - top, core domain
+     - [37:36]
+     - ``core_clk``
+     - ``core_clk:36-37``
+   * - top, AXI domain
+     - [38]
+     - ``axi_clk``
+     - ``*u_axi_clock_gate*:38``
+   * - top, fabric domain
+     - [39]
+     - ``fabric_clk``
+     - ``fabric_clk:39``
+
+The fabric chain holds the 1,104 pass-through flip-flops. The length of every
+chain is known only after scan stitching in placement, which writes each
+level's chains to ``build/LEVEL/results/asap7/LEVEL/base/scan_chains.txt``.
+``python3 scripts/scan_chain_table.py`` prints the table of all 40 chains from
+those records, and fails if a record is missing or a chain of the flow
+setting is absent from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+   * - ``scan_in[31:0]`` (lanes)
+     - pending, final run of ``cde_lane``
+   * - ``scan_in[35:32]`` (node store)
+     - pending, final run of ``cde_node_store``
+   * - ``scan_in[39:36]`` (top)
+     - pending, final run of ``cde_top``
+
+Partition budgets
+-----------------
+
+One set of budgets holds for all four lane placements, because the four use
+one abstract with the same pins. Each partition port has 650 ps of outside
+delay, which leaves 320 ps inside and at most 300 ps of top wire between two
+partitions, as the specification derives (section Partitions). Delays count
+from the mean clock arrival at the partition's own port registers. The top's
+clock balancing pads each partition's branch until that mean lies within
+20 ps of the mean arrival at the top's ungated registers at SS, and the
+budgets assume it does. The timing views carry the partition's own clock
+insertion from its ``core_clk`` pin, with no source latency.
+
+Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
+10 fF load, both left out of the timing views. Every minimum delay is 0. In
+``shift`` the same delays apply against the 10 ns period.
+
+.. list-table:: ``cde_lane``
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge, layer
+     - Input delay
+     - Output delay
+   * - clock
+     - ``core_clk``
+     - west, M4
+     - clock
+     -
+   * - reset
+     - ``rst_n``
+     - west, M4
+     - 650 ps
+     -
+   * - control in
+     - ``disp_valid``, ``disp_thread``, ``disp_tag``, ``disp_root``,
+       ``disp_pose``, ``kill``, ``stall``
+     - west, M4
+     - 650 ps
+     -
+   * - control out
+     - ``report_valid``, ``report_thread``, ``report_tag``,
+       ``report_status``, ``test_count``
+     - west, M4
+     -
+     - 650 ps
+   * - node request
+     - ``req_valid``, ``req_node``, ``req_thread``, ``req_gen`` (out);
+       ``req_credit`` (in)
+     - south, M5
+     - 650 ps
+     - 650 ps
+   * - node return
+     - ``ret_valid``, ``ret_data``
+     - south, M5
+     - 650 ps
+     -
+   * - test
+     - ``scan_in`` (in), ``scan_out`` (out)
+     - west, M4
+     - 650 ps
+     - 650 ps
+   * - test controls
+     - ``scan_en``, ``scan_mode``
+     - west, M4
+     - 0 ps, held in each mode
+     -
+
+The lane's node group (273 pins) starts 32.168 um from the abstract's west
+edge on the south edge at 0.192 um pitch. ``core_clk`` and the control group
+(213 pins) run north from the south end of the west edge at the same pitch.
+
+.. list-table:: ``cde_node_store``
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge, layer
+     - Input delay
+     - Output delay
+   * - clock
+     - ``core_clk``
+     - west, M4
+     - clock
+     -
+   * - reset
+     - ``rst_n``
+     - west, M4
+     - 650 ps
+     -
+   * - node request, per lane
+     - ``req_valid``, ``req_node``, ``req_thread``, ``req_gen`` (in);
+       ``req_credit`` (out)
+     - north, M5
+     - 650 ps
+     - 650 ps
+   * - node return, per lane
+     - ``ret_valid``, ``ret_data``
+     - north, M5
+     -
+     - 650 ps
+   * - tree load
+     - ``load_valid``, ``load_data`` (in); ``load_busy`` (out)
+     - west, M4
+     - 650 ps
+     - 650 ps
+   * - error injection and counts
+     - ``inject`` (in); ``ecc_corrected``, ``ecc_uncorrectable`` (out)
+     - west, M4
+     - 650 ps
+     - 650 ps
+   * - test
+     - ``scan_in`` (in), ``scan_out`` (out)
+     - west, M4
+     - 650 ps
+     - 650 ps
+   * - test controls
+     - ``scan_en``, ``scan_mode``
+     - west, M4
+     - 0 ps, held in each mode
+     -
+
+The node store's lane pins stand on its north edge directly under each lane's
+node pins, those of the lane behind interleaved at 0.096 um, so that every
+return runs straight north.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every level's views to ``build/handoff/LEVEL/``, the
+sensor's to ``build/handoff/droop_thermal_sensor/``, and
+``build/handoff/manifest.json``. It must run after the whole sign-off run of
+every level, because the parasitics are that run's, and a level's hand-off
+fails if one of its SPEF files is missing or older than the level's final
+database. The final database of a level is that of the flow variant named in
+``flow/final_variants.txt`` (``eco`` for the node store), or ``base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``LEVEL.gds``
+     - layout; the top's contains both partitions
+     - the flow's finish step (``6_final.gds``)
+   * - ``LEVEL.lef``
+     - abstract
+     - ``flow/scripts/write_views.tcl`` (``make LEVEL-views``)
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, each corner written in a session of its own, from the
+       SDC without a driving cell
+     - ``flow/scripts/write_views.tcl`` (``make LEVEL-views``)
+   * - ``LEVEL.v``
+     - final netlist, physical-only cells left out
+     - the flow's finish step (``6_final.v``)
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics at each corner
+     - extraction of the level's whole sign-off run (``signoff run
+       signoff/LEVEL.toml``)
+   * - ``LEVEL.sdc``
+     - constraints of both modes
+     - committed (``flow/sdc/LEVEL.sdc``)
+   * - ``droop_thermal_sensor.lef``, ``droop_thermal_sensor_SS.lib``,
+       ``_TT.lib``, ``_FF.lib``
+     - the sensor's abstract and timing views
+     - ``views/droop_thermal_sensor/generate_views.py``
+   * - ``droop_thermal_sensor_stub.v``
+     - the sensor's ports, as a black box
+     - committed
+
+The SRAMs and the sensor have no layout of their own in the GDS. The SRAMs
+are the kit's abstract-only macros, and the SoC merges the sensor from the
+analog team's layout. To time a partition flat with the top, its SPEF is
+read with ``-path`` and the instance name.
+
+Each SDC is one file for both modes. It is read with the environment variable
+``SIGNOFF_MODE`` set to ``func`` or ``shift``, and without it gives the flow's
+own mode, which is neither. It sources ``/opt/signoff/sdc.tcl``, whose
+``at_mean_arrival`` puts every port budget against the register nearest the
+mean clock arrival, so it must be read on the placed design and cannot be
+written out flat for each mode without a timer. With ``CDE_NO_DRIVERS=1`` it
+leaves out the driving cell, as when the timing views are written.
+
+``scripts/handoff_manifest.py`` checks the folder and writes the manifest. It
+fails on a missing, empty or foreign file (a GDS without its header record, or
+a LEF, netlist, Liberty or SPEF file of another design) and on any file that
+is not part of the hand-off, and then writes no manifest. For every file the
+manifest gives its path, size, sha256 and generator, and it records the
+commit (``git rev-parse HEAD``), whether the working tree was dirty and which
+paths differed, and each level's flow variant.
 
 Sensor note
 -----------
 
 The droop and thermal sensor (``u_sensor``, 24 x 16 um) is placed in the
-center channel, with its center within 30 um of the four lanes' centroid. Its
-signal pins are on its west edge on M4, and every pin is sampled or launched
-on ``core_clk``.
+center channel with its center 22.0 um east of the four lanes' centroid, the
+thermal hot spot (the limit is 30 um). Its placement halo ends at lane 1's
+west edge, so the spine runs past it. Its signal pins are on its west edge on
+M4, facing the spine, and every pin is sampled or launched on ``core_clk``.
 
 Timing
-   The sensor's Liberty views carry the same figures at every corner.
+   The sensor's Liberty views carry the same figures at every corner, so the
+   SDC derates its arcs by 10% as for a typical-only view.
 
    .. list-table::
       :header-rows: 1
 
       * - Pin
-        - Figure (SS, TT, FF)
+        - Figure
         - Worst slack ``func`` SS
         - Worst slack ``func`` FF
         - Worst slack ``shift``
       * - ``CFG[7:0]``, ``EN``
         - 60 ps setup, 25 ps hold
-        - to be filled from the sign-off runs
-        - to be filled from the sign-off runs
-        - to be filled from the sign-off runs
+        - pending, sign-off run of ``cde_top``
+        - pending, sign-off run of ``cde_top``
+        - pending, sign-off run of ``cde_top``
       * - ``DROOP``
-        - 150 ps clock to output, 8 fF load
-        - to be filled from the sign-off runs
-        - to be filled from the sign-off runs
-        - to be filled from the sign-off runs
+        - 150 ps clock to output, at most 8 fF load
+        - pending, sign-off run of ``cde_top``
+        - pending, sign-off run of ``cde_top``
+        - pending, sign-off run of ``cde_top``
       * - ``TEMP[9:0]``, ``TVALID``
-        - 220 ps clock to output, 8 fF load
-        - to be filled from the sign-off runs
-        - to be filled from the sign-off runs
-        - to be filled from the sign-off runs
+        - 220 ps clock to output, at most 8 fF load
+        - pending, sign-off run of ``cde_top``
+        - pending, sign-off run of ``cde_top``
+        - pending, sign-off run of ``cde_top``
 
-   At 1 ns, with 30 ps of uncertainty, ``CFG`` and ``EN`` leave 910 ps for the
-   launch and the wire, ``DROOP`` 820 ps and ``TEMP`` 750 ps, less the setup
-   of the capturing flip-flop. Hold at the inputs needs at least 35 ps of
-   data path beyond the clock skew.
+   At 1 ns with 30 ps of uncertainty, ``CFG`` and ``EN`` leave 910 ps for the
+   launch and the wire. With the derate, ``DROOP`` is timed at up to 165 ps
+   and leaves 805 ps, and ``TEMP`` and ``TVALID`` at up to 242 ps and leave
+   728 ps, less the setup of the capturing flip-flop. Hold at the inputs needs
+   at least 35 ps of data path beyond the clock skew.
 
 VDDA IR drop
-   VDDA is held to the top's share of the IR-drop limit, 1.4% (9.8 mV at
-   0.7 V). At 2 mA this allows at most 4.9 ohm from the two bumps to the
-   sensor's pin.
+   ``VDDA`` is held to the top's share of the limit, 1.4% (9.8 mV, at most
+   4.9 ohm from the bumps to the pin at 2 mA).
 
    .. list-table::
       :header-rows: 1
@@ -196,20 +620,16 @@ VDDA IR drop
       * - Figure
         - Limit
         - Result
-      * - static IR drop on VDDA
+      * - static IR drop on ``VDDA``
         - 1.4%
-        - to be filled from the top IR run (planned)
-      * - static IR drop on VDD at the top
-        - 1.4%
-        - to be filled from the top IR run (planned)
+        - pending, sign-off run of ``cde_top`` (ir check)
+      * - static IR drop on ``VDD``, top and partition together
+        - 2%
+        - pending, ``make targets`` on the sign-off runs of every level
 
 Keep-out
-   No cells are placed within 4 um of the sensor. Within 2 um of it no signal
-   or power shape of any net is drawn on any layer, except the routes to the
-   sensor's own pins: the signal routes on M4 from the west, a VSS route of
-   its own from outside the window, and the VDDA straps. The VDD and VSS mesh
-   has a hole over the window, which the top's IR run includes. The SoC must
-   draw nothing over the window either.
+   No cells or rows lie within 4 um of the sensor, and within 2 um of it no
+   shape of any net is drawn on any layer except the sensor's own pin routes.
 
    .. list-table::
       :header-rows: 1
@@ -217,8 +637,48 @@ Keep-out
       * - Check
         - Result
       * - no cells within 4 um
-        - to be filled from the keep-out check (planned)
+        - pending, ``make targets`` on the routed top
       * - no foreign shapes within 2 um, every layer
-        - to be filled from the keep-out check (planned)
+        - pending, ``make targets`` on the routed top
       * - center within 30 um of the lanes' centroid
-        - to be filled from the floorplan check
+        - 22.0 um in the plan; pending, ``make targets`` on the placed top
+
+Estimates
+---------
+
+The following figures rest on models rather than on the design, and every
+result that depends on them is an estimate:
+
+* the SRAM power counted for IR drop (``fakeram_256x128`` 5 mW,
+  ``fakeram7_64x256`` 4 mW, ``fakeram7_256x32`` 1.5 mW each), taken from the
+  requirements;
+* every timing figure through an SRAM, because the kit's SRAMs have an
+  abstract with a typical Liberty view only, which the SDC derates by 10% at
+  every corner;
+* every figure through the sensor, because its views are written from the
+  analog team's figures, with the same figures at every corner and with pin
+  capacitances (1.0 fF on ``CLK``, 0.6 fF on the inputs), an output slew of
+  30 ps and a ``VDDA`` draw of 1.4 mW assumed;
+* the sign-off IR drop on ``VDD`` and ``VSS``, which is fed along the whole
+  M9 mesh rather than at the assumed bumps.
+
+What was run
+------------
+
+No run of this floorplan has finished. The databases of every level are
+being rebuilt, so no slack, IR-drop, keep-out or chain-length figure of this
+floorplan exists, and each stands above as pending with the run that will
+give it. The positions in this document are those of the plan that
+``flow/floorplan/outline.py`` writes, and the pin spans are worked out from
+``flow/floorplan/place.py``.
+
+The sensor's views were regenerated from ``generate_views.py`` and equal the
+committed files. OpenSTA read each of the three Liberty views and timed a
+stand-in netlist around the sensor at SS, which gave 60 ps setup, 25 ps hold,
+150 ps on ``DROOP`` and 220 ps on ``TEMP`` and ``TVALID``. The hand-off rules
+and ``scripts/handoff_manifest.py`` were run on stand-in databases and
+parasitics (small files in the formats of the flow), and failed as intended on
+a missing SPEF, on a SPEF older than the final database, and on the bad case
+in ``tests/cases/handoff_lane_faults``. ``scripts/scan_chain_table.py`` was
+run on small stand-in chain records only. Neither ``make LEVEL-views``, the
+flow nor any sign-off run was started for these notes.

@@ -16,7 +16,7 @@ What is seen at the ports and registers is given in the interface document.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (planned)
      - SRAM macros
    * - top
      - ``cde_top``
@@ -26,7 +26,7 @@ What is seen at the ports and registers is given in the interface document.
    * - lane
      - ``cde_lane``
      - ``u_lane_0`` to ``u_lane_3``
-     - 22,000
+     - 75,000
      - two ``fakeram7_64x256``, one ``fakeram7_256x32``
    * - node store
      - ``cde_node_store``
@@ -39,8 +39,9 @@ What is seen at the ports and registers is given in the interface document.
      - black box
      -
 
-The SRAMs have typical Liberty views only, so every timing figure that rests
-on them is an estimate.
+The planned cell counts are derived in the Sizes section. The SRAMs have
+typical Liberty views only, so every timing figure that rests on them is an
+estimate.
 
 Operation
 ---------
@@ -602,6 +603,96 @@ testbench's workload run measures the real figure through the
 ``PAIR_TESTS`` and ``CYCLES`` counters, and the results table in the
 README gives it.
 
+Sizes
+-----
+
+A level's size is the number of standard cells in its synthesized netlist.
+SRAM macros, partitions and the sensor are counted apart, and tap, filler and
+decap cells are left out. The cell target holds each level, and the sum of
+one lane, the node store and the top, within a factor of 1.5 of its planned
+size, either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Sheet estimate
+     - Synthesized
+   * - lane
+     - 75,000
+     - 22,000
+     - 75,209
+   * - node store
+     - 20,000
+     - 20,000
+     - 20,637
+   * - top, own logic
+     - 12,000
+     - 12,000
+     - 10,632
+   * - one lane, the node store and the top
+     - 107,000
+     - 54,000
+     - 106,478
+   * - four lanes, the node store and the top
+     - 332,000
+     - about 120,000 placed
+     - 332,105
+
+The node store and the top keep the sheet's estimates, which their synthesis
+meets. The lane is planned at its synthesized size with ``MULT_COLUMNS`` at 9,
+the lowest value in the accepted range, about 3.4 times the sheet's
+estimate. The synthesized figures come from the Yosys statistics
+(``synth_stat.txt``, base variant) of each level's synthesis in the build of
+the revision that sets these plans. Yosys' own totals (75,212, 20,645 and
+10,638) also count the SRAM macros, the partitions and the sensor as cells.
+The lane's cells divide among its units as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+   * - multiplier columns
+     - ``u_sat.g_column[0:8].u_multiplier``, 9 x 1,527
+     - 13,743
+   * - separating-axis unit without its columns
+     - ``u_sat``
+     - 16,315
+   * - pre-test
+     - ``u_pretest``
+     - 15,559
+   * - transform unit with its six multipliers
+     - ``u_transform``, 5,316 + 6 x 1,114
+     - 12,000
+   * - thread banks
+     - ``g_thread_bank[0:7]``, 72 banks
+     - 9,483
+   * - link-tree store, SRAMs aside
+     - ``u_link_store``
+     - 2,405
+   * - the rest: thread table, issue, descent, node fetch and port registers
+     - ``cde_lane``
+     - 5,704
+   * - lane
+     -
+     - 75,209
+
+The thread banks are flattened into the lane's own module, whose line in the
+statistics (15,187 cells) holds them together with the rest. Their share was
+counted by instance name in the same synthesized netlist
+(``1_2_yosys.v``): 4,784 flip-flops and 72 clock gates under
+``g_thread_bank``, and the 4,627 inverters on those flip-flops' outputs. A
+thread has nine banks (pose 156 bits, environment box 218, link shape 59 and
+six transform slices of 31 or 38 bits), 633 bits in all.
+
+The arithmetic sets the lane's size. The columns, the rest of the
+separating-axis unit, the pre-test and the transform unit take 57,617 cells,
+more than twice the sheet's estimate for the whole lane. A column costs 1,527
+cells, so the 12 columns of the sheet's plan would add 4,581.
+
 Partitions
 ----------
 
@@ -752,164 +843,387 @@ Node store ports
 Floorplan
 ---------
 
-Utilization is counted as standard cells, tap cells and macros over the core
-area, as the flow and sign-off count it. The block sizes below are derived
-from the first cell estimates, and the floorplan script recomputes them from
-the synthesized areas.
+The top is a rectangle of 335.664 x 544.32 um. The four lanes stand in two
+columns of two, with a plain channel, the spine, between the columns. Lanes 0
+(upper) and 2 (lower) form the west column and are mirrored (MY). Lanes 1 and
+3 form the east column and are placed R0. The node store lies along the south
+edge, centered under the spine, between the top logic region to its west and
+the east logic region to its east. The sensor sits in the center channel between the two
+lane rows. Utilization is counted as standard cells, tap cells and macros
+over the core area, as the flow and sign-off count it.
+
+.. code-block:: text
+
+                    north: fabric_clk, fabric_in (M7, pass band)
+      +------------------------------------------------------+  y = 544.32
+      |         north strip: fabric_in port buffers          |  y = 540.00
+      |  +---------------------+    +---------------------+  |
+      |  | u_lane_0 (MY)       |    | u_lane_1 (R0)       |  |
+      |  |                     |    |                :    |  |
+      |  |      node pins     C|    |C node pins     :pass|  |
+      |  +---------------------+    +---------------------+  |  y = 362.88
+      |  center channel           [SENSOR]         stage 1   |
+      |  +---------------------+    +---------------------+  |  y = 336.96
+      |  | u_lane_2 (MY)       |    | u_lane_3 (R0)       |  |
+      |  |                     |    |                :    |  |
+      |  |      node pins     C|    |C node pins     :pass|  |
+      |  +---------------------+    +---------------------+  |  y = 159.84
+      |  south channel                             stage 2   |
+      +-------+--------------------------------+-------------+  y = 149.04
+      | top   |  u_node_store (R0)             | east logic  |
+      | logic |  lane 2/0 pins   lane 3/1 pins |             |
+      +-------+--------------------------------+-------------+  y = 0
+      x = 0   65.23                            270.43   335.66
+                    south: fabric_out (M7, pass band)
+      west: job, AXI, clocks, resets, tree load, test   east: result
+      C: the lane's clock and control pins, facing the spine
 
 .. list-table::
    :header-rows: 1
 
    * - Block
-     - Macro area
-     - Cell area (estimate)
-     - Utilization
-     - Core area
      - Size (W x H)
      - Aspect
+     - Macro area
+     - Utilization (target, expected)
    * - lane
+     - 151.632 x 177.12 um
+     - 1.17 (limit 2)
      - 2 x 33.25 x 46.8 + 8.36 x 42.0 = 3,463 um2
-     - 3,300 um2
-     - 52%
-     - 13,000 um2
-     - 117 x 111 um
-     - 1.05 (limit 2)
+     - 52%, 51.7%
    * - node store
+     - 205.2 x 146.88 um
+     - 1.40 (limit 1.5)
      - 8 x 16.72 x 84.0 = 11,236 um2
-     - 2,760 um2
-     - 50%
-     - 28,000 um2
-     - 205 x 137 um
-     - 1.50 (limit 1.5)
+     - 50%, 49.8%
    * - top
+     - 335.664 x 544.32 um
+     - 1.622 (1.6 within 2%, taller than wide)
+     - partitions and sensor
      -
-     -
-     -
-     -
-     - 246 x 393 um
-     - 1.60, taller than wide
 
-The synthesized design replaced the first estimates. The lane synthesized
-to 12,956 um2 (9,493 um2 of cells), and its cells grew about 6% to
-placement. The outline script (``flow/floorplan/outline.py``) therefore
-sizes the lane at 151.6 x 177.1 um (ratio 1.17), the node store at
-205.2 x 146.9 um (ratio 1.40), and the top at 349.5 x 559.4 um (ratio
-1.60). The table keeps the planned estimates for the arithmetic, and the
-placed sizes are those of the flow. From RTL freeze on, the two partition
-outlines are fixed at these sizes (``flow/floorplan/frozen_outlines.json``),
-so that a later synthesis of a partition leaves its abstract and the top's
-floorplan as they are. The flow keeps the rows 2 um clear of
-every block, so the south channel has only about 6.5 um of rows.
+The outline script (``flow/floorplan/outline.py``) sizes each partition's
+core from its synthesized cell area, grown by the factor from synthesis to
+placement (1.06 for the lane, 1.20 for the node store), and its macros and
+taps. From RTL freeze on, the two partition outlines are fixed at the sizes
+above (``flow/floorplan/frozen_outlines.json``), so that a later synthesis
+of a partition leaves its abstract and the top's floorplan as they are. The
+expected utilizations are those of the synthesis in the Sizes section (9,511
+um2 of lane cells, 2,866 um2 of node store cells).
 
-The cell areas include scan insertion and repair. The top's width is two
-lanes, the 30 um pass-through column between them and a 6.05 um column at
-the west and east edges. Its height is two lane rows, the center channel,
-the south channel and the node store, and the center channel takes what
-the 1.6 ratio leaves. The edge columns are there for the center channel:
-without them it is 25.9 um tall, and every wire from west to east in it
-must pass the sensor's keep-out in about 3 um above or below it. With them
-it is 43.2 um tall.
+Die size
+~~~~~~~~
 
-.. code-block:: text
+The partitions and the channels set the die's height, and the ratio and the
+die-area goal then set its width.
 
-                  north: fabric_in, fabric_clk (M3, M7)
-      +--------------------+------+--------------------+  y = 559
-      | u_lane_0 (MY)      | pass | u_lane_1 (R0)      |
-      | SRAMs on north     |      | SRAMs on north     |
-      | ctrl pins   node   |      |   node   ctrl pins |
-      +--------------------+      +--------------------+  y = 380
-      | sensor_if, droop   |st 1+2|[SENSOR] keep-out   |
-      +--------------------+      +--------------------+  y = 337
-      | u_lane_2 (MY)      | pass | u_lane_3 (R0)      |
-      | ctrl pins   node   |      |   node   ctrl pins |
-      |                    |      |                    |
-      +--------------------+------+--------------------+  y = 160
-      | south channel 10.8 um                          |
-      +------+----------------------------------+------+  y = 149
-      | top  |      u_node_store 205 x 147      | east |
-      | logic|  lane 2/0 pins    lane 3/1 pins  | logic|
-      +------+----------------------------------+------+  y = 0
-      x = 0  72                                 277    349
-      (a 6.05 um column runs along the west and east edges beside the lanes)
-                  south: fabric_out (M7, over the node store)
-   west: job, tree load, AXI, clocks, resets, test      east: result
+.. list-table::
+   :header-rows: 1
 
-Lanes
-   Every lane has its pins on the south edge: the node request and return
-   group 30.1 um from the west edge, the clock, and the control group at
-   the east end. Lanes 1 and 3 are placed R0 and lanes 0 and 2 MY, so that
-   every node group faces the pass-through column and every control group
-   faces an outer edge. The pin order is the same for all four, so one set
-   of budgets holds for every placement. The two ``fakeram7_64x256`` and
-   the ``fakeram7_256x32`` sit in a row along the north edge, with a pin
-   channel beside each, because their pins are on one vertical edge on M4.
+   * - South to north
+     - Height (um)
+   * - core margin
+     - 2.16
+   * - node store
+     - 146.88
+   * - south channel
+     - 10.80
+   * - lanes 2 and 3
+     - 177.12
+   * - center channel
+     - 25.92
+   * - lanes 0 and 1
+     - 177.12
+   * - north strip (3.78 um of rows and a 0.54 um margin)
+     - 4.32
+   * - die
+     - 544.32
 
-Node store
-   The eight ``fakeram_256x128`` sit in one row along the south edge, with a
-   pin channel beside each pair. The node store is centered under the
-   pass-through column. Its lane pins are on the north edge directly under
-   the pins of lanes 2 and 3, and the pins of lanes 0 and 1 are interleaved
-   with them at half the pitch, so that every return runs straight north.
-   The load, control and test pins are on the west edge, facing the top
-   logic.
+The lower lane row stands on the lanes' 2.16 um grid at the highest point
+that keeps the south channel within the 12 um of a plain channel. That is
+161.04 um rounded down to y 159.84, which leaves 10.80 um. The center channel is as tall as the sensor and its placement halo above
+and below (16 + 2 x 4 = 24 um), rounded up to the same grid.
 
-Macros
-   Macros are placed R0 or MY only, so that their pins stay on a vertical
-   edge.
+.. list-table::
+   :header-rows: 1
+
+   * - West to east
+     - Width (um)
+   * - core margin
+     - 2.16
+   * - west column
+     - 8.208
+   * - lanes 0 and 2
+     - 151.632
+   * - spine
+     - 11.664
+   * - lanes 1 and 3
+     - 151.632
+   * - east column
+     - 8.208
+   * - core margin
+     - 2.16
+   * - die
+     - 335.664
+
+At 544.32 um of height, an exact 1.6:1 die would be 340.2 um wide and
+185,178 um2, over the die-area goal of 183,000 um2, which allows at most
+336.2 um. The ratio target (1.6 within 2%, at most 1.632) needs at least
+333.5 um. The lanes and the core margins take 307.584 um, which leaves 25.9
+to 28.6 um for the spine and the two side columns, in steps of the 0.432 um
+placement grid. The spine is 27 steps (11.664 um), the widest under the 12
+um limit of a plain channel. The side columns are 19 steps (8.208 um) each,
+the widest that keep the die under the goal, because 20 steps would make it
+183,179 um2. The die is then 182,709 um2 at a ratio of 1.622.
+
+A mirrored lane's M5 pins fall on the top's M5 tracks only when its origin
+plus its width is an odd multiple of 0.024 um, so lanes 0 and 2 are placed
+0.024 um east of the grid point. Between the lane edges, the spine is
+therefore 11.640 um wide and the west column 8.232 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_lane_0``
+     - 10.392, 362.88
+     - MY
+   * - ``u_lane_1``
+     - 173.664, 362.88
+     - R0
+   * - ``u_lane_2``
+     - 10.392, 159.84
+     - MY
+   * - ``u_lane_3``
+     - 173.664, 159.84
+     - R0
+   * - ``u_node_store``
+     - 65.232, 2.16
+     - R0
+   * - ``u_sensor``
+     - 177.822, 341.82
+     - R0
 
 Channels and regions
-   The south channel (10.8 um) is the only plain channel. It holds the
-   port buffers of the south pass-through pins and the repeaters of the
-   wires that run along it. Both pass-through stages sit in the center
-   channel across the pass-through band, stage 2 above stage 1, because
-   the south channel's 6.5 um of rows could not take stage 2 with its
-   inverters and hold buffers. The center channel is 43.2 um
-   tall, which leaves about 11.6 um above and below the sensor's routing
-   keep-out.
-   The dispatcher, register and load logic sit in the 64 x 147 um region
-   west of the node store, next to the west pins, and the east stage of the
-   result word in the region east of it, beside the result pins.
+~~~~~~~~~~~~~~~~~~~~
 
-Routing between partitions
-   The top routes on M1 to M7, and only M7 (vertical) crosses a partition,
-   so every horizontal run between partitions is made in a channel. Node
-   returns to lanes 2 and 3 go straight up from the node store through the
-   south channel. Returns to lanes 0 and 1 run on M7 over lanes 2 and 3 and
-   drop into the center channel. The sensor and its keep-out fill the
-   center channel east of the pass-through column, so the node group starts
-   30.1 um from a lane's inner edge, clear of the keep-out, on every lane.
-   The control groups of lanes 0 and 2 lie over the top logic. Those of
-   lanes 1 and 3 reach it through the south channel. The pass-through enters
-   on the north edge over the column, and leaves the center channel on M7
-   over lane 2's inner strip and the middle of the node store, where no
-   other top wire crosses. Its pins take only tracks that no supply strap covers.
+.. list-table::
+   :header-rows: 1
 
-Repeaters between partitions
-   Repair places a long wire's repeaters on its straight path, and where
-   that path lies over a partition the legalizer moves them to the nearest
-   rows, up to 40 um aside, so that the wire runs out and back along a
-   channel. The top's wiring plan (``flow/scripts/cde_top_port_buffers.tcl``,
-   after the first repair) therefore places these repeaters itself. Each
-   node wire between the node store and lanes 0 and 1 gets a BUFx12f in the
-   south channel under the node store's pin and one in the center channel
-   under the lane's pin, and the M7 span between them (about 200 um) is
-   kept from later repair. The wires that the dispatcher and exit combine
-   share between lanes 1 and 3 leave their source for a buffer in the center
-   channel under lane 0's pin, run east along the center channel to a buffer
-   under lane 1's pin, and drop on M7 to lane 3. The fabric_out port
-   buffers sit in the south channel under their pins, and the chains that
-   repair built toward their first place are rebuilt from there. The SDC
-   sets the cells' 320 ps slew limit on the whole design, because the
-   partitions' timing views carry no pin limits.
+   * - Area
+     - Extent (um)
+     - Width (um)
+     - Holds
+   * - spine (plain)
+     - x 162.024 to 173.664, beside both lane rows
+     - 11.64
+     - the four lanes' clock and control pins and their wires
+   * - south channel (plain)
+     - y 149.04 to 159.84
+     - 10.80
+     - the node wires of lanes 2 and 3, the south anchors of the node wires of
+       lanes 0 and 1, pass-through stage 2
+   * - center channel
+     - y 336.96 to 362.88
+     - 25.92
+     - the sensor, the north anchors of the node wires of lanes 0 and 1,
+       pass-through stage 1
+   * - north strip
+     - y 540.00 to 543.78
+     - 3.78
+     - the ``fabric_in`` port buffers
+   * - west and east columns
+     - x 2.16 to 10.392 and 325.296 to 333.504, beside the lanes
+     - 8.23, 8.21
+     - rows for the top's own cells
+   * - top logic
+     - x 2.16 to 65.232, y 2.16 to 149.04
+     -
+     - dispatcher, register file, tree load and the west stage of the result
+       word, beside the west pins
+   * - east logic
+     - x 270.432 to 333.504, y 2.16 to 149.04
+     -
+     - the east stage of the result word beside the result pins, and the
+       ``fabric_out`` port buffers in its bottom rows
+
+The channels run the full width of the core. The flow keeps rows 2.16 um
+clear of every partition, so the south channel has 6.48 um of rows.
+
+Lanes
+~~~~~
+
+One LEF serves all four placements. Its pins form two groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Layer, pitch
+     - Edge (LEF)
+     - Position (um)
+   * - node: ``req_*``, ``ret_*``
+     - 273
+     - M5, 0.192 um
+     - south
+     - 32.17 to 84.40 from the west edge
+   * - clock: ``core_clk``
+     - 1
+     - M4
+     - west
+     - 1.98 from the south end
+   * - control: ``scan_*``, ``rst_n``, ``disp_*``, ``kill``, ``stall``,
+       ``report_*``, ``test_count``
+     - 212
+     - M4, 0.192 um
+     - west
+     - 2.94 to 43.45 from the south end
+
+The LEF's west edge faces the spine in every placement. Lanes 1 and 3 are
+placed R0 with their west edge on the spine, and lanes 0 and 2 are mirrored,
+so that their LEF west edge is their east side in the top. The four control
+groups therefore stand on the spine's walls, each in the lowest 43.5 um of
+its lane, and the spine carries only their wires. The node groups also lie
+toward the spine, but clear of the sensor. The sensor's routing keep-out ends
+36 um (22 + 12 + 2) east of the lanes' centroid, which is 30.168 um east of
+lane 1's west edge. The node group's offset of 32.168 um puts the first node
+pin of lane 1 2 um beyond it, so that no node wire of lane 1 meets the
+keep-out in the center channel. The pin order is the same for all
+four lanes, so one set of budgets holds for every placement.
+
+The two ``fakeram7_64x256`` stand back to back along the north edge, their
+pin edges facing out, and the ``fakeram7_256x32`` in the north east corner
+(LEF view). The width left over is split into two pin channels, west of the
+pair and between the pair and the stack, because the macros' pins are on one
+vertical edge on M4. A soft blockage 4 um wide beside each pin edge keeps
+room for hold buffers.
+
+Node store
+~~~~~~~~~~
+
+The eight ``fakeram_256x128`` sit in one row along the south edge, one bank
+to each pair placed back to back, with pin channels between and beside the
+pairs. The lane
+ports are on the north edge on M5, each pin directly under the pin of the
+same port on the lane. The pins of lanes 2 and 3 are under their own lanes'
+pins, and those of lanes 0 and 1 are 0.096 um east of them, so that the two
+groups interleave at half the lane pitch. In the top, the west group spans x
+77.6 to 129.9 um and the east group x 205.8 to 258.2 um. The load, control
+and test pins are on the west edge (M4, 0.096 um pitch) from y 114.9 to
+144.3 um of the node store, facing the top logic.
+
+Macros are placed R0 or MY only, so that their pins stay on a vertical edge.
+
+Top pins
+~~~~~~~~
+
+Job, AXI4-Lite, clocks, resets, tree load and test pins are on the west
+edge (M4, 0.144 um pitch) from y 55.9 to 157.7 um, beside the top logic and
+the south channel. The result pins are on the east edge at the middle of the
+east logic region. The pass-through pins are described below.
+
+Pass-through
+~~~~~~~~~~~~
+
+The pass-through runs on M7 in a band from x 272.432 to 323.296 um (795 M7
+tracks). The band starts 2 um east of the node store's east edge, which lies
+east of every node pin, and ends 2 um inside the east edges of lanes 1 and 3.
+It passes over the outer part of lanes 1 and 3 and over the east logic
+region, where no other top wire runs over a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Place
+   * - ``fabric_clk``, ``fabric_in`` pins (553)
+     - north edge, on M7 tracks of the band
+   * - ``fabric_in`` port buffers
+     - north strip, each under its own pin
+   * - stage 1 (552 flip-flops)
+     - center channel under lane 1, across the band
+   * - stage 2 (552 flip-flops)
+     - south channel under lane 3, across the band
+   * - ``fabric_out`` port buffers
+     - bottom rows of the east logic region, each over its own pin
+   * - ``fabric_out`` pins (552)
+     - south edge, on M7 tracks of the band
+
+The pins take only tracks that no supply strap covers, spread evenly over
+them in bit order. Each stage is a block of flip-flops in bit order, 29
+columns at 1.728 um pitch and 21 rows (one of them spare, for taps), held in
+place. Every wire from a pin to its stage or from stage 1 to stage 2 is
+therefore one lane's height of M7. The top's wiring plan
+(``flow/scripts/cde_top_port_buffers.tcl``, after the first repair) moves
+each port buffer under or over its own pin. The repeaters that repair had
+placed between a port buffer and its stage flip-flop are removed, and the
+wire is repaired again from the buffer's new place.
+
+Node wires
+~~~~~~~~~~
+
+The top routes on M1 to M7, and only M7 (vertical) crosses a partition, so
+every horizontal run between partitions is made in a channel. Node wires run
+straight north from the node store. Those of lanes 2 and 3 cross the south
+channel on M5. Those of lanes 0 and 1 rise to M7 at the node store, run over
+lane 2 or 3, whose own routing stops at M6, and drop to the lane's pin in the
+center channel.
+
+Each node wire of lanes 0 and 1, requests and returns alike, gets a BUFx12f
+in the south channel under the node store's pin (2.16 um above the node
+store) and one in the center channel under the lane's pin (2.16 um below the
+lane). The 209.5 um of M7 between them is kept from later repair. Repair
+would otherwise put the wire's repeaters over lanes 2 and 3, where the
+legalizer moves them up to 40 um aside into a channel, and the wire would run
+out along the channel and back. The wiring plan places these anchors after
+the first repair. The SDC sets the cells' 320 ps slew limit on the whole
+design, because the partitions' timing views carry no pin limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Layer
+     - x (um)
+     - M7 tracks
+   * - node wires of lane 0, over lane 2
+     - M7
+     - 77.6 to 129.9
+     - 1213 to 2030
+   * - node wires of lane 1, over lane 3
+     - M7
+     - 205.8 to 258.2
+     - 3216 to 4033
+   * - node wires of lanes 2 and 3, in the south channel
+     - M5
+     - 77.6 to 129.9, 205.8 to 258.2
+     -
+   * - pass-through, north edge to south edge
+     - M7
+     - 272.4 to 323.3
+     - 4257 to 5051
+
+M7 tracks are counted from the die's west edge, at x = 0.016 + 0.064 n um.
+The node-store returns do not cross the pass-through. Both run north and
+south on M7, and the pass band starts 14.3 um east of the last node wire
+over lane 3. In the south channel the node wires stay west of x 258.2 um and
+stage 2 starts at 272.4 um, and in the center channel the same holds for the
+wires of lane 1 and stage 1. The sensor's routing keep-out (x 175.8 to 203.8
+um) lies between the two return bands and meets neither.
 
 Sensor
 ~~~~~~
 
 The sensor (24 x 16 um, pins on its west edge on M4) is placed in the center
-channel with its center 29 um east of the four lanes' centroid, the thermal
-hot spot (the limit is 30 um). Its pins face west, toward the pass-through
-column, where ``cde_sensor_if`` and ``cde_droop`` sit just outside the
-keep-out.
+channel with its center 22 um east of the four lanes' centroid, the thermal
+hot spot (the limit is 30 um). The centroid lies at x 167.8, y 349.9 um, in
+the middle of the spine and of the center channel, and the sensor's center at
+x 189.8, y 349.8 um. Its placement halo begins at x 173.822 um, 0.16 um east
+of lane 1's west edge, so the spine runs past the sensor at its full width.
+Its pins face west, toward the spine.
 
 .. list-table::
    :header-rows: 1

@@ -83,3 +83,7 @@ load_ff = 10
 figure = "pair_tests_per_kcycle_at_12_columns"
 value = "bench_pair_tests_per_kcycle * 12 / bench_mult_columns"
 min = 800
+
+[[goal]]
+figure = "die_area_um2"
+max = 183000

@@ -45,7 +45,7 @@ BAD_INPUTS = {
     "lane": (["scripts/targets/layout.py", "--def", f"{CASES}/targets_partitions/cde_lane_wide.def"], [
         "FAIL cde_lane/outline: 300.02 x 100.01 um, ratio 3.000 (limit 2.0)",
         "FAIL cde_lane/utilization: 0.0%",
-        "FAIL cde_lane/pin_sides: 2 pins, 1 on a wrong side, 0 unplaced (first: req_valid on N, not S)",
+        "FAIL cde_lane/pin_sides: 2 pins, 2 on a wrong side, 0 unplaced (first: core_clk on S, not W)",
     ]),
     "node_store": (["scripts/targets/layout.py", "--def", f"{CASES}/targets_partitions/cde_node_store_flat.def",
                     "--lef", f"{PLATFORM}/lef/fakeram_256x128.lef"], [
@@ -94,7 +94,7 @@ def test_cells_counts_mixed_netlist():
     status, output = cells(f"cde_top={CASES}/targets_cells/cde_top_mixed.v")
     assert status == 1, output
     assert "PASS cde_top/slvt: 30.0% SLVT, 3 of 10 cells (2 LVT, 5 RVT)" in output, output
-    assert "FAIL cde_top/cells: 10 cells (not counting 1 cde_lane) against about 12000 (ratio 0.00" in output, output
+    assert "FAIL cde_top/cells: 10 cells (not counting 1 cde_lane) against the planned 12000 (sheet estimate 12000, ratio 0.00" in output, output
 
 
 def test_cells_sums_unique_cells():
@@ -102,11 +102,19 @@ def test_cells_sums_unique_cells():
                            f"cde_top={CASES}/targets_cells/cde_top_mixed.v")
     assert status == 1, output
     assert "PASS cde_node_store/slvt: 0.0% SLVT, 0 of 3 cells" in output, output
-    assert "FAIL unique/cells: 17 cells in one lane, the node store and the top, against about 54000 (ratio 0.00" in output, output
+    assert "FAIL unique/cells: 17 cells in one lane, the node store and the top, against the planned 107000 (sheet estimate 54000, ratio 0.00" in output, output
+
+
+def test_cells_passes_lane_near_plan():
+    status, output = cells(f"cde_lane={CASES}/targets_cells/cde_lane_planned.v")
+    assert status == 0, output
+    assert "PASS cde_lane/cells: 80000 cells (not counting 1 fakeram7_256x32) against the planned 75000 (sheet estimate 22000, ratio 1.07" in output, output
 
 
 @pytest.mark.parametrize("pair, expected", [
     ("cde_lane=cde_lane_slvt.v", "FAIL cde_lane/slvt: 50.0% SLVT, 2 of 4 cells"),
+    ("cde_lane=cde_lane_oversized.v", "FAIL cde_lane/cells: 200000 cells (not counting 1 fakeram7_256x32) against the planned 75000 "
+                                      "(sheet estimate 22000, ratio 2.67"),
     ("cde_top=cde_top_unknown.v", "FAIL cde_top/netlist: tests/cases/targets_cells/cde_top_unknown.v: unknown master cde_result_stub"),
     ("cde_node_store=cde_node_store_garbled.v", "FAIL cde_node_store/netlist: tests/cases/targets_cells/cde_node_store_garbled.v: "
                                                 "module cde_node_store: cannot read 'always"),

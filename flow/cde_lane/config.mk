@@ -25,6 +25,8 @@ export MAX_ROUTING_LAYER = M6
 
 # scan: every flop is on core_clk
 export SCAN_CHAINS = core_clk:0-7
+# chains walk each clock gate's flops together, so that shift neighbours share a gated tree
+export SCAN_GATE_GROUPS = 1
 
 # clock tree: registers more than 40 um from their leaf buffer get a buffer of their own
 export CLOCK_LEAF_REACH = 40

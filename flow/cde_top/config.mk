@@ -21,12 +21,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SENSOR)_SS.lib \
   $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SENSOR)_FF.lib \
   $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SENSOR)_TT.lib \
+  $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_typical.lib)
 
 # the partitions' SRAMs are named in their RTL, which synthesis parses for the ports
 export ADDITIONAL_LIBS = $(SENSOR)_SS.lib $(foreach sram,fakeram7_64x256 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))
 
 export PLACE_DENSITY = 0.60
+# rows start 1.08 um from a partition, so that the 3.78 um north strip
+# keeps ten rows for the fabric_in port buffers
+export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
 export POST_TAPCELL_TCL = $(LEVEL_BUILD)/flop_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_port_buffers.tcl
@@ -44,11 +49,7 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_fastroute.tcl
 # FastRoute leaves M7 over the partitions unused and sends the nets between
 # them round through the channels; CUGR routes them straight over on M7
 export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -verbose
-# Global routing still overflows in the south channel and the top logic's
-# north west corner, where each detailed routing pass takes about half an
-# hour. The router stops after its fourth pass, with the violations that
-# remain, until those channels are relieved.
-export DETAILED_ROUTE_END_ITERATION = 3
+# detailed routing runs to completion (the flow's default of 64 passes)
 
 # the sensor's window in the grid, its own supply straps and the bump feed points
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn/cde_top_post_pdn.tcl

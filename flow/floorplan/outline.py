@@ -46,20 +46,29 @@ TOP_MARGIN = 2.16
 SENSOR_SIZE = (24.0, 16.0)
 SENSOR_HALO = 4.0
 SENSOR_KEEPOUT = 2.0
-# The sensor sits east of the pass-through column, its center 29 um from the
-# lanes' centroid (the limit is 30), so the column between the lane pairs can
-# be as wide as the sensor's routing keep-out allows.
-SENSOR_OFFSET = 29.0
-SPINE = down(2 * (SENSOR_OFFSET - SENSOR_SIZE[0] / 2 - SENSOR_KEEPOUT), GRID_X)
+# The spine between the lane columns is a plain channel: only the lanes'
+# control pin groups, which face it, and their wires use it. The sensor sits
+# in the center channel east of the spine, its center 22 um from the lanes'
+# centroid (the limit is 30), so that its placement halo ends at lane 1's
+# west edge and the spine runs past it.
+SENSOR_OFFSET = 22.0
+SPINE = 27 * GRID_X
 SOUTH_CHANNEL = 9.72
-# Columns at the die's west and east edges widen the top, and with its ratio
-# fixed the center channel grows from 25.9 to 43.2 um. Every wire from west
-# to east in that channel passes the sensor's routing keep-out, which left
-# about 3 um above and below it at the narrower channel.
-SIDE_COLUMN = 14 * GRID_X
 SOUTH_CHANNEL_MAX = 12.0
-# node pins start east of the sensor keep-out on the lane beside it
+# The center channel is as tall as the sensor and its placement halo, on the
+# lanes' placement grid.
+CENTER_CHANNEL = up(SENSOR_SIZE[1] + 2 * SENSOR_HALO, GRID_Y)
+# Rows between lanes 0 and 1 and the north edge hold the fabric_in port
+# buffers, so that each north pin reaches its first cell over a short wire.
+NORTH_STRIP = 2 * GRID_Y
+NORTH_MARGIN = 2 * ROW
+# Columns at the die's west and east edges: the die's ratio and the die-area
+# goal fix the width once the height is set by the partitions and channels.
+SIDE_COLUMN = 19 * GRID_X
+# node pins start east of the sensor's routing keep-out on the lane beside it
 NODE_PIN_OFFSET = round(SENSOR_OFFSET + SENSOR_SIZE[0] / 2 + SENSOR_KEEPOUT - SPINE / 2 + 2.0, 3)
+NODE_PIN_COUNT = 273
+LANE_PIN_PITCH = 0.192
 PIN_CHANNEL = 14.04
 TAP_AREA = 0.108 * ROW
 TAP_DISTANCE = 25.0
@@ -183,7 +192,7 @@ def lane_outline(areas, node_store_h):
         core_h = core_need(areas, core_w, core_w, UTILIZATION["cde_lane"]) / core_w
         die_h = core_h + 2 * BLOCK_MARGIN
         top_w = 2 * die_w + SPINE + 2 * TOP_MARGIN + 2 * SIDE_COLUMN
-        top_h = 2 * die_h + center + SOUTH_CHANNEL + node_store_h + 2 * TOP_MARGIN
+        top_h = 2 * die_h + CENTER_CHANNEL + SOUTH_CHANNEL + node_store_h + TOP_MARGIN + NORTH_STRIP
         return TOP_RATIO * top_w - top_h
 
     low, high = macro_w + 2 * PIN_CHANNEL, 400.0
@@ -242,10 +251,10 @@ def top_floorplan(lane, node_store, top_areas):
     y_lower = down(y0 + store_h + SOUTH_CHANNEL_MAX, GRID_Y)
     if y_lower - y0 - store_h < SOUTH_CHANNEL:
         sys.exit(f"outline: the south channel comes out at {y_lower - y0 - store_h:.2f} um")
-    y_upper = down(up(TOP_RATIO * width, GRID_Y) - TOP_MARGIN - lane_h, GRID_Y)
-    if y_upper - y_lower - lane_h < SENSOR_SIZE[1] + 2 * SENSOR_HALO:
-        y_upper = up(y_lower + lane_h + SENSOR_SIZE[1] + 2 * SENSOR_HALO, GRID_Y)
-    height = up(y_upper + lane_h + TOP_MARGIN, GRID_Y)
+    y_upper = round(y_lower + lane_h + CENTER_CHANNEL, 4)
+    lane_top = round(y_upper + lane_h, 4)
+    height = round(lane_top + NORTH_STRIP, 4)
+    core = [TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, round(height - NORTH_MARGIN, 4)]
     center = round(y_upper - y_lower - lane_h, 4)
     south = round(y_lower - y0 - store_h, 4)
     blocks = {
@@ -257,23 +266,35 @@ def top_floorplan(lane, node_store, top_areas):
     }
     centroid = (x_east - SPINE / 2, y_lower + lane_h + center / 2)
     sensor = [down(centroid[0] + SENSOR_OFFSET - SENSOR_SIZE[0] / 2, SITE), down(centroid[1] - SENSOR_SIZE[1] / 2, ROW)]
+    # The pass-through runs on M7 over the outer part of lanes 1 and 3, east
+    # of their node pins and of the node store, so that it crosses no node
+    # wire and no keep-out: fabric_in pins and their buffers in the north
+    # strip, stage 1 in the center channel, stage 2 in the south channel, and
+    # fabric_out pins on the south edge under the east logic region.
+    node_end = x_east + NODE_PIN_OFFSET + NODE_PIN_COUNT * LANE_PIN_PITCH
+    band = [round(max(node_end, store_x + store_w) + 2.0, 3), round(x_east + lane_w - 2.0, 3)]
     regions = {
         "top_logic": [TOP_MARGIN, y0, store_x, y0 + store_h],
         "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],
         "south_channel": [TOP_MARGIN, y0 + store_h, width - TOP_MARGIN, y_lower],
         "center_channel": [TOP_MARGIN, y_lower + lane_h, width - TOP_MARGIN, y_upper],
+        "north_strip": [TOP_MARGIN, lane_top, width - TOP_MARGIN, core[3]],
         "spine_lower": [x_east - SPINE, y_lower, x_east, y_lower + lane_h],
         "spine_upper": [x_east - SPINE, y_upper, x_east, y_upper + lane_h],
+        "west_column": [TOP_MARGIN, y_lower, x0, lane_top],
+        "east_column": [x_east + lane_w, y_lower, width - TOP_MARGIN, lane_top],
     }
     own = sum((r[2] - r[0]) * (r[3] - r[1]) for r in regions.values())
     own -= (SENSOR_SIZE[0] + 2 * SENSOR_HALO) * (SENSOR_SIZE[1] + 2 * SENSOR_HALO)
     plan = {
         "die": [0.0, 0.0, width, height],
-        "core": [TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, height - TOP_MARGIN],
+        "core": core,
         "ratio": height / width,
-        "channels": {"spine": SPINE, "center": center, "south": south},
+        "die_area": width * height,
+        "channels": {"spine": SPINE, "center": center, "south": south, "north": round(core[3] - lane_top, 4)},
         "node_pin_offset": NODE_PIN_OFFSET,
-        "plain_channels": ["south_channel"],
+        "pass_band": band,
+        "plain_channels": ["south_channel", "spine_lower", "spine_upper"],
         "blocks": blocks,
         "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": SENSOR_KEEPOUT},
         "lanes_centroid": list(centroid),
@@ -367,7 +388,7 @@ def main():
 
     write_outputs(args.level, plan, args.out)
     width, height = plan["die"][2], plan["die"][3]
-    line = f"{args.level}: die {width:.3f} x {height:.3f} um, ratio {plan['ratio']:.3f}"
+    line = f"{args.level}: die {width:.3f} x {height:.3f} um ({width * height:.0f} um2), ratio {plan['ratio']:.3f}"
     if "utilization_expected" in plan:
         line += f", expected utilization {100 * plan['utilization_expected']:.1f}% at growth {plan['growth']:.2f}"
     if "own_utilization" in plan:

@@ -124,7 +124,8 @@ FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2} {
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set width [$layer getWidth]
-    set spacing [$layer getSpacing]
+    # a strap is wide metal, which wants more than the minimum spacing
+    set spacing [expr {max([$layer getSpacing], round(0.072 * [$block getDbUnitsPerMicron]))}]
     set straps {}
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
@@ -419,18 +420,18 @@ def place_lane(floor):
     hold_strips(floor, [x_west + store_w, y_store, x_west + 2 * store_w, y_store + store_h], True, core)
     hold_strips(floor, [x_stack, y_stack, x_stack + stack_w, y_stack + stack_h], False, core)
 
-    # node group toward the pass-through column (the west edge here, since
-    # lanes 0 and 2 are mirrored at the top), control at the far end
+    # Node group on the south edge toward the spine (the west end here, since
+    # lanes 0 and 2 are mirrored at the top), past the sensor's keep-out
+    # beside lane 1. Clock and control on the west edge, the one that faces
+    # the spine in every placement, from its south end, so that the four
+    # lanes' control groups stand together on the spine's walls.
     control, clock, node = lane_pin_groups(floor)
     offset = floor.plan.get("node_pin_offset")
     if offset is None:
         sys.exit("place: the lane plan has no node pin offset")
-    node_end = floor.pin_row(node, "S", "M5", offset, LANE_PIN_PITCH, die)
-    control_start = die[2] - EDGE_CLEARANCE - len(control) * LANE_PIN_PITCH
-    if control_start < node_end + 2 * EDGE_CLEARANCE:
-        sys.exit("place: lane control pins overlap the node group")
-    floor.pin_row(clock, "S", "M5", (node_end + control_start) / 2, LANE_PIN_PITCH, die)
-    floor.pin_row(control, "S", "M5", control_start, LANE_PIN_PITCH, die)
+    floor.pin_row(node, "S", "M5", offset, LANE_PIN_PITCH, die)
+    control_start = floor.pin_row(clock, "W", "M4", EDGE_CLEARANCE, LANE_PIN_PITCH, die) + 4 * LANE_PIN_PITCH
+    floor.pin_row(control, "W", "M4", control_start, LANE_PIN_PITCH, die)
 
 
 def place_node_store(floor):
@@ -540,33 +541,36 @@ def place_top(floor):
     result_y = (east_logic[1] + east_logic[3]) / 2
     floor.pin_row(east, "E", "M4", result_y - len(east) * TOP_PIN_PITCH / 2, TOP_PIN_PITCH, die)
 
-    # Pass-through band: the inner strip of lanes 0 and 2, where a mirrored
-    # lane has no pins, and the column between the lane pairs, up to the
-    # sensor's keep-out. Only M7 crosses a partition, so the bits run straight
-    # on M7 from the north pins to both stages in the center channel, and
-    # from there over lane 2 and the middle of the node store to the south
-    # pins, with their port buffers in the south channel. The pins take only
-    # tracks that no supply strap covers (found when they are placed, after
-    # the grid is built).
-    lower = plan["regions"]["spine_lower"]
-    band = [lower[0] - plan["node_pin_offset"] + 1.0, min(lower[2], window[0]) - 0.1]
+    # Pass-through band (the plan's pass_band): M7 over the outer part of
+    # lanes 1 and 3, east of their node pins and of the node store, where no
+    # other top wire runs over a partition. The pins take only tracks that no
+    # supply strap covers (found when they are placed, after the grid is
+    # built). fabric_in enters from the north strip, where its port buffers
+    # stand; fabric_out leaves over the east logic region, whose bottom rows
+    # hold its port buffers.
+    band = plan["pass_band"]
+    if band[0] < window[2] or band[1] - band[0] < 20.0:
+        sys.exit(f"place: the pass-through band {band} is too narrow or meets the sensor's keep-out")
     floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M7"], band[0], band[1])
     floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], band[0], band[1])
 
     # Each stage a block of flops in bit order across the band, held in
-    # place, stage 2 above stage 1. The south channel is left to the
-    # dispatch's wires to lanes 1 and 3 and the node returns to lanes 2 and 3.
+    # place: stage 1 in the center channel under lane 1, stage 2 in the south
+    # channel under lane 3, so that each stage-to-stage wire is one lane's
+    # height of M7.
     stage1 = floor.matching("u_pass_stage1.*")
     stage2 = floor.matching("u_pass_stage2.*")
-    columns = int((band[1] - band[0]) // FLOP_PITCH)
-    # one spare row, so that taps in the rows never push a flop past the band
-    rows = -(-max(len(stage1), len(stage2)) // columns) + 1
     x = floor.site(band[0])
-    center = plan["regions"]["center_channel"]
-    floor.grid(stage1, x, center[1] + ROW_HALO, FLOP_PITCH, rows)
-    floor.grid(stage2, x, center[1] + ROW_HALO + rows * ROW_HEIGHT, FLOP_PITCH, rows)
-    if center[1] + ROW_HALO + 2 * rows * ROW_HEIGHT > center[3] - ROW_HALO:
-        sys.exit("place: the two pass-through stages do not fit in the center channel")
+    columns = int((band[1] - band[0]) // FLOP_PITCH)
+    for stage, region in ((stage1, "center_channel"), (stage2, "south_channel")):
+        box = plan["regions"][region]
+        # one spare row, so that taps in the rows never push a flop past the band
+        rows = -(-len(stage) // columns) + 1
+        height = box[3] - box[1]
+        margin = max(ROW_HEIGHT, (height - rows * ROW_HEIGHT) / 2)
+        if rows * ROW_HEIGHT + 2 * ROW_HEIGHT > height:
+            sys.exit(f"place: {len(stage)} pass-through flops do not fit in the {region} band")
+        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows)
 
     # Result registers beside the east pins, with a strip for the port
     # buffers. The west stage of the result word sits at the top logic's

@@ -13,12 +13,6 @@ source $::env(PROJECT_DIR)/flow/pdn/strap_edit.tcl
 
 clear_box {VDD VSS} $window all
 
-# sensor supplies: an M8 strap over each supply pin, stacked vias down to the pin
-set strap_width [expr {round(1.6 * $dbu)}]
-set landing [expr {round(0.15 * $dbu)}]
-set via_step [expr {round(1.0 * $dbu)}]
-set via_stack {VIA78 VIA67 VIA56 VIA45 VIA34 VIA23 VIA12}
-
 proc pin_boxes {inst pin_name} {
   if {[$inst getOrient] != "R0"} {
     utl::error PDN 904 "[$inst getName] must be placed R0"
@@ -34,20 +28,6 @@ proc pin_boxes {inst pin_name} {
   return $boxes
 }
 
-proc drop_to_pin {swire x y pin_layer} {
-  global tech via_stack landing
-  foreach via_name $via_stack {
-    set via [$tech findVia $via_name]
-    odb::dbSBox_create $swire $via $x $y STRIPE
-    set bottom [[$via getBottomLayer] getName]
-    if {$bottom == $pin_layer} {
-      return
-    }
-    odb::dbSBox_create $swire [$via getBottomLayer] [expr {$x - $landing}] [expr {$y - $landing}] \
-      [expr {$x + $landing}] [expr {$y + $landing}] STRIPE
-  }
-}
-
 # VDDA bumps: the two sites of the bump column over the sensor nearest to it
 set bump_pitch [expr {round(40.0 * $dbu)}]
 set pad [expr {round(16.0 * $dbu)}]
@@ -60,63 +40,110 @@ set column [list [expr {$bump_x - $pad / 2}] [expr {$bump_low - $pad / 2}] \
   [expr {$bump_x + $pad / 2}] [expr {$bump_low + $bump_pitch + $pad / 2}]]
 clear_box {VDD VSS} $column {M8 M9}
 
-# the first VSS M9 strap east of the VDDA column
-set vss_tap {}
-foreach swire [[$block findNet VSS] getSWires] {
-  foreach sbox [$swire getWires] {
-    if {[$sbox isVia] || [[$sbox getTechLayer] getName] != "M9"} {
-      continue
+# Each supply pin gets its own local grid over the sensor: M6 stubs across
+# the M5 pin every 0.64 um, an M7 strap along it and M8 straps to the feed,
+# with two cuts or more at every crossing. A single via stack from M8 to the
+# pin left 32 ohm between bump and pin, where 2 mA at 1.4% allows 4.9.
+proc pin_grid {swire box} {
+  global tech dbu
+  lassign $box layer px1 py1 px2 py2
+  set cx [expr {($px1 + $px2) / 2}]
+  set m7_half [expr {round(0.272 * $dbu)}]
+  set stub_half [expr {round(0.144 * $dbu)}]
+  set cut_offset [expr {round(0.1 * $dbu)}]
+  odb::dbSBox_create $swire [$tech findLayer M7] [expr {$cx - $m7_half}] $py1 [expr {$cx + $m7_half}] $py2 STRIPE
+  for {set y [expr {$py1 + round(0.32 * $dbu)}]} {$y < $py2 - round(0.2 * $dbu)} {incr y [expr {round(0.64 * $dbu)}]} {
+    odb::dbSBox_create $swire [$tech findLayer M6] $px1 [expr {$y - $stub_half}] $px2 [expr {$y + $stub_half}] STRIPE
+    foreach dx [list -$cut_offset $cut_offset] {
+      odb::dbSBox_create $swire [$tech findVia VIA56] [expr {$cx + $dx}] $y STRIPE
+      odb::dbSBox_create $swire [$tech findVia VIA67] [expr {$cx + $dx}] $y STRIPE
     }
-    if {[$sbox yMin] <= $sensor_y && [$sbox yMax] >= $sensor_y && [$sbox xMin] > [lindex $column 2]
-        && ($vss_tap == "" || [$sbox xMin] < [lindex $vss_tap 0])} {
-      set vss_tap [list [$sbox xMin] [$sbox xMax]]
+  }
+  return $cx
+}
+
+proc m8_strap {swire cx x1 x2 y1 y2} {
+  global tech dbu
+  odb::dbSBox_create $swire [$tech findLayer M8] $x1 $y1 $x2 $y2 STRIPE
+  set cut [expr {round(0.2 * $dbu)}]
+  set cut_offset [expr {round(0.12 * $dbu)}]
+  for {set y [expr {$y1 + $cut}]} {$y <= $y2 - $cut} {incr y $cut} {
+    foreach dx [list -$cut_offset $cut_offset] {
+      odb::dbSBox_create $swire [$tech findVia VIA78] [expr {$cx + $dx}] $y STRIPE
     }
   }
 }
-if {$vss_tap == ""} {
-  utl::error PDN 902 "no VSS M9 strap east of the sensor window"
-}
 
-# one M8 strap a supply pin, from the pin to its M9 strap
-set cut [expr {round(0.228 * $dbu)}]
-dict set m9_span VDDA [list [expr {$bump_x - $strap_width / 2}] [expr {$bump_x + $strap_width / 2}]]
-dict set m9_span VSS $vss_tap
 foreach net_name {VDDA VSS} {
-  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set boxes [pin_boxes $sensor $net_name]
   if {![llength $boxes]} {
     utl::error PDN 901 "u_sensor has no $net_name pin"
   }
-  lassign [lindex $boxes [expr {[llength $boxes] / 2}]] pin_layer px1 py1 px2 py2
-  set y [expr {($py1 + $py2) / 2}]
-  lassign [dict get $m9_span $net_name] m9_x1 m9_x2
-  # the M9 strap can lie on either side of the pin
-  set strap_x1 [expr {min($px1, $m9_x1)}]
-  set strap_x2 [expr {max($px2, $m9_x2)}]
-  odb::dbSBox_create $swire [$tech findLayer M8] $strap_x1 [expr {$y - $strap_width / 2}] $strap_x2 [expr {$y + $strap_width / 2}] STRIPE
-  for {set x [expr {$px1 + $via_step / 2}]} {$x < $px2} {incr x $via_step} {
-    drop_to_pin $swire $x $y $pin_layer
-  }
-  for {set x [expr {$m9_x1 + $cut}]} {$x < $m9_x2} {incr x $cut} {
-    for {set via_y [expr {$y - $strap_width / 2 + $cut}]} {$via_y < $y + $strap_width / 2} {incr via_y $cut} {
-      odb::dbSBox_create $swire [$tech findVia VIA89] $x $via_y STRIPE
+  dict set pins $net_name [lindex $boxes 0]
+}
+set strap_width [expr {round(1.6 * $dbu)}]
+set reach [expr {round(0.3 * $dbu)}]
+
+# VDDA: M8 straps west to a wide M9 strap in the bump column, which carries the bump pin
+set vdda [odb::dbSWire_create [$block findNet VDDA] ROUTED]
+set cx [pin_grid $vdda [dict get $pins VDDA]]
+lassign [dict get $pins VDDA] layer px1 py1 px2 py2
+set m9_half [expr {round(6.0 * $dbu)}]
+set m9_x1 [expr {$bump_x - $m9_half}]
+set m9_x2 [expr {$bump_x + $m9_half}]
+odb::dbSBox_create $vdda [$tech findLayer M9] $m9_x1 [lindex $column 1] $m9_x2 [lindex $column 3] STRIPE
+set via_cut [expr {round(0.228 * $dbu)}]
+set vdda_straps 0
+for {set y [expr {$py1 + $strap_width / 2}]} {$y + $strap_width / 2 <= $py2} {incr y [expr {2 * $strap_width}]} {
+  set y1 [expr {$y - $strap_width / 2}]
+  set y2 [expr {$y + $strap_width / 2}]
+  m8_strap $vdda $cx [expr {min($m9_x1, $px1)}] $y1 [expr {$cx + $reach}] $y2
+  for {set x [expr {$m9_x1 + $via_cut}]} {$x < $m9_x2} {incr x $via_cut} {
+    for {set via_y [expr {$y1 + $via_cut}]} {$via_y < $y2} {incr via_y $via_cut} {
+      odb::dbSBox_create $vdda [$tech findVia VIA89] $x $via_y STRIPE
     }
   }
-  if {$net_name == "VDDA"} {
-    odb::dbSBox_create $swire [$tech findLayer M9] $m9_x1 [lindex $column 1] $m9_x2 [lindex $column 3] STRIPE
-    set net [$block findNet VDDA]
-    $net setSpecial
-    set bterm [$block findBTerm VDDA]
-    if {$bterm == "NULL"} {
-      set bterm [odb::dbBTerm_create $net VDDA]
+  incr vdda_straps
+}
+set net [$block findNet VDDA]
+$net setSpecial
+set bterm [$block findBTerm VDDA]
+if {$bterm == "NULL"} {
+  set bterm [odb::dbBTerm_create $net VDDA]
+}
+$bterm setSigType POWER
+$bterm setIoType INOUT
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin [$tech findLayer M9] $m9_x1 [lindex $column 1] $m9_x2 [lindex $column 3]
+$bpin setPlacementStatus FIRM
+
+# VSS: M8 straps east, each on a VSS M8 strap of the grid that the window
+# cut, so that the pin joins the mesh wherever that strap resumes
+set vss [odb::dbSWire_create [$block findNet VSS] ROUTED]
+set cx [pin_grid $vss [dict get $pins VSS]]
+lassign [dict get $pins VSS] layer px1 py1 px2 py2
+set window_x2 [lindex $window 2]
+set vss_straps 0
+set vss_rows {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] || [[$sbox getTechLayer] getName] != "M8"} {
+      continue
     }
-    $bterm setSigType POWER
-    $bterm setIoType INOUT
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer M9] $m9_x1 [lindex $column 1] $m9_x2 [lindex $column 3]
-    $bpin setPlacementStatus FIRM
+    if {[$sbox xMin] != $window_x2 || [$sbox yMin] < $py1 || [$sbox yMax] > $py2} {
+      continue
+    }
+    lappend vss_rows [list [$sbox yMin] [$sbox yMax]]
   }
 }
+foreach row [lsort -unique $vss_rows] {
+  m8_strap $vss $cx [expr {$cx - $reach}] [lindex $row 0] [expr {$window_x2 + round(1.0 * $dbu)}] [lindex $row 1]
+  incr vss_straps
+}
+if {$vdda_straps < 2 || $vss_straps < 1} {
+  utl::error PDN 902 "sensor supply straps: $vdda_straps on VDDA, $vss_straps on VSS"
+}
+utl::info PDN 905 "sensor supply straps: $vdda_straps on VDDA, $vss_straps on VSS"
 
 # bump feed points for static IR: every M9 strap of the pad's net under each 16 um pad
 set die [$block getDieArea]

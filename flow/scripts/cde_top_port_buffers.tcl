@@ -1,10 +1,27 @@
-# The fabric_out pins sit on the south edge below the node store, where no
-# row is, so buffer_ports leaves their buffers over the node store and the
-# legalizer would take many of them west into the top logic. Each is moved
-# first into the south channel rows above the node store, under its own pin.
 set block [ord::get_db_block]
-set row_halo 2160
-set channel_y [expr {[[[$block findInst u_node_store] getBBox] yMax] + $row_halo}]
+set core [$block getCoreArea]
+set lane_0 [$block findInst u_lane_0]
+set store [$block findInst u_node_store]
+
+# the nearest row above or below a height, since rows stop short of every block
+proc row_at {y direction} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set row_y [[$row getBBox] yMin]
+    if {($direction eq "up" && $row_y >= $y && ($best eq "" || $row_y < $best))
+        || ($direction eq "down" && $row_y + 270 <= $y && ($best eq "" || $row_y > $best))} {
+      set best $row_y
+    }
+  }
+  if {$best eq ""} {
+    error "port buffers: no row $direction from $y"
+  }
+  return $best
+}
+set channel_y [row_at [[$store getBBox] yMax] up]
+set north_y [row_at [[$lane_0 getBBox] yMax] up]
+set center_y [row_at [[$lane_0 getBBox] yMin] down]
+set south_y [row_at [$core yMin] up]
 
 proc shared_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -17,92 +34,103 @@ proc shared_root {net} {
   return $net
 }
 
-# The repeaters that repair put between a stage 2 flop and its port buffer
-# were placed for the buffer's first place, over the node store, and ran up
-# the spine and back. The moved buffer is joined straight to the flop's net,
-# and the wire between is repaired again below.
-set moved 0
+# the loads at the end of a chain of buffers that starts at this net
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend loads {*}[chain_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# fabric_in spans: the north strip to stage 1 over lane 1
+set span_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set spans {}
+set moved_in 0
+set moved_out 0
 foreach bterm [$block getBTerms] {
-  if {![string match {fabric_out*} [$bterm getName]]} {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
     continue
   }
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
+  if {[string match {fabric_out*} $name]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set port_buffer [$driver getInst]
+    $port_buffer setLocation [[$bterm getBBox] xMin] $south_y
+    set input [$port_buffer findITerm A]
+    set source [shared_root [$input getNet]]
+    if {$source ne [$input getNet]} {
+      $input disconnect
+      $input connect $source
+    }
+    incr moved_out
+  } elseif {[string match {fabric_in*} $name]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set port_buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+      continue
+    }
+    $port_buffer setLocation [[$bterm getBBox] xMin] $north_y
+    $port_buffer swapMaster $span_buffer
+    set output [[$port_buffer findITerm Y] getNet]
+    foreach load [chain_loads $output] {
+      if {[$load getNet] ne $output} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    lappend spans $output
+    incr moved_in
   }
-  set port_buffer [$driver getInst]
-  $port_buffer setLocation [[$bterm getBBox] xMin] $channel_y
-  set input [$port_buffer findITerm A]
-  set source [shared_root [$input getNet]]
-  if {$source ne [$input getNet]} {
-    $input disconnect
-    $input connect $source
-  }
-  incr moved
 }
-puts "port buffers: $moved fabric_out buffers moved into the south channel"
+puts "port buffers: $moved_in fabric_in buffers moved into the north strip, $moved_out fabric_out buffers into the east logic's bottom rows"
 
-# The dispatcher and the exit combine sit west of the node store, and the
-# wires that they share between lanes 1 and 3 were repeated along the south
-# channel, which has a third of the center channel's tracks. Each such wire
-# now leaves its source for a buffer in the center channel under lane 0's
-# pin, runs east along the center channel to a buffer under lane 1's pin,
-# and drops on M7 over lane 3 to that lane's pin. Lane 0 shares the west
-# buffer where its pin hangs from the same source.
-set center_y [expr {([[[$block findInst u_lane_2] getBBox] yMax] + [[[$block findInst u_lane_0] getBBox] yMin]) / 2}]
-set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set lane_0 [$block findInst u_lane_0]
-set lane_1 [$block findInst u_lane_1]
-set lane_3 [$block findInst u_lane_3]
-set rerouted 0
-foreach pin_1 [$lane_1 getITerms] {
-  set net [$pin_1 getNet]
-  if {![$pin_1 isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+# Stage 1 to stage 2 is one lane's height of M7 over lane 3, where no row
+# can take a repeater, so each stage 1 flop's inverter moves beside it, is
+# sized to drive the span and joins stage 2 straight. Repair leaves the span alone.
+set span_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match {u_pass_stage2.*} [$inst getName]]} {
     continue
   }
-  set name [[$pin_1 getMTerm] getName]
-  if {[string match scan_* $name]} {
+  set data [$inst findITerm D]
+  set root [shared_root [$data getNet]]
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set pin_3 [$lane_3 findITerm $name]
-  set pin_0 [$lane_0 findITerm $name]
-  if {[$pin_3 getNet] eq "NULL"} {
+  set inverter [$driver getInst]
+  set source [[shared_root [[$inverter findITerm A] getNet]] getFirstOutput]
+  if {$source eq "NULL" || ![string match {u_pass_stage1.*} [[$source getInst] getName]]} {
     continue
   }
-  set source [shared_root $net]
-  if {[shared_root [$pin_3 getNet]] ne $source} {
-    continue
+  lassign [[$source getInst] getLocation] x y
+  $inverter setLocation $x [expr {$y + 270}]
+  $inverter swapMaster $span_inverter
+  if {[$data getNet] ne $root} {
+    $data disconnect
+    $data connect $root
   }
-  if {[llength [$source getBTerms]]} {
-    continue
-  }
-  lassign [$pin_0 getAvgXY] found x_0 y_0
-  lassign [$pin_1 getAvgXY] found x_1 y_1
-
-  set west [odb::dbInst_create $block $repeater "center_west_$rerouted"]
-  $west setLocation $x_0 $center_y
-  $west setPlacementStatus PLACED
-  set east [odb::dbInst_create $block $repeater "center_east_$rerouted"]
-  $east setLocation $x_1 $center_y
-  $east setPlacementStatus PLACED
-  set west_net [odb::dbNet_create $block "center_west_${rerouted}_net"]
-  set east_net [odb::dbNet_create $block "center_east_${rerouted}_net"]
-  set lane_0_shared [expr {[$pin_0 getNet] ne "NULL" && [shared_root [$pin_0 getNet]] eq $source}]
-
-  [$west findITerm A] connect $source
-  [$west findITerm Y] connect $west_net
-  [$east findITerm A] connect $west_net
-  [$east findITerm Y] connect $east_net
-  foreach pin [list $pin_1 $pin_3] {
-    $pin disconnect
-    $pin connect $east_net
-  }
-  if {$lane_0_shared} {
-    $pin_0 disconnect
-    $pin_0 connect $west_net
-  }
-  incr rerouted
+  lappend spans $root
+  incr joined
 }
+puts "port buffers: $joined stage 1 to stage 2 spans joined straight"
 
 # Node wires between the node store and the far lanes (0 and 1) cross the
 # near lanes on M7. Repair put their repeaters over the near lanes, and the
@@ -111,7 +139,6 @@ foreach pin_1 [$lane_1 getITerms] {
 # under its own pins, and the wire between is kept from repair: about 200 um
 # of M7 from a BUFx12f.
 set anchor [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set store [$block findInst u_node_store]
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cde_lane"} {
@@ -137,7 +164,7 @@ foreach lane $lanes {
       if {$driver eq "NULL" || [$driver getInst] ne $store} {
         continue
       }
-      set ends [list $driver $channel_y $lane_pin [expr {$lane_y - $row_halo}]]
+      set ends [list $driver $channel_y $lane_pin $center_y]
       set sink $lane_pin
     } else {
       set source $net
@@ -151,7 +178,7 @@ foreach lane $lanes {
       if {$store_pin eq ""} {
         continue
       }
-      set ends [list $lane_pin [expr {$lane_y - $row_halo}] $store_pin $channel_y]
+      set ends [list $lane_pin $center_y $store_pin $channel_y]
       set sink $store_pin
     }
     lassign $ends first_pin first_y second_pin second_y
@@ -177,6 +204,125 @@ foreach lane $lanes {
 }
 puts "port buffers: $anchored node wires anchored at both ends of their crossing"
 
+# Lane control wires from the top logic. The south channel cannot carry
+# every lane's control traffic east to the spine, so each wire that reaches
+# lane 0 or 1 leaves the top logic for a buffer in the south channel, runs
+# north on M7 over lane 2's outer part to a buffer in the center channel,
+# and fans out from there along the center channel and both halves of the
+# spine. A wire shared with lanes 2 and 3 takes them on the same way. Lanes
+# 0 and 1's outputs to the top logic run the same path back.
+proc node_field {name} {
+  expr {[string match req_* $name] || [string match ret_* $name] || $name eq "core_clk"}
+}
+set lane_2 [$block findInst u_lane_2]
+set lower_y [[$lane_2 getBBox] yMin]
+set span_low [expr {[[$lane_2 getBBox] xMin] + 1500}]
+# west of lane 2's node field, whose wires take M7 over it
+set span_high ""
+foreach lane_pin [$lane_2 getITerms] {
+  if {[node_field [[$lane_pin getMTerm] getName]] && [[$lane_pin getMTerm] getName] ne "core_clk"} {
+    lassign [$lane_pin getAvgXY] found pin_x
+    if {$found && ($span_high eq "" || $pin_x - 2000 < $span_high)} {
+      set span_high [expr {$pin_x - 2000}]
+    }
+  }
+}
+proc lane_number {inst} {
+  return [string index [$inst getName] end]
+}
+set groups [dict create]
+set group_x [dict create]
+foreach lane $lanes {
+  foreach lane_pin [$lane getITerms] {
+    set net [$lane_pin getNet]
+    set name [[$lane_pin getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [node_field $name] || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$lane_pin isInputSignal]} {
+      set root [shared_root $net]
+      set driver [$root getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+      } elseif {[llength [$root getBTerms]]} {
+        set box [[lindex [$root getBTerms] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      } else {
+        continue
+      }
+      if {$y >= $lower_y} {
+        continue
+      }
+      dict lappend groups [list in $root] $lane_pin
+      dict set group_x [list in $root] $x
+    } elseif {[lane_number $lane] in {0 1}} {
+      set sinks [chain_loads $net]
+      if {![llength $sinks]} {
+        continue
+      }
+      set south 1
+      set x 0
+      foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        if {$sink_y >= $lower_y || [[[$sink getInst] getMaster] isBlock]} {
+          set south 0
+        }
+        set x $sink_x
+      }
+      if {$south} {
+        dict set groups [list out $lane_pin] $sinks
+        dict set group_x [list out $lane_pin] $x
+      }
+    }
+  }
+}
+set ordered {}
+dict for {key pins} $groups {
+  if {[lindex $key 0] eq "in" && ![llength [lmap pin $pins {expr {[lane_number [$pin getInst]] in {0 1} ? $pin : [continue]}}]]} {
+    continue
+  }
+  lappend ordered [list $key [dict get $group_x $key]]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set count [llength $ordered]
+set routed 0
+foreach entry $ordered {
+  lassign $entry key
+  lassign $key direction head
+  set x [expr {$span_low + ($count > 1 ? ($routed * ($span_high - $span_low)) / ($count - 1) : 0)}]
+  set south [odb::dbInst_create $block $anchor "control_south_$routed"]
+  $south setLocation $x $channel_y
+  $south setPlacementStatus PLACED
+  set north [odb::dbInst_create $block $anchor "control_north_$routed"]
+  $north setLocation $x $center_y
+  $north setPlacementStatus PLACED
+  set span [odb::dbNet_create $block "control_span_${routed}_net"]
+  set tail [odb::dbNet_create $block "control_tail_${routed}_net"]
+  set loads [dict get $groups $key]
+  foreach load $loads {
+    $load disconnect
+  }
+  if {$direction eq "in"} {
+    set first $south
+    set second $north
+    [$first findITerm A] connect $head
+  } else {
+    set first $north
+    set second $south
+    [$first findITerm A] connect [$head getNet]
+  }
+  [$first findITerm Y] connect $span
+  [$second findITerm A] connect $span
+  [$second findITerm Y] connect $tail
+  foreach load $loads {
+    $load connect $tail
+  }
+  lappend spans $span
+  incr routed
+}
+puts "port buffers: $routed lane control wires routed through the center channel"
+
 # repeaters left with nothing to drive
 set removed 1
 while {$removed} {
@@ -195,10 +341,9 @@ while {$removed} {
     }
   }
 }
-puts "port buffers: $rerouted wires shared by lanes 1 and 3 run through the center channel"
 
-# the new wires are repeated like the rest, the crossings aside
-foreach span $crossings {
+# the new wires are repeated like the rest, the spans over the partitions aside
+foreach span [concat $crossings $spans] {
   $span setDoNotTouch 1
 }
 estimate_parasitics -placement

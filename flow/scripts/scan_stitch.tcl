@@ -70,6 +70,46 @@ proc scan_serpentine {flops stripes} {
   return $chains
 }
 
+# Chains in clock-gate groups: each gate's flops are walked together, and the
+# groups one after another in the order of their centers, before the list is
+# cut into chains of equal length. Neighbours then share a gated tree, so
+# that shift hold is met without delay cells except where groups meet.
+proc scan_gate_groups {flops count} {
+  set groups [dict create]
+  foreach item $flops {
+    set driver [[[lindex $item 0] findITerm CLK] getNet]
+    set key root
+    if {$driver ne "NULL" && [$driver getFirstOutput] ne "NULL"} {
+      set source [[$driver getFirstOutput] getInst]
+      if {[string match ICG* [[$source getMaster] getName]]} {
+        set key [$source getName]
+      }
+    }
+    dict lappend groups $key $item
+  }
+  set centers {}
+  dict for {key members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach item $members {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    lappend centers [list $key [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set order {}
+  foreach center [lindex [scan_serpentine $centers 1] 0] {
+    lappend order {*}[lindex [scan_serpentine [dict get $groups [lindex $center 0]] 1] 0]
+  }
+  puts "scan_stitch: [dict size $groups] clock-gate groups"
+  set total [llength $order]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [lrange $order [expr {($chain * $total) / $count}] [expr {(($chain + 1) * $total) / $count - 1}]]
+  }
+  return $chains
+}
+
 set block [ord::get_db_block]
 # A buffer beside a scan port: the ports were buffered before the chains
 # existed. It drives a new net from the given one and returns it, or drives
@@ -145,7 +185,11 @@ dict for {root indices} $chain_plan {
   if {![dict exists $domains $root]} {
     error "scan_stitch: no scan flop is clocked from $root"
   }
-  set chains [scan_serpentine [dict get $domains $root] [llength $indices]]
+  if {[info exists ::env(SCAN_GATE_GROUPS)] && $::env(SCAN_GATE_GROUPS)} {
+    set chains [scan_gate_groups [dict get $domains $root] [llength $indices]]
+  } else {
+    set chains [scan_serpentine [dict get $domains $root] [llength $indices]]
+  }
   if {[dict exists $heads $root]} {
     set chains [lreplace $chains 0 0 [concat [dict get $heads $root] [lindex $chains 0]]]
   }

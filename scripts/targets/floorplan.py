@@ -19,7 +19,7 @@ SENSOR_KEEPOUT = 2.0
 DIGITAL_SUPPLIES = ("VDD", "VSS")
 
 PIN_SIDES = {
-    "cde_lane": [("*", "S")],
+    "cde_lane": [("req_*", "S"), ("ret_*", "S"), ("*", "W")],
     "cde_node_store": [("req_*", "N"), ("ret_*", "N"), ("*", "W")],
     "cde_top": [("job_*", "W"), ("tree_*", "W"), ("s_axi_*", "W"), ("core_clk", "W"), ("axi_clk_en", "W"),
                 ("core_rst_n", "W"), ("axi_rst_n", "W"), ("scan_*", "W"), ("result_*", "E"),

@@ -1,0 +1,5 @@
+library (cde_lane) {
+  cell ("cde_lane") {
+    area : 26857.0;
+  }
+}
