@@ -76,6 +76,52 @@ proc worst_sink_slew {inst_name sinks corner} {
   return $worst
 }
 
+proc split_leaf {name} {
+  set block [ord::get_db_block]
+  set leaf [$block findInst $name]
+  set output [[$leaf findITerm Y] getNet]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set loads {}
+  set macros {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set item [list $iterm [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y]
+      lappend loads $item
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macros $item
+      }
+    }
+  }
+  # SRAM clock pins, hung on the leaf after the tree, are most of its load
+  if {[llength $macros] && [llength $macros] < [llength $loads]} {
+    set far $macros
+  } else {
+    set far [lrange [lsort -integer -index 1 $loads] [expr {[llength $loads] / 2}] end]
+  }
+  set x 0
+  set y 0
+  foreach item $far {
+    incr x [lindex $item 2]
+    incr y [lindex $item 3]
+  }
+  set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_split_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach item $far {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
+  }
+  return ${name}_split
+}
+
 # ports in the patterns whose net meets logic without a buffer between
 proc unbuffered_ports {patterns} {
   set block [ord::get_db_block]
@@ -205,6 +251,7 @@ set clock_limit [setting ECO_CLOCK_LIMIT 60]
 set clock_slew [setting ECO_CLOCK_SLEW 55]
 set ladder [setting ECO_CLOCK_BUFFERS {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
 set sinks [clock_sinks]
+set split_leaves 0
 dict for {name slew} [slow_leaves $clock_corner $clock_limit] {
   set master [[[$block findInst $name] getMaster] getName]
   if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
@@ -222,13 +269,29 @@ dict for {name slew} [slow_leaves $clock_corner $clock_limit] {
     }
   }
   if {!$fixed} {
-    error "eco: no buffer in {$ladder} brings the sinks of $name ($master) under $clock_slew ps"
+    # the leaf's own wire is too long for any size: its far half of the
+    # sinks goes to a copy of the leaf beside them, on the same parent net
+    replace_cell $name $master
+    set copy [split_leaf $name]
+    incr split_leaves
+    estimate_parasitics -placement
+    set worst [expr {max([worst_sink_slew $name $sinks $clock_corner], [worst_sink_slew $copy $sinks $clock_corner])}]
+    puts "eco: $name split into $name and $copy, worst sink [format %.1f $worst] ps (was [format %.1f $slew])"
+    if {$worst > $clock_slew} {
+      error "eco: neither a buffer in {$ladder} nor a split brings the sinks of $name ($master) under $clock_slew ps"
+    }
   }
 }
 
 # The edits below are timed with estimates from the global routes. Reading
 # the parasitics again keeps every net not yet touched at its extracted value.
-estimate_parasitics -global_routing
+# A split leaf's new net has no global route yet, so placement estimates
+# stand in for the touched nets then.
+if {$split_leaves} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 read_parasitics
 
 # port buffers
