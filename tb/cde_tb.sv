@@ -1446,6 +1446,12 @@ module cde_tb;
     reg_read(STACK_OVERFLOWS_ADDR, overflows);
     if (overflows != flagged)
       fail($sformatf("STACK_OVERFLOWS reads %0d, %0d poses overflowed", overflows, flagged));
+
+    // one-node trees, where a contact is the first and only decision of its thread
+    load_scene(1, "leaf");
+    load_tree(1, 2);
+    push_scene(1, 2);
+    wait_drained("leaf");
   endtask
 
   // injected node errors
@@ -1605,6 +1611,19 @@ module cde_tb;
     if (count == 0)
       fail("ECC_CORRECTED reads 0 after poses that read node 3 with bit 223 flipped");
     reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a flip at the last position");
+
+    // data bit 88 (SEC-DED position 96) of node 3, whose corrected half extent alone makes the first pose touch,
+    // and pairs on the edge of node 2 in bank 2
+    load_scene(1, "banks");
+    reg_write(INJECT_ADDR, inject_word(3, 1'b0, 88, 1'b1));
+    load_tree(1, 18);
+    clear_counters();
+    push_scene(1, 18);
+    wait_drained("flip at position 96 in bank 3");
+    reg_read(ECC_CORRECTED_ADDR, count);
+    if (count == 0)
+      fail("ECC_CORRECTED reads 0 after poses that read node 3 with bit 88 flipped");
+    reg_expect(ECC_UNCORRECTABLE_ADDR, 32'h0, '1, "ECC_UNCORRECTABLE after a flip at position 96");
     reg_write(INJECT_ADDR, 32'h0);
   endtask
 

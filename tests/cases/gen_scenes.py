@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the bench, free, slots, deep, small, probe, edge, reach and kills scenes for the testbench."""
+"""Writes the bench, free, slots, deep, small, probe, edge, reach, kills, leaf and banks scenes for the testbench."""
 
 import argparse
 import math
@@ -1085,15 +1085,169 @@ def scene_kills(out):
     return write_scene(out, "kills", tree_beats, round_jobs(rounds), SLOT_POSES)
 
 
+# one-node trees, so that every walk decides at its first pair
+
+LEAF_POSES = 12
+
+
+def scene_leaf(out):
+    """An environment of one leaf and link trees of one node each, so that a thread decides on its first
+    test. Poses of one to four beats mix touching and separated pairs, some of them one step from contact,
+    and the first pose touches on all four beats, so that it lands on slot 0 of every lane of an idle
+    engine."""
+    rng = random.Random(53)
+    env_nodes = [model.Node([0, 0, 0], [220, 160, 120], random_rotation(rng))]
+    link_nodes = [model.Node([0, 0, 0], [60, 40, 30], model.IDENTITY),
+                  model.Node([0, 0, 0], [25, 25, 25], model.IDENTITY)]
+    links = dict(enumerate(link_nodes))
+    envs = dict(enumerate(env_nodes))
+
+    def placement(want_collision):
+        while True:
+            root = rng.randrange(len(link_nodes))
+            rotation = random_rotation(rng)
+            direction = [rng.randint(-1000, 1000) for _ in range(3)]
+            norm = max(1, max(abs(value) for value in direction))
+
+            def pair(distance):
+                return rotation, [direction[k] * distance // norm for k in range(3)], root
+
+            def hit(distance):
+                return model.traverse(*pair(distance), links, envs).collision
+
+            near, far = 0, 1500
+            if not hit(near) or hit(far):
+                continue
+            while far - near > 1:
+                middle = (near + far) // 2
+                if hit(middle):
+                    near = middle
+                else:
+                    far = middle
+            if rng.random() < 0.5:
+                return pair(near if want_collision else far)
+            return pair(rng.randint(0, near) if want_collision else rng.randint(far, 3000))
+
+    poses = [[placement(True) for _ in range(4)]]
+    for number in range(1, LEAF_POSES):
+        count = 1 + number % 4
+        touching = number % 3 == 0
+        beats = [placement(False) for _ in range(count)]
+        if touching:
+            beats[rng.randrange(count)] = placement(True)
+        poses.append(beats)
+    jobs = []
+    for pose_id, beats in enumerate(poses):
+        for number, (rotation, translation, root) in enumerate(beats):
+            jobs.append(model.JobBeat(rotation, translation, 0x60 + pose_id, number, root,
+                                      number == 0, number == len(beats) - 1))
+    tree_beats = load_beats(link_nodes, env_nodes)
+    return write_scene(out, "leaf", tree_beats, [model.pack_job(beat) for beat in jobs])
+
+
+# one environment node in each of banks 1 to 3, for reads that the SEC-DED decoder of one bank changes
+
+BANK_EDGE_PAIRS = 8
+BANK_TRIES = 4000
+
+
+def scene_banks(out):
+    """Leaves at nodes 1, 2 and 3, which sit in banks 1, 2 and 3. The half extent along z of node 3 has bit 8
+    set (data bit 88, SEC-DED position 96), and the bench loads it with that bit flipped, so that the pairs of
+    the first pose touch node 3 only through the corrected bit. The other poses hold pairs on the edge of node
+    2 that bit 1 of its first rotation entry (data bit 97) turns, which is 0 in the stored word."""
+    rng = random.Random(59)
+    while True:
+        rotation = random_rotation(rng)
+        if rotation[0][0] & 2 == 0 and abs(rotation[0][0]) > 600:
+            break
+    root = Box((0, 0, 0), (4000, 4000, 4000))
+    root.children = [Box((-2500, 0, 0), (150, 150, 150)),
+                     Box((0, 1800, 0), (1200, 700, 400), rotation),
+                     Box((1800, -1800, 0), (200, 200, 300))]
+    env_nodes = flatten(root)
+    assert env_nodes[3].half_extent[2] >> 8 & 1
+    link_nodes = [model.Node([0, 0, 0], [40, 30, 20], model.IDENTITY)]
+    links = dict(enumerate(link_nodes))
+    envs = dict(enumerate(env_nodes))
+    turned = dict(envs)
+    stuck = [list(row) for row in env_nodes[2].rotation]
+    stuck[0][0] |= 2
+    turned[2] = model.Node(env_nodes[2].center, env_nodes[2].half_extent, stuck)
+    shrunk = dict(envs)
+    flat = list(env_nodes[3].half_extent)
+    flat[2] ^= 1 << 8
+    shrunk[3] = model.Node(env_nodes[3].center, flat, env_nodes[3].rotation)
+
+    def collides(pair, nodes):
+        return model.traverse(*pair, 0, links, nodes).collision
+
+    # above and below node 3, inside its stored extent and outside the flipped one
+    node = env_nodes[3]
+    flipped_reach = flat[2] + link_nodes[0].half_extent[2]
+    first = []
+    for sign in (1, -1, 1, -1):
+        height = sign * rng.randint(flipped_reach + 20, node.half_extent[2])
+        pair = (model.IDENTITY, [node.center[0] + rng.randint(-100, 100), node.center[1] + rng.randint(-100, 100),
+                                 node.center[2] + height])
+        if not collides(pair, envs) or collides(pair, shrunk):
+            raise RuntimeError("no pair that the half extent of node 3 decides")
+        first.append(pair)
+
+    # both sides of the edge of node 2, kept where the stuck bit turns the verdict
+    node = env_nodes[2]
+    touching = []
+    separated = []
+    for _ in range(BANK_TRIES):
+        if len(touching) >= BANK_EDGE_PAIRS and len(separated) >= BANK_EDGE_PAIRS:
+            break
+        rotation = random_rotation(rng)
+        direction = [rng.randint(-1000, 1000) for _ in range(3)]
+        norm = max(1, max(abs(value) for value in direction))
+
+        def pair(distance):
+            return rotation, [node.center[k] + direction[k] * distance // norm for k in range(3)]
+
+        near, far = 0, 2500
+        if not collides(pair(near), envs) or collides(pair(far), envs):
+            continue
+        while far - near > 1:
+            middle = (near + far) // 2
+            if collides(pair(middle), envs):
+                near = middle
+            else:
+                far = middle
+        for distance, chosen in ((near, touching), (far, separated)):
+            if len(chosen) < BANK_EDGE_PAIRS and collides(pair(distance), turned) != collides(pair(distance), envs):
+                chosen.append(pair(distance))
+    if len(touching) < BANK_EDGE_PAIRS or len(separated) < BANK_EDGE_PAIRS:
+        raise RuntimeError("too few pairs that bit 1 of the first rotation entry of node 2 turns")
+
+    # separated pairs four to a pose, each touching pair alone
+    poses = [first]
+    for start in range(0, len(separated), 4):
+        poses.append(separated[start:start + 4])
+    poses += [[pair] for pair in touching]
+    jobs = []
+    for pose_id, beats in enumerate(poses):
+        for number, (rotation, translation) in enumerate(beats):
+            jobs.append(model.JobBeat(rotation, translation, 0x80 + pose_id, number, 0,
+                                      number == 0, number == len(beats) - 1))
+    tree_beats = load_beats(link_nodes, env_nodes)
+    return write_scene(out, "banks", tree_beats, [model.pack_job(beat) for beat in jobs])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=HERE)
-    parser.add_argument("scenes", nargs="*", default=["bench", "deep", "small", "probe", "edge", "reach", "kills"],
-                        help="bench (also writes free and slots), deep, small, probe, edge, reach, kills")
+    parser.add_argument("scenes", nargs="*",
+                        default=["bench", "deep", "small", "probe", "edge", "reach", "kills", "leaf", "banks"],
+                        help="bench (also writes free and slots), deep, small, probe, edge, reach, kills, leaf, banks")
     args = parser.parse_args()
     for scene in args.scenes:
         {"bench": scene_bench, "deep": scene_deep, "small": scene_small, "probe": scene_probe,
-         "edge": scene_edge, "reach": scene_reach, "kills": scene_kills}[scene](args.out)
+         "edge": scene_edge, "reach": scene_reach, "kills": scene_kills, "leaf": scene_leaf,
+         "banks": scene_banks}[scene](args.out)
     return 0
 
 
