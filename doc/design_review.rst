@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Each finding
 below has a failing case, and the plan was changed as shown. Findings R1 to
 R12 come from the first review. S1 to S5 come from a second reading of the
-fixed plan and were reviewed the same way.
+fixed plan and were reviewed the same way. F1 to F6 come from a review of
+the fourth-pass floorplan (the top within its die-area goal), which worked
+pin counts against edges and tracks and wire lengths against the period
+before its first run.
 
 Runs named ``+test=...`` are runs of the top-level testbench. A run marked
 planned does not exist yet.
@@ -211,6 +214,61 @@ planned does not exist yet.
      - low
      - Eight chains a lane, 40 at the top.
      - * ``scripts/check_floorplan.py`` (scan chains)
+   * - F1
+     - Fourth-pass floorplan (10.8 um south channel, 11.66 um spine): the
+       lane control wires from the top logic to all four lanes' west-edge
+       pins need about 363 nets east along the south channel at x = 60 to
+       115 um, against about 270 to 330 free tracks on M4 and M6 there.
+     - blocker
+     - Each wire that reaches lane 0 or 1 leaves the top logic northward:
+       a BUFx12f in the south channel above the top logic, M7 over lane 2's
+       outer part, a BUFx12f in the center channel, and the fan-out along
+       the center channel and the spine (lanes 2 and 3 take a shared wire
+       from there too). Repeaters that repair had placed toward an output
+       inverter's first place are dropped when the inverter goes back
+       beside its flop.
+     - * top runs c to e at global routing (``runs/fourth-pass.rst``):
+         south channel M4 gcells over capacity 1,727 to 114
+   * - F2
+     - Pass-through pins on M7 next to a 0.544 um supply strap break the
+       wide-metal spacing rule unless a track is taken only where it
+       clears the strap by its spacing.
+     - medium
+     - Pins take only tracks that clear every strap by at least 0.072 um.
+     - * planned: routing and drc checks of the top's whole run
+   * - F3
+     - The north strip (3.78 um) keeps six rows with the flow's 2 um row
+       halo under the lanes, too few for 552 fabric_in port buffers and
+       their taps.
+     - medium
+     - Rows start 1.08 um from a partition (``MACRO_ROWS_HALO_Y``).
+     - * top runs c to g: 552 buffers placed in the north strip, placement
+         check clean
+   * - F4
+     - About 98 lane node pins and 48 node store pins lie under a 4.32 um
+       M5 strap column, where a pin can be reached only from outside the
+       partition's edge.
+     - medium
+     - The top's M5 straps stop 2 um short of each partition pin they
+       would cover; the partitions' own straps are left as they are. Open
+       until the top's detailed routing is read.
+     - * planned: detailed routing of the top
+   * - F5
+     - ``fabric_clk`` reaches pass stages 1 and 2, 190 um apart, on
+       branches that can differ by 70 to 90 ps, which the stage 1 to stage
+       2 hold paths must absorb.
+     - medium
+     - Open: the tree is balanced by the flow; the skew is to be read by
+       the project's clock arrivals report on the routed top.
+     - * planned: ``scripts/clock_arrivals.sh`` on the routed top
+   * - F6
+     - The stage 1 to stage 2 spans and the north-strip spans are one
+       lane's height of M7 with no row under them; repair may put a
+       repeater there that legalization moves far aside.
+     - medium
+     - Each span is driven by a cell beside its flop sized for it (INVx4
+       at stage 1, BUFx4f in the north strip) and kept from repair.
+     - * top runs c to g: 552 spans joined straight, each kept from repair
 
 The first review also found these consistent: the outlines and utilization
 arithmetic, the macro footprints and pin counts against their LEF views, the

@@ -271,8 +271,20 @@ def top_floorplan(lane, node_store, top_areas):
     # wire and no keep-out: fabric_in pins and their buffers in the north
     # strip, stage 1 in the center channel, stage 2 in the south channel, and
     # fabric_out pins on the south edge under the east logic region.
+    # The stage 1 to stage 2 spans take M7 over lane 3 from its node field
+    # to the east column: between lane 1's node wires and the outline's
+    # edge, about 840 tracks less the supply straps for 552 wires. Within
+    # the node store's width only, it was 51 um, where global routing's
+    # capacity (the straps and its layer adjustment) came under 552 and a
+    # third of the spans went round through the channels.
     node_end = x_east + NODE_PIN_OFFSET + NODE_PIN_COUNT * LANE_PIN_PITCH
-    band = [round(max(node_end, store_x + store_w) + 2.0, 3), round(x_east + lane_w - 2.0, 3)]
+    band = [round(node_end + 2.0, 3), round(width - TOP_MARGIN - 2.0, 3)]
+    # fabric_out pins and their port buffers need the east logic's rows
+    out_band = [round(max(node_end, store_x + store_w) + 2.0, 3), band[1]]
+    # fabric_in spreads over all of lane 1, where no other wire crosses on
+    # M7, so that its port buffers and their via stacks fill the north strip
+    # at half the density; the spans join the band in the center channel.
+    in_band = [round(x_east + NODE_PIN_OFFSET, 3), band[1]]
     regions = {
         "top_logic": [TOP_MARGIN, y0, store_x, y0 + store_h],
         "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],
@@ -294,6 +306,8 @@ def top_floorplan(lane, node_store, top_areas):
         "channels": {"spine": SPINE, "center": center, "south": south, "north": round(core[3] - lane_top, 4)},
         "node_pin_offset": NODE_PIN_OFFSET,
         "pass_band": band,
+        "fabric_in_band": in_band,
+        "fabric_out_band": out_band,
         "plain_channels": ["south_channel", "spine_lower", "spine_upper"],
         "blocks": blocks,
         "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": SENSOR_KEEPOUT},

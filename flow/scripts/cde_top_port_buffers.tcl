@@ -51,6 +51,29 @@ proc chain_loads {net} {
   return $loads
 }
 
+# Port buffers stand under their pins, each pin's buffer in the next of ten
+# rows in x order, so that neighbours stand 2 um apart in a row and the
+# legalizer moves none far from its pin: in one row, it spread 552 buffers
+# over the strip and their wires took its M4 and M6 tracks.
+set stagger_rows 10
+set pass_rank [dict create]
+foreach base {fabric_in fabric_out} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[string first "${base}\[" [$bterm getName]] == 0} {
+      lappend pins [list [$bterm getName] [[$bterm getBBox] xMin]]
+    }
+  }
+  set rank 0
+  foreach pin [lsort -integer -index 1 $pins] {
+    dict set pass_rank [lindex $pin 0] [expr {$rank % $stagger_rows}]
+    incr rank
+  }
+}
+if {[expr {$north_y + $stagger_rows * 270}] > [$core yMax]} {
+  error "port buffers: the north strip has fewer than $stagger_rows rows"
+}
+
 # fabric_in spans: the north strip to stage 1 over lane 1
 set span_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set spans {}
@@ -68,7 +91,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set port_buffer [$driver getInst]
-    $port_buffer setLocation [[$bterm getBBox] xMin] $south_y
+    $port_buffer setLocation [[$bterm getBBox] xMin] [expr {$south_y + [dict get $pass_rank $name] * 270}]
     set input [$port_buffer findITerm A]
     set source [shared_root [$input getNet]]
     if {$source ne [$input getNet]} {
@@ -85,7 +108,7 @@ foreach bterm [$block getBTerms] {
     if {![string match BUF* [[$port_buffer getMaster] getName]]} {
       continue
     }
-    $port_buffer setLocation [[$bterm getBBox] xMin] $north_y
+    $port_buffer setLocation [[$bterm getBBox] xMin] [expr {$north_y + [dict get $pass_rank $name] * 270}]
     $port_buffer swapMaster $span_buffer
     set output [[$port_buffer findITerm Y] getNet]
     foreach load [chain_loads $output] {
@@ -206,8 +229,8 @@ puts "port buffers: $anchored node wires anchored at both ends of their crossing
 
 # Lane control wires from the top logic. The south channel cannot carry
 # every lane's control traffic east to the spine, so each wire that reaches
-# lane 0 or 1 leaves the top logic for a buffer in the south channel, runs
-# north on M7 over lane 2's outer part to a buffer in the center channel,
+# lane 0 or 1 leaves the top logic for a buffer in the south channel above
+# it, runs north on M7 over lane 2's outer part to a buffer in the center channel,
 # and fans out from there along the center channel and both halves of the
 # spine. A wire shared with lanes 2 and 3 takes them on the same way. Lanes
 # 0 and 1's outputs to the top logic run the same path back.
@@ -227,6 +250,13 @@ foreach lane_pin [$lane_2 getITerms] {
     }
   }
 }
+# and over the top logic itself, so that no span's wire runs east along the
+# south channel, whose tracks the lanes 2 and 3 control wires and the result
+# word need: each leaves the top logic northward
+set logic_east [expr {[[$store getBBox] xMin] - 2000}]
+if {$logic_east < $span_high} {
+  set span_high $logic_east
+}
 proc lane_number {inst} {
   return [string index [$inst getName] end]
 }
@@ -244,6 +274,29 @@ foreach lane $lanes {
       set driver [$root getFirstOutput]
       if {$driver ne "NULL"} {
         lassign [[$driver getInst] getLocation] x y
+        # Global placement pulls an output inverter that drives four lanes
+        # to their pins. It goes back beside the flop that feeds it, so that
+        # its wire starts in the top logic like the rest.
+        set inverter [$driver getInst]
+        if {$y >= $lower_y && [string match INV* [[$inverter getMaster] getName]]} {
+          set feed_net [shared_root [[$inverter findITerm A] getNet]]
+          set feed [$feed_net getFirstOutput]
+          if {$feed ne "NULL"} {
+            lassign [[$feed getInst] getLocation] feed_x feed_y
+            if {$feed_y < $lower_y} {
+              $inverter setLocation $feed_x $feed_y
+              set x $feed_x
+              set y $feed_y
+              # the repeaters that repair put toward its old place go too:
+              # left in, they took each wire to the spine and back
+              set input [$inverter findITerm A]
+              if {[$input getNet] ne $feed_net} {
+                $input disconnect
+                $input connect $feed_net
+              }
+            }
+          }
+        }
       } elseif {[llength [$root getBTerms]]} {
         set box [[lindex [$root getBTerms] 0] getBBox]
         set x [$box xMin]

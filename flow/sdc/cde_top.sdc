@@ -18,7 +18,21 @@ create_clock -name fabric_clk -period $period [get_ports fabric_clk]
 # the AXI clock is core_clk through the gate u_axi_clock_gate: every other
 # core edge in use, every edge while the tester shifts
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_axi_clock_gate*]
-if {$mode eq "shift"} {
+if {$mode eq "flow"} {
+  # The flow repairs with the slow and fast corners loaded in one session,
+  # where the timer takes a generated clock's latency up to its gate from
+  # the slow corner at the fast one too: the AXI capture edge came 224 ps
+  # late at u_regs, and hold repair padded core-to-AXI paths that a run of
+  # one corner meets. So the flow times the AXI registers as sinks of
+  # core_clk through the gate. Every AXI edge is a core edge, so hold is the
+  # same check, and setup between the domains is one core period either
+  # way; paths inside the AXI domain are held to one period, not two. The
+  # AXI budgets below are shifted by the period's difference to match. A
+  # database's own constraints, read before these, may still hold the clock.
+  foreach clock [get_clocks -quiet axi_clk] {
+    delete_generated_clock $clock
+  }
+} elseif {$mode eq "shift"} {
   create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 3} [get_pins -of_objects $axi_gate -filter "direction == output"]
 } else {
   create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
@@ -90,12 +104,18 @@ set_input_delay {*}$core -max 400 [get_ports axi_clk_en]
 set_input_delay {*}$core -min 0 [get_ports axi_clk_en]
 
 # AXI4-Lite
-set axi [at_mean_arrival axi_clk]
+if {$mode eq "flow"} {
+  set axi $core
+  set axi_budget [expr {1000 - $period}]
+} else {
+  set axi [at_mean_arrival axi_clk]
+  set axi_budget 1000
+}
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}$axi -max 1000 $axi_inputs
+set_input_delay {*}$axi -max $axi_budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 1000 $axi_outputs
+set_output_delay {*}$axi -max $axi_budget $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # pass-through
@@ -144,7 +164,7 @@ if {$mode eq "flow"} {
 # straight to the registers through the bypass in scan_mode), so they are
 # bounded to one core period from the pin instead of a budget on a clock
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
+set_input_delay -clock [expr {$mode eq "flow" ? "core_clk" : "axi_clk"}] 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports {core_rst_n axi_rst_n}]
 # the synchronizer's first stage samples an asynchronous edge, so it has no hold to meet
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
