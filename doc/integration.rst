@@ -567,81 +567,11 @@ manifest gives its path, size, sha256 and generator, and it records the
 commit (``git rev-parse HEAD``), whether the working tree was dirty and which
 paths differed, and each level's flow variant.
 
-Sensor note
------------
+Sensor
+------
 
-The droop and thermal sensor (``u_sensor``, 24 x 16 um) is placed in the
-center channel with its center 22.0 um east of the four lanes' centroid, the
-thermal hot spot (the limit is 30 um). Its placement halo ends at lane 1's
-west edge, so the spine runs past it. Its signal pins are on its west edge on
-M4, facing the spine, and every pin is sampled or launched on ``core_clk``.
-
-Timing
-   The sensor's Liberty views carry the same figures at every corner, so the
-   SDC derates its arcs by 10% as for a typical-only view.
-
-   .. list-table::
-      :header-rows: 1
-
-      * - Pin
-        - Figure
-        - Worst slack ``func`` SS
-        - Worst slack ``func`` FF
-        - Worst slack ``shift``
-      * - ``CFG[7:0]``, ``EN``
-        - 60 ps setup, 25 ps hold
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-      * - ``DROOP``
-        - 150 ps clock to output, at most 8 fF load
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-      * - ``TEMP[9:0]``, ``TVALID``
-        - 220 ps clock to output, at most 8 fF load
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-
-   At 1 ns with 30 ps of uncertainty, ``CFG`` and ``EN`` leave 910 ps for the
-   launch and the wire. With the derate, ``DROOP`` is timed at up to 165 ps
-   and leaves 805 ps, and ``TEMP`` and ``TVALID`` at up to 242 ps and leave
-   728 ps, less the setup of the capturing flip-flop. Hold at the inputs needs
-   at least 35 ps of data path beyond the clock skew.
-
-VDDA IR drop
-   ``VDDA`` is held to the top's share of the limit, 1.4% (9.8 mV, at most
-   4.9 ohm from the bumps to the pin at 2 mA).
-
-   .. list-table::
-      :header-rows: 1
-
-      * - Figure
-        - Limit
-        - Result
-      * - static IR drop on ``VDDA``
-        - 1.4%
-        - pending, sign-off run of ``cde_top`` (ir check)
-      * - static IR drop on ``VDD``, top and partition together
-        - 2%
-        - pending, ``make targets`` on the sign-off runs of every level
-
-Keep-out
-   No cells or rows lie within 4 um of the sensor, and within 2 um of it no
-   shape of any net is drawn on any layer except the sensor's own pin routes.
-
-   .. list-table::
-      :header-rows: 1
-
-      * - Check
-        - Result
-      * - no cells within 4 um
-        - pending, ``make targets`` on the routed top
-      * - no foreign shapes within 2 um, every layer
-        - pending, ``make targets`` on the routed top
-      * - center within 30 um of the lanes' centroid
-        - 22.0 um in the plan; pending, ``make targets`` on the placed top
+The droop and thermal sensor's placement, pin timing, supply routes and
+keep-outs are given in the Sensor note, a document of its own.
 
 Estimates
 ---------

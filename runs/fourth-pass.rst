@@ -79,6 +79,34 @@ global routing with two threads.
        junction (x = 2.2 to 142.0 um)
      - 5,019
      - 3,765
+   * - h
+     - g, with the stage flop columns kept clear of M7 strap pairs (32
+       columns of 18) and the port buffers staggered over ten rows
+     - 13,179
+     - 3,141
+   * - i
+     - h, with a placement density of 0.40 (0.60 elsewhere)
+     - 29,062
+     - 4,222
+   * - j
+     - h, with each stage 1 inverter beside its flop in the flop's row, and
+       the M7 straps cleared over lane 3 in the pass band
+     - 12,173
+     - 3,061
+   * - k
+     - j, with the M7 straps kept
+     - 13,082
+     - 3,061
+   * - l
+     - g's grid (41 columns of 14) with the inverter beside its flop, no
+       stagger, and the M7 straps cleared over the band from the node
+       store's top edge to lane 1's bottom edge
+     - 4,936
+     - not read
+   * - n
+     - l, with the stage flops in every other row
+     - 1,051
+     - 3,194
 
 Run d's guides showed the cause of most of its south channel overflow.
 Global placement had pulled each pose bit's output inverter toward the
@@ -133,8 +161,19 @@ Run f still had 126 spans without M7 on global routing. Their flops stood in
 the grid's columns under an M7 strap pair (0.544 um straps, 8.64 um pitch):
 a column of 14 flops there has no track straight down, and the spans of
 bits 100, 101 and 104 ran 60 um east to the east column and down on M3 and
-M5. The grid now leaves empty the columns that meet a strap pair, four
-columns standing between each pair, 18 flops a column.
+M5. Run h left empty the columns that meet a strap pair, four columns
+between each pair, 18 flops a column instead of 14. It made matters worse:
+80 spans still went without M7, now from the denser columns, and each of
+them ran 300 um or more through the north strip, the west column and the
+south channel (``fabric_middle[102]``: from stage 1 at x = 272.9 um east to
+the east column, north to the north strip, west along it to x = 10.3 um,
+down the west column and east along the south channel to stage 2). Those
+detours, not the channels' own traffic, made most of the overflow of runs h
+to k. Clearing the M7 straps over lane 3 alone (run j against k) gained 7%:
+the stage blocks themselves, in the channels, still stood under the straps.
+The grid is back at 41 columns of 14, and the straps are cleared over the
+band from the node store's top edge to lane 1's bottom edge, so over both
+stage blocks too (run l).
 
 Center channel
 --------------
@@ -155,7 +194,36 @@ North strip
 The fabric_in port buffers were set at their pins' x in one row and left to
 the legalizer, which spread the 552 of them along the strip; their pin and
 span wires then ran along it on M4 and M6 (107 nets crossing x = 290 um in
-run g, against about 78 M4 and 59 M6 tracks). Each buffer now stands under
-its pin in the next of the strip's ten rows, in x order, so that neighbours
-in a row stand about 2 um apart; the fabric_out buffers in the east logic's
-bottom rows likewise.
+run g, against about 78 M4 and 59 M6 tracks). Run h stood each buffer under
+its pin in the next of the strip's ten rows, in x order. The probe then read
+the buffers 0.72 um from their pins on average against 0.65 um in run g:
+the legalizer had already kept them near their pins, and the strip's
+overflow came from the detoured spans above. The stagger was taken out
+again.
+
+Stage blocks
+------------
+
+With the straps gone from the band, run l still had 103 spans without M7,
+and the M7 over lane 3 was far from full (at most 7 guides a gcell, most 2
+to 5, at y = 250 um). ``fabric_middle[119]`` shows the way they went: from
+its inverter in the stage 1 block east on M4 to the core's edge, down on M5
+and back west on M4 to stage 2, never climbing to M7. Each stage block held
+its 552 flops in adjacent rows, about 4 um tall, with the inverters and
+1,104 via stacks between M1 and M7 (the spans leaving and the fabric_in
+spans arriving): the router found no way up through M2 to M6 inside the
+block. In run n the flops stand in every other row, and the overflow fell
+from 4,936 to 1,051. 69 spans are still without M7.
+
+What is left in run n, by the probe: the top logic's north part (M3 1,059
+gcells over their nominal tracks, M4 383), where global placement packs
+10,749 cells into 61 x 49 um at 48% while the rest of the region is at 3%;
+the north strip (M4 158, M6 127); the east logic (M3 86). Runs o and p try
+placement densities of 0.45 and 0.50 (0.60 in the rest), to spread that
+cluster.
+
+The top logic cluster holds the job queue, the dispatcher and most of the
+top's 3,194 hold buffers: 735 of them sit on the job queue's data inputs
+and 628 on its shift inputs. Those paths have port budgets against the
+registers' mean clock arrival, and the job queue is clocked later than the
+mean. Balancing its leaves to the mean is left for the next pass.

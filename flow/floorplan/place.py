@@ -20,6 +20,7 @@ SENSOR_KEEPOUT = 2.0
 ROW_HEIGHT = 0.27
 ROW_HALO = 2.16
 FLOP_PITCH = 1.728
+PASS_ROW_STEP = 2
 PORT_BUFFER_STRIP = 4.0
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -55,7 +56,7 @@ ROW_PROC = """proc remove_rows {x1 y1 x2 y2} {
 # Flops are set column by column, a bus in bit order, in slots that miss the
 # taps, and held FIRM so that global placement builds the logic around them.
 # The pitch leaves room for the resizer to upsize any of them in place.
-GRID_PROC = """proc place_grid {x0 y0 pitch rows names {avoid {}}} {
+GRID_PROC = """proc place_grid {x0 y0 pitch rows names {row_step 1}} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
@@ -75,7 +76,6 @@ GRID_PROC = """proc place_grid {x0 y0 pitch rows names {avoid {}}} {
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
   }
   set slot 0
-  set shift 0
   set last_column -1
   foreach name $names {
     set inst [$block findInst $name]
@@ -84,30 +84,15 @@ GRID_PROC = """proc place_grid {x0 y0 pitch rows names {avoid {}}} {
       if {$column > [llength $names]} {
         error "place_grid: no free slot for $name"
       }
-      # a column that would meet a zone to avoid starts past it, and the
-      # columns after it move along with it
       if {$column != $last_column} {
-        set column_x [expr {$core_x + (($x0 + $column * $pitch + $shift - $core_x) / $site_width) * $site_width}]
-        foreach zone [lsort -integer -index 0 $avoid] {
-          if {[lindex $zone 0] < $column_x + $pitch && [lindex $zone 1] > $column_x} {
-            set next [expr {$core_x + (([lindex $zone 1] - $core_x + $site_width - 1) / $site_width) * $site_width}]
-            set shift [expr {$shift + $next - $column_x}]
-            set column_x $next
-          }
-        }
+        set column_x [expr {$core_x + (($x0 + $column * $pitch - $core_x) / $site_width) * $site_width}]
         set last_column $column
       }
-      set y [expr {$y0 + ($slot % $rows) * $height}]
+      set y [expr {$y0 + ($slot % $rows) * $height * $row_step}]
       set x $column_x
       incr slot
       set free 0
-      set clear 1
-      foreach zone $avoid {
-        if {[lindex $zone 0] < $x + $pitch && [lindex $zone 1] > $x} {
-          set clear 0
-        }
-      }
-      if {$clear && [dict exists $spans $y]} {
+      if {[dict exists $spans $y]} {
         foreach span [dict get $spans $y] {
           if {[lindex $span 0] <= $x && [lindex $span 1] >= $x + $pitch} {
             set free 1
@@ -310,11 +295,10 @@ class Floorplan:
             sys.exit(f"place: no instance matches {pattern}")
         return found
 
-    def grid(self, insts, x, y, pitch, rows, avoid=()):
+    def grid(self, insts, x, y, pitch, rows, row_step=1):
         y = round(self.plan["core"][1] + round((y - self.plan["core"][1]) / ROW_HEIGHT) * ROW_HEIGHT, 4)
         names = " ".join("{" + inst.getName() + "}" for inst in insts)
-        zones = " ".join(f"{{{round(a * self.dbu)} {round(b * self.dbu)}}}" for a, b in avoid)
-        self.flop_lines.append(f"place_grid {round(x * self.dbu)} {round(y * self.dbu)} {round(pitch * self.dbu)} {rows} {{{names}}} {{{zones}}}")
+        self.flop_lines.append(f"place_grid {round(x * self.dbu)} {round(y * self.dbu)} {round(pitch * self.dbu)} {rows} {{{names}}} {row_step}")
 
     def pin_row(self, names, edge, layer, start, pitch, die):
         # place pins in a row along one edge, starting at `start` and stepping by `pitch`
@@ -595,31 +579,25 @@ def place_top(floor):
     # place: stage 1 in the center channel under lane 1, stage 2 in the south
     # channel under lane 3, so that each stage-to-stage wire is one lane's
     # height of M7.
-    # A column of flops under an M7 strap pair has no track straight down,
-    # and global routing sent its spans round through the channels: the
-    # columns that meet a pair (with a spacing's margin) stay empty.
     stage1 = floor.matching("u_pass_stage1.*")
     stage2 = floor.matching("u_pass_stage2.*")
     x = floor.site(band[0])
-    zones = strap_zones("M7", plan["core"][0], band)
-    columns, column_x = 0, x
-    while True:
-        for a, b in zones:
-            if a < column_x + FLOP_PITCH and b > column_x:
-                column_x = floor.site(b + 0.027)
-        if column_x + FLOP_PITCH > band[1]:
-            break
-        columns += 1
-        column_x += FLOP_PITCH
+    columns = int((band[1] - band[0]) // FLOP_PITCH)
+    # The flops stand in every other row: packed in adjacent rows, each
+    # stage block held 552 flops, their inverters and 1,104 via stacks to
+    # M7 in about 4 um, and global routing took a hundred spans round
+    # through the channels on M4 and M5 for want of a way up.
+    step = PASS_ROW_STEP
     for stage, region in ((stage1, "center_channel"), (stage2, "south_channel")):
         box = plan["regions"][region]
         # one spare row, so that taps in the rows never push a flop past the band
         rows = -(-len(stage) // columns) + 1
         height = box[3] - box[1]
-        margin = max(ROW_HEIGHT, (height - rows * ROW_HEIGHT) / 2)
-        if rows * ROW_HEIGHT + 2 * ROW_HEIGHT > height:
+        span = ((rows - 1) * step + 1) * ROW_HEIGHT
+        margin = max(ROW_HEIGHT, (height - span) / 2)
+        if span + 2 * ROW_HEIGHT > height:
             sys.exit(f"place: {len(stage)} pass-through flops do not fit in the {region} band")
-        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows, zones)
+        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows, row_step=step)
 
     # Result registers beside the east pins, with a strip for the port
     # buffers. The west stage of the result word sits at the top logic's
@@ -634,24 +612,6 @@ def place_top(floor):
     floor.grid(east_stage, floor.site(core[2] - PORT_BUFFER_STRIP - width), result_y - result_rows * ROW_HEIGHT / 2, FLOP_PITCH, result_rows)
     width = ((len(west_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
     floor.grid(west_stage, floor.site(logic[2] - ROW_HALO - width), logic[3] - ROW_HALO - (result_rows + 1) * ROW_HEIGHT, FLOP_PITCH, result_rows)
-
-
-def strap_zones(layer, core_x, span):
-    # the top grid's strap pairs on a layer, from its PDN script, as x ranges
-    # widened by 0.02 um, so that four flop columns fit between pairs
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "pdn", "cde_top.tcl")
-    with open(path) as handle:
-        found = re.search(rf"add_pdn_stripe -grid core -layer {layer} -width (\S+) -spacing (\S+) -pitch (\S+) -offset (\S+)", handle.read())
-    if not found:
-        sys.exit(f"place: no {layer} stripe in {path}")
-    width, spacing, pitch, offset = (float(value) for value in found.groups())
-    zones = []
-    start = core_x + offset - width / 2
-    while start < span[1]:
-        if start + 2 * width + spacing > span[0]:
-            zones.append((start - 0.02, start + 2 * width + spacing + 0.02))
-        start += pitch
-    return zones
 
 
 def main():

@@ -2,3 +2,5 @@
 uplevel #0 [list source $::env(PROJECT_DIR)/flow/pdn/cde_top_sensor.tcl]
 
 uplevel #0 [list source $::env(PROJECT_DIR)/flow/pdn/cde_top_pin_clearance.tcl]
+
+uplevel #0 [list source $::env(PROJECT_DIR)/flow/pdn/cde_top_pass_band.tcl]

@@ -51,29 +51,6 @@ proc chain_loads {net} {
   return $loads
 }
 
-# Port buffers stand under their pins, each pin's buffer in the next of ten
-# rows in x order, so that neighbours stand 2 um apart in a row and the
-# legalizer moves none far from its pin: in one row, it spread 552 buffers
-# over the strip and their wires took its M4 and M6 tracks.
-set stagger_rows 10
-set pass_rank [dict create]
-foreach base {fabric_in fabric_out} {
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {[string first "${base}\[" [$bterm getName]] == 0} {
-      lappend pins [list [$bterm getName] [[$bterm getBBox] xMin]]
-    }
-  }
-  set rank 0
-  foreach pin [lsort -integer -index 1 $pins] {
-    dict set pass_rank [lindex $pin 0] [expr {$rank % $stagger_rows}]
-    incr rank
-  }
-}
-if {[expr {$north_y + $stagger_rows * 270}] > [$core yMax]} {
-  error "port buffers: the north strip has fewer than $stagger_rows rows"
-}
-
 # fabric_in spans: the north strip to stage 1 over lane 1
 set span_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set spans {}
@@ -91,7 +68,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set port_buffer [$driver getInst]
-    $port_buffer setLocation [[$bterm getBBox] xMin] [expr {$south_y + [dict get $pass_rank $name] * 270}]
+    $port_buffer setLocation [[$bterm getBBox] xMin] $south_y
     set input [$port_buffer findITerm A]
     set source [shared_root [$input getNet]]
     if {$source ne [$input getNet]} {
@@ -108,7 +85,7 @@ foreach bterm [$block getBTerms] {
     if {![string match BUF* [[$port_buffer getMaster] getName]]} {
       continue
     }
-    $port_buffer setLocation [[$bterm getBBox] xMin] [expr {$north_y + [dict get $pass_rank $name] * 270}]
+    $port_buffer setLocation [[$bterm getBBox] xMin] $north_y
     $port_buffer swapMaster $span_buffer
     set output [[$port_buffer findITerm Y] getNet]
     foreach load [chain_loads $output] {
@@ -143,8 +120,10 @@ foreach inst [$block getInsts] {
   if {$source eq "NULL" || ![string match {u_pass_stage1.*} [[$source getInst] getName]]} {
     continue
   }
+  # beside the flop in its own row: the flop and an INVx4 fill the grid's
+  # column (1.728 um), so that no inverter is pushed under a strap pair
   lassign [[$source getInst] getLocation] x y
-  $inverter setLocation $x [expr {$y + 270}]
+  $inverter setLocation [expr {$x + [[[$source getInst] getMaster] getWidth]}] $y
   $inverter swapMaster $span_inverter
   if {[$data getNet] ne $root} {
     $data disconnect

@@ -416,7 +416,57 @@ if {[catch {log_cmd detailed_route {*}$route_args} message]} {
     }
   }
   puts "eco: detailed routing stopped ($message), [destroy_wires [dict keys $neighbours]] nets beside moved cells unrouted"
-  log_cmd detailed_route {*}$route_args
+  # A pin that still has no access point is blocked by a moved cell that
+  # abuts it, not by a wire: each moved cell within the halo of that pin's
+  # cell is placed again with a site of padding on either side, and the
+  # nets of both are unrouted. Up to three rounds.
+  set round 0
+  while {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message] || [incr round] > 3
+        || ![regexp {Pin (.+)/([^/ ]+) does not have access point} $message -> blocked_name blocked_pin]} {
+      error $message
+    }
+    set blocked [$block findInst $blocked_name]
+    if {$blocked eq "NULL"} {
+      error "eco: $message, and no instance $blocked_name"
+    }
+    set box [$blocked getBBox]
+    set near {}
+    foreach inst $moved {
+      set other [$inst getBBox]
+      if {[$other xMax] >= [$box xMin] - $halo && [$other xMin] <= [$box xMax] + $halo
+          && [$other yMax] >= [$box yMin] - $halo && [$other yMin] <= [$box yMax] + $halo} {
+        lappend near $inst
+      }
+    }
+    if {![llength $near]} {
+      error "eco: $message, and no moved cell lies beside $blocked_name"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0 && $inst ne $blocked} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach inst [concat $near [list $blocked]] {
+      dpl::set_padding_inst $inst 1 1
+    }
+    log_cmd detailed_placement
+    foreach inst [concat $near [list $blocked]] {
+      dpl::set_padding_inst $inst 0 0
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set nets [dict create]
+    foreach inst [concat $near [list $blocked]] {
+      dict for {pin net} [inst_pins $inst] {
+        dict set nets $net 1
+      }
+    }
+    puts "eco: $blocked_name/$blocked_pin had no access point; [llength $near] moved cells beside it placed again, [destroy_wires [dict keys $nets]] nets unrouted"
+  }
 }
 
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
