@@ -107,6 +107,16 @@ global routing with two threads.
      - l, with the stage flops in every other row
      - 1,051
      - 3,194
+   * - o
+     - n, with a placement density of 0.45 (from 0.60)
+     - 923
+     - 3,473
+   * - p
+     - n, with a placement density of 0.50; its hold repair stopped with
+       1,767 endpoints found and 708 cells put in, so its figures do not
+       compare
+     - 1,981
+     - 708
 
 Run d's guides showed the cause of most of its south channel overflow.
 Global placement had pulled each pose bit's output inverter toward the
@@ -218,9 +228,12 @@ from 4,936 to 1,051. 69 spans are still without M7.
 What is left in run n, by the probe: the top logic's north part (M3 1,059
 gcells over their nominal tracks, M4 383), where global placement packs
 10,749 cells into 61 x 49 um at 48% while the rest of the region is at 3%;
-the north strip (M4 158, M6 127); the east logic (M3 86). Runs o and p try
-placement densities of 0.45 and 0.50 (0.60 in the rest), to spread that
-cluster.
+the north strip (M4 158, M6 127); the east logic (M3 86). Runs o and p tried
+placement densities of 0.45 and 0.50 (from 0.60), to spread that cluster.
+At 0.45 (run o) the cluster came to 45% and the top logic's M3 gcells over
+their nominal tracks fell from 1,059 to 595, and the overflow to 923; the
+flow now uses 0.45 at the top. Run i's 0.40 had been tried on run h's
+flawed stage blocks and does not tell.
 
 The top logic cluster holds the job queue, the dispatcher and most of the
 top's 3,194 hold buffers: 735 of them sit on the job queue's data inputs

@@ -28,7 +28,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SENSOR)_TT.lib \
 export ADDITIONAL_LIBS = $(SENSOR)_SS.lib $(foreach sram,fakeram7_64x256 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))
 
-export PLACE_DENSITY = 0.60
+# The top's own cells fill 18% of the top logic region, but global placement
+# packed them at 48% into its north part, toward the lanes, where M3 and M4
+# ran over (run n of the fourth pass); 0.45 spread them to 45% and halved M3's
+# overflowing gcells there (run o)
+export PLACE_DENSITY = 0.45
 # rows start 1.08 um from a partition, so that the 3.78 um north strip
 # keeps ten rows for the fabric_in port buffers
 export MACRO_ROWS_HALO_Y = 1.08
