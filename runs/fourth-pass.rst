@@ -240,3 +240,13 @@ top's 3,194 hold buffers: 735 of them sit on the job queue's data inputs
 and 628 on its shift inputs. Those paths have port budgets against the
 registers' mean clock arrival, and the job queue is clocked later than the
 mean. Balancing its leaves to the mean is left for the next pass.
+
+Pictures
+--------
+
+``cde_top-placed.png`` is run o's database after global routing, drawn by
+``scripts/placement_png.sh`` (OpenROAD's viewer off screen, reduced with
+ImageMagick). ``cde_lane-placed.png`` and ``cde_node_store-placed.png`` are
+the flow's own final placement images of this pass's rebuilt base databases,
+reduced the same way; the earlier pictures, drawn with KLayout from the DEF,
+showed the pin names as black blocks.

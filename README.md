@@ -11,10 +11,11 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![top after routing: four lanes, the node store (south), the pass-through column between the lane pairs, the sensor east of it in the center channel, and the M7 crossings over the lanes](runs/cde_top-routed.png)
+![top of the fourth pass, placed (run o at global routing): the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, the pass-through stage blocks in the center and south channels at the east, fabric_in pins on the north edge and fabric_out on the south](runs/cde_top-placed.png)
 
-The design is described in `doc/`, in four documents: the Specification, the
-Interface (ports and registers), the Design review and the Integration notes.
+The design is described in `doc/`, in five documents: the Specification, the
+Interface (ports and registers), the Design review, the Integration notes
+and the Sensor note.
 Runs that decided something are recorded in `runs/`.
 
 ## Status
@@ -73,8 +74,10 @@ and `runs/fourth-pass.rst`.
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | not run on this floorplan (previous floorplan: VDD 1.69%, VDDA 9.29%) | fcc8ee7 | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 
-The picture above is the top of the previous floorplan after routing (fcc8ee7,
-the flow's routing image, scaled down); this floorplan has not been routed.
+The picture above is the top of this floorplan after global routing (run o
+at b24d7db, drawn by `scripts/placement_png.sh`); it has not been routed in
+detail. `runs/cde_top-routed.png` shows the previous floorplan after routing
+(fcc8ee7).
 
 ## Cell counts
 
