@@ -93,8 +93,9 @@ lanes, with the top's own logic west and east of it.
 
 Node returns to lanes 0 and 1 run on M7 over lanes 2 and 3, with a BUFx12f
 in the south channel and one in the center channel on each wire. The
-pass-through runs on M7 in the band x = 272.432 to 323.296 um, over the outer
-part of lanes 1 and 3 and the east logic, where no node wire runs.
+pass-through runs on M7 in the band x = 260.248 to 331.504 um, over the outer
+part of lanes 1 and 3, where no node wire runs; the block's M7 supply straps
+are left out of that band between the node store and lane 1.
 
 Pins
 ----
@@ -119,11 +120,11 @@ Pins
    * - ``fabric_clk``, ``fabric_in`` (553 pins)
      - north
      - M7
-     - free M7 tracks in x = 272.432 to 323.296 um
+     - free M7 tracks in x = 205.832 to 331.504 um
    * - ``fabric_out`` (552 pins)
      - south
      - M7
-     - free M7 tracks in x = 272.432 to 323.296 um
+     - free M7 tracks in x = 272.432 to 331.504 um
 
 The pass-through pins take only M7 tracks that no supply strap covers. The
 fabric's own wires must meet the 500 ps budgets outside the block.

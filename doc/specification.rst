@@ -1128,11 +1128,17 @@ east logic region. The pass-through pins are described below.
 Pass-through
 ~~~~~~~~~~~~
 
-The pass-through runs on M7 in a band from x 272.432 to 323.296 um (795 M7
-tracks). The band starts 2 um east of the node store's east edge, which lies
-east of every node pin, and ends 2 um inside the east edges of lanes 1 and 3.
-It passes over the outer part of lanes 1 and 3 and over the east logic
-region, where no other top wire runs over a partition.
+The pass-through runs on M7 in a band from x 260.248 to 331.504 um (1,113
+M7 tracks). The band starts 2 um east of lane 1's last node wire over lane
+3 and ends 2 um inside the core's east edge, over the east column. It passes
+over the outer part of lanes 1 and 3, where no other top wire runs over a
+partition. The top's M7 supply straps are left out of the band from the
+node store's top edge to lane 1's bottom edge, so that both stage blocks and
+the 552 spans between them have every M7 track (lane 3 takes its supply
+from the M7 straps west of the band). The ``fabric_in`` pins spread over
+lane 1 from x 205.832 um, where no other wire crosses it, and the
+``fabric_out`` pins over the east logic from x 272.432 um, whose rows hold
+their port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1153,10 +1159,12 @@ region, where no other top wire runs over a partition.
      - south edge, on M7 tracks of the band
 
 The pins take only tracks that no supply strap covers, spread evenly over
-them in bit order. Each stage is a block of flip-flops in bit order, 29
-columns at 1.728 um pitch and 21 rows (one of them spare, for taps), held in
-place. Every wire from a pin to its stage or from stage 1 to stage 2 is
-therefore one lane's height of M7. The top's wiring plan
+them in bit order. Each stage is a block of flip-flops in bit order, 41
+columns at 1.728 um pitch and 15 rows (one of them spare, for taps), the
+flip-flops in every other row so that each has room for its via stacks to
+M7, held in place; each stage 1 flip-flop's span inverter (INVx4) stands
+beside it in its row. Every wire from a pin to its stage or from stage 1 to
+stage 2 is therefore one lane's height of M7. The top's wiring plan
 (``flow/scripts/cde_top_port_buffers.tcl``, after the first repair) moves
 each port buffer under or over its own pin. The repeaters that repair had
 placed between a port buffer and its stage flip-flop are removed, and the
@@ -1201,16 +1209,16 @@ design, because the partitions' timing views carry no pin limits.
      - M5
      - 77.6 to 129.9, 205.8 to 258.2
      -
-   * - pass-through, north edge to south edge
+   * - pass-through, stage 1 to stage 2
      - M7
-     - 272.4 to 323.3
-     - 4257 to 5051
+     - 260.2 to 331.5
+     - 4066 to 5179
 
 M7 tracks are counted from the die's west edge, at x = 0.016 + 0.064 n um.
 The node-store returns do not cross the pass-through. Both run north and
-south on M7, and the pass band starts 14.3 um east of the last node wire
-over lane 3. In the south channel the node wires stay west of x 258.2 um and
-stage 2 starts at 272.4 um, and in the center channel the same holds for the
+south on M7, and the pass band starts 2 um east of the last node wire over
+lane 3. In the south channel the node wires stay west of x 258.2 um and
+stage 2 starts at 260.2 um, and in the center channel the same holds for the
 wires of lane 1 and stage 1. The sensor's routing keep-out (x 175.8 to 203.8
 um) lies between the two return bands and meets neither.
 
