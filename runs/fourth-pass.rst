@@ -117,6 +117,10 @@ global routing with two threads.
        compare
      - 1,981
      - 708
+   * - q
+     - n, with a placement density of 0.40
+     - 523
+     - 1,857
 
 Run d's guides showed the cause of most of its south channel overflow.
 Global placement had pulled each pose bit's output inverter toward the
@@ -231,9 +235,19 @@ gcells over their nominal tracks, M4 383), where global placement packs
 the north strip (M4 158, M6 127); the east logic (M3 86). Runs o and p tried
 placement densities of 0.45 and 0.50 (from 0.60), to spread that cluster.
 At 0.45 (run o) the cluster came to 45% and the top logic's M3 gcells over
-their nominal tracks fell from 1,059 to 595, and the overflow to 923; the
-flow now uses 0.45 at the top. Run i's 0.40 had been tried on run h's
-flawed stage blocks and does not tell.
+their nominal tracks fell from 1,059 to 595, and the overflow to 923. Run
+i's 0.40 had been tried on run h's flawed stage blocks and did not tell, so
+0.40 was run again on run n's (run q): the cluster came to 42%, the overflow
+to 523, and the hold repair after the tree met its margin with 1,857 cells
+against 3,473 in run o. Setup after the tree, with placement parasitics, is
++0.6 ps in run n, -81.3 ps in run o and -98.6 ps in run q, each at the reset
+pin of lane 2, which repair had not yet buffered. The flow now uses 0.40 at
+the top.
+
+What is left in run q, by the probe: the top logic (M3 565 gcells over
+their nominal tracks, M4 128), the east logic (M3 92) and the north strip
+(M4 80, M6 84), and 78 stage spans still without M7. Detailed routing
+waits for zero overflow.
 
 The top logic cluster holds the job queue, the dispatcher and most of the
 top's 3,194 hold buffers: 735 of them sit on the job queue's data inputs

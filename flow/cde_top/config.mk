@@ -30,9 +30,10 @@ export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))
 
 # The top's own cells fill 18% of the top logic region, but global placement
 # packed them at 48% into its north part, toward the lanes, where M3 and M4
-# ran over (run n of the fourth pass); 0.45 spread them to 45% and halved M3's
-# overflowing gcells there (run o)
-export PLACE_DENSITY = 0.45
+# ran over (run n of the fourth pass, overflow 1,051). At 0.45 they came to
+# 45% (run o, 923); at 0.40 to 42% (run q, 523), and the hold repair after
+# the tree needed 1,857 cells against 3,473
+export PLACE_DENSITY = 0.40
 # rows start 1.08 um from a partition, so that the 3.78 um north strip
 # keeps ten rows for the fabric_in port buffers
 export MACRO_ROWS_HALO_Y = 1.08

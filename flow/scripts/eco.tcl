@@ -420,52 +420,70 @@ if {[catch {log_cmd detailed_route {*}$route_args} message]} {
   # abuts it, not by a wire: each moved cell within the halo of that pin's
   # cell is placed again with a site of padding on either side, and the
   # nets of both are unrouted. Up to three rounds.
+  # The error carries only its code, so the pins are read from the run's log.
+  set log_file [file join $::env(LOG_DIR) [setting RUN_LOG_NAME_STEM eco].log]
   set round 0
   while {[catch {log_cmd detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message] || [incr round] > 3
-        || ![regexp {Pin (.+)/([^/ ]+) does not have access point} $message -> blocked_name blocked_pin]} {
+    if {![string match *DRT-1231* $message] || [incr round] > 3} {
       error $message
     }
-    set blocked [$block findInst $blocked_name]
-    if {$blocked eq "NULL"} {
-      error "eco: $message, and no instance $blocked_name"
+    if {[catch {open $log_file} handle]} {
+      error "eco: $message, and the log $log_file to name its pins cannot be read"
     }
-    set box [$blocked getBBox]
+    set text [read $handle]
+    close $handle
+    set text [string range $text [string last "Start detail routing" $text] end]
+    set blocked_cells {}
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set blocked_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [$block findInst $blocked_name]
+      if {$inst eq "NULL"} {
+        error "eco: $message, and no instance $blocked_name"
+      }
+      lappend blocked_cells $inst
+    }
+    if {![llength $blocked_cells]} {
+      error "eco: $message, and the log names no pin without an access point"
+    }
     set near {}
-    foreach inst $moved {
-      set other [$inst getBBox]
-      if {[$other xMax] >= [$box xMin] - $halo && [$other xMin] <= [$box xMax] + $halo
-          && [$other yMax] >= [$box yMin] - $halo && [$other yMin] <= [$box yMax] + $halo} {
-        lappend near $inst
+    foreach blocked $blocked_cells {
+      set box [$blocked getBBox]
+      foreach inst $moved {
+        set other [$inst getBBox]
+        if {[$other xMax] >= [$box xMin] - $halo && [$other xMin] <= [$box xMax] + $halo
+            && [$other yMax] >= [$box yMin] - $halo && [$other yMin] <= [$box yMax] + $halo
+            && [lsearch -exact $near $inst] < 0} {
+          lappend near $inst
+        }
       }
     }
     if {![llength $near]} {
-      error "eco: $message, and no moved cell lies beside $blocked_name"
+      error "eco: $message, and no moved cell lies beside [llength $blocked_cells] cells whose pins have no access point"
     }
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0 && $inst ne $blocked} {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0 && [lsearch -exact $blocked_cells $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    foreach inst [concat $near [list $blocked]] {
+    foreach inst [concat $near $blocked_cells] {
       dpl::set_padding_inst $inst 1 1
     }
     log_cmd detailed_placement
-    foreach inst [concat $near [list $blocked]] {
+    foreach inst [concat $near $blocked_cells] {
       dpl::set_padding_inst $inst 0 0
     }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     set nets [dict create]
-    foreach inst [concat $near [list $blocked]] {
+    foreach inst [concat $near $blocked_cells] {
       dict for {pin net} [inst_pins $inst] {
         dict set nets $net 1
       }
     }
-    puts "eco: $blocked_name/$blocked_pin had no access point; [llength $near] moved cells beside it placed again, [destroy_wires [dict keys $nets]] nets unrouted"
+    puts "eco: [llength $blocked_cells] pins had no access point; [llength $near] moved cells beside them placed again, [destroy_wires [dict keys $nets]] nets unrouted"
   }
 }
 

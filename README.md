@@ -41,7 +41,7 @@ judged at global routing only:
   point (DRT-1231) and was running again with a new retry at the end of the
   pass;
 * top: not routed in this floorplan. Global routing overflow (CUGR) fell
-  from 24,243 to 1,051 over runs c to n; zero is the condition for detailed
+  from 24,243 to 523 over runs c to q; zero is the condition for detailed
   routing. No whole run, flat timing, IR drop, keep-out or sensor figure
   exists for this floorplan; the figures of the previous floorplan (routed
   with 272 violations left, fcc8ee7) are kept in `runs/third-pass.rst`.
@@ -60,7 +60,7 @@ and `runs/fourth-pass.rst`.
 | Node store, whole sign-off | SIGNOFF PASS | rebuilt base: setup -5.7 ps SS, hold -2.9 ps FF, clock slew 95.7 ps TT (four pins); ECO pending | ac06d6f, `--only parasitics,slack,clocks,electrical` | open |
 | Lane, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup +2.0 ps SS, hold -0.7 ps FF (1 endpoint), 3 pins at 362 ps slew | lane files of ac06d6f, `signoff run signoff/cde_lane.toml --record` | open |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 1,051 (CUGR), from 24,243 at the start of the pass | ac06d6f, run n of `runs/fourth-pass.rst` | open |
+| Top global routing | no overflow | 523 (CUGR), from 24,243 at the start of the pass | placement density of this commit, run q of `runs/fourth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
