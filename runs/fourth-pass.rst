@@ -264,3 +264,22 @@ ImageMagick). ``cde_lane-placed.png`` and ``cde_node_store-placed.png`` are
 the flow's own final placement images of this pass's rebuilt base databases,
 reduced the same way; the earlier pictures, drawn with KLayout from the DEF,
 showed the pin names as black blocks.
+
+Lane ECO
+--------
+
+The lane's whole run (lane files of ac06d6f) gave SIGNOFF FAIL with 26
+checks passed: three pins at 362 ps of slew against 320 at SS
+(``u_link_store/_3652_/A2``, ``_3650_/A2``) and hold -0.7 ps at FF on one
+functional endpoint (``u_transform/slice_data[25]`` to
+``g_thread_bank[0].g_slice[2].u_slice.value[25]/D``); setup +2.0 ps at SS.
+The scripted ECO put in 2 slew buffers and 18 hold cells (25 cells new,
+resized or moved). Its detailed routing stopped on a pin without an access
+point (DRT-1231, ``g_thread_bank[7].g_slice[5].u_slice.value[18]/SE``); the
+retry, with the 2,837 nets of every cell within 2 um of a moved one
+unrouted, went 7,407, 1,330, 1,221, 586 and then 577 violations in each of
+its remaining 60 passes (451 metal spacing, 75 shorts), at 28 GB. It was
+not used. This is the third lane ECO that detailed routing did not close
+(the third pass's diverged at 13,944); the chain ordering of this pass had
+already taken the shift hold miss from -4.3 to -0.7 ps at its cause. The
+miss stays in ``signoff/pending`` with its figures.

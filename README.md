@@ -33,8 +33,10 @@ judged at global routing only:
 * lane: whole run **SIGNOFF FAIL**, 26 checks passed; three pins at 362 ps
   of slew against 320 (electrical) and hold -0.7 ps at FF on one endpoint
   (slack, open). Utilization 54.1%, within 52 +- 3, with 2,495 hold buffers
-  (7,669 before the shift chains were ordered by clock-gate group). A
-  scripted ECO for both items was running at the end of the pass;
+  (7,669 before the shift chains were ordered by clock-gate group). Its
+  scripted ECO for both items did not close in detailed routing (577
+  violations left), the third lane ECO to fail there, so the lane stands on
+  its base database with both items in `signoff/pending`;
 * node store: rebuilt base database with setup -5.7 ps (SS) and hold -2.9
   ps (FF) in signoff's slack check; its scripted ECO, which gave SIGNOFF
   PASS at 38e3cb9, stops in detailed routing on a pin without an access
@@ -60,7 +62,7 @@ and `runs/fourth-pass.rst`.
 | Node store, whole sign-off | SIGNOFF PASS | rebuilt base: setup -5.7 ps SS, hold -2.9 ps FF, clock slew 95.7 ps TT (four pins); ECO pending | ac06d6f, `--only parasitics,slack,clocks,electrical` | open |
 | Lane, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup +2.0 ps SS, hold -0.7 ps FF (1 endpoint), 3 pins at 362 ps slew | lane files of ac06d6f, `signoff run signoff/cde_lane.toml --record` | open |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 523 (CUGR), from 24,243 at the start of the pass | placement density of this commit, run q of `runs/fourth-pass.rst` | open |
+| Top global routing | no overflow | 523 (CUGR), from 24,243 at the start of the pass | b7348f3, run q of `runs/fourth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
