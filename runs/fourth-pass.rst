@@ -283,3 +283,17 @@ not used. This is the third lane ECO that detailed routing did not close
 (the third pass's diverged at 13,944); the chain ordering of this pass had
 already taken the shift hold miss from -4.3 to -0.7 ps at its cause. The
 miss stays in ``signoff/pending`` with its figures.
+
+Bench and mutants
+-----------------
+
+Two bench scenes were added (88fba05): one-node trees, where a contact is
+a thread's first and only decision and lands on slot 0 of every lane, and a
+SEC-DED flip at position 96 of a bank-3 node. The top's bench passes 16 of
+16 with them. The top's mutants check with that bench (``--only mutants``):
+28 of 30 caught in all modules and 18 of 20 in control logic, as before.
+Survivors, each still wanting a test that shows it at a port:
+``u_counters.low_q[126]`` stuck at 0; bit 15 of the transform's saturated
+element (``cde_lane_transform.sv`` line 152) stuck at 1; a node store
+bank's ``last_lane[1]`` inverted; lane 2's status match for
+``slice_write`` stuck at 1.
