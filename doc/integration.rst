@@ -596,10 +596,13 @@ result that depends on them is an estimate:
 What was run
 ------------
 
-No run of this floorplan has finished. The databases of every level are
-being rebuilt, so no slack, IR-drop, keep-out or chain-length figure of this
-floorplan exists, and each stands above as pending with the run that will
-give it. The positions in this document are those of the plan that
+The top of this floorplan has been taken to global routing only (runs c to
+q of the fourth pass, ``runs/fourth-pass.rst``; best overflow 523), on the
+partitions' views after their clock trees. No slack, IR-drop, keep-out or
+chain-length figure of this floorplan exists yet, and each stands above as
+pending with the run that will give it. The lane was rebuilt and given a
+whole sign-off run (SIGNOFF FAIL on three slew pins and a 0.7 ps hold miss);
+the node store was rebuilt and its ECO run. The positions in this document are those of the plan that
 ``flow/floorplan/outline.py`` writes, and the pin spans are worked out from
 ``flow/floorplan/place.py``.
 

@@ -390,101 +390,95 @@ set route_args [concat \
   [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) : $additional_args}]]
 
 # A pin of an untouched net beside a moved cell can lose its access point
-# (DRT-1231). The nets of every cell within the halo of a moved one are then
-# unrouted too and the router runs once more.
-if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set halo [expr {round([setting ECO_ROUTE_HALO 2] * [$block getDbUnitsPerMicron])}]
-  set neighbours [dict create]
-  foreach inst $moved {
+# (DRT-1231), and the router stops. The error carries only its code, so the
+# pins are read from the run's log. Each round unrouts the nets of every cell
+# within the halo of a moved cell or of a cell with such a pin; a moved cell
+# beside such a pin is also placed again with a site of padding on either
+# side. Up to four rounds.
+set halo [expr {round([setting ECO_ROUTE_HALO 2] * [$block getDbUnitsPerMicron])}]
+set log_file [file join $::env(LOG_DIR) [setting RUN_LOG_NAME_STEM eco].log]
+
+proc cells_near {cells halo} {
+  set found {}
+  foreach inst $cells {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $halo}]
     set y0 [expr {[$box yMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
     set y1 [expr {[$box yMax] + $halo}]
-    foreach other [$block getInsts] {
+    foreach other [[ord::get_db_block] getInsts] {
       set other_box [$other getBBox]
       if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
           || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
         continue
       }
-      dict for {pin net} [inst_pins $other] {
-        dict set neighbours $net 1
-      }
+      dict set found $other 1
     }
   }
-  puts "eco: detailed routing stopped ($message), [destroy_wires [dict keys $neighbours]] nets beside moved cells unrouted"
-  # A pin that still has no access point is blocked by a moved cell that
-  # abuts it, not by a wire: each moved cell within the halo of that pin's
-  # cell is placed again with a site of padding on either side, and the
-  # nets of both are unrouted. Up to three rounds.
-  # The error carries only its code, so the pins are read from the run's log.
-  set log_file [file join $::env(LOG_DIR) [setting RUN_LOG_NAME_STEM eco].log]
-  set round 0
-  while {[catch {log_cmd detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message] || [incr round] > 3} {
-      error $message
+  return [dict keys $found]
+}
+
+proc blocked_cells {log_file message} {
+  if {[catch {open $log_file} handle]} {
+    error "eco: $message, and the log $log_file to name its pins cannot be read"
+  }
+  set text [read $handle]
+  close $handle
+  set text [string range $text [string last "Start detail routing" $text] end]
+  set cells {}
+  foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set cell_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [[ord::get_db_block] findInst $cell_name]
+    if {$inst eq "NULL"} {
+      error "eco: $message, and no instance $cell_name"
     }
-    if {[catch {open $log_file} handle]} {
-      error "eco: $message, and the log $log_file to name its pins cannot be read"
+    lappend cells $inst
+  }
+  if {![llength $cells]} {
+    error "eco: $message, and the log names no pin without an access point"
+  }
+  return $cells
+}
+
+set round 0
+while {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] || [incr round] > 4} {
+    error $message
+  }
+  set blocked [blocked_cells $log_file $message]
+  set near {}
+  foreach inst [cells_near $blocked $halo] {
+    if {[lsearch -exact $moved $inst] >= 0} {
+      lappend near $inst
     }
-    set text [read $handle]
-    close $handle
-    set text [string range $text [string last "Start detail routing" $text] end]
-    set blocked_cells {}
-    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set blocked_name [string range $name 0 [expr {[string last / $name] - 1}]]
-      set inst [$block findInst $blocked_name]
-      if {$inst eq "NULL"} {
-        error "eco: $message, and no instance $blocked_name"
-      }
-      lappend blocked_cells $inst
-    }
-    if {![llength $blocked_cells]} {
-      error "eco: $message, and the log names no pin without an access point"
-    }
-    set near {}
-    foreach blocked $blocked_cells {
-      set box [$blocked getBBox]
-      foreach inst $moved {
-        set other [$inst getBBox]
-        if {[$other xMax] >= [$box xMin] - $halo && [$other xMin] <= [$box xMax] + $halo
-            && [$other yMax] >= [$box yMin] - $halo && [$other yMin] <= [$box yMax] + $halo
-            && [lsearch -exact $near $inst] < 0} {
-          lappend near $inst
-        }
-      }
-    }
-    if {![llength $near]} {
-      error "eco: $message, and no moved cell lies beside [llength $blocked_cells] cells whose pins have no access point"
-    }
+  }
+  if {[llength $near]} {
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0 && [lsearch -exact $blocked_cells $inst] < 0} {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0 && [lsearch -exact $blocked $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    foreach inst [concat $near $blocked_cells] {
+    foreach inst [concat $near $blocked] {
       dpl::set_padding_inst $inst 1 1
     }
     log_cmd detailed_placement
-    foreach inst [concat $near $blocked_cells] {
+    foreach inst [concat $near $blocked] {
       dpl::set_padding_inst $inst 0 0
     }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    set nets [dict create]
-    foreach inst [concat $near $blocked_cells] {
-      dict for {pin net} [inst_pins $inst] {
-        dict set nets $net 1
-      }
-    }
-    puts "eco: [llength $blocked_cells] pins had no access point; [llength $near] moved cells beside them placed again, [destroy_wires [dict keys $nets]] nets unrouted"
   }
+  set nets [dict create]
+  foreach inst [cells_near [concat $moved $blocked] $halo] {
+    dict for {pin net} [inst_pins $inst] {
+      dict set nets $net 1
+    }
+  }
+  puts "eco: detailed routing stopped ($message) on [llength $blocked] pins without an access point;\
+    [llength $near] moved cells beside them placed again, [destroy_wires [dict keys $nets]] nets unrouted"
 }
 
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
