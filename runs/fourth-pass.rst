@@ -297,3 +297,27 @@ Survivors, each still wanting a test that shows it at a port:
 element (``cde_lane_transform.sv`` line 152) stuck at 1; a node store
 bank's ``last_lane[1]`` inverted; lane 2's status match for
 ``slice_write`` stuck at 1.
+
+Node store ECO
+--------------
+
+The rebuilt node store's base database had setup -5.7 ps at SS, hold -2.9
+ps at FF (``scan_in[0]``), clock slew 95.7 ps at TT on four pins and 12 data
+pins over the slew limit (signoff, ``--only parasitics,slack,clocks,electrical``).
+The scripted ECO split clock leaf 40 (17.2 ps in its estimate), resized
+leaf 48, and repaired the data slews and hold (38 cells new, resized or
+moved). Its detailed routing stopped three times on a scan enable pin
+without an access point (DRT-1231: ``u_load_path/link_word[99]``, then
+``g_bank[3].u_bank.read_gen``), where no moved cell stood within 2 um. The
+ECO now reads those pins from the run's log and unroutes the nets around
+them too; the third round routed through, and detailed routing ended its 64
+passes at 863 of its own markers (M2 end-of-line keep-out and spacing),
+while signoff's routing check, run afresh, found none. On the ECO database
+(``--only parasitics,slack,clocks,electrical,routing``): clocks and
+electrical pass, setup +4.7 ps at SS, and hold -13.9 ps at FF on 12 shift
+endpoints (``u_crossbar/g_lane[1].data_q[125]`` to
+``g_queue[3].u_queue.entry[46]/SI``) and -2.5 ps at TT on one. Why these
+shift paths got worse was not traced: their paths were not compared with
+the base database's. The
+node store is not signed off in this pass; its SIGNOFF PASS of 38e3cb9 was
+not reproduced by the rebuilt database.

@@ -37,11 +37,11 @@ judged at global routing only:
   scripted ECO for both items did not close in detailed routing (577
   violations left), the third lane ECO to fail there, so the lane stands on
   its base database with both items in `signoff/pending`;
-* node store: rebuilt base database with setup -5.7 ps (SS) and hold -2.9
-  ps (FF) in signoff's slack check; its scripted ECO, which gave SIGNOFF
-  PASS at 38e3cb9, stops in detailed routing on a pin without an access
-  point (DRT-1231) and was running again with a new retry at the end of the
-  pass;
+* node store: not signed off. The rebuilt base database had setup -5.7 ps
+  (SS) and hold -2.9 ps (FF); its scripted ECO, after two stops on pins
+  without an access point, closed the clock and electrical checks and left
+  setup +4.7 ps but hold -13.9 ps at FF on 12 shift endpoints (routing check
+  clean). Its SIGNOFF PASS of 38e3cb9 was not reproduced;
 * top: not routed in this floorplan. Global routing overflow (CUGR) fell
   from 24,243 to 523 over runs c to q; zero is the condition for detailed
   routing. No whole run, flat timing, IR drop, keep-out or sensor figure
@@ -59,7 +59,7 @@ and `runs/fourth-pass.rst`.
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | lane: mutants check passed (this pass); node store 27 / 15, top 28 / 18 (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
-| Node store, whole sign-off | SIGNOFF PASS | rebuilt base: setup -5.7 ps SS, hold -2.9 ps FF, clock slew 95.7 ps TT (four pins); ECO pending | ac06d6f, `--only parasitics,slack,clocks,electrical` | open |
+| Node store, whole sign-off | SIGNOFF PASS | ECO database: setup +4.7 ps SS, hold -13.9 ps FF (12 shift endpoints), clocks and electrical pass, routing clean; base: setup -5.7, hold -2.9 ps | dfb08e7, ECO variant, `--only parasitics,slack,clocks,electrical,routing` | open |
 | Lane, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup +2.0 ps SS, hold -0.7 ps FF (1 endpoint), 3 pins at 362 ps slew | lane files of ac06d6f, `signoff run signoff/cde_lane.toml --record` | open |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
 | Top global routing | no overflow | 523 (CUGR), from 24,243 at the start of the pass | b7348f3, run q of `runs/fourth-pass.rst` | open |
