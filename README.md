@@ -104,8 +104,9 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 20 minutes on a clean clone of
-commit 02cb0a0 with an empty HOME (13 passed, 0 failed): the model tests and exact check, the three
+`.ci/run` calls `make test`, which took 22 minutes on a clean clone of
+commit f6b8fc1 with an empty HOME (13 passed, 0 failed; the lock check is
+not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
 with its constraint, macro and supply checks, `signoff run --early` at every
