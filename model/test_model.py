@@ -215,7 +215,7 @@ def test_deep_scene_overflow():
 
 
 def test_expected_results_match_model():
-    for scene in ("bench", "free", "deep", "small"):
+    for scene in ("bench", "free", "deep", "small", "arbiter"):
         folder = CASES / scene
         words, tests = model.run_jobs(read_hex(folder / "tree.hex"), read_hex(folder / "jobs.hex"))
         assert words == read_hex(folder / "expect.hex")
@@ -237,6 +237,6 @@ def test_exact_check_passes_and_fails_without_margin():
 
 def test_generator_is_deterministic(tmp_path):
     subprocess.run([sys.executable, str(CASES / "gen_scenes.py"), "--out", str(tmp_path)], check=True)
-    for scene in ("bench", "free", "deep", "small"):
+    for scene in ("bench", "free", "deep", "small", "arbiter"):
         for name in ("tree.hex", "jobs.hex", "expect.hex", "meta.hex"):
             assert (tmp_path / scene / name).read_bytes() == (CASES / scene / name).read_bytes(), f"{scene}/{name}"

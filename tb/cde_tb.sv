@@ -445,6 +445,7 @@ module cde_tb;
   int           result_ready_percent = 0;
   bit           result_ready_now = 1'b0;
   longint       results_received = 0;
+  string        result_labels [$];
 
   // job driver
   always @(core_cb) begin
@@ -561,6 +562,7 @@ module cde_tb;
       fail($sformatf("%s: result %08h, expected %08h", flight.label, word, flight.expected));
     in_flight.delete(id);
     results_received++;
+    result_labels.push_back(flight.label);
   endfunction
 
   // core reset monitor
@@ -1290,10 +1292,50 @@ module cde_tb;
     end
   endtask
 
+  // two lanes that meet at bank 3
+  // lane 0 is served at bank 3 before lanes 1 and 3 ask in one cycle, so round robin serves lane 1 first. The
+  // order of the lanes rests on the dispatcher's turn and on bank 0, which each round leaves as it found them,
+  // so the first round must be the first traffic after reset. The rounds differ by one cycle in the time that
+  // bank 3 stands idle before the meeting.
+  localparam int ARBITER_ROUND_POSES = 4;
+
+  task automatic arbiter_rounds();
+    int served [2];
+    load_scene(1, "arbiter");
+    start_engine();
+    load_tree(1, 9);
+    result_ready_percent = 100;
+    job_gap_percent = 0;
+
+    for (int first = 0; first < scene_first[1].size(); first += ARBITER_ROUND_POSES) begin
+      result_labels.delete();
+      cde_tb_pkg::droop = 1'b1;
+      wait_core(8);
+      push_scene(1, 9, first, ARBITER_ROUND_POSES);
+      while (job_queue.size() != 0 || job_busy)
+        @(core_cb);
+      wait_core(8);
+      cde_tb_pkg::droop = 1'b0;
+      wait_drained("arbiter round");
+
+      served = '{-1, -1};
+      foreach (result_labels[i]) begin
+        if (result_labels[i] == $sformatf("arbiter pose %0d", first + 1))
+          served[0] = i;
+        if (result_labels[i] == $sformatf("arbiter pose %0d", first + 3))
+          served[1] = i;
+      end
+      if (served[0] < 0 || served[1] < 0 || served[0] > served[1])
+        fail($sformatf("arbiter round from pose %0d: lane 1 answered at place %0d, lane 3 at %0d, expected lane 1 first",
+                       first, served[0], served[1]));
+    end
+  endtask
+
   // bank conflicts: all lanes on the same nodes
   task automatic test_conflicts();
     logic [255:0] beats [$];
     int index;
+    arbiter_rounds();
     load_scene(0, "bench");
     start_engine();
     load_tree(0, 1);

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the bench, free, slots, deep, small, probe, edge, reach, kills, leaf and banks scenes for the testbench."""
+"""Writes the bench, free, slots, deep, small, probe, edge, reach, kills, leaf, banks and arbiter scenes for the
+testbench."""
 
 import argparse
 import math
@@ -1237,17 +1238,58 @@ def scene_banks(out):
     return write_scene(out, "banks", tree_beats, [model.pack_job(beat) for beat in jobs])
 
 
+# two lanes that meet at bank 3 in one cycle
+
+def scene_arbiter(out):
+    """Two rounds of four one-beat poses, one a lane, started together. The root of the environment has one
+    child, node 3 in bank 3, which lane 0 reaches first. The thread of lane 1 pushes twice on its way to node 3
+    and that of lane 3 never, which makes up the two cycles by which bank 0 serves lane 1 ahead, so both ask
+    bank 3 in one cycle. Lane 2 is separated from the root by the pre-test. Lane 0 pushes once in the second
+    round only, which shortens the idle time of bank 3 before the meeting by one cycle."""
+    env_nodes = [model.Node([0, 0, 0], [200, 200, 200], model.IDENTITY, 3, 1),
+                 model.Node([-20000, 0, 0], [10, 10, 10], model.IDENTITY),
+                 model.Node([20000, 0, 0], [10, 10, 10], model.IDENTITY),
+                 model.Node([0, 0, 0], [100, 100, 100], model.IDENTITY)]
+    outer = [400, 300, 300]
+    inner = [350, 260, 260]
+    leaf = [50, 50, 50]
+    far = [0, 9000, 0]
+
+    def node(half, first_child=0, child_count=0, center=(0, 0, 0)):
+        return model.Node(list(center), half, model.IDENTITY, first_child, child_count)
+
+    link_nodes = [node(outer, 1, 1), node(leaf),
+                  node(outer, 3, 2), node(leaf), node([10, 10, 10], center=far),
+                  node(outer, 6, 2), node(inner, 8, 2), node([10, 10, 10], center=far), node(leaf),
+                  node([10, 10, 10], center=far),
+                  node(outer, 11, 1), node(inner, 12, 1), node(leaf)]
+    origin = [0, 0, 0]
+    aside = [6000, 0, 0]
+    poses = [(0, origin), (5, origin), (1, aside), (10, origin),
+             (2, origin), (5, origin), (1, aside), (10, origin)]
+    jobs = []
+    for pose_id, (root, translation) in enumerate(poses):
+        jobs.append(model.JobBeat(model.IDENTITY, translation, 0xA0 + pose_id, 0, root, True, True))
+    tree_beats = load_beats(link_nodes, env_nodes)
+    outcomes = write_scene(out, "arbiter", tree_beats, [model.pack_job(beat) for beat in jobs])
+    if [outcome.result.collision for outcome in outcomes] != [True, True, False, True] * 2:
+        raise RuntimeError("arbiter scene: unexpected verdicts")
+    return outcomes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=HERE)
     parser.add_argument("scenes", nargs="*",
-                        default=["bench", "deep", "small", "probe", "edge", "reach", "kills", "leaf", "banks"],
-                        help="bench (also writes free and slots), deep, small, probe, edge, reach, kills, leaf, banks")
+                        default=["bench", "deep", "small", "probe", "edge", "reach", "kills", "leaf", "banks",
+                                 "arbiter"],
+                        help="bench (also writes free and slots), deep, small, probe, edge, reach, kills, leaf, banks, "
+                             "arbiter")
     args = parser.parse_args()
     for scene in args.scenes:
         {"bench": scene_bench, "deep": scene_deep, "small": scene_small, "probe": scene_probe,
          "edge": scene_edge, "reach": scene_reach, "kills": scene_kills, "leaf": scene_leaf,
-         "banks": scene_banks}[scene](args.out)
+         "banks": scene_banks, "arbiter": scene_arbiter}[scene](args.out)
     return 0
 
 
