@@ -81,6 +81,14 @@ export SKIP_BUFFER_REMOVAL = 1
 # repair after global routing buffers long wires over the partitions, where
 # the legalizer finds no row (DPL-0036); timing is repaired after the tree
 export SKIP_INCREMENTAL_REPAIR = 1
+# Hold at the port registers: the input budgets count from a reference
+# register's clock pin, and OCV (5% each way) takes no common path off
+# between it and the port register, so each input bit needs about 10% of
+# the insertion delay (some 37 ps at FF) in delay cells. With HB1xp67 alone
+# that was three or four cells a bit, 1,400 of them beside the west pins
+# (run q); with the larger delay cells freed, the tree stage's hold repair
+# put in 1,090 cells against 1,857 (run s).
+export CDE_HOLD_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 # hold: the shift paths between neighbouring flops need one delay cell at 8
 # ps of margin and two at 15, and the center channel has rows for one
 export HOLD_SLACK_MARGIN = 8

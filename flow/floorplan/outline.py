@@ -281,10 +281,10 @@ def top_floorplan(lane, node_store, top_areas):
     band = [round(node_end + 2.0, 3), round(width - TOP_MARGIN - 2.0, 3)]
     # fabric_out pins and their port buffers need the east logic's rows
     out_band = [round(max(node_end, store_x + store_w) + 2.0, 3), band[1]]
-    # fabric_in spreads over all of lane 1, where no other wire crosses on
-    # M7, so that its port buffers and their via stacks fill the north strip
-    # at half the density; the spans join the band in the center channel.
-    in_band = [round(x_east + NODE_PIN_OFFSET, 3), band[1]]
+    # fabric_in comes in over the band itself, and the band is kept free of
+    # M7 straps up to the die's edge, so that each span climbs beside its
+    # port buffer and runs straight down to its stage 1 column.
+    in_band = list(band)
     regions = {
         "top_logic": [TOP_MARGIN, y0, store_x, y0 + store_h],
         "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],

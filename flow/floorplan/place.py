@@ -570,8 +570,13 @@ def place_top(floor):
     band = plan["pass_band"]
     if band[0] < window[2] or band[1] - band[0] < 20.0:
         sys.exit(f"place: the pass-through band {band} is too narrow or meets the sensor's keep-out")
+    # fabric_in comes in on M5, so that M7 in the north strip is left to the
+    # spans that climb from the port buffers: with the pins on M7 too, the
+    # strip's M7 between the strap pairs held about six wires a gcell
+    # column against seven tracks, and 124 of the 552 spans went east along
+    # the strip on M6 and down the east column on M5 instead (run s).
     in_band = plan["fabric_in_band"]
-    floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M7"], in_band[0], in_band[1])
+    floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M5"], in_band[0], in_band[1])
     out_band = plan["fabric_out_band"]
     floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], out_band[0], out_band[1])
 

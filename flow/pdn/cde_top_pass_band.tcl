@@ -3,11 +3,16 @@
 # channel to the stage 2 block in the south channel. With the top's M7 strap
 # pairs standing in the band too, a flop or inverter under a pair had no
 # track straight down, and global routing sent about a hundred spans round
-# through the channels. The band is kept free of M7 straps from the node
-# store's top edge to lane 1's bottom edge: lane 3's M6 supply straps reach
-# the M7 straps west of the band and the east column's, the channels' rails
-# are fed by the M5 and M6 straps that stay, and the drop is read by the IR
-# check.
+# through the channels. The fabric_in spans (port buffer to stage 1) met
+# the same pairs over lane 1 and in the north strip, where a span has to
+# climb from its buffer to M7: with those straps in place, 174 of the 552
+# spans went east along the strip and down the east column, and global
+# routing overflowed by 1,235; without them, 66 and 50 (runs u and u3 of
+# the fifth pass). The band is therefore kept free of M7 straps from the
+# node store's top edge to the die's top edge. Lanes 1 and 3 reach the M7
+# straps west of the band and the east column's with their M6 supply
+# straps, the channels' rails are fed by the M5 and M6 straps that stay,
+# and the drop is read by the IR check.
 package require json
 source $::env(PROJECT_DIR)/flow/pdn/strap_edit.tcl
 set block [ord::get_db_block]
@@ -17,10 +22,9 @@ set plan [json::json2dict [read $handle]]
 close $handle
 lassign [dict get $plan pass_band] band_x1 band_x2
 set store [$block findInst u_node_store]
-set lane [$block findInst u_lane_1]
-if {$store eq "NULL" || $lane eq "NULL"} {
-  error "pass band: no u_node_store or u_lane_1"
+if {$store eq "NULL"} {
+  error "pass band: no u_node_store"
 }
-set box [list [expr {round($band_x1 * $dbu)}] [[$store getBBox] yMax] [expr {round($band_x2 * $dbu)}] [[$lane getBBox] yMin]]
+set box [list [expr {round($band_x1 * $dbu)}] [[$store getBBox] yMax] [expr {round($band_x2 * $dbu)}] [[$block getDieArea] yMax]]
 clear_box {VDD VSS} $box {M7}
 puts "pass band: M7 supply straps cleared from x = $band_x1 to $band_x2 um, y = [expr {[lindex $box 1] / double($dbu)}] to [expr {[lindex $box 3] / double($dbu)}] um"

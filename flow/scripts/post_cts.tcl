@@ -146,9 +146,12 @@ if {[info exists ::env(POST_CTS_REPAIR_DESIGN)] && $::env(POST_CTS_REPAIR_DESIGN
 }
 
 # The scan paths need hold delay between neighbours on one leaf. The
-# platform bars every xp cell, the delay cell among them; it is freed for
-# hold repair alone, where one takes the place of two or three buffers.
-unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+# platform bars every xp cell, the delay cells among them; they are freed for
+# hold repair alone, where one takes the place of two or three buffers. A
+# level may free larger delay cells (CDE_HOLD_CELLS, patterns of library cells).
+set hold_cells [expr {[info exists ::env(CDE_HOLD_CELLS)] ? $::env(CDE_HOLD_CELLS) : {*/HB1xp67_ASAP7_75t_*}}]
+unset_dont_use [get_lib_cells $hold_cells]
+puts "post_cts: hold repair may use [llength [get_lib_cells $hold_cells]] delay cells ($hold_cells)"
 repair_timing_helper -max_buffer_percent 50
 detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
 global_connect
