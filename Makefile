@@ -66,7 +66,7 @@ $(BUILD)/$(1)/macro_place.tcl: $(call results,$(1))/2_1_floorplan.odb flow/floor
 		--plan $(BUILD)/$(1)/outline.json \
 		--out $(BUILD)/$(1)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco $(1)-eco2
 $(1)-floorplan: $(BUILD)/$(1)/macro_place.tcl
 	$$(call orfs,$(1),floorplan)
 
@@ -98,6 +98,14 @@ $(1)-eco:
 	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='slow=$(BUILD)/signoff/$(1)/parasitics/SS.spef fast=$(BUILD)/signoff/$(1)/parasitics/FF.spef typical=$(BUILD)/signoff/$(1)/parasitics/TT.spef')
 	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco)
 	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco)
+
+# A second round on the ECO's database, for the hold that its routing moved:
+# timed with the flow's own extraction, and routed afresh from the guides,
+# since routing a few nets into the first round's database diverged
+$(1)-eco2:
+	$$(call orfs,$(1),run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement ECO_REROUTE=all)
+	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco2)
+	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco2)
 
 endef
 
@@ -144,6 +152,7 @@ signoff:
 	$(MAKE) cde_node_store-finish cde_lane-finish
 	signoff run signoff/cde_node_store.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_node_store || true
 	$(MAKE) cde_node_store-eco
+	$(MAKE) cde_node_store-eco2
 	$(MAKE) cde_node_store-views cde_lane-views
 	$(MAKE) cde_top-finish
 	status=0; \

@@ -2,33 +2,33 @@ name,figure,value
 cde_lane,bench_cycles,38314
 cde_lane,bench_mult_columns,9
 cde_lane,bench_pair_tests_per_kcycle,846
-cde_lane,cell_area_um2,10790.8
+cde_lane,cell_area_um2,10946.2
 cde_lane,core_area_um2,26503.2
 cde_lane,die_area_um2,26857.1
 cde_lane,excepted_endpoints,0
 cde_lane,exceptions,4
-cde_lane,hold_slack_ns,-0.000698
+cde_lane,hold_slack_ns,0.001558
 cde_lane,period_ns,1
-cde_lane,power_mw,43.0544
-cde_lane,setup_slack_ns,0.002021
+cde_lane,power_mw,43.1292
+cde_lane,setup_slack_ns,-0.029588
 cde_lane,synth_cells,75209
 cde_lane,timed_endpoints,44264
-cde_lane,wire_length_um,489707
+cde_lane,wire_length_um,491845
 cde_node_store,bench_cycles,38314
 cde_node_store,bench_mult_columns,9
 cde_node_store,bench_pair_tests_per_kcycle,846
-cde_node_store,cell_area_um2,3793.61
+cde_node_store,cell_area_um2,3800.22
 cde_node_store,core_area_um2,29760.7
 cde_node_store,die_area_um2,30139.8
 cde_node_store,excepted_endpoints,0
 cde_node_store,exceptions,4
-cde_node_store,hold_slack_ns,0.001201
+cde_node_store,hold_slack_ns,0.001425
 cde_node_store,period_ns,1
-cde_node_store,power_mw,68.3096
-cde_node_store,setup_slack_ns,0.010923
+cde_node_store,power_mw,68.2496
+cde_node_store,setup_slack_ns,0.006969
 cde_node_store,synth_cells,20637
 cde_node_store,timed_endpoints,19404
-cde_node_store,wire_length_um,415865
+cde_node_store,wire_length_um,409757
 cde_top,bench_cycles,38314
 cde_top,bench_mult_columns,9
 cde_top,bench_pair_tests_per_kcycle,846

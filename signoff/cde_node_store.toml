@@ -1,9 +1,10 @@
 include = "signoff/cde_node_store.limits.toml"
 design = "designs/cde_node_store.json"
 
-# the routed database after its scripted ECO; base is the one before it
+# the routed database after the second round of its scripted ECO; base is the
+# one before the ECO, eco the one after its first round
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/cde_node_store/results/asap7/cde_node_store/base/1_2_yosys.v"

@@ -39,9 +39,9 @@ lib = { slow = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_slow.lib", f
 
 [[macro]]
 name = "cde_node_store"
-lef = "build/cde_node_store/results/asap7/cde_node_store/eco/cde_node_store.lef"
-gds = "build/cde_node_store/results/asap7/cde_node_store/eco/6_final.gds"
-lib = { slow = "build/cde_node_store/results/asap7/cde_node_store/eco/cde_node_store_slow.lib", fast = "build/cde_node_store/results/asap7/cde_node_store/eco/cde_node_store_fast.lib", typical = "build/cde_node_store/results/asap7/cde_node_store/eco/cde_node_store_typical.lib" }
+lef = "build/cde_node_store/results/asap7/cde_node_store/eco2/cde_node_store.lef"
+gds = "build/cde_node_store/results/asap7/cde_node_store/eco2/6_final.gds"
+lib = { slow = "build/cde_node_store/results/asap7/cde_node_store/eco2/cde_node_store_slow.lib", fast = "build/cde_node_store/results/asap7/cde_node_store/eco2/cde_node_store_fast.lib", typical = "build/cde_node_store/results/asap7/cde_node_store/eco2/cde_node_store_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

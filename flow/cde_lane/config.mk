@@ -39,6 +39,17 @@ export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
 
+# repair after global routing: the whole run of the rebuilt lane (lane files of
+# ac06d6f) read 362 ps of slew at SS on a 91 um net that this repair, with a
+# 10% margin, had left under 288 ps, and hold -0.7 ps at FF on a path that it
+# had left 8 ps clear. With 20% of slew and 14 ps of hold the slews closed,
+# but a fifth delay cell on the pose inputs cost setup (-29.6 ps at SS on 12
+# of them, run r of the fifth pass). With 20 ps of setup as well, the repair
+# left 467 of 472 hold endpoints alone (run r2, stopped). Hold keeps 10 ps.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+export GRT_SLEW_MARGIN = 20
+export GRT_HOLD_SLACK_MARGIN = 10
+
 # scripted ECO on the routed lane: hold inside the block reads a few ps worse
 # in flat timing than in the block's own run
 export ECO_HOLD_MARGIN = 6

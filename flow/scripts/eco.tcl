@@ -286,8 +286,10 @@ dict for {name slew} [slow_leaves $clock_corner $clock_limit] {
 # The edits below are timed with estimates from the global routes. Reading
 # the parasitics again keeps every net not yet touched at its extracted value.
 # A split leaf's new net has no global route yet, so placement estimates
-# stand in for the touched nets then.
-if {$split_leaves} {
+# stand in for the touched nets then. A database that an ECO wrote keeps
+# partial routes of its changed nets (RSZ-0074 in repair_design), so a
+# further round takes placement estimates too (ECO_ESTIMATE = placement).
+if {$split_leaves || [setting ECO_ESTIMATE global_routing] eq "placement"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
@@ -438,6 +440,21 @@ proc blocked_cells {log_file message} {
     error "eco: $message, and the log names no pin without an access point"
   }
   return $cells
+}
+
+# Routing a few nets into a database that an earlier ECO had left with
+# markers of its own diverged (over a million in the first pass on the node
+# store), and keeping the clock wires while the rest was routed again broke
+# them (DRT-0206). Such a database is routed afresh from its guides
+# (ECO_REROUTE = all).
+if {[setting ECO_REROUTE incremental] eq "all"} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend names [$net getName]
+    }
+  }
+  puts "eco: [destroy_wires $names] nets unrouted to be routed afresh"
 }
 
 set round 0
