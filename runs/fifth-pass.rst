@@ -201,3 +201,64 @@ Figures from ``signoff run signoff/cde_node_store.toml --only
 parasitics,slack,clocks,electrical,routing`` on each database. The hold
 left at FF is less than the 4 to 6 ps by which flat timing can read a
 block's hold worse; flat timing was not run in this pass.
+
+Top: timing after the tree
+--------------------------
+
+Run v is run u3 built from the committed plan (the straps taken out by the
+grid script before placement): the same database at global routing,
+overflow 50, bottleneck on M4 in the center channel at x = 58 um. Timing
+after the tree, with placement parasitics, moved the other way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup after the tree (SS)
+     - Failing endpoints
+     - Overflow
+   * - q (fourth pass)
+     - \-
+     - -98.6 ps (``u_lane_2/rst_n``)
+     - 4
+     - 523
+   * - t
+     - fabric_in pins on M5 over lane 1
+     - -124.6 ps (``u_lane_2/rst_n``)
+     - 5
+     - 949
+   * - v
+     - pins over the band, band cleared of M7 straps
+     - -227.4 ps (``u_tree_load.state_q[0]``)
+     - 181
+     - 50
+   * - w
+     - v, the center channel's soft blockage reaching the spine
+     - -290.7 ps
+     - 384
+     - 148
+   * - x
+     - v, timing-driven placement weights 5 and 20% of the nets
+     - -301.6 ps
+     - 375
+     - 61
+   * - y
+     - v, the 32 busy flags held in a grid in the top logic
+     - -182.0 ps (``u_lane_2/rst_n``)
+     - 24
+     - 107,805
+
+In v the dispatcher's 32 busy flags and part of their reduction gates went
+to the open gap of the center channel west of the spine, beside the lanes'
+report pins (28 flags, with their OR and AND gates, in a 38 x 27 um box
+that held none of them in run t). The paths from the flags to the tree
+load and to the job queue's slot gates then cross the south channel three
+times, with four repeated wires of 24 to 38 fF (94, 155, 162 and 169 ps at
+SS) on the worst one. Closing the gap (w) and weighting the critical nets
+harder (x) made it worse. Holding the flags in the top logic (y) brought
+setup back to the lanes' reset pins, but the repair after the tree then
+put in 2,492 buffers (against 474 in x) and global routing overflowed
+everywhere, over the partitions too; it was not traced and was taken out
+again. The committed plan is run v's. The top was not detailed-routed in
+this pass: the overflow is not zero and setup misses by 227 ps.
