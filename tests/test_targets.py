@@ -163,7 +163,7 @@ def test_ir_fails_on_stale_report(tmp_path):
 def test_run_fails_without_databases(tmp_path):
     status, output = run(["bash", "scripts/targets/run.sh"], {"BUILD": str(tmp_path)})
     assert status == 1, output
-    variants = {"cde_node_store": "eco"}
+    variants = dict(line.split()[:2] for line in open("flow/final_variants.txt") if line.strip() and not line.startswith("#"))
     for level in ("cde_lane", "cde_node_store", "cde_top"):
         variant = variants.get(level, "base")
         assert f"FAIL {level}/layout: {tmp_path}/{level}/results/asap7/{level}/{variant}/6_final.odb does not exist" in output, output
