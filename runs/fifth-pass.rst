@@ -137,6 +137,13 @@ Each run below starts from the fourth pass's database after the tree.
      - 20%, 10 ps, 20 ps
      - 5 (467 of 472 endpoints left, RSZ-0064)
      - stopped before detailed routing
+   * - r4
+     - 20%, 10 ps, 10 ps
+     - 490
+     - SIGNOFF FAIL, 26 passed: slews met, setup -3.9 ps SS on 2 endpoints
+       (``ret_data[155]`` to ``ret_data_q[155]``), hold -0.03 ps FF on the
+       fourth pass's endpoint (``u_transform/slice_data[25]`` to
+       ``g_thread_bank[0].g_slice[2].u_slice.value[25]/D``)
 
 Run r's setup misses are pose inputs. Their budget leaves about 290 ps at
 SS from the pin to the register, and the hold margin of 14 ps gave each a
@@ -154,7 +161,10 @@ fifth HB1xp67 (about 50 ps at SS, 13 ps at FF)::
 
 Run r2 kept 20 ps of setup as well, and the hold repair then left nearly
 every endpoint alone, so it was stopped. The flow now keeps 20% of slew and
-10 ps of hold there.
+10 ps of hold there (run r4, the lane's database of this pass). The hold
+endpoint reads about 10 ps worse extracted than the global-route estimate
+in every run, and the pose and return inputs have no room for a further
+delay cell at SS, so none of the three margins closed both.
 
 Node store: the hold that the first ECO's routing moved
 -------------------------------------------------------

@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![top of the fourth pass, placed (run o at global routing): the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, the pass-through stage blocks in the center and south channels at the east, fabric_in pins on the north edge and fabric_out on the south](runs/cde_top-placed.png)
+![top of the fifth pass after global routing (run v): the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, the pass-through stage blocks in the center and south channels at the east, fabric_in pins over the pass band on the north edge and fabric_out on the south](runs/cde_top-placed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -24,60 +24,61 @@ Runs that decided something are recorded in `runs/`.
 changes after it (scan port gating at the top, packed arrays in the lane)
 name their reasons in their commit.
 
-In the fourth pass (`runs/fourth-pass.rst`) the top was planned anew within
-its die-area goal: 335.664 x 544.32 um (182,709 um2, 1.622 tall), an 11.66 um
-spine and a 10.8 um south channel, the lanes' control pins facing the spine.
-Every level was rebuilt from the checkout, and the top's wiring plan was
-judged at global routing only:
+The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
+um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
+fifth pass (`runs/fifth-pass.rst`):
 
-* lane: whole run **SIGNOFF FAIL**, 26 checks passed; three pins at 362 ps
-  of slew against 320 (electrical) and hold -0.7 ps at FF on one endpoint
-  (slack, open). Utilization 54.1%, within 52 +- 3, with 2,495 hold buffers
-  (7,669 before the shift chains were ordered by clock-gate group). Its
-  scripted ECO for both items did not close in detailed routing (577
-  violations left), the third lane ECO to fail there, so the lane stands on
-  its base database with both items in `signoff/pending`;
-* node store: not signed off. The rebuilt base database had setup -5.7 ps
-  (SS) and hold -2.9 ps (FF); its scripted ECO, after two stops on pins
-  without an access point, closed the clock and electrical checks and left
-  setup +4.7 ps but hold -13.9 ps at FF on 12 shift endpoints (routing check
-  clean). Its SIGNOFF PASS of 38e3cb9 was not reproduced;
-* top: not routed in this floorplan. Global routing overflow (CUGR) fell
-  from 24,243 to 523 over runs c to q; zero is the condition for detailed
-  routing. No whole run, flat timing, IR drop, keep-out or sensor figure
-  exists for this floorplan; the figures of the previous floorplan (routed
-  with 272 violations left, fcc8ee7) are kept in `runs/third-pass.rst`.
+* node store: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
+  edda85c). A second round of its scripted ECO (`make cde_node_store-eco2`)
+  repaired the shift hold that the first round's routing had moved (-13.9 to
+  +1.4 ps at FF), routed afresh from the guides;
+* lane: **SIGNOFF FAIL**, 26 checks passed, slack open: setup -3.9 ps at SS on
+  2 of 22,095 endpoints and hold -0.03 ps at FF on one (run r4). The repair
+  after global routing now keeps margins of its own, which closed the three
+  slew pins; three margins (runs of the fourth pass, r and r4) each left a
+  few picoseconds, and a scripted ECO on run r4's database was started at
+  the end of the pass (see the closing lines of `runs/fifth-pass.rst`);
+* top: not detailed-routed. Global routing overflow (CUGR) fell from 523 to
+  50 (run v): the fabric_in spans lacked a way up to M7 beside their port
+  buffers, under the M7 strap pairs, so the pass band is now free of M7
+  straps to the die's edge and the fabric_in pins come in on M5 over the
+  band. Freeing the larger delay cells for hold repair halved the top's delay
+  cells (3,845 to 1,869). Setup after the tree is -227.4 ps on 181
+  endpoints in that placement (the dispatcher's busy flags at the spine
+  junction); both wait before detailed routing. No whole run, flat timing,
+  IR drop, keep-out or sensor figure exists for this floorplan; the figures
+  of the previous floorplan (fcc8ee7) are kept in `runs/third-pass.rst`.
 
 Open items stand in `signoff/pending`; the passes are recorded in
-`runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`
-and `runs/fourth-pass.rst`.
+`runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
+`runs/fourth-pass.rst` and `runs/fifth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, every level | every run passes | top 16 of 16, lane 15 of 15 | 88fba05, `signoff run --only bench` (top), lane whole run | closed |
+| Testbench on RTL, every level | every run passes | top 16 of 16 (12 runs, the bank-3 arbiter rounds added), lane 15 of 15, node store 15 of 15 | cdcfc15 `signoff run --only bench` (top); whole runs of this pass (lane, node store) | closed |
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | bench workload, 88fba05 | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | lane: mutants check passed (this pass); node store 27 / 15, top 28 / 18 (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
-| Node store, whole sign-off | SIGNOFF PASS | ECO database: setup +4.7 ps SS, hold -13.9 ps FF (12 shift endpoints), clocks and electrical pass, routing clean; base: setup -5.7, hold -2.9 ps | dfb08e7, ECO variant, `--only parasitics,slack,clocks,electrical,routing` | open |
-| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup +2.0 ps SS, hold -0.7 ps FF (1 endpoint), 3 pins at 362 ps slew | lane files of ac06d6f, `signoff run signoff/cde_lane.toml --record` | open |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
+| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | edda85c, variant eco2, `signoff run signoff/cde_node_store.toml --record` | closed |
+| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup -3.9 ps SS (2 endpoints), hold -0.03 ps FF (1 endpoint); slews met | edda85c lane files, run r4, `signoff run signoff/cde_lane.toml --record` | open |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 523 (CUGR), from 24,243 at the start of the pass | b7348f3, run q of `runs/fourth-pass.rst` | open |
+| Top global routing | no overflow | 50 (CUGR), from 523 at the start of the pass | 6dc2bd5, run v of `runs/fifth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
-| Lane utilization | 52% +- 3 | 54.1% (81,744 cells, taps and macros included) | `scripts/targets` on the lane of ac06d6f | closed |
+| Lane utilization | 52% +- 3 | 54.2% (82,107 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on run r4 (edda85c lane files) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
 | Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um in the plan; keep-outs not measured on a routed top | `flow/floorplan/outline.py`, ac06d6f | open |
-| SLVT share | at most 35% | lane 16.5% (this pass), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
+| SLVT share | at most 35% | lane 16.4% (run r4), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | not run on this floorplan (previous floorplan: VDD 1.69%, VDDA 9.29%) | fcc8ee7 | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 
-The picture above is the top of this floorplan after global routing (run o
-at b24d7db, drawn by `scripts/placement_png.sh`); it has not been routed in
+The picture above is the top of the fifth-pass plan after global routing
+(run v, drawn by `scripts/placement_png.sh`); it has not been routed in
 detail. `runs/cde_top-routed.png` shows the previous floorplan after routing
 (fcc8ee7).
 
@@ -94,7 +95,7 @@ from 7,669 to 2,495.
 
 | Level | Sheet | Synthesized | After routing |
 |---|---|---|---|
-| lane (each of 4) | 22,000 (planned 75,000) | 75,212 (this pass) | 78,476 (this pass, base database) |
+| lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,839 (run r4 of the fifth pass) |
 | node store | 20,000 | 20,645 (this pass) | 28,922 (third pass, fcc8ee7) |
 | top, own logic | 12,000 | 10,632 (third pass) | 22,651 (previous floorplan, fcc8ee7) |
 
@@ -123,7 +124,7 @@ KLayout and Python 3 with pytest.
 |---|---|
 | `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,coverage,mutants` at every level, the own checks' tests, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
 | `make signoff` | every level from the checkout to GDS and hand-off views, a whole `signoff run` at every level, and `make own-checks` |
-| `make LEVEL-eco` | the scripted ECO on a routed partition (variant `eco`; `flow/final_variants.txt` names the variant that holds each level's final database) |
+| `make LEVEL-eco`, `LEVEL-eco2` | the scripted ECO on a routed partition (variant `eco`), and a second round on its database routed afresh (variant `eco2`); `flow/final_variants.txt` names the variant that holds each level's final database |
 | `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
 | `make own-checks` | `targets`, `scan-sim`, `four-state`, `flat-timing` and `flat-timing-test`, the project's own scripts on the built databases |
 | `make` | synthesis and placement of the lane and node store, synthesis of the top |
