@@ -119,14 +119,14 @@ Pins
      - 0.144 um pitch, centered on y = 75.6 um, beside the east logic
    * - ``fabric_clk``, ``fabric_in`` (553 pins)
      - north
-     - M7
-     - free M7 tracks in x = 205.832 to 331.504 um
+     - M5
+     - free M5 tracks in x = 260.248 to 331.504 um
    * - ``fabric_out`` (552 pins)
      - south
      - M7
      - free M7 tracks in x = 272.432 to 331.504 um
 
-The pass-through pins take only M7 tracks that no supply strap covers. The
+The pass-through pins take only tracks that no supply strap covers. The
 fabric's own wires must meet the 500 ps budgets outside the block.
 
 Clocks

@@ -854,7 +854,7 @@ over the core area, as the flow and sign-off count it.
 
 .. code-block:: text
 
-                    north: fabric_clk, fabric_in (M7, pass band)
+                    north: fabric_clk, fabric_in (M5, pass band)
       +------------------------------------------------------+  y = 544.32
       |         north strip: fabric_in port buffers          |  y = 540.00
       |  +---------------------+    +---------------------+  |
@@ -1133,12 +1133,12 @@ M7 tracks). The band starts 2 um east of lane 1's last node wire over lane
 3 and ends 2 um inside the core's east edge, over the east column. It passes
 over the outer part of lanes 1 and 3, where no other top wire runs over a
 partition. The top's M7 supply straps are left out of the band from the
-node store's top edge to lane 1's bottom edge, so that both stage blocks and
-the 552 spans between them have every M7 track (lane 3 takes its supply
-from the M7 straps west of the band). The ``fabric_in`` pins spread over
-lane 1 from x 205.832 um, where no other wire crosses it, and the
-``fabric_out`` pins over the east logic from x 272.432 um, whose rows hold
-their port buffers.
+node store's top edge to the die's top edge, so that the port buffers in
+the north strip, both stage blocks and the spans between them have every M7
+track (lanes 1 and 3 take their supply from the M7 straps west of the
+band). The ``fabric_in`` pins enter on M5 over the band itself, each above
+its stage 1 column, and the ``fabric_out`` pins leave on M7 over the east
+logic from x 272.432 um, whose rows hold their port buffers.
 
 .. list-table::
    :header-rows: 1
