@@ -272,3 +272,26 @@ put in 2,492 buffers (against 474 in x) and global routing overflowed
 everywhere, over the partitions too; it was not traced and was taken out
 again. The committed plan is run v's. The top was not detailed-routed in
 this pass: the overflow is not zero and setup misses by 227 ps.
+
+Lane ECO on run r4
+------------------
+
+The scripted ECO (``make cde_lane-eco``) on run r4's database, timed with
+its sign-off parasitics, put in 15 hold cells and resized for setup (26
+cells new, resized or moved; estimated setup +6.2 ps, hold +6.6 ps).
+Detailed routing stopped on a pin without an access point
+(``u_pretest/size_sum_2[10]$_DFF_P_/SE``, DRT-1231) with no moved cell
+beside it; the retry, with 2,922 nets unrouted around it, went 5,297 and
+927 violations in its first two passes. It was stopped there, about 70
+minutes in, to leave time for the records, so whether it converges is not
+known. Run r4's own database stays the lane's.
+
+What was not run
+----------------
+
+No top run of this plan reached detailed routing, so there is no whole top
+run, flat timing, IR drop, keep-out, sensor or budget figure for it. The
+hand-off views of the node store were written from eco2 (one corner a
+session); ``make handoff`` was not run. No fresh review of the plan change
+(pins on M5 over the band, the band cleared to the die's edge) was made; the
+IR effect of the cleared straps over lanes 1 and 3 is not measured.

@@ -36,8 +36,9 @@ fifth pass (`runs/fifth-pass.rst`):
   2 of 22,095 endpoints and hold -0.03 ps at FF on one (run r4). The repair
   after global routing now keeps margins of its own, which closed the three
   slew pins; three margins (runs of the fourth pass, r and r4) each left a
-  few picoseconds, and a scripted ECO on run r4's database was started at
-  the end of the pass (see the closing lines of `runs/fifth-pass.rst`);
+  few picoseconds. A scripted ECO on run r4's database stopped on a pin
+  without an access point and was stopped for time in its retry (927
+  violations after two passes), the fourth lane ECO not used;
 * top: not detailed-routed. Global routing overflow (CUGR) fell from 523 to
   50 (run v): the fabric_in spans lacked a way up to M7 beside their port
   buffers, under the M7 strap pairs, so the pass band is now free of M7
@@ -105,8 +106,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 22 minutes on a clean clone of
-commit f6b8fc1 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took 25 minutes on a clean clone of
+commit c65d67c with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
