@@ -40,6 +40,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
 export POST_TAPCELL_TCL = $(LEVEL_BUILD)/flop_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_port_buffers.tcl
+# Planned trees for the wide high-fanout nets (flow/scripts/static_trees.tcl):
+# placement-time buffering follows a Steiner tree of every load, and the
+# core reset ran from the synchronizer to the south-east logic, up the spine
+# and back, about 1,000 um to counters 60 um away; 249 of 321 setup misses
+# after the tree started there (run v). Rebuilt by place, setup after the
+# tree missed on 4 endpoints instead of 181 (run a2 of the sixth pass).
+export CDE_STATIC_TREES = 1
 
 # repair_design buffers the long pass-through and result wires at their
 # placement estimate, and some of those buffers land over the partitions

@@ -9,10 +9,11 @@
 # spans went east along the strip and down the east column, and global
 # routing overflowed by 1,235; without them, 66 and 50 (runs u and u3 of
 # the fifth pass). The band is therefore kept free of M7 straps from the
-# node store's top edge to the die's top edge. Lanes 1 and 3 reach the M7
-# straps west of the band and the east column's with their M6 supply
-# straps, the channels' rails are fed by the M5 and M6 straps that stay,
-# and the drop is read by the IR check.
+# node store's top edge to the die's top edge. Lanes 1 and 3 reach only the
+# M7 straps west of the band: their M6 stripes end 1.64 um short of the east
+# column's straps, so the east part of each lane is fed from one end, which
+# the design review estimates at about 110 mV (fifth-pass plan change, G1)
+# and the IR check has not yet measured.
 package require json
 source $::env(PROJECT_DIR)/flow/pdn/strap_edit.tcl
 set block [ord::get_db_block]

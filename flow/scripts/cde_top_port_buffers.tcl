@@ -116,9 +116,20 @@ foreach inst [$block getInsts] {
     continue
   }
   set inverter [$driver getInst]
-  set source [[shared_root [[$inverter findITerm A] getNet]] getFirstOutput]
+  set source_net [shared_root [[$inverter findITerm A] getNet]]
+  set source [$source_net getFirstOutput]
   if {$source eq "NULL" || ![string match {u_pass_stage1.*} [[$source getInst] getName]]} {
     continue
+  }
+  # the inverter takes the flop's output straight: the repeaters that repair
+  # had put between them stood where the inverter had been, beside stage 2,
+  # and once the inverter moved the wire ran down the east column and back
+  # (87 spans of run c of the sixth pass); left with nothing to drive, they
+  # go with the other idle repeaters below
+  set inverter_input [$inverter findITerm A]
+  if {[$inverter_input getNet] ne $source_net} {
+    $inverter_input disconnect
+    $inverter_input connect $source_net
   }
   # beside the flop in its own row: the flop and an INVx4 fill the grid's
   # column (1.728 um), so that no inverter is pushed under a strap pair
@@ -377,6 +388,10 @@ while {$removed} {
 # the new wires are repeated like the rest, the spans over the partitions aside
 foreach span [concat $crossings $spans] {
   $span setDoNotTouch 1
+}
+# planned trees for the wide high-fanout nets (the resets, scan enable, scan mode)
+if {[info exists ::env(CDE_STATIC_TREES)] && $::env(CDE_STATIC_TREES)} {
+  source $::env(PROJECT_DIR)/flow/scripts/static_trees.tcl
 }
 estimate_parasitics -placement
 repair_design_helper
