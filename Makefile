@@ -30,6 +30,11 @@ cde_node_store_RTL := $(SHARED_RTL) rtl/cde_node_store.sv $(wildcard rtl/cde_sto
 cde_lane_RTL := $(SHARED_RTL) $(wildcard rtl/cde_lane*.sv)
 cde_top_RTL := $(wildcard rtl/*.sv) $(wildcard views/droop_thermal_sensor/*)
 
+# the lane's ECO keeps margins, and its detailed routing starts afresh from the
+# guides: routed into the database, a pin without an access point stopped it
+# (DRT-1231) and the retry had not converged after 70 minutes
+cde_lane_ECO_ARGS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=all
+
 cde_node_store_OUTLINE_STATS := cde_node_store cde_lane
 cde_lane_OUTLINE_STATS := cde_node_store cde_lane
 cde_top_OUTLINE_STATS := cde_node_store cde_lane cde_top
@@ -95,7 +100,7 @@ $(1)-views:
 # Scripted ECO on a routed partition, written as the variant eco and timed
 # with the parasitics of the partition's last whole sign-off run
 $(1)-eco:
-	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='slow=$(BUILD)/signoff/$(1)/parasitics/SS.spef fast=$(BUILD)/signoff/$(1)/parasitics/FF.spef typical=$(BUILD)/signoff/$(1)/parasitics/TT.spef')
+	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='slow=$(BUILD)/signoff/$(1)/parasitics/SS.spef fast=$(BUILD)/signoff/$(1)/parasitics/FF.spef typical=$(BUILD)/signoff/$(1)/parasitics/TT.spef' $$($(1)_ECO_ARGS))
 	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco)
 	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco)
 
@@ -153,6 +158,8 @@ signoff:
 	signoff run signoff/cde_node_store.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_node_store || true
 	$(MAKE) cde_node_store-eco
 	$(MAKE) cde_node_store-eco2
+	signoff run signoff/cde_lane.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_lane || true
+	$(MAKE) cde_lane-eco
 	$(MAKE) cde_node_store-views cde_lane-views
 	$(MAKE) cde_top-finish
 	status=0; \

@@ -2,18 +2,18 @@ name,figure,value
 cde_lane,bench_cycles,38314
 cde_lane,bench_mult_columns,9
 cde_lane,bench_pair_tests_per_kcycle,846
-cde_lane,cell_area_um2,10817.4
+cde_lane,cell_area_um2,10818.5
 cde_lane,core_area_um2,26503.2
 cde_lane,die_area_um2,26857.1
 cde_lane,excepted_endpoints,0
 cde_lane,exceptions,4
-cde_lane,hold_slack_ns,-2.8e-05
+cde_lane,hold_slack_ns,0.006236
 cde_lane,period_ns,1
-cde_lane,power_mw,43.0649
-cde_lane,setup_slack_ns,-0.003886
+cde_lane,power_mw,43.0641
+cde_lane,setup_slack_ns,0.008287
 cde_lane,synth_cells,75209
 cde_lane,timed_endpoints,44264
-cde_lane,wire_length_um,490403
+cde_lane,wire_length_um,490499
 cde_node_store,bench_cycles,38314
 cde_node_store,bench_mult_columns,9
 cde_node_store,bench_pair_tests_per_kcycle,846

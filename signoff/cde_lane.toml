@@ -1,10 +1,15 @@
 include = "signoff/cde_lane.limits.toml"
 design = "designs/cde_lane.json"
 
+# the routed database after its scripted ECO (make cde_lane-eco); base is the
+# one before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/cde_lane/results/asap7/cde_lane/base/1_2_yosys.v"
-odb = "build/cde_lane/results/asap7/cde_lane/base/6_final.odb"
-gds = "build/cde_lane/results/asap7/cde_lane/base/6_final.gds"
+odb = "build/cde_lane/results/asap7/cde_lane/$variant/6_final.odb"
+gds = "build/cde_lane/results/asap7/cde_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

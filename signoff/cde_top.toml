@@ -33,9 +33,9 @@ model = ["tb/cde_tb_pkg.sv", "tb/droop_thermal_sensor_model.sv"]
 
 [[macro]]
 name = "cde_lane"
-lef = "build/cde_lane/results/asap7/cde_lane/base/cde_lane.lef"
-gds = "build/cde_lane/results/asap7/cde_lane/base/6_final.gds"
-lib = { slow = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_slow.lib", fast = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_fast.lib", typical = "build/cde_lane/results/asap7/cde_lane/base/cde_lane_typical.lib" }
+lef = "build/cde_lane/results/asap7/cde_lane/eco/cde_lane.lef"
+gds = "build/cde_lane/results/asap7/cde_lane/eco/6_final.gds"
+lib = { slow = "build/cde_lane/results/asap7/cde_lane/eco/cde_lane_slow.lib", fast = "build/cde_lane/results/asap7/cde_lane/eco/cde_lane_fast.lib", typical = "build/cde_lane/results/asap7/cde_lane/eco/cde_lane_typical.lib" }
 
 [[macro]]
 name = "cde_node_store"
