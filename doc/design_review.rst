@@ -276,3 +276,133 @@ pins against the edge tracks, the node fetch (6 of 7 cycles), early exit (3 of
 4) and droop (3 of 4) stations, the 117-product schedule at 12 columns, the
 word formats, the one-return-per-lane rule of the crossbar, the sensor pin
 timing at 1 ns and 10 ns at both corners, and the IR-drop split.
+
+Fifth-pass plan change to the pass band
+---------------------------------------
+
+The fifth pass moved the ``fabric_in`` pins onto M5 over the pass band only
+and cleared the band (x = 260.248 to 331.504 um) of the top's M7 straps from
+the node store's top edge (y = 149.04 um) to the die's top edge. G1 to G8
+come from a review of that change. Pin, strap, track and cell positions were
+read from the global-route database of run e of the sixth pass. Delays and
+drops are estimates from the platform's per-micron layer values, the SS RVT
+tables and Elmore sums, and none of them has been checked by extraction or
+an IR run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The last M7 stitch pair over lanes 1 and 3 stands at x = 254.448
+       (VSS) and 255.472 um (VDD). The lanes' 41 M6 stripes a net (0.288 um
+       at 4.32 um pitch) end at x = 324.756 um, 1.64 um short of the east
+       column's M6 straps, so their east 68.7 um (46% of the lane's width)
+       is fed from the west end only. The stripes and rails give 0.027 ohm/um
+       a net (M6 at 1.32 ohm/um each), and a uniform load fed from one end
+       drops I x 0.93 ohm. The top's 1.4% (8.8 mV at 0.63 V) then allows
+       9.5 mA in that part, about 13 mW for a whole lane. The flow's final
+       report of the lane's ECO database gives 163 mW, which puts about
+       118 mA there and about 110 mV of drop (estimate). The grid script's
+       comment that the lanes also reach the east column's straps does not
+       hold.
+     - high
+     - Put M7 stitch pairs back over lanes 1 and 3 in the band at 17.28 um
+       pitch, from the node store's top edge to the die's top edge, each in
+       a gap left by one missing flop column. Four pairs take about 108 of
+       the band's 1,113 M7 tracks, and 37 columns need 16 rows (8.37 um),
+       which fit both channels. The fed length then stays under 9 um.
+     - not covered by a run (no top IR run)
+   * - G2
+     - The 552 ``fabric_in`` port buffers (535 cells counted in the north
+       strip within the band) hang on one M6 pair and four M1 and M2 rails
+       a net, fed only at x = 256.0 um and at the east pair at 332.2 um,
+       76 um apart. With about 1.1 ohm/um a net, a uniform load fed at both
+       ends drops I x 10.5 ohm, so 8.8 mV allows 0.84 mA. The spans alone
+       (29.5 fF each, data toggling every other cycle) draw about 1.6 mW,
+       or 2.6 mA, which gives about 27 mV (estimate).
+     - medium
+     - The stitch pairs of G1 run through the strip in the same gaps, where
+       no span climbs.
+     - not covered by a run (no top IR run)
+   * - G3
+     - Stage 1 (552 flops, 552 INVx4 and clock cells, 1,306 cells counted in
+       the center channel within the band) is fed by six M6 pairs from
+       x = 256.0 and 332.2 um. About 3 mW (4.8 mA) on 0.16 ohm/um a net gives
+       about 7 mV, most of the top's 8.8 mV before the mesh above is counted
+       (estimate). No fault is shown, but the margin is thin.
+     - low
+     - The stitch pairs of G1 also feed the channel. The IR run must report
+       this block.
+     - not covered by a run (no top IR run)
+   * - G4
+     - Pins against tracks. The band holds 1,485 M5 tracks at 0.048 um
+       pitch, and its 17 M5 strap pairs (0.12 um wide, 0.072 um apart,
+       4.32 um pitch) take 9 tracks each with the script's 0.072 um
+       spacing, which leaves 1,332 free tracks for 553 pins (``fabric_in``
+       and ``fabric_clk``, 0.024 x 0.192 um). All 553 pins are on M5 at
+       0.096 to 0.576 um pitch, and none lies within 0.072 um of an M5
+       strap. The 552 ``fabric_out`` pins are on M7 on the south edge from
+       x = 272.448 to 331.488 um and share no edge with them.
+     - no fault
+     - \-
+     - run e of the sixth pass, global routing only (no pin DRC without
+       detailed routing)
+   * - G5
+     - Wire against the period. A port buffer stands 189.6 to 201.1 um from
+       its stage 1 flop (Manhattan, run e). A BUFx4f into 30 fF takes about
+       73 ps at SS, and the M7 wire about 0.5 x 2.52 kohm x 29.6 fF = 37 ps,
+       against 1,000 - 500 - 30 = 470 ps less setup. Stage 1 to stage 2 is
+       195.2 um (y = 345.87 to 150.66 um, row for row), 2.45 kohm and
+       28.7 fF. An INVx4 takes about 57 ps and the wire about 37 ps, so the
+       path with clock-to-output and setup stays under about 200 ps against
+       970 ps. The M5 stub from pin to buffer is about 3 um (58 ohm).
+     - no fault
+     - \-
+     - run e of the sixth pass, timing after the tree with placement
+       parasitics (its three setup misses are the dispatcher's)
+   * - G6
+     - M7 tracks. The band holds 1,113 M7 tracks (x = 260.304 to
+       331.472 um) and no M7 strap above y = 149.04 um. 552 spans over lane
+       1 and 552 over lane 3 fill about half of them. A flop column of
+       1.728 um has 27 tracks, and at most 14 spans cross any row boundary
+       of a stage block. No other top wire uses M7 there, because lane 1's
+       node wires end at x = 258.2 um. Run u3 of the fifth pass still left
+       66 spans without M7, so the limit is access beside the buffers and
+       flops, not tracks.
+     - no fault
+     - \-
+     - runs u3 and v of the fifth pass and run e of the sixth pass, global
+       routing only (overflow 50)
+   * - G7
+     - Node-store returns. The 1,024 return bits do not cross the
+       pass-through in this plan. Both run north and south, the returns on
+       M7 at x = 77.6 to 129.9 and 205.8 to 258.2 um and on M5 in the south
+       channel at the same x, and the band begins 2 um east of them. Stage 1
+       and stage 2 start at x = 260.226 um. The returns take no track in the
+       band.
+     - no fault
+     - \-
+     - run e of the sixth pass, global routing only
+   * - G8
+     - The texts lag the change. The specification's pass-through table puts
+       the ``fabric_in`` pins on M7 tracks, and the integration notes leave
+       the M7 straps out only between the node store and lane 1. The
+       database has the pins on M5 and no M7 strap in the band up to the
+       die's top edge.
+     - low
+     - Correct both texts with the fix of G1.
+     - not covered by a run
+
+The top's IR check was not run on this floorplan. To close G1 to G3 it must
+carry the lanes' own M6 stripes and currents, because a lane's own run feeds
+every stripe along its whole length and cannot see the missing stitches. It
+must then show the drop on ``VDD`` and on ``VSS`` at the east ends of the
+stripes of lanes 1 and 3 (x = 324.8 um), in the north strip and in stage 1
+within the band, each within the top's 1.4%, with the sources at the assumed
+bumps and not on every strap of the M9 mesh.

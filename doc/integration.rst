@@ -95,7 +95,8 @@ Node returns to lanes 0 and 1 run on M7 over lanes 2 and 3, with a BUFx12f
 in the south channel and one in the center channel on each wire. The
 pass-through runs on M7 in the band x = 260.248 to 331.504 um, over the outer
 part of lanes 1 and 3, where no node wire runs; the block's M7 supply straps
-are left out of that band between the node store and lane 1.
+are left out of that band from the node store's top edge to the die's top
+edge.
 
 Pins
 ----
@@ -596,13 +597,18 @@ result that depends on them is an estimate:
 What was run
 ------------
 
-The top of this floorplan has been taken to global routing only (runs c to
-q of the fourth pass, ``runs/fourth-pass.rst``; best overflow 523), on the
-partitions' views after their clock trees. No slack, IR-drop, keep-out or
-chain-length figure of this floorplan exists yet, and each stands above as
-pending with the run that will give it. The lane was rebuilt and given a
-whole sign-off run (SIGNOFF FAIL on three slew pins and a 0.7 ps hold miss);
-the node store was rebuilt and its ECO run. The positions in this document are those of the plan that
+The top of this floorplan has been taken to global routing only (the
+fourth to sixth passes, ``runs/fourth-pass.rst`` to ``runs/sixth-pass.rst``;
+best overflow 50 in run v of the fifth pass, 3,014 for the plan as committed
+in run d of the sixth). No slack, IR-drop, keep-out or chain-length figure of
+this floorplan exists yet, and each stands above as pending with the run that
+will give it. Both partitions are SIGNOFF PASS in whole runs of their final
+databases: the node store after the second round of its scripted ECO
+(variant eco2, fifth pass), the lane after its scripted ECO (variant eco,
+sixth pass, routed afresh from its guides). The lane's timing views were
+written from its ECO database, one corner a session (``make cde_lane-views``),
+and ``make cde_lane-handoff cde_node_store-handoff`` was run on the two
+partitions in the sixth pass; ``make handoff`` as a whole waits for the top. The positions in this document are those of the plan that
 ``flow/floorplan/outline.py`` writes, and the pin spans are worked out from
 ``flow/floorplan/place.py``.
 

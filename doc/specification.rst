@@ -1135,8 +1135,9 @@ over the outer part of lanes 1 and 3, where no other top wire runs over a
 partition. The top's M7 supply straps are left out of the band from the
 node store's top edge to the die's top edge, so that the port buffers in
 the north strip, both stage blocks and the spans between them have every M7
-track (lanes 1 and 3 take their supply from the M7 straps west of the
-band). The ``fabric_in`` pins enter on M5 over the band itself, each above
+track. Lanes 1 and 3 take their supply from the M7 straps west of the
+band only; the design review (fifth-pass plan change, G1) estimates that
+the east part of each lane is then underfed, and the plan is open on it. The ``fabric_in`` pins enter on M5 over the band itself, each above
 its stage 1 column, and the ``fabric_out`` pins leave on M7 over the east
 logic from x 272.432 um, whose rows hold their port buffers.
 
@@ -1146,7 +1147,7 @@ logic from x 272.432 um, whose rows hold their port buffers.
    * - Part
      - Place
    * - ``fabric_clk``, ``fabric_in`` pins (553)
-     - north edge, on M7 tracks of the band
+     - north edge, on M5 tracks of the band
    * - ``fabric_in`` port buffers
      - north strip, each under its own pin
    * - stage 1 (552 flip-flops)

@@ -26,33 +26,39 @@ name their reasons in their commit.
 
 The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
 um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
-fifth pass (`runs/fifth-pass.rst`):
+sixth pass (`runs/sixth-pass.rst`):
 
 * node store: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
-  edda85c). A second round of its scripted ECO (`make cde_node_store-eco2`)
-  repaired the shift hold that the first round's routing had moved (-13.9 to
-  +1.4 ps at FF), routed afresh from the guides;
-* lane: **SIGNOFF FAIL**, 26 checks passed, slack open: setup -3.9 ps at SS on
-  2 of 22,095 endpoints and hold -0.03 ps at FF on one (run r4). The repair
-  after global routing now keeps margins of its own, which closed the three
-  slew pins; three margins (runs of the fourth pass, r and r4) each left a
-  few picoseconds. A scripted ECO on run r4's database stopped on a pin
-  without an access point and was stopped for time in its retry (927
-  violations after two passes), the fourth lane ECO not used;
-* top: not detailed-routed. Global routing overflow (CUGR) fell from 523 to
-  50 (run v): the fabric_in spans lacked a way up to M7 beside their port
-  buffers, under the M7 strap pairs, so the pass band is now free of M7
-  straps to the die's edge and the fabric_in pins come in on M5 over the
-  band. Freeing the larger delay cells for hold repair halved the top's delay
-  cells (3,845 to 1,869). Setup after the tree is -227.4 ps on 181
-  endpoints in that placement (the dispatcher's busy flags at the spine
-  junction); both wait before detailed routing. No whole run, flat timing,
-  IR drop, keep-out or sensor figure exists for this floorplan; the figures
-  of the previous floorplan (fcc8ee7) are kept in `runs/third-pass.rst`.
+  edda85c, variant eco2: setup +7.0 ps SS, hold +1.4 ps FF);
+* lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
+  6b39a7a, variant eco). Its scripted ECO on run r4 (`make cde_lane-eco`)
+  keeps 8 ps of setup and 6 ps of hold margin and routes every net afresh from
+  the global-route guides (0 violations after 7 passes, 67 minutes): setup
+  -3.9 to +8.3 ps at SS, hold -0.03 to +6.2 ps at FF;
+* top: not detailed-routed. Planned trees for the wide high-fanout nets
+  (`flow/scripts/static_trees.tcl`) took the core reset off a Steiner tree
+  that ran about 1,000 um to loads 60 um from its synchronizer: on run v's
+  placement, setup after the tree missed on 4 endpoints instead of 181
+  (-204.2 ps, overflow 54, run a2). The committed plan built afresh from the
+  floorplan (run c, with the lane's ECO views) placed differently: overflow
+  3,317 and -337.1 ps on 42 endpoints, the dispatcher's busy flags to the tree
+  load the worst. With the pass-through spans joined at both ends (repeaters
+  had been left between each stage 1 flop and its span inverter, 87 spans
+  running down the east column and back), run d gave overflow 3,014, most of
+  it in the top logic by the west pins, and -342.7 ps on 157 endpoints. On run v's
+  placement with every change of the pass (run e) the top stands at overflow
+  50 and -234.3 ps on 3 endpoints (busy flags to the tree load), hold after
+  repair -53.3 ps. A review of the fifth-pass plan change (Design review,
+  fifth-pass plan change) estimates that the band cleared of M7 straps leaves
+  the east 68.7 um of lanes 1 and 3 fed from one end (about 110 mV, an
+  estimate with no IR run behind it); the plan is open on it. Holding the busy flags in place broke global routing (runs
+  y and b, over 100,000). No whole run, flat timing, IR drop, keep-out or
+  sensor figure exists for this floorplan; the figures of the previous
+  floorplan (fcc8ee7) are kept in `runs/third-pass.rst`.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
-`runs/fourth-pass.rst` and `runs/fifth-pass.rst`.
+`runs/fourth-pass.rst`, `runs/fifth-pass.rst` and `runs/sixth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -62,19 +68,20 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | edda85c, variant eco2, `signoff run signoff/cde_node_store.toml --record` | closed |
-| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup -3.9 ps SS (2 endpoints), hold -0.03 ps FF (1 endpoint); slews met | edda85c lane files, run r4, `signoff run signoff/cde_lane.toml --record` | open |
+| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | 6b39a7a, variant eco, `signoff run signoff/cde_lane.toml --record` | closed |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 50 (CUGR), from 523 at the start of the pass | 6dc2bd5, run v of `runs/fifth-pass.rst` | open |
+| Top global routing | no overflow | 50 (CUGR) on run v's placement with every change of the sixth pass (run e); 3,014 for the plan placed afresh (run d), 3,317 before the span fix (run c) | 6f79f83, runs e, d and c of `runs/sixth-pass.rst` | open |
+| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -234.3 ps on 3 endpoints (run e); -342.7 ps on 157 (run d, placed afresh); hold after repair -53.3 ps (e), +6.7 ps (d) | 6f79f83, runs e and d of `runs/sixth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
-| Lane utilization | 52% +- 3 | 54.2% (82,107 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on run r4 (edda85c lane files) | closed |
+| Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (6b39a7a) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
 | Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um in the plan; keep-outs not measured on a routed top | `flow/floorplan/outline.py`, ac06d6f | open |
-| SLVT share | at most 35% | lane 16.4% (run r4), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
+| SLVT share | at most 35% | lane 16.4% (ECO database, 6b39a7a), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | not run on this floorplan (previous floorplan: VDD 1.69%, VDDA 9.29%) | fcc8ee7 | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 
@@ -96,7 +103,7 @@ from 7,669 to 2,495.
 
 | Level | Sheet | Synthesized | After routing |
 |---|---|---|---|
-| lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,839 (run r4 of the fifth pass) |
+| lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, 6b39a7a) |
 | node store | 20,000 | 20,645 (this pass) | 28,922 (third pass, fcc8ee7) |
 | top, own logic | 12,000 | 10,632 (third pass) | 22,651 (previous floorplan, fcc8ee7) |
 
@@ -106,8 +113,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 25 minutes on a clean clone of
-commit c65d67c with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took 24 minutes on a clean clone of
+commit 376220e with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
