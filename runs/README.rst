@@ -199,7 +199,7 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 272 (router), 45 (deck)
      - 22,651 cells, 349.5 x 559.4 um
    * - lane, scripted ECO on run r4, routed afresh (sixth-pass.rst)
-     - 6b39a7a
+     - a82a6f8
      - GDS, whole sign-off (SIGNOFF PASS)
      - +8.3
      - 0
@@ -208,7 +208,7 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), deck passed
      - 78,854 cells, 54.2%
    * - top, run a2: planned trees on run v's placement (sixth-pass.rst)
-     - 9c5f5d6
+     - e72ddf9
      - global routing
      - -204.2 (after the tree)
      - -526.0 (endpoints)
@@ -226,7 +226,7 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
    * - top, runs c and d: plan placed afresh, span fix in d (sixth-pass.rst)
-     - 9c5f5d6, 6f79f83
+     - e72ddf9
      - global routing
      - -337.1 and -342.7 (after the tree)
      -
@@ -235,7 +235,7 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
    * - top, run e: run v's placement with every change (sixth-pass.rst)
-     - 6f79f83
+     - e72ddf9
      - global routing
      - -234.3 (after the tree)
      - -584.3 (endpoints)

@@ -31,7 +31,7 @@ sixth pass (`runs/sixth-pass.rst`):
 * node store: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
   edda85c, variant eco2: setup +7.0 ps SS, hold +1.4 ps FF);
 * lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
-  6b39a7a, variant eco). Its scripted ECO on run r4 (`make cde_lane-eco`)
+  a82a6f8, variant eco). Its scripted ECO on run r4 (`make cde_lane-eco`)
   keeps 8 ps of setup and 6 ps of hold margin and routes every net afresh from
   the global-route guides (0 violations after 7 passes, 67 minutes): setup
   -3.9 to +8.3 ps at SS, hold -0.03 to +6.2 ps at FF;
@@ -68,20 +68,20 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | edda85c, variant eco2, `signoff run signoff/cde_node_store.toml --record` | closed |
-| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | 6b39a7a, variant eco, `signoff run signoff/cde_lane.toml --record` | closed |
+| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | a82a6f8, variant eco, `signoff run signoff/cde_lane.toml --record` | closed |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 50 (CUGR) on run v's placement with every change of the sixth pass (run e); 3,014 for the plan placed afresh (run d), 3,317 before the span fix (run c) | 6f79f83, runs e, d and c of `runs/sixth-pass.rst` | open |
-| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -234.3 ps on 3 endpoints (run e); -342.7 ps on 157 (run d, placed afresh); hold after repair -53.3 ps (e), +6.7 ps (d) | 6f79f83, runs e and d of `runs/sixth-pass.rst` | open |
+| Top global routing | no overflow | 50 (CUGR) on run v's placement with every change of the sixth pass (run e); 3,014 for the plan placed afresh (run d), 3,317 before the span fix (run c) | e72ddf9, runs e, d and c of `runs/sixth-pass.rst` | open |
+| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -234.3 ps on 3 endpoints (run e); -342.7 ps on 157 (run d, placed afresh); hold after repair -53.3 ps (e), +6.7 ps (d) | e72ddf9, runs e and d of `runs/sixth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
-| Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (6b39a7a) | closed |
+| Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
 | Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um in the plan; keep-outs not measured on a routed top | `flow/floorplan/outline.py`, ac06d6f | open |
-| SLVT share | at most 35% | lane 16.4% (ECO database, 6b39a7a), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
+| SLVT share | at most 35% | lane 16.4% (ECO database, a82a6f8), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | not run on this floorplan (previous floorplan: VDD 1.69%, VDDA 9.29%) | fcc8ee7 | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 
@@ -103,7 +103,7 @@ from 7,669 to 2,495.
 
 | Level | Sheet | Synthesized | After routing |
 |---|---|---|---|
-| lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, 6b39a7a) |
+| lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, a82a6f8) |
 | node store | 20,000 | 20,645 (this pass) | 28,922 (third pass, fcc8ee7) |
 | top, own logic | 12,000 | 10,632 (third pass) | 22,651 (previous floorplan, fcc8ee7) |
 
@@ -113,8 +113,9 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 24 minutes on a clean clone of
-commit 376220e with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took 24 minutes on a clean clone of the
+sixth pass's tree with the lane's sign-off wiring and before the top flow's
+span fix (a commit since rewritten as e72ddf9 to 4884856), with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
