@@ -96,7 +96,8 @@ in the south channel and one in the center channel on each wire. The
 pass-through runs on M7 in the band x = 260.248 to 331.504 um, over the outer
 part of lanes 1 and 3, where no node wire runs; the block's M7 supply straps
 are left out of that band from the node store's top edge to the die's top
-edge.
+edge, but for every second pair (x 271.7, 289.0, 306.3 and 323.6 um), which
+feeds the lanes' M6 stripes there.
 
 Pins
 ----

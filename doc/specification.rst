@@ -1133,11 +1133,14 @@ M7 tracks). The band starts 2 um east of lane 1's last node wire over lane
 3 and ends 2 um inside the core's east edge, over the east column. It passes
 over the outer part of lanes 1 and 3, where no other top wire runs over a
 partition. The top's M7 supply straps are left out of the band from the
-node store's top edge to the die's top edge, so that the port buffers in
-the north strip, both stage blocks and the spans between them have every M7
-track. Lanes 1 and 3 take their supply from the M7 straps west of the
-band only; the design review (fifth-pass plan change, G1) estimates that
-the east part of each lane is then underfed, and the plan is open on it. The ``fabric_in`` pins enter on M5 over the band itself, each above
+node store's top edge to the die's top edge, but for every second pair
+(x 271.7, 289.0, 306.3 and 323.6 um, 17.28 um apart, the easternmost over the
+east ends of the lanes' M6 stripes), so that no stripe of lanes 1 and 3
+runs more than 17.28 um between feeds (design review, fifth-pass plan
+change, G1). The flop columns of both stage blocks, the ``fabric_in`` pins
+and their port buffers leave those pairs free (one 1.728 um column each),
+so that every span climbs to M7 beside its cell; the spans have every M7
+track of the band outside the four pairs. The ``fabric_in`` pins enter on M5 over the band itself, each above
 its stage 1 column, and the ``fabric_out`` pins leave on M7 over the east
 logic from x 272.432 um, whose rows hold their port buffers.
 

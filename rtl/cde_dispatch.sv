@@ -69,6 +69,10 @@ module cde_dispatch (
   logic [1:0]      chosen_lane;
   logic [2:0]      chosen_slot;
   logic            thread_available;
+  logic [3:0][7:0] busy_d;
+  logic            threads_idle_q;
+  logic            two_free_q;
+  logic            any_lane_free_q;
 
   logic            discard;
   logic [2:0]      beat_entry;
@@ -148,14 +152,43 @@ module cde_dispatch (
   // A registered, slightly late view of whether a slot is free keeps the
   // busy bits off the head decision. It may miss a slot freed by a report in
   // the cycle before, never a slot taken by a dispatch.
-  always_comb begin
+  function automatic logic two_free_of(logic [3:0][7:0] busy);
     logic [7:0] free_slots;
-    two_free = 1'b0;
+    two_free_of = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      free_slots = ~busy_q[lane];
+      free_slots = ~busy[lane];
       if ((free_slots & (free_slots - 8'd1)) != 8'd0) begin
-        two_free = 1'b1;
+        two_free_of = 1'b1;
       end
+    end
+  endfunction
+
+  function automatic logic any_lane_free_of(logic [3:0][7:0] busy);
+    any_lane_free_of = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (busy[lane] != 8'hFF) begin
+        any_lane_free_of = 1'b1;
+      end
+    end
+  endfunction
+
+  assign two_free = two_free_of(busy_q);
+
+  // The busy flags stand between the lanes' report pins at the spine and the
+  // head logic. Two of their reductions feed registers far from them: the
+  // all-idle flag the tree load waits for, and the free-slot terms of
+  // thread_available. Each reduction is taken of the flags' next state and
+  // registered beside them, so that its value in every cycle equals the
+  // reduction of busy_q, and only a register output crosses the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threads_idle_q <= 1'b1;
+      two_free_q <= 1'b1;
+      any_lane_free_q <= 1'b1;
+    end else begin
+      threads_idle_q <= busy_d == '0;
+      two_free_q <= two_free_of(busy_d);
+      any_lane_free_q <= any_lane_free_of(busy_d);
     end
   end
 
@@ -163,7 +196,7 @@ module cde_dispatch (
     if (!rst_n) begin
       thread_available <= 1'b1;
     end else begin
-      thread_available <= two_free || (lane_free != 4'd0 && !dispatch);
+      thread_available <= two_free_q || (any_lane_free_q && !dispatch);
     end
   end
 
@@ -311,17 +344,21 @@ module cde_dispatch (
   end
 
   // thread slots, set on dispatch and freed by the report
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < THREADS; slot++) begin
+        busy_d[lane][slot] = (busy_q[lane][slot] || (dispatch && lane_pick[lane] && slot_pick[lane][slot]))
+                             && !(report_valid[lane] && report_thread[lane] == 3'(slot));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= '0;
       lane_turn_q <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int slot = 0; slot < THREADS; slot++) begin
-          busy_q[lane][slot] <= (busy_q[lane][slot] || (dispatch && lane_pick[lane] && slot_pick[lane][slot]))
-                                && !(report_valid[lane] && report_thread[lane] == 3'(slot));
-        end
-      end
+      busy_q <= busy_d;
       if (dispatch) begin
         lane_turn_q <= chosen_lane + 2'd1;
       end
@@ -361,7 +398,7 @@ module cde_dispatch (
   end
 
   assign capacity = entry_valid_q != 8'hFF && busy_q != '1;
-  assign threads_idle = busy_q == '0;
+  assign threads_idle = threads_idle_q;
   assign pose_open = open_q;
 
   // The lane registers kill and the dispatch once each. A model of those
@@ -415,6 +452,10 @@ module cde_dispatch (
       entry_free_on_allocate: assert (!allocate || !entry_valid_q[new_entry]);
       slot_free_on_dispatch: assert (!dispatch || (lane_pick != 4'd0 && !busy_q[chosen_lane][chosen_slot]));
       one_result_per_pose: assert ((entry_free & ~entry_done) == 8'd0);
+      // the registered reductions equal those of the flags in every cycle
+      idle_matches_flags: assert (threads_idle_q == (busy_q == '0));
+      two_free_matches_flags: assert (two_free_q == two_free);
+      lane_free_matches_flags: assert (any_lane_free_q == (lane_free != 4'd0));
       // reports only for busy slots of live entries, and a killed one only for a killed pose
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!report_valid[lane] || busy_q[lane][report_thread[lane]]);

@@ -6,7 +6,10 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/cde_pkg.sv \
 
 # partitions: hardened blocks, read through the views of their own runs
 PARTITIONS = cde_lane cde_node_store
-partition_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/$(or $(shell awk '$$1 == "$(1)" {print $$2}' $(PROJECT_DIR)/flow/final_variants.txt),base)
+# (CDE_VIEWS_<block> names another variant's views, for trial runs of the top
+# before a partition's final database exists; a signed-off top reads the final
+# variants only)
+partition_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/$(or $(CDE_VIEWS_$(1)),$(shell awk '$$1 == "$(1)" {print $$2}' $(PROJECT_DIR)/flow/final_variants.txt),base)
 PARTITION_LEFS = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block).lef)
 export SYNTH_BLACKBOXES = $(PARTITIONS)
 
@@ -32,8 +35,12 @@ export ADDITIONAL_LEFS = $(SENSOR).lef $(wildcard $(PARTITION_LEFS))
 # packed them at 48% into its north part, toward the lanes, where M3 and M4
 # ran over (run n of the fourth pass, overflow 1,051). At 0.45 they came to
 # 45% (run o, 923); at 0.40 to 42% (run q, 523), and the hold repair after
-# the tree needed 1,857 cells against 3,473
-export PLACE_DENSITY = 0.40
+# the tree needed 1,857 cells against 3,473. With the seventh pass's plan
+# (band pairs, slot-flag reductions registered), 0.40 left setup -178 ps
+# after the tree's repair and overflow 46, 0.38 -8.4 ps and 125, 0.36
+# -13.4 ps and 152 (runs g, k and i of the seventh pass); the overflow sits
+# at the north strip's port buffers in every one of them
+export PLACE_DENSITY = 0.38
 # rows start 1.08 um from a partition, so that the 3.78 um north strip
 # keeps ten rows for the fabric_in port buffers
 export MACRO_ROWS_HALO_Y = 1.08

@@ -70,6 +70,13 @@ NODE_PIN_OFFSET = round(SENSOR_OFFSET + SENSOR_SIZE[0] / 2 + SENSOR_KEEPOUT - SP
 NODE_PIN_COUNT = 273
 LANE_PIN_PITCH = 0.192
 PIN_CHANNEL = 14.04
+# the top's M7 supply pairs (flow/pdn/cde_top.tcl) and those kept in the pass band
+M7_OFFSET = 2.0
+M7_PITCH = 8.64
+M7_WIDTH = 0.544
+M7_SPACING_PITCH = 1.024
+M7_CLEARANCE = 0.05
+BAND_STRAP_STEP = 2
 TAP_AREA = 0.108 * ROW
 TAP_DISTANCE = 25.0
 
@@ -285,6 +292,25 @@ def top_floorplan(lane, node_store, top_areas):
     # M7 straps up to the die's edge, so that each span climbs beside its
     # port buffer and runs straight down to its stage 1 column.
     in_band = list(band)
+    # Supply stitches kept in the band (design review, fifth-pass plan
+    # change, G1): without any, the east 68.7 um of lanes 1 and 3 hung on
+    # the west end of their M6 stripes, about 110 mV by estimate. Every
+    # second M7 pair of the top's grid stays, from the pair that crosses the
+    # stripes' east ends westward, so that no stripe runs more than 17.28 um
+    # between feeds; the flop columns, the fabric_in pins and their buffers
+    # leave these windows free, so that every span still climbs beside its
+    # cell. The pairs follow flow/pdn/cde_top.tcl: a VSS stripe centered at
+    # the core's edge plus 2.0 um plus a multiple of 8.64 um, VDD 1.024 um
+    # east of it, each 0.544 um wide.
+    pair = lambda k: round(core[0] + M7_OFFSET + k * M7_PITCH, 4)
+    east_k = int((x_east + lane_w - core[0] - M7_OFFSET) // M7_PITCH)
+    band_straps = []
+    k = east_k
+    while pair(k) - M7_WIDTH / 2 > band[0]:
+        band_straps.append([round(pair(k) - M7_WIDTH / 2 - M7_CLEARANCE, 4),
+                            round(pair(k) + M7_SPACING_PITCH + M7_WIDTH / 2 + M7_CLEARANCE, 4)])
+        k -= BAND_STRAP_STEP
+    band_straps.reverse()
     regions = {
         "top_logic": [TOP_MARGIN, y0, store_x, y0 + store_h],
         "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],
@@ -308,6 +334,7 @@ def top_floorplan(lane, node_store, top_areas):
         "pass_band": band,
         "fabric_in_band": in_band,
         "fabric_out_band": out_band,
+        "band_straps": band_straps,
         "plain_channels": ["south_channel", "spine_lower", "spine_upper"],
         "blocks": blocks,
         "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": SENSOR_KEEPOUT},

@@ -20,6 +20,8 @@ SENSOR_KEEPOUT = 2.0
 ROW_HEIGHT = 0.27
 ROW_HALO = 2.16
 FLOP_PITCH = 1.728
+# the fabric_in port buffer (BUFx4f), set at its pin's x
+PORT_BUFFER_WIDTH = 0.432
 PASS_ROW_STEP = 2
 PORT_BUFFER_STRIP = 4.0
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -56,7 +58,7 @@ ROW_PROC = """proc remove_rows {x1 y1 x2 y2} {
 # Flops are set column by column, a bus in bit order, in slots that miss the
 # taps, and held FIRM so that global placement builds the logic around them.
 # The pitch leaves room for the resizer to upsize any of them in place.
-GRID_PROC = """proc place_grid {x0 y0 pitch rows names {row_step 1}} {
+GRID_PROC = """proc place_grid {x0 y0 pitch rows names {row_step 1} {skip {}}} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
@@ -87,6 +89,17 @@ GRID_PROC = """proc place_grid {x0 y0 pitch rows names {row_step 1}} {
       if {$column != $last_column} {
         set column_x [expr {$core_x + (($x0 + $column * $pitch - $core_x) / $site_width) * $site_width}]
         set last_column $column
+        # a column that meets a kept supply window is left empty
+        set blocked 0
+        foreach window $skip {
+          if {$column_x < [lindex $window 1] && $column_x + $pitch > [lindex $window 0]} {
+            set blocked 1
+          }
+        }
+        if {$blocked} {
+          set slot [expr {($column + 1) * $rows}]
+          continue
+        }
       }
       set y [expr {$y0 + ($slot % $rows) * $height * $row_step}]
       set x $column_x
@@ -121,7 +134,7 @@ GRID_PROC = """proc place_grid {x0 y0 pitch rows names {row_step 1}} {
 
 # Pins on free tracks: every track of the given layers between x1 and x2
 # that no supply strap covers (with a spacing's margin), taken in x order.
-FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2} {
+FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2 {avoid {}}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
@@ -155,6 +168,11 @@ FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2} {
         continue
       }
       set free 1
+      foreach window $avoid {
+        if {$x >= [lindex $window 0] && $x <= [lindex $window 1]} {
+          set free 0
+        }
+      }
       foreach strap $straps {
         if {$x + $width / 2 + $spacing > [lindex $strap 0] && $x - $width / 2 - $spacing < [lindex $strap 1]} {
           set free 0
@@ -295,10 +313,11 @@ class Floorplan:
             sys.exit(f"place: no instance matches {pattern}")
         return found
 
-    def grid(self, insts, x, y, pitch, rows, row_step=1):
+    def grid(self, insts, x, y, pitch, rows, row_step=1, skip=()):
         y = round(self.plan["core"][1] + round((y - self.plan["core"][1]) / ROW_HEIGHT) * ROW_HEIGHT, 4)
         names = " ".join("{" + inst.getName() + "}" for inst in insts)
-        self.flop_lines.append(f"place_grid {round(x * self.dbu)} {round(y * self.dbu)} {round(pitch * self.dbu)} {rows} {{{names}}} {row_step}")
+        windows = " ".join(f"{{{round(a * self.dbu)} {round(b * self.dbu)}}}" for a, b in skip)
+        self.flop_lines.append(f"place_grid {round(x * self.dbu)} {round(y * self.dbu)} {round(pitch * self.dbu)} {rows} {{{names}}} {row_step} {{{windows}}}")
 
     def pin_row(self, names, edge, layer, start, pitch, die):
         # place pins in a row along one edge, starting at `start` and stepping by `pitch`
@@ -324,11 +343,12 @@ class Floorplan:
             position += pitch
         return position
 
-    def free_track_pins(self, names, edge, layers, x1, x2):
+    def free_track_pins(self, names, edge, layers, x1, x2, avoid=()):
         if not any(line.startswith("proc free_track_pins") for line in self.pin_lines):
             self.pin_lines.insert(0, FREE_TRACK_PROC)
         quoted = " ".join("{" + name + "}" for name in names)
-        self.pin_lines.append(f"free_track_pins {{{quoted}}} {edge} {{{' '.join(layers)}}} {round(x1 * self.dbu)} {round(x2 * self.dbu)}")
+        windows = " ".join(f"{{{round(a * self.dbu)} {round(b * self.dbu)}}}" for a, b in avoid)
+        self.pin_lines.append(f"free_track_pins {{{quoted}}} {edge} {{{' '.join(layers)}}} {round(x1 * self.dbu)} {round(x2 * self.dbu)} {{{windows}}}")
 
     def pin_list(self, names, edge, layer, positions, die):
         if len(names) != len(positions):
@@ -576,7 +596,12 @@ def place_top(floor):
     # column against seven tracks, and 124 of the 552 spans went east along
     # the strip on M6 and down the east column on M5 instead (run s).
     in_band = plan["fabric_in_band"]
-    floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M5"], in_band[0], in_band[1])
+    # No pin over a kept supply pair in the band (the plan's band_straps),
+    # nor so close west of one that its port buffer, set at the pin's x,
+    # would stand under it.
+    straps = plan.get("band_straps", [])
+    avoid = [(a - PORT_BUFFER_WIDTH, b) for a, b in straps]
+    floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M5"], in_band[0], in_band[1], avoid)
     out_band = plan["fabric_out_band"]
     floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], out_band[0], out_band[1])
 
@@ -587,7 +612,14 @@ def place_top(floor):
     stage1 = floor.matching("u_pass_stage1.*")
     stage2 = floor.matching("u_pass_stage2.*")
     x = floor.site(band[0])
-    columns = int((band[1] - band[0]) // FLOP_PITCH)
+    # Columns that meet a kept supply pair stay empty. The grid starts so
+    # that each pair (1.668 um with its clearance, 17.28 um apart, ten
+    # columns) falls within one column.
+    if straps:
+        start = floor.site(straps[0][0] - 0.027)
+        x = round(start - ((start - band[0]) // FLOP_PITCH) * FLOP_PITCH, 4)
+    columns = sum(1 for c in range(int((band[1] - band[0]) // FLOP_PITCH))
+                  if not any(x + c * FLOP_PITCH < b and x + (c + 1) * FLOP_PITCH > a for a, b in straps))
     # The flops stand in every other row: packed in adjacent rows, each
     # stage block held 552 flops, their inverters and 1,104 via stacks to
     # M7 in about 4 um, and global routing took a hundred spans round
@@ -602,7 +634,7 @@ def place_top(floor):
         margin = max(ROW_HEIGHT, (height - span) / 2)
         if span + 2 * ROW_HEIGHT > height:
             sys.exit(f"place: {len(stage)} pass-through flops do not fit in the {region} band")
-        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows, row_step=step)
+        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows, row_step=step, skip=straps)
 
     # Result registers beside the east pins, with a strip for the port
     # buffers. The west stage of the result word sits at the top logic's

@@ -9,11 +9,13 @@
 # spans went east along the strip and down the east column, and global
 # routing overflowed by 1,235; without them, 66 and 50 (runs u and u3 of
 # the fifth pass). The band is therefore kept free of M7 straps from the
-# node store's top edge to the die's top edge. Lanes 1 and 3 reach only the
-# M7 straps west of the band: their M6 stripes end 1.64 um short of the east
-# column's straps, so the east part of each lane is fed from one end, which
-# the design review estimates at about 110 mV (fifth-pass plan change, G1)
-# and the IR check has not yet measured.
+# node store's top edge to the die's top edge, but for every second pair
+# (the plan's band_straps): with none, lanes 1 and 3 reached only the M7
+# straps west of the band, their M6 stripes end 1.64 um short of the east
+# column's straps, and the east 68.7 um of each lane hung on one end, about
+# 110 mV by the design review's estimate (fifth-pass plan change, G1). The
+# flop columns, the fabric_in pins and their port buffers keep clear of the
+# kept pairs, so that each span climbs to M7 beside its cell.
 package require json
 source $::env(PROJECT_DIR)/flow/pdn/strap_edit.tcl
 set block [ord::get_db_block]
@@ -26,6 +28,17 @@ set store [$block findInst u_node_store]
 if {$store eq "NULL"} {
   error "pass band: no u_node_store"
 }
-set box [list [expr {round($band_x1 * $dbu)}] [[$store getBBox] yMax] [expr {round($band_x2 * $dbu)}] [[$block getDieArea] yMax]]
-clear_box {VDD VSS} $box {M7}
-puts "pass band: M7 supply straps cleared from x = $band_x1 to $band_x2 um, y = [expr {[lindex $box 1] / double($dbu)}] to [expr {[lindex $box 3] / double($dbu)}] um"
+set y1 [[$store getBBox] yMax]
+set y2 [[$block getDieArea] yMax]
+set x1 $band_x1
+set kept 0
+foreach window [concat [dict get $plan band_straps] [list [list $band_x2 $band_x2]]] {
+  lassign $window w1 w2
+  if {$w1 > $x1} {
+    clear_box {VDD VSS} [list [expr {round($x1 * $dbu)}] $y1 [expr {round($w1 * $dbu)}] $y2] {M7}
+  }
+  set x1 [expr {max($x1, $w2)}]
+  incr kept
+}
+incr kept -1
+puts "pass band: M7 supply straps cleared from x = $band_x1 to $band_x2 um, y = [expr {$y1 / double($dbu)}] to [expr {$y2 / double($dbu)}] um, but for $kept pairs"

@@ -329,6 +329,25 @@ dict for {key pins} $groups {
 }
 set ordered [lsort -integer -index 1 $ordered]
 set count [llength $ordered]
+# The north anchors stand in every other row of the center channel in turn,
+# so that their tails leave for the spine at different heights. Placed in
+# the top row below lane 0, the legalizer packed the 208 anchors into about
+# 4 um of rows west of lane 0's node field, and their tails ran east on
+# about 90 M4 tracks: global routing's bottleneck was there (x = 58 um,
+# y = 360 um, M4) in the first run of the seventh pass.
+set center_rows {}
+set center_low [row_at [[$lane_2 getBBox] yMax] up]
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  if {$row_y >= $center_low && $row_y <= $center_y} {
+    lappend center_rows $row_y
+  }
+}
+set center_rows [lsort -integer -unique $center_rows]
+set center_rows [lmap {row_y skip} $center_rows {set row_y}]
+if {![llength $center_rows]} {
+  error "port buffers: no rows in the center channel"
+}
 set routed 0
 foreach entry $ordered {
   lassign $entry key
@@ -338,7 +357,7 @@ foreach entry $ordered {
   $south setLocation $x $channel_y
   $south setPlacementStatus PLACED
   set north [odb::dbInst_create $block $anchor "control_north_$routed"]
-  $north setLocation $x $center_y
+  $north setLocation $x [lindex $center_rows [expr {$routed % [llength $center_rows]}]]
   $north setPlacementStatus PLACED
   set span [odb::dbNet_create $block "control_span_${routed}_net"]
   set tail [odb::dbNet_create $block "control_tail_${routed}_net"]
