@@ -317,7 +317,8 @@ an IR run.
        a gap left by one missing flop column. Four pairs take about 108 of
        the band's 1,113 M7 tracks, and 37 columns need 16 rows (8.37 um),
        which fit both channels. The fed length then stays under 9 um.
-     - not covered by a run (no top IR run)
+     - fix built in the plan (every second M7 pair kept in the band), run k of
+       the seventh pass, global routing only; not covered by an IR run
    * - G2
      - The 552 ``fabric_in`` port buffers (535 cells counted in the north
        strip within the band) hang on one M6 pair and four M1 and M2 rails
@@ -329,7 +330,8 @@ an IR run.
      - medium
      - The stitch pairs of G1 run through the strip in the same gaps, where
        no span climbs.
-     - not covered by a run (no top IR run)
+     - fix built in the plan (every second M7 pair kept in the band), run k of
+       the seventh pass, global routing only; not covered by an IR run
    * - G3
      - Stage 1 (552 flops, 552 INVx4 and clock cells, 1,306 cells counted in
        the center channel within the band) is fed by six M6 pairs from
@@ -339,7 +341,8 @@ an IR run.
      - low
      - The stitch pairs of G1 also feed the channel. The IR run must report
        this block.
-     - not covered by a run (no top IR run)
+     - fix built in the plan (every second M7 pair kept in the band), run k of
+       the seventh pass, global routing only; not covered by an IR run
    * - G4
      - Pins against tracks. The band holds 1,485 M5 tracks at 0.048 um
        pitch, and its 17 M5 strap pairs (0.12 um wide, 0.072 um apart,
@@ -397,7 +400,7 @@ an IR run.
        die's top edge.
      - low
      - Correct both texts with the fix of G1.
-     - not covered by a run
+     - texts corrected with the fix of G1 (seventh pass)
 
 The top's IR check was not run on this floorplan. To close G1 to G3 it must
 carry the lanes' own M6 stripes and currents, because a lane's own run feeds

@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![top of the fifth pass after global routing (run v): the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, the pass-through stage blocks in the center and south channels at the east, fabric_in pins over the pass band on the north edge and fabric_out on the south](runs/cde_top-placed.png)
+![top of the seventh pass after the clock tree (run k): the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, the pass-through stage blocks in the center and south channels at the east with four empty columns under the kept M7 supply pairs, the lane control anchors in diagonal rows in the center channel's west part, fabric_in pins over the pass band on the north edge and fabric_out on the south](runs/cde_top-placed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -62,7 +62,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, every level | every run passes | top 16 of 16 (12 runs, the bank-3 arbiter rounds added), lane 15 of 15, node store 15 of 15 | cdcfc15 `signoff run --only bench` (top); whole runs of this pass (lane, node store) | closed |
+| Testbench on RTL, every level | every run passes | top 16 of 16 (12 runs, the bank-3 arbiter rounds added), lane 15 of 15, node store 15 of 15 | 00ae64f `signoff run --only bench` (top, with the registered slot-flag reductions); whole runs of the sixth pass (lane, node store) | closed |
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | bench workload, 88fba05 | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
@@ -70,8 +70,8 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | edda85c, variant eco2, `signoff run signoff/cde_node_store.toml --record` | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | a82a6f8, variant eco, `signoff run signoff/cde_lane.toml --record` | closed |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 50 (CUGR) on run v's placement with every change of the sixth pass (run e); 3,014 for the plan placed afresh (run d), 3,317 before the span fix (run c) | e72ddf9, runs e, d and c of `runs/sixth-pass.rst` | open |
-| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -234.3 ps on 3 endpoints (run e); -342.7 ps on 157 (run d, placed afresh); hold after repair -53.3 ps (e), +6.7 ps (d) | e72ddf9, runs e and d of `runs/sixth-pass.rst` | open |
+| Top global routing | no overflow | 125 (CUGR, run k, density 0.38), bottleneck in the north strip's 552 fabric_in port buffers; 46 to 153 in runs f to m | 00ae64f, runs f to m of `runs/seventh-pass.rst` (partition views after the tree) | open: three arrangements of the strip missed |
+| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -8.4 ps on 1 endpoint after the tree's repair, hold met (run k); the previous plan built afresh: -264.2 ps on 4 (run f) | 00ae64f, runs k and f of `runs/seventh-pass.rst` | nearly met |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
@@ -85,9 +85,9 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | not run on this floorplan (previous floorplan: VDD 1.69%, VDDA 9.29%) | fcc8ee7 | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 
-The picture above is the top of the fifth-pass plan after global routing
-(run v, drawn by `scripts/placement_png.sh`); it has not been routed in
-detail. `runs/cde_top-routed.png` shows the previous floorplan after routing
+The picture above is the top of the seventh-pass plan after the clock tree
+(run k, commit 00ae64f, drawn by `scripts/placement_png.sh`); it has not been
+routed in detail. `runs/cde_top-routed.png` shows the previous floorplan after routing
 (fcc8ee7).
 
 ## Cell counts
@@ -113,9 +113,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 24 minutes on a clean clone of the
-sixth pass's tree with the lane's sign-off wiring and before the top flow's
-span fix (a commit since rewritten as e72ddf9 to 4884856), with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took 30 minutes on a clean clone of
+commit 00ae64f with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
