@@ -243,3 +243,39 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 50
      -
      -
+   * - lane and node store rebuilt from the checkout, whole sign-off (seventh-pass.rst)
+     - 00ae64f
+     - GDS, whole sign-off (SIGNOFF PASS, both)
+     - +8.3 and +7.0
+     - 0
+     - +6.2 and +1.4 (FF)
+     -
+     - 0 (router), deck passed
+     -
+   * - top, run f: previous plan built afresh (seventh-pass.rst)
+     - f8f4c07
+     - global routing
+     - -264.2 (after the tree's repair)
+     - -768.1 (endpoints)
+     - +8.0
+     - 66
+     -
+     -
+   * - top, runs g to m: band pairs, registered reductions, anchors; density and strip trials (seventh-pass.rst)
+     - 00ae64f (run k), others not kept
+     - global routing
+     - -8.4 (k) to -348.2 (l)
+     -
+     - met (k)
+     - 46 to 2,360 (k: 125)
+     -
+     -
+   * - top, run n: committed plan on the final partition views (seventh-pass.rst)
+     - 00ae64f
+     - global routing
+     - -139.9 (after the tree's repair)
+     - -197.8 (endpoints)
+     - +8.0
+     - 96
+     -
+     -

@@ -21,6 +21,27 @@ routing, 15 GB, and two top runs beside it on the 47 GB machine). It was
 started again; because the floorplan scripts had changed in between (for
 the top), make rebuilt the lane from its floorplan, to the same database.
 
+``make cde_lane-finish`` then reproduced run r4 of the fifth pass exactly:
+its base run (``signoff run signoff/cde_lane.toml -D variant=base --only
+parasitics,slack,clocks,electrical``) gave setup -3.9 ps at SS
+(``ret_data[155]``) and hold -0.03 ps at FF on the same slice register. The
+scripted ECO (``make cde_lane-eco``) resized or added the same 28 cells and
+routed 78,812 nets afresh, and the whole run on its database gave::
+
+    SIGNOFF PASS cde_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.008287 hold_slack_ns=0.006236 timed_endpoints=44264
+
+The node store went the same way (``make cde_node_store-finish``, base run,
+``cde_node_store-eco``, ``cde_node_store-eco2``)::
+
+    SIGNOFF PASS cde_node_store: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.006969 hold_slack_ns=0.001425
+
+Both whole runs were made with ``--record``; the figures they wrote to
+``runs/signoff.csv`` equal the rows already there, so the file is
+unchanged. Both levels' views were written from the final databases, one
+corner a session (``make cde_lane-views cde_node_store-views``).
+
 The top's trial runs below read timing views and abstracts written from the
 partitions' databases after the tree (``CDE_VIEWS_cde_lane=early``, one
 corner a session), since the final databases were not routed yet. The
@@ -176,3 +197,28 @@ their pins (run m).
 The plan keeps run k's settings (density 0.38), the best timing with an
 overflow that sits in the north strip. Detailed routing of the top waits for
 zero overflow and was not started in this pass.
+
+Top on the final partition views (run n)
+-----------------------------------------
+
+Run n is the committed plan (00ae64f) from synthesis to global routing on
+the partitions' final views (lane variant eco, node store variant eco2), at
+4 threads:
+
+* CUGR overflow 96, bottleneck on M4 at x = 162 um, y = 158.5 um, where the
+  spine meets the south channel below lanes 2 and 3;
+* after the tree's repair, setup -139.9 ps at SS on 3 endpoints
+  (``u_dispatch.threads_idle_q``), hold met (+8.0 ps).
+
+Read alone with placement parasitics, 50 setup endpoints miss at SS: the
+worst two end at ``threads_idle_q`` (-142.4 ps from
+``u_dispatch.entry_valid_q[3]``: the dispatch decision, then the flags' next
+state at the spine junction and their 32-input reduction), then register to
+counter paths (``u_regs.control`` to ``u_counters``, 14 endpoints, -93.4
+ps; the exit combine's report status to the counters, 15, -67.1 ps) and a
+few of -27 to -43 ps. At FF, 36 input ports miss hold by 1.2 to 3.2 ps
+(``tree_data``, ``job_data``, the AXI write and read address), none at SS.
+
+Not run in this pass: detailed routing of the top (the overflow is not
+zero), a whole top run, flat timing, the top's IR check, keep-outs, the
+sensor note's figures and ``make handoff`` on this floorplan.

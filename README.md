@@ -21,44 +21,52 @@ Runs that decided something are recorded in `runs/`.
 ## Status
 
 **Not signed off.** RTL freeze was declared at commit c13b3c3; the RTL
-changes after it (scan port gating at the top, packed arrays in the lane)
-name their reasons in their commit.
+changes after it (scan port gating at the top, packed arrays in the lane,
+the dispatcher's registered slot-flag reductions) name their reasons in
+their commit.
 
 The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
 um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
-sixth pass (`runs/sixth-pass.rst`):
+seventh pass (`runs/seventh-pass.rst`) every level was rebuilt from the
+checkout on a new machine:
 
-* node store: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
-  edda85c, variant eco2: setup +7.0 ps SS, hold +1.4 ps FF);
-* lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, commit
-  a82a6f8, variant eco). Its scripted ECO on run r4 (`make cde_lane-eco`)
-  keeps 8 ps of setup and 6 ps of hold margin and routes every net afresh from
-  the global-route guides (0 violations after 7 passes, 67 minutes): setup
-  -3.9 to +8.3 ps at SS, hold -0.03 to +6.2 ps at FF;
-* top: not detailed-routed. Planned trees for the wide high-fanout nets
-  (`flow/scripts/static_trees.tcl`) took the core reset off a Steiner tree
-  that ran about 1,000 um to loads 60 um from its synchronizer: on run v's
-  placement, setup after the tree missed on 4 endpoints instead of 181
-  (-204.2 ps, overflow 54, run a2). The committed plan built afresh from the
-  floorplan (run c, with the lane's ECO views) placed differently: overflow
-  3,317 and -337.1 ps on 42 endpoints, the dispatcher's busy flags to the tree
-  load the worst. With the pass-through spans joined at both ends (repeaters
-  had been left between each stage 1 flop and its span inverter, 87 spans
-  running down the east column and back), run d gave overflow 3,014, most of
-  it in the top logic by the west pins, and -342.7 ps on 157 endpoints. On run v's
-  placement with every change of the pass (run e) the top stands at overflow
-  50 and -234.3 ps on 3 endpoints (busy flags to the tree load), hold after
-  repair -53.3 ps. A review of the fifth-pass plan change (Design review,
-  fifth-pass plan change) estimates that the band cleared of M7 straps leaves
-  the east 68.7 um of lanes 1 and 3 fed from one end (about 110 mV, an
-  estimate with no IR run behind it); the plan is open on it. Holding the busy flags in place broke global routing (runs
-  y and b, over 100,000). No whole run, flat timing, IR drop, keep-out or
-  sensor figure exists for this floorplan; the figures of the previous
-  floorplan (fcc8ee7) are kept in `runs/third-pass.rst`.
+* node store: **SIGNOFF PASS** (28 checks, whole run with `--record`,
+  variant eco2: setup +7.0 ps SS, hold +1.4 ps FF), the same figures as
+  the sixth pass's;
+* lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, variant eco:
+  setup +8.3 ps SS, hold +6.2 ps FF). Rebuilt, its database before the ECO
+  gave run r4's figures exactly (setup -3.9 ps, hold -0.03 ps), and the
+  scripted ECO (`make cde_lane-eco`: 8 ps of setup and 6 ps of hold margin,
+  every net routed afresh from the guides) the same 28 cell changes;
+* top: not detailed-routed. Three changes went into the plan (commit
+  00ae64f): every second M7 supply pair stays in the pass band, so that no
+  M6 stripe of lanes 1 and 3 runs more than 17.28 um between feeds (the
+  design review's G1, about 110 mV by estimate without them), with the
+  stage blocks' columns and the `fabric_in` pins kept clear of the pairs;
+  the dispatcher's all-idle and free-slot reductions are registered from the
+  flags' next state (equal in every cycle, asserted in the bench), so only a
+  register output crosses from the spine junction, where placement puts the
+  32 flags, to the tree load and the head logic; and the lanes' control
+  anchors take the center channel's rows in turn. Built with the partitions'
+  views after the tree, setup after the tree's repair went from -264.2 ps on
+  4 endpoints (run f, the previous plan) to -8.4 ps on 1 (run k), hold met.
+  CUGR overflow is 125, its bottleneck in the north strip, where 552
+  `fabric_in` port buffers, each with a via stack from its M5 pin and one to
+  its M7 span, stand in 71 x 3.78 um; three arrangements there missed zero
+  overflow, and detailed routing waits for it. On the partitions' final
+  views (run n) the same plan gives overflow 96 (bottleneck where the spine
+  meets the south channel) and setup -139.9 ps on 3 endpoints after the
+  tree's repair, the flags' next state to the all-idle register the worst;
+  the plan's timing after the tree moves by over 100 ps between global
+  placements (runs f to n). No whole run, flat
+  timing, IR drop, keep-out or sensor figure exists for this floorplan; the
+  figures of the previous floorplan (fcc8ee7) are kept in
+  `runs/third-pass.rst`.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
-`runs/fourth-pass.rst`, `runs/fifth-pass.rst` and `runs/sixth-pass.rst`.
+`runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst` and
+`runs/seventh-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -67,11 +75,11 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
-| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | edda85c, variant eco2, `signoff run signoff/cde_node_store.toml --record` | closed |
-| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | a82a6f8, variant eco, `signoff run signoff/cde_lane.toml --record` | closed |
+| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | rebuilt at 00ae64f, variant eco2, `signoff run signoff/cde_node_store.toml --record` (seventh pass; edda85c before) | closed |
+| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | rebuilt at 00ae64f, variant eco, `signoff run signoff/cde_lane.toml --record` (seventh pass; a82a6f8 before) | closed |
 | Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 125 (CUGR, run k, density 0.38), bottleneck in the north strip's 552 fabric_in port buffers; 46 to 153 in runs f to m | 00ae64f, runs f to m of `runs/seventh-pass.rst` (partition views after the tree) | open: three arrangements of the strip missed |
-| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -8.4 ps on 1 endpoint after the tree's repair, hold met (run k); the previous plan built afresh: -264.2 ps on 4 (run f) | 00ae64f, runs k and f of `runs/seventh-pass.rst` | nearly met |
+| Top global routing | no overflow | 96 (CUGR) on the partitions' final views (run n); 125 in run k (views after the tree), its bottleneck in the north strip's 552 fabric_in port buffers; 46 to 153 in runs f to m | 00ae64f, runs f to n of `runs/seventh-pass.rst` | open: three arrangements of the strip missed |
+| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -139.9 ps on 3 endpoints after the tree's repair, hold met (run n, final partition views); -8.4 ps on 1 (run k, views after the tree); the previous plan built afresh: -264.2 ps on 4 (run f) | 00ae64f, runs n, k and f of `runs/seventh-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
