@@ -279,3 +279,12 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 96
      -
      -
+   * - top, run o: all-idle flag's next value without the dispatch in its reduction (seventh-pass.rst)
+     - not kept
+     - global routing
+     - -83.9 (after the tree's repair)
+     - -166.9 (endpoints)
+     - -9.6
+     - 180
+     -
+     -

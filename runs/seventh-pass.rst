@@ -219,6 +219,17 @@ ps; the exit combine's report status to the counters, 15, -67.1 ps) and a
 few of -27 to -43 ps. At FF, 36 input ports miss hold by 1.2 to 3.2 ps
 (``tree_data``, ``job_data``, the AXI write and read address), none at SS.
 
+Run o tried one more change on run n: the all-idle flag's next value taken
+as ``!dispatch && (busy_q & ~reports) == 0``, which keeps the dispatch out of
+the 32-input reduction (after a dispatch some flag is always set, since it
+takes a free slot that no report frees in the same cycle; the bench's
+assertions hold, and bench, coverage and mutants passed). After the tree's
+repair setup was -83.9 ps on 2 endpoints (still ``threads_idle_q``), hold
+-9.6 ps left (``u_tree_load.beat_q[151]``), and overflow 180 with its
+bottleneck back in the north strip. With the top's figures moving by this
+much between global placements, one run does not show a gain, and the change
+was not kept.
+
 Not run in this pass: detailed routing of the top (the overflow is not
 zero), a whole top run, flat timing, the top's IR check, keep-outs, the
 sensor note's figures and ``make handoff`` on this floorplan.
