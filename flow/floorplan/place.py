@@ -24,6 +24,11 @@ FLOP_PITCH = 1.728
 PORT_BUFFER_WIDTH = 0.432
 PASS_ROW_STEP = 2
 PORT_BUFFER_STRIP = 4.0
+# the dispatcher's single-cycle loop: slot flags, their registered
+# reductions, the lane turn, and the registers that the flags feed
+DISPATCH_LOOP_FLOPS = ("u_dispatch.busy_q*", "u_dispatch.threads_idle*", "u_dispatch.two_free_q*",
+                       "u_dispatch.any_lane_free_q*", "u_dispatch.thread_available*", "u_dispatch.lane_turn_q*",
+                       "u_dispatch.disp_valid*", "u_dispatch.disp_thread*")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -648,7 +653,25 @@ def place_top(floor):
     width = ((len(east_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
     floor.grid(east_stage, floor.site(core[2] - PORT_BUFFER_STRIP - width), result_y - result_rows * ROW_HEIGHT / 2, FLOP_PITCH, result_rows)
     width = ((len(west_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
-    floor.grid(west_stage, floor.site(logic[2] - ROW_HALO - width), logic[3] - ROW_HALO - (result_rows + 1) * ROW_HEIGHT, FLOP_PITCH, result_rows)
+    west_x = floor.site(logic[2] - ROW_HALO - width)
+    west_y = logic[3] - ROW_HALO - (result_rows + 1) * ROW_HEIGHT
+    floor.grid(west_stage, west_x, west_y, FLOP_PITCH, result_rows)
+
+    # The dispatch loop's flops beside the head logic, at the top logic's
+    # north east corner: the slot flags, their registered reductions, the
+    # lane turn and the dispatch valid and thread registers. Left to global
+    # placement, the 32 flags went to the spine junction beside the lanes'
+    # report registers, about 400 um from the head logic, and the dispatch
+    # decision crossed the die to them and their reductions came back in the
+    # same cycle (runs f to o of the seventh pass). Here the loop stays in
+    # the top logic, and what crosses is registered on both sides: the
+    # reports from the exit combine, and the dispatch registers to the lanes.
+    loop = []
+    for pattern in DISPATCH_LOOP_FLOPS:
+        loop += [inst for inst in floor.matching(pattern) if inst not in loop]
+    loop_rows = 16
+    width = ((len(loop) + loop_rows - 1) // loop_rows) * FLOP_PITCH
+    floor.grid(loop, floor.site(west_x - ROW_HALO - width), west_y, FLOP_PITCH, loop_rows)
 
 
 def main():
