@@ -2,10 +2,15 @@ include = "signoff/cde_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed database after its scripted ECO (make cde_top-eco); base is the
+# one before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/cde_top/results/asap7/cde_top/base/1_2_yosys.v"
-odb = "build/cde_top/results/asap7/cde_top/base/6_final.odb"
-gds = "build/cde_top/results/asap7/cde_top/base/6_final.gds"
+odb = "build/cde_top/results/asap7/cde_top/$variant/6_final.odb"
+gds = "build/cde_top/results/asap7/cde_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

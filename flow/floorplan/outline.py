@@ -13,6 +13,8 @@ PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME
 # placement and routing grid (um)
 SITE = 0.054
 ROW = 0.27
+# a common multiple of the row height and the M4 track pitch (0.048 um)
+SENSOR_GRID = 2.16
 GRID_X = 0.432
 GRID_Y = 2.16
 BLOCK_Y = 2 * ROW
@@ -272,7 +274,12 @@ def top_floorplan(lane, node_store, top_areas):
         "u_node_store": {"master": "cde_node_store", "origin": [store_x, y0], "orient": "R0"},
     }
     centroid = (x_east - SPINE / 2, y_lower + lane_h + center / 2)
-    sensor = [down(centroid[0] + SENSOR_OFFSET - SENSOR_SIZE[0] / 2, SITE), down(centroid[1] - SENSOR_SIZE[1] / 2, ROW)]
+    # The sensor's pins lie on M4 tracks of its own origin (12 nm + k * 48
+    # nm), so its origin takes a multiple of 48 nm, and of the row height:
+    # at 341.82 um every pin stood a quarter pitch off the top's tracks, and
+    # detailed routing left 150 M4 markers at them (Rect Only and shorts, run
+    # p of the eighth pass).
+    sensor = [down(centroid[0] + SENSOR_OFFSET - SENSOR_SIZE[0] / 2, SITE), down(centroid[1] - SENSOR_SIZE[1] / 2, SENSOR_GRID)]
     # The pass-through runs on M7 over the outer part of lanes 1 and 3, east
     # of their node pins and of the node store, so that it crosses no node
     # wire and no keep-out: fabric_in pins and their buffers in the north
