@@ -34,6 +34,11 @@ cde_top_RTL := $(wildcard rtl/*.sv) $(wildcard views/droop_thermal_sensor/*)
 # guides: routed into the database, a pin without an access point stopped it
 # (DRT-1231) and the retry had not converged after 70 minutes
 cde_lane_ECO_ARGS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=all
+# the top's ECO routes its changed nets into the routed database; its hold
+# margin covers the few ps by which flat timing reads hold worse than the top
+# alone; hold takes the delay cells that the tree stage takes
+cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 \
+	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 
 cde_node_store_OUTLINE_STATS := cde_node_store cde_lane
 cde_lane_OUTLINE_STATS := cde_node_store cde_lane
@@ -162,6 +167,8 @@ signoff:
 	$(MAKE) cde_lane-eco
 	$(MAKE) cde_node_store-views cde_lane-views
 	$(MAKE) cde_top-finish
+	signoff run signoff/cde_top.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_top || true
+	$(MAKE) cde_top-eco
 	status=0; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
