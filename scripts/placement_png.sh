@@ -1,11 +1,14 @@
 #!/bin/sh
 # usage: scripts/placement_png.sh ODB PNG [WIDTHxHEIGHT]
-# A small placement picture of a database (cells, blocks, pins, no wires),
-# drawn by OpenROAD's viewer off screen and reduced with ImageMagick.
+# A small placement picture of a database (cells, blocks, pins, no wires;
+# with ROUTED=1 the signal wires too, supplies still hidden), drawn by
+# OpenROAD's viewer off screen and reduced with ImageMagick.
 set -e
 odb=$1
 png=$2
 size=${3:-400x600}
+wires=false
+[ "${ROUTED:-0}" = 1 ] && wires=true
 [ -f "$odb" ] || { echo "placement_png: $odb is missing"; exit 1; }
 work=$(mktemp -d)
 cat > "$work/view.tcl" <<VIEW
@@ -22,7 +25,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible $wires
 save_image -resolution 0.6 $work/view.png
 VIEW
 cat > "$work/main.tcl" <<MAIN

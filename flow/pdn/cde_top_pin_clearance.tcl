@@ -1,6 +1,10 @@
 # A partition pin that a top M5 strap covers has no access point (the
-# mirrored lanes' clock pins land under one), so such a strap stops 2 um
-# short of the partition's edge.
+# mirrored lanes' clock pins land under one), so such a strap stops 0.8 um
+# short of the partition's edge. At 2 um the cut took the rail vias of the
+# channel's row beside the partition (rows start 1.08 um from it) under
+# every node field, and the crossing buffers there hung on rails fed from
+# beyond the field: 46 mV of VDD drop under lane 1 (run p of the eighth
+# pass).
 source $::env(PROJECT_DIR)/flow/pdn/strap_edit.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +20,7 @@ foreach name {VDD VSS} {
   }
 }
 set margin [expr {round(0.1 * $dbu)}]
-set reach [expr {round(2.0 * $dbu)}]
+set reach [expr {round(0.8 * $dbu)}]
 set cleared 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "droop_thermal_sensor"} {

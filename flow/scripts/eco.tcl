@@ -108,10 +108,14 @@ proc split_leaf {name} {
     incr x [lindex $item 2]
     incr y [lindex $item 3]
   }
-  set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+  set copy_name ${name}_split
+  for {set index 1} {[$block findInst $copy_name] ne "NULL" || [$block findNet ${copy_name}_net] ne "NULL"} {incr index} {
+    set copy_name ${name}_split$index
+  }
+  set copy [odb::dbInst_create $block [$leaf getMaster] $copy_name]
   $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_split_net]
+  set net [odb::dbNet_create $block ${copy_name}_net]
   $net setSigType CLOCK
   [$copy findITerm A] connect [[$leaf findITerm A] getNet]
   [$copy findITerm Y] connect $net
@@ -119,7 +123,7 @@ proc split_leaf {name} {
     [lindex $item 0] disconnect
     [lindex $item 0] connect $net
   }
-  return ${name}_split
+  return $copy_name
 }
 
 # ports in the patterns whose net meets logic without a buffer between
@@ -271,14 +275,29 @@ dict for {name slew} [slow_leaves $clock_corner $clock_limit] {
   if {!$fixed} {
     # the leaf's own wire is too long for any size: its far half of the
     # sinks goes to a copy of the leaf beside them, on the same parent net
+    # A part still over the target is split again, up to ECO_CLOCK_SPLITS
+    # splits a leaf: a top leaf of 32 registers read 95.6 ps after one split
+    # (eighth pass).
     replace_cell $name $master
-    set copy [split_leaf $name]
-    incr split_leaves
-    estimate_parasitics -placement
-    set worst [expr {max([worst_sink_slew $name $sinks $clock_corner], [worst_sink_slew $copy $sinks $clock_corner])}]
-    puts "eco: $name split into $name and $copy, worst sink [format %.1f $worst] ps (was [format %.1f $slew])"
+    set parts [list $name]
+    set worst $slew
+    set worst_part $name
+    for {set split 0} {$split < [setting ECO_CLOCK_SPLITS 4] && $worst > $clock_slew} {incr split} {
+      lappend parts [split_leaf $worst_part]
+      incr split_leaves
+      estimate_parasitics -placement
+      set worst 0.0
+      foreach part $parts {
+        set part_worst [worst_sink_slew $part $sinks $clock_corner]
+        if {$part_worst > $worst} {
+          set worst $part_worst
+          set worst_part $part
+        }
+      }
+      puts "eco: $name split into $parts, worst sink [format %.1f $worst] ps (was [format %.1f $slew])"
+    }
     if {$worst > $clock_slew} {
-      error "eco: neither a buffer in {$ladder} nor a split brings the sinks of $name ($master) under $clock_slew ps"
+      error "eco: neither a buffer in {$ladder} nor [setting ECO_CLOCK_SPLITS 4] splits bring the sinks of $name ($master) under $clock_slew ps"
     }
   }
 }
