@@ -62,7 +62,11 @@ proc pin_grid {swire box} {
   return $cx
 }
 
-proc m8_strap {swire cx x1 x2 y1 y2} {
+# the strap's corners in the order that its callers and dbSBox_create use:
+# with x2 and y1 swapped, every strap was drawn from x1 to y1 and from x2 to
+# y2, a rectangle across lanes 1 and 3 that shorted VDDA to the VDD and VSS
+# M8 straps (run r of the eighth pass)
+proc m8_strap {swire cx x1 y1 x2 y2} {
   global tech dbu
   odb::dbSBox_create $swire [$tech findLayer M8] $x1 $y1 $x2 $y2 STRIPE
   set cut [expr {round(0.2 * $dbu)}]
