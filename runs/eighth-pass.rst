@@ -96,3 +96,166 @@ what the ECO and the plan must answer:
   the partition (rows start 1.08 um from it): under each node field the
   row's rails, with the crossing buffers (BUFx12f) on them, are fed only
   from beyond the field.
+
+Run q: routed with no violation
+-------------------------------
+
+Run q is the committed plan with the sensor on the 2.16 um grid (commit
+43ac6af), from synthesis at 6 threads, detailed routing at 8:
+
+* after the tree and its repair, setup +4.2 ps at SS, hold +8.1 ps with 161
+  hold cells (run p: 1,661; the placement moved with the sensor's 0.54 um);
+* CUGR overflow 45, bottleneck on M4 at x = 46 um, y = 120 um (the top
+  logic, beside the dispatch loop's block);
+* detailed routing: 1,571 markers after the first pass, 75 after the
+  fourth, **0** after pass 25 (52 minutes, 19.7 GB peak).
+
+This is the first top of the fifth-pass floorplan routed to completion with
+no violation. The overflow that global routing reported (45, and the north
+strip's in earlier runs) left nothing that detailed routing did not solve.
+
+Sign-off checks on run q's routed database before the ECO (``-D
+variant=base --only parasitics,slack,clocks,electrical``):
+
+* slack: setup -23.3 ps at SS (2 endpoints, ``fabric_in`` to stage 1); hold
+  -73.6 ps at SS (94 endpoints), -71.7 ps at FF (377: shift paths of the
+  tree load and job queue, the job and tree input ports);
+* clocks: port skew 76.9 ps at SS on 14 of 447 port registers (52 at FF),
+  ``u_tree_load.beat_q`` the worst; clock slew 212.8 ps at TT (limit 60) on
+  32 clock pins of ``u_dispatch.entry_outstanding_q`` behind one leaf;
+* electrical: 583 pins over the slew limit at SS: 438 pass-through stage
+  inputs, 68 lane pins (``scan_mode`` of all four lanes at 0.40 to 0.88 ns,
+  ``disp_pose`` of lane 2), 52 node-crossing buffers, 12 control anchors.
+
+The stage inputs' slew is the wire's: the spans are 190 um of M7 with no
+repeater (the plan puts each stage a lane's height from the next, and no
+row stands over a lane), and ASAP7's M7 gives a span from a BUFx4f 398 ps
+and from a BUFx24 297 ps at SS (a trial sizing on run p's database); the
+stage 2 inputs, driven by SDFHx1 stage 1 flops, read up to 0.95 ns. The
+plan needs wider M7 for the spans (a non-default rule) or a repeater row
+over the lanes' middle; neither was tried in this pass.
+
+Run r: the rows beside the partitions keep their rail vias
+----------------------------------------------------------
+
+Cause of run p's VDD drop (6.62% at the crossing buffers under lane 1's
+node pins): the grid script stops each M5 strap 2 um short of a partition
+pin on M5, so that the pin keeps an access point, and removes every via in
+that box with it. The channel's rows start 1.08 um from a partition, so the
+row beside a node field lost every rail via over the field's width, and the
+crossing buffers (BUFx12f, one per node wire) on that row drew their
+current along the rails from beyond the field.
+
+Change (commit 704f702, ``flow/pdn/cde_top_pin_clearance.tcl``): the
+straps stop 0.8 um short of the pin, below the pin and above the rails of
+the row beside the partition. Run r is run q with that change; its
+placement, tree and repair are the same as run q's (the grid does not move
+a cell), CUGR overflow 37 (bottleneck on M4 at x = 101.5 um, y = 151.6 um,
+the south channel's bottom row), and detailed routing at 6 threads ended
+with **0** violations after 64 minutes (18.0 GB peak): the 133 partition
+pins beside the shortened straps kept their access.
+
+Sign-off on run r's routed database before the ECO (``-D variant=base
+--only ir,parasitics,slack``):
+
+* ir: VDD **2.01%** (14.1 mV; run p 6.62%), the worst now in the north
+  strip at the ``fabric_in`` port buffers (x = 281.5 um, y = 541.4 um); VSS
+  within 1.4% (run p 4.00%); VDDA 4.87% at the sensor (run p 4.89%);
+* slack: setup -1.9 ps at SS (2 endpoints, ``fabric_in`` to stage 1); hold
+  -89.1 ps at SS (93 endpoints), -82.8 ps at FF (379).
+
+Run r's database is the top's base from here on (the build folder's run q
+was kept aside).
+
+The ECO trial on run q
+----------------------
+
+``make cde_top-eco`` on run q (signoff's parasitics of the base run, 8
+threads) first stopped at a clock leaf that neither a larger buffer nor one
+split brought under its 55 ps target (``load_slew15772``, 32 registers of
+``u_dispatch.entry_outstanding_q`` at 212.8 ps at TT, 95.6 ps after one
+split). The script now splits the worst part again, up to four splits (two
+gave 36.0 ps). The second attempt repaired 45 slew violations (17
+buffers), setup from -81.1 to +0.1 ps (57 cells resized), and hold from
+-131.4 ps (read after the split, with placement estimates for the new
+clock nets) to -110.7 ps, where the hold repair stopped (RSZ-0064) on the
+tree load's shift inputs; 520 cells were new, resized or moved and 544
+nets unrouted. Its detailed routing was stopped in its second pass (393
+markers at 70%) when run r had routed, and the ECO was run on run r
+instead.
+
+The ECO on run r
+----------------
+
+``make cde_top-eco`` on run r (12 threads; signoff's parasitics of run r's
+base run): the dispatcher's clock leaf split twice (204.8 ps to 36.0 ps at
+TT), 15 buffers in 47 nets for slew, 62 cells resized for setup, 44 hold
+cells; by the ECO's own reading setup +1.27 ps and hold -1.85 ps after
+placement. 534 cells new, resized or moved, 528 nets unrouted and routed
+again incrementally to **0** violations (about 35 minutes).
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/cde_top.toml --only`` every check but ``drc`` and
+``mutants`` (``runs/eighth-pass-top-signoff.txt``)::
+
+    SIGNOFF FAIL cde_top (not signed off): 20 passed; failed: gatesim, record;
+    open: routing, ir, lvs, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, faults; not run: mutants, drc
+
+* slack: setup -81.9 ps at SS (9 endpoints, ``u_counters.carry_q`` to
+  ``counts``; -1.9 ps before the ECO, so the ECO's routing or its cells
+  cost the counters' carry paths about 80 ps that its own reading did not
+  show); hold -9.1 ps at SS, -52.8 ps at FF (123 endpoints, ``tree_data``
+  to the tree load's port registers; -82.8 ps before);
+* clocks: port skew 80.0 ps at SS on 24 of 447 port registers;
+* electrical: 582 pins over the slew limit at SS, as before the ECO (the
+  spans);
+* ir: VDD 2.01%, VSS passes, VDDA 4.87%;
+* routing and lvs: every signal net clean; 3 shorts on M8 between VDDA, VDD
+  and VSS. Cause: in ``flow/pdn/cde_top_sensor.tcl`` the procedure that
+  draws the sensor's M8 supply straps took its corners as x1 x2 y1 y2 while
+  its callers and ``dbSBox_create`` use x1 y1 x2 y2, so each strap became a
+  rectangle from x = 174 um to about 342 um and from y = 198 um to the
+  strap's top, across lanes 1 and 3. Fixed in commit 92992dc (the grid stage
+  rerun alone gives 5 VDDA straps and 1 VSS strap of 1.6 x 24 um); the top
+  was not rerun to routing with it in this pass, so run r's VDDA figure is
+  of the broken geometry;
+* gatesim: the bench fails on the synthesized netlist from the third random
+  start (seed3) at 3 ns, in every test: lane 2's assertion "credit returned
+  with all credits held" fires before the top's reset has reached the
+  lane. The RTL bench passes (16 of 16). Not investigated further;
+* record: ``runs/signoff.csv`` holds the previous floorplan's top, and this
+  was not a whole run, so it was not recorded;
+* levels, goals, equiv, rtl, structure, crossings, bench, coverage,
+  placement, grid, macros, power, sdc, constrained, exceptions, corners,
+  parasitics, size and lock pass.
+
+``drc`` was started beside it with its own ``--out``; see the section
+below if it ended within the session.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final databases (lane eco, node store eco2,
+top eco of run r; ``runs/eighth-pass-flat-timing.txt``):
+
+* func: setup -81.9 ps at SS (the counters' carry, as at the top alone),
+  +129.5 ps at FF; hold +2.1 ps at SS, -36.4 ps at FF (TNS -1,192 ps);
+* shift: setup met; hold -36.4 ps at FF;
+* every path across a partition boundary meets, in both modes at both
+  corners; the skew between partitions on those paths is listed there
+  (from -160 ps, the AXI registers to the node store's inject register, to
+  +44 ps, the dispatch registers to lane 1).
+
+Not done in this pass
+---------------------
+
+* a rerun of the top to routing with the sensor strap fix (commit
+  92992dc), which the routing, lvs and VDDA figures wait for;
+* a second ECO round for the counters' carry setup and the tree-data port
+  hold;
+* the pass-through spans' slew (a non-default rule on M7 or repeaters over
+  the lanes), port skew, the north strip's VDD drop;
+* the keep-out measurement, the sensor note's figures, release 1.0.

@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![top of the seventh pass after the clock tree (run k): the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, the pass-through stage blocks in the center and south channels at the east with four empty columns under the kept M7 supply pairs, the lane control anchors in diagonal rows in the center channel's west part, fabric_in pins over the pass band on the north edge and fabric_out on the south](runs/cde_top-placed.png)
+![the top of run r after detailed routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -38,35 +38,28 @@ checkout on a new machine:
   gave run r4's figures exactly (setup -3.9 ps, hold -0.03 ps), and the
   scripted ECO (`make cde_lane-eco`: 8 ps of setup and 6 ps of hold margin,
   every net routed afresh from the guides) the same 28 cell changes;
-* top: not detailed-routed. Three changes went into the plan (commit
-  00ae64f): every second M7 supply pair stays in the pass band, so that no
-  M6 stripe of lanes 1 and 3 runs more than 17.28 um between feeds (the
-  design review's G1, about 110 mV by estimate without them), with the
-  stage blocks' columns and the `fabric_in` pins kept clear of the pairs;
-  the dispatcher's all-idle and free-slot reductions are registered from the
-  flags' next state (equal in every cycle, asserted in the bench), so only a
-  register output crosses from the spine junction, where placement puts the
-  32 flags, to the tree load and the head logic; and the lanes' control
-  anchors take the center channel's rows in turn. Built with the partitions'
-  views after the tree, setup after the tree's repair went from -264.2 ps on
-  4 endpoints (run f, the previous plan) to -8.4 ps on 1 (run k), hold met.
-  CUGR overflow is 125, its bottleneck in the north strip, where 552
-  `fabric_in` port buffers, each with a via stack from its M5 pin and one to
-  its M7 span, stand in 71 x 3.78 um; three arrangements there missed zero
-  overflow, and detailed routing waits for it. On the partitions' final
-  views (run n) the same plan gives overflow 96 (bottleneck where the spine
-  meets the south channel) and setup -139.9 ps on 3 endpoints after the
-  tree's repair, the flags' next state to the all-idle register the worst;
-  the plan's timing after the tree moves by over 100 ps between global
-  placements (runs f to n). No whole run, flat
-  timing, IR drop, keep-out or sensor figure exists for this floorplan; the
-  figures of the previous floorplan (fcc8ee7) are kept in
-  `runs/third-pass.rst`.
+* top: **routed with no violation** in the eighth pass
+  (`runs/eighth-pass.rst`), not signed off. Three plan changes got it
+  there: the dispatcher's loop flops (slot flags, their registered
+  reductions, the dispatch valid and thread registers) are held beside the
+  head logic, which took setup after the tree's repair from -139.9 ps (run
+  n) to +1.1 ps (run p, commit 1667a6d); the sensor's origin lies on a 2.16
+  um grid, so that its M4 pins meet the top's tracks (run p ended detailed
+  routing with 59 markers, all at those pins; commit 43ac6af); and the M5
+  straps stop 0.8 um, not 2 um, short of a partition pin, so that the rows
+  beside the partitions keep their rail vias (VDD drop 6.62% in run p,
+  2.01% in run r; commit 704f702). Run r routed to 0 violations in 64
+  minutes with CUGR overflow 37, and the scripted ECO (`make cde_top-eco`)
+  routed its 534 changed cells to 0 violations. The figures of the whole
+  run on the ECO database are in the table below. Open at the top: the
+  pass-through spans' slew (190 um of M7 with no repeater, 300 to 950 ps
+  at SS against 320), port skew, the VDD drop in the north strip and the
+  VDDA drop at the sensor; see the table and `signoff/pending`.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
-`runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst` and
-`runs/seventh-pass.rst`.
+`runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
+`runs/seventh-pass.rst` and `runs/eighth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -77,26 +70,26 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | rebuilt at 00ae64f, variant eco2, `signoff run signoff/cde_node_store.toml --record` (seventh pass; edda85c before) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | rebuilt at 00ae64f, variant eco, `signoff run signoff/cde_lane.toml --record` (seventh pass; a82a6f8 before) | closed |
-| Top, whole sign-off | SIGNOFF PASS | no routed top of this floorplan | | open |
-| Top global routing | no overflow | 96 (CUGR) on the partitions' final views (run n); 125 in run k (views after the tree), its bottleneck in the north strip's 552 fabric_in port buffers; 46 to 153 in runs f to m | 00ae64f, runs f to n of `runs/seventh-pass.rst` | open: three arrangements of the strip missed |
-| Top setup after the tree (placement parasitics, SS) | met before detailed routing | -139.9 ps on 3 endpoints after the tree's repair, hold met (run n, final partition views); -8.4 ps on 1 (run k, views after the tree); the previous plan built afresh: -264.2 ps on 4 (run f) | 00ae64f, runs n, k and f of `runs/seventh-pass.rst` | open |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); gatesim and record fail; routing, lvs, ir, slack, clocks and electrical open; drc and mutants not in the run | 92992dc build of run r, variant eco, `signoff run signoff/cde_top.toml --only` all but drc and mutants (eighth pass) | open |
+| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 37 (run r; 45 run q, 92 run p); detailed routing **0 violations** (run r in 64 min, run q in 52 min; the ECO's incremental routing 0 too) | 704f702, runs p to r of `runs/eighth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing closed, but the routing check finds 3 supply shorts on M8 from the sensor's straps (fixed in 92992dc, not rerun) |
+| Top setup and hold | met, both modes, SS and FF | after the tree's repair +1.1 ps (run p, dispatch loop held beside the head logic) against -139.9 ps (run n); routed, before the ECO: setup -1.9 ps, hold -89.1 ps SS / -82.8 ps FF (run r); after the ECO: setup -81.9 ps at SS (9 endpoints, counter carry), hold -9.1 ps SS / -52.8 ps FF (123 endpoints, tree_data port registers) | 1667a6d run p; run r and its ECO, `runs/eighth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | not run on this floorplan | | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | flat timing (`make flat-timing`, ECO database of run r): func setup -81.9 ps at SS, hold +2.1 ps at SS and -36.4 ps at FF; shift setup met, hold -36.4 ps at FF; every cross-partition path meets; port skew 80.0 ps at SS on 24 of 447 port registers (limit 50) | 92992dc build of run r, eighth pass | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um in the plan; keep-outs not measured on a routed top | `flow/floorplan/outline.py`, ac06d6f | open |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 22.0 um (origin on the 2.16 um grid, run r); keep-outs not measured on the routed top | `flow/floorplan/outline.py`, 43ac6af | open |
 | SLVT share | at most 35% | lane 16.4% (ECO database, a82a6f8), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | not run on this floorplan (previous floorplan: VDD 1.69%, VDDA 9.29%) | fcc8ee7 | open |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.01% (north strip port buffers; 6.62% in run p before the strap fix), VSS within 1.4%, VDDA 4.87% at the sensor (on the swapped-strap grid, fixed in 92992dc, not rerun); VDD with the partition 2.26% (lane) | run r, ECO database, ir check of the eighth pass | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 
-The picture above is the top of the seventh-pass plan after the clock tree
-(run k, commit 00ae64f, drawn by `scripts/placement_png.sh`); it has not been
-routed in detail. `runs/cde_top-routed.png` shows the previous floorplan after routing
-(fcc8ee7).
+The picture above is the top of run r after detailed routing (commit
+704f702, drawn by `ROUTED=1 scripts/placement_png.sh` from its base
+database); `runs/cde_top-placed.png` is the seventh pass's run k after the
+clock tree.
 
 ## Cell counts
 
