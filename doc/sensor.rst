@@ -21,19 +21,26 @@ Timing
         - Worst slack ``shift``
       * - ``CFG[7:0]``, ``EN``
         - 60 ps setup, 25 ps hold
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
+        - setup +310.0 ps, hold +159.3 ps
+        - setup +538.7 ps, hold +63.9 ps
+        - not timed in this pass
       * - ``DROOP``
         - 150 ps clock to output, at most 8 fF load
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
+        - setup +497.8 ps, hold +293.0 ps
+        - setup +614.1 ps, hold +229.1 ps
+        - not timed in this pass
       * - ``TEMP[9:0]``, ``TVALID``
         - 220 ps clock to output, at most 8 fF load
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
-        - pending, sign-off run of ``cde_top``
+        - setup +387.8 ps, hold +328.3 ps
+        - setup +530.5 ps, hold +270.3 ps
+        - not timed in this pass
+
+   The slacks are of the top's ECO database of run r (eighth pass, not
+   signed off), read with signoff's parasitics and constraints of ``func``
+   at SS and FF, one corner a session, by an OpenROAD query written for the
+   reading and not committed (worst of each pin group; CFG and EN
+   together, TEMP and TVALID shown by their worse). Shift mode was not timed
+   for the sensor's pins in this pass.
 
    At 1 ns with 30 ps of uncertainty, ``CFG`` and ``EN`` leave 910 ps for the
    launch and the wire. With the derate, ``DROOP`` is timed at up to 165 ps
@@ -65,10 +72,15 @@ VDDA IR drop
         - Result
       * - static IR drop on ``VDDA``
         - 1.4%
-        - pending, sign-off run of ``cde_top`` (ir check)
+        - 4.87% (34.1 mV), ir check on the top's ECO database of run r
+          (eighth pass); that grid drew the sensor's M8 straps with swapped
+          corners (fixed in commit 92992dc, not rerun), so the figure is not
+          of the routes described above
       * - static IR drop on ``VDD``, top and partition together
         - 2%
-        - pending, ``make targets`` on the sign-off runs of every level
+        - 2.265% with the lane, 2.280% with the node store (top 2.012%,
+          run r's ECO database; ``make targets``, eighth pass): over the
+          limit
 
 Keep-out
    No cells or rows lie within 4 um of the sensor, and within 2 um of it no
@@ -80,15 +92,23 @@ Keep-out
       * - Check
         - Result
       * - no cells within 4 um
-        - pending, ``make targets`` on the routed top
+        - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - pending, ``make targets`` on the routed top
+        - 0 signal shapes off the sensor's own pin routes (20,422 routed
+          nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
-        - 21.99 um in the plan of the fourth pass; pending, ``make targets``
-          on the routed top
+        - 21.99 um (pass)
+
+   From ``make targets`` on the top's ECO database of run r (eighth pass,
+   ``runs/eighth-pass-targets.txt``).
 
 
 What was run
-   No top of this floorplan has been routed, so every figure above marked
-   pending has no run yet. The top was taken to global routing only, in the
-   runs of ``runs/fourth-pass.rst``.
+   The top of run r (eighth pass) was routed with no violation and put
+   through its scripted ECO; the figures above come from that database,
+   which is not signed off (``runs/eighth-pass.rst``). Its grid drew the
+   sensor's M8 supply straps with swapped corners, which the routing check
+   reports as three M8 shorts between VDDA, VDD and VSS; the fix (commit
+   92992dc) has not been taken to routing, so the VDDA figure is not of the
+   routes described here. Shift-mode slack at the sensor's pins was not
+   read.

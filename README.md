@@ -74,14 +74,14 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 37 (run r; 45 run q, 92 run p); detailed routing **0 violations** (run r in 64 min, run q in 52 min; the ECO's incremental routing 0 too) | 704f702, runs p to r of `runs/eighth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing closed, but the routing check finds 3 supply shorts on M8 from the sensor's straps (fixed in 92992dc, not rerun) |
 | Top setup and hold | met, both modes, SS and FF | after the tree's repair +1.1 ps (run p, dispatch loop held beside the head logic) against -139.9 ps (run n); routed, before the ECO: setup -1.9 ps, hold -89.1 ps SS / -82.8 ps FF (run r); after the ECO: setup -81.9 ps at SS (9 endpoints, counter carry), hold -9.1 ps SS / -52.8 ps FF (123 endpoints, tree_data port registers) | 1667a6d run p; run r and its ECO, `runs/eighth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
-| Plain top channels | at most 12 um | spine 11.66 um, south channel 10.8 um (plan) | `flow/floorplan/outline.py`, ac06d6f | closed in the plan, not measured on a routed top |
+| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run r's ECO database (`runs/eighth-pass-targets.txt`) | closed |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | flat timing (`make flat-timing`, ECO database of run r): func setup -81.9 ps at SS, hold +2.1 ps at SS and -36.4 ps at FF; shift setup met, hold -36.4 ps at FF; every cross-partition path meets; port skew 80.0 ps at SS on 24 of 447 port registers (limit 50) | 92992dc build of run r, eighth pass | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 22.0 um (origin on the 2.16 um grid, run r); keep-outs not measured on the routed top | `flow/floorplan/outline.py`, 43ac6af | open |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um | `make targets` on run r's ECO database (`runs/eighth-pass-targets.txt`) | closed |
 | SLVT share | at most 35% | lane 16.4% (ECO database, a82a6f8), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.01% (north strip port buffers; 6.62% in run p before the strap fix), VSS within 1.4%, VDDA 4.87% at the sensor (on the swapped-strap grid, fixed in 92992dc, not rerun); VDD with the partition 2.26% (lane) | run r, ECO database, ir check of the eighth pass | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
@@ -106,7 +106,7 @@ from 7,669 to 2,495.
 |---|---|---|---|
 | lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, a82a6f8) |
 | node store | 20,000 | 20,645 (this pass) | 28,922 (third pass, fcc8ee7) |
-| top, own logic | 12,000 | 10,632 (third pass) | 22,651 (previous floorplan, fcc8ee7) |
+| top, own logic | 12,000 | 10,899 (run r, eighth pass) | 18,340 (run r's ECO database; ratio 1.53 against 1.50 allowed) |
 
 Synthesized counts are the flow's synthesis statistics (`make LEVEL-synth`)
 or signoff's `synth_cells` (`runs/signoff.csv`), and after-routing counts
