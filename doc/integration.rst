@@ -371,11 +371,12 @@ setting is absent from it.
    * - Chains
      - Flip-flops
    * - ``scan_in[31:0]`` (lanes)
-     - pending, final run of ``cde_lane``
+     - 1,343 or 1,344 a chain, 10,751 a lane (lane variant eco)
    * - ``scan_in[35:32]`` (node store)
-     - pending, final run of ``cde_node_store``
+     - 954 or 955 a chain, 3,818 in all (node store variant eco2)
    * - ``scan_in[39:36]`` (top)
-     - pending, final run of ``cde_top``
+     - 966 and 966 (``core_clk``), 172 (``axi_clk``), 1,104
+       (``fabric_clk``) in run r (eighth pass)
 
 Partition budgets
 -----------------
@@ -598,20 +599,27 @@ result that depends on them is an estimate:
 What was run
 ------------
 
-The top of this floorplan has been taken to global routing only (the
-fourth to sixth passes, ``runs/fourth-pass.rst`` to ``runs/sixth-pass.rst``;
-best overflow 50 in run v of the fifth pass, 3,014 for the plan as committed
-in run d of the sixth). No slack, IR-drop, keep-out or chain-length figure of
-this floorplan exists yet, and each stands above as pending with the run that
-will give it. Both partitions are SIGNOFF PASS in whole runs of their final
-databases: the node store after the second round of its scripted ECO
-(variant eco2, fifth pass), the lane after its scripted ECO (variant eco,
-sixth pass, routed afresh from its guides). The lane's timing views were
-written from its ECO database, one corner a session (``make cde_lane-views``),
-and ``make cde_lane-handoff cde_node_store-handoff`` was run on the two
-partitions in the sixth pass; ``make handoff`` as a whole waits for the top. The positions in this document are those of the plan that
-``flow/floorplan/outline.py`` writes, and the pin spans are worked out from
-``flow/floorplan/place.py``.
+The top of this floorplan was routed with no violation in the eighth pass
+(run r, ``runs/eighth-pass.rst``) and put through its scripted ECO
+(``make cde_top-eco``), whose incremental routing also ended with no
+violation. It is not signed off: the whole-run checks of that database
+(every check but ``drc`` and ``mutants``; ``runs/eighth-pass-top-signoff.txt``)
+leave setup -81.9 ps at SS and hold -52.8 ps at FF, port skew 80.0 ps,
+582 pins over the slew limit (the pass-through's 190 um M7 spans), VDD drop
+2.01% and VDDA 4.87%, three M8 supply shorts at the sensor's straps (a
+swapped-argument error in the grid script, fixed in commit 92992dc and not
+yet taken to routing) and a gate-level bench failure from one random start.
+Flat timing of that database with the partitions' final databases
+(``runs/eighth-pass-flat-timing.txt``) meets every path across a partition
+boundary in both modes at both corners. Both partitions are SIGNOFF PASS in
+whole runs of their final databases: the node store after the second round
+of its scripted ECO (variant eco2), the lane after its scripted ECO (variant
+eco), both rebuilt in the seventh pass. Each level's timing views were
+written from its final database, one corner a session (``make
+LEVEL-views``), and ``make handoff`` was run on the three levels in the
+eighth pass; the top's entries are of the database above. The positions in
+this document are those of the plan that ``flow/floorplan/outline.py``
+writes, and the pin spans are worked out from ``flow/floorplan/place.py``.
 
 The sensor's views were regenerated from ``generate_views.py`` and equal the
 committed files. OpenSTA read each of the three Liberty views and timed a
@@ -620,6 +628,5 @@ stand-in netlist around the sensor at SS, which gave 60 ps setup, 25 ps hold,
 and ``scripts/handoff_manifest.py`` were run on stand-in databases and
 parasitics (small files in the formats of the flow), and failed as intended on
 a missing SPEF, on a SPEF older than the final database, and on the bad case
-in ``tests/cases/handoff_lane_faults``. ``scripts/scan_chain_table.py`` was
-run on small stand-in chain records only. Neither ``make LEVEL-views``, the
-flow nor any sign-off run was started for these notes.
+in ``tests/cases/handoff_lane_faults``. ``scripts/scan_chain_table.py`` gave the chain
+lengths above from the final databases' chain records (eighth pass).
