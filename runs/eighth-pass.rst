@@ -259,3 +259,15 @@ Not done in this pass
 * the pass-through spans' slew (a non-default rule on M7 or repeaters over
   the lanes), port skew, the north strip's VDD drop;
 * the keep-out measurement, the sensor note's figures, release 1.0.
+
+Hand-off
+--------
+
+``make handoff`` at commit 2bc412e (clean tree) wrote the views of the
+three levels from their final databases (node store eco2, lane eco, top eco
+of run r), each corner's timing view in a session of its own, with the
+parasitics of each level's last sign-off run and the sensor's views::
+
+    PASS handoff manifest: 35 files, commit 2bc412e (clean), build/handoff/manifest.json
+
+The top's files are of a database that is not signed off (see above).

@@ -230,7 +230,8 @@ foreach lane $lanes {
   set members {}
   foreach port [get_pins $lane/*] {
     set name [get_property $port lib_pin_name]
-    if {$name eq "core_clk"} {
+    # the clock, and the supply pins that the routed top's database connects
+    if {$name in {core_clk VDD VSS}} {
       continue
     }
     set base [regsub {\[\d+\]$} $name ""]
