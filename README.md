@@ -85,6 +85,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | SLVT share | at most 35% | lane 16.4% (ECO database, a82a6f8), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.01% (north strip port buffers; 6.62% in run p before the strap fix), VSS within 1.4%, VDDA 4.87% at the sensor (on the swapped-strap grid, fixed in 92992dc, not rerun); VDD with the partition 2.26% (lane) | run r, ECO database, ir check of the eighth pass | open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
+| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes; the top's from run r's ECO database, which is not signed off | `make handoff` at 2bc412e (eighth pass) | closed for the views; release 1.0 not declared |
 
 The picture above is the top of run r after detailed routing (commit
 704f702, drawn by `ROUTED=1 scripts/placement_png.sh` from its base
