@@ -271,3 +271,21 @@ parasitics of each level's last sign-off run and the sensor's views::
     PASS handoff manifest: 35 files, commit 2bc412e (clean), build/handoff/manifest.json
 
 The top's files are of a database that is not signed off (see above).
+
+DRC of the routed top
+---------------------
+
+``signoff run signoff/cde_top.toml --only drc`` on run r's ECO database
+(50 minutes; the deck ran on 396 of the die's 1,980 windows,
+``runs/eighth-pass-top-drc.txt``): 31 markers in three rules, all in the
+sensor's supply routes:
+
+* M8.W.5 (2): the M8 rectangle from the swapped strap corners (fixed in
+  commit 92992dc, not rerun);
+* M8.L.1 (28): minimum feature length on M8 at x = 174.2 um, y = 356.2 um,
+  the west ends of the sensor's VDDA straps on the M9 column;
+* M9.W.5 (1): the VDDA M9 strap under the bump column is 12 um wide, over
+  the 2 um maximum width of M9 (``flow/pdn/cde_top_sensor.tcl``); it needs
+  to be drawn as straps of at most 2 um. Not fixed in this pass.
+
+No marker came from the signal routing in the rules that the check judges.
