@@ -53,8 +53,13 @@ checkout on a new machine:
   routed its 534 changed cells to 0 violations. The figures of the whole
   run on the ECO database are in the table below. Open at the top: the
   pass-through spans' slew (190 um of M7 with no repeater, 300 to 950 ps
-  at SS against 320), port skew, the VDD drop in the north strip and the
-  VDDA drop at the sensor; see the table and `signoff/pending`.
+  at SS against 320), setup on the counters' carry after the ECO, port
+  skew, the VDD drop in the north strip, the sensor's supply routes (an M8
+  strap drawn with swapped corners, fixed in commit 92992dc but not yet
+  rerun, and a 12 um VDDA M9 strap over M9's 2 um maximum width), and a
+  gate-level bench failure from one random start; see the table and
+  `signoff/pending`. CI (`.ci/run` on a clean clone of 0e1bc9f with an
+  empty HOME): 13 passed, 0 failed.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
@@ -70,7 +75,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | rebuilt at 00ae64f, variant eco2, `signoff run signoff/cde_node_store.toml --record` (seventh pass; edda85c before) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | rebuilt at 00ae64f, variant eco, `signoff run signoff/cde_lane.toml --record` (seventh pass; a82a6f8 before) | closed |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); gatesim and record fail; routing, lvs, ir, slack, clocks and electrical open; drc and mutants not in the run | 92992dc build of run r, variant eco, `signoff run signoff/cde_top.toml --only` all but drc and mutants (eighth pass) | open |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); gatesim and record fail; routing, lvs, ir, slack, clocks and electrical open; drc, run on its own, open with 31 markers, all in the sensor's supply routes; mutants not in the run (passed on the same RTL in CI) | 92992dc build of run r, variant eco, `signoff run signoff/cde_top.toml --only` all but drc and mutants, and `--only drc` (eighth pass) | open |
 | Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 37 (run r; 45 run q, 92 run p); detailed routing **0 violations** (run r in 64 min, run q in 52 min; the ECO's incremental routing 0 too) | 704f702, runs p to r of `runs/eighth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing closed, but the routing check finds 3 supply shorts on M8 from the sensor's straps (fixed in 92992dc, not rerun) |
 | Top setup and hold | met, both modes, SS and FF | after the tree's repair +1.1 ps (run p, dispatch loop held beside the head logic) against -139.9 ps (run n); routed, before the ECO: setup -1.9 ps, hold -89.1 ps SS / -82.8 ps FF (run r); after the ECO: setup -81.9 ps at SS (9 endpoints, counter carry), hold -9.1 ps SS / -52.8 ps FF (123 endpoints, tree_data port registers) | 1667a6d run p; run r and its ECO, `runs/eighth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
