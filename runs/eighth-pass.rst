@@ -289,3 +289,17 @@ sensor's supply routes:
   to be drawn as straps of at most 2 um. Not fixed in this pass.
 
 No marker came from the signal routing in the rules that the check judges.
+
+Clock arrivals
+--------------
+
+``scripts/clock_arrivals.sh`` on the final databases, partitions flat
+(``runs/eighth-pass-clock-arrivals.txt``): the top's own ``core_clk``
+registers' mean arrival is 557.3 ps at SS and 359.0 ps at FF; the
+partitions' register means lie 4.2 to 62.8 ps after it at SS (within 58.6
+ps of each other; lane 1 the latest) and -22.7 to 47.6 ps at FF (within
+70.3 ps). The dispatcher's entry gates are clocked about 80 ps before the
+top's registers at SS, its dispatch gate 118.6 ps before, and the AXI
+registers 126.0 ps after (their own clock, through the AXI clock gate). The
+clock balancing's target of 20 ps between a partition's mean and the top's
+is not met for lanes 0 to 3 at SS.

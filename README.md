@@ -80,7 +80,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Top setup and hold | met, both modes, SS and FF | after the tree's repair +1.1 ps (run p, dispatch loop held beside the head logic) against -139.9 ps (run n); routed, before the ECO: setup -1.9 ps, hold -89.1 ps SS / -82.8 ps FF (run r); after the ECO: setup -81.9 ps at SS (9 endpoints, counter carry), hold -9.1 ps SS / -52.8 ps FF (123 endpoints, tree_data port registers) | 1667a6d run p; run r and its ECO, `runs/eighth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run r's ECO database (`runs/eighth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | flat timing (`make flat-timing`, ECO database of run r): func setup -81.9 ps at SS, hold +2.1 ps at SS and -36.4 ps at FF; shift setup met, hold -36.4 ps at FF; every cross-partition path meets; port skew 80.0 ps at SS on 24 of 447 port registers (limit 50) | 92992dc build of run r, eighth pass | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | flat timing (`make flat-timing`, ECO database of run r): func setup -81.9 ps at SS, hold +2.1 ps at SS and -36.4 ps at FF; shift setup met, hold -36.4 ps at FF; every cross-partition path meets; port skew 80.0 ps at SS on 24 of 447 port registers (limit 50); partition register means 4.2 to 62.8 ps after the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: 3 setup misses up to 20.1 ps and 1 hold miss of 3.7 ps (`scripts/lane_budgets.sh`) | eighth pass, `runs/eighth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
