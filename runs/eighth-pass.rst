@@ -303,3 +303,10 @@ top's registers at SS, its dispatch gate 118.6 ps before, and the AXI
 registers 126.0 ps after (their own clock, through the AXI clock gate). The
 clock balancing's target of 20 ps between a partition's mean and the top's
 is not met for lanes 0 to 3 at SS.
+
+The VDDA M9 strap is now three straps of 1.6 um at a 4 um pitch under the
+bump column (``flow/pdn/cde_top_sensor.tcl``), with the M8-to-M9 vias on
+each; the grid stage run alone with it gave 5 VDDA and 1 VSS straps and
+three feed points a VDDA bump. Neither grid fix has been taken to routing:
+run s (run r with the M8 fix) was stopped in detailed routing to land this
+pass, and its databases in the worktree are not kept.

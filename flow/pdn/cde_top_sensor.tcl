@@ -92,19 +92,32 @@ set reach [expr {round(0.3 * $dbu)}]
 set vdda [odb::dbSWire_create [$block findNet VDDA] ROUTED]
 set cx [pin_grid $vdda [dict get $pins VDDA]]
 lassign [dict get $pins VDDA] layer px1 py1 px2 py2
+# M9 is at most 2 um wide (M9.W.5): the 12 um under the bump column is
+# three straps of the grid's M9 width and spacing (1.6 um at a 4 um pitch);
+# one 12 um strap broke the rule (run r of the eighth pass)
 set m9_half [expr {round(6.0 * $dbu)}]
 set m9_x1 [expr {$bump_x - $m9_half}]
 set m9_x2 [expr {$bump_x + $m9_half}]
-odb::dbSBox_create $vdda [$tech findLayer M9] $m9_x1 [lindex $column 1] $m9_x2 [lindex $column 3] STRIPE
+set m9_pitch [expr {round(4.0 * $dbu)}]
+set m9_straps {}
+foreach offset [list -$m9_pitch 0 $m9_pitch] {
+  set x1 [expr {$bump_x + $offset - $strap_width / 2}]
+  set x2 [expr {$bump_x + $offset + $strap_width / 2}]
+  odb::dbSBox_create $vdda [$tech findLayer M9] $x1 [lindex $column 1] $x2 [lindex $column 3] STRIPE
+  lappend m9_straps [list $x1 $x2]
+}
 set via_cut [expr {round(0.228 * $dbu)}]
 set vdda_straps 0
 for {set y [expr {$py1 + $strap_width / 2}]} {$y + $strap_width / 2 <= $py2} {incr y [expr {2 * $strap_width}]} {
   set y1 [expr {$y - $strap_width / 2}]
   set y2 [expr {$y + $strap_width / 2}]
   m8_strap $vdda $cx [expr {min($m9_x1, $px1)}] $y1 [expr {$cx + $reach}] $y2
-  for {set x [expr {$m9_x1 + $via_cut}]} {$x < $m9_x2} {incr x $via_cut} {
-    for {set via_y [expr {$y1 + $via_cut}]} {$via_y < $y2} {incr via_y $via_cut} {
-      odb::dbSBox_create $vdda [$tech findVia VIA89] $x $via_y STRIPE
+  foreach m9 $m9_straps {
+    lassign $m9 sx1 sx2
+    for {set x [expr {$sx1 + $via_cut}]} {$x < $sx2} {incr x $via_cut} {
+      for {set via_y [expr {$y1 + $via_cut}]} {$via_y < $y2} {incr via_y $via_cut} {
+        odb::dbSBox_create $vdda [$tech findVia VIA89] $x $via_y STRIPE
+      }
     }
   }
   incr vdda_straps
@@ -118,7 +131,9 @@ if {$bterm == "NULL"} {
 $bterm setSigType POWER
 $bterm setIoType INOUT
 set bpin [odb::dbBPin_create $bterm]
-odb::dbBox_create $bpin [$tech findLayer M9] $m9_x1 [lindex $column 1] $m9_x2 [lindex $column 3]
+foreach m9 $m9_straps {
+  odb::dbBox_create $bpin [$tech findLayer M9] [lindex $m9 0] [lindex $column 1] [lindex $m9 1] [lindex $column 3]
+}
 $bpin setPlacementStatus FIRM
 
 # VSS: M8 straps east, each on a VSS M8 strap of the grid that the window
