@@ -310,3 +310,10 @@ each; the grid stage run alone with it gave 5 VDDA and 1 VSS straps and
 three feed points a VDDA bump. Neither grid fix has been taken to routing:
 run s (run r with the M8 fix) was stopped in detailed routing to land this
 pass, and its databases in the worktree are not kept.
+
+Reading the grid around the column for that fix showed one more fault: the
+column's cut ends the VDD and VSS M9 straps exactly at its edges (y = 332
+and 388 um), where the VDDA M9 began, so the shapes touched end to end; the
+lvs check's single short (VDD to VDDA to VSS) may include it. The VDDA
+straps now stop 1 um inside the column (y = 333 to 387 um); checked at the
+grid stage only.

@@ -100,10 +100,14 @@ set m9_x1 [expr {$bump_x - $m9_half}]
 set m9_x2 [expr {$bump_x + $m9_half}]
 set m9_pitch [expr {round(4.0 * $dbu)}]
 set m9_straps {}
+# the column's cut ends the VDD and VSS M9 straps at its edges: VDDA keeps
+# 1 um clear of them
+set m9_y1 [expr {[lindex $column 1] + round(1.0 * $dbu)}]
+set m9_y2 [expr {[lindex $column 3] - round(1.0 * $dbu)}]
 foreach offset [list -$m9_pitch 0 $m9_pitch] {
   set x1 [expr {$bump_x + $offset - $strap_width / 2}]
   set x2 [expr {$bump_x + $offset + $strap_width / 2}]
-  odb::dbSBox_create $vdda [$tech findLayer M9] $x1 [lindex $column 1] $x2 [lindex $column 3] STRIPE
+  odb::dbSBox_create $vdda [$tech findLayer M9] $x1 $m9_y1 $x2 $m9_y2 STRIPE
   lappend m9_straps [list $x1 $x2]
 }
 set via_cut [expr {round(0.228 * $dbu)}]
@@ -132,7 +136,7 @@ $bterm setSigType POWER
 $bterm setIoType INOUT
 set bpin [odb::dbBPin_create $bterm]
 foreach m9 $m9_straps {
-  odb::dbBox_create $bpin [$tech findLayer M9] [lindex $m9 0] [lindex $column 1] [lindex $m9 1] [lindex $column 3]
+  odb::dbBox_create $bpin [$tech findLayer M9] [lindex $m9 0] $m9_y1 [lindex $m9 1] $m9_y2
 }
 $bpin setPlacementStatus FIRM
 
