@@ -55,8 +55,9 @@ checkout on a new machine:
   pass-through spans' slew (190 um of M7 with no repeater, 300 to 950 ps
   at SS against 320), setup on the counters' carry after the ECO, port
   skew, the VDD drop in the north strip, the sensor's supply routes (an M8
-  strap drawn with swapped corners, fixed in commit 92992dc but not yet
-  rerun, and a 12 um VDDA M9 strap over M9's 2 um maximum width), and a
+  strap drawn with swapped corners, a 12 um VDDA M9 strap over M9's 2 um
+  maximum width and VDDA M9 touching VDD and VSS; fixed in the plan in
+  commits 92992dc, 69f37ab and ed893f0, not yet rerun to routing), and a
   gate-level bench failure from one random start; see the table and
   `signoff/pending`. CI (`.ci/run` on a clean clone of 0e1bc9f with an
   empty HOME): 13 passed, 0 failed.
