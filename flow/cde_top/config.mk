@@ -87,6 +87,14 @@ export CLOCK_BALANCE_BLOCKS = $(PARTITIONS)
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_DELAY = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_REACH = 50
+# Clock leaves whose sinks read over 75 ps at SS (about 60 ps at TT, the
+# clock slew limit) are resized or split in the tree stage until they read
+# 65 ps (flow/scripts/clock_split.tcl).
+export CLOCK_SPLIT_CORNER = slow
+export CLOCK_SPLIT_LIMIT = 75
+export CLOCK_SPLIT_TARGET = 65
+export CLOCK_SPLIT_BUFFERS = BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_SPLIT_MAX = 4
 # Repair after the tree, with buffer removal off: it took out the center
 # channel repeaters of the wires shared by lanes 1 and 3, and nothing
 # repaired the slew of the wires that were left.

@@ -145,6 +145,25 @@ if {[info exists ::env(POST_CTS_REPAIR_DESIGN)] && $::env(POST_CTS_REPAIR_DESIGN
   repair_design_helper
 }
 
+# Clock leaves with a slow edge at their sinks are repaired here, in the tree
+# stage, so that hold repair and both routers see the final tree. Split in
+# the ECO on the routed top instead, a leaf's new nets were timed with
+# placement estimates, and the ECO's hold cells on the counters and the tree
+# load cost 80 ps of setup that its own reading did not show (eighth pass).
+if {[info exists ::env(CLOCK_SPLIT_LIMIT)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_split.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(CDE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set splits [repair_clock_leaves $::env(CLOCK_SPLIT_CORNER) $::env(CLOCK_SPLIT_LIMIT) \
+    $::env(CLOCK_SPLIT_TARGET) $::env(CLOCK_SPLIT_BUFFERS) $::env(CLOCK_SPLIT_MAX) post_cts]
+  puts "post_cts: $splits clock leaf splits"
+  read_sdc $::env(CDE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # The scan paths need hold delay between neighbours on one leaf. The
 # platform bars every xp cell, the delay cells among them; they are freed for
 # hold repair alone, where one takes the place of two or three buffers. A
