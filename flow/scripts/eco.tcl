@@ -94,12 +94,10 @@ set source_dir [file join [file dirname $::env(RESULTS_DIR)] [setting ECO_FROM b
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $source_dir/6_final.odb
-log_cmd read_sdc $source_dir/6_final.sdc
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -120,6 +118,17 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_parasitics
+
+# The constraints as committed, read on the routed tree with its parasitics,
+# as sign-off reads them: each port budget counts from the register whose
+# clock arrives nearest the mean, and the database's own SDC holds the one
+# chosen when the tree was built. On run r's top that register
+# (u_tree_load.beat_q[14]) had come to arrive 80 ps after the mean, so the
+# ECO read every port path 80 ps later than sign-off: setup -83.7 ps where
+# sign-off read -1.9, and the tree_data hold met where sign-off read -52.8.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(CDE_SDC)
+set_propagated_clock [all_clocks]
 report_round before
 
 # incremental routing
