@@ -124,12 +124,22 @@ module cde_job_queue (
   assign idle = !push && count_q == 2'd0 && !job_ready && !open_q;
 
 `ifndef SYNTHESIS
-  // assertions wait for a seen reset, because flops can start at any value
+  // assertions wait for a reset that has lasted four cycles, because flops
+  // can start at any value: a reset that comes through a chain of registers
+  // (up to four from a top pin to a lane) can first pass a shorter false one,
+  // made of their random first values, that ends before the real one arrives
+  logic [2:0] reset_cycles = 3'd0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (!rst_n) begin
+      if (reset_cycles != 3'd7)
+        reset_cycles <= reset_cycles + 3'd1;
+      if (reset_cycles >= 3'd3)
+        reset_seen <= 1'b1;
+    end else begin
+      reset_cycles <= 3'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
