@@ -37,7 +37,13 @@ cde_lane_ECO_ARGS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=all
 # the top's ECO routes its changed nets into the routed database; its hold
 # margin covers the few ps by which flat timing reads hold worse than the top
 # alone; hold takes the delay cells that the tree stage takes
-cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 \
+# The top times its edits with placement estimates: with the tree's leaf
+# split moved into the tree stage, the global routes' estimate was first
+# tried on run t's database and stopped (RSZ-0074, a signal net's guide
+# reached 2 of its 3 pins). Port registers more than 35 ps after the mean
+# (flow mode, whose mean counts the AXI registers too, about 10 ps later
+# than sign-off's) lose the last pad before their leaf.
+cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 
 cde_node_store_OUTLINE_STATS := cde_node_store cde_lane

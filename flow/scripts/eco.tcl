@@ -154,13 +154,97 @@ set split_leaves [repair_clock_leaves $clock_corner [setting ECO_CLOCK_LIMIT 60]
   [setting ECO_CLOCK_SLEW 55] [setting ECO_CLOCK_BUFFERS {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}] \
   [setting ECO_CLOCK_SPLITS 4] eco]
 
+# Port registers clocked late: the tree stage pads early leaves with delay
+# buffers (clock_balance.tcl) by placement estimates, and on run t's routed
+# top the wire into one pad read 154 ps where the pads had been sized for
+# far less, so the tree load's port registers behind it came 70 ps after
+# the mean (port skew limit 50). For each port register whose clock arrives
+# more than ECO_PORT_SKEW_LIMIT ps after the mean of its clock's registers
+# (at ECO_PORT_SKEW_CORNER, by the measure the constraints' port budgets
+# use), the pad that drives its leaf buffer alone is taken out, and the
+# leaf joins the pad's input net. One pad a leaf a round, and only the last
+# of two or more.
+proc port_registers {} {
+  set found [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $found
+}
+
+set bypassed 0
+if {[setting ECO_PORT_SKEW_LIMIT ""] ne ""} {
+  set skew_corner [setting ECO_PORT_SKEW_CORNER slow]
+  set skew_limit [expr {[setting ECO_PORT_SKEW_LIMIT ""] * 1e-12}]
+  set ports [port_registers]
+  foreach skew_clock [setting ECO_PORT_SKEW_CLOCKS core_clk] {
+    lassign [::clock_arrival::measure $skew_clock] name pins means
+    if {![dict exists $means $skew_corner]} {
+      error "eco: no mean arrival of $skew_clock at $skew_corner"
+    }
+    set mean [dict get $means $skew_corner]
+    set done [dict create]
+    dict for {pin corners} $pins {
+      set late [expr {[dict get $corners $skew_corner] - $mean}]
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if {$late <= $skew_limit || ![dict exists $ports $register]} {
+        continue
+      }
+      set leaf_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set leaf [$block findInst [get_full_name [get_cells -of_objects $leaf_pin]]]
+      if {[dict exists $done [$leaf getName]]} {
+        continue
+      }
+      dict set done [$leaf getName] 1
+      set leaf_input [$leaf findITerm A]
+      if {$leaf_input eq "NULL"} {
+        puts "eco: $register is [format %.1f [expr {$late * 1e12}]] ps late on [$leaf getName], which is no buffer"
+        continue
+      }
+      set pad_net [$leaf_input getNet]
+      set pad_output [$pad_net getFirstOutput]
+      set pad_name [expr {$pad_output eq "NULL" ? "" : [[$pad_output getInst] getName]}]
+      if {![string match clock_balance_delay_* $pad_name] || [llength [$pad_net getITerms]] != 2} {
+        puts "eco: $register is [format %.1f [expr {$late * 1e12}]] ps late on [$leaf getName], with no pad of its own"
+        continue
+      }
+      set pad [$pad_output getInst]
+      set feed [[$pad findITerm A] getNet]
+      # only a pad fed by another pad: the feed is then a short net, whose
+      # extracted parasitics still stand for the leaf's pin. A pad fed by a
+      # tree net is left, since the leaf would take that net's extracted
+      # branch to the pad as none (a trial read 130 ps early).
+      set feed_driver [$feed getFirstOutput]
+      if {$feed_driver eq "NULL" || ![string match clock_balance_delay_* [[$feed_driver getInst] getName]]} {
+        puts "eco: $register is [format %.1f [expr {$late * 1e12}]] ps late on [$leaf getName], behind a single pad $pad_name"
+        continue
+      }
+      $leaf_input disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      $leaf_input connect $feed
+      incr bypassed
+      puts "eco: $register [format %.1f [expr {$late * 1e12}]] ps after the mean of $skew_clock at $skew_corner: pad $pad_name before [$leaf getName] taken out"
+    }
+  }
+}
+
 # The edits below are timed with estimates from the global routes. Reading
 # the parasitics again keeps every net not yet touched at its extracted value.
 # A split leaf's new net has no global route yet, so placement estimates
 # stand in for the touched nets then. A database that an ECO wrote keeps
 # partial routes of its changed nets (RSZ-0074 in repair_design), so a
 # further round takes placement estimates too (ECO_ESTIMATE = placement).
-if {$split_leaves || [setting ECO_ESTIMATE global_routing] eq "placement"} {
+if {$split_leaves || $bypassed || [setting ECO_ESTIMATE global_routing] eq "placement"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing

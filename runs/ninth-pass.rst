@@ -1,0 +1,134 @@
+Ninth pass: the sensor's supply routes routed, the ECO reading as sign-off
+=========================================================================
+
+The partitions' databases of the seventh pass (lane variant eco, node store
+variant eco2) stood in the build folder with their views; they were not
+rebuilt. The top's run of this pass is run t (run s of the eighth pass was
+stopped in detailed routing and not kept).
+
+Why the eighth pass's ECO read 80 ps better than sign-off
+---------------------------------------------------------
+
+Run r's ECO had read setup +1.27 ps after its edits; sign-off then read
+-81.9 ps on the counters' carry, and the tree-data port hold -52.8 ps at FF
+where the ECO had read it met. Two causes, both read on run r's databases
+with ``probe/`` scripts in the build folder (one corner a session, the
+sign-off parasitics):
+
+* The port budgets count from the register whose clock arrives nearest the
+  mean (``at_mean_arrival``). The database's own SDC, which the ECO read,
+  held the register chosen at the tree, ``u_tree_load.beat_q[14]``; on the
+  routed top that register arrives 80 ps after the mean (it is the port
+  skew check's worst). Read with the committed SDC on the routed tree, the
+  reference moves to a register near the mean (``u_counters.counts[118]``)
+  and the hold at ``u_tree_load.beat_q[61]`` goes from +60.1 ps to -2.4 ps
+  at SS; sign-off read -9.1 ps. Fix (commit 2e05051): the ECO reads the
+  parasitics first and then the committed SDC, as sign-off does.
+* The one clock leaf over the slew limit (``load_slew15772``, 52 loads,
+  registers of the counters, the tree load and the dispatcher among them,
+  193.7 ps at SS) was split by the ECO on the routed top, and its new nets
+  were timed with placement estimates. The hold cells that the ECO then put
+  on the counters' carry (three HB4 cells, 395 ps at SS on the path) were
+  judged against a clock that routing changed. Fix (commit 5449551): the
+  tree stage splits such a leaf before its hold repair
+  (``flow/scripts/clock_split.tcl``, shared with the ECO), so hold repair,
+  both routers and the ECO see the final tree. In run t it split the same
+  leaf twice, 193.7 ps to 44.2 ps at SS, by placement estimates.
+
+Reading run r's ECO database with the sign-off parasitics in the ECO's own
+way (three corners in one session) gave sign-off's figure exactly (setup
+-81.92 ps), so the corners in one session were not a cause here.
+
+The gate-level bench from a random start
+----------------------------------------
+
+``gatesim`` failed from the third random start on both netlists of the top,
+at 3 ns, on lane 2's (synthesized) and lane 0's (final) assertion "credit
+returned with all credits held". The lane's reset comes through three
+registers (the top's two synchronizer stages and the lane's input
+register), four for lanes 0 and 1 (the reset copy beside them). Their
+random first values can give the lane a reset of one to three cycles that
+ends before the real one arrives; the assertions' ``reset_seen`` gate armed
+on it and judged random state. Every module's gate now arms only after four
+consecutive reset cycles (commit 9f09455; the bench's first reset lasts 16).
+``signoff run signoff/cde_top.toml --only gatesim`` on run r's netlists: 24
+of 24 items pass (they failed 0 of 24).
+
+The pass-through spans' slew
+----------------------------
+
+Read from the sign-off parasitics of run r's ECO database at SS: the span
+``fabric_middle[153]`` (stage 1's INVx4 at y = 350 um to stage 2's D at y
+= 155 um, 195 um of M7) has 7,638 ohm and 54.0 fF of wire, 39 ohm/um and
+0.28 fF/um (the flow's estimate for M7 is 12.5 ohm/um and 0.15 fF/um). The
+wire alone gives a far-end slew near 0.9 RC = 370 ps, over the 320 ps
+limit, so no driver mends the longest spans. With the drivers swapped in the
+extracted database (``probe/spansize.tcl``, wires as routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spans
+     - Driver
+     - Worst slew (ps)
+     - Over 320 ps
+   * - ``fabric_in`` to stage 1 (552)
+     - BUFx4f (as built)
+     - 733.8
+     - 192
+   * -
+     - BUFx16f
+     - 667.4
+     - 54
+   * -
+     - BUFx24
+     - 660.2
+     - 52
+   * - stage 1 to stage 2 (552)
+     - INVx4 (as built)
+     - 842.1
+     - 236
+   * -
+     - INVx8
+     - 782.8
+     - 217
+   * -
+     - INVx13
+     - 762.0
+     - 87
+
+Larger drivers take most spans under the limit; the rest are the spans that
+leave the band or detour (run p: 100 of 552 left the band over lane 1). An
+INVx13 (0.81 um) does not fit beside its flop in the stage's 1.728 um
+column, where the INVx4 (0.324 um) does, so the plan would put it in the
+free row beside the flop. Not changed in this pass.
+
+Run t
+-----
+
+Run t is the committed plan at commit 5449551 (the eighth pass's three
+sensor-grid fixes and the tree stage's leaf split), from the floorplan to
+global routing at 8 threads on the partitions' final views (synthesis of
+the eighth pass kept):
+
+* the tree stage split ``load_slew15772`` twice (193.7 ps to 44.2 ps at SS,
+  placement estimates) and its hold repair put in 153 hold cells;
+* CUGR overflow 34 (run r 37);
+* global-route parasitics, one corner a session (``probe/paths.tcl``): SS
+  setup -81.7 ps (``result_ready`` to ``u_result.space``, read against the
+  database's port reference), hold -35.3 ps (dispatcher shift paths); FF
+  setup met, hold -52.3 ps on 192 endpoints (shift paths).
+
+Detailed routing at 12 threads: **0 violations** after 29 minutes (2,626
+markers after the first pass).
+
+The assertion change (commit 9f09455) was committed while run t routed. The
+flow's own make then took the top's RTL as newer than its synthesis, and
+the finish step rebuilt the top from synthesis; it was stopped in the tree
+stage. Run t's databases from the tree stage on had not been touched (kept
+in the build folder), and its finish was run from them with the flow's
+``do-finish`` and ``do-gds``. The new synthesis is of the same synthesized
+source (the change is inside ``ifndef SYNTHESIS``; 10,905 cells), and the
+scan chain record that its placement rewrote equals run t's chains (traced
+from run t's routed database by a throw-away script: the same 3,208 flops
+in the same order).
