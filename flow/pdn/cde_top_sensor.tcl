@@ -12,6 +12,7 @@ set window [list [expr {[$sensor_box xMin] - $keepout}] [expr {[$sensor_box yMin
 source $::env(PROJECT_DIR)/flow/pdn/strap_edit.tcl
 
 clear_box {VDD VSS} $window all
+set window_pins [clear_pin_box {VDD VSS} $window all]
 
 proc pin_boxes {inst pin_name} {
   if {[$inst getOrient] != "R0"} {
@@ -39,6 +40,8 @@ set vdda_bumps [list [list $bump_x $bump_low] [list $bump_x [expr {$bump_low + $
 set column [list [expr {$bump_x - $pad / 2}] [expr {$bump_low - $pad / 2}] \
   [expr {$bump_x + $pad / 2}] [expr {$bump_low + $bump_pitch + $pad / 2}]]
 clear_box {VDD VSS} $column {M8 M9}
+set column_pins [clear_pin_box {VDD VSS} $column {M8 M9}]
+utl::info PDN 906 "sensor: $window_pins supply pins cut at its window, $column_pins at its bump column"
 
 # Each supply pin gets its own local grid over the sensor: M6 stubs across
 # the M5 pin every 0.64 um, an M7 strap along it and M8 straps to the feed,

@@ -42,3 +42,52 @@ proc clear_box {net_names box layers} {
     }
   }
 }
+
+# The grid's M9 pins (define_pdn_grid -pins M9) run the straps' full length
+# and are not straps, so clear_box leaves them: the VDD and VSS pins crossed
+# the sensor's bump column over its VDDA straps (2 shorts on M9 in run t of
+# the ninth pass). Each pin that meets the box is drawn again without the
+# part inside it; returns the number of pins trimmed.
+proc clear_pin_box {net_names box layers} {
+  set block [ord::get_db_block]
+  lassign $box bx1 by1 bx2 by2
+  set trimmed 0
+  foreach name $net_names {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set keep {}
+        set cut 0
+        foreach box_shape [$bpin getBoxes] {
+          set layer [$box_shape getTechLayer]
+          set shape [list [$box_shape xMin] [$box_shape yMin] [$box_shape xMax] [$box_shape yMax]]
+          if {($layers != "all" && [lsearch $layers [$layer getName]] < 0) || ![overlaps $shape $box]} {
+            lappend keep [list $layer {*}$shape]
+            continue
+          }
+          set cut 1
+          lassign $shape x1 y1 x2 y2
+          if {$x2 - $x1 >= $y2 - $y1} {
+            if {$x1 < $bx1} { lappend keep [list $layer $x1 $y1 $bx1 $y2] }
+            if {$x2 > $bx2} { lappend keep [list $layer $bx2 $y1 $x2 $y2] }
+          } else {
+            if {$y1 < $by1} { lappend keep [list $layer $x1 $y1 $x2 $by1] }
+            if {$y2 > $by2} { lappend keep [list $layer $x1 $by2 $x2 $y2] }
+          }
+        }
+        if {!$cut} {
+          continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach piece $keep {
+          lassign $piece layer x1 y1 x2 y2
+          odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+        }
+        $pin setPlacementStatus $status
+        incr trimmed
+      }
+    }
+  }
+  return $trimmed
+}
