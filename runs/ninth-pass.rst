@@ -132,3 +132,37 @@ source (the change is inside ``ifndef SYNTHESIS``; 10,905 cells), and the
 scan chain record that its placement rewrote equals run t's chains (traced
 from run t's routed database by a throw-away script: the same 3,208 flops
 in the same order).
+
+Run t: sign-off before the ECO
+------------------------------
+
+``signoff run signoff/cde_top.toml -D variant=base --only
+parasitics,slack,clocks,electrical,ir`` on run t's routed database:
+
+* slack: setup -22.4 ps at SS (``fabric_in[277]`` to stage 1; 4
+  endpoints), hold -33.1 ps SS and -56.1 ps FF (296 endpoints, the
+  dispatcher's shift paths the worst). Run r before its ECO: setup -1.9 ps,
+  hold -89.1 ps SS and -82.8 ps FF;
+* clocks: clock slew passes (the tree stage's split); port skew 70.2 ps at
+  SS on 5 of 447 port registers, all on the tree load's leaf 58, which two
+  clock-balance pads feed: the wire from its 49-load parent net into the
+  first pad reads 154 ps at SS;
+* electrical: 593 pins over the slew limit at SS (the spans, as before);
+* ir: VDDA **0.71%** (4.87% in run r, on the grid with the swapped straps);
+  VSS 1.51% at the sensor; VDD 2.02% in the north strip.
+
+The ECO
+-------
+
+``make cde_top-eco`` (12 threads; placement estimates for its edits; the
+committed SDC read after the parasitics) on run t: 1 clock-balance pad
+taken out (``clock_balance_delay_186`` before leaf 58; three single pads at
+35.9 to 36.5 ps were left), 15 buffers in 43 nets for slew, 4 cells resized
+for setup, 29 hold insertions; by its own reading setup +7.14 ps and hold
++2.84 ps. 425 cells new, resized or moved, 424 nets unrouted and routed
+again incrementally to **0** violations.
+
+The first attempt of this ECO, with the global routes' estimate, stopped
+when it timed its first edit: RSZ-0074, a net whose guides reached 2 of its
+3 pins (``_00410_``, an AXI register's output). Run r's ECO had not met it,
+since its clock split had sent it to placement estimates.
