@@ -166,3 +166,96 @@ The first attempt of this ECO, with the global routes' estimate, stopped
 when it timed its first edit: RSZ-0074, a net whose guides reached 2 of its
 3 pins (``_00410_``, an AXI register's output). Run r's ECO had not met it,
 since its clock split had sent it to placement estimates.
+
+Sign-off of run t's ECO database
+--------------------------------
+
+``signoff run signoff/cde_top.toml -j 10 --record`` (the whole run, 65
+minutes; ``runs/ninth-pass-top-signoff-t.txt``)::
+
+    SIGNOFF FAIL cde_top (not signed off): 22 passed; failed: clocks, record;
+    open: routing, ir, drc, lvs, slack, electrical
+
+* slack: setup met at every corner in both modes (+4.9 ps at SS; run r's
+  ECO -81.9 ps); hold met at SS and TT, **-2.9 ps at FF** on 20 endpoints
+  (``job_data`` to the job queue's port registers, TNS -28.4 ps);
+* clocks: every item passes (port skew within 50 ps; run r 80.0 ps); the
+  check failed only on its pending row, now removed;
+* gatesim: 24 of 24 (the assertion change);
+* routing and lvs: 2 shorts on M9, VDD to VDDA and VDDA to VSS at y = 360
+  um. The grid's M9 supply pins (``define_pdn_grid -pins M9``) run the
+  straps' full height, and the sensor script cut the straps at the bump
+  column but not the pins, which crossed two of the three VDDA straps.
+  Fixed in commit ef86ece (see run u);
+* drc: M8.L.1 (56) and M9.L.1 (44) at x = 175.4 to 176.8 um, y = 346 to 353
+  um, on the VDDA strap that the VDD pin crossed; whether the pins cause
+  them is read from run u's check;
+* ir: VDD 2.02% (north strip), VSS 1.51% at the sensor, VDDA 0.71%;
+* record: the figures were written to ``runs/signoff.csv``; the check failed
+  only on its pending row, now removed.
+
+Flat timing of run t's ECO database
+-----------------------------------
+
+``make flat-timing`` (4 threads): func setup **-42.4 ps** at SS, on the
+dispatcher's pose register to lane 3 (``disp_pose[109]``; -16.7 ps to lane
+2); hold met at SS (+14.9 ps) and -6.0 ps at FF (TNS -48.2 ps); shift mode
+setup met, hold -6.0 ps at FF. The pose path reaches lane 3's pin at 1,289
+ps (launch 561 ps): its M7 crossing between the control anchors takes 194
+ps of wire at 586 ps of slew, and a repair buffer before the pins of lanes
+2 and 3 drives 37 fF with 131 ps of wire to lane 3's pin (398 ps of slew).
+The top alone meets it against the lane's timing view.
+
+The ECO with a 15 ps hold margin
+--------------------------------
+
+A trial of the same ECO with a hold margin of 15 ps (variant eco3, from run
+t's base) changed 1,167 cells (425 at 6 ps) and still read hold -12.2 ps
+itself after placement; it was stopped in its detailed routing to free
+memory for run u. The committed margin is 10 ps.
+
+Run u: the grid's M9 pins cut at the sensor
+-------------------------------------------
+
+Run u is run t's plan with the M9 supply pins cut at the sensor's window
+and bump column (commit ef86ece; the grid stage reported 2 pins cut at
+each, and no VDD or VSS pin box in the column after it), from the floorplan
+on, at 6 threads to global routing and 12 for detailed routing. The figures
+up to routing repeat run t's: the tree stage's split of the same leaf, 153
+hold cells, CUGR overflow 34, detailed routing to **0** violations. Sign-off
+before the ECO (``--only parasitics,slack,clocks,electrical,ir``) read run
+t's slack, clock and slew figures to the picosecond, and VDD 2.03%.
+
+``make cde_top-eco`` (hold margin 10 ps): the same pad taken out, by its
+own reading setup +7.14 ps and hold +2.84 ps (its hold repair stopped short
+of the margin, RSZ-0064); 623 cells new, resized or moved, routed
+incrementally to **0** violations.
+
+Sign-off of run u's ECO database (``signoff run signoff/cde_top.toml -j 10
+--record``, ``runs/ninth-pass-top-signoff-u.txt``):
+
+* routing and lvs: **pass** (the shorts are gone; every net traces clean);
+* slack: setup met at every corner in both modes; hold met at SS and TT,
+  **-0.04 ps** at FF on one endpoint (``tree_data[166]``);
+* clocks, gatesim, bench, coverage, mutants, equiv, rtl, structure,
+  crossings, placement, grid, macros, power, sdc, constrained,
+  exceptions, corners, parasitics, size and lock pass;
+* ir: VDD 2.02% in the north strip, VSS 1.51% at the sensor, VDDA 0.71%;
+* electrical: 582 pins over the slew limit at SS (the spans);
+* DRC_U_LINE
+
+The north strip's VDD drop: the strip (y = 540 to 543.8 um) holds the
+552 ``fabric_in`` port buffers and has one M6 pair; in the pass band the M7
+straps are kept only in pairs 17.28 um apart and M8 VDD runs at y = 536
+um, over the lane. Binned along the strip, the drop is already 12 mV at the
+kept pair (x = 272.7 um) and 14.2 mV midway (x = 281.5 um), so most of it
+lies before the strip's own M6, in the path from the M9 straps through the
+kept M7 pairs. The sensor's VSS: its nearest VSS bump site (x = 180 um, y =
+380 um) is one of the two that the VDDA column takes, so the sensor's
+ground comes from bumps 40 um away. Neither was changed in this pass.
+
+Flat timing of run u's ECO database (``runs/ninth-pass-flat-timing.txt``):
+func setup -42.0 ps at SS (the pose registers to lane 3, as in run t),
+hold +14.9 ps at SS and -5.9 ps at FF on 20 paths from the node store's
+crossbar to lane 2's return registers; shift setup met, hold -5.9 ps at
+FF.

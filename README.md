@@ -32,40 +32,51 @@ checkout on a new machine:
 
 * node store: **SIGNOFF PASS** (28 checks, whole run with `--record`,
   variant eco2: setup +7.0 ps SS, hold +1.4 ps FF), the same figures as
-  the sixth pass's;
+  the sixth pass's; whole run again in the ninth pass after the assertion
+  change: **SIGNOFF PASS**, 29 checks (record among them);
 * lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, variant eco:
   setup +8.3 ps SS, hold +6.2 ps FF). Rebuilt, its database before the ECO
   gave run r4's figures exactly (setup -3.9 ps, hold -0.03 ps), and the
   scripted ECO (`make cde_lane-eco`: 8 ps of setup and 6 ps of hold margin,
-  every net routed afresh from the guides) the same 28 cell changes;
-* top: **routed with no violation** in the eighth pass
-  (`runs/eighth-pass.rst`), not signed off. Three plan changes got it
-  there: the dispatcher's loop flops (slot flags, their registered
-  reductions, the dispatch valid and thread registers) are held beside the
-  head logic, which took setup after the tree's repair from -139.9 ps (run
-  n) to +1.1 ps (run p, commit 1667a6d); the sensor's origin lies on a 2.16
-  um grid, so that its M4 pins meet the top's tracks (run p ended detailed
-  routing with 59 markers, all at those pins; commit 43ac6af); and the M5
-  straps stop 0.8 um, not 2 um, short of a partition pin, so that the rows
-  beside the partitions keep their rail vias (VDD drop 6.62% in run p,
-  2.01% in run r; commit 704f702). Run r routed to 0 violations in 64
-  minutes with CUGR overflow 37, and the scripted ECO (`make cde_top-eco`)
-  routed its 534 changed cells to 0 violations. The figures of the whole
-  run on the ECO database are in the table below. Open at the top: the
-  pass-through spans' slew (190 um of M7 with no repeater, 300 to 950 ps
-  at SS against 320), setup on the counters' carry after the ECO, port
-  skew, the VDD drop in the north strip, the sensor's supply routes (an M8
-  strap drawn with swapped corners, a 12 um VDDA M9 strap over M9's 2 um
-  maximum width and VDDA M9 touching VDD and VSS; fixed in the plan in
-  commits 92992dc, 69f37ab and ed893f0, not yet rerun to routing), and a
-  gate-level bench failure from one random start; see the table and
-  `signoff/pending`. CI (`.ci/run` on a clean clone of 0e1bc9f with an
-  empty HOME): 13 passed, 0 failed.
+  every net routed afresh from the guides) the same 28 cell changes; whole
+  run again in the ninth pass after the assertion change: **SIGNOFF PASS**,
+  29 checks;
+* top: **routed with no violation**, not signed off. The eighth pass
+  (`runs/eighth-pass.rst`) routed it: the dispatcher's loop flops held
+  beside the head logic (setup after the tree's repair from -139.9 ps to
+  +1.1 ps, commit 1667a6d), the sensor's origin on a 2.16 um grid so that
+  its M4 pins meet the top's tracks (43ac6af), and the M5 straps stopped
+  0.8 um short of a partition pin so that the rows beside the partitions
+  keep their rail vias (VDD drop 6.62% to 2.01%, 704f702). The ninth pass
+  (`runs/ninth-pass.rst`) found why the scripted ECO had read 80 ps better
+  than sign-off: it read the database's SDC, whose port-budget reference
+  register had come to arrive 80 ps after the clock's mean on the routed
+  tree, and it split a slow clock leaf on the routed top and timed the new
+  nets by estimates. The ECO now reads the committed SDC after the
+  parasitics (2e05051), the tree stage splits slow leaves before its hold
+  repair (5449551), and the ECO takes out the last clock-balance pad before
+  a late port register's leaf (bdd6765). On run t's ECO database setup met
+  at every corner (+4.9 ps SS; -81.9 ps in run r), the clocks check passed
+  (port skew mended) and hold missed by 2.9 ps at FF on 20 port registers;
+  the ECO's hold margin is now 10 ps (01671e7). The sensor's supply routes
+  were fixed (VDDA drop 4.87% to 0.71%), and the grid's M9 supply pins are
+  now cut at the sensor's bump column (ef86ece), where they crossed the
+  VDDA straps (2 M9 shorts in run t). The gate-level bench failed from one
+  random start because the assertions armed on a false reset made of the
+  reset registers' random first values; they now wait for four reset
+  cycles (9f09455; lane and node store whole runs passed again with it).
+  RUN_U_SUMMARY
+  Open at the top: the pass-through spans' slew (190 um of M7 read 39
+  ohm/um in extraction, so the wire alone gives about 370 ps against 320),
+  the VDD drop in the north strip (2.02%) and VSS at the sensor (1.51%),
+  flat timing on the pose wires to lanes 2 and 3, the top's cell count and
+  CUGR overflow; see the table and `signoff/pending`. CI (`.ci/run` on a
+  clean clone of 3f1955b with an empty HOME): 13 passed, 0 failed.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
 `runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
-`runs/seventh-pass.rst` and `runs/eighth-pass.rst`.
+`runs/seventh-pass.rst`, `runs/eighth-pass.rst` and `runs/ninth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
