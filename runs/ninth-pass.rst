@@ -242,7 +242,15 @@ Sign-off of run u's ECO database (``signoff run signoff/cde_top.toml -j 10
   exceptions, corners, parasitics, size and lock pass;
 * ir: VDD 2.02% in the north strip, VSS 1.51% at the sensor, VDDA 0.71%;
 * electrical: 582 pins over the slew limit at SS (the spans);
-* DRC_U_LINE
+* drc (42 minutes, 374 of 1,870 windows): M8.L.1 (56) and M9.L.1 (44), at
+  the same places as in run t, so not the pins. Cause: the sensor script
+  steps its M8-to-M9 via arrays 0.228 um from each strap's low edge and
+  keeps only the via's centre below the high edge, so the last via's 40 nm
+  enclosure stood up to 16 nm past the 1.6 um strap on both layers. Fixed
+  in the plan (the via keeps 60 nm inside; commit below); the grid stage
+  run alone (variant gridcheck) gives 540 VDDA VIA89 cuts, none outside an
+  M8 or M9 strap, where run u's grid had 105 of 735 outside (a throw-away
+  probe script). Not rerun to routing or DRC in this pass.
 
 The north strip's VDD drop: the strip (y = 540 to 543.8 um) holds the
 552 ``fabric_in`` port buffers and has one M6 pair; in the pass band the M7

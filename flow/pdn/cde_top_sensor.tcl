@@ -113,7 +113,12 @@ foreach offset [list -$m9_pitch 0 $m9_pitch] {
   odb::dbSBox_create $vdda [$tech findLayer M9] $x1 $m9_y1 $x2 $m9_y2 STRIPE
   lappend m9_straps [list $x1 $x2]
 }
+# M8-to-M9 vias every 0.228 um, each with its 40 nm enclosure inside the
+# strap on both layers: with the centre only kept below the strap's high
+# edge, the last via stood up to 16 nm past it, a sliver under M8's and M9's
+# 40 nm minimum length (100 markers, M8.L.1 and M9.L.1, in run u)
 set via_cut [expr {round(0.228 * $dbu)}]
+set via_keep [expr {round(0.06 * $dbu)}]
 set vdda_straps 0
 for {set y [expr {$py1 + $strap_width / 2}]} {$y + $strap_width / 2 <= $py2} {incr y [expr {2 * $strap_width}]} {
   set y1 [expr {$y - $strap_width / 2}]
@@ -121,8 +126,8 @@ for {set y [expr {$py1 + $strap_width / 2}]} {$y + $strap_width / 2 <= $py2} {in
   m8_strap $vdda $cx [expr {min($m9_x1, $px1)}] $y1 [expr {$cx + $reach}] $y2
   foreach m9 $m9_straps {
     lassign $m9 sx1 sx2
-    for {set x [expr {$sx1 + $via_cut}]} {$x < $sx2} {incr x $via_cut} {
-      for {set via_y [expr {$y1 + $via_cut}]} {$via_y < $y2} {incr via_y $via_cut} {
+    for {set x [expr {$sx1 + $via_cut}]} {$x + $via_keep <= $sx2} {incr x $via_cut} {
+      for {set via_y [expr {$y1 + $via_cut}]} {$via_y + $via_keep <= $y2} {incr via_y $via_cut} {
         odb::dbSBox_create $vdda [$tech findVia VIA89] $x $via_y STRIPE
       }
     }
