@@ -376,7 +376,7 @@ setting is absent from it.
      - 954 or 955 a chain, 3,818 in all (node store variant eco2)
    * - ``scan_in[39:36]`` (top)
      - 966 and 966 (``core_clk``), 172 (``axi_clk``), 1,104
-       (``fabric_clk``) in run r (eighth pass)
+       (``fabric_clk``) in runs r to u (eighth and ninth passes)
 
 Partition budgets
 -----------------
@@ -610,27 +610,29 @@ result that depends on them is an estimate:
 What was run
 ------------
 
-The top of this floorplan was routed with no violation in the eighth pass
-(run r, ``runs/eighth-pass.rst``) and put through its scripted ECO
+The top of this floorplan was routed with no violation in the ninth pass
+(run u, ``runs/ninth-pass.rst``) and put through its scripted ECO
 (``make cde_top-eco``), whose incremental routing also ended with no
-violation. It is not signed off: the whole-run checks of that database
-(every check but ``drc`` and ``mutants``; ``runs/eighth-pass-top-signoff.txt``)
-leave setup -81.9 ps at SS and hold -52.8 ps at FF, port skew 80.0 ps,
-582 pins over the slew limit (the pass-through's 190 um M7 spans), VDD drop
-2.01% and VDDA 4.87%, three M8 supply shorts at the sensor's straps (a
-swapped-argument error in the grid script, fixed in commit 92992dc and not
-yet taken to routing) and a gate-level bench failure from one random start.
-Flat timing of that database with the partitions' final databases
-(``runs/eighth-pass-flat-timing.txt``) meets every path across a partition
-boundary in both modes at both corners. Both partitions are SIGNOFF PASS in
-whole runs of their final databases: the node store after the second round
-of its scripted ECO (variant eco2), the lane after its scripted ECO (variant
-eco), both rebuilt in the seventh pass. Each level's timing views were
-written from its final database, one corner a session (``make
-LEVEL-views``), and ``make handoff`` was run on the three levels in the
-eighth pass; the top's entries are of the database above. The positions in
-this document are those of the plan that ``flow/floorplan/outline.py``
-writes, and the pin spans are worked out from ``flow/floorplan/place.py``.
+violation. It is not signed off: the whole sign-off run of that database
+(``runs/ninth-pass-top-signoff-u.txt``) passes 23 checks, routing, lvs,
+clocks and gatesim among them, and leaves hold -0.04 ps at FF on one port
+register (setup met at every corner), 582 pins over the slew limit (the
+pass-through's 190 um M7 spans), VDD drop 2.02% in the north strip and VSS
+1.51% at the sensor, and 100 drc markers at the sensor's VDDA via arrays
+(fixed in commit 08ee587 and not yet taken to routing). Flat timing of that
+database with the partitions' final databases
+(``runs/ninth-pass-flat-timing.txt``) misses setup by 42.0 ps at SS on the
+dispatcher's pose registers to lane 3 (16.5 ps to lane 2) and hold by 5.9
+ps at FF on the node store's returns to lane 2. Both partitions are SIGNOFF
+PASS in whole runs of their final databases, run again in the ninth pass
+after the assertion change: the node store after the second round of its
+scripted ECO (variant eco2), the lane after its scripted ECO (variant eco),
+both rebuilt in the seventh pass. Each level's timing views were written
+from its final database, one corner a session (``make LEVEL-views``), and
+``make handoff`` was run on the three levels in the ninth pass; the top's
+entries are of the database above. The positions in this document are
+those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
+spans are worked out from ``flow/floorplan/place.py``.
 
 The sensor's views were regenerated from ``generate_views.py`` and equal the
 committed files. OpenSTA read each of the three Liberty views and timed a

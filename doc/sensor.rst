@@ -54,13 +54,16 @@ VDDA IR drop
 
    The routes (``flow/pdn/cde_top_sensor.tcl``): ``VDDA`` comes from the
    two bump sites of the bump column over the sensor nearest to it, 40 um
-   apart, through a 12 um wide M9 strap under them, which is the block's
-   ``VDDA`` pin, and five 1.6 um M8 straps west of it to a grid of the
+   apart, through three 1.6 um M9 straps at a 4 um pitch under them (M9 is
+   at most 2 um wide), which are the block's ``VDDA`` pin, and five 1.6 um
+   M8 straps west of it to a grid of the
    pin's own: an M7 strap along the M5 pin and M6 stubs across it every
    0.64 um, with two cuts or more at every crossing. ``VDD`` and ``VSS`` are
-   cut from that bump column on M8 and M9. ``VSS`` has the same local grid on
-   its pin and two M8 straps east onto the mesh's ``VSS`` M8 straps that the
-   keep-out window cut. In the previous floorplan, with one M8 strap for
+   cut from that bump column on M8 and M9, their M9 pins too. ``VSS`` has the
+   same local grid on its pin and one M8 strap east onto the mesh's ``VSS``
+   M8 strap that the keep-out window cut; the VDDA column takes one of the
+   two ``VSS`` bump sites nearest the sensor, so its ground comes from bumps
+   40 um away. In the previous floorplan, with one M8 strap for
    each pin and no local grid, the whole run of commit fcc8ee7 read 9.29% on
    ``VDDA`` and 10.24% on ``VSS`` at the sensor.
 
@@ -72,15 +75,17 @@ VDDA IR drop
         - Result
       * - static IR drop on ``VDDA``
         - 1.4%
-        - 4.87% (34.1 mV), ir check on the top's ECO database of run r
-          (eighth pass); that grid drew the sensor's M8 straps with swapped
-          corners (fixed in commit 92992dc, not rerun), so the figure is not
-          of the routes described above
+        - 0.71% (4.98 mV), ir check of the whole sign-off run on the top's
+          ECO database of run u (ninth pass; 4.87% in run r, whose grid drew
+          the M8 straps with swapped corners)
+      * - static IR drop on ``VSS`` at the sensor
+        - 1.4%
+        - 1.51% (10.6 mV), the same run: over the limit
       * - static IR drop on ``VDD``, top and partition together
         - 2%
-        - 2.265% with the lane, 2.280% with the node store (top 2.012%,
-          run r's ECO database; ``make targets``, eighth pass): over the
-          limit
+        - 2.278% with the lane, 2.292% with the node store (top 2.024% in
+          the north strip, run u's ECO database; ``make targets``, ninth
+          pass): over the limit
 
 Keep-out
    No cells or rows lie within 4 um of the sensor, and within 2 um of it no
@@ -94,21 +99,20 @@ Keep-out
       * - no cells within 4 um
         - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - 0 signal shapes off the sensor's own pin routes (20,422 routed
+        - 0 signal shapes off the sensor's own pin routes (20,547 routed
           nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
         - 21.99 um (pass)
 
-   From ``make targets`` on the top's ECO database of run r (eighth pass,
-   ``runs/eighth-pass-targets.txt``).
+   From ``make targets`` on the top's ECO database of run u (ninth pass,
+   ``runs/ninth-pass-targets.txt``).
 
 
 What was run
-   The top of run r (eighth pass) was routed with no violation and put
-   through its scripted ECO; the figures above come from that database,
-   which is not signed off (``runs/eighth-pass.rst``). Its grid drew the
-   sensor's M8 supply straps with swapped corners, which the routing check
-   reports as three M8 shorts between VDDA, VDD and VSS; the fix (commit
-   92992dc) has not been taken to routing, so the VDDA figure is not of the
-   routes described here. Shift-mode slack at the sensor's pins was not
-   read.
+   The pin slacks above are of run r's ECO database (eighth pass); the
+   supply drops and keep-outs are of run u's (ninth pass), the top's final
+   database, routed with no violation and put through its scripted ECO, not
+   signed off (``runs/ninth-pass.rst``). Its routing and lvs checks pass;
+   its drc check finds 100 markers at the ``VDDA`` M8-to-M9 via arrays,
+   fixed in the plan (commit 08ee587) and not rerun. Shift-mode slack at
+   the sensor's pins was not read, nor the pin slacks on run u.

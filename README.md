@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![the top of run r after detailed routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
+![the top of run t after its ECO's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -65,7 +65,13 @@ checkout on a new machine:
   random start because the assertions armed on a false reset made of the
   reset registers' random first values; they now wait for four reset
   cycles (9f09455; lane and node store whole runs passed again with it).
-  RUN_U_SUMMARY
+  Run u (that plan, routed to 0 violations with CUGR overflow 34, and its
+  ECO) is the top's final database: the whole sign-off run passes 23
+  checks, routing, lvs and clocks among them; setup is met at every corner
+  and hold misses by 0.04 ps at FF on one port register; drc finds 100
+  markers at the sensor's VDDA via arrays, whose last vias stood past the
+  straps' edges (fixed in the plan at 08ee587 and checked at the grid
+  stage alone, not rerun).
   Open at the top: the pass-through spans' slew (190 um of M7 read 39
   ohm/um in extraction, so the wire alone gives about 370 ps against 320),
   the VDD drop in the north strip (2.02%) and VSS at the sensor (1.51%),
@@ -85,29 +91,29 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
-| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +7.0 ps SS, hold +1.4 ps FF | rebuilt at 00ae64f, variant eco2, `signoff run signoff/cde_node_store.toml --record` (seventh pass; edda85c before) | closed |
-| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks: setup +8.3 ps SS, hold +6.2 ps FF | rebuilt at 00ae64f, variant eco, `signoff run signoff/cde_lane.toml --record` (seventh pass; a82a6f8 before) | closed |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); gatesim and record fail; routing, lvs, ir, slack, clocks and electrical open; drc, run on its own, open with 31 markers, all in the sensor's supply routes; mutants not in the run (passed on the same RTL in CI) | 92992dc build of run r, variant eco, `signoff run signoff/cde_top.toml --only` all but drc and mutants, and `--only drc` (eighth pass) | open |
-| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 37 (run r; 45 run q, 92 run p); detailed routing **0 violations** (run r in 64 min, run q in 52 min; the ECO's incremental routing 0 too) | 704f702, runs p to r of `runs/eighth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing closed, but the routing check finds 3 supply shorts on M8 from the sensor's straps (fixed in 92992dc, not rerun) |
-| Top setup and hold | met, both modes, SS and FF | after the tree's repair +1.1 ps (run p, dispatch loop held beside the head logic) against -139.9 ps (run n); routed, before the ECO: setup -1.9 ps, hold -89.1 ps SS / -82.8 ps FF (run r); after the ECO: setup -81.9 ps at SS (9 endpoints, counter carry), hold -9.1 ps SS / -52.8 ps FF (123 endpoints, tree_data port registers) | 1667a6d run p; run r and its ECO, `runs/eighth-pass.rst` | open |
+| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml` at 9f09455 (ninth pass, after the assertion change) | closed |
+| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml` at 9f09455 (ninth pass, after the assertion change) | closed |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (among them routing, lvs, clocks, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open: slack (hold -0.04 ps at FF on one port register), ir, electrical, drc (100 markers at the sensor's VDDA via arrays, fixed in the plan at 08ee587, not rerun) | run u (plan at ef86ece, ECO at 01671e7), ECO database, `signoff run signoff/cde_top.toml -j 10 --record` at 3f1955b (`runs/ninth-pass-top-signoff-u.txt`) | open |
+| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 34 (run u; 37 run r, 92 run p); detailed routing **0 violations** (run u in 29 minutes at 12 threads, run t the same; the ECO's incremental routing 0 too); the routing check passes (no short) | runs t and u, `runs/ninth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
+| Top setup and hold | met, both modes, SS and FF | routed, before the ECO: setup -22.4 ps, hold -33.1 ps SS / -56.1 ps FF (run u as run t); after the ECO: setup met at every corner in both modes (+4.7 ps SS), hold met at SS and TT, **-0.04 ps at FF** on one endpoint (`tree_data[166]`); run r's ECO had given setup -81.9 ps | run u and its ECO (hold margin 10 ps, 01671e7), `runs/ninth-pass.rst` | open (0.04 ps) |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
-| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run r's ECO database (`runs/eighth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | flat timing (`make flat-timing`, ECO database of run r): func setup -81.9 ps at SS, hold +2.1 ps at SS and -36.4 ps at FF; shift setup met, hold -36.4 ps at FF; every cross-partition path meets; port skew 80.0 ps at SS on 24 of 447 port registers (limit 50); partition register means 4.2 to 62.8 ps after the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: 3 setup misses up to 20.1 ps and 1 hold miss of 3.7 ps (`scripts/lane_budgets.sh`) | eighth pass, `runs/eighth-pass-*.txt` | open |
+| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run u's ECO database (`runs/ninth-pass-targets.txt`) | closed |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check passes (port skew within 50 ps; 80.0 ps in run r); flat timing (`make flat-timing`, ECO database of run u): func setup -42.0 ps at SS (pose registers to lane 3), hold +14.9 ps SS, -5.9 ps FF (node store to lane 2 returns); shift setup met, hold -5.9 ps FF; lane budgets and clock arrivals last measured on run r (eighth pass), not rerun | ninth pass, `runs/ninth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um | `make targets` on run r's ECO database (`runs/eighth-pass-targets.txt`) | closed |
-| SLVT share | at most 35% | lane 16.4% (ECO database, a82a6f8), node store 0%, top 8.7% (third pass) | `scripts/targets` | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.01% (north strip port buffers; 6.62% in run p before the strap fix), VSS within 1.4%, VDDA 4.87% at the sensor (on the swapped-strap grid, fixed in 92992dc, not rerun); VDD with the partition 2.26% (lane) | run r, ECO database, ir check of the eighth pass | open |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um | `make targets` on run u's ECO database (`runs/ninth-pass-targets.txt`) | closed |
+| SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.5% (final databases; top run u) | `make targets` (`runs/ninth-pass-targets.txt`) | closed |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.02% (north strip), VSS 1.51% at the sensor, VDDA **0.71%** (4.87% in run r); with the partition VDD 2.28% (lane), 2.29% (node store) | run u, ECO database, ir check and `make targets` (`runs/ninth-pass-targets.txt`) | VDDA closed; VDD and VSS open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 | Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes; the top's from run r's ECO database, which is not signed off | `make handoff` at 2bc412e (eighth pass) | closed for the views; release 1.0 not declared |
 
-The picture above is the top of run r after detailed routing (commit
-704f702, drawn by `ROUTED=1 scripts/placement_png.sh` from its base
-database); `runs/cde_top-placed.png` is the seventh pass's run k after the
-clock tree.
+The picture above is the top of run t after its scripted ECO (ninth pass,
+drawn by `ROUTED=1 scripts/placement_png.sh` from its ECO database; run u
+differs only in the supply pins at the sensor); `runs/cde_top-placed.png`
+is the seventh pass's run k after the clock tree.
 
 ## Cell counts
 
@@ -123,8 +129,8 @@ from 7,669 to 2,495.
 | Level | Sheet | Synthesized | After routing |
 |---|---|---|---|
 | lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, a82a6f8) |
-| node store | 20,000 | 20,645 (this pass) | 28,922 (third pass, fcc8ee7) |
-| top, own logic | 12,000 | 10,899 (run r, eighth pass) | 18,340 (run r's ECO database; ratio 1.53 against 1.50 allowed) |
+| node store | 20,000 | 20,637 (sign-off's count, ninth pass) | 29,151 (eco2 database, `make targets`, ninth pass) |
+| top, own logic | 12,000 | 10,899 (runs t and u, ninth pass; sign-off's count) | 18,465 (run u's ECO database; ratio 1.54 against 1.50 allowed) |
 
 Synthesized counts are the flow's synthesis statistics (`make LEVEL-synth`)
 or signoff's `synth_cells` (`runs/signoff.csv`), and after-routing counts
@@ -132,8 +138,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 30 minutes on a clean clone of
-commit 00ae64f with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took 28 minutes on a clean clone of
+commit 3f1955b with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
