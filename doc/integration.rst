@@ -391,16 +391,19 @@ clock balancing pads each partition's branch until that mean lies within
 budgets assume it does. The timing views carry the partition's own clock
 insertion from its ``core_clk`` pin, with no source latency.
 
-Measured on the routed top (run r's ECO database, eighth pass;
-``scripts/lane_budgets.sh``, tables in ``runs/eighth-pass-lane-budgets.txt``),
+Measured on the routed top (run u's ECO database, ninth pass;
+``scripts/lane_budgets.sh``, tables in ``runs/ninth-pass-lane-budgets.txt``),
 for each of the four lane placements, mirrored and not: at SS the outside
-delay of every group is within 650 ps but for ``disp_pose[5]`` into lanes 2
-(656.0 ps) and 3 (670.1 ps) and ``rst_n`` into lane 3 (651.1 ps); at FF the
-hold outside delay is at least 0 but for ``ret_data[61]`` into lane 2 (-3.7
-ps). The scan ports show no constrained path in ``func``, where the scan
-enable is held off, and the script fails them; they are timed in ``shift``
-only, which it was not run for. So the one budget set does not yet hold at
-four ports of the routed top.
+delay of every group is within 650 ps but for ``disp_pose`` into lanes 2
+(687.5 ps) and 3 (714.7 ps) and ``stall`` into lanes 2 (694.8 ps) and 3
+(722.6 ps); at FF the hold outside delay is at least 0 but for ``ret_data[61]``
+(-14.9 ps) and ``req_credit`` (-9.5 ps) into lane 2. In run r (eighth pass)
+the misses were ``disp_pose[5]`` into lanes 2 and 3 (656.0 and 670.1 ps),
+``rst_n`` into lane 3 and ``ret_data[61]`` into lane 2 (-3.7 ps). The scan
+ports show no constrained path in ``func``, where the scan enable is held
+off, and the script fails them; they are timed in ``shift`` only, which it
+was not run for. So the one budget set does not yet hold at the control
+wires into lanes 2 and 3 of the routed top.
 
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
 10 fF load, both left out of the timing views. Every minimum delay is 0. In

@@ -267,3 +267,19 @@ func setup -42.0 ps at SS (the pose registers to lane 3, as in run t),
 hold +14.9 ps at SS and -5.9 ps at FF on 20 paths from the node store's
 crossbar to lane 2's return registers; shift setup met, hold -5.9 ps at
 FF.
+
+Lane budgets and clock arrivals on run u
+----------------------------------------
+
+``scripts/lane_budgets.sh`` (``runs/ninth-pass-lane-budgets.txt``): at SS
+``disp_pose`` reaches lanes 2 and 3 at 687.5 and 714.7 ps of outside delay
+and ``stall`` at 694.8 and 722.6 ps, against 650 ps; every other group is
+within its budget in all four placements. At FF ``ret_data[61]`` and
+``req_credit`` into lane 2 miss hold by 14.9 and 9.5 ps. The control wires
+into the south lanes cross lane 0 or 1 on M7 between the control anchors
+(see the flat timing above).
+
+``scripts/clock_arrivals.sh`` (``runs/ninth-pass-clock-arrivals.txt``): the
+top's own ``core_clk`` registers' mean arrival is 555.1 ps at SS and 357.5
+ps at FF; the partitions' register means lie 6.8 to 64.1 ps after it at SS
+and -21.0 to 49.5 ps from it at FF.

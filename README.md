@@ -98,7 +98,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Top setup and hold | met, both modes, SS and FF | routed, before the ECO: setup -22.4 ps, hold -33.1 ps SS / -56.1 ps FF (run u as run t); after the ECO: setup met at every corner in both modes (+4.7 ps SS), hold met at SS and TT, **-0.04 ps at FF** on one endpoint (`tree_data[166]`); run r's ECO had given setup -81.9 ps | run u and its ECO (hold margin 10 ps, 01671e7), `runs/ninth-pass.rst` | open (0.04 ps) |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run u's ECO database (`runs/ninth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check passes (port skew within 50 ps; 80.0 ps in run r); flat timing (`make flat-timing`, ECO database of run u): func setup -42.0 ps at SS (pose registers to lane 3), hold +14.9 ps SS, -5.9 ps FF (node store to lane 2 returns); shift setup met, hold -5.9 ps FF; lane budgets and clock arrivals last measured on run r (eighth pass), not rerun | ninth pass, `runs/ninth-pass-*.txt` | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check passes (port skew within 50 ps; 80.0 ps in run r); flat timing (`make flat-timing`, ECO database of run u): func setup -42.0 ps at SS (pose registers to lane 3), hold +14.9 ps SS, -5.9 ps FF (node store to lane 2 returns); shift setup met, hold -5.9 ps FF; partition register means 6.8 to 64.1 ps after the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: setup misses on `disp_pose` and `stall` into lanes 2 and 3 (up to 722.6 ps against 650), hold misses of 14.9 and 9.5 ps into lane 2 (`scripts/lane_budgets.sh`) | ninth pass, `runs/ninth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
