@@ -275,9 +275,10 @@ Lane budgets and clock arrivals on run u
 ``disp_pose`` reaches lanes 2 and 3 at 687.5 and 714.7 ps of outside delay
 and ``stall`` at 694.8 and 722.6 ps, against 650 ps; every other group is
 within its budget in all four placements. At FF ``ret_data[61]`` and
-``req_credit`` into lane 2 miss hold by 14.9 and 9.5 ps. The control wires
-into the south lanes cross lane 0 or 1 on M7 between the control anchors
-(see the flat timing above).
+``req_credit`` into lane 2 miss hold by 14.9 and 9.5 ps. On the worst pose
+path the wire between two control anchors takes 194 ps at 586 ps of slew,
+and a repair buffer drives the pins of lanes 2 and 3 (see the flat timing
+above); the path was read, its fix not tried.
 
 ``scripts/clock_arrivals.sh`` (``runs/ninth-pass-clock-arrivals.txt``): the
 top's own ``core_clk`` registers' mean arrival is 555.1 ps at SS and 357.5
