@@ -222,7 +222,8 @@ and bump column (commit ef86ece; the grid stage reported 2 pins cut at
 each, and no VDD or VSS pin box in the column after it), from the floorplan
 on, at 6 threads to global routing and 12 for detailed routing. The figures
 up to routing repeat run t's: the tree stage's split of the same leaf, 153
-hold cells, CUGR overflow 34, detailed routing to **0** violations. Sign-off
+hold cells, CUGR overflow 34, detailed routing to **0** violations (37
+minutes, 19.7 GB, beside a sign-off run). Sign-off
 before the ECO (``--only parasitics,slack,clocks,electrical,ir``) read run
 t's slack, clock and slew figures to the picosecond, and VDD 2.03%.
 

@@ -94,7 +94,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml` at 9f09455 (ninth pass, after the assertion change) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml` at 9f09455 (ninth pass, after the assertion change) | closed |
 | Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (among them routing, lvs, clocks, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open: slack (hold -0.04 ps at FF on one port register), ir, electrical, drc (100 markers at the sensor's VDDA via arrays, fixed in the plan at 08ee587, not rerun) | run u (plan at ef86ece, ECO at 01671e7), ECO database, `signoff run signoff/cde_top.toml -j 10 --record` at 3f1955b (`runs/ninth-pass-top-signoff-u.txt`) | open |
-| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 34 (run u; 37 run r, 92 run p); detailed routing **0 violations** (run u in 29 minutes at 12 threads, run t the same; the ECO's incremental routing 0 too); the routing check passes (no short) | runs t and u, `runs/ninth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
+| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 34 (run u; 37 run r, 92 run p); detailed routing **0 violations** (run u in 37 minutes at 12 threads beside other runs, run t in 29; the ECO's incremental routing 0 too); the routing check passes (no short) | runs t and u, `runs/ninth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
 | Top setup and hold | met, both modes, SS and FF | routed, before the ECO: setup -22.4 ps, hold -33.1 ps SS / -56.1 ps FF (run u as run t); after the ECO: setup met at every corner in both modes (+4.7 ps SS), hold met at SS and TT, **-0.04 ps at FF** on one endpoint (`tree_data[166]`); run r's ECO had given setup -81.9 ps | run u and its ECO (hold margin 10 ps, 01671e7), `runs/ninth-pass.rst` | open (0.04 ps) |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run u's ECO database (`runs/ninth-pass-targets.txt`) | closed |
