@@ -285,3 +285,25 @@ above); the path was read, its fix not tried.
 top's own ``core_clk`` registers' mean arrival is 555.1 ps at SS and 357.5
 ps at FF; the partitions' register means lie 6.8 to 64.1 ps after it at SS
 and -21.0 to 49.5 ps from it at FF.
+
+Hand-off
+--------
+
+``make handoff`` at commit 061a09a (clean tree) wrote the views of the three
+levels from their final databases (node store eco2, lane eco, top eco of run
+u), each corner's timing view in a session of its own::
+
+    PASS handoff manifest: 35 files, commit 061a09a (clean), build/handoff/manifest.json
+
+Not done in this pass
+---------------------
+
+* a rerun of the top with the sensor's via fix (commit 08ee587), which the
+  drc figure waits for;
+* the last 0.04 ps of hold at FF (the ECO's reading of port hold in flow
+  mode);
+* the pass-through spans' slew (larger span drivers in the free rows, and
+  the spans that leave the band), the north strip's VDD drop, the sensor's
+  VSS drop, the pose and stall wires into lanes 2 and 3, the top's cell
+  count;
+* the sensor pins' slacks on run u, release 1.0.

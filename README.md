@@ -108,7 +108,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.5% (final databases; top run u) | `make targets` (`runs/ninth-pass-targets.txt`) | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.02% (north strip), VSS 1.51% at the sensor, VDDA **0.71%** (4.87% in run r); with the partition VDD 2.28% (lane), 2.29% (node store) | run u, ECO database, ir check and `make targets` (`runs/ninth-pass-targets.txt`) | VDDA closed; VDD and VSS open |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
-| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes; the top's from run r's ECO database, which is not signed off | `make handoff` at 2bc412e (eighth pass) | closed for the views; release 1.0 not declared |
+| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes; the top's from run u's ECO database, which is not signed off | `make handoff` at 061a09a, clean tree (ninth pass) | closed for the views; release 1.0 not declared |
 
 The picture above is the top of run t after its scripted ECO (ninth pass,
 drawn by `ROUTED=1 scripts/placement_png.sh` from its ECO database; run u
