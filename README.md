@@ -22,8 +22,9 @@ Runs that decided something are recorded in `runs/`.
 
 **Not signed off.** RTL freeze was declared at commit c13b3c3; the RTL
 changes after it (scan port gating at the top, packed arrays in the lane,
-the dispatcher's registered slot-flag reductions) name their reasons in
-their commit.
+the dispatcher's registered slot-flag reductions, and in the ninth pass the
+assertions' reset gate, which synthesis does not read) name their reasons
+in their commit.
 
 The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
 um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
