@@ -78,7 +78,7 @@ checkout on a new machine:
   the VDD drop in the north strip (2.02%) and VSS at the sensor (1.51%),
   flat timing on the pose wires to lanes 2 and 3, the top's cell count and
   CUGR overflow; see the table and `signoff/pending`. CI (`.ci/run` on a
-  clean clone of 3f1955b with an empty HOME): 13 passed, 0 failed.
+  clean clone of bae9b9f with an empty HOME): 13 passed, 0 failed.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
@@ -140,7 +140,7 @@ those of `scripts/targets` (macros aside).
 ## CI
 
 `.ci/run` calls `make test`, which took 28 minutes on a clean clone of
-commit 3f1955b with an empty HOME (13 passed, 0 failed; the lock check is
+commit bae9b9f with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
