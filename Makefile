@@ -43,11 +43,13 @@ cde_lane_ECO_ARGS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=all
 # reached 2 of its 3 pins). Port registers more than 35 ps after the mean
 # (flow mode, whose mean counts the AXI registers too, about 10 ps later
 # than sign-off's) lose the last pad before their leaf. The hold margin is
-# 10 ps: with 6, sign-off read hold -2.9 ps at FF on 20 job_data port
+# 13 ps: with 6, sign-off read hold -2.9 ps at FF on 20 job_data port
 # registers that the ECO had read met (run t), since the flow mode's later
 # mean moves the port budgets' reference later by about that much; a trial
 # at 15 changed 1,167 cells against 425 and still read -12.2 ps itself.
-cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 \
+# With 10, sign-off read -0.04 ps at FF on one tree_data register (run u of
+# the ninth pass); 13 leaves 3 ps over the measured offset.
+cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 
 cde_node_store_OUTLINE_STATS := cde_node_store cde_lane
@@ -208,6 +210,11 @@ flat-timing:
 
 flat-timing-test:
 	FLAT_THREADS=$(NUM_CORES) bash scripts/flat_timing.sh test
+
+# the sensor pins' worst slacks for the sensor note, from the top's sign-off run
+.PHONY: sensor-slack
+sensor-slack:
+	SENSOR_THREADS=$(NUM_CORES) bash scripts/sensor_slack.sh
 
 own-checks:
 	@status=0; \

@@ -79,6 +79,9 @@ M7_WIDTH = 0.544
 M7_SPACING_PITCH = 1.024
 M7_CLEARANCE = 0.05
 BAND_STRAP_STEP = 2
+# how far the strip stubs reach down over lanes 0 and 1: one M8 pitch, so that
+# each stub meets a VDD and a VSS M8 stripe of the top's grid
+STRIP_STUB_DEPTH = 8.0
 TAP_AREA = 0.108 * ROW
 TAP_DISTANCE = 25.0
 
@@ -318,6 +321,20 @@ def top_floorplan(lane, node_store, top_areas):
                             round(pair(k) + M7_SPACING_PITCH + M7_WIDTH / 2 + M7_CLEARANCE, 4)])
         k -= BAND_STRAP_STEP
     band_straps.reverse()
+    # The pairs between the kept ones stay as stubs over the north strip
+    # and the top 8 um of lanes 0 and 1, from the M8 stripes there to the
+    # strip's M6 pair: the strip's rows (the fabric_in port buffers) hung
+    # on the kept pairs 17.28 um apart, and the VDD drop reached 2.02%
+    # midway between two of them (x = 281.5 um, run u of the ninth pass).
+    # The fabric_in pins and their buffers keep clear of the stubs as of
+    # the pairs; the flop columns below do not meet them.
+    strip_straps = []
+    k = east_k - BAND_STRAP_STEP // 2
+    while pair(k) - M7_WIDTH / 2 > band[0]:
+        strip_straps.append([round(pair(k) - M7_WIDTH / 2 - M7_CLEARANCE, 4),
+                             round(pair(k) + M7_SPACING_PITCH + M7_WIDTH / 2 + M7_CLEARANCE, 4)])
+        k -= BAND_STRAP_STEP
+    strip_straps.reverse()
     regions = {
         "top_logic": [TOP_MARGIN, y0, store_x, y0 + store_h],
         "east_logic": [store_x + store_w, y0, width - TOP_MARGIN, y0 + store_h],
@@ -342,6 +359,8 @@ def top_floorplan(lane, node_store, top_areas):
         "fabric_in_band": in_band,
         "fabric_out_band": out_band,
         "band_straps": band_straps,
+        "strip_straps": strip_straps,
+        "strip_stub_depth": STRIP_STUB_DEPTH,
         "plain_channels": ["south_channel", "spine_lower", "spine_upper"],
         "blocks": blocks,
         "sensor": {"origin": sensor, "orient": "R0", "size": list(SENSOR_SIZE), "halo": SENSOR_HALO, "keepout": SENSOR_KEEPOUT},

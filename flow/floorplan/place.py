@@ -605,7 +605,8 @@ def place_top(floor):
     # nor so close west of one that its port buffer, set at the pin's x,
     # would stand under it.
     straps = plan.get("band_straps", [])
-    avoid = [(a - PORT_BUFFER_WIDTH, b) for a, b in straps]
+    # nor over or beside a strip stub (the pairs between, kept over the strip)
+    avoid = [(a - PORT_BUFFER_WIDTH, b) for a, b in straps + plan.get("strip_straps", [])]
     floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M5"], in_band[0], in_band[1], avoid)
     out_band = plan["fabric_out_band"]
     floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], out_band[0], out_band[1])

@@ -30,15 +30,60 @@ if {$store eq "NULL"} {
 }
 set y1 [[$store getBBox] yMax]
 set y2 [[$block getDieArea] yMax]
+set lane_0 [$block findInst u_lane_0]
+if {$lane_0 eq "NULL"} {
+  error "pass band: no u_lane_0"
+}
+set stub_y [expr {[[$lane_0 getBBox] yMax] - round([dict get $plan strip_stub_depth] * $dbu)}]
+# Between the kept pairs, the pairs of the plan's strip_straps stay as stubs
+# from stub_y up to the die's edge (see below); everything else goes.
+set windows {}
+foreach window [dict get $plan band_straps] {
+  lappend windows [list {*}$window $y2]
+}
+foreach window [dict get $plan strip_straps] {
+  lappend windows [list {*}$window $stub_y]
+}
+lappend windows [list $band_x2 $band_x2 $y2]
 set x1 $band_x1
 set kept 0
-foreach window [concat [dict get $plan band_straps] [list [list $band_x2 $band_x2]]] {
-  lassign $window w1 w2
+foreach window [lsort -real -index 0 $windows] {
+  lassign $window w1 w2 top
   if {$w1 > $x1} {
     clear_box {VDD VSS} [list [expr {round($x1 * $dbu)}] $y1 [expr {round($w1 * $dbu)}] $y2] {M7}
   }
+  if {$top < $y2} {
+    clear_box {VDD VSS} [list [expr {round($w1 * $dbu)}] $y1 [expr {round($w2 * $dbu)}] $top] {M7}
+  } else {
+    incr kept
+  }
   set x1 [expr {max($x1, $w2)}]
-  incr kept
 }
 incr kept -1
-puts "pass band: M7 supply straps cleared from x = $band_x1 to $band_x2 um, y = [expr {$y1 / double($dbu)}] to [expr {$y2 / double($dbu)}] um, but for $kept pairs"
+# The pairs between the kept ones stay as stubs from the strip stub depth
+# below the lanes' top edge up to the die's edge (the plan's strip_straps):
+# the north strip's rows hung on the kept pairs alone (VDD 2.02% midway
+# between two, run u of the ninth pass). Each stub keeps its vias to the M8
+# stripes over the lane's top and to the strip's M6 pair.
+set stubs 0
+foreach window [dict get $plan strip_straps] {
+  lassign $window w1 w2
+  set left 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        if {[$sbox xMin] >= round($w1 * $dbu) && [$sbox xMax] <= round($w2 * $dbu) && [$sbox yMax] > $stub_y} {
+          incr left
+        }
+      }
+    }
+  }
+  if {$left < 2} {
+    error "pass band: $left M7 straps left in the strip stub window $window, a VDD and a VSS wanted"
+  }
+  incr stubs
+}
+puts "pass band: M7 supply straps cleared from x = $band_x1 to $band_x2 um, y = [expr {$y1 / double($dbu)}] to [expr {$y2 / double($dbu)}] um, but for $kept pairs and $stubs stubs above y = [expr {$stub_y / double($dbu)}] um"

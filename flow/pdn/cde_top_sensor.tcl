@@ -69,12 +69,15 @@ proc pin_grid {swire box} {
 # with x2 and y1 swapped, every strap was drawn from x1 to y1 and from x2 to
 # y2, a rectangle across lanes 1 and 3 that shorted VDDA to the VDD and VSS
 # M8 straps (run r of the eighth pass)
-proc m8_strap {swire cx x1 y1 x2 y2} {
+# (vias to the pin's M7 strap only where it runs: from via_low to via_high)
+proc m8_strap {swire cx x1 y1 x2 y2 {via_low ""} {via_high ""}} {
   global tech dbu
   odb::dbSBox_create $swire [$tech findLayer M8] $x1 $y1 $x2 $y2 STRIPE
   set cut [expr {round(0.2 * $dbu)}]
   set cut_offset [expr {round(0.12 * $dbu)}]
-  for {set y [expr {$y1 + $cut}]} {$y <= $y2 - $cut} {incr y $cut} {
+  set low [expr {$via_low eq "" ? $y1 + $cut : max($y1 + $cut, $via_low)}]
+  set high [expr {$via_high eq "" ? $y2 - $cut : min($y2 - $cut, $via_high)}]
+  for {set y $low} {$y <= $high} {incr y $cut} {
     foreach dx [list -$cut_offset $cut_offset] {
       odb::dbSBox_create $swire [$tech findVia VIA78] [expr {$cx + $dx}] $y STRIPE
     }
@@ -149,7 +152,10 @@ foreach m9 $m9_straps {
 $bpin setPlacementStatus FIRM
 
 # VSS: M8 straps east, each on a VSS M8 strap of the grid that the window
-# cut, so that the pin joins the mesh wherever that strap resumes
+# cut, so that the pin joins the mesh wherever that strap resumes. A strap
+# that meets the pin's M7 strap over 1 um or more counts: with only those
+# wholly within the pin's length, the pin took one, and VSS dropped 1.51%
+# at the sensor (run u of the ninth pass).
 set vss [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set cx [pin_grid $vss [dict get $pins VSS]]
 lassign [dict get $pins VSS] layer px1 py1 px2 py2
@@ -161,17 +167,18 @@ foreach swire [[$block findNet VSS] getSWires] {
     if {[$sbox isVia] || [[$sbox getTechLayer] getName] != "M8"} {
       continue
     }
-    if {[$sbox xMin] != $window_x2 || [$sbox yMin] < $py1 || [$sbox yMax] > $py2} {
+    if {[$sbox xMin] != $window_x2 || min([$sbox yMax], $py2) - max([$sbox yMin], $py1) < round(1.0 * $dbu)} {
       continue
     }
     lappend vss_rows [list [$sbox yMin] [$sbox yMax]]
   }
 }
 foreach row [lsort -unique $vss_rows] {
-  m8_strap $vss $cx [expr {$cx - $reach}] [lindex $row 0] [expr {$window_x2 + round(1.0 * $dbu)}] [lindex $row 1]
+  m8_strap $vss $cx [expr {$cx - $reach}] [lindex $row 0] [expr {$window_x2 + round(1.0 * $dbu)}] [lindex $row 1] \
+    [expr {$py1 + round(0.1 * $dbu)}] [expr {$py2 - round(0.1 * $dbu)}]
   incr vss_straps
 }
-if {$vdda_straps < 2 || $vss_straps < 1} {
+if {$vdda_straps < 2 || $vss_straps < 2} {
   utl::error PDN 902 "sensor supply straps: $vdda_straps on VDDA, $vss_straps on VSS"
 }
 utl::info PDN 905 "sensor supply straps: $vdda_straps on VDDA, $vss_straps on VSS"

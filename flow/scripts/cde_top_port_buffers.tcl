@@ -101,9 +101,13 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $moved_in fabric_in buffers moved into the north strip, $moved_out fabric_out buffers into the east logic's bottom rows"
 
 # Stage 1 to stage 2 is one lane's height of M7 over lane 3, where no row
-# can take a repeater, so each stage 1 flop's inverter moves beside it, is
+# can take a repeater, so each stage 1 flop's inverter moves to it, is
 # sized to drive the span and joins stage 2 straight. Repair leaves the span alone.
-set span_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+# INVx13: with the INVx4 of the eighth and ninth passes, 236 of the 552
+# spans' far ends read over the 320 ps slew limit at SS on run r's
+# extracted wires, and 87 with an INVx13 in its place (probe of the ninth
+# pass, wires as routed).
+set span_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_R]
 set joined 0
 foreach inst [$block getInsts] {
   if {![string match {u_pass_stage2.*} [$inst getName]]} {
@@ -131,10 +135,12 @@ foreach inst [$block getInsts] {
     $inverter_input disconnect
     $inverter_input connect $source_net
   }
-  # beside the flop in its own row: the flop and an INVx4 fill the grid's
-  # column (1.728 um), so that no inverter is pushed under a strap pair
+  # in the free row above the flop (the flops stand in every other row),
+  # within the flop's column: the flop and an INVx13 (0.81 um) do not fit
+  # side by side in the grid's 1.728 um column, and no inverter may be
+  # pushed under a strap pair
   lassign [[$source getInst] getLocation] x y
-  $inverter setLocation [expr {$x + [[[$source getInst] getMaster] getWidth]}] $y
+  $inverter setLocation $x [expr {$y + [[[$source getInst] getMaster] getHeight]}]
   $inverter swapMaster $span_inverter
   if {[$data getNet] ne $root} {
     $data disconnect
@@ -348,6 +354,18 @@ set center_rows [lmap {row_y skip} $center_rows {set row_y}]
 if {![llength $center_rows]} {
   error "port buffers: no rows in the center channel"
 }
+# Lanes 2 and 3 take a shared wire from its north anchor down the lower
+# spine to their control pins, about 150 um: in run u of the ninth pass a
+# repair buffer at the spine junction drove that length to the pins of both
+# (131 ps, 398 ps of slew), and flat timing missed setup by 42 ps on the
+# pose registers to lane 3. A third anchor now stands in the lower spine,
+# midway between the center channel and the pins, and drives them.
+set lane_3 [$block findInst u_lane_3]
+set lower_x [expr {([[$lane_2 getBBox] xMax] + [[$lane_3 getBBox] xMin]) / 2}]
+if {[[$lane_2 getBBox] xMax] > [[$lane_3 getBBox] xMin]} {
+  set lower_x [expr {([[$lane_3 getBBox] xMax] + [[$lane_2 getBBox] xMin]) / 2}]
+}
+set lowered 0
 set routed 0
 foreach entry $ordered {
   lassign $entry key
@@ -377,13 +395,40 @@ foreach entry $ordered {
   [$first findITerm Y] connect $span
   [$second findITerm A] connect $span
   [$second findITerm Y] connect $tail
+  set upper_loads {}
+  set lower_loads {}
   foreach load $loads {
+    if {$direction eq "in" && [lane_number [$load getInst]] in {2 3}} {
+      lappend lower_loads $load
+    } else {
+      lappend upper_loads $load
+    }
+  }
+  foreach load $upper_loads {
     $load connect $tail
+  }
+  if {[llength $lower_loads]} {
+    set pin_y 0
+    foreach load $lower_loads {
+      lassign [$load getAvgXY] found load_x load_y
+      set pin_y [expr {$pin_y + $load_y}]
+    }
+    set pin_y [expr {$pin_y / [llength $lower_loads]}]
+    set lower [odb::dbInst_create $block $anchor "control_lower_$routed"]
+    $lower setLocation [expr {$lower_x - [$anchor getWidth] / 2}] [row_at [expr {($pin_y + $center_low) / 2}] down]
+    $lower setPlacementStatus PLACED
+    set lower_tail [odb::dbNet_create $block "control_lower_${routed}_net"]
+    [$lower findITerm A] connect $tail
+    [$lower findITerm Y] connect $lower_tail
+    foreach load $lower_loads {
+      $load connect $lower_tail
+    }
+    incr lowered
   }
   lappend spans $span
   incr routed
 }
-puts "port buffers: $routed lane control wires routed through the center channel"
+puts "port buffers: $routed lane control wires routed through the center channel, $lowered of them on to lanes 2 and 3 through an anchor in the lower spine"
 
 # repeaters left with nothing to drive
 set removed 1
