@@ -28,7 +28,7 @@ PORT_BUFFER_STRIP = 4.0
 # reductions, the lane turn, and the registers that the flags feed
 DISPATCH_LOOP_FLOPS = ("u_dispatch.busy_q*", "u_dispatch.threads_idle*", "u_dispatch.two_free_q*",
                        "u_dispatch.any_lane_free_q*", "u_dispatch.thread_available*", "u_dispatch.lane_turn_q*",
-                       "u_dispatch.disp_valid*", "u_dispatch.disp_thread*")
+                       "u_dispatch.disp_valid*", "u_dispatch.disp_thread*", "u_result.space*")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -624,8 +624,14 @@ def place_top(floor):
     if straps:
         start = floor.site(straps[0][0] - 0.027)
         x = round(start - ((start - band[0]) // FLOP_PITCH) * FLOP_PITCH, 4)
+    # Columns under a strip stub stay empty too: a fabric_in span bound for
+    # such a column found no M7 track down beside its port buffer and went
+    # round on M3 and M4 (1.03 ns of slew, run v of the tenth pass). The
+    # stubs fall 8.64 um from the pairs, so they sit within one column each
+    # as well.
+    skip = straps + plan.get("strip_straps", [])
     columns = sum(1 for c in range(int((band[1] - band[0]) // FLOP_PITCH))
-                  if not any(x + c * FLOP_PITCH < b and x + (c + 1) * FLOP_PITCH > a for a, b in straps))
+                  if not any(x + c * FLOP_PITCH < b and x + (c + 1) * FLOP_PITCH > a for a, b in skip))
     # The flops stand in every other row: packed in adjacent rows, each
     # stage block held 552 flops, their inverters and 1,104 via stacks to
     # M7 in about 4 um, and global routing took a hundred spans round
@@ -640,7 +646,7 @@ def place_top(floor):
         margin = max(ROW_HEIGHT, (height - span) / 2)
         if span + 2 * ROW_HEIGHT > height:
             sys.exit(f"place: {len(stage)} pass-through flops do not fit in the {region} band")
-        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows, row_step=step, skip=straps)
+        floor.grid(stage, x, box[1] + margin, FLOP_PITCH, rows, row_step=step, skip=skip)
 
     # Result registers beside the east pins, with a strip for the port
     # buffers. The west stage of the result word sits at the top logic's
@@ -648,7 +654,10 @@ def place_top(floor):
     # register.
     result = floor.matching("u_result.*")
     west_stage = [inst for inst in result if "_west_q" in inst.getName()]
-    east_stage = [inst for inst in result if inst not in west_stage]
+    # the space flag belongs to the dispatch loop (below): the dispatcher's
+    # push reads it and feeds it back in the same cycle, so beside the port
+    # the loop crossed the die twice (setup -166.7 ps in run v of the tenth pass)
+    east_stage = [inst for inst in result if inst not in west_stage and not inst.getName().startswith("u_result.space")]
     result_rows = 16
     core = plan["core"]
     width = ((len(east_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
@@ -660,7 +669,8 @@ def place_top(floor):
 
     # The dispatch loop's flops beside the head logic, at the top logic's
     # north east corner: the slot flags, their registered reductions, the
-    # lane turn and the dispatch valid and thread registers. Left to global
+    # lane turn, the dispatch valid and thread registers and the result
+    # port's space flag. Left to global
     # placement, the 32 flags went to the spine junction beside the lanes'
     # report registers, about 400 um from the head logic, and the dispatch
     # decision crossed the die to them and their reductions came back in the
