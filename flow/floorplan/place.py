@@ -139,7 +139,7 @@ GRID_PROC = """proc place_grid {x0 y0 pitch rows names {row_step 1} {skip {}}} {
 
 # Pins on free tracks: every track of the given layers between x1 and x2
 # that no supply strap covers (with a spacing's margin), taken in x order.
-FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2 {avoid {}}} {
+FREE_TRACK_PROC = """proc free_tracks {layers x1 x2 avoid} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
@@ -189,26 +189,66 @@ FREE_TRACK_PROC = """proc free_track_pins {names edge layers x1 x2 {avoid {}}} {
       }
     }
   }
-  set tracks [lsort -integer -index 0 $tracks]
+  return [lsort -integer -index 0 $tracks]
+}
+
+proc track_pin {name edge track} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [expr {round(0.192 * $dbu)}]
+  lassign $track x layer_name width
+  if {$edge eq "N"} {
+    set y [expr {[$die yMax] - $depth / 2}]
+  } else {
+    set y [expr {[$die yMin] + $depth / 2}]
+  }
+  place_pin -pin_name $name -layer $layer_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -pin_size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]]
+}
+
+proc free_track_pins {names edge layers x1 x2 {avoid {}}} {
+  set tracks [free_tracks $layers $x1 $x2 $avoid]
   if {[llength $tracks] < [llength $names]} {
     error "free_track_pins: [llength $tracks] free tracks for [llength $names] pins on the $edge edge"
   }
   # spread evenly over the free tracks, so that pin order follows the flops below
-  set chosen {}
   set count [llength $names]
   for {set index 0} {$index < $count} {incr index} {
-    lappend chosen [lindex $tracks [expr {$count > 1 ? round($index * ([llength $tracks] - 1.0) / ($count - 1)) : 0}]]
+    track_pin [lindex $names $index] $edge [lindex $tracks [expr {$count > 1 ? round($index * ([llength $tracks] - 1.0) / ($count - 1)) : 0}]]
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set depth [expr {round(0.192 * $dbu)}]
-  foreach name $names track $chosen {
-    lassign $track x layer_name width
-    if {$edge eq "N"} {
-      set y [expr {[$die yMax] - $depth / 2}]
+}
+
+# Each pin on the free track nearest the middle of its flop's column, so
+# that its port buffer, set at the pin's x, and its span stand over the flop.
+proc column_pins {pairs edge layers x1 x2 pitch {avoid {}}} {
+  set block [ord::get_db_block]
+  set tracks [free_tracks $layers $x1 $x2 $avoid]
+  if {[llength $tracks] < [llength $pairs] / 2} {
+    error "column_pins: [llength $tracks] free tracks for [expr {[llength $pairs] / 2}] pins on the $edge edge"
+  }
+  set used [dict create]
+  foreach {name flop_name} $pairs {
+    if {$flop_name eq ""} {
+      set middle $x1
     } else {
-      set y [expr {[$die yMin] + $depth / 2}]
+      set flop [$block findInst $flop_name]
+      if {$flop eq "NULL"} {
+        error "column_pins: no flop $flop_name for $name"
+      }
+      set middle [expr {[lindex [$flop getLocation] 0] + $pitch / 2}]
     }
-    place_pin -pin_name $name -layer $layer_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -pin_size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]]
+    set best ""
+    foreach track $tracks {
+      set x [lindex $track 0]
+      if {[dict exists $used $x]} {
+        continue
+      }
+      if {$best eq "" || abs($x - $middle) < abs([lindex $best 0] - $middle)} {
+        set best $track
+      }
+    }
+    dict set used [lindex $best 0] 1
+    track_pin $name $edge $best
   }
 }
 """
@@ -349,11 +389,19 @@ class Floorplan:
         return position
 
     def free_track_pins(self, names, edge, layers, x1, x2, avoid=()):
-        if not any(line.startswith("proc free_track_pins") for line in self.pin_lines):
+        if not any(line.startswith("proc free_tracks") for line in self.pin_lines):
             self.pin_lines.insert(0, FREE_TRACK_PROC)
         quoted = " ".join("{" + name + "}" for name in names)
         windows = " ".join(f"{{{round(a * self.dbu)} {round(b * self.dbu)}}}" for a, b in avoid)
         self.pin_lines.append(f"free_track_pins {{{quoted}}} {edge} {{{' '.join(layers)}}} {round(x1 * self.dbu)} {round(x2 * self.dbu)} {{{windows}}}")
+
+    def column_pins(self, pairs, edge, layers, x1, x2, pitch, avoid=()):
+        if not any(line.startswith("proc free_tracks") for line in self.pin_lines):
+            self.pin_lines.insert(0, FREE_TRACK_PROC)
+        quoted = " ".join("{" + name + "} {" + flop + "}" for name, flop in pairs)
+        windows = " ".join(f"{{{round(a * self.dbu)} {round(b * self.dbu)}}}" for a, b in avoid)
+        self.pin_lines.append(f"column_pins {{{quoted}}} {edge} {{{' '.join(layers)}}} {round(x1 * self.dbu)} {round(x2 * self.dbu)} "
+                              f"{round(pitch * self.dbu)} {{{windows}}}")
 
     def pin_list(self, names, edge, layer, positions, die):
         if len(names) != len(positions):
@@ -607,7 +655,22 @@ def place_top(floor):
     straps = plan.get("band_straps", [])
     # nor over or beside a strip stub (the pairs between, kept over the strip)
     avoid = [(a - PORT_BUFFER_WIDTH, b) for a, b in straps + plan.get("strip_straps", [])]
-    floor.free_track_pins(floor.names("fabric_clk", "fabric_in"), "N", ["M5"], in_band[0], in_band[1], avoid)
+    # Each fabric_in pin stands over its stage 1 flop's column (placed
+    # below, before the pins): spread evenly over the band, the pins drifted
+    # up to 4 um from their columns, and 86 to 123 of the spans went round
+    # through the strip and the east column off M7 (runs t and v).
+    stage1_flops = {}
+    for inst in floor.matching("u_pass_stage1.*"):
+        match = re.search(r"\[(\d+)\\?\]", inst.getName())
+        if match:
+            stage1_flops[int(match.group(1))] = inst.getName()
+    pairs = [("fabric_clk", "")]
+    for name in floor.names("fabric_in"):
+        bit = int(re.search(r"\[(\d+)\\?\]", name).group(1))
+        if bit not in stage1_flops:
+            sys.exit(f"place: no stage 1 flop for {name}")
+        pairs.append((name, stage1_flops[bit]))
+    floor.column_pins(pairs, "N", ["M5"], in_band[0], in_band[1], FLOP_PITCH, avoid)
     out_band = plan["fabric_out_band"]
     floor.free_track_pins(floor.names("fabric_out"), "S", ["M7"], out_band[0], out_band[1])
 
@@ -624,12 +687,7 @@ def place_top(floor):
     if straps:
         start = floor.site(straps[0][0] - 0.027)
         x = round(start - ((start - band[0]) // FLOP_PITCH) * FLOP_PITCH, 4)
-    # Columns under a strip stub stay empty too: a fabric_in span bound for
-    # such a column found no M7 track down beside its port buffer and went
-    # round on M3 and M4 (1.03 ns of slew, run v of the tenth pass). The
-    # stubs fall 8.64 um from the pairs, so they sit within one column each
-    # as well.
-    skip = straps + plan.get("strip_straps", [])
+    skip = straps
     columns = sum(1 for c in range(int((band[1] - band[0]) // FLOP_PITCH))
                   if not any(x + c * FLOP_PITCH < b and x + (c + 1) * FLOP_PITCH > a for a, b in skip))
     # The flops stand in every other row: packed in adjacent rows, each
