@@ -54,6 +54,9 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/cde_top_port_buffers.tcl
 # after the tree started there (run v). Rebuilt by place, setup after the
 # tree missed on 4 endpoints instead of 181 (run a2 of the sixth pass).
 export CDE_STATIC_TREES = 1
+# the gates that feed only the result port's space flag stay beside it, in
+# the dispatch loop (flow/scripts/pull_cones.tcl)
+export CDE_PULL_CONES = u_result.space*
 
 # repair_design buffers the long pass-through and result wires at their
 # placement estimate, and some of those buffers land over the partitions
