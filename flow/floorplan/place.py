@@ -29,6 +29,9 @@ PORT_BUFFER_STRIP = 4.0
 DISPATCH_LOOP_FLOPS = ("u_dispatch.busy_q*", "u_dispatch.threads_idle*", "u_dispatch.two_free_q*",
                        "u_dispatch.any_lane_free_q*", "u_dispatch.thread_available*", "u_dispatch.lane_turn_q*",
                        "u_dispatch.disp_valid*", "u_dispatch.disp_thread*", "u_result.space*")
+# the flops that meet the sensor's pins
+SENSOR_FLOPS = ("u_sensor_if.sensor_cfg*", "u_sensor_if.sensor_en*", "u_sensor_if.temp_sample_q*",
+                "u_sensor_if.tvalid_sample_q*", "u_droop.droop_q*")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -597,6 +600,16 @@ def place_top(floor):
             floor.obstruction(layer, [window[0], sy + sh, sx + pin_depth, window[3]])
         elif layer not in ("M8", "M9"):
             floor.obstruction(layer, window)
+
+    # The flops on the sensor's pins stand beside them, west of its
+    # placement halo. Left to global placement, they went with the
+    # registers that read them to the top logic, 300 um away, and TEMP[7]
+    # drove 95.5 fF against the sensor's 8 fF limit (run w of the tenth pass).
+    near = []
+    for pattern in SENSOR_FLOPS:
+        near += [inst for inst in floor.matching(pattern) if inst not in near]
+    # one column, since the spine junction west of the halo is narrow
+    floor.grid(near, floor.site(sx - SENSOR_HALO - FLOP_PITCH - 0.216), sy, FLOP_PITCH, len(near) + 2)
 
     # The plain channels and the north strip carry wires, repeaters and the
     # stage flops. Soft blockages keep global placement from spreading the
