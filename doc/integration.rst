@@ -391,19 +391,19 @@ clock balancing pads each partition's branch until that mean lies within
 budgets assume it does. The timing views carry the partition's own clock
 insertion from its ``core_clk`` pin, with no source latency.
 
-Measured on the routed top (run u's ECO database, ninth pass;
-``scripts/lane_budgets.sh``, tables in ``runs/ninth-pass-lane-budgets.txt``),
+Measured on the routed top (run w's ECO database, tenth pass;
+``scripts/lane_budgets.sh``, tables in ``runs/tenth-pass-lane-budgets.txt``),
 for each of the four lane placements, mirrored and not: at SS the outside
-delay of every group is within 650 ps but for ``disp_pose`` into lanes 2
-(687.5 ps) and 3 (714.7 ps) and ``stall`` into lanes 2 (694.8 ps) and 3
-(722.6 ps); at FF the hold outside delay is at least 0 but for ``ret_data[61]``
-(-14.9 ps) and ``req_credit`` (-9.5 ps) into lane 2. In run r (eighth pass)
-the misses were ``disp_pose[5]`` into lanes 2 and 3 (656.0 and 670.1 ps),
-``rst_n`` into lane 3 and ``ret_data[61]`` into lane 2 (-3.7 ps). The scan
-ports show no constrained path in ``func``, where the scan enable is held
-off, and the script fails them; they are timed in ``shift`` only, which it
-was not run for. So the one budget set does not yet hold at the control
-wires into lanes 2 and 3 of the routed top.
+delay of every group is within 650 ps but for ``disp_pose`` and ``kill``
+into lanes 2 and 3 (up to 741.7 ps) and ``ret_data[221]`` into lane 0
+(696.2 ps); at FF the hold outside delay is at least 0 but for
+``ret_data[207]`` into lane 3 (-1.1 ps). In run u (ninth pass) the misses
+were ``disp_pose`` and ``stall`` into lanes 2 and 3 (up to 722.6 ps) and two
+hold misses into lane 2. The scan ports show no constrained path in
+``func``, where the scan enable is held off, and the script fails them; they
+are timed in ``shift`` only, which it was not run for. So the one budget set
+does not yet hold at the control wires into lanes 2 and 3 of the routed
+top.
 
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
 10 fF load, both left out of the timing views. Every minimum delay is 0. In
@@ -613,27 +613,26 @@ result that depends on them is an estimate:
 What was run
 ------------
 
-The top of this floorplan was routed with no violation in the ninth pass
-(run u, ``runs/ninth-pass.rst``) and put through its scripted ECO
-(``make cde_top-eco``), whose incremental routing also ended with no
-violation. It is not signed off: the whole sign-off run of that database
-(``runs/ninth-pass-top-signoff-u.txt``) passes 23 checks, routing, lvs,
-clocks and gatesim among them, and leaves hold -0.04 ps at FF on one port
-register (setup met at every corner), 582 pins over the slew limit (the
-pass-through's 190 um M7 spans), VDD drop 2.02% in the north strip and VSS
-1.51% at the sensor, and 100 drc markers at the sensor's VDDA via arrays
-(fixed in commit 08ee587 and not yet taken to routing). Flat timing of that
-database with the partitions' final databases
-(``runs/ninth-pass-flat-timing.txt``) misses setup by 42.0 ps at SS on the
-dispatcher's pose registers to lane 3 (16.5 ps to lane 2) and hold by 5.9
-ps at FF on the node store's returns to lane 2. Both partitions are SIGNOFF
-PASS in whole runs of their final databases, run again in the ninth pass
-after the assertion change: the node store after the second round of its
-scripted ECO (variant eco2), the lane after its scripted ECO (variant eco),
-both rebuilt in the seventh pass. Each level's timing views were written
-from its final database, one corner a session (``make LEVEL-views``), and
-``make handoff`` was run on the three levels in the ninth pass; the top's
-entries are of the database above. The positions in this document are
+The top of this floorplan was routed with no violation in the ninth and
+tenth passes. Its final database is run w's (``runs/tenth-pass.rst``), put
+through the scripted ECO (``make cde_top-eco``), whose incremental routing
+also ended with no violation. It is not signed off: the whole sign-off run
+of that database (``runs/tenth-pass-top-signoff-w.txt``) passes 25 checks,
+routing, lvs, drc, ir and gatesim among them, and leaves setup -763.8 ps at
+SS on the sensor's ``TEMP[7]`` (the sensor interface's flops placed about
+300 um from the sensor, which the plan now prevents), hold -58.2 ps at FF on
+``tree_data``, port skew 65.2 ps on the tree load's port registers, and 501
+pins over the slew limit (the pass-through's 190 um M7 spans). Flat timing
+of that database with the partitions' final databases
+(``runs/tenth-pass-flat-timing.txt``) misses setup on the same sensor paths
+and hold by 36.3 ps at FF. Both partitions are SIGNOFF PASS in whole runs of
+their final databases with ``--release`` (tenth pass): the node store after
+the second round of its scripted ECO (variant eco2), the lane after its
+scripted ECO (variant eco), both rebuilt in the seventh pass. Each level's
+timing views were written from its final database, one corner a session
+(``make LEVEL-views``), and ``make handoff`` was run on the three levels in
+the ninth pass, on run u's top; it was not run again on run w's.
+The positions in this document are
 those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
 spans are worked out from ``flow/floorplan/place.py``.
 

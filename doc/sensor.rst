@@ -16,31 +16,42 @@ Timing
 
       * - Pin
         - Figure
-        - Worst slack ``func`` SS
-        - Worst slack ``func`` FF
-        - Worst slack ``shift``
+        - ``func`` SS, setup / hold
+        - ``func`` FF, setup / hold
+        - ``shift`` SS, setup / hold
+        - ``shift`` FF, setup / hold
       * - ``CFG[7:0]``, ``EN``
         - 60 ps setup, 25 ps hold
-        - setup +310.0 ps, hold +159.3 ps
-        - setup +538.7 ps, hold +63.9 ps
-        - not timed in this pass
+        - -398.8 / +256.3 ps
+        - -106.3 / +119.7 ps
+        - +8601.2 / +256.3 ps
+        - +8893.7 / +119.7 ps
       * - ``DROOP``
         - 150 ps clock to output, at most 8 fF load
-        - setup +497.8 ps, hold +293.0 ps
-        - setup +614.1 ps, hold +229.1 ps
-        - not timed in this pass
+        - +386.7 / +380.4 ps
+        - +518.7 / +300.1 ps
+        - +9386.7 / +380.4 ps
+        - +9518.7 / +300.1 ps
       * - ``TEMP[9:0]``, ``TVALID``
         - 220 ps clock to output, at most 8 fF load
-        - setup +387.8 ps, hold +328.3 ps
-        - setup +530.5 ps, hold +270.3 ps
-        - not timed in this pass
+        - -763.8 / +369.1 ps
+        - -710.5 / +302.5 ps
+        - +8236.2 / +369.1 ps
+        - +8289.5 / +302.5 ps
 
-   The slacks are of the top's ECO database of run r (eighth pass, not
-   signed off), read with signoff's parasitics and constraints of ``func``
-   at SS and FF, one corner a session, by an OpenROAD query written for the
-   reading and not committed (worst of each pin group; CFG and EN
-   together, TEMP and TVALID shown by their worse). Shift mode was not timed
-   for the sensor's pins in this pass.
+   The slacks are of the top's ECO database of run w (tenth pass, not
+   signed off), read by ``make sensor-slack`` from that database's whole
+   sign-off run (its parasitics and constraints, one mode and corner a
+   session; ``runs/tenth-pass-sensor-slack.txt``), the worst of each pin
+   group. In run w, global placement took the flops on ``CFG``, ``EN``,
+   ``TEMP`` and ``TVALID`` to the top logic, about 300 um from the sensor:
+   ``TEMP[7]`` then drives 95.5 fF and ``TVALID`` 79.1 fF, against the 8 fF
+   limit, and both groups miss setup. The plan now places those flops (and
+   the droop sample) in one column beside the sensor's west pins (commit
+   c9f55db); that plan has not been through a whole sign-off run. In run r
+   of the eighth pass, with the flops beside the sensor, the worst setup
+   slack at SS was +310.0 ps on ``CFG`` and ``EN`` and +387.8 ps on
+   ``TEMP`` and ``TVALID``.
 
    At 1 ns with 30 ps of uncertainty, ``CFG`` and ``EN`` leave 910 ps for the
    launch and the wire. With the derate, ``DROOP`` is timed at up to 165 ps
@@ -60,10 +71,10 @@ VDDA IR drop
    pin's own: an M7 strap along the M5 pin and M6 stubs across it every
    0.64 um, with two cuts or more at every crossing. ``VDD`` and ``VSS`` are
    cut from that bump column on M8 and M9, their M9 pins too. ``VSS`` has the
-   same local grid on its pin and one M8 strap east onto the mesh's ``VSS``
-   M8 strap that the keep-out window cut; the VDDA column takes one of the
-   two ``VSS`` bump sites nearest the sensor, so its ground comes from bumps
-   40 um away. In the previous floorplan, with one M8 strap for
+   same local grid on its pin and two M8 straps east onto the mesh's ``VSS``
+   M8 straps that the keep-out window cut (one until the tenth pass, which
+   dropped 1.51%); the VDDA column takes one of the two ``VSS`` bump sites
+   nearest the sensor, so its ground comes from bumps 40 um away. In the previous floorplan, with one M8 strap for
    each pin and no local grid, the whole run of commit fcc8ee7 read 9.29% on
    ``VDDA`` and 10.24% on ``VSS`` at the sensor.
 
@@ -75,17 +86,17 @@ VDDA IR drop
         - Result
       * - static IR drop on ``VDDA``
         - 1.4%
-        - 0.71% (4.98 mV), ir check of the whole sign-off run on the top's
-          ECO database of run u (ninth pass; 4.87% in run r, whose grid drew
+        - 0.72% (5.01 mV), ir check of the whole sign-off run on the top's
+          ECO database of run w (tenth pass; 4.87% in run r, whose grid drew
           the M8 straps with swapped corners)
       * - static IR drop on ``VSS`` at the sensor
         - 1.4%
-        - 1.51% (10.6 mV), the same run: over the limit
+        - 1.05% (7.35 mV), the same run (1.51% in run u with one strap)
       * - static IR drop on ``VDD``, top and partition together
         - 2%
-        - 2.278% with the lane, 2.292% with the node store (top 2.024% in
-          the north strip, run u's ECO database; ``make targets``, ninth
-          pass): over the limit
+        - 1.604% with the lane, 1.618% with the node store (top 1.351% in
+          the north strip, run w's ECO database; ``make targets``, tenth
+          pass)
 
 Keep-out
    No cells or rows lie within 4 um of the sensor, and within 2 um of it no
@@ -99,20 +110,20 @@ Keep-out
       * - no cells within 4 um
         - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - 0 signal shapes off the sensor's own pin routes (20,547 routed
+        - 0 signal shapes off the sensor's own pin routes (21,554 routed
           nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
         - 21.99 um (pass)
 
-   From ``make targets`` on the top's ECO database of run u (ninth pass,
-   ``runs/ninth-pass-targets.txt``).
+   From ``make targets`` on the top's ECO database of run w (tenth pass,
+   ``runs/tenth-pass-targets.txt``).
 
 
 What was run
-   The pin slacks above are of run r's ECO database (eighth pass); the
-   supply drops and keep-outs are of run u's (ninth pass), the top's final
-   database, routed with no violation and put through its scripted ECO, not
-   signed off (``runs/ninth-pass.rst``). Its routing and lvs checks pass;
-   its drc check finds 100 markers at the ``VDDA`` M8-to-M9 via arrays,
-   fixed in the plan (commit 08ee587) and not rerun. Shift-mode slack at
-   the sensor's pins was not read, nor the pin slacks on run u.
+   The pin slacks, supply drops and keep-outs above are of run w's ECO
+   database (tenth pass), the top's final database, routed with no
+   violation and put through its scripted ECO, not signed off
+   (``runs/tenth-pass.rst``). Its routing, lvs, drc and ir checks pass. The
+   sensor pins' setup misses come from the placement of their flops, which
+   the plan has changed since and which has not been run to a whole
+   sign-off.

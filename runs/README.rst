@@ -288,3 +288,57 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 180
      -
      -
+   * - top, run r: M5 straps stopped short of the partition pins (eighth-pass.rst)
+     - 704f702
+     - ECO, whole sign-off
+     - -81.9
+     -
+     - -52.8 (FF)
+     - 37
+     -
+     -
+   * - top, run t: sensor-grid fixes and the tree stage's leaf split (ninth-pass.rst)
+     - 5449551
+     - ECO, whole sign-off
+     - +4.9
+     -
+     - -2.9 (FF)
+     - 34
+     - not read (2 M9 shorts)
+     -
+   * - top, run u: grid M9 pins cut at the sensor (ninth-pass.rst)
+     - ef86ece
+     - ECO, whole sign-off
+     - +4.7
+     -
+     - -0.04 (FF)
+     - 34
+     - 100 markers (VDDA vias)
+     - 18,465 cells
+   * - top, run v: strip stubs, second sensor VSS strap, INVx13 span drivers, lower control anchors (tenth-pass.rst)
+     - f977911
+     - ECO, partial sign-off
+     - -354.8 (ECO); -166.7 before it
+     -
+     - -3.1 (FF)
+     - 167
+     - not read
+     -
+   * - top, run w: the space flag and its cone in the dispatch loop, pins over their columns (tenth-pass.rst)
+     - 17ec528
+     - ECO, whole sign-off
+     - -763.8 (sensor)
+     - -7,684 (endpoints)
+     - -58.2 (FF)
+     - 232
+     - 0 (deck clean)
+     - 19,457 cells
+   * - top, run x: the flops on the sensor's pins beside it (tenth-pass.rst)
+     - c9f55db
+     - routing, base reading
+     - -231.2 (before the ECO)
+     - -2,743 (endpoints)
+     - -52.6 (FF)
+     - 242
+     - not read
+     -

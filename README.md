@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![the top of run t after its ECO's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
+![the top of run w after its ECO's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -34,56 +34,48 @@ checkout on a new machine:
 * node store: **SIGNOFF PASS** (28 checks, whole run with `--record`,
   variant eco2: setup +7.0 ps SS, hold +1.4 ps FF), the same figures as
   the sixth pass's; whole run again in the ninth pass after the assertion
-  change: **SIGNOFF PASS**, 29 checks (record among them);
+  change: **SIGNOFF PASS**, 29 checks (record among them), and with
+  `--release` in the tenth pass: **SIGNOFF PASS**;
 * lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, variant eco:
   setup +8.3 ps SS, hold +6.2 ps FF). Rebuilt, its database before the ECO
   gave run r4's figures exactly (setup -3.9 ps, hold -0.03 ps), and the
   scripted ECO (`make cde_lane-eco`: 8 ps of setup and 6 ps of hold margin,
   every net routed afresh from the guides) the same 28 cell changes; whole
   run again in the ninth pass after the assertion change: **SIGNOFF PASS**,
-  29 checks;
-* top: **routed with no violation**, not signed off. The eighth pass
-  (`runs/eighth-pass.rst`) routed it: the dispatcher's loop flops held
-  beside the head logic (setup after the tree's repair from -139.9 ps to
-  +1.1 ps, commit 1667a6d), the sensor's origin on a 2.16 um grid so that
-  its M4 pins meet the top's tracks (43ac6af), and the M5 straps stopped
-  0.8 um short of a partition pin so that the rows beside the partitions
-  keep their rail vias (VDD drop 6.62% to 2.01%, 704f702). The ninth pass
-  (`runs/ninth-pass.rst`) found why the scripted ECO had read 80 ps better
-  than sign-off: it read the database's SDC, whose port-budget reference
-  register had come to arrive 80 ps after the clock's mean on the routed
-  tree, and it split a slow clock leaf on the routed top and timed the new
-  nets by estimates. The ECO now reads the committed SDC after the
-  parasitics (2e05051), the tree stage splits slow leaves before its hold
-  repair (5449551), and the ECO takes out the last clock-balance pad before
-  a late port register's leaf (bdd6765). On run t's ECO database setup met
-  at every corner (+4.9 ps SS; -81.9 ps in run r), the clocks check passed
-  (port skew mended) and hold missed by 2.9 ps at FF on 20 port registers;
-  the ECO's hold margin is now 10 ps (01671e7). The sensor's supply routes
-  were fixed (VDDA drop 4.87% to 0.71%), and the grid's M9 supply pins are
-  now cut at the sensor's bump column (ef86ece), where they crossed the
-  VDDA straps (2 M9 shorts in run t). The gate-level bench failed from one
-  random start because the assertions armed on a false reset made of the
-  reset registers' random first values; they now wait for four reset
-  cycles (9f09455; lane and node store whole runs passed again with it).
-  Run u (that plan, routed to 0 violations with CUGR overflow 34, and its
-  ECO) is the top's final database: the whole sign-off run passes 23
-  checks, routing, lvs and clocks among them; setup is met at every corner
-  and hold misses by 0.04 ps at FF on one port register; drc finds 100
-  markers at the sensor's VDDA via arrays, whose last vias stood past the
-  straps' edges (fixed in the plan at 08ee587 and checked at the grid
-  stage alone, not rerun).
-  Open at the top: the pass-through spans' slew (190 um of M7 read 39
-  ohm/um in extraction, so the wire alone gives about 370 ps against 320),
-  the VDD drop in the north strip (2.02%) and VSS at the sensor (1.51%),
-  flat timing on the pose wires to lanes 2 and 3, the top's cell count and
-  CUGR overflow; see the table and `signoff/pending`. CI (`.ci/run` on a
-  clean clone of bae9b9f with an empty HOME): 13 passed, 0 failed.
+  29 checks, and with `--release` in the tenth pass: **SIGNOFF PASS**;
+* top: **routed with no violation**, not signed off. The eighth and ninth
+  passes (`runs/eighth-pass.rst`, `runs/ninth-pass.rst`) routed it and made
+  the scripted ECO read as sign-off does; run u of the ninth pass met setup
+  at every corner, missed hold by 0.04 ps and passed the clocks check, with
+  the IR drop and the sensor's via arrays left open. The tenth pass
+  (`runs/tenth-pass.rst`) closed those: M7 stubs over the north strip and a
+  second VSS strap at the sensor took the top's drop from 2.02% to 1.35%
+  (VDD) and 1.51% to 1.05% (VSS), the IR totals with the partitions to
+  1.60% and 1.62%, and the whole run's drc is clean. It also made the stage
+  1 span drivers INVx13 (stage 2 slew misses 231 to 161), gave lanes 2 and
+  3 their own control anchors (flat setup on the pose registers -42.0 to
+  -0.8 ps), and moved the result port's space flag and its adder into the
+  dispatch loop (commits f977911 to 17ec528). Run w, that plan, routed to 0
+  violations; its ECO database passes 25 checks of the whole run, but
+  global placement took the sensor interface's flops 300 um from the sensor
+  (setup -763.8 ps, 95.5 fF on `TEMP[7]`), and its tree load's port
+  registers came 65 ps after the clock's mean on single clock-balance pads
+  (clocks and hold on `tree_data` fail). The sensor's flops now stand
+  beside it in the plan (c9f55db); run x of that plan was routed to 0
+  violations and read before its ECO (the sensor's outputs within 8 fF,
+  port skew 52.7 ps, setup -231.2 ps on the space flag), not put through a
+  whole run.
+  The pass-through spans' slew stays open after a third attempt: 190 um of
+  M7 read 39 ohm/um in extraction, so the wire alone gives about 370 ps
+  against 320, and 116 of the 552 `fabric_in` spans still leave M7 in the
+  north strip. CI (`.ci/run` on a clean clone of bae9b9f with an empty
+  HOME): 13 passed, 0 failed.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
 `runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
-`runs/seventh-pass.rst`, `runs/eighth-pass.rst` and `runs/ninth-pass.rst`.
+`runs/seventh-pass.rst`, `runs/eighth-pass.rst`, `runs/ninth-pass.rst` and
+`runs/tenth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -92,29 +84,28 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
-| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml` at 9f09455 (ninth pass, after the assertion change) | closed |
-| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml` at 9f09455 (ninth pass, after the assertion change) | closed |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (among them routing, lvs, clocks, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open: slack (hold -0.04 ps at FF on one port register), ir, electrical, drc (100 markers at the sensor's VDDA via arrays, fixed in the plan at 08ee587, not rerun) | run u (plan at ef86ece, ECO at 01671e7), ECO database, `signoff run signoff/cde_top.toml -j 10 --record` at 3f1955b (`runs/ninth-pass-top-signoff-u.txt`) | open |
-| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 34 (run u; 37 run r, 92 run p); detailed routing **0 violations** (run u in 37 minutes at 12 threads beside other runs, run t in 29; the ECO's incremental routing 0 too); the routing check passes (no short) | runs t and u, `runs/ninth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
-| Top setup and hold | met, both modes, SS and FF | routed, before the ECO: setup -22.4 ps, hold -33.1 ps SS / -56.1 ps FF (run u as run t); after the ECO: setup met at every corner in both modes (+4.7 ps SS), hold met at SS and TT, **-0.04 ps at FF** on one endpoint (`tree_data[166]`); run r's ECO had given setup -81.9 ps | run u and its ECO (hold margin 10 ps, 01671e7), `runs/ninth-pass.rst` | open (0.04 ps) |
+| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml --release` at 2a96502 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
+| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (among them routing, lvs, drc, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open: slack (the sensor's flops placed 300 um from it, hold on `tree_data`), electrical; failed: clocks (port skew 65.2 ps), and drc only by its stale pending row | run w (plan at 17ec528), ECO database, `signoff run signoff/cde_top.toml -j 10 --record` at c9f55db (`runs/tenth-pass-top-signoff-w.txt`) | open |
+| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 232 (run w; 167 run v, 34 run u), top logic M3 first; detailed routing **0 violations** (run w in 31 minutes at 12 threads, run v in 28; the ECO's incremental routing 0 too); the routing check passes (no short) | runs v and w, `runs/tenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
+| Top setup and hold | met, both modes, SS and FF | run w's ECO database: setup -763.8 ps at SS on `u_sensor/TEMP[7]` (the sensor interface's flops placed in the top logic; fixed in the plan at c9f55db, run x), hold -58.2 ps at FF on `tree_data[200]`; run u of the ninth pass had met setup everywhere and missed hold by 0.04 ps | run w and its ECO (hold margin 13 ps), `runs/tenth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
-| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run u's ECO database (`runs/ninth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check passes (port skew within 50 ps; 80.0 ps in run r); flat timing (`make flat-timing`, ECO database of run u): func setup -42.0 ps at SS (pose registers to lane 3), hold +14.9 ps SS, -5.9 ps FF (node store to lane 2 returns); shift setup met, hold -5.9 ps FF; partition register means 6.8 to 64.1 ps after the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: setup misses on `disp_pose` and `stall` into lanes 2 and 3 (up to 722.6 ps against 650), hold misses of 14.9 and 9.5 ps into lane 2 (`scripts/lane_budgets.sh`) | ninth pass, `runs/ninth-pass-*.txt` | open |
+| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run w's ECO database (`runs/tenth-pass-targets.txt`) | closed |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check fails on port skew (65.2 ps against 50 on 35 port registers behind single clock-balance pads; run u passed); flat timing (`make flat-timing`, ECO database of run w): func setup -763.8 ps at SS (sensor), the pose registers to lane 2 -0.8 ps (-42.0 in run u), hold -36.3 ps FF; shift setup met, hold -36.3 ps FF; partition register means -11.8 to 48.2 ps from the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` and `kill` into lanes 2 and 3 up to 741.7 ps against 650, `ret_data` into lane 0 696.2 ps (`scripts/lane_budgets.sh`) | tenth pass, `runs/tenth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um | `make targets` on run u's ECO database (`runs/ninth-pass-targets.txt`) | closed |
-| SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.5% (final databases; top run u) | `make targets` (`runs/ninth-pass-targets.txt`) | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD 2.02% (north strip), VSS 1.51% at the sensor, VDDA **0.71%** (4.87% in run r); with the partition VDD 2.28% (lane), 2.29% (node store) | run u, ECO database, ir check and `make targets` (`runs/ninth-pass-targets.txt`) | VDDA closed; VDD and VSS open |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um | `make targets` on run w's ECO database (`runs/tenth-pass-targets.txt`) | closed |
+| SLVT share | at most 35% | lane 16.4%, node store 0%, top 5.3% (final databases; top run w) | `make targets` (`runs/tenth-pass-targets.txt`) | closed |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.35%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%; run u 2.02% and 1.51%, fixed by the strip stubs and the sensor's second VSS strap); with the partition VDD **1.60%** (lane), **1.62%** (node store) | run w, ECO database, ir check and `make targets` (`runs/tenth-pass-targets.txt`) | closed |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
-| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes; the top's from run u's ECO database, which is not signed off | `make handoff` at 061a09a, clean tree (ninth pass) | closed for the views; release 1.0 not declared |
+| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, at 061a09a on run u's ECO database (ninth pass); not rebuilt on run w's | `make handoff` at 061a09a, clean tree (ninth pass) | views closed; release 1.0 not declared |
 
-The picture above is the top of run t after its scripted ECO (ninth pass,
-drawn by `ROUTED=1 scripts/placement_png.sh` from its ECO database; run u
-differs only in the supply pins at the sensor); `runs/cde_top-placed.png`
-is the seventh pass's run k after the clock tree.
+The picture above is the top of run w after its scripted ECO (tenth pass,
+drawn by `ROUTED=1 scripts/placement_png.sh` from its ECO database);
+`runs/cde_top-placed.png` is the seventh pass's run k after the clock tree.
 
 ## Cell counts
 
@@ -131,7 +122,7 @@ from 7,669 to 2,495.
 |---|---|---|---|
 | lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, a82a6f8) |
 | node store | 20,000 | 20,637 (sign-off's count, ninth pass) | 29,151 (eco2 database, `make targets`, ninth pass) |
-| top, own logic | 12,000 | 10,899 (runs t and u, ninth pass; sign-off's count) | 18,465 (run u's ECO database; ratio 1.54 against 1.50 allowed) |
+| top, own logic | 12,000 | 10,899 (runs t to w; sign-off's count) | 19,457 (run w's ECO database; ratio 1.62 against 1.50 allowed) |
 
 Synthesized counts are the flow's synthesis statistics (`make LEVEL-synth`)
 or signoff's `synth_cells` (`runs/signoff.csv`), and after-routing counts
@@ -160,6 +151,7 @@ KLayout and Python 3 with pytest.
 | `make signoff` | every level from the checkout to GDS and hand-off views, a whole `signoff run` at every level, and `make own-checks` |
 | `make LEVEL-eco`, `LEVEL-eco2` | the scripted ECO on a routed partition (variant `eco`), and a second round on its database routed afresh (variant `eco2`); `flow/final_variants.txt` names the variant that holds each level's final database |
 | `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
+| `make sensor-slack` | the worst setup and hold slack at the sensor's pin groups in func and shift at SS and FF, from the top's last sign-off run, for the Sensor note |
 | `make own-checks` | `targets`, `scan-sim`, `four-state`, `flat-timing` and `flat-timing-test`, the project's own scripts on the built databases |
 | `make` | synthesis and placement of the lane and node store, synthesis of the top |
 | `make LEVEL-place`, `LEVEL-cts`, `LEVEL-views` | one level through placement, the clock tree, or its timing views |
