@@ -22,36 +22,33 @@ Timing
         - ``shift`` FF, setup / hold
       * - ``CFG[7:0]``, ``EN``
         - 60 ps setup, 25 ps hold
-        - -398.8 / +256.3 ps
-        - -106.3 / +119.7 ps
-        - +8601.2 / +256.3 ps
-        - +8893.7 / +119.7 ps
+        - +699.6 / +104.4 ps
+        - +809.4 / +33.9 ps
+        - +9699.6 / +104.4 ps
+        - +9809.4 / +33.9 ps
       * - ``DROOP``
         - 150 ps clock to output, at most 8 fF load
-        - +386.7 / +380.4 ps
-        - +518.7 / +300.1 ps
-        - +9386.7 / +380.4 ps
-        - +9518.7 / +300.1 ps
+        - +746.4 / +159.3 ps
+        - +770.7 / +142.3 ps
+        - +9746.4 / +159.3 ps
+        - +9770.7 / +142.3 ps
       * - ``TEMP[9:0]``, ``TVALID``
         - 220 ps clock to output, at most 8 fF load
-        - -763.8 / +369.1 ps
-        - -710.5 / +302.5 ps
-        - +8236.2 / +369.1 ps
-        - +8289.5 / +302.5 ps
+        - +632.3 / +214.2 ps
+        - +677.3 / +199.4 ps
+        - +9632.3 / +214.2 ps
+        - +9677.3 / +199.4 ps
 
-   The slacks are of the top's ECO database of run w (tenth pass, not
-   signed off), read by ``make sensor-slack`` from that database's whole
-   sign-off run (its parasitics and constraints, one mode and corner a
-   session; ``runs/tenth-pass-sensor-slack.txt``), the worst of each pin
-   group. In run w, global placement took the flops on ``CFG``, ``EN``,
-   ``TEMP`` and ``TVALID`` to the top logic, about 300 um from the sensor:
-   ``TEMP[7]`` then drives 95.5 fF and ``TVALID`` 79.1 fF, against the 8 fF
-   limit, and both groups miss setup. The plan now places those flops (and
-   the droop sample) in one column beside the sensor's west pins (commit
-   c9f55db); that plan has not been through a whole sign-off run. In run r
-   of the eighth pass, with the flops beside the sensor, the worst setup
-   slack at SS was +310.0 ps on ``CFG`` and ``EN`` and +387.8 ps on
-   ``TEMP`` and ``TVALID``.
+   The slacks are of the top's ECO database of run x (tenth pass, not
+   signed off), read by ``make sensor-slack`` from a partial sign-off run of
+   that database (parasitics, slack, clocks, electrical and ir; its
+   parasitics and constraints, one mode and corner a session;
+   ``runs/tenth-pass-sensor-slack.txt``), the worst of each pin group. The
+   flops on the sensor's pins stand in one column beside its west edge
+   (commit c9f55db). In run w, before that change, global placement had
+   taken them to the top logic, about 300 um away: ``TEMP[7]`` drove 95.5 fF
+   and ``TVALID`` 79.1 fF against the 8 fF limit, and setup missed by 763.8
+   ps on ``TEMP`` and 398.8 ps on ``CFG`` at SS (same file).
 
    At 1 ns with 30 ps of uncertainty, ``CFG`` and ``EN`` leave 910 ps for the
    launch and the wire. With the derate, ``DROOP`` is timed at up to 165 ps
@@ -120,10 +117,9 @@ Keep-out
 
 
 What was run
-   The pin slacks, supply drops and keep-outs above are of run w's ECO
-   database (tenth pass), the top's final database, routed with no
-   violation and put through its scripted ECO, not signed off
-   (``runs/tenth-pass.rst``). Its routing, lvs, drc and ir checks pass. The
-   sensor pins' setup misses come from the placement of their flops, which
-   the plan has changed since and which has not been run to a whole
-   sign-off.
+   The pin slacks are of run x's ECO database (tenth pass), read from a
+   partial sign-off run; the supply drops and keep-outs are of run w's ECO
+   database, whose whole sign-off run passes the routing, lvs, drc and ir
+   checks (``runs/tenth-pass.rst``). Run x's database gave the same supply
+   drops to within 0.02 points in its partial run. Neither database is
+   signed off.

@@ -335,10 +335,10 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 19,457 cells
    * - top, run x: the flops on the sensor's pins beside it (tenth-pass.rst)
      - c9f55db
-     - routing, base reading
-     - -231.2 (before the ECO)
-     - -2,743 (endpoints)
-     - -52.6 (FF)
+     - ECO, partial sign-off
+     - -137.3 (ECO); -231.2 before it
+     - -1,348 (endpoints)
+     - -0.7 (FF)
      - 242
      - not read
      -

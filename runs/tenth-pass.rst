@@ -232,15 +232,56 @@ So the sensor's pins are mended at their cause. The space flag missed again
 before the ECO, now from the result word's west-stage push register; that
 path was not traced in this pass.
 
+Run x's ECO, with the Makefile's arguments for the top but written as
+variant ``ecox`` so that run w's ECO database stayed in ``eco``, read
+setup -82.0 ps and hold -0.4 ps after its edits (491 cells new, resized or
+moved) and routed to 0 violations. A partial sign-off run of it
+(``--only parasitics,slack,clocks,electrical,ir``,
+``runs/tenth-pass-top-signoff-x.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run w's ECO (whole run)
+     - Run x's ECO (partial run)
+   * - setup at SS
+     - -763.8 ps (sensor)
+     - -137.3 ps, ``u_core_reset_sync.stage2_q`` to
+       ``u_counters.sent_collision_q`` (30 endpoints, 1.35 ns in all)
+   * - setup at TT
+     - -727.8 ps
+     - -24.8 ps, ``fabric_in[92]``
+   * - hold at FF
+     - -58.2 ps (75 endpoints)
+     - -0.7 ps, ``fabric_in[25]`` (2 endpoints)
+   * - port skew at SS / TT / FF
+     - 65.2 / 70.0 / 75.9 ps
+     - 51.9 / 54.0 / 57.5 ps
+   * - slew over 320 ps at SS
+     - 501 pins
+     - 498 pins; capacitance passes
+   * - IR drop, VDD / VSS / VDDA
+     - 1.35% / 1.05% / 0.72%
+     - 1.37% / 1.05% / 0.72%
+   * - worst sensor pin slack, setup / hold
+     - -763.8 / +119.7 ps
+     - +632.3 / +33.9 ps (``make sensor-slack`` on the partial run)
+
+Run x's ECO database is the best of the pass, but only these five checks
+were run on it; the reset path to the counters, the port skew that is
+still 2 to 8 ps over, and the last 0.7 ps of hold remain, and drc, lvs,
+routing and the function checks were not run on it.
+
 
 Not done in this pass
 ---------------------
 
-* a whole sign-off run of run x's plan, and with it the top's figures with
-  the sensor's flops beside it;
-* the space flag's remaining miss from the west-stage push register, and the
-  tree load's port skew on single clock-balance pads (the ECO's port-skew
-  step leaves them);
+* a whole sign-off run of run x's ECO database (variant ``ecox`` in the
+  build folder; ``make cde_top-eco`` writes the same as ``eco``);
+* run x's setup miss from the core reset synchronizer to the counters
+  (-137.3 ps after its ECO), not traced, and the port skew on single
+  clock-balance pads (the ECO's port-skew step leaves them);
 * the ``fabric_in`` spans that leave M7 in the north strip (86 in run t,
   123 in run v, 116 in run w): their routes turn east along the strip, whose
   M4 and M6 run over where every span climbs from its port buffer;

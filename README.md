@@ -61,10 +61,12 @@ checkout on a new machine:
   (setup -763.8 ps, 95.5 fF on `TEMP[7]`), and its tree load's port
   registers came 65 ps after the clock's mean on single clock-balance pads
   (clocks and hold on `tree_data` fail). The sensor's flops now stand
-  beside it in the plan (c9f55db); run x of that plan was routed to 0
-  violations and read before its ECO (the sensor's outputs within 8 fF,
-  port skew 52.7 ps, setup -231.2 ps on the space flag), not put through a
-  whole run.
+  beside it in the plan (c9f55db). Run x of that plan routed to 0
+  violations, and a partial sign-off run (slack, clocks, electrical, ir) of
+  its ECO database is the pass's best reading: setup -137.3 ps at SS on the
+  core reset synchronizer's path to the counters, hold -0.7 ps at FF, port
+  skew 51.9 ps against 50, the sensor's outputs within 8 fF and every
+  sensor pin met; it was not put through a whole run.
   The pass-through spans' slew stays open after a third attempt: 190 um of
   M7 read 39 ohm/um in extraction, so the wire alone gives about 370 ps
   against 320, and 116 of the 552 `fabric_in` spans still leave M7 in the
@@ -88,10 +90,10 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (among them routing, lvs, drc, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open: slack (the sensor's flops placed 300 um from it, hold on `tree_data`), electrical; failed: clocks (port skew 65.2 ps), and drc only by its stale pending row | run w (plan at 17ec528), ECO database, `signoff run signoff/cde_top.toml -j 10 --record` at c9f55db (`runs/tenth-pass-top-signoff-w.txt`) | open |
 | Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 232 (run w; 167 run v, 34 run u), top logic M3 first; detailed routing **0 violations** (run w in 31 minutes at 12 threads, run v in 28; the ECO's incremental routing 0 too); the routing check passes (no short) | runs v and w, `runs/tenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
-| Top setup and hold | met, both modes, SS and FF | run w's ECO database: setup -763.8 ps at SS on `u_sensor/TEMP[7]` (the sensor interface's flops placed in the top logic; fixed in the plan at c9f55db, run x), hold -58.2 ps at FF on `tree_data[200]`; run u of the ninth pass had met setup everywhere and missed hold by 0.04 ps | run w and its ECO (hold margin 13 ps), `runs/tenth-pass.rst` | open |
+| Top setup and hold | met, both modes, SS and FF | run w's ECO database: setup -763.8 ps at SS on `u_sensor/TEMP[7]` (the sensor interface's flops placed in the top logic; fixed in the plan at c9f55db, run x), hold -58.2 ps at FF on `tree_data[200]`; run u of the ninth pass had met setup everywhere and missed hold by 0.04 ps ; run x's ECO database (partial run): setup -137.3 ps at SS (core reset synchronizer to the counters), hold -0.7 ps at FF | runs w and x and their ECOs (hold margin 13 ps), `runs/tenth-pass.rst`, `runs/tenth-pass-top-signoff-x.txt` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run w's ECO database (`runs/tenth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check fails on port skew (65.2 ps against 50 on 35 port registers behind single clock-balance pads; run u passed); flat timing (`make flat-timing`, ECO database of run w): func setup -763.8 ps at SS (sensor), the pose registers to lane 2 -0.8 ps (-42.0 in run u), hold -36.3 ps FF; shift setup met, hold -36.3 ps FF; partition register means -11.8 to 48.2 ps from the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` and `kill` into lanes 2 and 3 up to 741.7 ps against 650, `ret_data` into lane 0 696.2 ps (`scripts/lane_budgets.sh`) | tenth pass, `runs/tenth-pass-*.txt` | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check fails on port skew (65.2 ps against 50 on 35 port registers behind single clock-balance pads in run w, 51.9 ps on 5 in run x's ECO database; run u passed); flat timing (`make flat-timing`, ECO database of run w): func setup -763.8 ps at SS (sensor), the pose registers to lane 2 -0.8 ps (-42.0 in run u), hold -36.3 ps FF; shift setup met, hold -36.3 ps FF; partition register means -11.8 to 48.2 ps from the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` and `kill` into lanes 2 and 3 up to 741.7 ps against 650, `ret_data` into lane 0 696.2 ps (`scripts/lane_budgets.sh`) | tenth pass, `runs/tenth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
