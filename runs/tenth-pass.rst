@@ -271,7 +271,11 @@ moved) and routed to 0 violations. A partial sign-off run of it
 Run x's ECO database is the best of the pass, but only these five checks
 were run on it; the reset path to the counters, the port skew that is
 still 2 to 8 ps over, and the last 0.7 ps of hold remain, and drc, lvs,
-routing and the function checks were not run on it.
+routing and the function checks were not run on it. On the worst setup
+path (read, not mended) the core reset leaves its synchronizer through a
+chain of repair buffers whose last segment, 48.3 fF before the static
+tree's ``static_tree_102``, takes 360 ps at SS; the counters' synchronous
+reset then reaches ``sent_collision_q`` over a second 33.6 fF segment.
 
 
 Not done in this pass
