@@ -268,10 +268,11 @@ moved) and routed to 0 violations. A partial sign-off run of it
      - -763.8 / +119.7 ps
      - +632.3 / +33.9 ps (``make sensor-slack`` on the partial run)
 
-Run x's ECO database is the best of the pass, but only these five checks
+A second partial run on it passed routing, lvs and placement (same file).
+Run x's ECO database is the best of the pass, but only those eight checks
 were run on it; the reset path to the counters, the port skew that is
-still 2 to 8 ps over, and the last 0.7 ps of hold remain, and drc, lvs,
-routing and the function checks were not run on it. On the worst setup
+still 2 to 8 ps over, and the last 0.7 ps of hold remain, and drc and the
+function checks were not run on it. On the worst setup
 path (read, not mended) the core reset leaves its synchronizer through a
 chain of repair buffers whose last segment, 48.3 fF before the static
 tree's ``static_tree_102``, takes 360 ps at SS; the counters' synchronous

@@ -66,7 +66,8 @@ checkout on a new machine:
   its ECO database is the pass's best reading: setup -137.3 ps at SS on the
   core reset synchronizer's path to the counters, hold -0.7 ps at FF, port
   skew 51.9 ps against 50, the sensor's outputs within 8 fF and every
-  sensor pin met; it was not put through a whole run.
+  sensor pin met; routing, lvs and placement pass on it too, and it was
+  not put through a whole run (drc and the function checks not run).
   The pass-through spans' slew stays open after a third attempt: 190 um of
   M7 read 39 ohm/um in extraction, so the wire alone gives about 370 ps
   against 320, and 116 of the 552 `fabric_in` spans still leave M7 in the
