@@ -52,6 +52,24 @@ cde_lane_ECO_ARGS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=all
 cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 
+# The top's second round times the first round's database with the
+# parasitics of its sign-off run (make signoff runs the parasitics check on
+# variant eco first) and routes its changed nets into it. Port registers'
+# leaves more than 45 ps from the functional mean are balanced: an early
+# leaf takes a slower twin, late leaves of one parent get a repeater of
+# their own. Lateness is judged at the typical and fast corners only: with
+# the three corners in one session, the slow corner read the result port's
+# report_tag registers 53.8 ps late where sign-off's one-corner reading put
+# every port register of run x's ECO database within 48.5 ps at SS.
+cde_top_ECO2_ARGS := ECO_SPEF='slow=$(BUILD)/signoff/cde_top/parasitics/SS.spef fast=$(BUILD)/signoff/cde_top/parasitics/FF.spef typical=$(BUILD)/signoff/cde_top/parasitics/TT.spef' \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 \
+	ECO_PORT_BRANCH_LIMIT=45 ECO_PORT_LATE_CORNERS='typical fast' \
+	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
+# the node store's second round is timed with the flow's own extraction and
+# routed afresh from the guides, since routing a few nets into the first
+# round's database diverged
+cde_node_store_ECO2_ARGS := ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement ECO_REROUTE=all
+
 cde_node_store_OUTLINE_STATS := cde_node_store cde_lane
 cde_lane_OUTLINE_STATS := cde_node_store cde_lane
 cde_top_OUTLINE_STATS := cde_node_store cde_lane cde_top
@@ -121,11 +139,10 @@ $(1)-eco:
 	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco)
 	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco)
 
-# A second round on the ECO's database, for the hold that its routing moved:
-# timed with the flow's own extraction, and routed afresh from the guides,
-# since routing a few nets into the first round's database diverged
+# A second round on the ECO's database, for what its routing moved, with the
+# level's own arguments ($(1)_ECO2_ARGS)
 $(1)-eco2:
-	$$(call orfs,$(1),run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement ECO_REROUTE=all)
+	$$(call orfs,$(1),run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco $$($(1)_ECO2_ARGS))
 	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco2)
 	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco2)
 
@@ -181,6 +198,8 @@ signoff:
 	$(MAKE) cde_top-finish
 	signoff run signoff/cde_top.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_top || true
 	$(MAKE) cde_top-eco
+	signoff run signoff/cde_top.toml -D variant=eco --only parasitics --out $(SIGNOFF_OUT)/cde_top || true
+	$(MAKE) cde_top-eco2
 	status=0; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \

@@ -9,14 +9,54 @@ proc setting {name default} {
   return $default
 }
 
-proc read_parasitics {} {
+# The extracted parasitics of each corner. Nets named in leave_out are
+# taken out of a copy of each file first: a net whose pins the ECO has
+# changed keeps its estimate, since its extracted network would leave a new
+# pin on it with no wire at all (a trial read a pad fed from the tree 130 ps
+# early, and pads before run x's early clock leaves read them 26 ps earlier
+# still, where a pad can only delay).
+proc read_parasitics {{leave_out {}}} {
   foreach entry $::env(ECO_SPEF) {
     lassign [split $entry =] corner file
     if {![file exists $file]} {
       error "eco: no parasitics for corner $corner at $file"
     }
+    if {[llength $leave_out]} {
+      set file [spef_without $file $leave_out $::env(OBJECTS_DIR)/eco_$corner.spef]
+    }
     read_spef -corner $corner $file
   }
+}
+
+proc spef_without {file nets copy} {
+  set skip [dict create]
+  foreach net $nets {
+    dict set skip [string map {\\ {}} $net] 1
+  }
+  set ids [dict create]
+  set in [open $file]
+  set out [open $copy w]
+  set dropping 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]
+        && [dict exists $skip [string map {\\ {}} $name]]} {
+      dict set ids $id 1
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> id]} {
+      set dropping [expr {[dict exists $ids $id] || [dict exists $skip [string map {\\ {}} $id]]}]
+      incr dropped $dropping
+    }
+    if {!$dropping} {
+      puts $out $line
+    } elseif {[string match {\*END*} $line]} {
+      set dropping 0
+    }
+  }
+  close $in
+  close $out
+  puts "eco: $dropped of [dict size $skip] changed nets taken out of [file tail $file]; the rest are new"
+  return $copy
 }
 
 # ports in the patterns whose net meets logic without a buffer between
@@ -74,6 +114,38 @@ proc inst_pins {inst} {
     }
   }
   return $pins
+}
+
+# {nets whose pins changed or moved} {cells new, resized or moved} since the
+# snapshot of places and connections; with connections_only, the nets of a
+# cell that was only resized or moved are left out
+proc touched_nets {places connections {connections_only 0}} {
+  set touched [dict create]
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set pins [inst_pins $inst]
+    if {![dict exists $places $name]
+        || (!$connections_only && [dict get $places $name] ne [inst_place $inst])} {
+      lappend moved $inst
+      dict for {pin net} $pins {
+        dict set touched $net 1
+      }
+      continue
+    }
+    set before [dict get $connections $name]
+    dict for {pin net} $pins {
+      if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
+        dict set touched $net 1
+      }
+    }
+    dict for {pin net} $before {
+      if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+        dict set touched $net 1
+      }
+    }
+  }
+  return [list $touched $moved]
 }
 
 proc destroy_wires {names} {
@@ -164,21 +236,42 @@ set split_leaves [repair_clock_leaves $clock_corner [setting ECO_CLOCK_LIMIT 60]
 # use), the pad that drives its leaf buffer alone is taken out, and the
 # leaf joins the pad's input net. One pad a leaf a round, and only the last
 # of two or more.
-proc port_registers {} {
+proc port_registers {{skip {}}} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![port_matches $port $skip]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![port_matches $port $skip]} {
+      lappend outputs $port
+    }
+  }
   set found [dict create]
-  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
     set pin [get_property $path endpoint]
     if {![get_property $pin is_port]} {
       dict set found [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
     set pin [get_property $path startpoint]
     if {![get_property $pin is_port]} {
       dict set found [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
   return $found
+}
+
+proc port_matches {port patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [get_full_name $port]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set bypassed 0
@@ -238,18 +331,264 @@ if {[setting ECO_PORT_SKEW_LIMIT ""] ne ""} {
   }
 }
 
+# Port register leaves far from the mean, by the sign-off measure at every
+# loaded corner (ECO_PORT_BRANCH_LIMIT ps). The flow mode times the AXI
+# registers as core_clk sinks, so the mean here leaves out every register
+# behind the AXI clock gate, as the functional mode's core_clk does.
+# - A late leaf hangs at the far end of a long branch of its parent's net:
+#   on run x's ECO database four tree-load leaves in the south west sat
+#   81 um from their parent wire20297, whose wire took 53 ps at FF with a
+#   160 ps edge at the leaves, and their 16 port registers came 54 to 58 ps
+#   after the mean. The late leaves of one parent get a repeater of their
+#   own, ECO_PORT_BRANCH_SPAN of the way from the parent to them. Lateness
+#   is judged at the corners in ECO_PORT_LATE_CORNERS (default all).
+# - An early leaf takes a slower twin (higher threshold, then less drive)
+#   while its sinks' slew stays within ECO_CLOCK_SLEW, until its port
+#   registers are within ECO_PORT_BRANCH_TARGET ps: the tree load's
+#   registers on wire20299_split came 52 ps before the mean at SS. A
+#   resized leaf keeps its nets, and so their extracted parasitics; a pad
+#   before it read up to 46 ps early on placement estimates.
+# Reads the AXI clock gate's fan-out through buffers, inverters and the
+# clock gates behind it, by database names.
+proc gated_registers {gate_pattern} {
+  set found [dict create]
+  set queue {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" $gate_pattern] {
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  if {![llength $queue]} {
+    error "eco: no clock gate $gate_pattern"
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {[string match ICG* [[$inst getMaster] getName]]
+          || ($cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]))} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } else {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+# {leaf {corner seconds}} of each port register's clock, against the mean
+# of the clock's registers outside the gate's fan-out, with the extremes
+proc port_leaf_offsets {clock gated ports} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set sums [dict create]
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $gated [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+      continue
+    }
+    incr count
+    dict for {corner time} $corners {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $time}]
+    }
+  }
+  if {!$count} {
+    error "eco: no registers of $clock outside the clock gate"
+  }
+  set leaves [dict create]
+  set worst [dict create]
+  dict for {pin corners} $pins {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $gated [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]
+        || ![dict exists $ports $register]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    dict for {corner time} $corners {
+      set offset [expr {$time - [dict get $sums $corner] / $count}]
+      foreach side {max min} {
+        if {![dict exists $leaves $leaf $side $corner]
+            || [tcl::mathfunc::$side $offset [dict get $leaves $leaf $side $corner]] == $offset} {
+          dict set leaves $leaf $side $corner $offset
+        }
+        if {![dict exists $worst $side $corner]
+            || [tcl::mathfunc::$side $offset [lindex [dict get $worst $side $corner] 0]] == $offset} {
+          dict set worst $side $corner [list $offset $register]
+        }
+      }
+    }
+  }
+  return [list $leaves $worst]
+}
+
+proc report_port_offsets {label worst} {
+  foreach side {max min} {
+    dict for {corner item} [dict get $worst $side] {
+      lassign $item offset register
+      puts "eco $label: port register [expr {$side eq "max" ? "latest" : "earliest"}] at $corner\
+        [format %+.1f [expr {$offset * 1e12}]] ps from the mean ($register)"
+    }
+  }
+}
+
+set branched 0
+set slowed 0
+if {[setting ECO_PORT_BRANCH_LIMIT ""] ne ""} {
+  set branch_limit [expr {[setting ECO_PORT_BRANCH_LIMIT ""] * 1e-12}]
+  set branch_cell [setting ECO_PORT_BRANCH_CELL BUFx16f_ASAP7_75t_SL]
+  set span [setting ECO_PORT_BRANCH_SPAN 0.4]
+  set gated [gated_registers [setting ECO_CLOCK_GATE u_axi_clock_gate*]]
+  # the flow mode times the scan ports' chain ends too, which the
+  # functional mode's port budgets leave out
+  set ports [port_registers [setting ECO_PORT_BRANCH_SKIP {scan_in* scan_out*}]]
+  lassign [port_leaf_offsets [setting ECO_PORT_SKEW_CLOCKS core_clk] $gated $ports] leaves worst
+  report_port_offsets "port leaves before" $worst
+  set late [dict create]
+  set early {}
+  set late_corners [setting ECO_PORT_LATE_CORNERS ""]
+  dict for {leaf sides} $leaves {
+    set late_offsets {}
+    dict for {corner offset} [dict get $sides max] {
+      if {![llength $late_corners] || $corner in $late_corners} {
+        lappend late_offsets $offset
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$late_offsets]
+    set earliest [tcl::mathfunc::min {*}[dict values [dict get $sides min]]]
+    set inst [$block findInst $leaf]
+    if {$latest > $branch_limit && $earliest < -$branch_limit} {
+      puts "eco: leaf $leaf has port registers both late and early; left"
+      continue
+    }
+    if {$latest <= $branch_limit && $earliest >= -$branch_limit} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      puts "eco: leaf $leaf is no buffer; left"
+      continue
+    }
+    if {$latest > $branch_limit} {
+      set parent [[$input getNet] getFirstOutput]
+      if {$parent eq "NULL"} {
+        puts "eco: leaf $leaf has no driver; left"
+        continue
+      }
+      dict lappend late [[$parent getInst] getName] $leaf
+      puts "eco: leaf $leaf [format %+.1f [expr {$latest * 1e12}]] ps late"
+    } else {
+      lappend early $leaf
+      puts "eco: leaf $leaf [format %+.1f [expr {$earliest * 1e12}]] ps early"
+    }
+  }
+  set micron [$block getDbUnitsPerMicron]
+  # early leaves first, while every net still has its extracted parasitics
+  set sinks [clock_sinks]
+  set slew_limit [setting ECO_CLOCK_SLEW 55]
+  set target [expr {[setting ECO_PORT_BRANCH_TARGET 40] * 1e-12}]
+  set sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+  set thresholds {SL L R}
+  foreach leaf $early {
+    set master [[[$block findInst $leaf] getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> size threshold]} {
+      puts "eco: early leaf $leaf ($master) left: no slower twin known"
+      continue
+    }
+    set candidates {}
+    foreach other_size [lrange $sizes [lsearch -exact $sizes $size] end] {
+      foreach other_threshold $thresholds {
+        if {$other_size eq $size && [lsearch -exact $thresholds $other_threshold] <= [lsearch -exact $thresholds $threshold]} {
+          continue
+        }
+        if {[llength [get_lib_cells -quiet */${other_size}_ASAP7_75t_$other_threshold]]} {
+          lappend candidates ${other_size}_ASAP7_75t_$other_threshold
+        }
+      }
+    }
+    set chosen ""
+    foreach candidate $candidates {
+      replace_cell $leaf $candidate
+      set offsets [dict get [lindex [port_leaf_offsets [setting ECO_PORT_SKEW_CLOCKS core_clk] $gated $ports] 0] $leaf]
+      set earliest [tcl::mathfunc::min {*}[dict values [dict get $offsets min]]]
+      set latest [tcl::mathfunc::max {*}[dict values [dict get $offsets max]]]
+      set slew [worst_sink_slew $leaf $sinks $clock_corner]
+      puts "eco: early leaf $leaf as $candidate: [format %+.1f [expr {$earliest * 1e12}]] to\
+        [format %+.1f [expr {$latest * 1e12}]] ps, sink slew [format %.1f $slew] ps at $clock_corner"
+      if {$slew > $slew_limit || $latest > $target} {
+        break
+      }
+      set chosen $candidate
+      if {$earliest >= -$target} {
+        break
+      }
+    }
+    replace_cell $leaf [expr {$chosen eq "" ? $master : $chosen}]
+    if {$chosen ne ""} {
+      incr slowed
+      puts "eco: early leaf $leaf $master to $chosen"
+    }
+  }
+  dict for {parent names} $late {
+    lassign [[$block findInst $parent] getLocation] px py
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] x y
+      incr sx $x
+      incr sy $y
+      lappend pins [get_pins $name/A]
+    }
+    set x [expr {($px + $span * ($sx / [llength $names] - $px)) / double($micron)}]
+    set y [expr {($py + $span * ($sy / [llength $names] - $py)) / double($micron)}]
+    insert_buffer -buffer_cell $branch_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_port_branch -net_name eco_port_branch_net
+    set net [[[$block findInst [lindex $names 0]] findITerm A] getNet]
+    $net setSigType CLOCK
+    set buffer [[$net getFirstOutput] getInst]
+    lassign [$buffer getLocation] bx by
+    incr branched
+    puts "eco: [$buffer getName] ($branch_cell) at [expr {$bx / double($micron)}] [expr {$by / double($micron)}] between $parent and $names"
+  }
+}
+
 # The edits below are timed with estimates from the global routes. Reading
 # the parasitics again keeps every net not yet touched at its extracted value.
 # A split leaf's new net has no global route yet, so placement estimates
 # stand in for the touched nets then. A database that an ECO wrote keeps
 # partial routes of its changed nets (RSZ-0074 in repair_design), so a
 # further round takes placement estimates too (ECO_ESTIMATE = placement).
-if {$split_leaves || $bypassed || [setting ECO_ESTIMATE global_routing] eq "placement"} {
+if {$split_leaves || $bypassed || $branched || [setting ECO_ESTIMATE global_routing] eq "placement"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
 }
-read_parasitics
+read_parasitics [dict keys [lindex [touched_nets $places $connections 1] 0]]
+if {$branched || $slowed} {
+  report_port_offsets "port leaves after" [lindex [port_leaf_offsets [setting ECO_PORT_SKEW_CLOCKS core_clk] $gated $ports] 1]
+}
+# ECO_DRY_RUN = 1 stops here, having reported the clock edits, and writes nothing
+if {[setting ECO_DRY_RUN 0]} {
+  puts "eco: dry run, stopped after the clock edits"
+  exit
+}
 
 # port buffers
 set port_buffer [setting ECO_PORT_BUFFER BUFx2_ASAP7_75t_R]
@@ -298,30 +637,7 @@ check_placement -verbose
 report_round placed
 
 # nets whose pins changed or moved
-set touched [dict create]
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set pins [inst_pins $inst]
-  if {![dict exists $places $name] || [dict get $places $name] ne [inst_place $inst]} {
-    lappend moved $inst
-    dict for {pin net} $pins {
-      dict set touched $net 1
-    }
-    continue
-  }
-  set before [dict get $connections $name]
-  dict for {pin net} $pins {
-    if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
-      dict set touched $net 1
-    }
-  }
-  dict for {pin net} $before {
-    if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
-      dict set touched $net 1
-    }
-  }
-}
+lassign [touched_nets $places $connections] touched moved
 
 # The edits above already leave most of these nets without wires, so the
 # count destroyed here can be small or nil.
