@@ -32,6 +32,8 @@ DISPATCH_LOOP_FLOPS = ("u_dispatch.busy_q*", "u_dispatch.threads_idle*", "u_disp
 # the flops that meet the sensor's pins
 SENSOR_FLOPS = ("u_sensor_if.sensor_cfg*", "u_sensor_if.sensor_en*", "u_sensor_if.temp_sample_q*",
                 "u_sensor_if.tvalid_sample_q*", "u_droop.droop_q*")
+# the core reset synchronizer, the root of the static reset tree
+RESET_SYNC_FLOPS = ("u_core_reset_sync.*",)
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -754,6 +756,25 @@ def place_top(floor):
     loop_rows = 16
     width = ((len(loop) + loop_rows - 1) // loop_rows) * FLOP_PITCH
     floor.grid(loop, floor.site(west_x - ROW_HALO - width), west_y, FLOP_PITCH, loop_rows)
+
+    # The core reset synchronizer at the junction of the south channel and
+    # the lower spine, between the west and east logic. Beside its pin at
+    # the west edge, the reset tree's branch to the 46 loads of the east
+    # logic crossed the node store in one 211 um wire with no site for a
+    # repeater, and that wire alone took 332 ps: 15 reset paths missed setup
+    # at SS, the worst -175.8 ps to a counter in the west whose gate stood in
+    # the east, and 13 east ones by up to 45.8 ps (run x's second ECO round,
+    # eleventh pass). From the junction, the branches to both sides run
+    # along the south channel, where repair can repeat them; the other west
+    # reset paths had at least 200 ps to spare (13 of 648 under 250 ps) for
+    # their branch of about 210 um from the junction.
+    sync = []
+    for pattern in RESET_SYNC_FLOPS:
+        sync += [inst for inst in floor.matching(pattern) if inst not in sync]
+    if not sync:
+        sys.exit("place: no core reset synchronizer flops")
+    spine = plan["regions"]["spine_lower"]
+    floor.grid(sync, floor.site((spine[0] + spine[2]) / 2 - FLOP_PITCH / 2), south[1] + ROW_HALO, FLOP_PITCH, len(sync))
 
 
 def main():
