@@ -32,6 +32,8 @@ DISPATCH_LOOP_FLOPS = ("u_dispatch.busy_q*", "u_dispatch.threads_idle*", "u_disp
 # the flops that meet the sensor's pins
 SENSOR_FLOPS = ("u_sensor_if.sensor_cfg*", "u_sensor_if.sensor_en*", "u_sensor_if.temp_sample_q*",
                 "u_sensor_if.tvalid_sample_q*", "u_droop.droop_q*")
+# the counters' registers of the result port's transfers
+RESULT_TRANSFER_FLOPS = ("u_counters.sent_q*", "u_counters.sent_collision_q*")
 # the core reset synchronizer, the root of the static reset tree
 RESET_SYNC_FLOPS = ("u_core_reset_sync.*",)
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -731,6 +733,15 @@ def place_top(floor):
     # push reads it and feeds it back in the same cycle, so beside the port
     # the loop crossed the die twice (setup -166.7 ps in run v of the tenth pass)
     east_stage = [inst for inst in result if inst not in west_stage and not inst.getName().startswith("u_result.space")]
+    # The counters register each transfer (result_valid and result_ready,
+    # with the collision bit) so that result_ready, which arrives 400 ps
+    # into the cycle at the east pins, stops at a flop. Left to global
+    # placement the two flops went to the counters in the west logic, and
+    # their gates stayed by the port: the late ready and the reset crossed
+    # the node store in the same cycle (setup -355.6 ps at the clock tree
+    # stage of run y, eleventh pass). They stand with the port's registers.
+    for pattern in RESULT_TRANSFER_FLOPS:
+        east_stage += [inst for inst in floor.matching(pattern) if inst not in east_stage]
     result_rows = 16
     core = plan["core"]
     width = ((len(east_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
