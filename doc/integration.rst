@@ -391,15 +391,17 @@ clock balancing pads each partition's branch until that mean lies within
 budgets assume it does. The timing views carry the partition's own clock
 insertion from its ``core_clk`` pin, with no source latency.
 
-Measured on the routed top (run w's ECO database, tenth pass;
-``scripts/lane_budgets.sh``, tables in ``runs/tenth-pass-lane-budgets.txt``),
-for each of the four lane placements, mirrored and not: at SS the outside
-delay of every group is within 650 ps but for ``disp_pose`` and ``kill``
-into lanes 2 and 3 (up to 741.7 ps) and ``ret_data[221]`` into lane 0
-(696.2 ps); at FF the hold outside delay is at least 0 but for
-``ret_data[207]`` into lane 3 (-1.1 ps). In run u (ninth pass) the misses
-were ``disp_pose`` and ``stall`` into lanes 2 and 3 (up to 722.6 ps) and two
-hold misses into lane 2. The scan ports show no constrained path in
+Measured on the routed top (its final database, run x after the second
+round of its ECO, eleventh pass; ``scripts/lane_budgets.sh``, tables in
+``runs/eleventh-pass-lane-budgets.txt``), for each of the four lane
+placements, mirrored and not: at SS the outside delay of every group is
+within 650 ps but for ``disp_pose`` into lanes 2 and 3 (up to 788.3 ps)
+and lane 1 (666.3 ps), and ``rst_n`` into lanes 2 and 3 (up to 673.1 ps,
+the core reset tree's branch; see What was run); at FF the hold outside
+delay is at least 0 in every group. In run w (tenth pass) the misses were
+``disp_pose`` and ``kill`` into lanes 2 and 3 (up to 741.7 ps),
+``ret_data[221]`` into lane 0 (696.2 ps) and a hold miss of 1.1 ps into
+lane 3. The scan ports show no constrained path in
 ``func``, where the scan enable is held off, and the script fails them; they
 are timed in ``shift`` only, which it was not run for. So the one budget set
 does not yet hold at the control wires into lanes 2 and 3 of the routed
@@ -613,25 +615,28 @@ result that depends on them is an estimate:
 What was run
 ------------
 
-The top of this floorplan was routed with no violation in the ninth and
-tenth passes. Its final database is run w's (``runs/tenth-pass.rst``), put
-through the scripted ECO (``make cde_top-eco``), whose incremental routing
-also ended with no violation. It is not signed off: the whole sign-off run
-of that database (``runs/tenth-pass-top-signoff-w.txt``) passes 25 checks,
-routing, lvs, drc, ir and gatesim among them, and leaves setup -763.8 ps at
-SS on the sensor's ``TEMP[7]`` (the sensor interface's flops placed about
-300 um from the sensor, which the plan now prevents), hold -58.2 ps at FF on
-``tree_data``, port skew 65.2 ps on the tree load's port registers, and 501
-pins over the slew limit (the pass-through's 190 um M7 spans). Flat timing
-of that database with the partitions' final databases
-(``runs/tenth-pass-flat-timing.txt``) misses setup on the same sensor paths
-and hold by 36.3 ps at FF. Both partitions are SIGNOFF PASS in whole runs of
+The top of this floorplan was routed with no violation in the ninth to
+eleventh passes. Its final database is run x's (plan c9f55db,
+``runs/tenth-pass.rst``) after the two rounds of the scripted ECO (``make
+cde_top-eco`` and ``make cde_top-eco2``, ``runs/eleventh-pass.rst``), whose
+incremental routing also ended with no violation. It is not signed off:
+its whole sign-off run (``runs/eleventh-pass-top-signoff-eco2.txt``) gives
+SIGNOFF OPEN, 27 checks passed, routing, lvs, drc, ir, clocks and gatesim
+among them, and leaves setup -175.8 ps at SS on the core reset's paths,
+whose tree crossed the node store in one 211 um wire (the plan now puts
+the synchronizer at the junction of the south channel and the spine),
+-29.3 ps at TT on ``fabric_in[92]``, hold -5.2 ps at FF on ``tree_data``,
+and 497 pins over the slew limit (the pass-through's 190 um M7 spans).
+Flat timing of that database with the partitions' final databases
+(``runs/eleventh-pass-flat-timing.txt``) misses setup on the same reset
+paths and by 39.9 ps on the pose registers into lanes 2 and 3 at SS, and
+hold by 2.5 ps at FF. Both partitions are SIGNOFF PASS in whole runs of
 their final databases with ``--release`` (tenth pass): the node store after
 the second round of its scripted ECO (variant eco2), the lane after its
 scripted ECO (variant eco), both rebuilt in the seventh pass. Each level's
 timing views were written from its final database, one corner a session
 (``make LEVEL-views``), and ``make handoff`` was run on the three levels in
-the ninth pass, on run u's top; it was not run again on run w's.
+the eleventh pass, on the top's final database.
 The positions in this document are
 those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
 spans are worked out from ``flow/floorplan/place.py``.

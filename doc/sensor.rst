@@ -39,11 +39,13 @@ Timing
         - +9632.3 / +214.2 ps
         - +9677.3 / +199.4 ps
 
-   The slacks are of the top's ECO database of run x (tenth pass, not
-   signed off), read by ``make sensor-slack`` from a partial sign-off run of
-   that database (parasitics, slack, clocks, electrical and ir; its
+   The slacks are of the top's final database (run x after the second
+   round of its ECO, variant eco2, eleventh pass, not signed off), read by
+   ``make sensor-slack`` from the whole sign-off run of that database (its
    parasitics and constraints, one mode and corner a session;
-   ``runs/tenth-pass-sensor-slack.txt``), the worst of each pin group. The
+   ``runs/eleventh-pass-sensor-slack.txt``), the worst of each pin group;
+   the first ECO round had given the same figures (tenth pass). The sensor's
+   outputs load 4.4 fF at most (``TVALID``) against 8 fF in that run. The
    flops on the sensor's pins stand in one column beside its west edge
    (commit c9f55db). In run w, before that change, global placement had
    taken them to the top logic, about 300 um away: ``TEMP[7]`` drove 95.5 fF
@@ -84,15 +86,16 @@ VDDA IR drop
       * - static IR drop on ``VDDA``
         - 1.4%
         - 0.72% (5.01 mV), ir check of the whole sign-off run on the top's
-          ECO database of run w (tenth pass; 4.87% in run r, whose grid drew
-          the M8 straps with swapped corners)
+          final database (eleventh pass; the same in run w of the tenth;
+          4.87% in run r, whose grid drew the M8 straps with swapped
+          corners)
       * - static IR drop on ``VSS`` at the sensor
         - 1.4%
-        - 1.05% (7.35 mV), the same run (1.51% in run u with one strap)
+        - 1.05% (7.36 mV), the same run (1.51% in run u with one strap)
       * - static IR drop on ``VDD``, top and partition together
         - 2%
-        - 1.604% with the lane, 1.618% with the node store (top 1.351% in
-          the north strip, run w's ECO database; ``make targets``, tenth
+        - 1.625% with the lane, 1.639% with the node store (top 1.372% in
+          the north strip, the final database; ``make targets``, eleventh
           pass)
 
 Keep-out
@@ -107,19 +110,18 @@ Keep-out
       * - no cells within 4 um
         - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - 0 signal shapes off the sensor's own pin routes (21,554 routed
+        - 0 signal shapes off the sensor's own pin routes (21,550 routed
           nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
         - 21.99 um (pass)
 
-   From ``make targets`` on the top's ECO database of run w (tenth pass,
-   ``runs/tenth-pass-targets.txt``).
+   From ``make targets`` on the top's final database (eleventh pass,
+   ``runs/eleventh-pass-targets.txt``).
 
 
 What was run
-   The pin slacks are of run x's ECO database (tenth pass), read from a
-   partial sign-off run; the supply drops and keep-outs are of run w's ECO
-   database, whose whole sign-off run passes the routing, lvs, drc and ir
-   checks (``runs/tenth-pass.rst``). Run x's database gave the same supply
-   drops to within 0.02 points in its partial run. Neither database is
-   signed off.
+   Every figure is of the top's final database, run x after the second
+   round of its ECO (eleventh pass), whose whole sign-off run passes 27
+   checks, among them routing, lvs, drc, ir and clocks, and leaves slack
+   and electrical open (``runs/eleventh-pass-top-signoff-eco2.txt``). The
+   database is not signed off.

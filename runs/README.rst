@@ -342,3 +342,30 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 242
      - not read
      -
+   * - top, run x, first ECO round, whole run (eleventh-pass.rst)
+     - c53f979
+     - ECO, whole sign-off
+     - -137.3
+     - -1,348 (endpoints)
+     - -0.7 (FF)
+     - 242
+     - 0 (deck clean)
+     - 3,304.4 um2 cell area
+   * - top, run x, second ECO round: port registers' clock leaves balanced (eleventh-pass.rst)
+     - cee8cc7
+     - ECO round 2, whole sign-off
+     - -175.8
+     - -1,083 (endpoints)
+     - -5.2 (FF)
+     - 242
+     - 0 (deck clean)
+     - 19,446 cells
+   * - top, run y: reset synchronizer at the junction (eleventh-pass.rst)
+     - cec7357
+     - stopped in detailed routing
+     - -355.6 before the tree stage's repair, -95.0 after
+     -
+     -
+     - 184
+     -
+     -
