@@ -369,3 +369,12 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 184
      -
      -
+   * - top, run z: reset synchronizer at the junction, transfer registers by the result port (eleventh-pass.rst)
+     - 20c3b24
+     - first ECO round, partial sign-off
+     - -197.0 (ECO); -184.5 before it
+     - -1,387 (endpoints)
+     - -11.3 (FF)
+     - 140
+     - not read
+     -

@@ -164,7 +164,63 @@ with the result port's registers.
 Run z: both changes
 -------------------
 
-RUN_Z_TEXT
+Run z (20c3b24: the synchronizer at the junction and the transfer
+registers by the result port) routed with CUGR overflow 140 (242 in run x)
+and reached 0 violations in detailed routing in 46 minutes at 7 threads
+(16.1 GB). When the tree stage's repair began, its worst endpoint was
+``u_lane_3/stall`` (-347.7 ps on placement estimates; -50.9 ps on
+``u_result.space`` after it).
+
+Its partial run before the ECO (``--only
+parasitics,slack,clocks,electrical``, ``build/signoff_base_z``) reads setup
+-184.5 ps at SS, -89.3 ps at TT and -20.1 ps at FF, all on
+``fabric_in[13]`` at the end of its span (17 endpoints at SS), hold -9.7
+ps at FF (37 endpoints, scan shift paths into the dispatcher), 492 pins
+over the slew limit at SS, and the clocks check fails on clock slew at TT
+(74.0 ps against 60 on 22 counter registers; the ECO splits such leaves)
+while port skew passes. The probe of the reset tree's paths at SS reads
+every one met: the worst +103.6 ps in the west logic (646 endpoints),
++153.9 ps in the east (49, ``sent_collision_q`` among them, now by the
+result port) and +105.4 ps at the partitions' ``rst_n`` pins, where run
+x's second ECO round had read -175.8 ps.
+
+The first ECO round (``make cde_top-eco``'s arguments, variant ``ecoz1``)
+changed 555 cells and routed 569 of 1,106 touched nets into the database:
+2,264, 138, 127 and 0 violations, about 90 minutes at 7 threads. Its
+partial run (``runs/eleventh-pass-top-signoff-z1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run x, second round (whole run)
+     - Run z, first round (partial run)
+   * - clocks (port skew, clock slew)
+     - pass
+     - **pass**, without the second round
+   * - setup at SS
+     - -175.8 ps (reset paths)
+     - -197.0 ps, 15 endpoints: ``sent_collision_q`` to the counters
+   * - setup at TT, FF
+     - -29.3 ps, met
+     - -72.3 ps, -12.7 ps (``fabric_in[13]``)
+   * - hold at FF
+     - -5.2 ps (8 endpoints)
+     - -11.3 ps (``job_data[113]``, 35 endpoints)
+   * - pins over the slew limit at SS
+     - 497
+     - 470
+
+The reset paths are met, but the crossing moved: with the transfer
+registers by the result port, their path to the counters' adders in the
+west logic crosses the node store (48.6 fF, 368 ps of wire) before a
+ripple of eight OR gates (about 370 ps). Of the two halves of that
+transfer, the ready's 400 ps input budget and the counters' adder, neither
+can take the crossing whole; the next plan puts the two registers at the
+junction, beside the reset synchronizer, so that each half takes about
+half the crossing's detour through the south channel. The second ECO round
+of run z was not run: the session's time ran out, and run z stopped after
+this reading. Its databases (base, ``ecoz1``) stay in the build folder.
 
 Own scripts and hand-off
 ------------------------

@@ -61,8 +61,12 @@ checkout on a new machine:
   behind the new clock repeater; and 497 pins over the slew limit. The
   plan now puts the reset synchronizer at the junction of the south
   channel and the spine, and the counters' result transfer registers by
-  the result port (cec7357, 20c3b24); run z of that plan was started and
-  is recorded in the eleventh pass's record. The pass-through spans' slew
+  the result port (cec7357, 20c3b24). Run z of that plan routed with
+  CUGR overflow 140 and 0 violations, met every reset path (worst +103.6
+  ps at SS before its ECO) and passed the clocks check after one ECO
+  round, but the transfer registers' path to the counters now crosses the
+  node store (setup -197.0 ps at SS in a partial run); the next plan puts
+  them at the junction too. The pass-through spans' slew
   stays open after three attempts: 190 um of M7 read 39 ohm/um in
   extraction, so the wire alone gives about 370 ps against 320. CI
   (`.ci/run` on a clean clone of bae9b9f with an empty HOME): 13 passed,
