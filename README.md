@@ -69,7 +69,7 @@ checkout on a new machine:
   them at the junction too. The pass-through spans' slew
   stays open after three attempts: 190 um of M7 read 39 ohm/um in
   extraction, so the wire alone gives about 370 ps against 320. CI
-  (`.ci/run` on a clean clone of bae9b9f with an empty HOME): 13 passed,
+  (`.ci/run` on a clean clone of 29c3258 with an empty HOME): 13 passed,
   0 failed.
 
 Open items stand in `signoff/pending`; the passes are recorded in
@@ -132,8 +132,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 28 minutes on a clean clone of
-commit bae9b9f with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took 18 minutes on a clean clone
+of commit 29c3258 with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
