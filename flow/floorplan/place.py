@@ -733,15 +733,6 @@ def place_top(floor):
     # push reads it and feeds it back in the same cycle, so beside the port
     # the loop crossed the die twice (setup -166.7 ps in run v of the tenth pass)
     east_stage = [inst for inst in result if inst not in west_stage and not inst.getName().startswith("u_result.space")]
-    # The counters register each transfer (result_valid and result_ready,
-    # with the collision bit) so that result_ready, which arrives 400 ps
-    # into the cycle at the east pins, stops at a flop. Left to global
-    # placement the two flops went to the counters in the west logic, and
-    # their gates stayed by the port: the late ready and the reset crossed
-    # the node store in the same cycle (setup -355.6 ps at the clock tree
-    # stage of run y, eleventh pass). They stand with the port's registers.
-    for pattern in RESULT_TRANSFER_FLOPS:
-        east_stage += [inst for inst in floor.matching(pattern) if inst not in east_stage]
     result_rows = 16
     core = plan["core"]
     width = ((len(east_stage) + result_rows - 1) // result_rows) * FLOP_PITCH
@@ -786,6 +777,28 @@ def place_top(floor):
         sys.exit("place: no core reset synchronizer flops")
     spine = plan["regions"]["spine_lower"]
     floor.grid(sync, floor.site((spine[0] + spine[2]) / 2 - FLOP_PITCH / 2), south[1] + ROW_HALO, FLOP_PITCH, len(sync))
+
+    # The counters register each result transfer (result_valid and
+    # result_ready, with the collision bit), so that result_ready, which
+    # arrives 400 ps into the cycle at the east pins, stops at a flop before
+    # the counters' adders. Left to global placement the two flops went to
+    # the counters in the west logic while their gates stayed by the port,
+    # and the late ready crossed the node store (setup -355.6 ps at the clock
+    # tree stage of run y, eleventh pass). Beside the port, their own path
+    # crossed instead: 368 ps of wire over the node store, where no repeater
+    # can stand, before the counters' carry ripple of eight OR gates (setup
+    # -197.0 ps at SS, run z's first ECO round). The ready half has the
+    # slack to spare (its 600 ps against a gate and the wire), the adder half
+    # has none, so the flops stand in the south channel over the west
+    # logic's north east corner: the ready's wire runs along the south
+    # channel, where repair can repeat it, and the flops reach the counters
+    # within the west logic.
+    transfer = []
+    for pattern in RESULT_TRANSFER_FLOPS:
+        transfer += [inst for inst in floor.matching(pattern) if inst not in transfer]
+    if len(transfer) != 2:
+        sys.exit(f"place: {len(transfer)} result transfer flops, expected 2")
+    floor.grid(transfer, floor.site(logic[2] - ROW_HALO - FLOP_PITCH), south[1] + ROW_HALO, FLOP_PITCH, len(transfer))
 
 
 def main():
