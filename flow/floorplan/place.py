@@ -775,30 +775,57 @@ def place_top(floor):
         sync += [inst for inst in floor.matching(pattern) if inst not in sync]
     if not sync:
         sys.exit("place: no core reset synchronizer flops")
+    # The test mode multiplexer after the synchronizer is the reset tree's
+    # root. Left to global placement it went to the west logic's south west
+    # corner beside the reset and scan_mode pins, and the tree's branch to
+    # the east logic crossed the node store from there: the result transfer
+    # gate in the east took the reset at 1.33 ns at SS on placement
+    # estimates, later than result_ready (run aa, twelfth pass, stopped at
+    # detailed routing). It stands with the synchronizer, so that the tree
+    # leaves the junction both ways.
+    for flop in [inst for inst in sync if inst.getName().startswith("u_core_reset_sync.stage2_q")]:
+        for iterm in flop.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isOutputSignal():
+                continue
+            for sink in net.getITerms():
+                cell = sink.getInst()
+                if sink.isInputSignal() and cell not in sync and cell.getMaster().getName().startswith("AO21"):
+                    sync.append(cell)
+    if not any(inst.getMaster().getName().startswith("AO21") for inst in sync):
+        sys.exit("place: no reset multiplexer after u_core_reset_sync.stage2_q")
     spine = plan["regions"]["spine_lower"]
     floor.grid(sync, floor.site((spine[0] + spine[2]) / 2 - FLOP_PITCH / 2), south[1] + ROW_HALO, FLOP_PITCH, len(sync))
 
     # The counters register each result transfer (result_valid and
     # result_ready, with the collision bit), so that result_ready, which
     # arrives 400 ps into the cycle at the east pins, stops at a flop before
-    # the counters' adders. Left to global placement the two flops went to
-    # the counters in the west logic while their gates stayed by the port,
-    # and the late ready crossed the node store (setup -355.6 ps at the clock
-    # tree stage of run y, eleventh pass). Beside the port, their own path
-    # crossed instead: 368 ps of wire over the node store, where no repeater
-    # can stand, before the counters' carry ripple of eight OR gates (setup
-    # -197.0 ps at SS, run z's first ECO round). The ready half has the
-    # slack to spare (its 600 ps against a gate and the wire), the adder half
-    # has none, so the flops stand in the south channel over the west
-    # logic's north east corner: the ready's wire runs along the south
-    # channel, where repair can repeat it, and the flops reach the counters
-    # within the west logic.
+    # the counters' adders in the west logic. One half or the other must
+    # cover the way from the port to the adders:
+    # * left to global placement, the flops went to the counters while their
+    #   gates stayed by the port, and the late ready crossed the node store
+    #   (setup -355.6 ps at the clock tree stage of run y, eleventh pass);
+    # * beside the port, the flops' own path crossed: 368 ps of wire over
+    #   the node store, where no repeater can stand, before the counters'
+    #   ripple of eight OR gates (436 ps): setup -197.0 ps at SS (run z's
+    #   first ECO round);
+    # * over the west logic's north east corner, the ready crossed again,
+    #   with the reset, whose tree reached the transfer gate across the node
+    #   store too: -109.9 ps after the clock tree stage's repair, on
+    #   placement estimates that read such a crossing at about a third of
+    #   its extracted delay (run aa, twelfth pass, stopped in routing).
+    # From run z's extracted paths the ready half has about 460 ps for its
+    # wire (600 ps after the input delay, less the input buffer, the gate
+    # and setup) and the adder half about 280 ps. The flops stand in the
+    # south channel midway between the junction and the west logic, so that
+    # each half takes part of the way along the channel, where repair can
+    # repeat the wire, and the reset reaches the gate from the junction.
     transfer = []
     for pattern in RESULT_TRANSFER_FLOPS:
         transfer += [inst for inst in floor.matching(pattern) if inst not in transfer]
     if len(transfer) != 2:
         sys.exit(f"place: {len(transfer)} result transfer flops, expected 2")
-    floor.grid(transfer, floor.site(logic[2] - ROW_HALO - FLOP_PITCH), south[1] + ROW_HALO, FLOP_PITCH, len(transfer))
+    floor.grid(transfer, floor.site((logic[2] + spine[0]) / 2), south[1] + ROW_HALO, FLOP_PITCH, len(transfer))
 
 
 def main():
