@@ -61,9 +61,11 @@ cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement
 # the three corners in one session, the slow corner read the result port's
 # report_tag registers 53.8 ps late where sign-off's one-corner reading put
 # every port register of run x's ECO database within 48.5 ps at SS.
+# Pass-through spans routed down the east column on M3 (more than 100 um of
+# it) get a repeater midway along that run.
 cde_top_ECO2_ARGS := ECO_SPEF='slow=$(BUILD)/signoff/cde_top/parasitics/SS.spef fast=$(BUILD)/signoff/cde_top/parasitics/FF.spef typical=$(BUILD)/signoff/cde_top/parasitics/TT.spef' \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 \
-	ECO_PORT_BRANCH_LIMIT=45 ECO_PORT_LATE_CORNERS='typical fast' \
+	ECO_PORT_BRANCH_LIMIT=45 ECO_PORT_LATE_CORNERS='typical fast' ECO_SPAN_DETOUR=100 \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 # the node store's second round is timed with the flow's own extraction and
 # routed afresh from the guides, since routing a few nets into the first

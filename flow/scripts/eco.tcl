@@ -569,13 +569,78 @@ if {[setting ECO_PORT_BRANCH_LIMIT ""] ne ""} {
   }
 }
 
+# Pass-through spans that left M7. Each span is one lane's height of wire
+# with nothing to repeat it over the lane; routed, some ran down the east
+# column on M3 instead (run ab's first ECO round, twelfth pass: the five
+# fabric_in spans that missed setup, -119.4 ps at SS, each held about 190
+# um of M3 and 110 um of M4, against about 2.6 kohm on M7). Repair cannot
+# see it: a resized driver's net is timed again by placement estimates,
+# which know no detour. A span whose wire holds a straight M3 run longer
+# than ECO_SPAN_DETOUR um (0 leaves them) gets a repeater
+# (ECO_SPAN_REPEATER) at the middle of that run, in the column's rows.
+proc longest_run {net layer_name} {
+  set wire [$net getWire]
+  set best [list 0 0 0]
+  if {$wire eq "NULL"} {
+    return $best
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia] || [[$shape cget -layer] getName] ne $layer_name} {
+        continue
+      }
+      set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+      if {$length > [lindex $best 0]} {
+        set best [list $length [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $best
+}
+set span_detour [setting ECO_SPAN_DETOUR 0]
+set span_repeated 0
+if {$span_detour > 0} {
+  set span_cell [setting ECO_SPAN_REPEATER BUFx12f_ASAP7_75t_R]
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match {u_pass_stage[12].*} [$inst getName]]} {
+      continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    lassign [longest_run [$data getNet] M3] length x y
+    if {$length <= $span_detour * $micron} {
+      continue
+    }
+    # the spans are held from repair (cde_top_port_buffers.tcl); both halves stay so
+    set span_net [$data getNet]
+    $span_net setDoNotTouch 0
+    insert_buffer -buffer_cell $span_cell -load_pins [get_pins [$inst getName]/D] \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name eco_span -net_name eco_span_net
+    $span_net setDoNotTouch 1
+    [$data getNet] setDoNotTouch 1
+    incr span_repeated
+    puts "eco: [$inst getName] span holds [format %.1f [expr {$length / double($micron)}]] um of M3;\
+      repeater at [format %.1f [expr {$x / double($micron)}]] [format %.1f [expr {$y / double($micron)}]]"
+  }
+  puts "eco: $span_repeated spans repeated"
+}
+
 # The edits below are timed with estimates from the global routes. Reading
 # the parasitics again keeps every net not yet touched at its extracted value.
 # A split leaf's new net has no global route yet, so placement estimates
 # stand in for the touched nets then. A database that an ECO wrote keeps
 # partial routes of its changed nets (RSZ-0074 in repair_design), so a
 # further round takes placement estimates too (ECO_ESTIMATE = placement).
-if {$split_leaves || $bypassed || $branched || [setting ECO_ESTIMATE global_routing] eq "placement"} {
+if {$split_leaves || $bypassed || $branched || $span_repeated || [setting ECO_ESTIMATE global_routing] eq "placement"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
