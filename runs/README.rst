@@ -378,3 +378,57 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 140
      - not read
      -
+   * - top, run aa: transfer registers over the west logic (twelfth-pass.rst)
+     - 152c4f4
+     - stopped in detailed routing
+     - -513.9 before the tree stage's repair, -117.6 after; -109.9 on the transfer path (probe)
+     -
+     -
+     - 435
+     -
+     -
+   * - top, run ab: reset multiplexer at the junction, transfer registers midway (twelfth-pass.rst)
+     - 0992898
+     - base, partial sign-off
+     - -122.8
+     - -969.7 (endpoints)
+     - -26.2 (FF)
+     - 321
+     - 0 violations in detailed routing
+     -
+   * - top, run ab, first ECO round (twelfth-pass.rst)
+     - 0992898
+     - ECO, whole sign-off (not recorded)
+     - -119.4
+     - -347.3 (endpoints)
+     - met
+     - 321
+     - 0 (deck clean)
+     - 3,232.3 um2 cell area
+   * - top, run ab, second ECO round with leaf balancing (twelfth-pass.rst)
+     - e9d721d
+     - ECO round 2, partial sign-off
+     - -52.6
+     - -314.2 (endpoints)
+     - -12.6 (FF)
+     - 321
+     - 80 violations left in routing
+     -
+   * - top, run ab, second ECO round, span repeaters alone (twelfth-pass.rst)
+     - e0d7882
+     - ECO round 2, whole sign-off
+     - -69.8
+     - -337.0 (endpoints)
+     - -0.7 (FF)
+     - 321
+     - 0 (deck clean)
+     - 19,224 cells
+   * - top, run ac: east column closed to M3 to M6 (trial, not committed; twelfth-pass.rst)
+     - 0992898 and a trial grid script
+     - stopped in detailed routing (65 violations from the 30th pass)
+     - -124.6 after the tree stage's repair
+     -
+     -
+     - 405
+     -
+     -
