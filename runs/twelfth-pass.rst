@@ -241,8 +241,9 @@ variants are kept aside in the build folder (``eco_runx``,
   run x), ``stall`` 724.8 ps, ``rst_n`` 691.3 ps, ``ret_data[135]`` into
   lane 0 755.9 ps, hold on lanes 0 and 1's report outputs -1.7 and -6.4 ps;
   the scan groups fail in func mode (no constrained path), as before.
-* ``scripts/clock_arrivals.sh``: the partitions' register means lie 20.3 to
-  51.7 ps from the top's at SS.
+* ``scripts/clock_arrivals.sh`` (``runs/twelfth-pass-clock-arrivals.txt``):
+  the partitions' register means lie 20.3 to 51.7 ps from the top's at SS
+  and -3.1 to 38.9 ps at FF.
 * ``make handoff`` at e0d7882 with the records uncommitted: 35 files,
   manifest passes (marked dirty).
 * CI: ``.ci/run`` on a clean clone of e0d7882 with an empty HOME, 13

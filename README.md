@@ -92,7 +92,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Top setup and hold | met, both modes, SS and FF | run ab's second ECO round: setup -69.8 ps at SS (14 endpoints: the result word across the south channel, -69.8 and -35.2 ps; fabric_in spans that detour on M2 and M3, worst -51.6 ps; `u_result.space` -3.1 ps), met at TT and FF; hold -0.7 ps at FF on `fabric_in[16]`, met at SS and TT; shift setup met; every reset and result transfer path met (-175.8 and -197.0 ps in the eleventh pass); first round -119.4 ps, hold met | `runs/twelfth-pass-top-signoff-eco2.txt`, `runs/twelfth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run ab's second ECO round (`runs/twelfth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **fails** on port skew, 73.5/72.6/74.9 ps at SS/TT/FF against 50 (26 tree load registers behind one chain of clock wire buffers in the west logic's south west corner; 41.2/43.6/47.2 ps on run x); clock slew passes; flat timing (`make flat-timing`): func setup -69.8 ps at SS (the result word), met at FF; hold -0.7 ps at FF; shift setup met; across partitions at SS the node store to lane 0 -26.3 ps, the pose registers to lanes 3 and 2 -19.4 and -5.6 ps (-39.9 ps on run x); partition register means 20.3 to 51.7 ps from the top's at SS (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 3 and 2 up to 744.3 and 729.7 ps against 650 (788.3 on run x), `stall` 724.8 ps, `rst_n` 691.3 ps, `ret_data` into lane 0 755.9 ps, report outputs of lanes 0 and 1 hold -6.4 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ab's second ECO round, twelfth pass, `runs/twelfth-pass-*.txt` | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **fails** on port skew, 73.5/72.6/74.9 ps at SS/TT/FF against 50 (26 tree load registers behind one chain of clock wire buffers in the west logic's south west corner; 41.2/43.6/47.2 ps on run x); clock slew passes; flat timing (`make flat-timing`): func setup -69.8 ps at SS (the result word), met at FF; hold -0.7 ps at FF; shift setup met; across partitions at SS the node store to lane 0 -26.3 ps, the pose registers to lanes 3 and 2 -19.4 and -5.6 ps (-39.9 ps on run x); partition register means 20.3 to 51.7 ps from the top's at SS, -3.1 to 38.9 ps at FF (`scripts/clock_arrivals.sh`, `runs/twelfth-pass-clock-arrivals.txt`); lane budgets: `disp_pose` into lanes 3 and 2 up to 744.3 and 729.7 ps against 650 (788.3 on run x), `stall` 724.8 ps, `rst_n` 691.3 ps, `ret_data` into lane 0 755.9 ps, report outputs of lanes 0 and 1 hold -6.4 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ab's second ECO round, twelfth pass, `runs/twelfth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
