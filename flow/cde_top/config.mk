@@ -90,6 +90,15 @@ export CLOCK_BALANCE_BLOCKS = $(PARTITIONS)
 export CLOCK_BALANCE_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_DELAY = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_REACH = 50
+# Leaves 100 um or more from their level's node, behind the clock net
+# repair's wire buffers, move to a nearer node of that level
+# (flow/scripts/clock_rehang.tcl)
+export CLOCK_REHANG_REACH = 100
+# A leaf whose taps within CLOCK_BALANCE_REACH are all late may take an
+# earlier tap up to 150 um away behind a buffer of its own: on run ab's
+# placement the tree load port registers then read +27.3 ps against the
+# mean on placement estimates, against +59.8 ps with neither step
+export CLOCK_BALANCE_FEED_REACH = 150
 # Clock leaves whose sinks read over 75 ps at SS (about 60 ps at TT, the
 # clock slew limit) are resized or split in the tree stage until they read
 # 65 ps (flow/scripts/clock_split.tcl).

@@ -412,6 +412,13 @@ if {[info exists ::env(CLOCK_BALANCE_REACH)]} {
   set reach $::env(CLOCK_BALANCE_REACH)
 }
 set feed_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+# A leaf whose every tap within reach is late (the tree builder's leaves at
+# the top logic's south west corner, 50 to 60 ps after the mean on placement
+# estimates and 51 to 73 ps routed, in run ab of the twelfth pass) may take an
+# earlier tap up to CLOCK_BALANCE_FEED_REACH um away, behind a buffer of its
+# own beside the tap (CLOCK_BALANCE_BUFFER, reckoned at CLOCK_BALANCE_FEED_DELAY ps).
+set feed_reach [expr {[info exists ::env(CLOCK_BALANCE_FEED_REACH)] ? $::env(CLOCK_BALANCE_FEED_REACH) : 0}]
+set feed_delay [expr {[info exists ::env(CLOCK_BALANCE_FEED_DELAY)] ? $::env(CLOCK_BALANCE_FEED_DELAY) : 30.0}]
 foreach {phase passes} {block 4 root 1 gate 4 final 1} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     if {$phase eq "root"} {
@@ -464,12 +471,13 @@ foreach {phase passes} {block 4 root 1 gate 4 final 1} {
       set per_micron [expr {[dict exists $wire_delay [$inst getName]] ? [dict get $wire_delay [$inst getName]] : 0.25}]
       set best ""
       set best_cost inf
+      set best_fed 0
       dict for {name candidate} $nets {
         lassign $candidate net_root net_arrival leaf location
         if {$net_root ne $root || $name in $private || $name eq $own || ($kind eq "block" && $name ni $root_path) || $leaf} {
           continue
         }
-        if {[string match clock_balance_delay_* $name] || [string match clock_balance_feed_* $name]} {
+        if {[string match clock_balance_delay_* $name] || [string match clock_balance_feed_* $name] || [string match clock_balance_leaf_feed_* $name]} {
           continue
         }
         if {$own ne "" && [balance_below [$block findNet $name] $inst]} {
@@ -477,15 +485,21 @@ foreach {phase passes} {block 4 root 1 gate 4 final 1} {
         }
         lassign $location x y
         set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
+        set fed 0
         if {$kind ne "block" && $distance > $reach} {
-          continue
+          # a leaf may go further, behind a buffer of its own beside the tap
+          if {[lindex $sink 2] ne "leaf" || $distance > $feed_reach} {
+            continue
+          }
+          set fed 1
         }
         # an early tap can be padded, a late one cannot
-        set predicted [expr {$net_arrival + $per_micron * $distance + $latency - $target}]
+        set predicted [expr {$net_arrival + $fed * $feed_delay + $per_micron * $distance + $latency - $target}]
         set cost [expr {$predicted > 0 ? 3 * $predicted : -$predicted}]
         if {$cost < $best_cost} {
           set best $name
           set best_cost $cost
+          set best_fed $fed
         }
       }
       set current_cost [expr {$error > 0 ? 3 * $error : -$error}]
@@ -506,6 +520,19 @@ foreach {phase passes} {block 4 root 1 gate 4 final 1} {
         $feed_net setSigType CLOCK
         [$feed findITerm Y] connect $feed_net
         $clock connect $feed_net
+      } elseif {$best_fed} {
+        set name [balance_new_name clock_balance_leaf_feed]
+        set feed [odb::dbInst_create $block $feed_master $name]
+        lassign [balance_location $tap] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        [$feed findITerm A] connect $tap
+        set feed_net [odb::dbNet_create $block "${name}_net"]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        dict set undo [$inst getName] [list $current $error]
+        $clock connect $feed_net
+        puts [format "clock_balance:   %s fed from %s, %.0f um" [$inst getName] $best [expr {(abs($x - [lindex [balance_sink_location $inst $clock] 0]) + abs($y - [lindex [balance_sink_location $inst $clock] 1])) / double($dbu)}]]
       } else {
         dict set undo [$inst getName] [list $current $error]
         $clock connect $tap

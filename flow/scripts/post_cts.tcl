@@ -124,6 +124,13 @@ if {[info exists ::env(CLOCK_LEAF_REACH)]} {
   puts "post_cts: $split far register groups split off their leaves"
 }
 
+# leaves hung far from their level of the tree, behind wire buffers, move to
+# the nearest node of that level (flow/scripts/clock_rehang.tcl)
+if {[info exists ::env(CLOCK_REHANG_REACH)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_rehang.tcl
+  rehang_leaves $::env(CLOCK_REHANG_REACH)
+}
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(CDE_SDC)
