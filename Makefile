@@ -55,15 +55,18 @@ cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement
 # The top's second round times the first round's database with the
 # parasitics of its sign-off run (make signoff runs the parasitics check on
 # variant eco first) and routes its changed nets into it. Pass-through spans
-# routed down the east column on M3 (more than 100 um of it) get a repeater
-# midway along that run. The round no longer balances the port registers'
+# routed off M7 get repeaters along each straight run of M2, M3 or M4 over
+# 90 um, about one every 90 um (run ab's second round, with one repeater
+# midway along the longest M3 run, left spans that detoured about 400 um
+# through the north strip, the upper spine and the center channel up to
+# 43.6 ps short at SS). The round no longer balances the port registers'
 # clock leaves (ECO_PORT_BRANCH_LIMIT): on run ab (twelfth pass) it picked
 # the late leaves but timed its new repeaters' clock nets by placement
 # estimates, and routed they took port skew at SS from 72.5 to 84.5 ps;
 # their moved cells also cost a pin its access point (DRT-1231), and the
 # retry left 80 routing violations.
 cde_top_ECO2_ARGS := ECO_SPEF='slow=$(BUILD)/signoff/cde_top/parasitics/SS.spef fast=$(BUILD)/signoff/cde_top/parasitics/FF.spef typical=$(BUILD)/signoff/cde_top/parasitics/TT.spef' \
-	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=100 \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=90 ECO_SPAN_LAYERS='M2 M3 M4' \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 # the node store's second round is timed with the flow's own extraction and
 # routed afresh from the guides, since routing a few nets into the first

@@ -573,16 +573,24 @@ if {[setting ECO_PORT_BRANCH_LIMIT ""] ne ""} {
 # with nothing to repeat it over the lane; routed, some ran down the east
 # column on M3 instead (run ab's first ECO round, twelfth pass: the five
 # fabric_in spans that missed setup, -119.4 ps at SS, each held about 190
-# um of M3 and 110 um of M4, against about 2.6 kohm on M7). Repair cannot
-# see it: a resized driver's net is timed again by placement estimates,
-# which know no detour. A span whose wire holds a straight M3 run longer
-# than ECO_SPAN_DETOUR um (0 leaves them) gets a repeater
-# (ECO_SPAN_REPEATER) at the middle of that run, in the column's rows.
-proc longest_run {net layer_name} {
+# um of M3 and 110 um of M4, against about 2.6 kohm on M7), or west along
+# the north strip on M2, down the upper spine on M3 and east along the
+# center channel on M2, about 400 um (run ab's second ECO round: one
+# repeater in the spine left fabric_in[18] at -43.6 ps with 96 and 95 um of
+# M2 and 195 um of M3). Repair cannot see it: a resized driver's net is
+# timed again by placement estimates, which know no detour.
+#
+# Every straight run on the layers ECO_SPAN_LAYERS (M3 unless set) longer
+# than ECO_SPAN_DETOUR um (0 leaves the spans) in a span's wire, or in the
+# wires of the repeaters that an earlier round put on it, gets
+# round(length / ECO_SPAN_DETOUR) repeaters (ECO_SPAN_REPEATER) evenly along
+# it, where the run stands outside every block. They are chained from the
+# driver in nearest-first order, which follows a detour's U shape.
+proc thin_runs {net layers} {
+  set runs {}
   set wire [$net getWire]
-  set best [list 0 0 0]
   if {$wire eq "NULL"} {
-    return $best
+    return $runs
   }
   set itr [odb::dbWirePathItr]
   $itr begin $wire
@@ -591,22 +599,33 @@ proc longest_run {net layer_name} {
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $shape]} {
       set box [$shape cget -shape]
-      if {[$box isVia] || [[$shape cget -layer] getName] ne $layer_name} {
+      if {[$box isVia] || [[$shape cget -layer] getName] ni $layers} {
         continue
       }
-      set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
-      if {$length > [lindex $best 0]} {
-        set best [list $length [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend runs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $runs
+}
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
       }
     }
   }
-  return $best
+  return 0
 }
 set span_detour [setting ECO_SPAN_DETOUR 0]
 set span_repeated 0
+set span_repeaters 0
 if {$span_detour > 0} {
   set span_cell [setting ECO_SPAN_REPEATER BUFx12f_ASAP7_75t_R]
+  set span_layers [setting ECO_SPAN_LAYERS M3]
   set micron [$block getDbUnitsPerMicron]
+  set pitch [expr {$span_detour * $micron}]
   foreach inst [$block getInsts] {
     if {![string match {u_pass_stage[12].*} [$inst getName]]} {
       continue
@@ -615,23 +634,92 @@ if {$span_detour > 0} {
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
       continue
     }
-    lassign [longest_run [$data getNet] M3] length x y
-    if {$length <= $span_detour * $micron} {
+    # the span's nets, from the flop back through an earlier round's repeaters
+    set nets {}
+    set net [$data getNet]
+    set source ""
+    for {set depth 0} {$depth < 16} {incr depth} {
+      lappend nets $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {![string match eco_span* [$source getName]]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$source eq "" || $source eq "NULL"} {
       continue
     }
-    # the spans are held from repair (cde_top_port_buffers.tcl); both halves stay so
-    set span_net [$data getNet]
-    $span_net setDoNotTouch 0
-    insert_buffer -buffer_cell $span_cell -load_pins [get_pins [$inst getName]/D] \
-      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name eco_span -net_name eco_span_net
-    $span_net setDoNotTouch 1
-    [$data getNet] setDoNotTouch 1
-    incr span_repeated
-    puts "eco: [$inst getName] span holds [format %.1f [expr {$length / double($micron)}]] um of M3;\
-      repeater at [format %.1f [expr {$x / double($micron)}]] [format %.1f [expr {$y / double($micron)}]]"
+    foreach net $nets {
+      # the pin that the repeaters go in front of: the flop or a later repeater
+      set load ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load $iterm
+        }
+      }
+      if {$load eq "" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      set points {}
+      foreach run [thin_runs $net $span_layers] {
+        lassign $run x0 y0 x1 y1
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$length <= $pitch} {
+          continue
+        }
+        set count [expr {max(1, int(round(double($length) / $pitch)))}]
+        for {set k 1} {$k <= $count} {incr k} {
+          set x [expr {$x0 + ($x1 - $x0) * $k / ($count + 1)}]
+          set y [expr {$y0 + ($y1 - $y0) * $k / ($count + 1)}]
+          if {![inside_block $x $y]} {
+            lappend points [list $x $y]
+          }
+        }
+      }
+      if {![llength $points]} {
+        continue
+      }
+      # nearest first from the net's driver
+      lassign [[$net getFirstOutput] getAvgXY] found at_x at_y
+      set ordered {}
+      while {[llength $points]} {
+        set best 0
+        set best_distance inf
+        for {set i 0} {$i < [llength $points]} {incr i} {
+          lassign [lindex $points $i] x y
+          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+          if {$distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        lappend ordered [lindex $points $best]
+        lassign [lindex $points $best] at_x at_y
+        set points [lreplace $points $best $best]
+      }
+      # the spans are held from repair (cde_top_port_buffers.tcl); every part stays so
+      set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      foreach point $ordered {
+        lassign $point x y
+        set part [$load getNet]
+        $part setDoNotTouch 0
+        insert_buffer -buffer_cell $span_cell -load_pins [get_pins $load_name] \
+          -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+          -buffer_name eco_span -net_name eco_span_net
+        $part setDoNotTouch 1
+        [$load getNet] setDoNotTouch 1
+        incr span_repeaters
+      }
+      incr span_repeated
+      puts "eco: [$inst getName] span part [$net getName]: [llength $ordered] repeaters at\
+        [join [lmap point $ordered {format (%.1f,%.1f) [expr {[lindex $point 0] / double($micron)}] [expr {[lindex $point 1] / double($micron)}]}] { }]"
+    }
   }
-  puts "eco: $span_repeated spans repeated"
+  puts "eco: $span_repeaters repeaters on $span_repeated span parts"
 }
 
 # The edits below are timed with estimates from the global routes. Reading
