@@ -621,6 +621,7 @@ proc inside_block {x y} {
 set span_detour [setting ECO_SPAN_DETOUR 0]
 set span_repeated 0
 set span_repeaters 0
+set span_ports [dict create]
 if {$span_detour > 0} {
   set span_cell [setting ECO_SPAN_REPEATER BUFx12f_ASAP7_75t_R]
   set span_layers [setting ECO_SPAN_LAYERS M3]
@@ -715,6 +716,9 @@ if {$span_detour > 0} {
         incr span_repeaters
       }
       incr span_repeated
+      if {[[$source findITerm A] getNet] ne "NULL" && [llength [[[$source findITerm A] getNet] getBTerms]]} {
+        dict set span_ports [[[$source findITerm A] getNet] getName] 1
+      }
       puts "eco: [$inst getName] span part [$net getName]: [llength $ordered] repeaters at\
         [join [lmap point $ordered {format (%.1f,%.1f) [expr {[lindex $point 0] / double($micron)}] [expr {[lindex $point 1] / double($micron)}]}] { }]"
     }
@@ -767,7 +771,26 @@ set hold_cells [get_lib_cells -quiet [setting ECO_HOLD_CELLS */HB1xp67_ASAP7_75t
 if {[llength $hold_cells]} {
   unset_dont_use $hold_cells
 }
+# The input nets of the spans repeated in this round are held from hold
+# repair: the spans' new parts are timed by placement estimates, which read
+# their wire at about a third of its extracted delay, and the repair put an
+# HB4xp67 (113 ps at SS) on 87 fabric_in pins in run ab's second round, so
+# that the detoured spans missed setup by up to 43.6 ps at SS.
+set held_ports {}
+foreach name [dict keys $span_ports] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_ports $net
+  }
+}
+if {[llength $held_ports]} {
+  puts "eco: [llength $held_ports] span input ports held from hold repair"
+}
 log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
+foreach net $held_ports {
+  $net setDoNotTouch 0
+}
 if {[llength $hold_cells]} {
   set_dont_use $hold_cells
 }
