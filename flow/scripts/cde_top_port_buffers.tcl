@@ -436,8 +436,10 @@ puts "port buffers: $routed lane control wires routed through the center channel
 # logic, toward the east stage, and the wire crossed the node store there in
 # one run of 212 um where no row can take a repeater: 310 ps of wire and
 # 168 ps at the buffer that drove it, setup -69.8 ps at SS on
-# u_result.word_west_q[1] (run ab's second ECO round, twelfth pass). Each
-# bit's inverter now stands beside its flop, and the wire runs through
+# u_result.word_west_q[1] (run ab's second ECO round, twelfth pass); the
+# word's load enable (u_result.push_west_q) crossed the same way, 200 um
+# over the node store to its 18 multiplexers. Each bit's inverter now
+# stands beside its flop, and each wire runs through
 # anchors at the channel's west mouth, west of the spine junction and in the
 # east logic's top rows, about 90 and 120 um apart, where repair can repeat
 # it further.
@@ -469,64 +471,72 @@ set west_x [expr {[$store_box xMin] + 500}]
 set middle_x [expr {[[$lane_2 getBBox] xMax] - 20000}]
 set east_x [expr {[$store_box xMax] + 1000}]
 set word_anchored 0
+set word_flops 0
 foreach flop [$block getInsts] {
-  if {![string match {u_result.word_west_q*} [$flop getName]]} {
+  if {![string match {u_result.word_west_q*} [$flop getName]] && ![string match {u_result.push_west_q*} [$flop getName]]} {
     continue
   }
+  incr word_flops
   set output [$flop findITerm QN]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     error "port buffers: [$flop getName] has no QN net"
   }
   set flop_net [$output getNet]
-  # the crossing: the net (the inverter's output, or QN itself) whose loads stand east of the node store
-  set found ""
+  # the crossings: the flop's own loads east of the node store, and each
+  # inverter's there
+  set crossings_here {}
+  set direct {}
   foreach load [chain_loads $flop_net] {
     set inst [$load getInst]
     if {[string match INV* [[$inst getMaster] getName]]} {
       set inverted [[$inst findITerm Y] getNet]
       set sinks [lmap sink [chain_loads $inverted] {expr {[lindex [$sink getAvgXY] 1] > [$store_box xMax] ? $sink : [continue]}}]
       if {[llength $sinks]} {
-        set found [list $inst $inverted $sinks]
-        break
+        lappend crossings_here [list $inst $inverted $sinks]
       }
     } elseif {[lindex [$load getAvgXY] 1] > [$store_box xMax]} {
-      set found [list "" $flop_net [list $load]]
+      lappend direct $load
     }
   }
-  if {$found eq ""} {
+  if {[llength $direct]} {
+    lappend crossings_here [list "" $flop_net $direct]
+  }
+  if {![llength $crossings_here]} {
     error "port buffers: no load of [$flop getName] east of the node store"
   }
-  lassign $found inverter source sinks
   lassign [$flop getLocation] flop_x flop_y
-  if {$inverter ne ""} {
-    # beside its flop, on the flop's output straight
-    $inverter setLocation $flop_x [expr {$flop_y + [[$flop getMaster] getHeight]}]
-    set inverter_input [$inverter findITerm A]
-    if {[$inverter_input getNet] ne $flop_net} {
-      $inverter_input disconnect
-      $inverter_input connect $flop_net
+  foreach crossing $crossings_here {
+    lassign $crossing inverter source sinks
+    if {$inverter ne ""} {
+      # beside its flop, on the flop's output straight
+      $inverter setLocation $flop_x [expr {$flop_y + [[$flop getMaster] getHeight]}]
+      set inverter_input [$inverter findITerm A]
+      if {[$inverter_input getNet] ne $flop_net} {
+        $inverter_input disconnect
+        $inverter_input connect $flop_net
+      }
     }
+    set previous $source
+    foreach {stage x0 rows direction} [list west $west_x $channel_rows 1 middle $middle_x $channel_rows -1 east $east_x $east_rows 1] {
+      set buffer [odb::dbInst_create $block $anchor "word_${stage}_$word_anchored"]
+      word_anchor_place $buffer $x0 $rows $word_anchored $direction
+      set next [odb::dbNet_create $block "word_${stage}_${word_anchored}_net"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $next
+      set previous $next
+    }
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $previous
+    }
+    incr word_anchored
   }
-  set previous $source
-  foreach {stage x0 rows direction} [list west $west_x $channel_rows 1 middle $middle_x $channel_rows -1 east $east_x $east_rows 1] {
-    set buffer [odb::dbInst_create $block $anchor "word_${stage}_$word_anchored"]
-    word_anchor_place $buffer $x0 $rows $word_anchored $direction
-    set next [odb::dbNet_create $block "word_${stage}_${word_anchored}_net"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $next
-    set previous $next
-  }
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $previous
-  }
-  incr word_anchored
 }
 # synthesis keeps only the word's live bits (18 of 32)
 if {$word_anchored == 0} {
   error "port buffers: no result word bit anchored"
 }
-puts "port buffers: $word_anchored result word bits anchored along the south channel"
+puts "port buffers: $word_anchored result word crossings of $word_flops west stage flops anchored along the south channel"
 
 # repeaters left with nothing to drive
 set removed 1
