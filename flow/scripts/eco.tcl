@@ -607,11 +607,14 @@ proc thin_runs {net layers} {
   }
   return $runs
 }
+# (a run along a block's edge, within 3 um of it, counts as outside: the
+# legalizer moves its repeater to the row beside the edge)
 proc inside_block {x y} {
+  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$x > [$box xMin] + $margin && $x < [$box xMax] - $margin && $y > [$box yMin] + $margin && $y < [$box yMax] - $margin} {
         return 1
       }
     }
@@ -627,8 +630,23 @@ if {$span_detour > 0} {
   set span_layers [setting ECO_SPAN_LAYERS M3]
   set micron [$block getDbUnitsPerMicron]
   set pitch [expr {$span_detour * $micron}]
+  # ECO_SPAN_FAILING = 1: only spans whose stage input misses setup on the
+  # round's parasitics (a later round, for the spans whose runs broke into
+  # shapes too short for the first threshold)
+  set failing_only [setting ECO_SPAN_FAILING 0]
+  set failing {}
+  if {$failing_only} {
+    set stage_pins [get_pins -of_objects [get_cells {u_pass_stage1.* u_pass_stage2.*}] -filter "name == D"]
+    foreach path [find_timing_paths -to $stage_pins -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+      dict set failing [string map {\\ {}} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] 1
+    }
+    puts "eco: [dict size $failing] span inputs miss setup"
+  }
   foreach inst [$block getInsts] {
     if {![string match {u_pass_stage[12].*} [$inst getName]]} {
+      continue
+    }
+    if {$failing_only && ![dict exists $failing [string map {\\ {}} [$inst getName]]]} {
       continue
     }
     set data [$inst findITerm D]
