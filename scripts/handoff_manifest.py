@@ -33,8 +33,8 @@ class Fault(Exception):
 def level_files(level, variant):
     results = f"build/{level}/results/asap7/{level}/{variant}"
     finish = f"ORFS finish, flow variant {variant}"
-    if variant == "eco":
-        finish = "flow/scripts/eco.tcl and ORFS finish, flow variant eco"
+    if variant.startswith("eco"):
+        finish = f"flow/scripts/eco.tcl and ORFS finish, flow variant {variant}"
     files = {
         f"{level}.gds": (f"{finish} ({results}/6_final.gds)", "gds", None),
         f"{level}.lef": (f"flow/scripts/write_views.tcl, make {level}-views ({results}/{level}.lef)", "lef", level),
