@@ -981,7 +981,10 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
   check_placement
 }
-global_connect
+# the block's own call: global_connect's argument check stopped run ad's
+# second round here, after 32 minutes of routing had ended with no violation
+# (STA-0564, "add_global_connection positional arguments not supported")
+[ord::get_db_block] globalConnect 0 0
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
