@@ -391,24 +391,23 @@ clock balancing pads each partition's branch until that mean lies within
 budgets assume it does. The timing views carry the partition's own clock
 insertion from its ``core_clk`` pin, with no source latency.
 
-Measured on the routed top (its final database, run ab after the second
-round of its ECO, twelfth pass; ``scripts/lane_budgets.sh``, tables in
-``runs/twelfth-pass-lane-budgets.txt``), for each of the four lane
+Measured on the routed top (its final database, run ad after the second
+round of its ECO, thirteenth pass; ``scripts/lane_budgets.sh``, tables in
+``runs/thirteenth-pass-lane-budgets.txt``), for each of the four lane
 placements, mirrored and not: at SS the outside delay of every group is
-within 650 ps but for ``disp_pose`` into lanes 2 and 3 (up to 744.3 ps),
-``stall`` into lanes 2 and 3 (up to 724.8 ps), ``rst_n`` into lanes 2 and
-3 (up to 691.3 ps) and ``ret_data[135]`` into lane 0 (755.9 ps); at FF the
-hold outside delay is at least 0 in every group but the report outputs of
-lanes 0 and 1 (-1.7 and -6.4 ps). In run x (eleventh pass) the misses
-were ``disp_pose`` into lanes 1 to 3 (up to 788.3 ps) and ``rst_n`` into
-lanes 2 and 3 (673.1 ps); in run w (tenth pass) ``disp_pose`` and ``kill``
-into lanes 2 and 3 (up to 741.7 ps), ``ret_data[221]`` into lane 0 (696.2
-ps) and a hold miss of 1.1 ps into
-lane 3. The scan ports show no constrained path in
+within 650 ps but for ``disp_pose`` into lanes 2 and 3 (658.0 and 667.0
+ps), ``stall`` into every lane (654.5 to 687.0 ps) and ``ret_data`` into
+lanes 0 and 1 (773.5 ps on ``ret_data[135]`` and 690.5 ps); at FF the hold
+outside delay is at least 0 in every group but the report outputs of lanes
+0 and 1 (-3.3 and -16.7 ps) and ``ret_data`` into lane 2 (-2.9 ps). In run
+ab (twelfth pass) the misses were ``disp_pose`` into lanes 2 and 3 (up to
+744.3 ps), ``stall`` (724.8 ps), ``rst_n`` (691.3 ps) and ``ret_data[135]``
+into lane 0 (755.9 ps); in run x (eleventh pass) ``disp_pose`` into lanes
+1 to 3 (up to 788.3 ps) and ``rst_n`` into lanes 2 and 3 (673.1 ps). The scan ports show no constrained path in
 ``func``, where the scan enable is held off, and the script fails them; they
 are timed in ``shift`` only, which it was not run for. So the one budget set
-does not yet hold at the control wires into lanes 2 and 3 of the routed
-top.
+does not yet hold at the control wires and the node returns of the
+routed top.
 
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
 10 fF load, both left out of the timing views. Every minimum delay is 0. In
@@ -619,29 +618,27 @@ What was run
 ------------
 
 The top of this floorplan was routed with no violation in the ninth to
-twelfth passes. Its final database is run ab's (plan 0992898,
-``runs/twelfth-pass.rst``) after the two rounds of the scripted ECO (``make
-cde_top-eco`` and ``make cde_top-eco2`` as of e0d7882), whose incremental
-routing also ended with no violation. It is not signed off: its whole
-sign-off run (``runs/twelfth-pass-top-signoff-eco2.txt``) gives SIGNOFF
-FAIL, 26 checks passed, routing, lvs, drc, ir and gatesim among them; it
-fails clocks on port skew (73.5 ps at SS against 50, 26 tree load
-registers in the west logic's south west corner), and leaves setup -69.8
-ps at SS on the result word across the south channel and on fabric_in
-spans that routing took off M7, hold -0.7 ps at FF on one fabric_in
-register, and 384 pins over the slew limit (the pass-through's 190 um M7
-spans). The core reset and the result transfer paths, which crossed the
-node store in the eleventh pass, are met. Flat timing of that database
-with the partitions' final databases (``runs/twelfth-pass-flat-timing.txt``)
-misses setup by 69.8 ps at SS on the same result word, by 26.3 ps from the
-node store to lane 0 and by 19.4 ps on the pose registers into lane 3,
-and hold by 0.7 ps at FF. Both partitions are SIGNOFF PASS in whole runs of
+thirteenth passes. Its final database is run ad's (plan 0992898 with the
+result word's anchors and the clock tree changes, ``runs/thirteenth-pass.rst``)
+after the two rounds of the scripted ECO (``make cde_top-eco`` and ``make
+cde_top-eco2`` as of 5ca7775), whose incremental routing also ended with no
+violation. It is not signed off: its whole sign-off run
+(``runs/thirteenth-pass-top-signoff-eco2.txt``) gives SIGNOFF OPEN with no
+check failed, 27 checks passed, clocks, routing, lvs, drc, ir and gatesim
+among them (port skew 35.3 ps at SS against 50); it leaves setup -81.4 ps
+at SS on one fabric_in span that routing took off M7, hold -0.1 ps at FF on
+one fabric_in register, and 394 pins over the slew limit (the
+pass-through's 190 um M7 spans). Flat timing of that database with the
+partitions' final databases (``runs/thirteenth-pass-flat-timing.txt``)
+misses setup by 81.4 ps at SS on the same span and by 45.6 ps from the node
+store to lane 0, and hold by 0.1 ps at FF; the pose registers into lanes 2
+and 3, which missed in the twelfth pass, are met. Both partitions are SIGNOFF PASS in whole runs of
 their final databases with ``--release`` (tenth pass): the node store after
 the second round of its scripted ECO (variant eco2), the lane after its
 scripted ECO (variant eco), both rebuilt in the seventh pass. Each level's
 timing views were written from its final database, one corner a session
 (``make LEVEL-views``), and ``make handoff`` was run on the three levels in
-the twelfth pass, on the top's final database.
+the thirteenth pass, on the top's final database.
 The positions in this document are
 those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
 spans are worked out from ``flow/floorplan/place.py``.

@@ -432,3 +432,48 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 405
      -
      -
+   * - top, tree stage trials ctsB and ctsC on run ab's placement (thirteenth-pass.rst)
+     - 02532f1 (ctsC's settings)
+     - tree stage
+     - port registers +50.1 (ctsB), +27.3 (ctsC) against the mean, placement estimates
+     -
+     -
+     -
+     -
+     -
+   * - top, run ad: result word anchored, leaves re-hung and fed (thirteenth-pass.rst; two earlier starts stopped)
+     - e6d5ad2
+     - base, partial sign-off
+     - -186.7
+     - -1,257 (endpoints)
+     - -26.3 (FF)
+     - 1,023
+     - 0 violations in detailed routing
+     -
+   * - top, run ad, first ECO round (thirteenth-pass.rst)
+     - e6d5ad2
+     - ECO round 1, partial sign-off
+     - -122.7
+     - -521.9 (endpoints)
+     - met
+     - 1,023
+     -
+     -
+   * - top, run ad, second ECO round (thirteenth-pass.rst; a first attempt stopped at global_connect after routing)
+     - 5ca7775
+     - ECO round 2, whole sign-off (SIGNOFF OPEN, 27 passed)
+     - -81.4
+     - -81.4 (endpoints)
+     - -0.1 (FF)
+     - 1,023
+     - 0 (deck clean)
+     - 19,122 cells
+   * - top, run ad, third ECO round (trial, not the final database; thirteenth-pass.rst)
+     - 26590ac
+     - ECO round 3, partial sign-off
+     - +3.0
+     - 0
+     - -0.13 (FF)
+     - 1,023
+     -
+     -

@@ -173,3 +173,128 @@ which ``global_connect`` wraps), and the round was run again. That run
 also takes 26590ac: a run within 3 um of a block's edge counts as outside
 it, since the first attempt passed over spans that ran down lane 1's east
 edge (``fabric_in[13]``, ``[183]``, ``[199]``).
+
+The second attempt (5ca7775 with the current Makefile arguments; variant
+``ecod2``, the build folder's ``eco2`` from here on) repeated 161 span parts
+with 324 repeaters and held 92 span input ports from its hold repair: 350
+cells new, resized or moved, 189 of 539 touched nets unrouted; routing
+1,240, 74, 71, 6, 6 and 0 violations in 33 minutes at 8 threads (peak 18.5
+GB). Its partial run (``build/signoff_ad2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ad, base
+     - First round
+     - Second round
+     - Run ab, second round
+   * - setup at SS
+     - -186.7 ps, 21 endpoints
+     - -122.7 ps, 13 endpoints
+     - -81.4 ps, 1 endpoint
+     - -69.8 ps, 14 endpoints
+   * - setup at TT, FF
+     - -86.8, -17.0 ps
+     - -43.8 ps, met
+     - -1.3 ps, met
+     - met, met
+   * - hold at FF
+     - -26.3 ps, 23 endpoints
+     - met (+0.8 ps)
+     - -0.1 ps, 1 endpoint (``fabric_in[16]``)
+     - -0.7 ps, 1 endpoint
+   * - port skew, core clock, SS, TT, FF
+     - 34.4, 29.2, 29.6 ps
+     - 35.4, 29.9, 30.2 ps
+     - 35.3, 29.9, 30.2 ps
+     - 73.5, 72.6, 74.9 ps
+   * - pins over the slew limit at SS
+     - 552
+     - 527
+     - 394
+     - 384
+
+The one span left, ``fabric_in[52]``, got one repeater in the north strip
+from the first round's wire; rerouted, its second part runs 141 um of M2
+and 195 um of M3 (a probe of the second round's wires): -74.3 ps at SS by
+that probe.
+
+Third round, a trial
+--------------------
+
+A third round on the second round's database (variant ``ecod3``, not
+taken into the Makefile in this pass): the second round's arguments with
+``ECO_SPAN_FAILING=1`` (26590ac), i.e. repeaters only on the spans whose
+stage input misses setup on the second round's sign-off parasitics. It
+found one, ``fabric_in[52]``, and put two repeaters along the upper
+spine's M3 run of its second part, at (173.3, 483.4) and (173.3, 426.9)
+um: 14 cells new, resized or moved, 14 of 27 touched nets unrouted; routing
+495, 62, 62 and 0 violations. Its partial run (``build/signoff_ad3``):
+**setup met at every corner** (worst +3.0 ps at SS), **clocks pass** (no
+pending row), hold -0.13 ps at FF on ``fabric_in[16]`` (one endpoint;
+the round's hold repair left it), 392 pins over the slew limit. The round
+is not the final database of this pass: its whole run and the own scripts
+would not have ended within the session. ``make cde_top-eco3`` and the
+final variant's change are for the next pass, with the cause of
+``fabric_in[16]``'s hold.
+
+Whole run, own scripts and hand-off
+-----------------------------------
+
+The second round's database is the top's final one from this pass: the
+build folder's variants ``eco`` and ``eco2`` are run ad's rounds (``ecod1``
+and ``ecod2`` renamed), which ``make cde_top-eco`` and ``make
+cde_top-eco2`` at 5ca7775 make from run ad's base. Run ab's are kept aside
+(``eco_runab``, ``eco2_runab``, ``base_runab``).
+
+* Whole run with ``--record`` at cef786b, ``-j 6`` beside the third round's
+  trial, 66 minutes (drc 3,961 s;
+  ``runs/thirteenth-pass-top-signoff-eco2.txt``): **SIGNOFF OPEN**, no check
+  failed, 27 pass, among them clocks (port skew 35.3, 29.9 and 30.2 ps),
+  routing, drc (deck clean), lvs, ir (VDD 1.34%, VSS 1.05%, VDDA 0.72%),
+  gatesim, mutants, equiv and rtl; slack and electrical open on their
+  pending rows; record not applicable (17 figures written to
+  ``runs/signoff.csv``, not compared).
+* ``make targets`` (``runs/thirteenth-pass-targets.txt``): every layout
+  target met; cells 19,122 against 12,000 (ratio 1.59) missed; IR totals
+  1.597% (lane) and 1.612% (node store), VDDA 0.716%.
+* ``make flat-timing`` (``runs/thirteenth-pass-flat-timing.txt``): func
+  setup -81.4 ps at SS (``fabric_in[52]``), +53.2 ps at FF; hold -0.1 ps at
+  FF in func and shift; shift setup met; across partitions at SS the node
+  store to lane 0 -45.6 ps (-26.3 ps on run ab), every other pair met: the
+  pose registers to lanes 3 and 2 +51.6 and +60.4 ps (-19.4 and -5.6 ps on
+  run ab).
+* ``scripts/sensor_slack.sh`` (``runs/thirteenth-pass-sensor-slack.txt``):
+  every sensor pin met, worst setup +650.0 ps (``TEMP`` at SS), worst hold
+  +31.7 ps (``CFG`` at FF).
+* ``scripts/lane_budgets.sh`` (``runs/thirteenth-pass-lane-budgets.txt``):
+  ``disp_pose`` into lanes 3 and 2 667.0 and 658.0 ps against 650 (744.3
+  ps on run ab), ``stall`` 654.5 to 687.0 ps, ``ret_data`` into lane 0
+  773.5 ps (755.9 on run ab) and lane 1 690.5 ps; hold on lane 1's report
+  outputs -16.7 ps, lane 0's -3.3 ps, lane 2's ``ret_data`` -2.9 ps; the
+  scan groups fail in func mode (no constrained path), as before.
+* ``scripts/clock_arrivals.sh`` (``runs/thirteenth-pass-clock-arrivals.txt``):
+  the partitions' register means lie 49.0 to 87.0 ps after the top's at SS
+  (20.3 to 51.7 ps on run ab: the top's own mean came 31 ps earlier, 521.5
+  ps against about 553) and 19.5 to 72.1 ps at FF.
+* Sensor slack, lane budgets and clock arrivals ran on the whole run's
+  parasitics while its drc went on; flat timing and targets' layout part
+  likewise, targets again after the run for its IR part.
+
+Not done in this pass
+---------------------
+
+* Release 1.0 is not declared: the top's slack and electrical checks are
+  open, and flat timing misses from the node store to lane 0.
+* ``make signoff`` from a clean checkout was not run.
+* The third round (setup met) is not wired into the Makefile; the hold of
+  ``fabric_in[16]`` (-0.13 ps at FF: its span is short, 24 ps of wire, and
+  its capture leaf comes 38.8 ps after the leaf of the register that the
+  input budget counts from) was not repaired, and the reason the hold repair
+  left it was not found.
+* The node crossings' far anchors read up to 1.25 ns of slew
+  (``crossing_end_55``) and the node store to lane 0 misses flat setup by
+  45.6 ps; not looked at.
+* The cause of the second round's first stop at ``global_connect`` was not
+  found.

@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![the top of run ab after its second ECO round's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
+![the top of run ad after its second ECO round's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -44,39 +44,40 @@ checkout on a new machine:
   run again in the ninth pass after the assertion change: **SIGNOFF PASS**,
   29 checks, and with `--release` in the tenth pass: **SIGNOFF PASS**;
 * top: **routed with no violation**, not signed off. The final database
-  is run ab (plan 0992898) after its two ECO rounds (twelfth pass,
-  `runs/twelfth-pass.rst`); its whole run gives **SIGNOFF FAIL**, 26 checks passed, with clocks failed (its pending row was written while the run went; read again alone it is open) and slack and electrical open on their pending rows. The eighth to
-  tenth passes routed the top, made the scripted ECO read as sign-off
-  does, and closed the IR drop, the drc and the sensor's placement
-  (`runs/tenth-pass.rst`). In the eleventh and twelfth passes the paths
-  that crossed the node store were taken off it in the plan: the core
-  reset synchronizer and its test mode multiplexer (the reset tree's root)
-  stand at the junction of the south channel and the spine, and the
-  counters' result transfer registers midway along the south channel, so
-  that the result port's late ready and the counters' adders each take part
-  of the way where repair can repeat the wire (run aa, which put them over
-  the west logic, was stopped at the clock tree stage's reading). Every
-  reset and transfer path is now met. The ECO's second round
-  (`make cde_top-eco2`) now repeats each pass-through span that routing
-  took off M7 down a column on M3 (162 spans): setup at SS went from
-  -119.4 to -69.8 ps and the pins over the slew limit from 527 to 384.
-  Open: setup -69.8 ps at SS on the result word across the south channel
-  and -51.6 ps on fabric_in spans that detour west through the upper
-  spine on M2 and M3 (met at TT and FF); hold -0.7 ps at FF on one
-  fabric_in register; port skew 73.5/72.6/74.9 ps at SS/TT/FF against 50,
-  on 26 tree load registers fed through one chain of repair's clock wire
-  buffers into the west logic's south west corner (the second round's
-  leaf balancing, which closed it on run x, made it worse here and is left
-  out); and the pass-through spans' slew, open after three attempts: 190
-  um of M7 read 39 ohm/um in extraction, so the wire alone gives about
-  370 ps against 320. CI (`.ci/run` on a clean clone of e0d7882 with
-  an empty HOME): 13 passed, 0 failed, 22 minutes.
+  is run ad (plan 0992898 with the result word's anchors and the clock
+  tree's re-hung and fed leaves) after its two ECO rounds (thirteenth
+  pass, `runs/thirteenth-pass.rst`); its whole run gives **SIGNOFF OPEN** with no check failed: 27 checks
+  pass (clocks, drc, lvs and ir among them), and slack and electrical are
+  open on their pending rows.
+  The eighth to tenth passes routed the top, made the scripted ECO read as
+  sign-off does, and closed the IR drop, the drc and the sensor's
+  placement (`runs/tenth-pass.rst`); the eleventh and twelfth took the
+  reset and result transfer paths off the node store. In the thirteenth
+  pass the port skew is closed in the clock tree plan: leaves that the tree
+  builder had hung on nodes 300 um away through the clock net repair's wire
+  buffers move to the nearest node of their level, and a leaf that is late
+  on every tap within 50 um is fed from an earlier tap behind a buffer of
+  its own (port skew 35.3/29.9/30.2 ps at SS/TT/FF against 50, from
+  73.5/72.6/74.9). The result word's crossing and its load enable run
+  through anchors along the south channel (the word had crossed the node
+  store in one 212 um wire, -69.8 ps), and the ECO repeats each
+  pass-through span that routing took off M7 along every straight M2 to M4
+  run over 90 um, and keeps its hold repair off those spans' input ports.
+  Open: setup -81.4 ps at SS on one span, `fabric_in[52]` (-1.3 ps at TT,
+  met at FF), hold -0.1 ps at FF on `fabric_in[16]`; and the pass-through
+  spans' slew, open after three attempts (394 pins over the limit): 190 um
+  of M7 read 39 ohm/um in extraction, so the wire alone gives about 370 ps
+  against 320. A third ECO round for the spans that still miss
+  (`ECO_SPAN_FAILING`) was run as a trial: setup met at every corner and hold -0.13 ps at FF on
+  `fabric_in[16]`; it is not this pass's final database. CI (`.ci/run` on
+  a clean clone of e6d5ad2 with an empty HOME): 13 passed, 0 failed, about
+  20 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
 `runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
 `runs/seventh-pass.rst`, `runs/eighth-pass.rst`, `runs/ninth-pass.rst`,
-`runs/tenth-pass.rst`, `runs/eleventh-pass.rst` and `runs/twelfth-pass.rst`.
+`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst` and `runs/thirteenth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -87,25 +88,25 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml --release` at 2a96502 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
-| Top, whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass (among them routing, lvs, drc, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); failed: clocks (port skew, whose pending row was written during the run; `--only clocks` afterwards: open on its pending row, `runs/twelfth-pass-top-clocks.txt`); open on their pending rows: slack (setup -69.8 ps SS, hold -0.7 ps FF), electrical (384 pins over the slew limit) | run ab's second ECO round (variant eco2, plan 0992898, ECO e0d7882), `signoff run signoff/cde_top.toml -j 8 --record` (twelfth pass, `runs/twelfth-pass-top-signoff-eco2.txt`); its first round, whole run: SIGNOFF FAIL, 26 passed, clocks failed, setup -119.4 ps (`runs/twelfth-pass-top-signoff-ab1-whole.txt`); run x's second round of the eleventh pass had given SIGNOFF OPEN, 27 passed, setup -175.8 ps | open |
-| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 321 (run ab; 242 run x, 140 run z, 34 run u), the north strip's east end first; detailed routing **0 violations** (run ab in 35 minutes at 7 threads; the ECO rounds' incremental routing 2,152 to 0 and 899 to 0); the routing check passes | run ab and its ECO rounds, `runs/twelfth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
-| Top setup and hold | met, both modes, SS and FF | run ab's second ECO round: setup -69.8 ps at SS (14 endpoints: the result word across the south channel, -69.8 and -35.2 ps; fabric_in spans that detour on M2 and M3, worst -51.6 ps; `u_result.space` -3.1 ps), met at TT and FF; hold -0.7 ps at FF on `fabric_in[16]`, met at SS and TT; shift setup met; every reset and result transfer path met (-175.8 and -197.0 ps in the eleventh pass); first round -119.4 ps, hold met | `runs/twelfth-pass-top-signoff-eco2.txt`, `runs/twelfth-pass.rst` | open |
+| Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 27 checks pass (among them clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on their pending rows: slack (setup -81.4 ps SS on one span, hold -0.1 ps FF on one port register) and electrical (394 pins over the slew limit); record: 17 figures written, not compared | run ad's second ECO round (variant eco2; plan 0992898 with e6d5ad2 and 02532f1, ECO 5ca7775), `signoff run signoff/cde_top.toml -j 6 --record` at cef786b (thirteenth pass, `runs/thirteenth-pass-top-signoff-eco2.txt`); run ab's second round of the twelfth pass had given SIGNOFF FAIL, 26 passed, clocks failed | open |
+| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 1,023 (run ad; 321 run ab, 242 run x, 34 run u; by the guides 699 gcells over against 705 on run ab), the top logic's M1 to M3 and the north strip's east end first; detailed routing **0 violations** (run ad in 36.6 minutes at 7 threads; the ECO rounds' incremental routing 1,992 to 0 and 1,240 to 0); the routing check passes | run ad and its ECO rounds, `runs/thirteenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
+| Top setup and hold | met, both modes, SS and FF | run ad's second ECO round: setup -81.4 ps at SS on one endpoint, the span `fabric_in[52]` (-1.3 ps at TT, met at FF); hold -0.1 ps at FF on `fabric_in[16]`, met at SS and TT; shift setup met; the result word met (-69.8 ps on run ab); first round -122.7 ps (twelve spans), hold met. A third round as a trial (`ECO_SPAN_FAILING`, variant ecod3, not the final database): setup met at every corner (+3.0 ps SS), hold -0.13 ps at FF on `fabric_in[16]` | `runs/thirteenth-pass-top-signoff-eco2.txt`, `runs/thirteenth-pass-top-signoff-ad3-trial.txt`, `runs/thirteenth-pass.rst` | open |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
-| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run ab's second ECO round (`runs/twelfth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **fails** on port skew, 73.5/72.6/74.9 ps at SS/TT/FF against 50 (26 tree load registers behind one chain of clock wire buffers in the west logic's south west corner; 41.2/43.6/47.2 ps on run x); clock slew passes; flat timing (`make flat-timing`): func setup -69.8 ps at SS (the result word), met at FF; hold -0.7 ps at FF; shift setup met; across partitions at SS the node store to lane 0 -26.3 ps, the pose registers to lanes 3 and 2 -19.4 and -5.6 ps (-39.9 ps on run x); partition register means 20.3 to 51.7 ps from the top's at SS, -3.1 to 38.9 ps at FF (`scripts/clock_arrivals.sh`, `runs/twelfth-pass-clock-arrivals.txt`); lane budgets: `disp_pose` into lanes 3 and 2 up to 744.3 and 729.7 ps against 650 (788.3 on run x), `stall` 724.8 ps, `rst_n` 691.3 ps, `ret_data` into lane 0 755.9 ps, report outputs of lanes 0 and 1 hold -6.4 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ab's second ECO round, twelfth pass, `runs/twelfth-pass-*.txt` | open |
+| Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run ad's second ECO round (`runs/thirteenth-pass-targets.txt`) | closed |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **passes**: port skew on the core clock 35.3/29.9/30.2 ps at SS/TT/FF against 50 (73.5/72.6/74.9 on run ab), clock slew within its limit; flat timing (`make flat-timing`): func setup -81.4 ps at SS (the span under slack), met at FF; hold -0.1 ps at FF; shift setup met; across partitions at SS the node store to lane 0 -45.6 ps (-26.3 on run ab), every other pair met (pose registers to lanes 3 and 2 +51.6 and +60.4 ps, -19.4 and -5.6 on run ab); partition register means 49.0 to 87.0 ps after the top's at SS, 19.5 to 72.1 ps at FF (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 3 and 2 667.0 and 658.0 ps against 650 (744.3 on run ab), `stall` up to 687.0 ps, `ret_data` into lane 0 773.5 ps and lane 1 690.5 ps, hold on lane 1's report outputs -16.7 ps, lane 0's -3.3 ps, lane 2's `ret_data` -2.9 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ad's second ECO round, thirteenth pass, `runs/thirteenth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um; every pin met in func and shift at SS and FF (worst +650.0 ps setup, +32.4 ps hold) | `make targets`, `make sensor-slack` on run ab's second ECO round (`runs/twelfth-pass-targets.txt`, `runs/twelfth-pass-sensor-slack.txt`) | closed |
-| SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.9% (final databases; top run ab's second ECO round) | `make targets` (`runs/twelfth-pass-targets.txt`, `runs/tenth-pass-targets.txt`) | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.36%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.62%** (lane), **1.63%** (node store) | run ab's second ECO round, ir check of its whole run and `make targets` (`runs/twelfth-pass-targets.txt`) | closed |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um; every pin met in func and shift at SS and FF (worst +650.0 ps setup, +31.7 ps hold) | `make targets`, `scripts/sensor_slack.sh` on run ad's second ECO round (`runs/thirteenth-pass-targets.txt`, `runs/thirteenth-pass-sensor-slack.txt`) | closed |
+| SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.8% (final databases; top run ad's second ECO round) | `make targets` (`runs/thirteenth-pass-targets.txt`, `runs/tenth-pass-targets.txt`) | closed |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.34%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.60%** (lane), **1.61%** (node store) | run ad's second ECO round, ir check of its whole run and `make targets` (`runs/thirteenth-pass-targets.txt`) | closed |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 | Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on run ab's second ECO round and the partitions' final databases (twelfth pass) | `make handoff` at e0d7882 (tree with uncommitted records) | views closed; release 1.0 not declared |
 
-The picture above is the top of run ab after the two rounds of its scripted
-ECO (twelfth pass, drawn by `ROUTED=1 scripts/placement_png.sh` from
+The picture above is the top of run ad after the two rounds of its scripted
+ECO (thirteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh` from
 variant eco2);
 `runs/cde_top-placed.png` is the seventh pass's run k after the clock tree.
 
@@ -124,7 +125,7 @@ from 7,669 to 2,495.
 |---|---|---|---|
 | lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, a82a6f8) |
 | node store | 20,000 | 20,637 (sign-off's count, ninth pass) | 29,151 (eco2 database, `make targets`, ninth pass) |
-| top, own logic | 12,000 | 10,899 (runs t to ab; sign-off's count) | 19,224 (run ab's second ECO round, `make targets`; ratio 1.60 against 1.50 allowed) |
+| top, own logic | 12,000 | 10,899 (runs t to ad; sign-off's count) | 19,122 (run ad's second ECO round, `make targets`; ratio 1.59 against 1.50 allowed) |
 
 Synthesized counts are the flow's synthesis statistics (`make LEVEL-synth`)
 or signoff's `synth_cells` (`runs/signoff.csv`), and after-routing counts
@@ -132,8 +133,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took 22 minutes on a clean clone
-of commit e0d7882 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took about 20 minutes on a clean clone
+of commit e6d5ad2 with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
