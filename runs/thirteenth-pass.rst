@@ -256,6 +256,7 @@ cde_top-eco2`` at 5ca7775 make from run ad's base. Run ab's are kept aside
   gatesim, mutants, equiv and rtl; slack and electrical open on their
   pending rows; record not applicable (17 figures written to
   ``runs/signoff.csv``, not compared).
+* ``make handoff`` at 52b820d (clean tree): 35 files, manifest passes.
 * ``make targets`` (``runs/thirteenth-pass-targets.txt``): every layout
   target met; cells 19,122 against 12,000 (ratio 1.59) missed; IR totals
   1.597% (lane) and 1.612% (node store), VDDA 0.716%.
