@@ -70,8 +70,8 @@ checkout on a new machine:
   against 320. A third ECO round for the spans that still miss
   (`ECO_SPAN_FAILING`) was run as a trial: setup met at every corner and hold -0.13 ps at FF on
   `fabric_in[16]`; it is not this pass's final database. CI (`.ci/run` on
-  a clean clone of e6d5ad2 with an empty HOME): 13 passed, 0 failed, about
-  20 minutes.
+  a clean clone of 52b820d with an empty HOME): 13 passed, 0 failed, about
+  22 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
@@ -133,8 +133,8 @@ those of `scripts/targets` (macros aside).
 
 ## CI
 
-`.ci/run` calls `make test`, which took about 20 minutes on a clean clone
-of commit e6d5ad2 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took about 22 minutes on a clean clone
+of commit 52b820d with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
