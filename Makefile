@@ -24,6 +24,13 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 variant = $(or $(shell awk '$$1 == "$(1)" {print $$2}' flow/final_variants.txt),base)
 final = $(BUILD)/$(1)/results/asap7/$(1)/$(call variant,$(1))
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+# a variant's database folder
+db_dir = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
+# A partial sign-off run on a level's variant, whose parasitics an ECO round
+# reads: build/signoff_stages/LEVEL-VARIANT
+STAGES := $(BUILD)/signoff_stages
+stage = $(STAGES)/$(1)-$(2)
+stage_spef = slow=$(call stage,$(1),$(2))/parasitics/SS.spef fast=$(call stage,$(1),$(2))/parasitics/FF.spef typical=$(call stage,$(1),$(2))/parasitics/TT.spef
 
 SHARED_RTL := rtl/cde_pkg.sv rtl/cde_clock_gate.sv $(wildcard rtl/cde_sram_*.sv)
 cde_node_store_RTL := $(SHARED_RTL) rtl/cde_node_store.sv $(wildcard rtl/cde_store_*.sv)
@@ -65,8 +72,24 @@ cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement
 # estimates, and routed they took port skew at SS from 72.5 to 84.5 ps;
 # their moved cells also cost a pin its access point (DRT-1231), and the
 # retry left 80 routing violations.
-cde_top_ECO2_ARGS := ECO_SPEF='slow=$(BUILD)/signoff/cde_top/parasitics/SS.spef fast=$(BUILD)/signoff/cde_top/parasitics/FF.spef typical=$(BUILD)/signoff/cde_top/parasitics/TT.spef' \
+cde_top_ECO2_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco)' \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=90 ECO_SPAN_LAYERS='M2 M3 M4' \
+	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
+# The top's third round times the second round's database with the
+# parasitics of its sign-off run. It repeats only the spans that still miss
+# setup (ECO_SPAN_FAILING; run ad's trial third round put 2 repeaters on
+# fabric_in[52], -81.4 ps at SS after the second round, and met setup at
+# every corner), and the single-load wires of the other paths under 5 ps in
+# its own view (ECO_SPAN_SLACK: the first start of the round left
+# result_ready to u_result.space at -8.6 ps at SS, 147 ps of it in one 194
+# um wire), and the node store's return crossings whose wire left M7
+# outside the blocks (ECO_SPAN_CROSSINGS), and puts a delay cell before a
+# register that the hold repair leaves short (ECO_HOLD_PAD; fabric_in[16]
+# read -0.13 ps at FF, its stage flop's leaf 38.8 ps after the budgets'
+# reference leaf, and the repair inserted nothing before it).
+cde_top_ECO3_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco2)' \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=90 ECO_SPAN_LAYERS='M2 M3 M4' \
+	ECO_SPAN_FAILING=1 ECO_SPAN_SLACK=5 ECO_SPAN_CROSSINGS=1 ECO_HOLD_PAD=1 \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 # the node store's second round is timed with the flow's own extraction and
 # routed afresh from the guides, since routing a few nets into the first
@@ -109,7 +132,7 @@ $(BUILD)/$(1)/macro_place.tcl: $(call results,$(1))/2_1_floorplan.odb flow/floor
 		--plan $(BUILD)/$(1)/outline.json \
 		--out $(BUILD)/$(1)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco $(1)-eco2
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco $(1)-eco2 $(1)-eco3
 $(1)-floorplan: $(BUILD)/$(1)/macro_place.tcl
 	$$(call orfs,$(1),floorplan)
 
@@ -138,7 +161,7 @@ $(1)-views:
 # Scripted ECO on a routed partition, written as the variant eco and timed
 # with the parasitics of the partition's last whole sign-off run
 $(1)-eco:
-	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='slow=$(BUILD)/signoff/$(1)/parasitics/SS.spef fast=$(BUILD)/signoff/$(1)/parasitics/FF.spef typical=$(BUILD)/signoff/$(1)/parasitics/TT.spef' $$($(1)_ECO_ARGS))
+	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='$(call stage_spef,$(1),base)' $$($(1)_ECO_ARGS))
 	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco)
 	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco)
 
@@ -148,6 +171,12 @@ $(1)-eco2:
 	$$(call orfs,$(1),run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco $$($(1)_ECO2_ARGS))
 	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco2)
 	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco2)
+
+# A third round on the second round's database ($(1)_ECO3_ARGS)
+$(1)-eco3:
+	$$(call orfs,$(1),run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco2 $$($(1)_ECO3_ARGS))
+	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco3)
+	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco3)
 
 endef
 
@@ -186,26 +215,70 @@ $(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
 	done
 	cp flow/sdc/$*.sdc $(HANDOFF)/$*/$*.sdc
 
-# every level from the checkout to GDS, the sign-off runs and the own scripts
+# every level from the checkout to GDS, the sign-off runs and the own scripts.
+# Each stage is a file: a routed database's GDS, a partial run's parasitics,
+# the partitions' views, a whole run's exit code. A stopped make signoff,
+# started again in the same checkout and build folder, goes on from the
+# first stage whose file is missing or older than its inputs; make -j 3
+# builds the two partitions side by side (NUM_CORES threads each).
 SIGNOFF_OUT := $(BUILD)/signoff
+# flags of the whole runs, such as --release or -j 6
+SIGNOFF_FLAGS ?=
+final_gds = $(call final,$(1))/6_final.gds
+PARTIAL_CHECKS := parasitics,slack,clocks,electrical
+
+define stage_rules
+# the routed base database: the flow to its last step
+$(call db_dir,$(1),base)/6_final.gds: $(BUILD)/$(1)/macro_place.tcl
+	$$(MAKE) $(1)-finish
+# a partial run on it, for the first ECO round
+$(call stage,$(1),base)/parasitics/SS.spef: $(call db_dir,$(1),base)/6_final.gds
+	signoff run signoff/$(1).toml -D variant=base --only $(PARTIAL_CHECKS) --out $(call stage,$(1),base) || true
+	test -s $$@
+# the first ECO round
+$(call db_dir,$(1),eco)/6_final.gds: $(call db_dir,$(1),base)/6_final.gds $(call stage,$(1),base)/parasitics/SS.spef flow/scripts/eco.tcl
+	$$(MAKE) $(1)-eco
+# the whole run, whose exit code is written beside its folder, which it empties
+$(SIGNOFF_OUT)/$(1).exit: $(call final_gds,$(1))
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) ; echo $$$$? > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
+
+# the partitions' views for the top, from their final databases
+define view_rules
+$(call final,$(1))/$(1)_typical.lib: $(call final_gds,$(1))
+	$$(MAKE) $(1)-views
+endef
+$(foreach level,cde_node_store cde_lane,$(eval $(call view_rules,$(level))))
+PARTITION_VIEWS := $(foreach level,cde_node_store cde_lane,$(call final,$(level))/$(level)_typical.lib)
+
+# the top's outline, floorplan and whole run read the partitions' views
+$(BUILD)/cde_top/outline.mk: $(PARTITION_VIEWS)
+$(SIGNOFF_OUT)/cde_top.exit: $(PARTITION_VIEWS)
+
+# further rounds: the node store's second, the top's second and third, each
+# top round after a partial run for the parasitics of the one before
+$(call db_dir,cde_node_store,eco2)/6_final.gds: $(call db_dir,cde_node_store,eco)/6_final.gds
+	$(MAKE) cde_node_store-eco2
+$(call stage,cde_top,eco)/parasitics/SS.spef: $(call db_dir,cde_top,eco)/6_final.gds
+	signoff run signoff/cde_top.toml -D variant=eco --only parasitics --out $(call stage,cde_top,eco) || true
+	test -s $@
+$(call db_dir,cde_top,eco2)/6_final.gds: $(call db_dir,cde_top,eco)/6_final.gds $(call stage,cde_top,eco)/parasitics/SS.spef
+	$(MAKE) cde_top-eco2
+$(call stage,cde_top,eco2)/parasitics/SS.spef: $(call db_dir,cde_top,eco2)/6_final.gds
+	signoff run signoff/cde_top.toml -D variant=eco2 --only parasitics --out $(call stage,cde_top,eco2) || true
+	test -s $@
+$(call db_dir,cde_top,eco3)/6_final.gds: $(call db_dir,cde_top,eco2)/6_final.gds $(call stage,cde_top,eco2)/parasitics/SS.spef
+	$(MAKE) cde_top-eco3
 
 .PHONY: signoff
-signoff:
-	$(MAKE) cde_node_store-finish cde_lane-finish
-	signoff run signoff/cde_node_store.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_node_store || true
-	$(MAKE) cde_node_store-eco
-	$(MAKE) cde_node_store-eco2
-	signoff run signoff/cde_lane.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_lane || true
-	$(MAKE) cde_lane-eco
-	$(MAKE) cde_node_store-views cde_lane-views
-	$(MAKE) cde_top-finish
-	signoff run signoff/cde_top.toml -D variant=base --only parasitics,slack,clocks,electrical --out $(SIGNOFF_OUT)/cde_top || true
-	$(MAKE) cde_top-eco
-	signoff run signoff/cde_top.toml -D variant=eco --only parasitics --out $(SIGNOFF_OUT)/cde_top || true
-	$(MAKE) cde_top-eco2
+signoff: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).exit)
 	status=0; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+		code=$$(cat $(SIGNOFF_OUT)/$$level.exit); \
+		echo "$$level: signoff run exit code $$code"; \
+		test "$$code" = 0 || status=1; \
 	done; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -634,22 +634,69 @@ if {$span_detour > 0} {
   # round's parasitics (a later round, for the spans whose runs broke into
   # shapes too short for the first threshold)
   set failing_only [setting ECO_SPAN_FAILING 0]
+  # (ECO_SPAN_SLACK: the slack in ps under which a path counts as failing)
+  set span_slack [setting ECO_SPAN_SLACK 0]
   set failing {}
+  set wire_jobs {}
   if {$failing_only} {
     set stage_pins [get_pins -of_objects [get_cells {u_pass_stage1.* u_pass_stage2.*}] -filter "name == D"]
-    foreach path [find_timing_paths -to $stage_pins -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -to $stage_pins -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $span_slack] {
       dict set failing [string map {\\ {}} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] 1
     }
     puts "eco: [dict size $failing] span inputs miss setup"
+    # The same for the single-load wires on the other failing paths: run
+    # ad's third round left result_ready to u_result.space at -8.6 ps at SS,
+    # 147 ps of it in one 194 um wire (66 um of M5, 128 um of M4) between two
+    # of the placement's wire buffers, which the setup repair left.
+    set wire_nets {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $span_slack] {
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port] || [string match {u_pass_stage[12].*} [get_full_name [get_cells -of_objects $end]]]} {
+        continue
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$load_inst getMaster] isBlock]} {
+          continue
+        }
+        set iterm [$load_inst findITerm [get_property $pin lib_pin_name]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]
+            || [dict exists $wire_nets [$net getName]]} {
+          continue
+        }
+        dict set wire_nets [$net getName] 1
+        lappend wire_jobs [list [$iterm getInst] $iterm]
+      }
+    }
+    puts "eco: [llength $wire_jobs] single-load wires on the other paths that miss setup"
   }
+  # ECO_SPAN_CROSSINGS = 1: the node store's return crossings too, from each
+  # crossing_start to its crossing_end, whatever their slack (the crossings
+  # are held from repair like the spans; run ad's second round left 98
+  # crossing ends over the slew limit, up to 1.25 ns, and node store to
+  # lane 0 at -45.6 ps in flat timing)
+  set span_crossings [setting ECO_SPAN_CROSSINGS 0]
+  set crossings_repeated 0
+  set jobs {}
   foreach inst [$block getInsts] {
-    if {![string match {u_pass_stage[12].*} [$inst getName]]} {
-      continue
+    set name [$inst getName]
+    if {$span_crossings && [string match crossing_end_* $name]} {
+      lappend jobs [list $inst [$inst findITerm A]]
+    } elseif {[string match {u_pass_stage[12].*} $name]} {
+      if {$failing_only && ![dict exists $failing [string map {\\ {}} $name]]} {
+        continue
+      }
+      lappend jobs [list $inst [$inst findITerm D]]
     }
-    if {$failing_only && ![dict exists $failing [string map {\\ {}} [$inst getName]]]} {
-      continue
-    }
-    set data [$inst findITerm D]
+  }
+  foreach job [concat $jobs $wire_jobs] {
+    lassign $job inst data
+    set name [$inst getName]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
       continue
     }
@@ -720,8 +767,10 @@ if {$span_detour > 0} {
         lassign [lindex $points $best] at_x at_y
         set points [lreplace $points $best $best]
       }
-      # the spans are held from repair (cde_top_port_buffers.tcl); every part stays so
+      # the spans are held from repair (cde_top_port_buffers.tcl); every part
+      # stays so, and a wire that was not held stays free
       set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      set held [$net isDoNotTouch]
       foreach point $ordered {
         lassign $point x y
         set part [$load getNet]
@@ -729,11 +778,14 @@ if {$span_detour > 0} {
         insert_buffer -buffer_cell $span_cell -load_pins [get_pins $load_name] \
           -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
           -buffer_name eco_span -net_name eco_span_net
-        $part setDoNotTouch 1
-        [$load getNet] setDoNotTouch 1
+        $part setDoNotTouch $held
+        [$load getNet] setDoNotTouch $held
         incr span_repeaters
       }
       incr span_repeated
+      if {[string match crossing_end_* $name]} {
+        incr crossings_repeated
+      }
       if {[[$source findITerm A] getNet] ne "NULL" && [llength [[[$source findITerm A] getNet] getBTerms]]} {
         dict set span_ports [[[$source findITerm A] getNet] getName] 1
       }
@@ -741,7 +793,7 @@ if {$span_detour > 0} {
         [join [lmap point $ordered {format (%.1f,%.1f) [expr {[lindex $point 0] / double($micron)}] [expr {[lindex $point 1] / double($micron)}]}] { }]"
     }
   }
-  puts "eco: $span_repeaters repeaters on $span_repeated span parts"
+  puts "eco: $span_repeaters repeaters on $span_repeated span parts ($crossings_repeated of them node store crossings)"
 }
 
 # The edits below are timed with estimates from the global routes. Reading
@@ -806,6 +858,50 @@ if {[llength $held_ports]} {
   puts "eco: [llength $held_ports] span input ports held from hold repair"
 }
 log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
+# ECO_HOLD_PAD = 1: a register input whose hold the repair left under
+# ECO_HOLD_PAD_BELOW ps, with more than ECO_HOLD_PAD_SETUP ps of setup slack,
+# gets one delay cell (ECO_HOLD_PAD_CELL) at the register. The spans are held
+# from repair from the port buffers on; with the held last parts of the 22
+# spans under the margin freed for it, the repair still inserted nothing
+# before fabric_in[16]'s stage flop (-0.011 ps in the round's own view,
+# -0.13 ps at FF in sign-off of run ad's trial third round, with 289 ps of
+# setup to spare at SS).
+if {[setting ECO_HOLD_PAD 0]} {
+  set pad_cell [setting ECO_HOLD_PAD_CELL HB1xp67_ASAP7_75t_R]
+  set pad_setup [setting ECO_HOLD_PAD_SETUP 100]
+  set pads 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [setting ECO_HOLD_PAD_BELOW 2]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set hold_slack [get_property $path slack]
+    set setup_slack [get_property $pin slack_max]
+    set name [get_full_name $pin]
+    if {$setup_slack <= $pad_setup} {
+      puts [format "eco: %s hold %.2f ps left, setup %.1f ps too short for a pad" $name $hold_slack $setup_slack]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      puts [format "eco: %s hold %.2f ps left, a block's pin" $name $hold_slack]
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $pad_cell -load_pins $pin \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_hold_pad -net_name eco_hold_pad_net
+    if {$held} {
+      $net setDoNotTouch 1
+    }
+    incr pads
+    puts [format "eco: hold pad %s before %s (hold %.2f ps, setup %.1f ps)" $pad_cell $name $hold_slack $setup_slack]
+  }
+  puts "eco: $pads hold pads"
+}
 foreach net $held_ports {
   $net setDoNotTouch 0
 }
