@@ -12,10 +12,27 @@ PYTHON ?= python3
 # command line; DFFHQx4 and DFFLQx4 are barred because they have no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
+# Thread counts. The flow repeats exactly at a fixed thread count (the
+# lane's tree-stage database built twice at 8 threads, seventh pass), so
+# make signoff (PIN_CORES=1) builds each level at the counts that its final
+# database was built with: LEVEL_STAGE_CORES, else LEVEL_CORES. Otherwise
+# every step takes NUM_CORES.
+PIN_CORES ?= 0
+cde_node_store_CORES := 4
+cde_lane_CORES := 8
+cde_lane_synth_CORES := 6
+cde_top_CORES := 6
+cde_top_route_CORES := 7
+cde_top_eco_CORES := 7
+cde_top_eco2_CORES := 8
+cde_top_eco3_CORES := 7
+cores = $(if $(filter 1,$(PIN_CORES)),$(or $($(1)_$(2)_CORES),$($(1)_CORES),$(NUM_CORES)),$(NUM_CORES))
+
+# (a later NUM_CORES in the second argument overrides the first)
 orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(call cores,$(1),flow) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	$(2)
 
@@ -108,10 +125,10 @@ define level_rules
 
 $(call results,$(1))/1_2_yosys.v: $$($(1)_RTL) flow/$(1)/config.mk flow/common.mk flow/sdc/$(1).sdc
 	$$(call orfs,$(1),clean_synth)
-	$$(call orfs,$(1),$$@)
+	$$(call orfs,$(1),$$@ NUM_CORES=$$(call cores,$(1),synth))
 
 $(call results,$(1))/1_synth.odb: $(call results,$(1))/1_2_yosys.v
-	$$(call orfs,$(1),synth)
+	$$(call orfs,$(1),synth NUM_CORES=$$(call cores,$(1),synth))
 
 .PHONY: $(1)-synth
 $(1)-synth: $(call results,$(1))/1_synth.odb
@@ -143,10 +160,11 @@ $(1)-cts: $(1)-place
 	$$(call orfs,$(1),cts)
 
 $(1)-route: $(1)-cts
-	$$(call orfs,$(1),route)
+	$$(call orfs,$(1),grt)
+	$$(call orfs,$(1),route NUM_CORES=$$(call cores,$(1),route))
 
 $(1)-finish: $(1)-route
-	$$(call orfs,$(1),finish)
+	$$(call orfs,$(1),finish NUM_CORES=$$(call cores,$(1),route))
 
 # slack and area of a stage's database, with the constraints as committed
 $(1)-timing:
@@ -161,22 +179,22 @@ $(1)-views:
 # Scripted ECO on a routed partition, written as the variant eco and timed
 # with the parasitics of the partition's last whole sign-off run
 $(1)-eco:
-	$$(call orfs,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='$(call stage_spef,$(1),base)' $$($(1)_ECO_ARGS))
-	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco)
-	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco)
+	$$(call orfs,$(1),run NUM_CORES=$$(call cores,$(1),eco) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_SPEF='$(call stage_spef,$(1),base)' $$($(1)_ECO_ARGS))
+	$$(call orfs,$(1),do-6_report NUM_CORES=$$(call cores,$(1),eco) FLOW_VARIANT=eco)
+	$$(call orfs,$(1),do-gds NUM_CORES=$$(call cores,$(1),eco) FLOW_VARIANT=eco)
 
 # A second round on the ECO's database, for what its routing moved, with the
 # level's own arguments ($(1)_ECO2_ARGS)
 $(1)-eco2:
-	$$(call orfs,$(1),run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco $$($(1)_ECO2_ARGS))
-	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco2)
-	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco2)
+	$$(call orfs,$(1),run NUM_CORES=$$(call cores,$(1),eco2) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco $$($(1)_ECO2_ARGS))
+	$$(call orfs,$(1),do-6_report NUM_CORES=$$(call cores,$(1),eco2) FLOW_VARIANT=eco2)
+	$$(call orfs,$(1),do-gds NUM_CORES=$$(call cores,$(1),eco2) FLOW_VARIANT=eco2)
 
 # A third round on the second round's database ($(1)_ECO3_ARGS)
 $(1)-eco3:
-	$$(call orfs,$(1),run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco2 $$($(1)_ECO3_ARGS))
-	$$(call orfs,$(1),do-6_report FLOW_VARIANT=eco3)
-	$$(call orfs,$(1),do-gds FLOW_VARIANT=eco3)
+	$$(call orfs,$(1),run NUM_CORES=$$(call cores,$(1),eco3) FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco2 $$($(1)_ECO3_ARGS))
+	$$(call orfs,$(1),do-6_report NUM_CORES=$$(call cores,$(1),eco3) FLOW_VARIANT=eco3)
+	$$(call orfs,$(1),do-gds NUM_CORES=$$(call cores,$(1),eco3) FLOW_VARIANT=eco3)
 
 endef
 
@@ -273,6 +291,7 @@ $(call db_dir,cde_top,eco3)/6_final.gds: $(call db_dir,cde_top,eco2)/6_final.gds
 	$(MAKE) cde_top-eco3
 
 .PHONY: signoff
+signoff: export PIN_CORES = 1
 signoff: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).exit)
 	status=0; \
 	for level in $(LEVELS); do \
