@@ -388,22 +388,33 @@ partitions, as the specification derives (section Partitions). Delays count
 from the mean clock arrival at the partition's own port registers. The top's
 clock balancing pads each partition's branch until that mean lies within
 20 ps of the mean arrival at the top's ungated registers at SS, and the
-budgets assume it does. The timing views carry the partition's own clock
-insertion from its ``core_clk`` pin, with no source latency.
+budgets assume it does. On the routed top it does not: the partitions'
+register means lie 50.3 ps (node store) to 88.3 ps (lane 0) after the
+top's at SS (``scripts/clock_arrivals.sh``, fourteenth pass,
+``runs/fourteenth-pass-clock-arrivals.txt``). The paths into the lanes
+hold that lag as margin, and the top's input ports lose it when the
+design is timed flat, where the budgets' reference register falls inside
+a lane (flat timing misses setup by 52.2 ps at SS
+on ``result_ready``; see What was run). The timing views carry the
+partition's own clock insertion from its ``core_clk`` pin, with no source
+latency.
 
-Measured on the routed top (its final database, run ad after the second
-round of its ECO, thirteenth pass; ``scripts/lane_budgets.sh``, tables in
-``runs/thirteenth-pass-lane-budgets.txt``), for each of the four lane
+Measured on the routed top (its final database, run ad after the third
+round of its ECO, fourteenth pass; ``scripts/lane_budgets.sh``, tables in
+``runs/fourteenth-pass-lane-budgets.txt``), for each of the four lane
 placements, mirrored and not: at SS the outside delay of every group is
-within 650 ps but for ``disp_pose`` into lanes 2 and 3 (658.0 and 667.0
-ps), ``stall`` into every lane (654.5 to 687.0 ps) and ``ret_data`` into
-lanes 0 and 1 (773.5 ps on ``ret_data[135]`` and 690.5 ps); at FF the hold
-outside delay is at least 0 in every group but the report outputs of lanes
-0 and 1 (-3.3 and -16.7 ps) and ``ret_data`` into lane 2 (-2.9 ps). In run
-ab (twelfth pass) the misses were ``disp_pose`` into lanes 2 and 3 (up to
-744.3 ps), ``stall`` (724.8 ps), ``rst_n`` (691.3 ps) and ``ret_data[135]``
-into lane 0 (755.9 ps); in run x (eleventh pass) ``disp_pose`` into lanes
-1 to 3 (up to 788.3 ps) and ``rst_n`` into lanes 2 and 3 (673.1 ps). The scan ports show no constrained path in
+within 650 ps but for ``disp_pose`` into lanes 2 and 3 (659.4 and 666.8
+ps), ``stall`` into lanes 1 to 3 (660.0 to 680.5 ps) and ``ret_data`` into
+lane 0 (671.0 ps on ``ret_data[135]``); at FF the hold outside delay is at
+least 0 in every group but the report outputs of lanes 0 and 1 (-3.2 and
+-16.6 ps) and ``ret_data`` into lane 2 (-1.5 ps). After the second round
+(thirteenth pass) ``ret_data`` into lane 0 read 773.5 ps and into lane 1
+690.5 ps, before the third round repeated the node store's crossings that
+routing had taken off M7. In run ab (twelfth pass) the misses were
+``disp_pose`` into lanes 2 and 3 (up to 744.3 ps), ``stall`` (724.8 ps),
+``rst_n`` (691.3 ps) and ``ret_data[135]`` into lane 0 (755.9 ps); in run x
+(eleventh pass) ``disp_pose`` into lanes 1 to 3 (up to 788.3 ps) and
+``rst_n`` into lanes 2 and 3 (673.1 ps). The scan ports show no constrained path in
 ``func``, where the scan enable is held off, and the script fails them; they
 are timed in ``shift`` only, which it was not run for. So the one budget set
 does not yet hold at the control wires and the node returns of the
@@ -618,27 +629,28 @@ What was run
 ------------
 
 The top of this floorplan was routed with no violation in the ninth to
-thirteenth passes. Its final database is run ad's (plan 0992898 with the
+fourteenth passes. Its final database is run ad's (plan 0992898 with the
 result word's anchors and the clock tree changes, ``runs/thirteenth-pass.rst``)
-after the two rounds of the scripted ECO (``make cde_top-eco`` and ``make
-cde_top-eco2`` as of 5ca7775), whose incremental routing also ended with no
+after the three rounds of the scripted ECO (``make cde_top-eco``, ``make
+cde_top-eco2`` and ``make cde_top-eco3`` as of bb5dfb3,
+``runs/fourteenth-pass.rst``), whose incremental routing also ended with no
 violation. It is not signed off: its whole sign-off run
-(``runs/thirteenth-pass-top-signoff-eco2.txt``) gives SIGNOFF OPEN with no
-check failed, 27 checks passed, clocks, routing, lvs, drc, ir and gatesim
-among them (port skew 35.3 ps at SS against 50); it leaves setup -81.4 ps
-at SS on one fabric_in span that routing took off M7, hold -0.1 ps at FF on
-one fabric_in register, and 394 pins over the slew limit (the
-pass-through's 190 um M7 spans). Flat timing of that database with the
-partitions' final databases (``runs/thirteenth-pass-flat-timing.txt``)
-misses setup by 81.4 ps at SS on the same span and by 45.6 ps from the node
-store to lane 0, and hold by 0.1 ps at FF; the pose registers into lanes 2
-and 3, which missed in the twelfth pass, are met. Both partitions are SIGNOFF PASS in whole runs of
+(``runs/fourteenth-pass-top-signoff-eco3.txt``) gives SIGNOFF OPEN with no
+check failed, 28 checks passed, slack, clocks, routing, lvs, drc, ir and
+gatesim among them (setup +16.5 ps, hold +2.7 ps, port skew 35.4 ps at SS
+against 50); it leaves 357 pins over the slew limit (the pass-through's
+190 um M7 spans, and the node store's crossings over the lanes). Flat
+timing of that database with the partitions' final databases
+(``runs/fourteenth-pass-flat-timing.txt``) meets hold in both modes at SS
+and FF and every cross-partition pair, and misses setup by 52.2 ps at SS
+on ``result_ready``, whose budget's reference register falls inside a lane
+when the design is read flat (see Partition budgets). Both partitions are SIGNOFF PASS in whole runs of
 their final databases with ``--release`` (tenth pass): the node store after
 the second round of its scripted ECO (variant eco2), the lane after its
 scripted ECO (variant eco), both rebuilt in the seventh pass. Each level's
 timing views were written from its final database, one corner a session
 (``make LEVEL-views``), and ``make handoff`` was run on the three levels in
-the thirteenth pass, on the top's final database.
+the fourteenth pass, on the top's final database.
 The positions in this document are
 those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
 spans are worked out from ``flow/floorplan/place.py``.

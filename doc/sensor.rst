@@ -22,10 +22,10 @@ Timing
         - ``shift`` FF, setup / hold
       * - ``CFG[7:0]``, ``EN``
         - 60 ps setup, 25 ps hold
-        - +688.7 / +102.0 ps
-        - +802.0 / +31.7 ps
-        - +9688.7 / +102.0 ps
-        - +9802.0 / +31.7 ps
+        - +689.0 / +101.6 ps
+        - +802.1 / +31.5 ps
+        - +9689.0 / +101.6 ps
+        - +9802.1 / +31.5 ps
       * - ``DROOP``
         - 150 ps clock to output, at most 8 fF load
         - +747.5 / +158.3 ps
@@ -39,11 +39,11 @@ Timing
         - +9650.0 / +207.7 ps
         - +9681.9 / +194.6 ps
 
-   The slacks are of the top's final database (run ad after the second
-   round of its ECO, variant eco2, thirteenth pass, not signed off), read by
+   The slacks are of the top's final database (run ad after the third
+   round of its ECO, variant eco3, fourteenth pass, not signed off), read by
    ``scripts/sensor_slack.sh`` from the whole sign-off run of that database (its
    parasitics and constraints, one mode and corner a session;
-   ``runs/thirteenth-pass-sensor-slack.txt``), the worst of each pin group.
+   ``runs/fourteenth-pass-sensor-slack.txt``), the worst of each pin group.
    Its capacitance check passes; in run x of the eleventh pass the sensor's
    outputs loaded 4.4 fF at most (``TVALID``) against 8 fF. The
    flops on the sensor's pins stand in one column beside its west edge
@@ -86,7 +86,8 @@ VDDA IR drop
       * - static IR drop on ``VDDA``
         - 1.4%
         - 0.72% (5.01 mV), ir check of the whole sign-off run on the top's
-          final database (thirteenth pass; the same in runs ab, x and w;
+          final database (fourteenth pass; the same in runs ad's second
+          round, ab, x and w;
           4.87% in run r, whose grid drew the M8 straps with swapped
           corners)
       * - static IR drop on ``VSS`` at the sensor
@@ -94,8 +95,8 @@ VDDA IR drop
         - 1.05% (7.35 mV), the same run (1.51% in run u with one strap)
       * - static IR drop on ``VDD``, top and partition together
         - 2%
-        - 1.597% with the lane, 1.612% with the node store (top 1.344% in
-          the north strip, the final database; ``make targets``, thirteenth
+        - 1.598% with the lane, 1.612% with the node store (top 1.344% in
+          the north strip, the final database; ``make targets``, fourteenth
           pass)
 
 Keep-out
@@ -110,19 +111,19 @@ Keep-out
       * - no cells within 4 um
         - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - 0 signal shapes off the sensor's own pin routes (21,196 routed
+        - 0 signal shapes off the sensor's own pin routes (21,289 routed
           nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
         - 21.99 um (pass)
 
-   From ``make targets`` on the top's final database (thirteenth pass,
-   ``runs/thirteenth-pass-targets.txt``).
+   From ``make targets`` on the top's final database (fourteenth pass,
+   ``runs/fourteenth-pass-targets.txt``).
 
 
 What was run
-   Every figure is of the top's final database, run ad after the second
-   round of its ECO (thirteenth pass), whose whole sign-off run passes 27
-   checks, among them routing, lvs, drc, ir and clocks, fails none and
-   leaves slack and electrical open
-   (``runs/thirteenth-pass-top-signoff-eco2.txt``). The database is not
+   Every figure is of the top's final database, run ad after the third
+   round of its ECO (fourteenth pass), whose whole sign-off run passes 28
+   checks, among them slack, routing, lvs, drc, ir and clocks, fails none
+   and leaves electrical open
+   (``runs/fourteenth-pass-top-signoff-eco3.txt``). The database is not
    signed off.

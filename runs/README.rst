@@ -477,3 +477,30 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 1,023
      -
      -
+   * - top, run ad, third ECO round, first start (fourteenth-pass.rst)
+     - bb5dfb3 (without ECO_SPAN_SLACK)
+     - ECO round 3, partial sign-off
+     - -8.6
+     - -8.6 (endpoints)
+     - +2.7 (FF)
+     - 1,023
+     -
+     -
+   * - top, run ad, third ECO round (fourteenth-pass.rst; the final database)
+     - bb5dfb3
+     - ECO round 3, whole sign-off (SIGNOFF OPEN, 28 passed)
+     - +16.5
+     - 0
+     - +2.7 (FF)
+     - 1,023
+     - 0 (deck clean)
+     - 19,215 cells
+   * - make signoff from a clean clone, release bars (fourteenth-pass.rst; stopped at the pass's end)
+     - e5127f3
+     - node store ECO rounds
+     -
+     -
+     -
+     -
+     -
+     - node store base the same files as the final one's

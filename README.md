@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![the top of run ad after its second ECO round's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
+![the top of run ad after its third ECO round's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -45,39 +45,37 @@ checkout on a new machine:
   29 checks, and with `--release` in the tenth pass: **SIGNOFF PASS**;
 * top: **routed with no violation**, not signed off. The final database
   is run ad (plan 0992898 with the result word's anchors and the clock
-  tree's re-hung and fed leaves) after its two ECO rounds (thirteenth
-  pass, `runs/thirteenth-pass.rst`); its whole run gives **SIGNOFF OPEN** with no check failed: 27 checks
-  pass (clocks, drc, lvs and ir among them), and slack and electrical are
-  open on their pending rows.
+  tree's re-hung and fed leaves) after its three ECO rounds (fourteenth
+  pass, `runs/fourteenth-pass.rst`); its whole run gives **SIGNOFF OPEN**
+  with no check failed: 28 checks pass, slack, clocks, drc, lvs and ir
+  among them (setup +16.5 ps, hold +2.7 ps), and electrical is open on its
+  pending row (357 pins over the slew limit, a three-attempt miss).
   The eighth to tenth passes routed the top, made the scripted ECO read as
   sign-off does, and closed the IR drop, the drc and the sensor's
   placement (`runs/tenth-pass.rst`); the eleventh and twelfth took the
-  reset and result transfer paths off the node store. In the thirteenth
-  pass the port skew is closed in the clock tree plan: leaves that the tree
-  builder had hung on nodes 300 um away through the clock net repair's wire
-  buffers move to the nearest node of their level, and a leaf that is late
-  on every tap within 50 um is fed from an earlier tap behind a buffer of
-  its own (port skew 35.3/29.9/30.2 ps at SS/TT/FF against 50, from
-  73.5/72.6/74.9). The result word's crossing and its load enable run
-  through anchors along the south channel (the word had crossed the node
-  store in one 212 um wire, -69.8 ps), and the ECO repeats each
-  pass-through span that routing took off M7 along every straight M2 to M4
-  run over 90 um, and keeps its hold repair off those spans' input ports.
-  Open: setup -81.4 ps at SS on one span, `fabric_in[52]` (-1.3 ps at TT,
-  met at FF), hold -0.1 ps at FF on `fabric_in[16]`; and the pass-through
-  spans' slew, open after three attempts (394 pins over the limit): 190 um
-  of M7 read 39 ohm/um in extraction, so the wire alone gives about 370 ps
-  against 320. A third ECO round for the spans that still miss
-  (`ECO_SPAN_FAILING`) was run as a trial: setup met at every corner and hold -0.13 ps at FF on
-  `fabric_in[16]`; it is not this pass's final database. CI (`.ci/run` on
-  a clean clone of 52b820d with an empty HOME): 13 passed, 0 failed, about
-  22 minutes.
+  reset and result transfer paths off the node store; the thirteenth
+  closed the port skew in the clock tree plan (`runs/thirteenth-pass.rst`).
+  In the fourteenth pass the third ECO round repeats the spans and the
+  single-load wires that still miss setup, and the node store's return
+  crossings that routing took off M7 along the die's edges, and puts a
+  delay cell before a register whose hold the repair leaves short; the
+  node store to lane 0 went from -45.6 to +64.5 ps in flat timing. Flat
+  timing still misses setup by 52.2 ps at SS on `result_ready`: read flat,
+  the input budgets' reference register falls inside a lane, whose
+  registers' clock arrives 50 to 88 ps after the top's (the budgets assume
+  20 ps), and the paths into the lanes hold that lag as margin.
+  `make signoff` is now a chain of stage files that a stopped run takes up
+  again, at the thread counts each final database was built with; a
+  release run of it from a clean clone was started in this pass and had
+  not ended when the pass closed (see the Release section below).
+  CI (`.ci/run` on a clean clone of 52b820d with an empty HOME): 13
+  passed, 0 failed, about 22 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
 `runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
 `runs/seventh-pass.rst`, `runs/eighth-pass.rst`, `runs/ninth-pass.rst`,
-`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst` and `runs/thirteenth-pass.rst`.
+`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst`, `runs/thirteenth-pass.rst` and `runs/fourteenth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -88,26 +86,26 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 19 (cdcfc15); lane and node store: mutants check passed in their whole runs of this pass | `--only mutants` (top), whole runs | closed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml --release` at 2a96502 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
-| Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 27 checks pass (among them clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on their pending rows: slack (setup -81.4 ps SS on one span, hold -0.1 ps FF on one port register) and electrical (394 pins over the slew limit); record: 17 figures written, not compared | run ad's second ECO round (variant eco2; plan 0992898 with e6d5ad2 and 02532f1, ECO 5ca7775), `signoff run signoff/cde_top.toml -j 6 --record` at cef786b (thirteenth pass, `runs/thirteenth-pass-top-signoff-eco2.txt`); run ab's second round of the twelfth pass had given SIGNOFF FAIL, 26 passed, clocks failed | open |
-| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 1,023 (run ad; 321 run ab, 242 run x, 34 run u; by the guides 699 gcells over against 705 on run ab), the top logic's M1 to M3 and the north strip's east end first; detailed routing **0 violations** (run ad in 36.6 minutes at 7 threads; the ECO rounds' incremental routing 1,992 to 0 and 1,240 to 0); the routing check passes | run ad and its ECO rounds, `runs/thirteenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
-| Top setup and hold | met, both modes, SS and FF | run ad's second ECO round: setup -81.4 ps at SS on one endpoint, the span `fabric_in[52]` (-1.3 ps at TT, met at FF); hold -0.1 ps at FF on `fabric_in[16]`, met at SS and TT; shift setup met; the result word met (-69.8 ps on run ab); first round -122.7 ps (twelve spans), hold met. A third round as a trial (`ECO_SPAN_FAILING`, variant ecod3, not the final database): setup met at every corner (+3.0 ps SS), hold -0.13 ps at FF on `fabric_in[16]` | `runs/thirteenth-pass-top-signoff-eco2.txt`, `runs/thirteenth-pass-top-signoff-ad3-trial.txt`, `runs/thirteenth-pass.rst` | open |
+| Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 28 checks pass (among them slack, clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on its pending row: electrical (357 pins over the slew limit); record: figures written, not compared | run ad's third ECO round (variant eco3; plan 0992898 with e6d5ad2 and 02532f1, ECO bb5dfb3), `signoff run signoff/cde_top.toml -j 6 --record` at 640b97e (fourteenth pass, `runs/fourteenth-pass-top-signoff-eco3.txt`); the second round (thirteenth pass) had given SIGNOFF OPEN, 27 passed, slack open | open |
+| Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 1,023 (run ad; 321 run ab, 242 run x, 34 run u; by the guides 699 gcells over against 705 on run ab), the top logic's M1 to M3 and the north strip's east end first; detailed routing **0 violations** (run ad in 36.6 minutes at 7 threads; the ECO rounds' incremental routing 1,992 to 0, 1,240 to 0 and 1,960 to 0); the routing check passes | run ad and its ECO rounds, `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
+| Top setup and hold | met, both modes, SS and FF | **met**: setup +16.5 ps (worst at SS), hold +2.7 ps (worst at FF), both modes, every corner, in the whole run of run ad's third ECO round; the second round had left setup -81.4 ps at SS on `fabric_in[52]` and hold -0.1 ps at FF on `fabric_in[16]`, and the round's first start -8.6 ps on `result_ready` | `runs/fourteenth-pass-top-signoff-eco3.txt`, `runs/fourteenth-pass-top-signoff-eco3-first.txt`, `runs/fourteenth-pass.rst` | closed |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run ad's second ECO round (`runs/thirteenth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **passes**: port skew on the core clock 35.3/29.9/30.2 ps at SS/TT/FF against 50 (73.5/72.6/74.9 on run ab), clock slew within its limit; flat timing (`make flat-timing`): func setup -81.4 ps at SS (the span under slack), met at FF; hold -0.1 ps at FF; shift setup met; across partitions at SS the node store to lane 0 -45.6 ps (-26.3 on run ab), every other pair met (pose registers to lanes 3 and 2 +51.6 and +60.4 ps, -19.4 and -5.6 on run ab); partition register means 49.0 to 87.0 ps after the top's at SS, 19.5 to 72.1 ps at FF (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 3 and 2 667.0 and 658.0 ps against 650 (744.3 on run ab), `stall` up to 687.0 ps, `ret_data` into lane 0 773.5 ps and lane 1 690.5 ps, hold on lane 1's report outputs -16.7 ps, lane 0's -3.3 ps, lane 2's `ret_data` -2.9 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ad's second ECO round, thirteenth pass, `runs/thirteenth-pass-*.txt` | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **passes**: port skew on the core clock 35.4/29.9/30.2 ps at SS/TT/FF against 50, clock slew within its limit; flat timing (`make flat-timing`): hold met in both modes at SS and FF (+18.5 / +2.3 ps), shift met, func at FF met; func setup at SS **-52.2 ps** on ten endpoints from `result_ready` (the top's sign-off reads them met: flat, the input budgets' reference register lies in lane 3, about 75 ps later than the top's); across partitions at SS every pair met, the node store to lane 0 +64.5 ps (-45.6 after the second round), the droop stall into lanes 3 to 0 +70.0 to +114.1 ps; partition register means 50.3 to 88.3 ps after the top's at SS, 20.4 to 73.0 ps at FF (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 2 and 3 659.4 and 666.8 ps against 650, `stall` into lanes 1 to 3 660.0 to 680.5 ps, `ret_data` into lane 0 671.0 ps (773.5 after the second round), hold on lane 1's report outputs -16.6 ps, lane 0's -3.2 ps, lane 2's `ret_data` -1.5 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ad's third ECO round, fourteenth pass, `runs/fourteenth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
-| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um; every pin met in func and shift at SS and FF (worst +650.0 ps setup, +31.7 ps hold) | `make targets`, `scripts/sensor_slack.sh` on run ad's second ECO round (`runs/thirteenth-pass-targets.txt`, `runs/thirteenth-pass-sensor-slack.txt`) | closed |
-| SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.8% (final databases; top run ad's second ECO round) | `make targets` (`runs/thirteenth-pass-targets.txt`, `runs/tenth-pass-targets.txt`) | closed |
-| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.34%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.60%** (lane), **1.61%** (node store) | run ad's second ECO round, ir check of its whole run and `make targets` (`runs/thirteenth-pass-targets.txt`) | closed |
+| Sensor | center within 30 um of the lanes' centroid, keep-outs clean | 21.99 um; no cell within 4 um, no foreign shape within 2 um; every pin met in func and shift at SS and FF (worst +650.0 ps setup, +31.5 ps hold) | `make targets`, `scripts/sensor_slack.sh` on run ad's third ECO round (`runs/fourteenth-pass-targets.txt`, `runs/fourteenth-pass-sensor-slack.txt`) | closed |
+| SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.8% (final databases; top run ad's third ECO round) | `make targets` (`runs/fourteenth-pass-targets.txt`) | closed |
+| Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.34%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.60%** (lane), **1.61%** (node store) | run ad's third ECO round, ir check of its whole run and `make targets` (`runs/fourteenth-pass-targets.txt`) | closed |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 | Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on run ad's second ECO round and the partitions' final databases (thirteenth pass) | `make handoff` at 52b820d (clean tree) | views closed; release 1.0 not declared |
 
-The picture above is the top of run ad after the two rounds of its scripted
-ECO (thirteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh` from
-variant eco2);
+The picture above is the top of run ad after the three rounds of its
+scripted ECO (fourteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh`
+from variant eco3);
 `runs/cde_top-placed.png` is the seventh pass's run k after the clock tree.
 
 ## Cell counts
@@ -125,11 +123,27 @@ from 7,669 to 2,495.
 |---|---|---|---|
 | lane (each of 4) | 22,000 (planned 75,000) | 75,212 (fourth pass) | 78,854 (ECO database of the sixth pass, a82a6f8) |
 | node store | 20,000 | 20,637 (sign-off's count, ninth pass) | 29,151 (eco2 database, `make targets`, ninth pass) |
-| top, own logic | 12,000 | 10,899 (runs t to ad; sign-off's count) | 19,122 (run ad's second ECO round, `make targets`; ratio 1.59 against 1.50 allowed) |
+| top, own logic | 12,000 | 10,899 (runs t to ad; sign-off's count) | 19,215 (run ad's third ECO round, `make targets`; ratio 1.60 against 1.50 allowed) |
 
 Synthesized counts are the flow's synthesis statistics (`make LEVEL-synth`)
 or signoff's `synth_cells` (`runs/signoff.csv`), and after-routing counts
 those of `scripts/targets` (macros aside).
+
+## Release
+
+Release 1.0 is not declared: the top is not signed off (electrical open on
+its pending row, flat timing and the top's cell count missed), and no
+`make signoff` from a clean checkout has ended. One was started in the
+fourteenth pass, on a clean clone of e5127f3 with an empty build folder
+under /var/cache and the locked limits beside it (`make signoff
+SIGNOFF_FLAGS=--release`). The node store's routed base database it built
+is the same file as the final one's base (same MD5 of `4_cts.odb` and
+`6_final.v`); its further stages are recorded in `runs/fourteenth-pass.rst`
+as they end, and a stopped run goes on from its last stage when started
+again in that clone. At
+the thread counts of the final databases the whole chain takes about ten
+hours: the lane's detailed routing alone about 70 minutes, each of the top's
+three ECO rounds about 45, the top's whole run about 75.
 
 ## CI
 
@@ -151,8 +165,8 @@ KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,coverage,mutants` at every level, the own checks' tests, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
-| `make signoff` | every level from the checkout to GDS and hand-off views (the top through both ECO rounds), a whole `signoff run` at every level, and `make own-checks` |
-| `make LEVEL-eco`, `LEVEL-eco2` | the scripted ECO on a routed database (variant `eco`), and a second round on its database (variant `eco2`: the node store's routed afresh, the top's timed with the first round's sign-off parasitics and repeating pass-through spans that routing took off M7); `flow/final_variants.txt` names the variant that holds each level's final database |
+| `make signoff` | every level from the checkout to GDS and hand-off views (the node store through two ECO rounds, the lane through one, the top through three), a whole `signoff run` at every level, `make handoff` and `make own-checks`; each stage is a file (routed GDS per variant, partial runs' parasitics in `build/signoff_stages/`, the partitions' views, each whole run's exit code in `build/signoff/LEVEL.exit`), so a stopped run started again in the same checkout goes on from the first missing stage; each level is built at the thread counts of its final database (`PIN_CORES`); `make -j 3 signoff` builds the partitions side by side (about 42 GB at the two detailed routings); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make LEVEL-eco`, `LEVEL-eco2`, `cde_top-eco3` | the scripted ECO on a routed database (variant `eco`), a second round on its database (variant `eco2`: the node store's routed afresh, the top's timed with the first round's sign-off parasitics and repeating pass-through spans that routing took off M7), and the top's third round (variant `eco3`: the spans and single-load wires that still miss setup, the node store's crossings off M7, a delay cell where the hold repair leaves a register short); `flow/final_variants.txt` names the variant that holds each level's final database |
 | `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
 | `make sensor-slack` | the worst setup and hold slack at the sensor's pin groups in func and shift at SS and FF, from the top's last sign-off run, for the Sensor note |
 | `make own-checks` | `targets`, `scan-sim`, `four-state`, `flat-timing` and `flat-timing-test`, the project's own scripts on the built databases |
