@@ -127,10 +127,15 @@ Not mended in this pass. Aligning the partitions' clocks with the top's
 would take the 75 ps from the paths into the lanes, which now hold it as
 margin (the droop stall +70.0 ps flat, and 660.0 to 680.5 ps outside
 lanes 1 to 3 against their 650 ps budget); the lanes' feeds hold 2 (lanes 0 and 1) and
-6 (lanes 2 and 3) balance delay stages of about 25 ps. The stall and the
-result port's ready both need their wires shortened first: the stall from
-``u_droop`` to the four lanes, and ``result_ready`` to the result port's
-west stage.
+6 (lanes 2 and 3) balance delay stages of about 25 ps. The stall's margin is
+the first to win back: ``u_droop.droop_q`` stands at (171.9, 346.7) um
+beside the sensor, 57 um from lanes 0 and 1's ``stall`` pins and 146 um
+from lanes 2 and 3's, but its clock arrives at 613.5 ps at SS, 93 ps after
+the top's mean, on ``clkbuf_leaf_99`` with the sensor's own clock (the ECO
+reports it 48.7 ps late with no pad of its own). An earlier leaf for it,
+then fewer balance stages in the partitions' feeds, would give
+``result_ready`` its 75 ps back without taking the stall under its budget.
+Not tried in this pass.
 
 Whole run
 ---------
@@ -167,3 +172,10 @@ build folder and the locked limits beside the clone, without ``-j`` (the
 top's whole run and the own scripts of this pass ran beside it). The node
 store's base database it built is the same as the final database's base:
 the same MD5 for ``4_cts.odb`` and for the routed netlist ``6_final.v``.
+
+Hand-off
+--------
+
+``make handoff NUM_CORES=4`` at 4143cc7 on the final databases (top
+variant eco3) after the whole run: 35 files, the manifest passes, clean
+tree.

@@ -101,7 +101,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | SLVT share | at most 35% | lane 16.4%, node store 0%, top 4.8% (final databases; top run ad's third ECO round) | `make targets` (`runs/fourteenth-pass-targets.txt`) | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.34%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.60%** (lane), **1.61%** (node store) | run ad's third ECO round, ir check of its whole run and `make targets` (`runs/fourteenth-pass-targets.txt`) | closed |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
-| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on run ad's second ECO round and the partitions' final databases (thirteenth pass) | `make handoff` at 52b820d (clean tree) | views closed; release 1.0 not declared |
+| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on run ad's third ECO round and the partitions' final databases (fourteenth pass) | `make handoff` at 4143cc7 (clean tree) | views closed; release 1.0 not declared |
 
 The picture above is the top of run ad after the three rounds of its
 scripted ECO (fourteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh`
