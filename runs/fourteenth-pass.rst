@@ -135,7 +135,43 @@ the top's mean, on ``clkbuf_leaf_99`` with the sensor's own clock (the ECO
 reports it 48.7 ps late with no pad of its own). An earlier leaf for it,
 then fewer balance stages in the partitions' feeds, would give
 ``result_ready`` its 75 ps back without taking the stall under its budget.
-Not tried in this pass.
+Not tried on the layout in this pass.
+
+A what-if in the flat timing session (a copy of ``flat_timing.tcl`` that
+assigns delays with ``set_assigned_delay`` before the constraints are
+read, so that the budgets' reference register is chosen afresh; no
+layout change, func mode at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Worst setup
+     - Top to lane 3
+     - Top to lane 2
+     - Lanes to top, hold
+   * - as built
+     - -52.2 ps (``result_ready``)
+     - +70.0 ps (stall)
+     - +76.9 ps (stall)
+     - +46.3 ps
+   * - A: one pad fewer before lanes 0 and 1 and the node store, two
+       before lanes 2 and 3 (each pad fed by a pad, given no delay)
+     - -8.1 ps (``result_ready``)
+     - +15.9 ps (stall)
+     - +22.3 ps (stall)
+     - +14.5 ps
+   * - B: A, and ``u_droop.droop_q``'s clock 92 ps earlier (its net from
+       ``clkbuf_leaf_99`` given -92 ps)
+     - -6.8 ps (``result_ready``)
+     - +39.9 ps (``disp_pose``)
+     - +46.6 ps (``disp_pose``)
+     - +14.5 ps
+
+So the lag explains most of the miss, and the droop register's late leaf
+is what the stall needs back. One more pad before lanes 2 and 3 (about 26
+ps each) would be needed on top of case B. These are assigned delays on the
+extracted design, not a changed tree, routing or hold repair.
 
 Whole run
 ---------
@@ -179,3 +215,46 @@ Hand-off
 ``make handoff NUM_CORES=4`` at 4143cc7 on the final databases (top
 variant eco3) after the whole run: 35 files, the manifest passes, clean
 tree.
+
+Mutant survivors
+----------------
+
+The top's mutants check passes (28 of 30 caught in all modules, 18 of 20
+in control logic, in the whole run above and again in a ``--only
+mutants`` run on the unchanged tree) with four survivors, listed since the
+fourth pass as wanting a test at a port. Each was examined against the
+Specification and the RTL, and each was put by hand into a scratch copy of
+the RTL outside the repository and run through the twelve bench runs with a
+per-cycle hash of every top output. No scene was added; the four stand as
+listed weaknesses of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reading
+     - Simulation
+   * - 4, ``u_counters.low_q[126]`` (bit 14 of ``STACK_OVERFLOWS``) stuck
+       at 0
+     - shows only after 16,384 stack overflows after a clear (about
+       676,000 cycles at 0.8 pair tests a cycle), against the bench's 40 s
+       for all its runs and its twelve runs already in use
+     - not run
+   * - 9, bit 15 of a saturated rotation element in lane 0's transform
+     - the lane reads only bits 11:0 of each rotation entry back from its
+       slice banks
+     - fired in all 12 runs (33 to 3,206 transforms a run), top outputs
+       the same
+   * - 92, lane 2's ``env_node`` not held in core reset
+     - every dispatch clears ``env_node`` before it is read, and reset
+       sends every thread to idle
+     - did not fire in the 12 runs; in a sweep of a core reset in mid
+       traffic over 61 start points it fired at two, top outputs the same
+   * - 106, lane 2's ``status`` written while a thread waits on its link
+     - every move to the report state writes ``status`` in the same cycle,
+       and the top reads ``report_status`` only with ``report_valid``
+       (the check proved the matching mutant in lane 1 equivalent; this
+       one's proof ran out of time)
+     - fired 15 times in the ``errors`` run, top outputs the same
+
+The simulations support these readings; they are not proofs.
