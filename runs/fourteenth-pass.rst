@@ -169,7 +169,11 @@ layout change, func mode at SS):
      - +14.5 ps
 
 So the lag explains most of the miss, and the droop register's late leaf
-is what the stall needs back. One more pad before lanes 2 and 3 (about 26
+is what the stall needs back. Case B at FF: setup met (+161.4 ps); hold
+misses by up to 7.7 ps on lanes 1 and 0's report outputs into the
+early-exit combine (+46.3 ps at SS as built), which a hold repair at the
+top would take, and by 39.9 ps from the droop register, whose 92 ps (an SS
+figure) was assigned at FF as well. One more pad before lanes 2 and 3 (about 26
 ps each) would be needed on top of case B. These are assigned delays on the
 extracted design, not a changed tree, routing or hold repair.
 
