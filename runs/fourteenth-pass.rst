@@ -262,3 +262,21 @@ listed weaknesses of the bench:
      - fired 15 times in the ``errors`` run, top outputs the same
 
 The simulations support these readings; they are not proofs.
+
+Trial of the partition pads
+---------------------------
+
+``eco.tcl`` takes two further settings (not in the Makefile's rounds):
+``ECO_PARTITION_PADS`` (``instance=count``: balance pads taken out before a
+partition's clock pin, each fed by another pad) and ``ECO_EARLY_REGISTERS``
+(a register moved to the nearest leaf whose registers arrive within
+``ECO_EARLY_WINDOW`` ps of the mean, within ``ECO_EARLY_REACH`` um). A
+trial round from eco3 (variant ``eco4t``, 7 threads, the whole run's
+parasitics) with one pad fewer before lanes 0 and 1 and the node store and
+three fewer before lanes 2 and 3 took out 9 pads. It found no leaf for the
+droop register: the nearest leaf within 15 ps of the mean is
+``clkbuf_leaf_114``, 200.6 um away, so the register stayed; the sensor's
+corner of the center channel is served only by the late branch
+(``clkbuf_4_15`` and two wire buffers, 122 ps from that node to the leaf's
+input). The round's own view after its edits read setup +16.5 ps and hold
++2.7 ps (6 hold cells).

@@ -331,6 +331,95 @@ if {[setting ECO_PORT_SKEW_LIMIT ""] ne ""} {
   }
 }
 
+# The partitions' registers arrive later than the top's (run ad's third
+# round: 50.3 to 88.3 ps at SS against the 20 ps that the budgets assume),
+# so read flat the input budgets' reference falls inside a lane.
+# ECO_PARTITION_PADS ("instance=count ...") takes out up to that many balance
+# pads before a partition's clock pin, each one fed by another pad.
+foreach entry [setting ECO_PARTITION_PADS ""] {
+  lassign [split $entry =] instance count
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "eco: no partition $instance"
+  }
+  set clock_pin [$inst findITerm core_clk]
+  for {set k 0} {$k < $count} {incr k} {
+    set pad_net [$clock_pin getNet]
+    set pad_output [$pad_net getFirstOutput]
+    set pad [expr {$pad_output eq "NULL" ? "NULL" : [$pad_output getInst]}]
+    if {$pad eq "NULL" || ![string match clock_balance_delay_* [$pad getName]] || [llength [$pad_net getITerms]] != 2} {
+      puts "eco: $instance has no pad of its own left"
+      break
+    }
+    set feed [[$pad findITerm A] getNet]
+    set feed_driver [$feed getFirstOutput]
+    if {$feed_driver eq "NULL" || ![string match clock_balance_delay_* [[$feed_driver getInst] getName]]} {
+      puts "eco: $instance keeps [$pad getName], which the tree feeds"
+      break
+    }
+    set pad_name [$pad getName]
+    $clock_pin disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $clock_pin connect $feed
+    incr bypassed
+    puts "eco: pad $pad_name before $instance/core_clk taken out"
+  }
+}
+
+# ECO_EARLY_REGISTERS (patterns): a register that launches into the lanes
+# on a late leaf moves to the nearest leaf, within ECO_EARLY_REACH um, whose
+# registers arrive within ECO_EARLY_WINDOW ps of the mean at SS (the droop
+# register, on the sensor's leaf 93 ps after the mean, holds the stall
+# paths into the lanes to within 16 ps once the partitions' pads go).
+set early_patterns [setting ECO_EARLY_REGISTERS ""]
+if {[llength $early_patterns]} {
+  set micron [$block getDbUnitsPerMicron]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means slow]
+  set leaf_sums [dict create]
+  dict for {pin corners} $pins {
+    set leaf_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_full_name [get_cells -of_objects $leaf_pin]]
+    if {![string match clkbuf_leaf_* $leaf]} {
+      continue
+    }
+    dict lappend leaf_sums $leaf [dict get $corners slow]
+  }
+  set window [expr {[setting ECO_EARLY_WINDOW 10] * 1e-12}]
+  set reach [expr {[setting ECO_EARLY_REACH 60] * $micron}]
+  foreach pattern $early_patterns {
+    foreach cell [get_cells $pattern] {
+      set register [sta::sta_to_db_inst $cell]
+      set clock_input [$register findITerm CLK]
+      lassign [$register getLocation] rx ry
+      set best ""
+      set best_distance inf
+      dict for {leaf arrivals} $leaf_sums {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {abs($leaf_mean - $mean) > $window} {
+          continue
+        }
+        lassign [[$block findInst $leaf] getLocation] lx ly
+        set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance > $reach} {
+        puts [format "eco: %s: no leaf near the mean within reach (nearest %s, %.1f um)" [$register getName] $best [expr {$best_distance / double($micron)}]]
+        continue
+      }
+      set old [[[$clock_input getNet] getFirstOutput] getInst]
+      $clock_input disconnect
+      $clock_input connect [[[$block findInst $best] findITerm Y] getNet]
+      incr bypassed
+      puts [format "eco: %s moved from %s to %s, %.1f um away" [$register getName] [$old getName] $best [expr {$best_distance / double($micron)}]]
+    }
+  }
+}
+
 # Port register leaves far from the mean, by the sign-off measure at every
 # loaded corner (ECO_PORT_BRANCH_LIMIT ps). The flow mode times the AXI
 # registers as core_clk sinks, so the mean here leaves out every register
