@@ -497,10 +497,19 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 19,215 cells
    * - make signoff from a clean clone, release bars (fourteenth-pass.rst; stopped at the pass's end)
      - e5127f3
-     - node store ECO rounds
+     - node store's second ECO round
      -
      -
      -
      -
      -
-     - node store base the same files as the final one's
+     - node store base and first ECO round the same netlists as the final ones
+   * - top, trial round of the partition pads from eco3 (fourteenth-pass.rst; not the final database)
+     - a06b58f
+     - ECO trial, partial sign-off and flat func timing
+     - +16.3 (flat +1.3)
+     - 0
+     - +2.7 (FF)
+     - 1,023
+     -
+     -

@@ -211,7 +211,13 @@ clone of e5127f3 in /var/cache/bidasoa-cde/release, with its own empty
 build folder and the locked limits beside the clone, without ``-j`` (the
 top's whole run and the own scripts of this pass ran beside it). The node
 store's base database it built is the same as the final database's base:
-the same MD5 for ``4_cts.odb`` and for the routed netlist ``6_final.v``.
+the same MD5 for ``4_cts.odb`` and for the routed netlist ``6_final.v``;
+its partial run read setup -5.74 ps at SS, as the seventh pass recorded.
+The netlist of its first ECO round is the same as the final eco's too. The
+run was in the node store's second ECO round (detailed routing afresh)
+when the pass ended, which stopped it; its stage files stand in its build
+folder, and ``make signoff SIGNOFF_FLAGS=--release`` in that clone goes on
+from there.
 
 Hand-off
 --------
@@ -280,3 +286,38 @@ corner of the center channel is served only by the late branch
 (``clkbuf_4_15`` and two wire buffers, 122 ps from that node to the leaf's
 input). The round's own view after its edits read setup +16.5 ps and hold
 +2.7 ps (6 hold cells).
+
+The trial's routing ended with no violation (303, 54, 0). Its partial run
+and flat timing (``runs/fourteenth-pass-trial-eco4t.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco3 (final)
+     - eco4t (trial)
+   * - top setup / hold, sign-off view
+     - +16.5 / +2.7 ps
+     - +16.3 / +2.7 ps
+   * - clocks, slew pins at SS
+     - pass, 357
+     - pass, 357
+   * - flat func setup at SS
+     - -52.2 ps (``result_ready``)
+     - **+1.3 ps** (the stall into lane 3)
+   * - flat func hold at SS / FF
+     - +18.5 / +2.3 ps
+     - +18.5 / +2.3 ps
+   * - flat func setup at FF
+     - +156.2 ps
+     - +161.4 ps
+   * - stall into lanes 3, 2, 1, 0 (flat, SS)
+     - +70.0, +76.9, +98.1, +114.1 ps
+     - +1.3, +7.9, +75.0, +91.1 ps
+
+The flat func check passes at SS and FF on the trial; shift was not run on
+it. The trial has had no whole run (about 75 minutes, more than was left of
+the session), so eco3 stays the final database. The next step is to make
+the pads a fourth round of ``make signoff`` and to give the droop
+register an earlier clock (the stall into lane 3 is left 1.3 ps), then a
+whole run and the own scripts on it.

@@ -63,7 +63,10 @@ checkout on a new machine:
   timing still misses setup by 52.2 ps at SS on `result_ready`: read flat,
   the input budgets' reference register falls inside a lane, whose
   registers' clock arrives 50 to 88 ps after the top's (the budgets assume
-  20 ps), and the paths into the lanes hold that lag as margin.
+  20 ps), and the paths into the lanes hold that lag as margin. A trial
+  round that takes 9 balance pads out of the partitions' clock feeds
+  (variant eco4t, not the final database, no whole run) passes flat func
+  timing at SS and FF (+1.3 ps) with the top's own slack met (+16.3 ps).
   `make signoff` is now a chain of stage files that a stopped run takes up
   again, at the thread counts each final database was built with; a
   release run of it from a clean clone was started in this pass and had
@@ -91,7 +94,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Top setup and hold | met, both modes, SS and FF | **met**: setup +16.5 ps (worst at SS), hold +2.7 ps (worst at FF), both modes, every corner, in the whole run of run ad's third ECO round; the second round had left setup -81.4 ps at SS on `fabric_in[52]` and hold -0.1 ps at FF on `fabric_in[16]`, and the round's first start -8.6 ps on `result_ready` | `runs/fourteenth-pass-top-signoff-eco3.txt`, `runs/fourteenth-pass-top-signoff-eco3-first.txt`, `runs/fourteenth-pass.rst` | closed |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run ad's second ECO round (`runs/thirteenth-pass-targets.txt`) | closed |
-| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **passes**: port skew on the core clock 35.4/29.9/30.2 ps at SS/TT/FF against 50, clock slew within its limit; flat timing (`make flat-timing`): hold met in both modes at SS and FF (+18.5 / +2.3 ps), shift met, func at FF met; func setup at SS **-52.2 ps** on ten endpoints from `result_ready` (the top's sign-off reads them met: flat, the input budgets' reference register lies in lane 3, about 75 ps later than the top's); across partitions at SS every pair met, the node store to lane 0 +64.5 ps (-45.6 after the second round), the droop stall into lanes 3 to 0 +70.0 to +114.1 ps; partition register means 50.3 to 88.3 ps after the top's at SS, 20.4 to 73.0 ps at FF (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 2 and 3 659.4 and 666.8 ps against 650, `stall` into lanes 1 to 3 660.0 to 680.5 ps, `ret_data` into lane 0 671.0 ps (773.5 after the second round), hold on lane 1's report outputs -16.6 ps, lane 0's -3.2 ps, lane 2's `ret_data` -1.5 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before) | run ad's third ECO round, fourteenth pass, `runs/fourteenth-pass-*.txt` | open |
+| Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **passes**: port skew on the core clock 35.4/29.9/30.2 ps at SS/TT/FF against 50, clock slew within its limit; flat timing (`make flat-timing`): hold met in both modes at SS and FF (+18.5 / +2.3 ps), shift met, func at FF met; func setup at SS **-52.2 ps** on ten endpoints from `result_ready` (the top's sign-off reads them met: flat, the input budgets' reference register lies in lane 3, about 75 ps later than the top's); across partitions at SS every pair met, the node store to lane 0 +64.5 ps (-45.6 after the second round), the droop stall into lanes 3 to 0 +70.0 to +114.1 ps; partition register means 50.3 to 88.3 ps after the top's at SS, 20.4 to 73.0 ps at FF (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 2 and 3 659.4 and 666.8 ps against 650, `stall` into lanes 1 to 3 660.0 to 680.5 ps, `ret_data` into lane 0 671.0 ps (773.5 after the second round), hold on lane 1's report outputs -16.6 ps, lane 0's -3.2 ps, lane 2's `ret_data` -1.5 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before); a trial round with 9 balance pads out of the partitions' feeds (eco4t, not the final database): flat func setup +1.3 ps at SS, hold +2.3 ps at FF (`runs/fourteenth-pass-trial-eco4t.txt`) | run ad's third ECO round, fourteenth pass, `runs/fourteenth-pass-*.txt` | open |
 | Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
 | Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
@@ -138,9 +141,9 @@ fourteenth pass, on a clean clone of e5127f3 with an empty build folder
 under /var/cache and the locked limits beside it (`make signoff
 SIGNOFF_FLAGS=--release`). The node store's routed base database it built
 is the same file as the final one's base (same MD5 of `4_cts.odb` and
-`6_final.v`); its further stages are recorded in `runs/fourteenth-pass.rst`
-as they end, and a stopped run goes on from its last stage when started
-again in that clone. At
+`6_final.v`), and so is the netlist of its first ECO round. It was in the
+node store's second ECO round when the pass ended, which stopped it; it
+goes on from there when started again in that clone. At
 the thread counts of the final databases the whole chain takes about ten
 hours: the lane's detailed routing alone about 70 minutes, each of the top's
 three ECO rounds about 45, the top's whole run about 75.
