@@ -71,7 +71,7 @@ checkout on a new machine:
   again, at the thread counts each final database was built with; a
   release run of it from a clean clone was started in this pass and had
   not ended when the pass closed (see the Release section below).
-  CI (`.ci/run` on a clean clone of 4143cc7 with an empty HOME): 13
+  CI (`.ci/run` on a clean clone of fc4f179 with an empty HOME): 13
   passed, 0 failed, about 20 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
@@ -151,7 +151,7 @@ three ECO rounds about 45, the top's whole run about 75.
 ## CI
 
 `.ci/run` calls `make test`, which took about 20 minutes on a clean clone
-of commit 4143cc7 with an empty HOME (13 passed, 0 failed; the lock check is
+of commit fc4f179 with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
