@@ -86,6 +86,10 @@ module cde_dispatch (
   logic [7:0]      entry_done;
   logic [2:0]      done_entry;
   logic            any_done;
+  logic [7:0]      done_seen_q;
+  logic [7:0][7:0] done_before_q;
+  logic [7:0]      done_new;
+  logic [7:0]      done_oldest;
 
   logic [7:0][2:0] report_count;
   logic [7:0][2:0] report_errors;
@@ -241,15 +245,46 @@ module cde_dispatch (
     end
   end
 
-  // completion, one result a cycle
+  // Completion, one result a cycle, in the order in which the poses
+  // completed. done_seen_q marks the completed entries that have waited a
+  // cycle or more, and done_before_q[i][j] that entry i completed before
+  // entry j. The oldest waiting entry goes first; with none waiting, the
+  // lowest of those completed in this cycle. Entries that complete in the
+  // same cycle are ordered by entry number.
   always_comb begin
-    done_entry = '0;
-    any_done = 1'b0;
-    for (int entry = POSE_ENTRIES - 1; entry >= 0; entry--) begin
+    for (int entry = 0; entry < POSE_ENTRIES; entry++) begin
       entry_done[entry] = entry_valid_q[entry] && entry_closed_q[entry] && entry_outstanding_q[entry] == 6'd0;
-      if (entry_done[entry]) begin
+      done_oldest[entry] = done_seen_q[entry];
+      for (int other = 0; other < POSE_ENTRIES; other++) begin
+        if (done_seen_q[other] && done_before_q[other][entry]) begin
+          done_oldest[entry] = 1'b0;
+        end
+      end
+    end
+    done_new = entry_done & ~done_seen_q;
+    any_done = entry_done != 8'd0;
+    done_entry = '0;
+    for (int entry = POSE_ENTRIES - 1; entry >= 0; entry--) begin
+      if (done_seen_q != 8'd0 ? done_oldest[entry] : done_new[entry]) begin
         done_entry = 3'(entry);
-        any_done = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_seen_q <= '0;
+      done_before_q <= '0;
+    end else begin
+      done_seen_q <= entry_done & ~entry_free;
+      for (int first = 0; first < POSE_ENTRIES; first++) begin
+        for (int second = 0; second < POSE_ENTRIES; second++) begin
+          if (done_new[second]) begin
+            done_before_q[first][second] <= done_seen_q[first] || (done_new[first] && first < second);
+          end else if (done_new[first]) begin
+            done_before_q[first][second] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -462,6 +497,17 @@ module cde_dispatch (
       entry_free_on_allocate: assert (!allocate || !entry_valid_q[new_entry]);
       slot_free_on_dispatch: assert (!dispatch || (lane_pick != 4'd0 && !busy_q[chosen_lane][chosen_slot]));
       one_result_per_pose: assert ((entry_free & ~entry_done) == 8'd0);
+      // a waiting completed entry stays completed, and the waiting entries
+      // are in one order: of two, exactly one completed before the other
+      waiting_entries_done: assert ((done_seen_q & ~entry_done) == 8'd0);
+      one_oldest_waiting: assert (done_seen_q == 8'd0 || $onehot(done_oldest));
+      for (int first = 0; first < POSE_ENTRIES; first++) begin
+        for (int second = 0; second < POSE_ENTRIES; second++) begin
+          if (first != second && done_seen_q[first] && done_seen_q[second]) begin
+            assert (done_before_q[first][second] != done_before_q[second][first]);
+          end
+        end
+      end
       // the registered reductions equal those of the flags in every cycle
       idle_matches_flags: assert (threads_idle_q == (busy_q == '0));
       two_free_matches_flags: assert (two_free_q == two_free);

@@ -69,8 +69,10 @@ module cde_regs (
 
   logic        write_start;
   logic        write_fire;
+  logic        write_ready_q;
   logic        read_start;
   logic        read_fire;
+  logic        read_ready_q;
   logic        write_mapped;
   logic        read_mapped;
   logic [31:0] read_value;
@@ -101,14 +103,18 @@ module cde_regs (
   end
 
   // Ready is raised for one cycle only after valid has been seen in the port
-  // register. The master holds valid, address and data until the handshake,
-  // so the handshake edge is known ahead and the registered copies are the
-  // transferred ones. A valid seen while a response waits may be the one
-  // just transferred, so no new ready is raised until the response has gone.
-  assign write_start = awvalid_q && wvalid_q && !s_axi_awready && !s_axi_bvalid;
-  assign read_start = arvalid_q && !s_axi_arready && !s_axi_rvalid;
-  assign write_fire = s_axi_awready;
-  assign read_fire = s_axi_arready;
+  // register. The port registers sample valid, address and data at every
+  // edge, so after an edge at which ready was high (write_ready_q,
+  // read_ready_q) they hold what that edge transferred, and the registered
+  // valid tells whether the handshake took place: a master in reset drops
+  // valid before it. Only then are the write, the read and their responses
+  // performed, one cycle after the handshake edge. No new ready is raised in
+  // that cycle or while a response waits, since the valid seen then may be
+  // the one just transferred.
+  assign write_start = awvalid_q && wvalid_q && !s_axi_awready && !write_ready_q && !s_axi_bvalid;
+  assign read_start = arvalid_q && !s_axi_arready && !read_ready_q && !s_axi_rvalid;
+  assign write_fire = write_ready_q && awvalid_q && wvalid_q;
+  assign read_fire = read_ready_q && arvalid_q;
 
   // handshakes and responses
   // bready and rready reach only the valid flops, so that valid holds until the handshake
@@ -122,10 +128,14 @@ module cde_regs (
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
+      write_ready_q <= 1'b0;
+      read_ready_q <= 1'b0;
     end else begin
       s_axi_awready <= write_start;
       s_axi_wready <= write_start;
       s_axi_arready <= read_start;
+      write_ready_q <= s_axi_awready;
+      read_ready_q <= s_axi_arready;
       s_axi_bvalid <= write_fire || (s_axi_bvalid && !s_axi_bready);
       s_axi_rvalid <= read_fire || (s_axi_rvalid && !s_axi_rready);
       if (write_fire) begin
