@@ -10,7 +10,9 @@ Ports
 -----
 
 All streaming ports are valid/ready. A transfer takes place on a rising edge of
-``core_clk`` at which both valid and ready are high. Every port is registered
+``core_clk`` at which both valid and ready are high. On all three streams the
+source must hold valid and its data from the cycle in which valid rises until
+the transfer. Every port is registered
 inside the block, so ``job_ready``, ``tree_ready`` and ``result_valid`` come
 from flip-flops and an input is sampled into a flip-flop before any logic.
 
@@ -113,7 +115,10 @@ together:
 sampled, and its outputs launched, on rising edges of ``axi_clk``, which
 coincide with the SoC's AXI clock edges. ``axi_clk_en`` must keep running
 while ``axi_rst_n`` is asserted, because the AXI registers reset
-synchronously. The gate is not forced open during reset.
+synchronously. The gate is not forced open during reset. Outside an AXI reset,
+``axi_clk_en`` may stay low for whole AXI cycles (while the SoC stops its AXI
+clock, for example). ``axi_clk`` then has no edge, and the slave and its
+registers keep their state.
 
 Resets
 ------
@@ -150,7 +155,8 @@ first-beat flag, and tree beats likewise.
 
 Within 3 ``axi_clk`` cycles of the assertion of ``axi_rst_n``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
-low. A transfer in progress is lost. The control registers return to their
+low. A transfer in progress is lost, and a write or read whose handshake had
+not taken place has no effect. The control registers return to their
 reset values, which the core domain follows within 2 core cycles.
 
 Job stream
@@ -194,8 +200,20 @@ given in the specification.
      - must be 0
 
 A pose is accepted when its first beat is. Each beat becomes one thread on one
-of the four lanes. ``job_ready`` is low while eight poses are in flight, while
-no thread is free, during a tree load (see below), and in reset.
+of the four lanes. A pose is in flight from the cycle in which the dispatcher
+takes its first beat until its result word is formed. Up to three beats
+waiting at the job port and up to five words waiting at the result port are
+therefore not counted, and ``STATUS[2]`` can read 0 while answers still wait.
+
+``job_ready`` is low while the pose table is full (eight poses in flight),
+while no thread is free, while the port's three-beat buffer ahead of the
+dispatcher is full, during a tree load (see below), and in reset. Beats in
+that buffer are not yet counted, so up to three beats more can be accepted
+after the table fills or the last thread is taken. With eight poses in flight
+the remaining beats of an accepted pose also wait until an entry is freed,
+which with the result port full needs a word to leave. ``result_ready`` must
+therefore never wait for ``job_ready`` or for the end of a pose, because such
+a consumer deadlocks with the engine.
 
 Tree-load stream
 ----------------
@@ -289,7 +307,10 @@ Tree load against jobs
 ----------------------
 
 A tree load is an exclusive period. When ``tree_valid`` is seen with a beat
-that carries ``first``, the dispatcher stops accepting new poses. It still
+that carries ``first``, the dispatcher stops accepting new poses. A new pose
+can still be accepted up to 2 cycles after the cycle in which that beat is
+first offered, and up to 7 cycles after it when the beat is offered while the
+previous load is finishing. It still
 accepts the remaining beats of a pose whose first beat it has accepted, so the
 pose can end. When every accepted pose has its last beat and every thread has
 reported, ``tree_ready`` rises and the first beat is transferred. The tree-valid bit is cleared by the first beat
@@ -300,6 +321,8 @@ Each pose is tested against the tree that was complete when it was accepted.
 Tree beats that arrive with no load in progress and without ``first`` are
 accepted and discarded, so ``tree_ready`` is high while no load is pending
 and the stream offers such a beat. A beat with ``first`` during a load restarts the load.
+A first beat that is withdrawn before it is taken leaves ``job_ready`` low
+until some tree beat is taken.
 
 Result stream
 -------------
@@ -364,12 +387,16 @@ killed pose are accepted and consumed without creating threads.
 AXI4-Lite
 ---------
 
-Addresses are byte addresses with bits [1:0] ignored. Writes take effect when
-both the address and data have been received; ``wstrb`` selects bytes.
-Read and write channels are independent, and a read and a write to one
-register in the same cycle return the old value. An access to an unmapped
-address gets ``SLVERR`` (read data 0). Core-domain values (counters, status,
-temperature) are sampled on the ``axi_clk`` edge that accepts the read.
+Addresses are byte addresses with bits [1:0] ignored. A write takes effect on
+the ``axi_clk`` edge after the one at which both its address and its data
+have been transferred, and ``wstrb`` selects bytes. Read and write channels
+are independent, and a read and a write to one register in the same cycle
+return the old value. An access to an unmapped address gets ``SLVERR`` (read
+data 0). A write to a read-only register gets ``OKAY`` and has no effect, and
+a read of ``COUNTER_CLEAR`` returns 0 with ``OKAY``. Core-domain values
+(counters, status, temperature) are sampled on the ``axi_clk`` edge after the
+read's handshake. Bits outside the listed fields read as 0 and ignore
+writes.
 
 During a core reset the AXI4-Lite slave keeps responding. Counters and status
 then read their reset values. During an AXI reset the core continues, and
@@ -471,8 +498,8 @@ control registers revert to their reset values.
      - no effect
 
 All counters are 32 bits, wrap, and count only while ``CTRL[1]`` is set. They
-are cleared by a core reset and by ``COUNTER_CLEAR``; the clear is applied to
-the core domain in the cycle after the write is accepted. ``CYCLES`` counts
+are cleared by a core reset and by ``COUNTER_CLEAR``. The clear is applied at
+the third ``core_clk`` edge after the write's handshake. ``CYCLES`` counts
 every core cycle while ``CTRL[1]`` is set. A node-pair test is counted once for
 each pair of nodes whose boxes the lane has decided, whether the decision came
 from the pre-test or the multiplier columns.
@@ -484,7 +511,8 @@ bit of the stored 256-bit word inverted (the node's check bits, or parity,
 are computed first). For an environment node the stored word is the 224 data
 bits at [223:0] and the nine SEC-DED check bits at [232:224]; for a link node
 the eight parity bits are at [231:224]. Bits above those are not stored, and
-flipping them has no effect. One flipped environment bit is corrected on every
+flipping them has no effect. When bit A and bit B name the same bit and both
+flips are set, the two flips cancel. One flipped environment bit is corrected on every
 read and counted; two are detected as uncorrectable. A flipped link bit is
 detected as a parity error.
 

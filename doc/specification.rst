@@ -259,7 +259,7 @@ A lane (``cde_lane``) runs eight threads. Its units are the thread table, the
 issue scheduler, the link-tree store, the traversal stack, the node fetch
 ports, the transform unit, the separating-axis unit with ``MULT_COLUMNS``
 columns, and the descent logic. ``MULT_COLUMNS`` is set in the lane's RTL
-default (12, range 9 to 16) and is never overridden from the top.
+default (9, range 9 to 16) and is never overridden from the top.
 
 Thread table
    One entry a thread slot holds its state, pose-table entry (tag),
@@ -359,7 +359,10 @@ SEC-DED
    A Hamming code over the 224 data bits with an overall parity bit (nine
    check bits) corrects one error and detects two. The corrector of each
    bank pulses ``ecc_corrected`` or ``ecc_uncorrectable`` for each read with
-   such an error, and the return carries the uncorrectable flag.
+   such an error, and the return carries the uncorrectable flag. An
+   uncorrectable read ends its thread with collision and
+   ``node_uncorrectable``, as a link-tree parity error ends it with
+   ``link_parity``.
 
 Crossbar
    A 4x4 crossbar of 256-bit returns routes each bank's corrected word to the
@@ -439,7 +442,9 @@ Top units
      - The two 552-bit pipeline stages, without reset.
 
 An entry of the pose table is freed only after the pose's last beat has
-arrived and every thread dispatched for it has reported. Later beats of a
+arrived and every thread dispatched for it has reported. Completed entries
+form their result words one a cycle in the order in which they completed
+(entries that complete in the same cycle by entry number). Later beats of a
 killed pose are consumed without dispatch. The kill vector can carry several
 poses in one cycle.
 
