@@ -553,6 +553,185 @@ module cde_top (
       droop_in_one_cycle: assert (!core_reset_center_q || stall == (pin_droop_q && control[0]));
     end
   end
+
+  // Node fetch from the partition pins. A request seen on req_valid left the
+  // lane's request register one edge earlier, and a return seen on ret_valid
+  // is loaded into the lane's return register at the same edge, so a fetch
+  // takes one cycle more from register to register than between the pins.
+  // A fetch without conflict must take exactly FETCH_CYCLES, so that one
+  // added station fails although it would still meet FETCH_LIMIT.
+  localparam int FETCH_LIMIT = 7;
+  localparam int FETCH_CYCLES = 6;
+
+  // A lane's credits and returns come back in request order, so each lane
+  // keeps its open fetches in one ring with three pointers: the oldest not
+  // returned, the oldest not granted, and the next free record.
+  longint     fetch_sent [LANES][THREADS];
+  longint     fetch_granted [LANES][THREADS];
+  logic [2:0] fetch_thread [LANES][THREADS];
+  logic       fetch_gen [LANES][THREADS];
+  logic [1:0] fetch_bank [LANES][THREADS];
+  logic       fetch_clear [LANES][THREADS];
+  int         fetch_first [LANES];
+  int         fetch_waiting [LANES];
+  int         fetch_next [LANES];
+  longint     lane_granted [LANES];
+
+  // the partitions take the core reset one edge after the top
+  logic       partition_reset_n = 1'b0;
+  longint     cycle = 0;
+
+  // figures
+  int         clear_fetches = 0;
+  int         clear_longest = 0;
+  int         conflict_fetches = 0;
+  int         conflict_longest = 0;
+  int         conflict_wait_longest = 0;
+  longint     exit_started [POSE_ENTRIES];
+  int         exit_kills = 0;
+  int         exit_longest = 0;
+  longint     droop_started = 0;
+  logic       droop_seen = 1'b0;
+  int         droop_stalls = 0;
+  int         droop_longest = 0;
+
+  always @(posedge core_clk) begin : fixed_cycle_checks
+    int     slot;
+    int     cycles;
+    int     waited;
+    logic   contended;
+
+    if (!(core_reset_n && partition_reset_n && reset_seen)) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fetch_first[lane] = 0;
+        fetch_waiting[lane] = 0;
+        fetch_next[lane] = 0;
+        lane_granted[lane] = 0;
+      end
+      for (int entry = 0; entry < POSE_ENTRIES; entry++)
+        exit_started[entry] = 0;
+      droop_started = 0;
+    end else begin
+      // returns
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (ret_valid[lane] && !ret_data[lane][229]) begin
+          slot = fetch_first[lane] % THREADS;
+          fetch_return_in_order: assert (fetch_first[lane] != fetch_waiting[lane] &&
+                                         fetch_thread[lane][slot] == ret_data[lane][226:224] &&
+                                         fetch_gen[lane][slot] == ret_data[lane][227])
+            else $error("lane %0d: return for thread %0d is not its oldest granted fetch", lane, ret_data[lane][226:224]);
+          cycles = int'(cycle - fetch_sent[lane][slot]) + 1;
+          waited = int'(fetch_granted[lane][slot] - fetch_sent[lane][slot]) - 2;
+          if (fetch_clear[lane][slot]) begin
+            fetch_in_seven_cycles: assert (cycles <= FETCH_LIMIT)
+              else $error("lane %0d thread %0d: fetch without conflict took %0d cycles", lane, fetch_thread[lane][slot], cycles);
+            fetch_in_six_cycles: assert (cycles == FETCH_CYCLES)
+              else $error("lane %0d thread %0d: fetch without conflict took %0d cycles, not %0d", lane, fetch_thread[lane][slot], cycles, FETCH_CYCLES);
+            clear_fetches++;
+            if (cycles > clear_longest)
+              clear_longest = cycles;
+          end else begin
+            // a conflict may add only its wait for the grant
+            fetch_in_seven_cycles_after_wait: assert (cycles - waited <= FETCH_LIMIT)
+              else $error("lane %0d thread %0d: fetch took %0d cycles after a wait of %0d", lane, fetch_thread[lane][slot], cycles, waited);
+            conflict_fetches++;
+            if (cycles > conflict_longest)
+              conflict_longest = cycles;
+            if (waited > conflict_wait_longest)
+              conflict_wait_longest = waited;
+          end
+          fetch_first[lane]++;
+        end
+      end
+
+      // Credits. A queue head waits for at most the three other lanes on its
+      // bank, so a grant comes at most four cycles after the lane's last
+      // grant, or three after the request reaches the node store.
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (req_credit[lane]) begin
+          slot = fetch_waiting[lane] % THREADS;
+          fetch_credit_for_request: assert (fetch_waiting[lane] != fetch_next[lane] && cycle >= fetch_sent[lane][slot] + 2)
+            else $error("lane %0d: credit with no request waiting", lane);
+          fetch_granted_at_once: assert (!fetch_clear[lane][slot] || cycle == fetch_sent[lane][slot] + 2)
+            else $error("lane %0d thread %0d: fetch without conflict waited %0d cycles for its grant", lane, fetch_thread[lane][slot], cycle - fetch_sent[lane][slot] - 2);
+          fetch_grant_in_turn: assert (cycle <= lane_granted[lane] + 4 || cycle <= fetch_sent[lane][slot] + 5)
+            else $error("lane %0d thread %0d: fetch waited %0d cycles for its grant, past its turn", lane, fetch_thread[lane][slot], cycle - fetch_sent[lane][slot] - 2);
+          fetch_granted[lane][slot] = cycle;
+          lane_granted[lane] = cycle;
+          fetch_waiting[lane]++;
+        end
+      end
+
+      // A request sent in the last cycle met no conflict if it was its lane's
+      // oldest waiting request and no other lane's oldest waiting request
+      // named its bank. The credits that show this arrive a cycle after the
+      // request, so the test is made here.
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = (fetch_next[lane] + THREADS - 1) % THREADS;
+        if (fetch_next[lane] != fetch_waiting[lane] && fetch_sent[lane][slot] == cycle - 1) begin
+          contended = fetch_next[lane] - 1 != fetch_waiting[lane];
+          for (int other = 0; other < LANES; other++) begin
+            if (other != lane && fetch_next[other] != fetch_waiting[other] &&
+                fetch_bank[other][fetch_waiting[other] % THREADS] == fetch_bank[lane][slot])
+              contended = 1'b1;
+          end
+          fetch_clear[lane][slot] = !contended;
+        end
+      end
+
+      // requests
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (req_valid[lane]) begin
+          slot = fetch_next[lane] % THREADS;
+          fetches_within_threads: assert (fetch_next[lane] - fetch_first[lane] < THREADS)
+            else $error("lane %0d: more than %0d fetches open", lane, THREADS);
+          fetch_sent[lane][slot] = cycle;
+          fetch_thread[lane][slot] = req_thread[lane];
+          fetch_gen[lane][slot] = req_gen[lane];
+          fetch_bank[lane][slot] = req_node[lane][1:0];
+          fetch_clear[lane][slot] = 1'b0;
+          fetch_next[lane]++;
+        end
+      end
+
+      // early exit, lane report register to lane kill register
+      for (int entry = 0; entry < POSE_ENTRIES; entry++) begin
+        if (exit_started[entry] != 0 && kill[entry]) begin
+          cycles = int'(cycle - exit_started[entry]) + 1;
+          exit_kills++;
+          if (cycles > exit_longest)
+            exit_longest = cycles;
+          exit_started[entry] = 0;
+        end
+        if (pin_hit[entry] && !kill[entry] && exit_started[entry] == 0)
+          exit_started[entry] = cycle;
+      end
+
+      // droop, sensor output to lane stall register
+      if (droop_started != 0 && stall) begin
+        cycles = int'(cycle - droop_started) + 1;
+        droop_stalls++;
+        if (cycles > droop_longest)
+          droop_longest = cycles;
+        droop_started = 0;
+      end else if (!control[0]) begin
+        droop_started = 0;
+      end
+      if (sensor_droop && !droop_seen && control[0] && !stall && droop_started == 0)
+        droop_started = cycle;
+    end
+
+    droop_seen = sensor_droop;
+    partition_reset_n = core_reset_n;
+    cycle++;
+  end
+
+  final begin
+    $display("fetch without conflict: %0d checked, longest %0d cycles (limit %0d)", clear_fetches, clear_longest, FETCH_LIMIT);
+    $display("fetch with a conflict: %0d checked, longest %0d cycles, longest wait %0d cycles", conflict_fetches, conflict_longest, conflict_wait_longest);
+    $display("early exit: %0d kills, longest %0d cycles to the lanes' kill registers", exit_kills, exit_longest);
+    $display("droop: %0d stalls, longest %0d cycles to the lanes' stall registers", droop_stalls, droop_longest);
+  end
 `endif
 
 endmodule
