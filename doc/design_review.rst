@@ -44,7 +44,12 @@ planned does not exist yet.
        empty. Four credits per lane, returned through a registered port. Each
        queue is served in order.
      - * ``+test=conflicts``
-       * RTL assertions on fetch latency, queue and credit bounds
+       * ``cde_top`` assertions at the partition pins: a fetch without a bank
+         conflict takes exactly 6 cycles (``fetch_in_six_cycles``,
+         ``fetch_in_seven_cycles``), one with a conflict at most 7 after its
+         grant, which comes in its round-robin turn
+       * node store assertions on queue overflow and grants, lane assertions
+         on the credit count
    * - R3
      - A load allowed only with no pose in flight never starts under
        sustained jobs. A gap in ``tree_valid`` lets a pose run on a mix of old

@@ -1528,7 +1528,16 @@ gives.
        random start state
 
 RTL assertions check the fixed-cycle bounds, at most one return a lane a
-cycle, queue and credit bounds, and the one-cycle combine. Sign-off runs the
+cycle, queue and credit bounds, and the one-cycle combine. At the partition
+pins, ``cde_top`` matches each lane's requests with its credits and returns
+in order. A fetch is without conflict when, in its first cycle at the node
+store, it is its lane's oldest waiting request and no other lane's oldest
+waiting request names its bank. Such a fetch must take exactly 6 cycles from
+the lane's request register to its return register (``fetch_in_six_cycles``,
+``fetch_in_seven_cycles``), and a fetch with a conflict at most 7 after its
+grant, which must come in its round-robin turn. Every run prints the fetches
+checked and the longest of each kind, and the early-exit and droop paths'
+longest. Sign-off runs the
 testbench on RTL and netlists, coverage and mutants, and the gate-level runs
 start from random and all-ones states. The project's own scripts cover a scan shift through
 every chain, a four-state Icarus run in which no control output is unknown
