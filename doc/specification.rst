@@ -1523,6 +1523,13 @@ gives.
        cycle after
    * - ``+test=axi_reset``
      - AXI reset alone in mid-traffic and in each cycle of a transfer
+   * - ``+test=axi_reset_cut``
+     - AXI reset asserted after each ``axi_clk`` edge before the handshake of
+       a write to ``CTRL``, ``COUNTER_CLEAR`` and ``INJECT`` (during a load),
+       with no effect allowed
+   * - ``+test=completion_order``
+     - result words in completion order with the result port refused and
+       then slow, and a completed pose passed by at most 15 words
    * - ``+test=reset_min``
      - both resets at their minimum lengths, alone and together, from a
        random start state

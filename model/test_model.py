@@ -215,7 +215,7 @@ def test_deep_scene_overflow():
 
 
 def test_expected_results_match_model():
-    for scene in ("bench", "free", "deep", "small", "arbiter"):
+    for scene in ("bench", "free", "deep", "small", "arbiter", "order"):
         folder = CASES / scene
         words, tests = model.run_jobs(read_hex(folder / "tree.hex"), read_hex(folder / "jobs.hex"))
         assert words == read_hex(folder / "expect.hex")
@@ -240,3 +240,9 @@ def test_generator_is_deterministic(tmp_path):
     for scene in ("bench", "free", "deep", "small", "arbiter"):
         for name in ("tree.hex", "jobs.hex", "expect.hex", "meta.hex"):
             assert (tmp_path / scene / name).read_bytes() == (CASES / scene / name).read_bytes(), f"{scene}/{name}"
+
+
+def test_order_generator_is_deterministic(tmp_path):
+    subprocess.run([sys.executable, str(CASES / "gen_order.py"), "--out", str(tmp_path)], check=True)
+    for name in ("tree.hex", "jobs.hex", "expect.hex", "meta.hex"):
+        assert (tmp_path / "order" / name).read_bytes() == (CASES / "order" / name).read_bytes(), name

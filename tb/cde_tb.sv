@@ -59,13 +59,20 @@ module cde_tb;
     int           tree;
     bit           discard;
     string        label;
+    int           soonest;
+    int           latest;
   } pose_t;
 
+  // soonest and latest bound the completion cycle where the bench knows them (latest -1 where it does not)
   typedef struct {
     logic [31:0] expected;
     logic [31:0] mask;
     bit          complete;
     string       label;
+    longint      last_beat;
+    longint      soonest;
+    longint      latest;
+    int          passed;
   } flight_t;
 
   typedef struct {
@@ -392,6 +399,8 @@ module cde_tb;
     pose.tree = tree;
     pose.discard = 1'b0;
     pose.label = $sformatf("%s pose %0d", scene_name[slot], index);
+    pose.soonest = 0;
+    pose.latest = -1;
     return pose;
   endfunction
 
@@ -410,6 +419,8 @@ module cde_tb;
     pose.tree = tree;
     pose.discard = 1'b0;
     pose.label = label;
+    pose.soonest = 0;
+    pose.latest = -1;
     return pose;
   endfunction
 
@@ -444,8 +455,14 @@ module cde_tb;
 
   int           result_ready_percent = 0;
   bit           result_ready_now = 1'b0;
+  bit           result_ready_once = 1'b0;
   longint       results_received = 0;
   string        result_labels [$];
+  int           result_ids [$];
+  longint       result_latencies [$];
+  realtime      last_result_time = 0.0;
+  int           wait_limit = 1 << 30;
+  int           most_passed = 0;
 
   // job driver
   always @(core_cb) begin
@@ -491,12 +508,18 @@ module cde_tb;
           fail($sformatf("%s accepted with tree %0d complete, expected tree %0d", job_pose.label, current_tree, job_pose.tree));
         if (in_flight.exists(id))
           fail($sformatf("pose id %0d reused while in flight", id));
-        in_flight[id] = '{expected: job_pose.expected, mask: job_pose.mask, complete: 1'b0, label: job_pose.label};
+        in_flight[id] = '{expected: job_pose.expected, mask: job_pose.mask, complete: 1'b0, label: job_pose.label,
+                          last_beat: 0, soonest: 0, latest: -1, passed: 0};
       end
     end
     if (job_beat == job_pose.count - 1) begin
-      if (!job_pose.discard && in_flight.exists(id))
+      if (!job_pose.discard && in_flight.exists(id)) begin
         in_flight[id].complete = 1'b1;
+        in_flight[id].last_beat = core_cycle;
+        in_flight[id].soonest = core_cycle + job_pose.soonest;
+        if (job_pose.latest >= 0)
+          in_flight[id].latest = core_cycle + job_pose.latest;
+      end
       job_busy = 1'b0;
     end
     job_beat++;
@@ -537,7 +560,8 @@ module cde_tb;
   always @(core_cb) begin
     if (result_ready_now && core_cb.result_valid && judge)
       check_result(core_cb.result_data);
-    result_ready_now = random_percent(result_ready_percent);
+    result_ready_now = random_percent(result_ready_percent) || result_ready_once;
+    result_ready_once = 1'b0;
     result_ready <= #(DRIVE_DELAY) result_ready_now;
   end
 
@@ -563,6 +587,28 @@ module cde_tb;
     in_flight.delete(id);
     results_received++;
     result_labels.push_back(flight.label);
+    result_ids.push_back(id);
+    result_latencies.push_back(core_cycle - flight.last_beat);
+    last_result_time = $realtime;
+    if (flight.latest >= 0 && flight.passed > most_passed)
+      most_passed = flight.passed;
+
+    // words leave in completion order
+    // no word may leave while a pose that had surely completed before this one waits, and once a pose has surely
+    // completed, no more than the other poses held with it (wait_limit) may leave ahead of it
+    foreach (in_flight[other]) begin
+      if (!in_flight[other].complete || in_flight[other].latest < 0)
+        continue;
+      if (in_flight[other].latest < flight.soonest)
+        fail($sformatf("%s left before %s, which had completed by cycle %0d, while this one completed at %0d or later",
+                       flight.label, in_flight[other].label, in_flight[other].latest, flight.soonest));
+      if (in_flight[other].latest < core_cycle) begin
+        in_flight[other].passed++;
+        if (in_flight[other].passed == wait_limit + 1)
+          fail($sformatf("%s: %0d words left after it had completed (by cycle %0d), at most %0d may",
+                         in_flight[other].label, in_flight[other].passed, in_flight[other].latest, wait_limit));
+      end
+    end
   endfunction
 
   // core reset monitor
@@ -1977,6 +2023,507 @@ module cde_tb;
     reg_expect(STATUS_ADDR, 32'h1, 32'hFF, "STATUS when idle");
   endtask
 
+  // axi transfers driven edge by edge
+  // the valids rise just after edge 0. A cut asserts axi_rst_n and drops both valids 2 ps after edge cut_edge,
+  // as a master in reset does, and holds the reset for its minimum of four axi cycles.
+  localparam realtime CUT_DELAY = 0.002;
+
+  int      cut_ready_edge;
+  realtime write_start_time;
+
+  task automatic timed_write(input logic [11:0] addr, input logic [31:0] data, input int cut_edge,
+                             output int handshake_edge, output realtime handshake_time);
+    int address_edge;
+    int data_edge;
+    int waited;
+    address_edge = 0;
+    data_edge = 0;
+    handshake_edge = 0;
+    handshake_time = 0.0;
+    cut_ready_edge = 0;
+    @(soc_cb);
+    write_start_time = $realtime;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_awaddr <= #(DRIVE_DELAY) addr;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wdata <= #(DRIVE_DELAY) data;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+
+    for (int axi_edge = 1; address_edge == 0 || data_edge == 0; axi_edge++) begin
+      @(soc_cb);
+      if (address_edge == 0 && s_axi_awvalid && soc_cb.s_axi_awready) begin
+        address_edge = axi_edge;
+        s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+      end
+      if (data_edge == 0 && s_axi_wvalid && soc_cb.s_axi_wready) begin
+        data_edge = axi_edge;
+        s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+      end
+      if (address_edge != 0 && data_edge != 0)
+        handshake_time = $realtime;
+
+      if (axi_edge == cut_edge) begin
+        if (address_edge != 0 || data_edge != 0)
+          fatal($sformatf("write to %03h: handshake by edge %0d, too early for the cut", addr, cut_edge));
+        #(CUT_DELAY);
+        axi_enable = 1'b0;
+        axi_rst_n = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        for (int count = 1; count <= 4; count++) begin
+          @(soc_cb);
+          if (cut_ready_edge == 0 && (soc_cb.s_axi_awready || soc_cb.s_axi_wready))
+            cut_ready_edge = cut_edge + count;
+        end
+        #(CUT_DELAY);
+        axi_rst_n = 1'b1;
+        axi_enable = 1'b1;
+        return;
+      end
+      if (axi_edge >= 64)
+        fatal($sformatf("write to %03h: address or data not accepted", addr));
+    end
+    handshake_edge = (address_edge > data_edge) ? address_edge : data_edge;
+
+    // response
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    waited = 0;
+    do begin
+      @(soc_cb);
+      if (++waited > 64)
+        fatal($sformatf("write to %03h: no response", addr));
+    end while (!soc_cb.s_axi_bvalid);
+    if (soc_cb.s_axi_bresp != OKAY)
+      fail($sformatf("write to %03h: bresp %0d", addr, soc_cb.s_axi_bresp));
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+  endtask
+
+  task automatic timed_read(input logic [11:0] addr, output logic [31:0] data, output realtime handshake_time);
+    int waited;
+    waited = 0;
+    @(soc_cb);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_araddr <= #(DRIVE_DELAY) addr;
+    do begin
+      @(soc_cb);
+      if (++waited > 64)
+        fatal($sformatf("read of %03h: address not accepted", addr));
+    end while (!(s_axi_arvalid && soc_cb.s_axi_arready));
+    handshake_time = $realtime;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    waited = 0;
+    do begin
+      @(soc_cb);
+      if (++waited > 64)
+        fatal($sformatf("read of %03h: no response", addr));
+    end while (!soc_cb.s_axi_rvalid);
+    data = soc_cb.s_axi_rdata;
+    if (soc_cb.s_axi_rresp != OKAY)
+      fail($sformatf("read of %03h: rresp %0d", addr, soc_cb.s_axi_rresp));
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+  endtask
+
+  localparam int COUNTERS = 9;
+
+  task automatic read_counters(output logic [31:0] values [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_read(PAIR_TESTS_ADDR + 12'(4 * i), values[i]);
+  endtask
+
+  // writes cut by an axi reset before their handshake
+  // the delay of the load path is not known, so each INJECT cut is repeated with the node 5 beat accepted in
+  // each core cycle from NODE_LEAD cycles before edge 0 until the reset has surely reached the core, which is 3
+  // axi cycles and then 2 core cycles after the cut
+  localparam int WRITE_LEAD = 4;
+  localparam int NODE_LEAD = 8;
+
+  task automatic test_axi_reset_cut();
+    logic [11:0] address [3];
+    logic [31:0] value [3];
+    string name [3];
+    logic [31:0] old_counts [COUNTERS];
+    logic [31:0] new_counts [COUNTERS];
+    tree_beat_t root_beat;
+    tree_beat_t node_beat;
+    pose_t probe;
+    string trial;
+    int handshake;
+    int ignored;
+    int last_offset;
+    int node_offset;
+    int earliest;
+    int latest;
+    int tree;
+    int waited;
+    longint accepted;
+    realtime handshake_time;
+    realtime node_time;
+
+    // the value list is filled one by one, because Verilator gives 0 for a function call in an array pattern
+    address = '{COUNTER_CLEAR_ADDR, CTRL_ADDR, INJECT_ADDR};
+    value[0] = 32'h1;
+    value[1] = 32'h3;
+    value[2] = inject_word(5, 1'b0, 3, 1'b1, 100, 1'b1);
+    name = '{"COUNTER_CLEAR", "CTRL", "INJECT"};
+    load_scene(0, "order");
+    start_engine();
+    tree = 1;
+    load_tree(0, tree);
+    push_scene(0, tree);
+    wait_drained("order scene");
+    reg_write(CTRL_ADDR, 32'h1);
+
+    // a load of the root and node 5
+    foreach (scene_tree[0][i]) begin
+      if (!scene_tree[0][i][TREE_LINK] && scene_tree[0][i][TREE_INDEX_LSB +: 10] == 0)
+        root_beat.data = scene_tree[0][i];
+      if (!scene_tree[0][i][TREE_LINK] && scene_tree[0][i][TREE_INDEX_LSB +: 10] == 5)
+        node_beat.data = scene_tree[0][i];
+    end
+    root_beat.data[TREE_FIRST] = 1'b1;
+    root_beat.data[TREE_LAST] = 1'b0;
+    node_beat.data[TREE_FIRST] = 1'b0;
+    node_beat.data[TREE_LAST] = 1'b1;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // a whole write takes effect and gives the handshake edge
+      timed_write(address[kind], value[kind], 0, handshake, handshake_time);
+      if (kind == 0)
+        reg_expect(CYCLES_ADDR, 32'h0, '1, "CYCLES after a whole COUNTER_CLEAR");
+      else
+        reg_expect(address[kind], value[kind], 32'h1FFF_FFFF, {"whole ", name[kind], " write"});
+      reg_write(INJECT_ADDR, 32'h0);
+      reg_write(CTRL_ADDR, 32'h3);
+      wait_core(100);
+      reg_write(CTRL_ADDR, 32'h1);
+      $display("%s write: handshake at axi edge %0d after the valids rise", name[kind], handshake);
+      if (handshake < 2)
+        fail($sformatf("%s write: handshake at edge %0d, no edge to cut at", name[kind], handshake));
+
+      for (int cut = 1; cut < handshake; cut++) begin
+        last_offset = (kind == 2) ? 2 * (cut + 3) + 2 : -NODE_LEAD;
+        earliest = 1000;
+        latest = -1000;
+        for (int offset = -NODE_LEAD; offset <= last_offset; offset++) begin
+          read_counters(old_counts);
+          if (old_counts[1] == 0)
+            fatal("CYCLES reads 0 before the cut, the check proves nothing");
+          if (kind == 2) begin
+            tree++;
+            root_beat.tree = tree;
+            node_beat.tree = tree;
+            accepted = tree_beats_accepted;
+            tree_queue.push_back(root_beat);
+            while (tree_beats_accepted == accepted)
+              @(core_cb);
+          end
+
+          @(soc_cb);
+          fork
+            begin
+              repeat (WRITE_LEAD) @(soc_cb);
+              timed_write(address[kind], value[kind], cut, ignored, handshake_time);
+            end
+            if (kind == 2) begin
+              repeat (offset + 2 * WRITE_LEAD + 1) @(negedge core_clk);
+              accepted = tree_beats_accepted;
+              tree_queue.push_back(node_beat);
+              while (tree_beats_accepted == accepted)
+                @(core_cb);
+              node_time = $realtime;
+            end
+          join
+          trial = $sformatf("%s write cut after edge %0d", name[kind], cut);
+          if (kind == 2) begin
+            node_offset = int'((node_time - write_start_time) / period_ns);
+            trial = $sformatf("%s, node 5 accepted %0d cycles after edge 0", trial, node_offset);
+            earliest = (node_offset < earliest) ? node_offset : earliest;
+            latest = (node_offset > latest) ? node_offset : latest;
+          end
+          waited = 0;
+          while (kind == 2 && current_tree != tree) begin
+            @(core_cb);
+            if (++waited > 1000)
+              fatal($sformatf("%s: the load did not end", trial));
+          end
+
+          // no effect
+          read_counters(new_counts);
+          for (int i = 0; i < COUNTERS; i++)
+            if (new_counts[i] != old_counts[i])
+              fail($sformatf("%s: counter %03h reads %0d, %0d before", trial, PAIR_TESTS_ADDR + 12'(4 * i), new_counts[i],
+                             old_counts[i]));
+          reg_expect(CTRL_ADDR, 32'h1, 32'h3, {"CTRL after an ", trial});
+          reg_expect(INJECT_ADDR, 32'h0, 32'h1FFF_FFFF, {"INJECT after an ", trial});
+          reg_expect(SCRATCH_ADDR, 32'h0, '1, {"SCRATCH after an ", trial});
+          if (kind == 2) begin
+            reg_write(CTRL_ADDR, 32'h3);
+            probe = scene_pose(0, 2, tree);
+            probe.label = {"pose reading node 5 after an ", trial};
+            job_queue.push_back(probe);
+            wait_drained(probe.label);
+            reg_read(ECC_CORRECTED_ADDR, new_counts[4]);
+            reg_read(ECC_UNCORRECTABLE_ADDR, new_counts[5]);
+            if (new_counts[4] != old_counts[4] || new_counts[5] != old_counts[5])
+              fail($sformatf("%s: ECC_CORRECTED and ECC_UNCORRECTABLE moved from %0d and %0d to %0d and %0d", trial,
+                             old_counts[4], old_counts[5], new_counts[4], new_counts[5]));
+          end
+
+          // the slave still works
+          reg_write(SCRATCH_ADDR, {8'hC7, 8'(kind), 8'(cut), 8'(offset)});
+          reg_expect(SCRATCH_ADDR, {8'hC7, 8'(kind), 8'(cut), 8'(offset)}, '1, {"SCRATCH written after an ", trial});
+          reg_write(CTRL_ADDR, 32'h3);
+          reg_expect(CTRL_ADDR, 32'h3, 32'h3, {"CTRL written after an ", trial});
+          reg_write(CTRL_ADDR, 32'h1);
+        end
+        if (kind == 2)
+          $display("%s write cut after edge %0d: node 5 accepted %0d to %0d cycles after edge 0, first ready at edge %0d",
+                   name[kind], cut, earliest, latest, cut_ready_edge);
+        else
+          $display("%s write cut after edge %0d: first ready at edge %0d", name[kind], cut, cut_ready_edge);
+      end
+    end
+
+    // whole writes still take effect
+    reg_write(INJECT_ADDR, 32'h0555_5555);
+    reg_expect(INJECT_ADDR, 32'h0555_5555, 32'h1FFF_FFFF, "INJECT after the cuts");
+    reg_write(INJECT_ADDR, 32'h0);
+    clear_counters();
+    reg_expect(CYCLES_ADDR, 32'h0, '1, "CYCLES after a whole COUNTER_CLEAR");
+
+    measure_axi_timing(tree);
+  endtask
+
+  // clear and read timing, in core cycles from the handshake edge
+  // POSES counts a result word at a core edge that the bench chooses. A word sent around a COUNTER_CLEAR
+  // handshake shows when the clear reaches the counters, and one sent around a read handshake shows when the
+  // read samples them.
+  task automatic measure_axi_timing(input int tree);
+    string what [3];
+    logic [31:0] base;
+    logic [31:0] data;
+    realtime transfer_time;
+    realtime read_time;
+    int ignored;
+    int shift;
+    int last_before [3];
+    int first_after [3];
+    bit later;
+    int waited;
+
+    what = '{"a word sent around a POSES read handshake", "a word sent around a COUNTER_CLEAR handshake",
+             "a CYCLES read after a COUNTER_CLEAR handshake"};
+    last_before = '{-1000, -1000, -1000};
+    first_after = '{1000, 1000, 1000};
+    result_ready_percent = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(CTRL_ADDR, 32'h3);
+      for (int offset = 1; offset <= 14; offset++) begin
+        job_queue.push_back(scene_pose(0, 0, tree));
+        waited = 0;
+        do begin
+          @(core_cb);
+          if (++waited > 1000)
+            fatal("no result word waits at the port");
+        end while (in_flight.size() == 0 || !core_cb.result_valid);
+        reg_read(POSES_ADDR, base);
+        fork
+          if (pass == 0)
+            timed_read(POSES_ADDR, data, transfer_time);
+          else
+            timed_write(COUNTER_CLEAR_ADDR, 32'h1, 0, ignored, transfer_time);
+          begin
+            @(soc_cb);
+            repeat (offset) @(negedge core_clk);
+            result_ready_once = 1'b1;
+          end
+        join
+        wait_drained("pose sent around an axi transfer", 2000);
+        shift = int'((last_result_time - transfer_time) / period_ns);
+        if (pass == 1)
+          reg_read(POSES_ADDR, data);
+        if (pass == 0 ? (data != base && data != base + 1) : data > 1)
+          fail($sformatf("%s (%0d cycles after it): POSES reads %0d, %0d before", what[pass], shift, data, base));
+        later = (pass == 0) ? (data == base) : (data == 1);
+        if (later && shift < first_after[pass])
+          first_after[pass] = shift;
+        if (!later && shift > last_before[pass])
+          last_before[pass] = shift;
+      end
+    end
+
+    // counters stopped, a read at each axi edge from the clear's own
+    for (int lag = 0; lag < 5; lag++) begin
+      reg_write(CTRL_ADDR, 32'h3);
+      wait_core(20);
+      reg_write(CTRL_ADDR, 32'h1);
+      fork
+        timed_write(COUNTER_CLEAR_ADDR, 32'h1, 0, ignored, transfer_time);
+        begin
+          repeat (lag) @(soc_cb);
+          timed_read(CYCLES_ADDR, data, read_time);
+        end
+      join
+      shift = int'((read_time - transfer_time) / period_ns);
+      if (data == 0 && shift < first_after[2])
+        first_after[2] = shift;
+      if (data != 0 && shift > last_before[2])
+        last_before[2] = shift;
+    end
+    result_ready_percent = 100;
+
+    foreach (what[i])
+      if (last_before[i] >= first_after[i])
+        fail($sformatf("%s: no single edge divides the outcomes (%0d and %0d cycles)", what[i], last_before[i],
+                       first_after[i]));
+    $display("POSES read: a word sent %0d core cycles after the read handshake is counted, one sent %0d after is not",
+             last_before[0], first_after[0]);
+    $display("COUNTER_CLEAR: a word sent %0d core cycles after the handshake is cleared, one sent %0d after is counted",
+             last_before[1], first_after[1]);
+    $display("COUNTER_CLEAR: a CYCLES read accepted %0d core cycles after the handshake reads uncleared, one at %0d cleared",
+             last_before[2], first_after[2]);
+  endtask
+
+  // result words in completion order
+  // a one-test pose is taken to complete within its own lone latency plus ORDER_SLACK cycles, which covers the
+  // other threads of its lane, and the long pose not before half of its lone latency
+  localparam int ORDER_SLACK = 100;
+  localparam int POSE_ENTRIES = 8;
+  localparam int STREAM_POSES = 60;
+  localparam int HELD_POSES = 40;
+
+  task automatic test_completion_order();
+    pose_t short_pose;
+    pose_t long_pose;
+    pose_t pose;
+    int short_latency;
+    int long_latency;
+    int held;
+    int first;
+    int most_flight;
+    longint most_latency;
+    int waited;
+    longint accepted;
+    string order;
+    bit right;
+    load_scene(0, "order");
+    start_engine();
+    load_tree(0, 1);
+
+    // lone latencies, every word taken at once
+    result_ready_percent = 100;
+    short_latency = 0;
+    repeat (2) begin
+      job_queue.push_back(scene_pose(0, 0, 1));
+      wait_drained("lone one-test pose");
+      if (result_latencies[$] > short_latency)
+        short_latency = int'(result_latencies[$]);
+    end
+    job_queue.push_back(scene_pose(0, 1, 1));
+    wait_drained("lone long pose");
+    long_latency = int'(result_latencies[$]);
+    $display("lone latency from the last beat to the word: one-test pose %0d cycles, long pose %0d cycles",
+             short_latency, long_latency);
+    short_pose = scene_pose(0, 0, 1);
+    short_pose.latest = short_latency + ORDER_SLACK;
+    long_pose = scene_pose(0, 1, 1);
+    long_pose.soonest = long_latency / 2;
+
+    // poses held by the pose table and the result port together, from those accepted with result_ready low
+    result_ready_percent = 0;
+    accepted = poses_accepted;
+    repeat (HELD_POSES)
+      job_queue.push_back(short_pose);
+    wait_core(2000);
+    held = int'(poses_accepted - accepted);
+    $display("%0d poses held with result_ready low, %0d of them as words in the result port", held, held - POSE_ENTRIES);
+    if (held < POSE_ENTRIES + 2 || held >= HELD_POSES)
+      fail($sformatf("%0d of %0d poses accepted with result_ready low", held, HELD_POSES));
+    wait_limit = held - 1;
+    result_ready_percent = 100;
+    wait_drained("poses held by the result port");
+
+    // eight one-test poses held at the port, then a long pose and a one-test pose behind it
+    result_ready_percent = 0;
+    first = result_ids.size();
+    accepted = poses_accepted;
+    next_pose_id = 8'd0;
+    for (int k = 0; k < 8; k++) begin
+      pose = short_pose;
+      pose.label = $sformatf("one-test pose %0d", k);
+      job_queue.push_back(pose);
+    end
+    waited = 0;
+    while (poses_accepted < accepted + 8) begin
+      @(core_cb);
+      if (++waited > 2000)
+        fatal("eight one-test poses were not accepted");
+    end
+    wait_core(300);
+    next_pose_id = 8'd200;
+    pose = long_pose;
+    pose.label = "long pose 200";
+    job_queue.push_back(pose);
+    while (!job_busy)
+      @(core_cb);
+    next_pose_id = 8'd210;
+    pose = short_pose;
+    pose.label = "one-test pose 210";
+    job_queue.push_back(pose);
+    waited = 0;
+    while (poses_accepted < accepted + 10) begin
+      @(core_cb);
+      if (++waited > 2000)
+        fatal("poses 200 and 210 were not accepted with result_ready low");
+    end
+    if (in_flight[200].soonest <= in_flight[210].latest)
+      fatal("the long pose is too short to complete surely after pose 210");
+    wait_core(5000);
+    result_ready_percent = 100;
+    wait_drained("completion order");
+
+    order = "";
+    for (int i = first; i < result_ids.size(); i++)
+      order = {order, $sformatf(" %0d", result_ids[i])};
+    right = result_ids.size() == first + 10 && result_ids[first + 8] == 210 && result_ids[first + 9] == 200;
+    for (int i = first; i < first + 8 && i < result_ids.size(); i++)
+      right &= result_ids[i] < 8;
+    $display("words left in the order%s", order);
+    if (!right)
+      fail($sformatf("words left in the order%s, expected 0 to 7 in any order, then 210, then 200", order));
+
+    // a steady stream of one-test poses, a word taken about one cycle in 50
+    result_ready_percent = 2;
+    most_flight = 0;
+    most_passed = 0;
+    first = result_latencies.size();
+    for (int k = 0; k < STREAM_POSES; k++) begin
+      pose = short_pose;
+      pose.label = $sformatf("stream pose %0d", k);
+      job_queue.push_back(pose);
+    end
+    waited = 0;
+    while (job_queue.size() != 0 || job_busy || in_flight.size() != 0) begin
+      @(core_cb);
+      if (in_flight.size() > most_flight)
+        most_flight = in_flight.size();
+      if (++waited > 40000)
+        fatal("the stream did not drain");
+    end
+    most_latency = 0;
+    for (int i = first; i < result_latencies.size(); i++)
+      if (result_latencies[i] > most_latency)
+        most_latency = result_latencies[i];
+    $display("stream: at most %0d poses held, %0d words left after a pose had completed and before it, latency %0d",
+             most_flight, most_passed, most_latency);
+    if (most_flight < held)
+      fail("the stream never filled the pose table and the result port, the check proves nothing");
+    wait_limit = 1 << 30;
+    result_ready_percent = 100;
+  endtask
+
   // run
   initial begin
     wait (period_ns > 0.0);
@@ -1996,19 +2543,21 @@ module cde_tb;
     result_ready_percent = 100;
 
     case (test_name)
-      "workload":    test_workload();
-      "free":        test_free();
-      "core_reset":  test_core_reset();
-      "axi_reset":   test_axi_reset();
-      "reset_min":   test_reset_min();
-      "conflicts":   test_conflicts();
-      "tree_load":   test_tree_load();
-      "early_exit":  test_early_exit();
-      "deep":        test_deep();
-      "errors":      test_errors();
-      "droop":       test_droop();
-      "axi":         test_axi();
-      default:       fatal($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "free":             test_free();
+      "core_reset":       test_core_reset();
+      "axi_reset":        test_axi_reset();
+      "reset_min":        test_reset_min();
+      "conflicts":        test_conflicts();
+      "tree_load":        test_tree_load();
+      "early_exit":       test_early_exit();
+      "deep":             test_deep();
+      "errors":           test_errors();
+      "droop":            test_droop();
+      "axi":              test_axi();
+      "axi_reset_cut":    test_axi_reset_cut();
+      "completion_order": test_completion_order();
+      default:            fatal($sformatf("unknown test %s", test_name));
     endcase
 
     wait_core(20);
