@@ -80,9 +80,7 @@
       "+test=deep",
       "+test=errors",
       "+test=droop",
-      "+test=axi +seed=6",
-      "+test=axi_reset_cut",
-      "+test=completion_order +seed=7"
+      "+test=axi +seed=6"
     ]
   },
   "macros": [

@@ -1517,19 +1517,17 @@ gives.
        one step from contact in each world-box bit, each axis and the margin
    * - ``+test=axi``
      - every register, byte strobes, unmapped addresses, read and write in
-       one cycle, the result port and pose table full under back-pressure
+       one cycle, the result port and pose table full under back-pressure,
+       then result words in completion order with the result port refused
+       and then slow, a completed pose passed by at most 15 words
    * - ``+test=core_reset``
      - core reset alone in mid-traffic and mid-load, access in the first
        cycle after
    * - ``+test=axi_reset``
-     - AXI reset alone in mid-traffic and in each cycle of a transfer
-   * - ``+test=axi_reset_cut``
-     - AXI reset asserted after each ``axi_clk`` edge before the handshake of
-       a write to ``CTRL``, ``COUNTER_CLEAR`` and ``INJECT`` (during a load),
-       with no effect allowed
-   * - ``+test=completion_order``
-     - result words in completion order with the result port refused and
-       then slow, and a completed pose passed by at most 15 words
+     - AXI reset alone in mid-traffic and in each cycle of a transfer, then
+       asserted after each ``axi_clk`` edge before the handshake of a write
+       to ``CTRL``, ``COUNTER_CLEAR`` and ``INJECT`` (during a load), with
+       no effect allowed
    * - ``+test=reset_min``
      - both resets at their minimum lengths, alone and together, from a
        random start state

@@ -2546,7 +2546,10 @@ module cde_tb;
       "workload":         test_workload();
       "free":             test_free();
       "core_reset":       test_core_reset();
-      "axi_reset":        test_axi_reset();
+      "axi_reset": begin
+        test_axi_reset();
+        test_axi_reset_cut();
+      end
       "reset_min":        test_reset_min();
       "conflicts":        test_conflicts();
       "tree_load":        test_tree_load();
@@ -2554,7 +2557,10 @@ module cde_tb;
       "deep":             test_deep();
       "errors":           test_errors();
       "droop":            test_droop();
-      "axi":              test_axi();
+      "axi": begin
+        test_axi();
+        test_completion_order();
+      end
       "axi_reset_cut":    test_axi_reset_cut();
       "completion_order": test_completion_order();
       default:            fatal($sformatf("unknown test %s", test_name));
