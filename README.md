@@ -22,9 +22,25 @@ Runs that decided something are recorded in `runs/`.
 
 **Not signed off.** RTL freeze was declared at commit c13b3c3; the RTL
 changes after it (scan port gating at the top, packed arrays in the lane,
-the dispatcher's registered slot-flag reductions, and in the ninth pass the
-assertions' reset gate, which synthesis does not read) name their reasons
-in their commit.
+the dispatcher's registered slot-flag reductions, in the ninth pass the
+assertions' reset gate, which synthesis does not read, and in the fifteenth
+pass two mends of the top's own logic) name their reasons in their commit.
+
+The fifteenth pass (`runs/fifteenth-pass.rst`) mended two faults of the
+top's own logic at 529ea61. The AXI4-Lite slave now performs a write or a
+read, and its response, only for an edge at which its handshake took place,
+so a write cut by an AXI reset has no effect. The dispatcher forms result
+words in the order in which poses complete, where a reused low pose-table
+entry could overtake a completed higher one without bound. The testbench checks
+each (`axi_reset_cut` in the `axi_reset` run, `completion_order` in the
+`axi` run), and both fail on the RTL before the mend. The top also asserts the node fetch's
+stations at the partition pins (1b4962f, not read by synthesis). The mends
+change the top's synthesized logic (11,222 cells in the flow's synthesis
+count, 10,638 before), so the top is laid out again from synthesis, and
+every top layout figure below (run ad and its three ECO rounds) belongs to
+the RTL before 529ea61 until that run's sign-off replaces it. The machine
+was replaced before this pass, so every level is being rebuilt from the
+checkout.
 
 The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
 um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
@@ -82,11 +98,14 @@ Open items stand in `signoff/pending`; the passes are recorded in
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Testbench on RTL, every level | every run passes | top 16 of 16 (12 runs, the bank-3 arbiter rounds added), lane 15 of 15, node store 15 of 15 | 00ae64f `signoff run --only bench` (top, with the registered slot-flag reductions); whole runs of the sixth pass (lane, node store) | closed |
+| Testbench on RTL, every level | every run passes | top 16 of 16 (12 runs; `axi_reset` now also cuts writes by an AXI reset before their handshake and `axi` checks the completion order, and both fail on the RTL before 529ea61), lane 15 of 15, node store 15 of 15 | 9cf9925 `signoff run --only lock,design,bench,coverage,mutants` (top, fifteenth pass); whole runs of the sixth pass (lane, node store) | closed |
+| Node fetch without a bank conflict, lane request register to lane return register | at most 7 cycles | 6 cycles in all 125,459 fetches without conflict over the 12 bench runs (the assertions also require exactly 6, the specification's stations, so one added station fails); fetches with a conflict take at most 7 after their grant (20,563, longest 13 after a 7-cycle wait) | assertions `fetch_in_six_cycles` and `fetch_in_seven_cycles` in `cde_top` at the partition pins, figures printed by each run, `signoff run --only bench` at 9cf9925 | closed |
+| Early exit, collision report to the last lane | at most 4 cycles | 3 cycles from the lane's report register to every lane's kill register in all 511 kills, issue stopped in the next cycle | assertion `early_exit_in_two_cycles` and the runs' figures, 9cf9925 | closed |
+| Droop, `DROOP` to issue stopped on all lanes | at most 4 cycles | 2 cycles from the sensor output to every lane's stall register in all 61 stalls with `CTRL[0]` set, issue stopped in the next cycle | assertion `droop_in_one_cycle`, `+test=droop` and the runs' figures, 9cf9925 | closed |
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | bench workload, 88fba05 | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
-| Coverage of lines and branches | 90% | lane 100 / 100% (this pass); top 99.85 / 99.79%, node store 100 / 100% (third pass) | lane whole run at ac06d6f; fcc8ee7 | closed |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 18 in the whole run of run ad's third ECO round (28 / 19 at cdcfc15); four survivors that no top-port scene was found to catch (see `runs/fourteenth-pass.rst`); lane and node store: mutants check passed in their whole runs (tenth pass) | whole run at 640b97e (top), whole runs | closed, survivors listed |
+| Coverage of lines and branches | 90% | top 99.87 / 99.46% (fifteenth pass, with the mended RTL and the new cases); lane 100 / 100%, node store 100 / 100% (third pass) | top `signoff run --only lock,design,bench,coverage,mutants` at 9cf9925; lane whole run at ac06d6f; fcc8ee7 | closed |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 18 on the mended RTL (93.3 / 90.0%), survivors 4, 9, 92 and 105: the counters' low half stuck at 0 in one bit, a transform constant's bit 15, lane 2's `env_node` reset and `status` slice write (the first three examined in the fourteenth pass, `runs/fourteenth-pass.rst`; 105 is drawn where that draw had 106, in the same `status` logic, and is not examined); lane and node store: mutants check passed in their whole runs (tenth pass) | top at 9cf9925 (`--only ...,mutants`), whole runs | closed, survivors listed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml --release` at 2a96502 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 28 checks pass (among them slack, clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on its pending row: electrical (357 pins over the slew limit); record: figures written, not compared | run ad's third ECO round (variant eco3; plan 0992898 with e6d5ad2 and 02532f1, ECO bb5dfb3), `signoff run signoff/cde_top.toml -j 6 --record` at 640b97e (fourteenth pass, `runs/fourteenth-pass-top-signoff-eco3.txt`); the second round (thirteenth pass) had given SIGNOFF OPEN, 27 passed, slack open | open |
