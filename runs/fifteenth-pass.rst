@@ -121,3 +121,21 @@ the request path on ``fetch_granted_at_once``. The bench without the check
 passes with two added return registers. Not seen to fail:
 ``fetches_within_threads``. The check runs in the RTL bench and coverage
 runs only, and it does not check which node a return carries.
+
+Mutants
+-------
+
+On the mended RTL (9cf9925, ``--only lock,design,bench,coverage,mutants``)
+the top's bench catches 28 of 30 mutants and 18 of 20 control mutants;
+coverage is 99.87% of lines and 99.46% of branches. Survivors 4, 9 and 92
+are those examined in the fourteenth pass. Survivor 105 holds the slice
+match of lane 2's ``status`` logic at 1, so a thread waiting on its
+transform has ``status`` rewritten on every sixth slice. Every move to
+report writes ``status`` in the same cycle, and every reader of
+``report_status`` at the top is gated by ``report_valid``, so only the lane
+pin differs while no thread reports. In a scratch copy with the mutation on
+lane 2 alone and a hash of every top output, it fired 15 times in the
+``errors`` run (123 thread-cycles of a different ``status``, 6 cycles of a
+different pin with ``report_valid`` low) and every top output matched the
+unmutated copy in all 12 runs. No scene was added. The sign-off tool's
+formal step did not prove it equivalent.

@@ -105,7 +105,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Throughput, node-pair tests per 1,000 cycles scaled to 12 columns | at least 800 | 1,128 (846 at 9 columns) | bench workload, 88fba05 | closed |
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | top 99.87 / 99.46% (fifteenth pass, with the mended RTL and the new cases); lane 100 / 100%, node store 100 / 100% (third pass) | top `signoff run --only lock,design,bench,coverage,mutants` at 9cf9925; lane whole run at ac06d6f; fcc8ee7 | closed |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 18 on the mended RTL (93.3 / 90.0%), survivors 4, 9, 92 and 105: the counters' low half stuck at 0 in one bit, a transform constant's bit 15, lane 2's `env_node` reset and `status` slice write (the first three examined in the fourteenth pass, `runs/fourteenth-pass.rst`; 105 is drawn where that draw had 106, in the same `status` logic, and is not examined); lane and node store: mutants check passed in their whole runs (tenth pass) | top at 9cf9925 (`--only ...,mutants`), whole runs | closed, survivors listed |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 18 on the mended RTL (93.3 / 90.0%), survivors 4, 9, 92 and 105: the counters' low half stuck at 0 in one bit, a transform constant's bit 15, lane 2's `env_node` reset and `status` slice write (the first three examined in the fourteenth pass, `runs/fourteenth-pass.rst`; 105, drawn where that draw had 106, writes `status` while a thread waits on its transform, which every move to report overwrites, and the top reads `report_status` only with `report_valid`: it fired 15 times in the `errors` run with every top output the same, `runs/fifteenth-pass.rst`); lane and node store: mutants check passed in their whole runs (tenth pass) | top at 9cf9925 (`--only ...,mutants`), whole runs | closed, survivors listed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml --release` at 2a96502 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 28 checks pass (among them slack, clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on its pending row: electrical (357 pins over the slew limit); record: figures written, not compared | run ad's third ECO round (variant eco3; plan 0992898 with e6d5ad2 and 02532f1, ECO bb5dfb3), `signoff run signoff/cde_top.toml -j 6 --record` at 640b97e (fourteenth pass, `runs/fourteenth-pass-top-signoff-eco3.txt`); the second round (thirteenth pass) had given SIGNOFF OPEN, 27 passed, slack open | open |
