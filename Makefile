@@ -238,7 +238,8 @@ $(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
 # the partitions' views, a whole run's exit code. A stopped make signoff,
 # started again in the same checkout and build folder, goes on from the
 # first stage whose file is missing or older than its inputs; make -j 3
-# builds the two partitions side by side (NUM_CORES threads each).
+# builds the two partitions side by side, and the lane's ECO round routing
+# beside the node store's (30.7 and 16.4 GB) fills the 48 GB machine.
 SIGNOFF_OUT := $(BUILD)/signoff
 # flags of the whole runs, such as --release or -j 6
 SIGNOFF_FLAGS ?=

@@ -154,18 +154,19 @@ those of `scripts/targets` (macros aside).
 ## Release
 
 Release 1.0 is not declared: the top is not signed off (electrical open on
-its pending row, flat timing and the top's cell count missed), and no
-`make signoff` from a clean checkout has ended. One was started in the
-fourteenth pass, on a clean clone of e5127f3 with an empty build folder
-under /var/cache and the locked limits beside it (`make signoff
-SIGNOFF_FLAGS=--release`). The node store's routed base database it built
-is the same file as the final one's base (same MD5 of `4_cts.odb` and
-`6_final.v`), and so is the netlist of its first ECO round. It was in the
-node store's second ECO round when the pass ended, which stopped it; it
-goes on from there when started again in that clone. At
-the thread counts of the final databases the whole chain takes about ten
-hours: the lane's detailed routing alone about 70 minutes, each of the top's
-three ECO rounds about 45, the top's whole run about 75.
+its pending row, flat timing and the top's cell count missed, and the
+mended RTL of the fifteenth pass not yet laid out), and no `make signoff`
+from a clean checkout has ended. The one started in the fourteenth pass, on
+a clean clone of e5127f3, was lost with the machine before it ended; its
+node store base and first-round netlists had matched the final ones (same
+MD5). At the thread counts of the final databases the whole chain takes
+about ten hours. The lane's detailed routing alone takes about 70 minutes,
+each of the top's three ECO rounds about 45, the top's whole run about 75.
+In the fifteenth pass the lane's ECO round and the node store's first ECO
+round, routing side by side, reached 30.7 and 16.4 GB resident, about all of
+the machine's 48 GB, so the lane's round was stopped and run after the node
+store's. `make -j 3 signoff` starts both partitions at once and can meet
+the same limit.
 
 ## CI
 
@@ -187,7 +188,7 @@ KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,coverage,mutants` at every level, the own checks' tests, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
-| `make signoff` | every level from the checkout to GDS and hand-off views (the node store through two ECO rounds, the lane through one, the top through three), a whole `signoff run` at every level, `make handoff` and `make own-checks`; each stage is a file (routed GDS per variant, partial runs' parasitics in `build/signoff_stages/`, the partitions' views, each whole run's exit code in `build/signoff/LEVEL.exit`), so a stopped run started again in the same checkout goes on from the first missing stage; each level is built at the thread counts of its final database (`PIN_CORES`); `make -j 3 signoff` builds the partitions side by side (about 42 GB at the two detailed routings); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from the checkout to GDS and hand-off views (the node store through two ECO rounds, the lane through one, the top through three), a whole `signoff run` at every level, `make handoff` and `make own-checks`; each stage is a file (routed GDS per variant, partial runs' parasitics in `build/signoff_stages/`, the partitions' views, each whole run's exit code in `build/signoff/LEVEL.exit`), so a stopped run started again in the same checkout goes on from the first missing stage; each level is built at the thread counts of its final database (`PIN_CORES`); `make -j 3 signoff` builds the partitions side by side, which can exceed the machine's memory when the lane's ECO round routes beside the node store's (see Release); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make LEVEL-eco`, `LEVEL-eco2`, `cde_top-eco3` | the scripted ECO on a routed database (variant `eco`), a second round on its database (variant `eco2`: the node store's routed afresh, the top's timed with the first round's sign-off parasitics and repeating pass-through spans that routing took off M7), and the top's third round (variant `eco3`: the spans and single-load wires that still miss setup, the node store's crossings off M7, a delay cell where the hold repair leaves a register short); `flow/final_variants.txt` names the variant that holds each level's final database |
 | `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
 | `make sensor-slack` | the worst setup and hold slack at the sensor's pin groups in func and shift at SS and FF, from the top's last sign-off run, for the Sensor note |
