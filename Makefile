@@ -238,8 +238,8 @@ $(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
 # the partitions' views, a whole run's exit code. A stopped make signoff,
 # started again in the same checkout and build folder, goes on from the
 # first stage whose file is missing or older than its inputs; make -j 3
-# builds the two partitions side by side, and the lane's ECO round routing
-# beside the node store's (30.7 and 16.4 GB) fills the 48 GB machine.
+# builds the two partitions side by side, the lane's ECO round after the
+# node store's.
 SIGNOFF_OUT := $(BUILD)/signoff
 # flags of the whole runs, such as --release or -j 6
 SIGNOFF_FLAGS ?=
@@ -280,6 +280,9 @@ $(SIGNOFF_OUT)/cde_top.exit: $(PARTITION_VIEWS)
 # top round after a partial run for the parasitics of the one before
 $(call db_dir,cde_node_store,eco2)/6_final.gds: $(call db_dir,cde_node_store,eco)/6_final.gds
 	$(MAKE) cde_node_store-eco2
+# the lane's ECO routing waits for the node store's rounds, since side by
+# side they fill the machine's memory
+$(call db_dir,cde_lane,eco)/6_final.gds: | $(call db_dir,cde_node_store,eco2)/6_final.gds
 $(call stage,cde_top,eco)/parasitics/SS.spef: $(call db_dir,cde_top,eco)/6_final.gds
 	signoff run signoff/cde_top.toml -D variant=eco --only parasitics --out $(call stage,cde_top,eco) || true
 	test -s $@
