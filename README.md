@@ -85,16 +85,16 @@ checkout on a new machine:
   timing at SS and FF (+1.3 ps) with the top's own slack met (+16.3 ps).
   `make signoff` is now a chain of stage files that a stopped run takes up
   again, at the thread counts each final database was built with; a
-  release run of it from a clean clone was started in this pass and had
-  not ended when the pass closed (see the Release section below).
-  CI (`.ci/run` on a clean clone of fc4f179 with an empty HOME): 13
-  passed, 0 failed, about 20 minutes.
+  release run of it from a clean clone was started in this pass and was
+  lost with the machine (see the Release section below).
+  CI (`.ci/run` on a clean clone of 6e47f9d with an empty HOME, fifteenth
+  pass): 13 passed, 0 failed, about 24 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
 `runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
 `runs/seventh-pass.rst`, `runs/eighth-pass.rst`, `runs/ninth-pass.rst`,
-`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst`, `runs/thirteenth-pass.rst` and `runs/fourteenth-pass.rst`.
+`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst`, `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst` and `runs/fifteenth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -170,8 +170,8 @@ the same limit.
 
 ## CI
 
-`.ci/run` calls `make test`, which took about 20 minutes on a clean clone
-of commit fc4f179 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took about 24 minutes on a clean clone
+of commit 6e47f9d with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
