@@ -51,7 +51,9 @@ checkout on a new machine:
   variant eco2: setup +7.0 ps SS, hold +1.4 ps FF), the same figures as
   the sixth pass's; whole run again in the ninth pass after the assertion
   change: **SIGNOFF PASS**, 29 checks (record among them), and with
-  `--release` in the tenth pass: **SIGNOFF PASS**;
+  `--release` in the tenth pass: **SIGNOFF PASS**; rebuilt again on the
+  new machine in the fifteenth pass, whole run: **SIGNOFF PASS**, 29
+  checks (setup +7.2 ps SS, hold +3.1 ps FF, record passed);
 * lane: **SIGNOFF PASS** (28 checks, whole run with `--record`, variant eco:
   setup +8.3 ps SS, hold +6.2 ps FF). Rebuilt, its database before the ECO
   gave run r4's figures exactly (setup -3.9 ps, hold -0.03 ps), and the
@@ -106,7 +108,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Rounding margin never separates touching boxes | proved on random and contact pairs | 30,000 pairs, 0 wrongly separated; fails with the margin at 0 | `model/exact_check.py` | closed |
 | Coverage of lines and branches | 90% | top 99.87 / 99.46% (fifteenth pass, with the mended RTL and the new cases); lane 100 / 100%, node store 100 / 100% (third pass) | top `signoff run --only lock,design,bench,coverage,mutants` at 9cf9925; lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 18 on the mended RTL (93.3 / 90.0%), survivors 4, 9, 92 and 105: the counters' low half stuck at 0 in one bit, a transform constant's bit 15, lane 2's `env_node` reset and `status` slice write (the first three examined in the fourteenth pass, `runs/fourteenth-pass.rst`; 105, drawn where that draw had 106, writes `status` while a thread waits on its transform, which every move to report overwrites, and the top reads `report_status` only with `report_valid`: it fired 15 times in the `errors` run with every top output the same, `runs/fifteenth-pass.rst`); lane and node store: mutants check passed in their whole runs (tenth pass) | top at 9cf9925 (`--only ...,mutants`), whole runs | closed, survivors listed |
-| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.0 ps SS, hold +1.4 ps FF | variant eco2 (rebuilt at 00ae64f), `signoff run signoff/cde_node_store.toml --release` at 2a96502 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
+| Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.2 ps SS, hold +3.1 ps FF (rebuilt on the new machine; +7.0 and +1.4 ps in the tenth pass) | variant eco2 rebuilt in the fifteenth pass, `signoff run signoff/cde_node_store.toml -j 4` at 5b03346 (`runs/fifteenth-pass-node-store-signoff.txt`); with `--release` at 2a96502 (tenth pass) | closed |
 | Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
 | Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 28 checks pass (among them slack, clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on its pending row: electrical (357 pins over the slew limit); record: figures written, not compared | run ad's third ECO round (variant eco3; plan 0992898 with e6d5ad2 and 02532f1, ECO bb5dfb3), `signoff run signoff/cde_top.toml -j 6 --record` at 640b97e (fourteenth pass, `runs/fourteenth-pass-top-signoff-eco3.txt`); the second round (thirteenth pass) had given SIGNOFF OPEN, 27 passed, slack open | open |
 | Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 1,023 (run ad; 321 run ab, 242 run x, 34 run u; by the guides 699 gcells over against 705 on run ab), the top logic's M1 to M3 and the north strip's east end first; detailed routing **0 violations** (run ad in 36.6 minutes at 7 threads; the ECO rounds' incremental routing 1,992 to 0, 1,240 to 0 and 1,960 to 0); the routing check passes | run ad and its ECO rounds, `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
