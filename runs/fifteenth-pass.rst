@@ -139,3 +139,29 @@ lane 2 alone and a hash of every top output, it fired 15 times in the
 different pin with ``report_valid`` low) and every top output matched the
 unmutated copy in all 12 runs. No scene was added. The sign-off tool's
 formal step did not prove it equivalent.
+
+Rebuild on the new machine
+--------------------------
+
+``make PIN_CORES=1`` rebuilt both partitions from the checkout into an
+empty build folder. The two makes were first started together for the
+partitions' views and both began the lane's synthesis, because each
+partition's outline reads both synthesis statistics; they were stopped and
+started again after the two syntheses had run once each.
+
+* Node store: synthesis 20,645 cells; routed base, partial run, first ECO
+  round (detailed routing stopped twice on a pin without an access point,
+  DRT-1231, and the retry left 863 violations, as the second round expects),
+  second round routed afresh from the guides to 0 violations, views. Whole
+  run at 5b03346 (``runs/fifteenth-pass-node-store-signoff.txt``):
+  **SIGNOFF PASS**, 29 checks, setup +7.2 ps at SS and hold +3.1 ps at FF
+  (+7.0 and +1.4 ps in the tenth pass), record passed.
+* Lane: synthesis 75,212 cells; the routed base's partial run gives run
+  r4's figures again, setup -3.886 ps at SS on ``ret_data[155]`` and hold
+  -0.028 ps at FF. Its ECO round (every net routed afresh) and the node
+  store's first round were routing side by side at 30.7 and 16.4 GB
+  resident with 1 GB left, so the lane's round was stopped and run again
+  after the node store's rounds. The Makefile now orders it so.
+
+The top's synthesis of the mended RTL, run apart in a scratch folder, gives
+11,222 cells by the flow's count (10,638 before).
