@@ -513,3 +513,21 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 1,023
      -
      -
+   * - node store, rebuilt on the new machine, variant eco2 (fifteenth-pass.rst)
+     - cab8fb9 inputs, whole run at 5b03346
+     - ECO round 2, whole sign-off (SIGNOFF PASS, 29 passed)
+     - +7.2
+     - 0
+     - +3.1 (FF)
+     -
+     - 0 (deck clean)
+     - 3,800 um2 cells
+   * - lane, rebuilt on the new machine, base (fifteenth-pass.rst)
+     - cab8fb9 inputs
+     - routed, partial sign-off
+     - -3.9
+     - -5.2 (2 endpoints)
+     - -0.03 (FF)
+     -
+     -
+     - 75,212 cells at synthesis
