@@ -161,7 +161,16 @@ started again after the two syntheses had run once each.
   -0.028 ps at FF. Its ECO round (every net routed afresh) and the node
   store's first round were routing side by side at 30.7 and 16.4 GB
   resident with 1 GB left, so the lane's round was stopped and run again
-  after the node store's rounds. The Makefile now orders it so.
+  after the node store's rounds. The Makefile now orders it so. Started
+again at 00:33, its detailed routing had 3,101 violations after the first
+optimization iteration when the pass ended, which stopped it, so there is
+no lane ECO database, lane whole run or top layout from this machine yet.
+
+Not run in this pass: the lane's ECO round to its end and the lane's whole
+run, the top's flow on the mended RTL (synthesis, floorplan, placement,
+clock tree, routing, the three ECO rounds), the top's whole run, flat
+timing, ``make targets``, the sensor slack and ``make handoff``. The top's
+figures in the README stay those of run ad on the RTL before 529ea61.
 
 The top's synthesis of the mended RTL, run apart in a scratch folder, gives
 11,222 cells by the flow's count (10,638 before).

@@ -40,7 +40,9 @@ count, 10,638 before), so the top is laid out again from synthesis, and
 every top layout figure below (run ad and its three ECO rounds) belongs to
 the RTL before 529ea61 until that run's sign-off replaces it. The machine
 was replaced before this pass, so every level is being rebuilt from the
-checkout.
+checkout. When the pass ended the node store was rebuilt and signed off
+again, the lane's ECO round was routing, and the top's layout of the
+mended RTL had not started: it reads the lane's views.
 
 The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
 um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
@@ -61,6 +63,10 @@ checkout on a new machine:
   every net routed afresh from the guides) the same 28 cell changes; whole
   run again in the ninth pass after the assertion change: **SIGNOFF PASS**,
   29 checks, and with `--release` in the tenth pass: **SIGNOFF PASS**;
+  rebuilt on the new machine in the fifteenth pass, its routed base gave
+  run r4's figures again (setup -3.9 ps, hold -0.03 ps); its ECO round was
+  still routing when the pass ended, so no lane database or whole run of
+  this machine exists yet;
 * top: **routed with no violation**, not signed off. The final database
   is run ad (plan 0992898 with the result word's anchors and the clock
   tree's re-hung and fed leaves) after its three ECO rounds (fourteenth
