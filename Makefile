@@ -21,11 +21,14 @@ PIN_CORES ?= 0
 cde_node_store_CORES := 4
 cde_lane_CORES := 8
 cde_lane_synth_CORES := 6
-cde_top_CORES := 6
-cde_top_route_CORES := 7
-cde_top_eco_CORES := 7
-cde_top_eco2_CORES := 8
-cde_top_eco3_CORES := 7
+# The top's layout of the RTL at 529ea61 (sixteenth pass) is built alone
+# on the machine after the partitions, so it takes 10 threads to global
+# routing and 14 in detailed routing and its ECO rounds (6 and 7 to 8 before).
+cde_top_CORES := 10
+cde_top_route_CORES := 14
+cde_top_eco_CORES := 14
+cde_top_eco2_CORES := 14
+cde_top_eco3_CORES := 14
 cores = $(if $(filter 1,$(PIN_CORES)),$(or $($(1)_$(2)_CORES),$($(1)_CORES),$(NUM_CORES)),$(NUM_CORES))
 
 # (a later NUM_CORES in the second argument overrides the first)
@@ -103,10 +106,18 @@ cde_top_ECO2_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco)' \
 # outside the blocks (ECO_SPAN_CROSSINGS), and puts a delay cell before a
 # register that the hold repair leaves short (ECO_HOLD_PAD; fabric_in[16]
 # read -0.13 ps at FF, its stage flop's leaf 38.8 ps after the budgets'
-# reference leaf, and the repair inserted nothing before it).
+# reference leaf, and the repair inserted nothing before it). It also takes
+# balance pads out before the partitions' clock pins (ECO_PARTITION_PADS):
+# their registers arrive 50 to 88 ps after the top's mean at SS, so read
+# flat the stall and result_ready paths from the top into the lanes missed
+# (-52.2 ps at SS on run ad's third round); a trial round with one pad fewer
+# before lanes 0 and 1 and the node store and three fewer before lanes 2 and
+# 3 met flat func setup at SS (+1.3 ps) and left the top's own slack as it
+# was (+16.3 / +2.7 ps; fourteenth pass record, Trial of the partition pads).
 cde_top_ECO3_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco2)' \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=90 ECO_SPAN_LAYERS='M2 M3 M4' \
 	ECO_SPAN_FAILING=1 ECO_SPAN_SLACK=5 ECO_SPAN_CROSSINGS=1 ECO_HOLD_PAD=1 \
+	ECO_PARTITION_PADS='u_lane_0=1 u_lane_1=1 u_lane_2=3 u_lane_3=3 u_node_store=1' \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 # the node store's second round is timed with the flow's own extraction and
 # routed afresh from the guides, since routing a few nets into the first
