@@ -92,7 +92,12 @@ cde_top_ECO_ARGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement
 # estimates, and routed they took port skew at SS from 72.5 to 84.5 ps;
 # their moved cells also cost a pin its access point (DRT-1231), and the
 # retry left 80 routing violations.
-cde_top_ECO2_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco)' \
+# It also moves the gates between the sensor's outputs and the flops beside
+# it to those flops, with the buffer feeding their reset (ECO_SENSOR_GATES):
+# on the top of the mended RTL placement had put them 110 um east, across
+# the sensor, and TEMP[0]'s route went round the die's north edge (-641 ps
+# at SS into temp_sample_q[0], sixteenth pass).
+cde_top_ECO2_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco)' ECO_SENSOR_GATES=1 \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=90 ECO_SPAN_LAYERS='M2 M3 M4' \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 # The top's third round times the second round's database with the

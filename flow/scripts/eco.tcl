@@ -885,13 +885,183 @@ if {$span_detour > 0} {
   puts "eco: $span_repeaters repeaters on $span_repeated span parts ($crossings_repeated of them node store crossings)"
 }
 
+# Gates between the sensor's outputs and the flops beside it. The floorplan
+# places the flops on the sensor's pins west of its halo, where its pins
+# are, but leaves free the gate before each flop's D (the synchronous
+# reset's AND). On the top of the mended RTL (sixteenth pass) global
+# placement put those gates with the reset's buffer 110 um east, across the
+# sensor, and routing took TEMP[0]'s net round the sensor's keep-out, up the
+# spine, along the north edge and down the east column, about 650 um
+# (93 fF, 19 kohm): -641 ps at SS into temp_sample_q[0]. ECO_SENSOR_GATES = 1:
+# each gate that a sensor output reaches through buffers alone, lying more
+# than ECO_SENSOR_REACH um (30) from the sensor while every load of its
+# output lies within it, moves to the mean of those loads, and the sensor's
+# net meets it directly; a buffer of the chain left with no load goes.
+set sensor_gates 0
+set moved_gates {}
+if {[setting ECO_SENSOR_GATES 0]} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {[setting ECO_SENSOR_REACH 30] * $micron}]
+  set sensors {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "droop_thermal_sensor"} {
+      lappend sensors $inst
+    }
+  }
+  if {[llength $sensors] != 1} {
+    error "eco: ECO_SENSOR_GATES needs exactly one droop_thermal_sensor, found [llength $sensors]"
+  }
+  set sensor [lindex $sensors 0]
+  set sbox [$sensor getBBox]
+  # distance from the sensor's outline, in database units
+  proc sensor_distance {box inst} {
+    lassign [$inst getLocation] x y
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    return [expr {max($dx, $dy)}]
+  }
+  proc is_buffer_inst {inst} {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    return [expr {$cell ne "" && [get_property [lindex $cell 0] is_buffer]}]
+  }
+  foreach out [$sensor getITerms] {
+    set net [$out getNet]
+    if {![$out isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    # {load iterm, buffers from the sensor's net to it}
+    set ends {}
+    set queue [list [list $net {}]]
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item n chain
+      foreach it [$n getITerms] {
+        if {![$it isInputSignal]} {
+          continue
+        }
+        set load [$it getInst]
+        if {![[$load getMaster] isBlock] && [is_buffer_inst $load]} {
+          set next [$load findITerm Y]
+          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+            lappend queue [list [$next getNet] [concat $chain [list $load]]]
+            continue
+          }
+        }
+        lappend ends [list $it $chain]
+      }
+    }
+    foreach end $ends {
+      lassign $end it chain
+      set gate [$it getInst]
+      if {![llength $chain] || [[$gate getMaster] isBlock] || [$gate isFixed]
+          || [sensor_distance $sbox $gate] <= $reach} {
+        continue
+      }
+      set outputs [lmap t [$gate getITerms] {if {[$t isOutputSignal] && [$t getNet] ne "NULL"} {set t} else continue}]
+      if {[llength $outputs] != 1} {
+        continue
+      }
+      set loads [lmap t [[[lindex $outputs 0] getNet] getITerms] {if {[$t isInputSignal]} {$t getInst} else continue}]
+      if {![llength $loads] || [llength [[[lindex $outputs 0] getNet] getBTerms]]} {
+        continue
+      }
+      set near 1
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        if {[sensor_distance $sbox $load] > $reach} {
+          set near 0
+        }
+        lassign [$load getLocation] lx ly
+        incr sx $lx
+        incr sy $ly
+      }
+      if {!$near} {
+        continue
+      }
+      lassign [$gate getLocation] gx gy
+      $it disconnect
+      $it connect $net
+      set gone {}
+      foreach buffer [lreverse $chain] {
+        set bnet [[$buffer findITerm Y] getNet]
+        if {[llength [$bnet getITerms]] == 1 && ![llength [$bnet getBTerms]]} {
+          lappend gone [$buffer getName]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $bnet
+        } else {
+          break
+        }
+      }
+      set x [expr {$sx / [llength $loads]}]
+      set y [expr {$sy / [llength $loads]}]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr sensor_gates
+      lappend moved_gates $gate
+      puts [format "eco: %s on %s/%s moved from (%.1f,%.1f) to (%.1f,%.1f), buffers taken out: %s" \
+        [$gate getName] [$sensor getName] [[$out getMTerm] getName] \
+        [expr {$gx / double($micron)}] [expr {$gy / double($micron)}] \
+        [expr {$x / double($micron)}] [expr {$y / double($micron)}] [expr {[llength $gone] ? [join $gone] : "none"}]]
+    }
+  }
+  puts "eco: $sensor_gates gates moved to the flops beside the sensor"
+  # The gates' other inputs (the synchronous reset) came from a buffer that
+  # placement had put beside them, 110 um east across the sensor, fed up the
+  # spine, so their nets would cross the sensor's channel in turn. A buffer
+  # driving such a net whose loads are all moved gates moves to their mean.
+  set feeds [dict create]
+  foreach gate $moved_gates {
+    foreach it [$gate getITerms] {
+      set n [$it getNet]
+      if {![$it isInputSignal] || $n eq "NULL" || [$n getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$n getFirstOutput]
+      if {$driver eq "NULL" || [$driver getInst] eq $sensor} {
+        continue
+      }
+      dict set feeds [$n getName] [$driver getInst]
+    }
+  }
+  dict for {name driver} $feeds {
+    set loads [lmap t [[$block findNet $name] getITerms] {if {[$t isInputSignal]} {$t getInst} else continue}]
+    set far [expr {[sensor_distance $sbox $driver] > $reach}]
+    set all_moved [expr {[llength $loads] > 0}]
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      if {$load ni $moved_gates} {
+        set all_moved 0
+      }
+      lassign [$load getLocation] lx ly
+      incr sx $lx
+      incr sy $ly
+    }
+    if {!$far || !$all_moved || ![is_buffer_inst $driver] || [$driver isFixed]} {
+      if {$far} {
+        puts "eco: $name, into the moved gates, is driven by [$driver getName] away from the sensor; left"
+      }
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set x [expr {$sx / [llength $loads]}]
+    set y [expr {$sy / [llength $loads]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts [format "eco: %s, driving %s into %d moved gates, moved from (%.1f,%.1f) to (%.1f,%.1f)" \
+      [$driver getName] $name [llength $loads] [expr {$dx / double($micron)}] [expr {$dy / double($micron)}] \
+      [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  }
+}
+
 # The edits below are timed with estimates from the global routes. Reading
 # the parasitics again keeps every net not yet touched at its extracted value.
 # A split leaf's new net has no global route yet, so placement estimates
 # stand in for the touched nets then. A database that an ECO wrote keeps
 # partial routes of its changed nets (RSZ-0074 in repair_design), so a
 # further round takes placement estimates too (ECO_ESTIMATE = placement).
-if {$split_leaves || $bypassed || $branched || $span_repeated || [setting ECO_ESTIMATE global_routing] eq "placement"} {
+if {$split_leaves || $bypassed || $branched || $span_repeated || $sensor_gates || [setting ECO_ESTIMATE global_routing] eq "placement"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
