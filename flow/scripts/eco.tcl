@@ -1129,13 +1129,21 @@ if {[setting ECO_HOLD_PAD 0]} {
   set pad_cell [setting ECO_HOLD_PAD_CELL HB1xp67_ASAP7_75t_R]
   set pad_setup [setting ECO_HOLD_PAD_SETUP 100]
   set pads 0
+  # The paths are read in full before the first pad goes in (their end
+  # pins stay valid): an inserted buffer leaves the remaining path ends
+  # stale, and reading one stopped
+  # OpenROAD (signal 11 in Properties::getProperty; the top's third round
+  # of the sixteenth pass, after its first pad).
+  set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [setting ECO_HOLD_PAD_BELOW 2]] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
       continue
     }
-    set hold_slack [get_property $path slack]
-    set setup_slack [get_property $pin slack_max]
+    lappend short [list $end [get_property $path slack] [get_property $end slack_max]]
+  }
+  foreach entry $short {
+    lassign $entry pin hold_slack setup_slack
     set name [get_full_name $pin]
     if {$setup_slack <= $pad_setup} {
       puts [format "eco: %s hold %.2f ps left, setup %.1f ps too short for a pad" $name $hold_slack $setup_slack]

@@ -36,13 +36,17 @@ each (`axi_reset_cut` in the `axi_reset` run, `completion_order` in the
 `axi` run), and both fail on the RTL before the mend. The top also asserts the node fetch's
 stations at the partition pins (1b4962f, not read by synthesis). The mends
 change the top's synthesized logic (11,222 cells in the flow's synthesis
-count, 10,638 before), so the top is laid out again from synthesis, and
-every top layout figure below (run ad and its three ECO rounds) belongs to
-the RTL before 529ea61 until that run's sign-off replaces it. The machine
-was replaced before this pass, so every level is being rebuilt from the
-checkout. When the pass ended the node store was rebuilt and signed off
-again, the lane's ECO round was routing, and the top's layout of the
-mended RTL had not started: it reads the lane's views.
+count, 10,638 before), so the top is laid out again from synthesis.
+
+In the sixteenth pass (`runs/sixteenth-pass.rst`) the lane was rebuilt
+through its ECO round and signed off again on this machine, and the top of
+the mended RTL was laid out from synthesis through its ECO rounds
+(after the second round: setup -72.0 ps at SS on `result_ready`, hold -0.3 ps at FF, clocks pass, 334 pins over the slew limit; the third round was routing when this was written). Its whole sign-off run has not been made, so the
+top's sign-off rows below that name run ad belong to the RTL before
+529ea61. On the new layout the flow's placement had put the gates before
+the sensor's output flops 110 um east, across the sensor, and routing took
+`TEMP[0]` round the die's north edge (-641 ps at SS); the second ECO round
+now moves them to the flops (`ECO_SENSOR_GATES`, dba606c).
 
 The top is planned within its die-area goal: 335.664 x 544.32 um (182,709
 um2, 1.622 tall), an 11.66 um spine and a 10.8 um south channel. In the
@@ -64,11 +68,13 @@ checkout on a new machine:
   run again in the ninth pass after the assertion change: **SIGNOFF PASS**,
   29 checks, and with `--release` in the tenth pass: **SIGNOFF PASS**;
   rebuilt on the new machine in the fifteenth pass, its routed base gave
-  run r4's figures again (setup -3.9 ps, hold -0.03 ps); its ECO round was
-  still routing when the pass ended, so no lane database or whole run of
-  this machine exists yet;
-* top: **routed with no violation**, not signed off. The final database
-  is run ad (plan 0992898 with the result word's anchors and the clock
+  run r4's figures again (setup -3.9 ps, hold -0.03 ps); its ECO round in
+  the sixteenth pass (3 cells resized, 15 hold buffers, routed afresh to 0
+  violations) and whole run: **SIGNOFF PASS**, 29 checks (setup +4.9 ps
+  SS, hold +5.8 ps FF, record passed; `runs/sixteenth-pass-lane-signoff.txt`);
+* top: **not signed off**. The layout of the mended RTL (sixteenth pass)
+  has no whole run yet (partial run after its second ECO round, `runs/sixteenth-pass-top-eco2.txt`). Before it, the final database
+  was run ad (plan 0992898 with the result word's anchors and the clock
   tree's re-hung and fed leaves) after its three ECO rounds (fourteenth
   pass, `runs/fourteenth-pass.rst`); its whole run gives **SIGNOFF OPEN**
   with no check failed: 28 checks pass, slack, clocks, drc, lvs and ir
@@ -102,7 +108,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
 `runs/fourth-pass.rst`, `runs/fifth-pass.rst`, `runs/sixth-pass.rst`,
 `runs/seventh-pass.rst`, `runs/eighth-pass.rst`, `runs/ninth-pass.rst`,
-`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst`, `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst` and `runs/fifteenth-pass.rst`.
+`runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst`, `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst`, `runs/fifteenth-pass.rst` and `runs/sixteenth-pass.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -115,15 +121,15 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Coverage of lines and branches | 90% | top 99.87 / 99.46% (fifteenth pass, with the mended RTL and the new cases); lane 100 / 100%, node store 100 / 100% (third pass) | top `signoff run --only lock,design,bench,coverage,mutants` at 9cf9925; lane whole run at ac06d6f; fcc8ee7 | closed |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 18 on the mended RTL (93.3 / 90.0%), survivors 4, 9, 92 and 105: the counters' low half stuck at 0 in one bit, a transform constant's bit 15, lane 2's `env_node` reset and `status` slice write (the first three examined in the fourteenth pass, `runs/fourteenth-pass.rst`; 105, drawn where that draw had 106, writes `status` while a thread waits on its transform, which every move to report overwrites, and the top reads `report_status` only with `report_valid`: it fired 15 times in the `errors` run with every top output the same, `runs/fifteenth-pass.rst`); lane and node store: mutants check passed in their whole runs (tenth pass) | top at 9cf9925 (`--only ...,mutants`), whole runs | closed, survivors listed |
 | Node store, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +7.2 ps SS, hold +3.1 ps FF (rebuilt on the new machine; +7.0 and +1.4 ps in the tenth pass) | variant eco2 rebuilt in the fifteenth pass, `signoff run signoff/cde_node_store.toml -j 4` at 5b03346 (`runs/fifteenth-pass-node-store-signoff.txt`); with `--release` at 2a96502 (tenth pass) | closed |
-| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +8.3 ps SS, hold +6.2 ps FF | variant eco (rebuilt at 00ae64f), `signoff run signoff/cde_lane.toml --release` at f977911 (tenth pass, `runs/tenth-pass-partition-release.txt`) | closed |
-| Top, whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, no check failed: 28 checks pass (among them slack, clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on its pending row: electrical (357 pins over the slew limit); record: figures written, not compared | run ad's third ECO round (variant eco3; plan 0992898 with e6d5ad2 and 02532f1, ECO bb5dfb3), `signoff run signoff/cde_top.toml -j 6 --record` at 640b97e (fourteenth pass, `runs/fourteenth-pass-top-signoff-eco3.txt`); the second round (thirteenth pass) had given SIGNOFF OPEN, 27 passed, slack open | open |
+| Lane, whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks: setup +4.9 ps SS, hold +5.8 ps FF (rebuilt on the new machine; +8.3 and +6.2 ps in the tenth pass) | variant eco rebuilt in the sixteenth pass, `signoff run signoff/cde_lane.toml -j 4` at b5d16ce (`runs/sixteenth-pass-lane-signoff.txt`); with `--release` at f977911 (tenth pass) | closed |
+| Top, whole sign-off | SIGNOFF PASS | mended RTL (529ea61): no whole run yet; after its second ECO round the partial run (parasitics, slack, clocks, electrical) passes clocks and parasitics, fails slack and leaves electrical open (`runs/sixteenth-pass-top-eco2.txt`). RTL before 529ea61: **SIGNOFF OPEN**, no check failed: 28 checks pass (among them slack, clocks, routing, drc, lvs, ir, gatesim, mutants, bench, coverage, equiv, rtl, structure, crossings, placement, grid, macros, power, sdc, constrained, exceptions, levels, goals); open on its pending row: electrical (357 pins over the slew limit); record: figures written, not compared | run ad's third ECO round (variant eco3; plan 0992898 with e6d5ad2 and 02532f1, ECO bb5dfb3), `signoff run signoff/cde_top.toml -j 6 --record` at 640b97e (fourteenth pass, `runs/fourteenth-pass-top-signoff-eco3.txt`); the second round (thirteenth pass) had given SIGNOFF OPEN, 27 passed, slack open | open |
 | Top global routing, detailed routing | no overflow; routed with no violation | CUGR overflow 1,023 (run ad; 321 run ab, 242 run x, 34 run u; by the guides 699 gcells over against 705 on run ab), the top logic's M1 to M3 and the north strip's east end first; detailed routing **0 violations** (run ad in 36.6 minutes at 7 threads; the ECO rounds' incremental routing 1,992 to 0, 1,240 to 0 and 1,960 to 0); the routing check passes | run ad and its ECO rounds, `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst` | overflow open (three arrangements of the north strip missed, seventh pass); detailed routing and the routing check closed |
-| Top setup and hold | met, both modes, SS and FF | **met**: setup +16.5 ps (worst at SS), hold +2.7 ps (worst at FF), both modes, every corner, in the whole run of run ad's third ECO round; the second round had left setup -81.4 ps at SS on `fabric_in[52]` and hold -0.1 ps at FF on `fabric_in[16]`, and the round's first start -8.6 ps on `result_ready` | `runs/fourteenth-pass-top-signoff-eco3.txt`, `runs/fourteenth-pass-top-signoff-eco3-first.txt`, `runs/fourteenth-pass.rst` | closed |
+| Top setup and hold | met, both modes, SS and FF | mended RTL: after the second ECO round setup -72.0 ps at SS (`result_ready` to `u_result.space`; `fabric_in[160]` -12.2 ps), met at TT and FF; hold -0.3 ps at FF (`fabric_in[39]`); the sensor's paths met (-641 ps on the base before the sensor gates moved), `runs/sixteenth-pass-top-eco2.txt`. RTL before 529ea61: **met**: setup +16.5 ps (worst at SS), hold +2.7 ps (worst at FF), both modes, every corner, in the whole run of run ad's third ECO round; the second round had left setup -81.4 ps at SS on `fabric_in[52]` and hold -0.1 ps at FF on `fabric_in[16]`, and the round's first start -8.6 ps on `result_ready` | `runs/fourteenth-pass-top-signoff-eco3.txt`, `runs/fourteenth-pass-top-signoff-eco3-first.txt`, `runs/fourteenth-pass.rst` | closed |
 | Top outline | within 183,000 um2 at 1.6:1 | 335.664 x 544.32 um, 182,709 um2, 1.622 | `flow/floorplan/outline.py`, ac06d6f | closed |
 | Plain top channels | at most 12 um | spine 11.64 um, south channel 10.80 um, measured on the routed top | `make targets` on run ad's second ECO round (`runs/thirteenth-pass-targets.txt`) | closed |
 | Top clock balance, flat timing, port budgets | met, both modes, SS and FF | clocks check **passes**: port skew on the core clock 35.4/29.9/30.2 ps at SS/TT/FF against 50, clock slew within its limit; flat timing (`make flat-timing`): hold met in both modes at SS and FF (+18.5 / +2.3 ps), shift met, func at FF met; func setup at SS **-52.2 ps** on ten endpoints from `result_ready` (the top's sign-off reads them met: flat, the input budgets' reference register lies in lane 3, about 75 ps later than the top's); across partitions at SS every pair met, the node store to lane 0 +64.5 ps (-45.6 after the second round), the droop stall into lanes 3 to 0 +70.0 to +114.1 ps; partition register means 50.3 to 88.3 ps after the top's at SS, 20.4 to 73.0 ps at FF (`scripts/clock_arrivals.sh`); lane budgets: `disp_pose` into lanes 2 and 3 659.4 and 666.8 ps against 650, `stall` into lanes 1 to 3 660.0 to 680.5 ps, `ret_data` into lane 0 671.0 ps (773.5 after the second round), hold on lane 1's report outputs -16.6 ps, lane 0's -3.2 ps, lane 2's `ret_data` -1.5 ps (`scripts/lane_budgets.sh`; the scan groups fail in func mode, no constrained path, as before); a trial round with 9 balance pads out of the partitions' feeds (eco4t, not the final database): flat func setup +1.3 ps at SS, hold +2.3 ps at FF (`runs/fourteenth-pass-trial-eco4t.txt`) | run ad's third ECO round, fourteenth pass, `runs/fourteenth-pass-*.txt` | open |
-| Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4, top 40 of 40 (third pass) | `scripts/scan_shift_sim.py`, fcc8ee7 | closed on the previous databases |
-| Four-state run, no unknown control output after reset | none | none in 609 cycles | `scripts/four_state_sim.py`, fcc8ee7 | closed |
+| Scan shift through every chain | every chain shifts | lane 8 of 8, node store 4 of 4 on the databases rebuilt in the fifteenth and sixteenth passes; top 40 of 40 (third pass) | `scripts/scan_shift_sim.py` (sixteenth pass, at b5d16ce; top at fcc8ee7) | partitions closed; top not run on the mended RTL's layout |
+| Four-state run, no unknown control output after reset | none | none in 611 cycles on the mended RTL (609 before) | `scripts/four_state_sim.py`, sixteenth pass at b5d16ce | closed |
 | Lane utilization | 52% +- 3 | 54.2% (82,122 cells, taps and macros included) | `make targets TARGET_LEVELS=cde_lane` on the lane ECO database (a82a6f8) | closed |
 | Node store utilization | 50% +- 3 | 50.9% (third pass) | `scripts/targets`, fcc8ee7 | closed |
 | Partition outlines | lane at most 2:1, node store at most 1.5:1 | 151.6 x 177.1 um (1.168), 205.2 x 146.9 um (1.40) | `scripts/targets` on the lane of ac06d6f; plan | closed |
@@ -163,13 +169,15 @@ those of `scripts/targets` (macros aside).
 
 Release 1.0 is not declared: the top is not signed off (electrical open on
 its pending row, flat timing and the top's cell count missed, and the
-mended RTL of the fifteenth pass not yet laid out), and no `make signoff`
+layout of the mended RTL of the fifteenth pass without a whole run), and no `make signoff`
 from a clean checkout has ended. The one started in the fourteenth pass, on
 a clean clone of e5127f3, was lost with the machine before it ended; its
 node store base and first-round netlists had matched the final ones (same
 MD5). At the thread counts of the final databases the whole chain takes
-about ten hours. The lane's detailed routing alone takes about 70 minutes,
-each of the top's three ECO rounds about 45, the top's whole run about 75.
+about ten hours. The lane's detailed routing alone takes about 70 minutes
+(90 in its ECO round on this machine, sixteenth pass), each of the top's
+three ECO rounds about 45 (35 to 45 at 14 threads), the top's whole run
+about 75.
 In the fifteenth pass the lane's ECO round and the node store's first ECO
 round, routing side by side, reached 30.7 and 16.4 GB resident, about all of
 the machine's 48 GB, so the lane's round was stopped and run after the node
