@@ -111,11 +111,16 @@ Its partial run (``--only parasitics,slack,clocks,electrical``,
   crossings' far anchors.
 
 The third round's first start stopped at its hold pads (signal 11 in
-OpenSTA's ``Properties::getProperty``): after the first pad went in, the
-loop read the next path end of a path list that the insertion had left
-stale. The round now reads every short path's end pin and slacks before
-the first pad (this pass's ECO commit after dba606c), and was started
-again with ``make PIN_CORES=1 cde_top-eco3``. (The file target would have
-rebuilt the partitions' ECO rounds first, since the Makefile judges stages
-by date and ``eco.tcl`` is an input of every level's first round; the
-partitions' rounds use neither new setting.)
+OpenSTA's ``Properties::getProperty``) after its first pad; the second
+start, with the pads inserted only after the whole path list was read,
+stopped in that reading, which also read each end pin's setup slack. So a
+setup query (or an inserted pad) leaves the remaining path ends of the hold
+query stale, as read from the two stops; in the fourteenth pass the list
+held one path, so the loop never came back to it. The round
+now reads every short path's end pin and hold slack first, and each pin's
+setup slack afterwards. Both restarts used ``make PIN_CORES=1
+cde_top-eco3``: the file target would have rebuilt the partitions' ECO
+rounds first, since the Makefile judges stages by date and ``eco.tcl`` is
+an input of every level's first round (the partitions' rounds use none of
+the new settings). A start by the file target was stopped within a minute,
+having rewritten only the node store's ECO log.

@@ -1129,22 +1129,23 @@ if {[setting ECO_HOLD_PAD 0]} {
   set pad_cell [setting ECO_HOLD_PAD_CELL HB1xp67_ASAP7_75t_R]
   set pad_setup [setting ECO_HOLD_PAD_SETUP 100]
   set pads 0
-  # The paths are read in full before the first pad goes in (their end
-  # pins stay valid): an inserted buffer leaves the remaining path ends
-  # stale, and reading one stopped
-  # OpenROAD (signal 11 in Properties::getProperty; the top's third round
-  # of the sixteenth pass, after its first pad).
+  # The short paths' end pins and hold slacks are read in full before any
+  # other timing query: reading a pin's setup slack, or inserting a pad,
+  # leaves the remaining path ends stale, and reading one stopped OpenROAD
+  # (signal 11 in Properties::getProperty; the top's third round of the
+  # sixteenth pass, twice). The pins themselves stay valid.
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [setting ECO_HOLD_PAD_BELOW 2]] {
     set end [get_property $path endpoint]
     if {[get_property $end is_port]} {
       continue
     }
-    lappend short [list $end [get_property $path slack] [get_property $end slack_max]]
+    lappend short [list $end [get_property $path slack]]
   }
   foreach entry $short {
-    lassign $entry pin hold_slack setup_slack
+    lassign $entry pin hold_slack
     set name [get_full_name $pin]
+    set setup_slack [get_property $pin slack_max]
     if {$setup_slack <= $pad_setup} {
       puts [format "eco: %s hold %.2f ps left, setup %.1f ps too short for a pad" $name $hold_slack $setup_slack]
       continue
