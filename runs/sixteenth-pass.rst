@@ -124,3 +124,32 @@ rounds first, since the Makefile judges stages by date and ``eco.tcl`` is
 an input of every level's first round (the partitions' rounds use none of
 the new settings). A start by the file target was stopped within a minute,
 having rewritten only the node store's ECO log.
+
+The third round with the fix (started 08:07 UTC): 7 balance pads taken out
+before the partitions' clock pins (three each before lanes 2 and 3, one
+before the node store; lanes 0 and 1 have no pad of their own left on this
+tree, where the trial took one each), one span input under 5 ps (19
+repeaters on 10 span parts, 9 of them node store crossings), 12 single-load
+wires on the other failing paths, and 4 hold pads; 33 cells new, resized or
+moved, 32 of 67 touched nets unrouted. Its own view before the edits read
+setup -88.3 ps and hold -0.28 ps (with the second round's sign-off
+parasitics), after them setup -48.8 ps on ``result_ready`` to
+``u_result.space`` (placement estimates for the changed nets) and hold
++2.7 ps. Its detailed routing was at 309 violations in its first pass, 15
+minutes in, when it was stopped at the pass's end, so the top's final
+database of this pass is the second round's, with no whole run.
+
+State at the pass's end
+-----------------------
+
+* Lane and node store: signed off on this machine (whole runs SIGNOFF PASS).
+* Top of the mended RTL: routed through its second ECO round with no
+  routing violation; partial run: setup -72.0 ps SS, hold -0.3 ps FF,
+  clocks pass, 334 slew pins. Next: ``make PIN_CORES=1 cde_top-eco3`` (the
+  phony target; the file target would rebuild the partitions' ECO rounds
+  by date), its partial run, then the whole run with ``--record`` and the
+  own scripts.
+* The ``result_ready`` path to ``u_result.space`` holds 145 ps in one
+  30 fF wire between two placement wire buffers (``wire23203`` to
+  ``wire16126``) after a 0.4 ns input budget; the third round's repeater on
+  it was not yet timed by sign-off.

@@ -41,7 +41,7 @@ count, 10,638 before), so the top is laid out again from synthesis.
 In the sixteenth pass (`runs/sixteenth-pass.rst`) the lane was rebuilt
 through its ECO round and signed off again on this machine, and the top of
 the mended RTL was laid out from synthesis through its ECO rounds
-(after the second round: setup -72.0 ps at SS on `result_ready`, hold -0.3 ps at FF, clocks pass, 334 pins over the slew limit; the third round was routing when this was written). Its whole sign-off run has not been made, so the
+(after the second round: setup -72.0 ps at SS on `result_ready`, hold -0.3 ps at FF, clocks pass, 334 pins over the slew limit; the third round was routing when the pass ended and was stopped). Its whole sign-off run has not been made, so the
 top's sign-off rows below that name run ad belong to the RTL before
 529ea61. On the new layout the flow's placement had put the gates before
 the sensor's output flops 110 um east, across the sensor, and routing took
@@ -205,7 +205,7 @@ KLayout and Python 3 with pytest.
 |---|---|
 | `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,coverage,mutants` at every level, the own checks' tests, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
 | `make signoff` | every level from the checkout to GDS and hand-off views (the node store through two ECO rounds, the lane through one, the top through three), a whole `signoff run` at every level, `make handoff` and `make own-checks`; each stage is a file (routed GDS per variant, partial runs' parasitics in `build/signoff_stages/`, the partitions' views, each whole run's exit code in `build/signoff/LEVEL.exit`), so a stopped run started again in the same checkout goes on from the first missing stage; each level is built at the thread counts of its final database (`PIN_CORES`); `make -j 3 signoff` builds the partitions side by side, which can exceed the machine's memory when the lane's ECO round routes beside the node store's (see Release); `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make LEVEL-eco`, `LEVEL-eco2`, `cde_top-eco3` | the scripted ECO on a routed database (variant `eco`), a second round on its database (variant `eco2`: the node store's routed afresh, the top's timed with the first round's sign-off parasitics and repeating pass-through spans that routing took off M7), and the top's third round (variant `eco3`: the spans and single-load wires that still miss setup, the node store's crossings off M7, a delay cell where the hold repair leaves a register short); `flow/final_variants.txt` names the variant that holds each level's final database |
+| `make LEVEL-eco`, `LEVEL-eco2`, `cde_top-eco3` | the scripted ECO on a routed database (variant `eco`), a second round on its database (variant `eco2`: the node store's routed afresh, the top's timed with the first round's sign-off parasitics, repeating pass-through spans that routing took off M7 and moving the gates before the sensor's flops to them), and the top's third round (variant `eco3`: the spans and single-load wires that still miss setup, the node store's crossings off M7, a delay cell where the hold repair leaves a register short, balance pads out before the partitions' clock pins); make judges the stage files by date, so after a change to `flow/scripts/eco.tcl` a file target of a top round rebuilds the partitions' rounds first, and the phony targets run one round alone; `flow/final_variants.txt` names the variant that holds each level's final database |
 | `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
 | `make sensor-slack` | the worst setup and hold slack at the sensor's pin groups in func and shift at SS and FF, from the top's last sign-off run, for the Sensor note |
 | `make own-checks` | `targets`, `scan-sim`, `four-state`, `flat-timing` and `flat-timing-test`, the project's own scripts on the built databases |
