@@ -11,7 +11,7 @@ hardened partitions: four test lanes (`cde_lane`) and one node store
 (`cde_node_store`), with 20 SRAM macros and a black-box droop and thermal
 sensor.
 
-![the top of run ad after its third ECO round's routing, signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
+![the top of the mended RTL after its second ECO round's routing (sixteenth pass), signal wires drawn and supplies hidden: the four lanes in two columns with the spine between them, the node store at the south with the top logic west and the east logic east of it, the sensor in the center channel beside the spine, M7 spans over the lanes (the pass-through band over lanes 1 and 3 at the east, the node crossings and control spans over lanes 2 and 0 at the west)](runs/cde_top-routed.png)
 
 The design is described in `doc/`, in five documents: the Specification, the
 Interface (ports and registers), the Design review, the Integration notes
@@ -139,9 +139,9 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 | Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on run ad's third ECO round and the partitions' final databases (fourteenth pass) | `make handoff` at 4143cc7 (clean tree) | views closed; release 1.0 not declared |
 
-The picture above is the top of run ad after the three rounds of its
-scripted ECO (fourteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh`
-from variant eco3);
+The picture above is the top of the mended RTL after the second round of
+its scripted ECO (sixteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh`
+from variant eco2 at dba606c);
 `runs/cde_top-placed.png` is the seventh pass's run k after the clock tree.
 
 ## Cell counts
