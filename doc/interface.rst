@@ -499,10 +499,12 @@ control registers revert to their reset values.
 
 All counters are 32 bits, wrap, and count only while ``CTRL[1]`` is set. They
 are cleared by a core reset and by ``COUNTER_CLEAR``. The clear is applied at
-the third ``core_clk`` edge after the write's handshake. ``CYCLES`` counts
-every core cycle while ``CTRL[1]`` is set. A node-pair test is counted once for
-each pair of nodes whose boxes the lane has decided, whether the decision came
-from the pre-test or the multiplier columns.
+the ``core_clk`` edge after the ``axi_clk`` edge at which the write takes
+effect (the third ``core_clk`` edge after the handshake while ``axi_clk_en``
+runs). ``CYCLES`` counts every core cycle while ``CTRL[1]`` is set. A
+node-pair test is counted once for each pair of nodes whose boxes the lane has
+decided, whether the decision came from the pre-test or the multiplier
+columns.
 
 ``INJECT`` fields: [9:0] node index, [10] node kind (1 link, 0 environment),
 [18:11] bit A, [26:19] bit B, [27] flip bit A, [28] flip bit B. While a flip
