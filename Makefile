@@ -119,9 +119,29 @@ cde_top_ECO2_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco)' ECO_SENSOR_GATES=
 # before lanes 0 and 1 and the node store and three fewer before lanes 2 and
 # 3 met flat func setup at SS (+1.3 ps) and left the top's own slack as it
 # was (+16.3 / +2.7 ps; fourteenth pass record, Trial of the partition pads).
+# The pads go on every register input under 10 ps of hold (ECO_HOLD_PAD_BELOW):
+# the fabric_in stage flops lie within 0 to 10 ps at FF, and routing the
+# round moved three of them by 4.5 to 9.2 ps (fabric_in[16] +2.7 to -1.9
+# ps). Eight paths to each failing endpoint are read for the single-load
+# wires (ECO_SPAN_PATHS): result_ready reaches u_result.space by two routes
+# with one long wire each, and repeating the worst path's alone left the
+# other at -31.9 ps at SS. Those wires take a repeater about every 60 um
+# along an L from driver to load (ECO_WIRE_PATH, ECO_WIRE_DETOUR): with one
+# on the M4 run alone, the 177 um wire kept 80 ps at SS, and by the routes'
+# shapes on M2 to M6 one wire kept 136 um of M6 and M7 between repeaters
+# (-18.2 ps). The logic before
+# u_result.space, with the flop, moves about 85 um east (ECO_MOVE) to the
+# buffers that bring result_ready's three routes and the result port's
+# state along the south channel, and the flop to the clock leaf nearest its
+# new place (ECO_EARLY_REGISTERS with a window of 60 ps): its outputs have
+# 274 ps to spare, the logic's inputs from the west 103 ps and more.
 cde_top_ECO3_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco2)' \
 	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=13 ECO_ESTIMATE=placement ECO_PORT_SKEW_LIMIT=35 ECO_SPAN_DETOUR=90 ECO_SPAN_LAYERS='M2 M3 M4' \
-	ECO_SPAN_FAILING=1 ECO_SPAN_SLACK=5 ECO_SPAN_CROSSINGS=1 ECO_HOLD_PAD=1 \
+	ECO_SPAN_FAILING=1 ECO_SPAN_SLACK=5 ECO_SPAN_CROSSINGS=1 ECO_HOLD_PAD=1 ECO_HOLD_PAD_BELOW=10 \
+	ECO_SPAN_PATHS=8 ECO_WIRE_PATH=1 ECO_WIRE_DETOUR=60 \
+	ECO_MOVE='u_result.space*=140,153 _16324_=138,153 _16326_=139,153 _16325_=141,153 _16327_=142,153 \
+	_16330_=140,152 _16331_=141,152 _16332_=142,152 place12190=143,152 place12189=143,153 rebuffer21232=137,152 wire16125=150,152' \
+	ECO_EARLY_REGISTERS='u_result.space*' ECO_EARLY_WINDOW=60 \
 	ECO_PARTITION_PADS='u_lane_0=1 u_lane_1=1 u_lane_2=3 u_lane_3=3 u_node_store=1' \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
 # the node store's second round is timed with the flow's own extraction and

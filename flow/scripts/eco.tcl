@@ -220,6 +220,39 @@ foreach inst [$block getInsts] {
   dict set connections [$inst getName] [inst_pins $inst]
 }
 
+# ECO_MOVE (entries CELL=X,Y in um, CELL a pattern that matches one cell):
+# cells placed anew before any other edit; the legalizer takes them to the
+# nearest free sites. Their nets are
+# routed again, and no repeater goes on a wire of theirs in this round,
+# since its old route no longer stands. The mended RTL's placement put the
+# logic before u_result.space, with the flop, beside its loads at the west
+# edge of the top logic, about 80 um west of the buffers that bring in
+# result_ready by three routes and the result port's state, so each route
+# crossed the whole south channel (-31.9 ps at SS with the routes' wires
+# repeated once, the top's third round, first start, seventeenth pass);
+# the flop's outputs had 274 ps to spare.
+set moved_cells [dict create]
+foreach entry [setting ECO_MOVE ""] {
+  if {![regexp {^(.+)=([0-9.]+),([0-9.]+)$} $entry -> name x y]} {
+    error "eco: ECO_MOVE entry $entry is not CELL=X,Y"
+  }
+  # a pattern, so that a name with a dollar sign can pass through make
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} {
+    error "eco: ECO_MOVE names $name, which matches [llength $cells] cells, not one"
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  set name [$inst getName]
+  set micron [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] old_x old_y
+  # (the detailed placer leaves cells FIRM, which may not move)
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  dict set moved_cells $name 1
+  puts [format "eco: %s moved from (%.1f,%.1f) to (%.1f,%.1f)" $name \
+    [expr {$old_x / double($micron)}] [expr {$old_y / double($micron)}] $x $y]
+}
+
 # clock leaves over the limit (clock_split.tcl)
 set clock_corner [setting ECO_CLOCK_CORNER typical]
 set split_leaves [repair_clock_leaves $clock_corner [setting ECO_CLOCK_LIMIT 60] \
@@ -737,8 +770,13 @@ if {$span_detour > 0} {
     # ad's third round left result_ready to u_result.space at -8.6 ps at SS,
     # 147 ps of it in one 194 um wire (66 um of M5, 128 um of M4) between two
     # of the placement's wire buffers, which the setup repair left.
+    # ECO_SPAN_PATHS distinct paths to each failing endpoint are read
+    # (default 1): the mended RTL's result_ready reaches u_result.space by
+    # two routes, each with one long wire (145 and 129 ps at SS), and a round
+    # that repeated only the worst path's wire left the other at -31.9 ps
+    # (the top's third round, first start, seventeenth pass).
     set wire_nets {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $span_slack] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count [setting ECO_SPAN_PATHS 1] -unique_paths_to_endpoint -slack_max $span_slack] {
       set end [get_property $path endpoint]
       if {[get_property $end is_port] || [string match {u_pass_stage[12].*} [get_full_name [get_cells -of_objects $end]]]} {
         continue
@@ -758,8 +796,17 @@ if {$span_detour > 0} {
             || [dict exists $wire_nets [$net getName]]} {
           continue
         }
+        set on_moved 0
+        foreach other [$net getITerms] {
+          if {[dict exists $moved_cells [[$other getInst] getName]]} {
+            set on_moved 1
+          }
+        }
+        if {$on_moved} {
+          continue
+        }
         dict set wire_nets [$net getName] 1
-        lappend wire_jobs [list [$iterm getInst] $iterm]
+        lappend wire_jobs [list [$iterm getInst] $iterm wire]
       }
     }
     puts "eco: [llength $wire_jobs] single-load wires on the other paths that miss setup"
@@ -783,8 +830,30 @@ if {$span_detour > 0} {
       lappend jobs [list $inst [$inst findITerm D]]
     }
   }
+  # The single-load wires take their own layers and pitch
+  # (ECO_WIRE_LAYERS, ECO_WIRE_DETOUR; by default the spans'): a wire
+  # between two of the placement's buffers may run its length on M5 or
+  # M6, and one repeater on the M4 run of result_ready's 177 um wire to
+  # the west left 80 ps in it at SS (the top's third round, first start,
+  # seventeenth pass).
+  set wire_layers [setting ECO_WIRE_LAYERS $span_layers]
+  set wire_pitch [expr {[setting ECO_WIRE_DETOUR $span_detour] * $micron}]
+  # ECO_WIRE_PATH = 1: a single-load wire's repeaters go evenly along an L
+  # from its driver to its load, whatever its layers and however its route
+  # breaks into shapes: on M2 to M6 by shapes, the second start of the
+  # top's third round (seventeenth pass) left 136 um and 120 ps between two
+  # repeaters of result_ready's wire, whose route ran there in short shapes
+  # and on M7 (39 ohm/um in extraction), and the path at -18.2 ps at SS.
+  set wire_path [setting ECO_WIRE_PATH 0]
   foreach job [concat $jobs $wire_jobs] {
-    lassign $job inst data
+    lassign $job inst data kind
+    if {$kind eq "wire"} {
+      set run_layers $wire_layers
+      set run_pitch $wire_pitch
+    } else {
+      set run_layers $span_layers
+      set run_pitch $pitch
+    }
     set name [$inst getName]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
       continue
@@ -820,13 +889,54 @@ if {$span_detour > 0} {
         continue
       }
       set points {}
-      foreach run [thin_runs $net $span_layers] {
+      if {$kind eq "wire" && $wire_path} {
+        # evenly along the shorter L from the driver to the load, of the two
+        # the one with fewer points over a block, those left out
+        lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+        lassign [$load getAvgXY] found x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length > $run_pitch} {
+          set count [expr {max(1, int(round(double($length) / $run_pitch)))}]
+          set best_points {}
+          set best_inside inf
+          foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+            lassign $corner cx cy
+            set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+            set option {}
+            set inside 0
+            for {set k 1} {$k <= $count} {incr k} {
+              set at [expr {double($length) * $k / ($count + 1)}]
+              if {$at <= $first} {
+                set f [expr {$first > 0 ? $at / $first : 0}]
+                set x [expr {round($x0 + ($cx - $x0) * $f)}]
+                set y [expr {round($y0 + ($cy - $y0) * $f)}]
+              } else {
+                set rest [expr {$length - $first}]
+                set f [expr {$rest > 0 ? ($at - $first) / $rest : 0}]
+                set x [expr {round($cx + ($x1 - $cx) * $f)}]
+                set y [expr {round($cy + ($y1 - $cy) * $f)}]
+              }
+              if {[inside_block $x $y]} {
+                incr inside
+              } else {
+                lappend option [list $x $y]
+              }
+            }
+            if {$inside < $best_inside} {
+              set best_inside $inside
+              set best_points $option
+            }
+          }
+          set points $best_points
+        }
+      }
+      foreach run [expr {$kind eq "wire" && $wire_path ? {} : [thin_runs $net $run_layers]}] {
         lassign $run x0 y0 x1 y1
         set length [expr {max($x1 - $x0, $y1 - $y0)}]
-        if {$length <= $pitch} {
+        if {$length <= $run_pitch} {
           continue
         }
-        set count [expr {max(1, int(round(double($length) / $pitch)))}]
+        set count [expr {max(1, int(round(double($length) / $run_pitch)))}]
         for {set k 1} {$k <= $count} {incr k} {
           set x [expr {$x0 + ($x1 - $x0) * $k / ($count + 1)}]
           set y [expr {$y0 + ($y1 - $y0) * $k / ($count + 1)}]
@@ -1119,7 +1229,14 @@ if {[llength $held_ports]} {
 log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
 # ECO_HOLD_PAD = 1: a register input whose hold the repair left under
 # ECO_HOLD_PAD_BELOW ps, with more than ECO_HOLD_PAD_SETUP ps of setup slack,
-# gets one delay cell (ECO_HOLD_PAD_CELL) at the register. The spans are held
+# gets one delay cell (ECO_HOLD_PAD_CELL) at the register. Where the input's
+# net has that one load and is driven by a buffer more than
+# ECO_HOLD_PAD_REACH um away (a span from its port buffer), the cell goes
+# before that buffer instead, at the buffer, so that the span's wire keeps
+# its pins and its route: a pad at the stage flop of four spans in the top's
+# third round of the seventeenth pass had the spans routed again off M7, and
+# the pads' inputs read slews of 0.71 to 1.07 ns and up to 522 ps of delay
+# (fabric_in[34] -175 ps at SS). The spans are held
 # from repair from the port buffers on; with the held last parts of the 22
 # spans under the margin freed for it, the repair still inserted nothing
 # before fabric_in[16]'s stage flop (-0.011 ps in the round's own view,
@@ -1128,6 +1245,7 @@ log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
 if {[setting ECO_HOLD_PAD 0]} {
   set pad_cell [setting ECO_HOLD_PAD_CELL HB1xp67_ASAP7_75t_R]
   set pad_setup [setting ECO_HOLD_PAD_SETUP 100]
+  set pad_reach [setting ECO_HOLD_PAD_REACH 40]
   set pads 0
   # The short paths' end pins and hold slacks are read in full before any
   # other timing query: reading a pin's setup slack, or inserting a pad,
@@ -1156,17 +1274,35 @@ if {[setting ECO_HOLD_PAD 0]} {
       continue
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set load_pin $pin
+    set at $inst
+    set where "at the register"
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 2} {
+      set driver_inst [$driver getInst]
+      set driver_cell [get_lib_cells -of_objects [get_cells [$driver_inst getName]]]
+      lassign [$inst getLocation] x y
+      lassign [$driver_inst getLocation] dx dy
+      set reach [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]
+      if {[get_property $driver_cell is_buffer] && $reach > $pad_reach} {
+        set input [$driver_inst findITerm A]
+        set load_pin [get_pins [$driver_inst getName]/A]
+        set net [$input getNet]
+        set at $driver_inst
+        set where [format "before %s, %.1f um from the register" [$driver_inst getName] $reach]
+      }
+    }
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $pad_cell -load_pins $pin \
+    lassign [$at getLocation] x y
+    insert_buffer -buffer_cell $pad_cell -load_pins $load_pin \
       -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
       -buffer_name eco_hold_pad -net_name eco_hold_pad_net
     if {$held} {
       $net setDoNotTouch 1
     }
     incr pads
-    puts [format "eco: hold pad %s before %s (hold %.2f ps, setup %.1f ps)" $pad_cell $name $hold_slack $setup_slack]
+    puts [format "eco: hold pad %s for %s %s (hold %.2f ps, setup %.1f ps)" $pad_cell $name $where $hold_slack $setup_slack]
   }
   puts "eco: $pads hold pads"
 }
