@@ -49,8 +49,8 @@ module cde_counters (
     end
   end
 
-  // The request stays high until the next axi_clk edge, two core cycles or
-  // more while axi_clk_en is low, so only its first core cycle clears.
+  // The request stays high for a whole AXI cycle, which is two core cycles,
+  // so only its first core cycle clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_seen_q <= 1'b0;
