@@ -388,29 +388,33 @@ partitions, as the specification derives (section Partitions). Delays count
 from the mean clock arrival at the partition's own port registers. The top's
 clock balancing pads each partition's branch until that mean lies within
 20 ps of the mean arrival at the top's ungated registers at SS, and the
-budgets assume it does. On the routed top it does not: the partitions'
-register means lie 50.3 ps (node store) to 88.3 ps (lane 0) after the
-top's at SS (``scripts/clock_arrivals.sh``, fourteenth pass,
-``runs/fourteenth-pass-clock-arrivals.txt``). The paths into the lanes
-hold that lag as margin, and the top's input ports lose it when the
-design is timed flat, where the budgets' reference register falls inside
-a lane (flat timing misses setup by 52.2 ps at SS
-on ``result_ready``; see What was run). The timing views carry the
+budgets assume it does. On the routed top it does not for lanes 0 and 1:
+their register means lie 54.1 and 46.5 ps after the top's at SS, and those
+of lanes 2 and 3 and the node store +5.6, -7.5 and -7.1 ps, once the third
+ECO round took their balance pads out (``scripts/clock_arrivals.sh``,
+seventeenth pass, ``runs/seventeenth-pass-clock-arrivals.txt``; lanes 0 and
+1 have no pad of their own left on this tree). The top's input ports lose
+that lag when the design is timed flat, where the budgets' reference
+register falls inside lane 1 (flat timing misses setup by 12.0 ps at SS on
+``result_ready``, and by 7.8 ps on ``disp_pose`` into lane 3; see What was
+run). The timing views carry the
 partition's own clock insertion from its ``core_clk`` pin, with no source
 latency.
 
-Measured on the routed top (its final database, run ad after the third
-round of its ECO, fourteenth pass; ``scripts/lane_budgets.sh``, tables in
-``runs/fourteenth-pass-lane-budgets.txt``), for each of the four lane
+Measured on the routed top (its final database, the mended RTL's layout
+after the third round of its ECO, seventeenth pass;
+``scripts/lane_budgets.sh``, tables in
+``runs/seventeenth-pass-lane-budgets.txt``), for each of the four lane
 placements, mirrored and not: at SS the outside delay of every group is
-within 650 ps but for ``disp_pose`` into lanes 2 and 3 (659.4 and 666.8
-ps), ``stall`` into lanes 1 to 3 (660.0 to 680.5 ps) and ``ret_data`` into
-lane 0 (671.0 ps on ``ret_data[135]``); at FF the hold outside delay is at
-least 0 in every group but the report outputs of lanes 0 and 1 (-3.2 and
--16.6 ps) and ``ret_data`` into lane 2 (-1.5 ps). After the second round
-(thirteenth pass) ``ret_data`` into lane 0 read 773.5 ps and into lane 1
-690.5 ps, before the third round repeated the node store's crossings that
-routing had taken off M7. In run ab (twelfth pass) the misses were
+within 650 ps but for ``stall`` into every lane (667.6 to 746.8 ps) and
+``disp_pose`` into lanes 2 and 3 (738.0 and 751.7 ps), which lost the lag
+of their registers when the round took those lanes' pads out; at FF the
+hold outside delay is at least 0 in every group. On run ad's third round
+(fourteenth pass, RTL before 529ea61) the misses at SS were ``disp_pose``
+into lanes 2 and 3 (659.4 and 666.8 ps), ``stall`` into lanes 1 to 3
+(660.0 to 680.5 ps) and ``ret_data`` into lane 0 (671.0 ps), and at FF the
+report outputs of lanes 0 and 1 (-3.2 and -16.6 ps) and ``ret_data`` into
+lane 2 (-1.5 ps). In run ab (twelfth pass) the misses were
 ``disp_pose`` into lanes 2 and 3 (up to 744.3 ps), ``stall`` (724.8 ps),
 ``rst_n`` (691.3 ps) and ``ret_data[135]`` into lane 0 (755.9 ps); in run x
 (eleventh pass) ``disp_pose`` into lanes 1 to 3 (up to 788.3 ps) and
@@ -629,28 +633,31 @@ What was run
 ------------
 
 The top of this floorplan was routed with no violation in the ninth to
-fourteenth passes. Its final database is run ad's (plan 0992898 with the
-result word's anchors and the clock tree changes, ``runs/thirteenth-pass.rst``)
+seventeenth passes. Its final database is the mended RTL's (529ea61, laid
+out from synthesis in the sixteenth pass, ``runs/sixteenth-pass.rst``)
 after the three rounds of the scripted ECO (``make cde_top-eco``, ``make
-cde_top-eco2`` and ``make cde_top-eco3`` as of bb5dfb3,
-``runs/fourteenth-pass.rst``), whose incremental routing also ended with no
-violation. It is not signed off: its whole sign-off run
-(``runs/fourteenth-pass-top-signoff-eco3.txt``) gives SIGNOFF OPEN with no
-check failed, 28 checks passed, slack, clocks, routing, lvs, drc, ir and
-gatesim among them (setup +16.5 ps, hold +2.7 ps, port skew 35.4 ps at SS
-against 50); it leaves 357 pins over the slew limit (the pass-through's
-190 um M7 spans, and the node store's crossings over the lanes). Flat
-timing of that database with the partitions' final databases
-(``runs/fourteenth-pass-flat-timing.txt``) meets hold in both modes at SS
-and FF and every cross-partition pair, and misses setup by 52.2 ps at SS
-on ``result_ready``, whose budget's reference register falls inside a lane
-when the design is read flat (see Partition budgets). Both partitions are SIGNOFF PASS in whole runs of
+cde_top-eco2`` and ``make cde_top-eco3`` as of ae0e9ad,
+``runs/seventeenth-pass.rst``), whose incremental routing also ended with
+no violation. It is not signed off: its whole sign-off run
+(``runs/seventeenth-pass-top-signoff.txt``) passes 27 checks, slack,
+clocks, routing, lvs, drc, ir and gatesim among them (setup +7.8 ps, hold
++6.0 ps, port skew 38.9 ps at SS against 50), leaves 329 pins over the
+slew limit (the pass-through's 190 um M7 spans, and the node store's
+crossings over the lanes), and fails its levels check alone, on a comment
+change in ``rtl/cde_counters.sv`` made after the partitions' runs and since
+taken back (``signoff run --only levels`` then passes). Flat timing of that
+database with the partitions' final databases
+(``runs/seventeenth-pass-flat-timing.txt``) meets hold in both modes at SS
+and FF, and misses setup by 12.0 ps at SS on ``result_ready``, whose
+budget's reference register falls inside lane 1 when the design is read
+flat, and by 7.8 ps on ``disp_pose`` into lane 3 (see Partition budgets);
+run ad's third round read -52.2 ps. Both partitions are SIGNOFF PASS in whole runs of
 their final databases with ``--release`` (tenth pass): the node store after
 the second round of its scripted ECO (variant eco2), the lane after its
 scripted ECO (variant eco), both rebuilt in the seventh pass. Each level's
 timing views were written from its final database, one corner a session
 (``make LEVEL-views``), and ``make handoff`` was run on the three levels in
-the fourteenth pass, on the top's final database.
+the seventeenth pass, on the top's final database.
 The positions in this document are
 those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
 spans are worked out from ``flow/floorplan/place.py``.

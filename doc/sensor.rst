@@ -22,28 +22,29 @@ Timing
         - ``shift`` FF, setup / hold
       * - ``CFG[7:0]``, ``EN``
         - 60 ps setup, 25 ps hold
-        - +689.0 / +101.6 ps
-        - +802.1 / +31.5 ps
-        - +9689.0 / +101.6 ps
-        - +9802.1 / +31.5 ps
+        - +698.0 / +111.6 ps
+        - +810.2 / +38.9 ps
+        - +9698.0 / +111.6 ps
+        - +9810.2 / +38.9 ps
       * - ``DROOP``
         - 150 ps clock to output, at most 8 fF load
-        - +747.5 / +158.3 ps
-        - +771.3 / +141.7 ps
-        - +9747.5 / +158.3 ps
-        - +9771.3 / +141.7 ps
+        - +739.8 / +143.0 ps
+        - +768.2 / +132.6 ps
+        - +9739.8 / +143.0 ps
+        - +9768.2 / +132.6 ps
       * - ``TEMP[9:0]``, ``TVALID``
         - 220 ps clock to output, at most 8 fF load
-        - +650.0 / +207.7 ps
-        - +681.9 / +194.6 ps
-        - +9650.0 / +207.7 ps
-        - +9681.9 / +194.6 ps
+        - +660.7 / +194.9 ps
+        - +688.7 / +190.1 ps
+        - +9660.7 / +194.9 ps
+        - +9688.7 / +190.1 ps
 
-   The slacks are of the top's final database (run ad after the third
-   round of its ECO, variant eco3, fourteenth pass, not signed off), read by
-   ``scripts/sensor_slack.sh`` from the whole sign-off run of that database (its
-   parasitics and constraints, one mode and corner a session;
-   ``runs/fourteenth-pass-sensor-slack.txt``), the worst of each pin group.
+   The slacks are of the top's final database (the mended RTL's layout
+   after the third round of its ECO, variant eco3, seventeenth pass, not
+   signed off), read by ``scripts/sensor_slack.sh`` from the whole sign-off
+   run of that database (its parasitics and constraints, one mode and
+   corner a session; ``runs/seventeenth-pass-sensor-slack.txt``), the worst
+   of each pin group.
    Its capacitance check passes; in run x of the eleventh pass the sensor's
    outputs loaded 4.4 fF at most (``TVALID``) against 8 fF. The
    flops on the sensor's pins stand in one column beside its west edge
@@ -86,8 +87,8 @@ VDDA IR drop
       * - static IR drop on ``VDDA``
         - 1.4%
         - 0.72% (5.01 mV), ir check of the whole sign-off run on the top's
-          final database (fourteenth pass; the same in runs ad's second
-          round, ab, x and w;
+          final database (seventeenth pass; the same in run ad, ab, x and
+          w;
           4.87% in run r, whose grid drew the M8 straps with swapped
           corners)
       * - static IR drop on ``VSS`` at the sensor
@@ -95,9 +96,9 @@ VDDA IR drop
         - 1.05% (7.35 mV), the same run (1.51% in run u with one strap)
       * - static IR drop on ``VDD``, top and partition together
         - 2%
-        - 1.598% with the lane, 1.612% with the node store (top 1.344% in
-          the north strip, the final database; ``make targets``, fourteenth
-          pass)
+        - 1.521% with the lane, 1.535% with the node store (top 1.267% in
+          the north strip, the final database; ``make targets``,
+          seventeenth pass)
 
 Keep-out
    No cells or rows lie within 4 um of the sensor, and within 2 um of it no
@@ -111,19 +112,20 @@ Keep-out
       * - no cells within 4 um
         - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - 0 signal shapes off the sensor's own pin routes (21,289 routed
+        - 0 signal shapes off the sensor's own pin routes (21,707 routed
           nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
         - 21.99 um (pass)
 
-   From ``make targets`` on the top's final database (fourteenth pass,
-   ``runs/fourteenth-pass-targets.txt``).
+   From ``make targets`` on the top's final database (seventeenth pass,
+   ``runs/seventeenth-pass-targets.txt``).
 
 
 What was run
-   Every figure is of the top's final database, run ad after the third
-   round of its ECO (fourteenth pass), whose whole sign-off run passes 28
-   checks, among them slack, routing, lvs, drc, ir and clocks, fails none
-   and leaves electrical open
-   (``runs/fourteenth-pass-top-signoff-eco3.txt``). The database is not
+   Every figure is of the top's final database, the mended RTL's layout
+   after the third round of its ECO (seventeenth pass), whose whole sign-off
+   run passes 27 checks, among them slack, routing, lvs, drc, ir and clocks,
+   leaves electrical open and fails levels alone, on a comment change in
+   ``rtl/cde_counters.sv`` made after the partitions' runs and since taken
+   back (``runs/seventeenth-pass-top-signoff.txt``). The database is not
    signed off.
