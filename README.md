@@ -122,8 +122,8 @@ checkout on a new machine:
   again, at the thread counts each final database was built with; a
   release run of it from a clean clone was started in this pass and was
   lost with the machine (see the Release section below).
-  CI (`.ci/run` on a clean clone of 4bffb73 with an empty HOME, fifteenth
-  pass): 13 passed, 0 failed, about 27 minutes.
+  CI (`.ci/run` on a clean clone of 5cb44a6 with an empty HOME,
+  seventeenth pass): 13 passed, 0 failed, about 26 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
@@ -208,8 +208,8 @@ the same limit.
 
 ## CI
 
-`.ci/run` calls `make test`, which took about 27 minutes on a clean clone
-of commit 4bffb73 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took about 26 minutes on a clean clone
+of commit 5cb44a6 with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
