@@ -23,12 +23,14 @@ cde_lane_CORES := 8
 cde_lane_synth_CORES := 6
 # The top's layout of the RTL at 529ea61 (sixteenth pass) is built alone
 # on the machine after the partitions, so it takes 10 threads to global
-# routing and 14 in detailed routing and its ECO rounds (6 and 7 to 8 before).
+# routing and 14 in detailed routing and its ECO rounds (6 and 7 to 8 before);
+# its fourth round, made beside a whole run of the third, takes 8.
 cde_top_CORES := 10
 cde_top_route_CORES := 14
 cde_top_eco_CORES := 14
 cde_top_eco2_CORES := 14
 cde_top_eco3_CORES := 14
+cde_top_eco4_CORES := 8
 cores = $(if $(filter 1,$(PIN_CORES)),$(or $($(1)_$(2)_CORES),$($(1)_CORES),$(NUM_CORES)),$(NUM_CORES))
 
 # (a later NUM_CORES in the second argument overrides the first)
@@ -144,6 +146,18 @@ cde_top_ECO3_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco2)' \
 	ECO_EARLY_REGISTERS='u_result.space*' ECO_EARLY_WINDOW=60 \
 	ECO_PARTITION_PADS='u_lane_0=1 u_lane_1=1 u_lane_2=3 u_lane_3=3 u_node_store=1' \
 	ECO_HOLD_CELLS='*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*'
+# The fourth round makes its listed edits alone (ECO_REPAIR=none), for flat
+# timing, which read the third round at -12.0 ps at SS on result_ready into
+# u_result.space and -7.8 ps on disp_pose into lane 3 while the top's own
+# sign-off met both (+12.4 and +41.8 ps): the two BUFx6f in series before
+# u_result.space and the repeater 23 um after another on result_ready's
+# span go (ECO_REMOVE_BUFFERS), and lanes 2 and 3 take back one BUFx4 pad
+# each before their clock pins (ECO_CLOCK_PADS). The flop's own clock stays:
+# the top's sign-off reads it 31.9 ps after the mean at SS, against 50 ps
+# allowed for a port register.
+cde_top_ECO4_ARGS := ECO_SPEF='$(call stage_spef,cde_top,eco3)' ECO_ESTIMATE=placement ECO_REPAIR=none \
+	ECO_REMOVE_BUFFERS='place12190 place12189 wire21217' \
+	ECO_CLOCK_PADS='u_lane_2/core_clk=BUFx4_ASAP7_75t_L u_lane_3/core_clk=BUFx4_ASAP7_75t_L'
 # the node store's second round is timed with the flow's own extraction and
 # routed afresh from the guides, since routing a few nets into the first
 # round's database diverged
@@ -185,7 +199,7 @@ $(BUILD)/$(1)/macro_place.tcl: $(call results,$(1))/2_1_floorplan.odb flow/floor
 		--plan $(BUILD)/$(1)/outline.json \
 		--out $(BUILD)/$(1)
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco $(1)-eco2 $(1)-eco3
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-timing $(1)-views $(1)-eco $(1)-eco2 $(1)-eco3 $(1)-eco4
 $(1)-floorplan: $(BUILD)/$(1)/macro_place.tcl
 	$$(call orfs,$(1),floorplan)
 
@@ -231,6 +245,12 @@ $(1)-eco3:
 	$$(call orfs,$(1),run NUM_CORES=$$(call cores,$(1),eco3) FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco2 $$($(1)_ECO3_ARGS))
 	$$(call orfs,$(1),do-6_report NUM_CORES=$$(call cores,$(1),eco3) FLOW_VARIANT=eco3)
 	$$(call orfs,$(1),do-gds NUM_CORES=$$(call cores,$(1),eco3) FLOW_VARIANT=eco3)
+
+# A fourth round on the third round's database ($(1)_ECO4_ARGS)
+$(1)-eco4:
+	$$(call orfs,$(1),run NUM_CORES=$$(call cores,$(1),eco4) FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS='slow fast typical' ECO_FROM=eco3 $$($(1)_ECO4_ARGS))
+	$$(call orfs,$(1),do-6_report NUM_CORES=$$(call cores,$(1),eco4) FLOW_VARIANT=eco4)
+	$$(call orfs,$(1),do-gds NUM_CORES=$$(call cores,$(1),eco4) FLOW_VARIANT=eco4)
 
 endef
 
@@ -312,7 +332,7 @@ PARTITION_VIEWS := $(foreach level,cde_node_store cde_lane,$(call final,$(level)
 $(BUILD)/cde_top/outline.mk: $(PARTITION_VIEWS)
 $(SIGNOFF_OUT)/cde_top.exit: $(PARTITION_VIEWS)
 
-# further rounds: the node store's second, the top's second and third, each
+# further rounds: the node store's second, the top's second to fourth, each
 # top round after a partial run for the parasitics of the one before
 $(call db_dir,cde_node_store,eco2)/6_final.gds: $(call db_dir,cde_node_store,eco)/6_final.gds
 	$(MAKE) cde_node_store-eco2
@@ -329,6 +349,11 @@ $(call stage,cde_top,eco2)/parasitics/SS.spef: $(call db_dir,cde_top,eco2)/6_fin
 	test -s $@
 $(call db_dir,cde_top,eco3)/6_final.gds: $(call db_dir,cde_top,eco2)/6_final.gds $(call stage,cde_top,eco2)/parasitics/SS.spef
 	$(MAKE) cde_top-eco3
+$(call stage,cde_top,eco3)/parasitics/SS.spef: $(call db_dir,cde_top,eco3)/6_final.gds
+	signoff run signoff/cde_top.toml -D variant=eco3 --only parasitics --out $(call stage,cde_top,eco3) || true
+	test -s $@
+$(call db_dir,cde_top,eco4)/6_final.gds: $(call db_dir,cde_top,eco3)/6_final.gds $(call stage,cde_top,eco3)/parasitics/SS.spef
+	$(MAKE) cde_top-eco4
 
 .PHONY: signoff
 signoff: export PIN_CORES = 1

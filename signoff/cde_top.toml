@@ -2,10 +2,11 @@ include = "signoff/cde_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the routed database after the three rounds of its scripted ECO (make
-# cde_top-eco, cde_top-eco2, then cde_top-eco3); base is the one before them
+# the routed database after the four rounds of its scripted ECO (make
+# cde_top-eco, cde_top-eco2, cde_top-eco3, then cde_top-eco4); base is the
+# one before them
 [vars]
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "build/cde_top/results/asap7/cde_top/base/1_2_yosys.v"

@@ -253,6 +253,43 @@ foreach entry [setting ECO_MOVE ""] {
     [expr {$old_x / double($micron)}] [expr {$old_y / double($micron)}] $x $y]
 }
 
+# ECO_REMOVE_BUFFERS (patterns, each matching one buffer): buffers taken
+# out, their input and output nets joined, and the joined net routed again.
+# After the third round's moves the path from result_ready into
+# u_result.space ended in two BUFx6f in series, each with a fan-out of one,
+# 1 um from the flop (31.3 ps at SS read flat), left by placement for a wire
+# that the moves took away, and its span along the south channel had a
+# repeater 23 um after the one before it.
+set removed_buffers 0
+foreach pattern [setting ECO_REMOVE_BUFFERS ""] {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} {
+    error "eco: ECO_REMOVE_BUFFERS names $pattern, which matches [llength $cells] cells, not one"
+  }
+  set name [get_full_name $cells]
+  if {![get_property [get_lib_cells -of_objects $cells] is_buffer]} {
+    error "eco: ECO_REMOVE_BUFFERS names $name, which is no buffer"
+  }
+  # by the database, as the pads are taken out below: the resizer's
+  # remove_buffers stopped the incremental global router (GRT-0703)
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+    error "eco: $name does not sit between two nets of cells"
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed_buffers
+  puts "eco: buffer $name removed"
+}
+
 # clock leaves over the limit (clock_split.tcl)
 set clock_corner [setting ECO_CLOCK_CORNER typical]
 set split_leaves [repair_clock_leaves $clock_corner [setting ECO_CLOCK_LIMIT 60] \
@@ -398,6 +435,54 @@ foreach entry [setting ECO_PARTITION_PADS ""] {
     incr bypassed
     puts "eco: pad $pad_name before $instance/core_clk taken out"
   }
+}
+
+# ECO_CLOCK_PADS (entries PIN=CELL, PIN a pattern matching one clock
+# input): a delay cell of that type goes before the pin, where the pin's
+# net is driven, and drives the pin alone. Read flat, the third round left
+# the disp_pose paths from u_dispatch into lane 3 at -7.8 ps at SS and into
+# lane 2 at +4.1, since the round had taken three pads out before each;
+# an assigned-delay trial in the flat session with about 30 ps more before
+# each lane read +25.4 and +36.5 ps there, and node store to lane 2 hold at
+# FF went from 26.3 to 7.9 ps.
+foreach entry [setting ECO_CLOCK_PADS ""] {
+  if {![regexp {^(.+)=(\S+)$} $entry -> pattern cell_name]} {
+    error "eco: ECO_CLOCK_PADS entry $entry is not PIN=CELL"
+  }
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] != 1} {
+    error "eco: ECO_CLOCK_PADS names $pattern, which matches [llength $pins] pins, not one"
+  }
+  if {![llength [get_lib_cells -quiet */$cell_name]]} {
+    error "eco: ECO_CLOCK_PADS names the cell $cell_name, which no library holds"
+  }
+  set pin_name [get_full_name $pins]
+  set net [$block findNet [get_full_name [get_nets -of_objects $pins]]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    error "eco: $pin_name is on [$net getName], which is no driven clock net"
+  }
+  set rule [$net getNonDefaultRule]
+  lassign [[$driver getInst] getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  set before [dict create]
+  foreach other [$block getNets] {
+    dict set before [$other getName] 1
+  }
+  insert_buffer -buffer_cell $cell_name -load_pins $pins \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name clock_balance_pad -net_name clock_balance_pad_net
+  # the new net is a clock net, with its parent's routing rule
+  set pad_net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+  if {[dict exists $before [$pad_net getName]]} {
+    error "eco: no pad was inserted before $pin_name"
+  }
+  $pad_net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $pad_net setNonDefaultRule $rule
+  }
+  incr bypassed
+  puts "eco: pad $cell_name before $pin_name, beside [[$driver getInst] getName]"
 }
 
 # ECO_EARLY_REGISTERS (patterns): a register that launches into the lanes
@@ -1200,10 +1285,21 @@ foreach name [unbuffered_ports [setting ECO_PORTS {scan_in* scan_out*}]] {
   puts "eco: buffered $name"
 }
 
-# slew and setup
-repair_design_helper
-log_cmd repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 5] \
-  -repair_tns 100 -skip_buffer_removal -verbose
+# slew and setup; ECO_REPAIR names the repairs that run (all three
+# unless set), so that a round can make its listed edits alone
+set repairs [setting ECO_REPAIR "design setup hold"]
+foreach repair $repairs {
+  if {$repair ni {design setup hold none}} {
+    error "eco: ECO_REPAIR names $repair, not design, setup, hold or none"
+  }
+}
+if {"design" in $repairs} {
+  repair_design_helper
+}
+if {"setup" in $repairs} {
+  log_cmd repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 5] \
+    -repair_tns 100 -skip_buffer_removal -verbose
+}
 
 # hold, with the delay cell freed as in the tree stage
 set hold_cells [get_lib_cells -quiet [setting ECO_HOLD_CELLS */HB1xp67_ASAP7_75t_*]]
@@ -1226,7 +1322,9 @@ foreach name [dict keys $span_ports] {
 if {[llength $held_ports]} {
   puts "eco: [llength $held_ports] span input ports held from hold repair"
 }
-log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
+if {"hold" in $repairs} {
+  log_cmd repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0] -verbose
+}
 # ECO_HOLD_PAD = 1: a register input whose hold the repair left under
 # ECO_HOLD_PAD_BELOW ps, with more than ECO_HOLD_PAD_SETUP ps of setup slack,
 # gets one delay cell (ECO_HOLD_PAD_CELL) at the register. Where the input's
