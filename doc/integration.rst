@@ -388,41 +388,33 @@ partitions, as the specification derives (section Partitions). Delays count
 from the mean clock arrival at the partition's own port registers. The top's
 clock balancing pads each partition's branch until that mean lies within
 20 ps of the mean arrival at the top's ungated registers at SS, and the
-budgets assume it does. On the routed top it does not for lanes 0 and 1:
-their register means lie 54.1 and 46.5 ps after the top's at SS, and those
-of lanes 2 and 3 and the node store +5.6, -7.5 and -7.1 ps, once the third
-ECO round took their balance pads out (``scripts/clock_arrivals.sh``,
-seventeenth pass, ``runs/seventeenth-pass-clock-arrivals.txt``; lanes 0 and
-1 have no pad of their own left on this tree). The top's input ports lose
-that lag when the design is timed flat, where the budgets' reference
-register falls inside lane 1 (flat timing misses setup by 12.0 ps at SS on
-``result_ready``, and by 7.8 ps on ``disp_pose`` into lane 3; see What was
-run). The timing views carry the
+budgets assume it does. On the routed top it does not for lanes 0 to 2:
+their register means lie 54.1, 46.5 and 29.5 ps after the top's at SS,
+and those of lane 3 and the node store +16.5 and -7.1 ps
+(``scripts/clock_arrivals.sh``, eighteenth pass,
+``runs/eighteenth-pass-clock-arrivals.txt``; lanes 0 and 1 have no balance
+pad of their own left on this tree, and lanes 2 and 3 keep one each). Read
+flat, the budgets' reference falls 66.3 ps after the top's own mean
+(569.3 against 503.0 ps at SS); flat timing still meets every path at SS
+and FF (see What was run). The timing views carry the
 partition's own clock insertion from its ``core_clk`` pin, with no source
 latency.
 
 Measured on the routed top (its final database, the mended RTL's layout
-after the third round of its ECO, seventeenth pass;
+after the fourth round of its ECO, eighteenth pass;
 ``scripts/lane_budgets.sh``, tables in
-``runs/seventeenth-pass-lane-budgets.txt``), for each of the four lane
+``runs/eighteenth-pass-lane-budgets.txt``), for each of the four lane
 placements, mirrored and not: at SS the outside delay of every group is
-within 650 ps but for ``stall`` into every lane (667.6 to 746.8 ps) and
-``disp_pose`` into lanes 2 and 3 (738.0 and 751.7 ps), which lost the lag
-of their registers when the round took those lanes' pads out; at FF the
-hold outside delay is at least 0 in every group. On run ad's third round
-(fourteenth pass, RTL before 529ea61) the misses at SS were ``disp_pose``
-into lanes 2 and 3 (659.4 and 666.8 ps), ``stall`` into lanes 1 to 3
-(660.0 to 680.5 ps) and ``ret_data`` into lane 0 (671.0 ps), and at FF the
-report outputs of lanes 0 and 1 (-3.2 and -16.6 ps) and ``ret_data`` into
-lane 2 (-1.5 ps). In run ab (twelfth pass) the misses were
-``disp_pose`` into lanes 2 and 3 (up to 744.3 ps), ``stall`` (724.8 ps),
-``rst_n`` (691.3 ps) and ``ret_data[135]`` into lane 0 (755.9 ps); in run x
-(eleventh pass) ``disp_pose`` into lanes 1 to 3 (up to 788.3 ps) and
-``rst_n`` into lanes 2 and 3 (673.1 ps). The scan ports show no constrained path in
+within 650 ps but for ``stall`` into every lane (667.6 to 722.5 ps) and
+``disp_pose`` into lanes 2 and 3 (714.3 and 727.5 ps); at FF the hold
+outside delay is at least 0 in every group but ``ret_data[75]`` into lane 2
+(-3.0 ps). Flat timing meets each of these paths (setup +14.8 ps and more
+into the lanes at SS, hold +12.0 ps and more at FF), so the lanes' own
+margins hold them; the misses stay on their pending row. The scan ports show no constrained path in
 ``func``, where the scan enable is held off, and the script fails them; they
 are timed in ``shift`` only, which it was not run for. So the one budget set
-does not yet hold at the control wires and the node returns of the
-routed top.
+does not hold at the control wires and at one node return of the routed
+top. The misses on earlier layouts stand in the run records.
 
 Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
 10 fF load, both left out of the timing views. Every minimum delay is 0. In
@@ -633,31 +625,28 @@ What was run
 ------------
 
 The top of this floorplan was routed with no violation in the ninth to
-seventeenth passes. Its final database is the mended RTL's (529ea61, laid
+eighteenth passes. Its final database is the mended RTL's (529ea61, laid
 out from synthesis in the sixteenth pass, ``runs/sixteenth-pass.rst``)
-after the three rounds of the scripted ECO (``make cde_top-eco``, ``make
-cde_top-eco2`` and ``make cde_top-eco3`` as of ae0e9ad,
-``runs/seventeenth-pass.rst``), whose incremental routing also ended with
-no violation. It is not signed off: its whole sign-off run
-(``runs/seventeenth-pass-top-signoff.txt``) passes 27 checks, slack,
-clocks, routing, lvs, drc, ir and gatesim among them (setup +7.8 ps, hold
-+6.0 ps, port skew 38.9 ps at SS against 50), leaves 329 pins over the
-slew limit (the pass-through's 190 um M7 spans, and the node store's
-crossings over the lanes), and fails its levels check alone, on a comment
-change in ``rtl/cde_counters.sv`` made after the partitions' runs and since
-taken back (``signoff run --only levels`` then passes). Flat timing of that
+after the four rounds of the scripted ECO (``make cde_top-eco`` to ``make
+cde_top-eco4``, the fourth at fcc2ca4, ``runs/eighteenth-pass.rst``), whose
+incremental routing also ended with no violation. It is not signed off:
+its whole sign-off run (``runs/eighteenth-pass-top-signoff.txt``) passes
+28 checks, slack, clocks, routing, lvs, drc, ir and gatesim among them
+(setup +7.9 ps, hold +6.5 ps, port skew 38.9 ps at SS against 50), and
+leaves 329 pins over the slew limit (the pass-through's 190 um M7 spans,
+and the node store's crossings over the lanes). Flat timing of that
 database with the partitions' final databases
-(``runs/seventeenth-pass-flat-timing.txt``) meets hold in both modes at SS
-and FF, and misses setup by 12.0 ps at SS on ``result_ready``, whose
-budget's reference register falls inside lane 1 when the design is read
-flat, and by 7.8 ps on ``disp_pose`` into lane 3 (see Partition budgets);
-run ad's third round read -52.2 ps. Both partitions are SIGNOFF PASS in whole runs of
-their final databases with ``--release`` (tenth pass): the node store after
-the second round of its scripted ECO (variant eco2), the lane after its
-scripted ECO (variant eco), both rebuilt in the seventh pass. Each level's
-timing views were written from its final database, one corner a session
-(``make LEVEL-views``), and ``make handoff`` was run on the three levels in
-the seventeenth pass, on the top's final database.
+(``runs/eighteenth-pass-flat-timing.txt``) is met in both modes at SS and
+FF: func setup +4.9 ps at SS, hold +18.0 ps at SS and +4.0 ps at FF.
+Both partitions are SIGNOFF PASS in whole runs of their final databases:
+the node store after the second round of its scripted ECO (variant eco2,
+rebuilt on this machine in the fifteenth pass, run at 5b03346), the lane
+after its scripted ECO (variant eco, rebuilt in the sixteenth pass, run at
+b5d16ce); both also passed with ``--release`` in the tenth pass, on the
+machine before. Each level's timing views were written from its final
+database, one corner a session (``make LEVEL-views``), and ``make
+handoff`` was run on the three levels in the eighteenth pass, on the top's
+final database.
 The positions in this document are
 those of the plan that ``flow/floorplan/outline.py`` writes, and the pin
 spans are worked out from ``flow/floorplan/place.py``.

@@ -40,10 +40,10 @@ Timing
         - +9688.7 / +190.1 ps
 
    The slacks are of the top's final database (the mended RTL's layout
-   after the third round of its ECO, variant eco3, seventeenth pass, not
+   after the fourth round of its ECO, variant eco4, eighteenth pass, not
    signed off), read by ``scripts/sensor_slack.sh`` from the whole sign-off
    run of that database (its parasitics and constraints, one mode and
-   corner a session; ``runs/seventeenth-pass-sensor-slack.txt``), the worst
+   corner a session; ``runs/eighteenth-pass-sensor-slack.txt``), the worst
    of each pin group.
    Its capacitance check passes; in run x of the eleventh pass the sensor's
    outputs loaded 4.4 fF at most (``TVALID``) against 8 fF. The
@@ -87,18 +87,15 @@ VDDA IR drop
       * - static IR drop on ``VDDA``
         - 1.4%
         - 0.72% (5.01 mV), ir check of the whole sign-off run on the top's
-          final database (seventeenth pass; the same in run ad, ab, x and
-          w;
-          4.87% in run r, whose grid drew the M8 straps with swapped
-          corners)
+          final database (eighteenth pass)
       * - static IR drop on ``VSS`` at the sensor
         - 1.4%
-        - 1.05% (7.35 mV), the same run (1.51% in run u with one strap)
+        - 1.05% (7.35 mV), the same run
       * - static IR drop on ``VDD``, top and partition together
         - 2%
         - 1.521% with the lane, 1.535% with the node store (top 1.267% in
           the north strip, the final database; ``make targets``,
-          seventeenth pass)
+          eighteenth pass)
 
 Keep-out
    No cells or rows lie within 4 um of the sensor, and within 2 um of it no
@@ -112,20 +109,19 @@ Keep-out
       * - no cells within 4 um
         - 0 instances (pass)
       * - no foreign shapes within 2 um, every layer
-        - 0 signal shapes off the sensor's own pin routes (21,707 routed
+        - 0 signal shapes off the sensor's own pin routes (21,706 routed
           nets read), 0 VDD or VSS shapes off its own VSS route (pass)
       * - center within 30 um of the lanes' centroid
         - 21.99 um (pass)
 
-   From ``make targets`` on the top's final database (seventeenth pass,
-   ``runs/seventeenth-pass-targets.txt``).
+   From ``make targets`` on the top's final database (eighteenth pass,
+   ``runs/eighteenth-pass-targets.txt``).
 
 
 What was run
    Every figure is of the top's final database, the mended RTL's layout
-   after the third round of its ECO (seventeenth pass), whose whole sign-off
-   run passes 27 checks, among them slack, routing, lvs, drc, ir and clocks,
-   leaves electrical open and fails levels alone, on a comment change in
-   ``rtl/cde_counters.sv`` made after the partitions' runs and since taken
-   back (``runs/seventeenth-pass-top-signoff.txt``). The database is not
-   signed off.
+   after the fourth round of its ECO (eighteenth pass), whose whole sign-off
+   run gives SIGNOFF OPEN: 28 checks pass, among them slack, routing, lvs,
+   drc, ir and clocks, and electrical is open on its pending row
+   (``runs/eighteenth-pass-top-signoff.txt``). The database is not signed
+   off.

@@ -531,3 +531,57 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - 75,212 cells at synthesis
+   * - lane, rebuilt on the new machine, variant eco (sixteenth-pass.rst)
+     - b5d16ce
+     - ECO round, whole sign-off (SIGNOFF PASS, 29 passed)
+     - +4.9
+     - 0
+     - +5.8 (FF)
+     -
+     - 0 (deck clean)
+     - 78,854 cells placed
+   * - top of the mended RTL, base (sixteenth-pass.rst)
+     - 529ea61 RTL
+     - routed, partial sign-off
+     - -641.1 (sensor route)
+     -
+     - -15.1 (FF)
+     - 364
+     - 0 routing violations
+     - 11,222 cells at synthesis
+   * - top of the mended RTL, second ECO round (sixteenth-pass.rst)
+     - dba606c
+     - ECO round 2, partial sign-off
+     - -72.0
+     -
+     - -0.3 (FF)
+     - 364
+     - 0 routing violations
+     -
+   * - top of the mended RTL, third ECO round (seventeenth-pass.rst)
+     - ae0e9ad; whole run at 6fc02e3
+     - ECO round 3, whole sign-off (SIGNOFF FAIL on levels alone, 27 passed; flat -12.0)
+     - +7.8
+     - 0
+     - +6.0 (FF)
+     - 364
+     - 0 (deck clean)
+     - 19,613 cells
+   * - top of the mended RTL, third ECO round, whole run again (eighteenth-pass.rst)
+     - 25233ce
+     - ECO round 3, whole sign-off (SIGNOFF OPEN, 28 passed)
+     - +7.8
+     - 0
+     - +6.0 (FF)
+     - 364
+     - 0 (deck clean)
+     - 19,613 cells
+   * - top of the mended RTL, fourth ECO round (eighteenth-pass.rst; the final database)
+     - fcc2ca4
+     - ECO round 4, whole sign-off (SIGNOFF OPEN, 28 passed; flat +4.9)
+     - +7.9
+     - 0
+     - +6.5 (FF)
+     - 364
+     - 0 (deck clean)
+     - 19,612 cells

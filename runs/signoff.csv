@@ -32,17 +32,17 @@ cde_node_store,wire_length_um,409757
 cde_top,bench_cycles,38316
 cde_top,bench_mult_columns,9
 cde_top,bench_pair_tests_per_kcycle,846
-cde_top,cell_area_um2,3443.81
+cde_top,cell_area_um2,3443.4
 cde_top,core_area_um2,179463
 cde_top,die_area_um2,182709
 cde_top,excepted_endpoints,1800
 cde_top,exceptions,6
-cde_top,hold_slack_ns,0.006017
+cde_top,hold_slack_ns,0.006506
 cde_top,max_delays_ns,11
 cde_top,pair_tests_per_kcycle_at_12_columns,1128
 cde_top,period_ns,1
-cde_top,power_mw,263.362
-cde_top,setup_slack_ns,0.007849
+cde_top,power_mw,263.367
+cde_top,setup_slack_ns,0.007851
 cde_top,synth_cells,11216
 cde_top,timed_endpoints,18626
-cde_top,wire_length_um,894793
+cde_top,wire_length_um,894789
