@@ -27,9 +27,10 @@ database gives **SIGNOFF OPEN**: 28 checks pass, slack among them
 pending row (329 pins over the 320 ps slew limit, a three-attempt miss).
 Flat timing across the three levels is met in both modes at SS and FF
 (func setup +4.9 ps at SS). The top's cell count (ratio 1.63 against 1.50)
-and its global routing overflow are three-attempt misses too, and the
-lanes' `stall` and `disp_pose` inputs still exceed their 650 ps outside
-budget at SS although flat timing meets them. Release 1.0 is not declared
+and its global routing overflow stay missed, and the lanes' `stall` and
+`disp_pose` inputs still exceed their 650 ps outside budget at SS (and
+`ret_data[75]` its hold budget at FF by 3.0 ps) although flat timing
+meets them; each is on its row in the table below. Release 1.0 is not declared
 (see Release).
 
 RTL freeze was declared at commit c13b3c3. The RTL changes after it (scan
@@ -57,8 +58,8 @@ missed by 12.0 ps at SS.
 
 `make signoff` is a chain of stage files that a stopped run takes up
 again, at the thread counts each final database was built with.
-CI (`.ci/run` on a clean clone of CICOMMIT with an empty HOME, eighteenth
-pass): CIRESULT.
+CI (`.ci/run` on a clean clone of 5df6b53 with an empty HOME, eighteenth
+pass): 13 passed, 0 failed, about 25 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
@@ -97,7 +98,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | SLVT share | at most 35% | lane 16.4%, node store 0%, top 8.3% (final databases) | `make targets` (`runs/eighteenth-pass-targets.txt`; partitions `runs/fourteenth-pass-targets.txt`) | closed |
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.27%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.52%** (lane), **1.54%** (node store) | the mended RTL's fourth ECO round, ir check of its whole run and `make targets` (`runs/eighteenth-pass-targets.txt`) | closed |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
-| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on the mended RTL's third ECO round and the partitions' final databases (seventeenth pass) | `make handoff` on the tree of 6fc02e3 | views closed; release 1.0 not declared |
+| Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on the mended RTL's fourth ECO round and the partitions' final databases (eighteenth pass) | `make handoff NUM_CORES=4` on fcc2ca4 with this pass's records uncommitted | views closed; release 1.0 not declared |
 
 The picture above is the top of the mended RTL after the fourth round of
 its scripted ECO (eighteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh`
@@ -145,8 +146,8 @@ the same limit.
 
 ## CI
 
-`.ci/run` calls `make test`, which took about 26 minutes on a clean clone
-of commit 5cb44a6 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took about 25 minutes on a clean clone
+of commit 5df6b53 with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
 on their good and bad inputs (`tests/`), the lane through global placement
