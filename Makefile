@@ -270,8 +270,12 @@ handoff: $(foreach level,$(LEVELS),$(level)-handoff)
 
 # The parasitics are those of the level's last whole sign-off run, so that
 # run must come after the final database is written. The flow's corners
-# slow, typical and fast are handed off as SS, TT and FF.
-$(foreach level,$(LEVELS),$(level)-handoff): %-handoff: %-views
+# slow, typical and fast are handed off as SS, TT and FF. The views are
+# files of their own (view_rules below): written again here only when the
+# final database is newer, since the top's synthesized database, outline
+# and whole run depend on the partitions' views.
+$(foreach level,$(LEVELS),$(eval $(level)-handoff: $(call final,$(level))/$(level)_typical.lib))
+$(foreach level,$(LEVELS),$(level)-handoff): %-handoff:
 	rm -rf $(HANDOFF)/$* $(HANDOFF)/manifest.json
 	mkdir -p $(HANDOFF)/$*
 	cp $(call final,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
@@ -320,15 +324,18 @@ $(SIGNOFF_OUT)/$(1).exit: $(call final_gds,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 
-# the partitions' views for the top, from their final databases
+# each level's views from its final database (the typical one is written
+# last); the top reads the partitions' views, the hand-off every level's
 define view_rules
 $(call final,$(1))/$(1)_typical.lib: $(call final_gds,$(1))
 	$$(MAKE) $(1)-views
 endef
-$(foreach level,cde_node_store cde_lane,$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 PARTITION_VIEWS := $(foreach level,cde_node_store cde_lane,$(call final,$(level))/$(level)_typical.lib)
 
-# the top's outline, floorplan and whole run read the partitions' views
+# the top's database after synthesis (which reads the partitions' Liberty
+# and LEF views), its outline, floorplan and whole run wait for the views
+$(call results,cde_top)/1_synth.odb: $(PARTITION_VIEWS)
 $(BUILD)/cde_top/outline.mk: $(PARTITION_VIEWS)
 $(SIGNOFF_OUT)/cde_top.exit: $(PARTITION_VIEWS)
 
