@@ -402,9 +402,11 @@ flat-timing-test:
 sensor-slack:
 	SENSOR_THREADS=$(NUM_CORES) bash scripts/sensor_slack.sh
 
+OWN_CHECKS ?= targets scan-sim four-state flat-timing flat-timing-test
 own-checks:
-	@status=0; \
-	for check in targets scan-sim four-state flat-timing flat-timing-test; do \
+	@echo "own checks: $(or $(OWN_CHECKS),none)"; \
+	status=0; \
+	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAILED"; status=1; }; \
 	done; exit $$status
 
