@@ -585,3 +585,12 @@ parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
      - 364
      - 0 (deck clean)
      - 19,612 cells
+   * - make -j 3 signoff from a clean clone (nineteenth-pass.rst; not ended when the pass landed)
+     - 7405d84
+     - top's global placement; node store whole sign-off (SIGNOFF PASS, 28 passed); lane's whole run going
+     - node store +7.2
+     - 0
+     - +3.1 (FF)
+     -
+     - 0 (deck clean)
+     - every figure compared with a record the same

@@ -57,9 +57,12 @@ before the clock pins of lanes 2 and 3; on the third round flat timing had
 missed by 12.0 ps at SS.
 
 `make signoff` is a chain of stage files that a stopped run takes up
-again, at the thread counts each final database was built with.
-CI (`.ci/run` on a clean clone of 5df6b53 with an empty HOME, eighteenth
-pass): 13 passed, 0 failed, about 25 minutes.
+again, at the thread counts each final database was built with. From a
+clean checkout it stopped at the top's synthesized database, which was
+made before the partitions' views that it reads; that is mended and
+checked (see Release), but no clean `make signoff` has ended yet.
+CI (`.ci/run` on a clean clone of 1fc1cb5 with an empty HOME, nineteenth
+pass): 13 passed, 0 failed, about 24 minutes.
 
 Open items stand in `signoff/pending`; the passes are recorded in
 `runs/first-full-pass.rst`, `runs/second-pass.rst`, `runs/third-pass.rst`,
@@ -68,7 +71,8 @@ Open items stand in `signoff/pending`; the passes are recorded in
 `runs/tenth-pass.rst`, `runs/eleventh-pass.rst`, `runs/twelfth-pass.rst`,
 `runs/thirteenth-pass.rst`, `runs/fourteenth-pass.rst`,
 `runs/fifteenth-pass.rst`, `runs/sixteenth-pass.rst`,
-`runs/seventeenth-pass.rst` and `runs/eighteenth-pass.rst`, and
+`runs/seventeenth-pass.rst`, `runs/eighteenth-pass.rst` and
+`runs/nineteenth-pass.rst`, and
 `runs/README.rst` has a row for each run that decided something.
 
 | Target | Limit | Measured | Commit, run | State |
@@ -99,6 +103,7 @@ Open items stand in `signoff/pending`; the passes are recorded in
 | Static IR drop, top plus partition | at most 2% on VDD and VDDA | top VDD **1.27%**, VSS 1.05%, VDDA 0.72% (each within the top's 1.4%); with the partition VDD **1.52%** (lane), **1.54%** (node store) | the mended RTL's fourth ECO round, ir check of its whole run and `make targets` (`runs/eighteenth-pass-targets.txt`) | closed |
 | Cells, lane against its planned size | 75,000 synthesized (sheet estimate 22,000) | 75,212 synthesized, 78,476 placed logic cells | `make cde_lane-synth`, `scripts/targets`, ac06d6f | closed |
 | Hand-off views, every level | `make handoff` builds them with a manifest | 35 files, manifest passes, on the mended RTL's fourth ECO round and the partitions' final databases (eighteenth pass) | `make handoff NUM_CORES=4` on fcc2ca4 with this pass's records uncommitted | views closed; release 1.0 not declared |
+| `make signoff` from a clean checkout | ends with every level's whole run, the hand-off and the own checks | the stage order is mended (the top's synthesized database had been made before the partitions' views); the run of 7405d84 passed that point and gave the node store **SIGNOFF PASS** with its recorded figures, and had not ended when the pass landed (lane's whole run, top's layout and rounds to go) | `make -j 3 signoff` on a clean clone of 7405d84 (`runs/nineteenth-pass.rst`); `tests/test_make_stages.py` at 1fc1cb5 | open |
 
 The picture above is the top of the mended RTL after the fourth round of
 its scripted ECO (eighteenth pass, drawn by `ROUTED=1 scripts/placement_png.sh`
@@ -130,27 +135,51 @@ those of `scripts/targets` (macros aside).
 
 Release 1.0 is not declared: the top is not signed off (electrical open on
 its pending row, and the top's cell count missed), and no `make signoff`
-from a clean checkout has ended. The one started in the fourteenth pass, on
-a clean clone of e5127f3, was lost with the machine before it ended; its
-node store base and first-round netlists had matched the final ones (same
-MD5). At the thread counts of the final databases the whole chain takes
-about ten hours. The lane's detailed routing alone takes about 70 minutes
-(90 in its ECO round on this machine, sixteenth pass), each of the top's
+from a clean checkout has ended.
+
+`make -j 3 signoff` on a clean checkout of e3f8176 stopped after about two
+minutes: the top's synthesized database (`1_synth.odb`), whose step reads
+the partitions' Liberty and LEF views, was made before the partitions were
+laid out. It now waits for the views (7405d84). The hand-off also reads the
+views as files instead of writing them again: written again, they were
+newer than every stage of the top that reads them, and the next
+`make signoff` rebuilt the whole top. `tests/test_make_stages.py` runs
+`make signoff` at -j 1 and -j 3 on a copy of the project whose flow,
+sign-off command, openroad and Python scripts are stand-ins that fail where
+a file that their real step reads is missing: every stage is built once and
+in order, a second `make signoff` builds nothing, and the test fails on
+either fault put back.
+
+`make -j 3 signoff` on a clean clone of 7405d84 with an empty build folder
+(nineteenth pass, `runs/nineteenth-pass.rst`,
+`runs/nineteenth-pass-make-signoff.txt`) passed that point: the top's
+synthesized database was made at 02:22, a minute after the lane's views.
+By then the node store's whole run had given **SIGNOFF PASS** (setup
++7.2 ps, hold +3.1 ps), and every figure compared with a record (setup
+in both partitions' partial runs on their routed bases, the node store's
+whole run, the lane's slack, the top's outline and synthesized cells) was
+the same as recorded for the final databases. The run had not ended when the pass landed: the lane's
+whole run, the top's layout, its four ECO rounds and whole run, the
+hand-off and the own checks remained, about seven hours.
+
+At the thread counts of the final databases the whole chain takes more
+than a session: in this run the partitions took seven hours to the lane's
+views (21:14 to 02:21), and the top's chain about seven more. The lane's detailed routing alone takes
+about 70 minutes (90 in its ECO round, sixteenth pass), each of the top's
 first three ECO rounds about 45 (35 to 45 at 14 threads), its fourth about
-50 at 8 threads, the top's whole run about 70.
-In the fifteenth pass the lane's ECO round and the node store's first ECO
-round, routing side by side, reached 30.7 and 16.4 GB resident, about all of
-the machine's 48 GB, so the lane's round was stopped and run after the node
-store's. `make -j 3 signoff` starts both partitions at once and can meet
-the same limit.
+50 at 8 threads, the top's whole run about 70. The lane's ECO round waits
+for the node store's two rounds, since in the fifteenth pass the two
+routing side by side reached 30.7 and 16.4 GB resident, about all of the
+machine's 48 GB; the lane's first detailed routing still runs beside the
+node store's and its first ECO round.
 
 ## CI
 
-`.ci/run` calls `make test`, which took about 25 minutes on a clean clone
-of commit 5df6b53 with an empty HOME (13 passed, 0 failed; the lock check is
+`.ci/run` calls `make test`, which took about 24 minutes on a clean clone
+of commit 1fc1cb5 with an empty HOME (13 passed, 0 failed; the lock check is
 not applicable in a clone without the locked limits beside it): the model tests and exact check, the three
 levels' lock, design, bench, coverage and mutants, the project's own checks
-on their good and bad inputs (`tests/`), the lane through global placement
+on their good and bad inputs (`tests/`, the make stage order among them), the lane through global placement
 with its constraint, macro and supply checks, `signoff run --early` at every
 level and the floorplan check.
 
@@ -164,9 +193,9 @@ KLayout and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test command: model tests and the exact check, `signoff run --only lock,design,bench,coverage,mutants` at every level, the own checks' tests, the lane through global placement with its checks, `signoff run --early` at every level, and the floorplan check |
-| `make signoff` | every level from the checkout to GDS and hand-off views (the node store through two ECO rounds, the lane through one, the top through four), a whole `signoff run` at every level, `make handoff` and `make own-checks`; each stage is a file (routed GDS per variant, partial runs' parasitics in `build/signoff_stages/`, the partitions' views, each whole run's exit code in `build/signoff/LEVEL.exit`), so a stopped run started again in the same checkout goes on from the first missing stage; each level is built at the thread counts of its final database (`PIN_CORES`); `make -j 3 signoff` builds the partitions side by side, which can exceed the machine's memory when the lane's ECO round routes beside the node store's (see Release); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from the checkout to GDS and hand-off views (the node store through two ECO rounds, the lane through one, the top through four), a whole `signoff run` at every level, `make handoff` and `make own-checks`; each stage is a file (routed GDS per variant, partial runs' parasitics in `build/signoff_stages/`, each level's views, each whole run's exit code in `build/signoff/LEVEL.exit`), so a stopped run started again in the same checkout goes on from the first missing stage; the top's synthesized database, outline and whole run wait for the partitions' views; each level is built at the thread counts of its final database (`PIN_CORES`); `make -j 3 signoff` builds the partitions side by side, the lane's ECO round after the node store's (see Release); `SIGNOFF_FLAGS=--release` applies the release bars; `OWN_CHECKS` names the own checks that it runs (all five by default); `tests/test_make_stages.py` checks the stage order with stand-ins |
 | `make LEVEL-eco`, `LEVEL-eco2`, `cde_top-eco3`, `cde_top-eco4` | the scripted ECO on a routed database (variant `eco`), a second round on its database (variant `eco2`: the node store's routed afresh, the top's timed with the first round's sign-off parasitics, repeating pass-through spans that routing took off M7 and moving the gates before the sensor's flops to them), the top's third round (variant `eco3`: the spans that still miss setup and the single-load wires of the other failing paths, repeated along an L from driver to load, the node store's crossings off M7, the logic before `u_result.space` moved by hand (`ECO_MOVE`), a delay cell where the hold repair leaves a register short, before a span's port buffer where the register ends a span, balance pads out before the partitions' clock pins) and its fourth (variant `eco4`, listed edits only: buffers taken out (`ECO_REMOVE_BUFFERS`) and a pad put before a clock pin (`ECO_CLOCK_PADS`)); `ECO_WIRE_LAYERS` (repeaters placed by a route's shapes) is set by no round of the final layout: the third round's second start used it, with `flow/scripts/eco.tcl` as at ae0e9ad (`runs/seventeenth-pass.rst`); make judges the stage files by date, so after a change to `flow/scripts/eco.tcl` a file target of a top round rebuilds the partitions' rounds first, and the phony targets run one round alone; `flow/final_variants.txt` names the variant that holds each level's final database |
-| `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/` |
+| `make LEVEL-finish`, `LEVEL-handoff`, `handoff` | one level to GDS; its hand-off views (GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC) in `build/handoff/`, the views written first where the final database is newer than them |
 | `make sensor-slack` | the worst setup and hold slack at the sensor's pin groups in func and shift at SS and FF, from the top's last sign-off run, for the Sensor note |
 | `make own-checks` | `targets`, `scan-sim`, `four-state`, `flat-timing` and `flat-timing-test`, the project's own scripts on the built databases |
 | `make` | synthesis and placement of the lane and node store, synthesis of the top |
